@@ -1,0 +1,56 @@
+{
+  "top": "linsang_ceq",
+  "files": [
+    "rtl/ceq_pkg.sv",
+    "rtl/ceq_sync.sv",
+    "rtl/ceq_reset_sync.sv",
+    "rtl/ceq_clock_gate.sv",
+    "rtl/ceq_sram_256x48.sv",
+    "rtl/ceq_sram_64x64.sv",
+    "rtl/ceq_sram_256x32.sv",
+    "rtl/linsang_ceq.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {"port": "clk_core", "period_ns": 6.5104, "target_ns": 6.5104},
+    {"port": "clk_smp", "period_ns": 16.276, "target_ns": 16.276},
+    {"port": "clk_cfg", "period_ns": 26.0417, "target_ns": 26.0417}
+  ],
+  "reset": {"port": "rst_core_n", "active": "low", "sync": false},
+  "more_resets": [
+    {"port": "rst_smp_n", "active": "low", "sync": false},
+    {"port": "rst_cfg_n", "active": "low", "sync": false}
+  ],
+  "bench": {
+    "top": "linsang_ceq_tb",
+    "files": ["tb/linsang_ceq_tb.sv"],
+    "inc": [],
+    "data": ["tests/cases"],
+    "seconds": 40,
+    "plusargs": [
+      "+test=workload",
+      "+test=adapt90",
+      "+test=pilot_lead",
+      "+test=smp_fast +smp_period_ns=16.114",
+      "+test=backlog",
+      "+test=wacc",
+      "+test=backpressure",
+      "+test=clip_window",
+      "+test=regs",
+      "+test=reset_core",
+      "+test=reset_smp_cfg",
+      "+test=reset_all +verilator+rand+reset+2 +verilator+seed+7"
+    ]
+  },
+  "spec": "doc/spec.rst",
+  "model": "model/ceq_model.py",
+  "macros": [
+    "RM_IHPSG13_1P_256x48_c2_bm_bist",
+    "RM_IHPSG13_1P_64x64_c2_bm_bist",
+    "RM_IHPSG13_1P_256x32_c2_bm_bist"
+  ],
+  "platform": "ihp-sg13g2",
+  "flow": {"config": "Makefile", "sdc": ["constraints/func.sdc"]},
+  "goal": {"figure": "bench_chips_per_kcycle", "claimed": null},
+  "lineage": {"kind": "own", "documents": []}
+}

@@ -1,0 +1,147 @@
+linsang-ceq design review
+=========================
+
+The plan was reviewed before design work by working concrete cases through it.
+Each finding below held for the plan as first written. The fixes are part of the
+specification, and the last column names the test or run that covers each one.
+Findings R1 to R12 come from the first review, and S1 to S4 from a second
+reading of the plan and the requirements.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - With ``y = sum w x`` and ``w += mu e* z / E``, one path at 90 degrees
+       makes the despread error grow every symbol.
+     - high
+     - The CMAC conjugates the weight (``y = sum w* x``) and the update is
+       ``w += mu conj(e) z / E`` with ``e = d - Y``.
+     - model unit test and bench run adapt90
+   * - R2
+     - The code reader prefetches a word that the writer, at its minimum lead,
+       rewrites later in the frame, and 16 chips use code from 4096 chips
+       earlier. After reset the prefetch reads unwritten words.
+     - high
+     - A write also updates a prefetched word. The code is used only once
+       software arms the reader, after the writer has filled a slot ahead.
+     - bench run pilot_lead; four-state simulation after reset
+   * - R3
+     - A register mean of 2.6 ns with 0.6 ns skew and a late group at +0.2 ns
+       puts sinks at 3.1 to 3.25 ns, over the 3.0 ns ceiling.
+     - high
+     - Budget set on the latest sink: base mean 2.45 ns, port registers 2.50 to
+       2.75 ns, late groups +0.25 ns with their own spread of 0.15 ns, offsets
+       from the base mean.
+     - clock script on every routed layout
+   * - R4
+     - The tiles and slices start at 77% density in the two rows beside the
+       spine, near 90% with the other logic.
+     - high
+     - The snapshot moves beside the NLMS engine behind one readout lane per
+       slice. Regions are sized from the first synthesis, and tiles 0, 3, 4 and
+       7 extend past the spine.
+     - first placement run record; floorplan check in CI
+   * - R5
+     - A sample clock 20 ppm fast against a core clock 20 ppm slow makes the
+       backlog grow by about 154 chips a second with no status.
+     - medium
+     - Common frequency reference; a frame starts one cycle early when a chip
+       is waiting; NLMS and reload count slots; a two-chip backlog sets a sticky
+       bit.
+     - bench runs smp_fast and backlog
+   * - R6
+     - An indirect write after the pass read the word is lost at the swap; a
+       request held across ``rst_core_n`` is overwritten by the initialization.
+     - medium
+     - Indirect writes go to both sets and reads return the active set; both
+       wait while the initialization or a pass runs.
+     - bench run wacc
+   * - R7
+     - A nearly full output FIFO admits some carrier-streams of a frame and
+       drops others, and the tag cannot realign them.
+     - medium
+     - A frame is admitted only if four entries are free at its first chip;
+       whole frames are dropped and counted.
+     - bench run backpressure
+   * - R8
+     - A sample-side reset leaves a ring holding half a chip, and every later
+       word is half a chip off.
+     - medium
+     - Either reset clears each ring's pairing; the write side resumes at a
+       carrier-0 entry; the phase after a reset is that of the first accepted
+       entry.
+     - bench runs reset_core, reset_smp_cfg, reset_all
+   * - R9
+     - The weight for active cycle 0 is read at edge 39, a slot given to the
+       NLMS engine.
+     - low
+     - Slots are counted at the macro edge: array 39 and 0 to 30, NLMS 31 to
+       37 (and 38 in a 40-cycle frame).
+     - bench run workload, every chip matched with adaptation on
+   * - R10
+     - Sample -2048-2048j times weight -8192-8192j wraps 26 bits.
+     - low
+     - Weights are clamped to +/-8191 at NLMS write-back and at register writes.
+     - bench run clip_window
+   * - R11
+     - North pins from x = 2.1 mm sit over code c1.
+     - low
+     - North pins start at about x = 2.19 mm at about 3.4 um pitch.
+     - pin-side check of the floorplan script in CI
+   * - R12
+     - The power estimate left out the SRAM reads.
+     - low
+     - About 100 mW with the macros itemized; grid and IR margin planned from it.
+     - first sign-off power and IR run
+   * - S1
+     - Nothing ties the pilot code to the samples. A sample-side reset of 100
+       chips stops the chip counter and the reader with the enable set, so the
+       chips after it are despread with code 100 chips off, and the small
+       energy turns the noise into full-size steps.
+     - high
+     - Either reset clears ``PILOT_EN`` and stops the reader. The reader starts
+       at a software-set word at a software-set symbol, and the chip count is
+       readable.
+     - bench run reset_smp_cfg (reader re-armed after the reset)
+   * - S2
+     - A sample reset between the carriers' odd entries leaves one carrier a
+       chip ahead of the other for good.
+     - medium
+     - A chip enters the rings only when all four entries have arrived, so a
+       flush discards the partial chip of both carriers.
+     - bench run reset_smp_cfg (reset between the odd entries)
+   * - S3
+     - With a chip waiting, a 39-cycle frame has seven idle edges, so the pass
+       does 63 of 64 accesses and the swap moves a chip later at some clock
+       phases. A chip-level model cannot follow that.
+     - medium
+     - The swap is at a fixed chip, 24 after the symbol, with the pass counted
+       in slots and finished about 8 frames earlier. The reload takes a fixed
+       three frames with zero output.
+     - bench runs smp_fast and clip_window with every chip matched; SWAP_LATE
+       read 0
+   * - S4
+     - A code write at the edge where the prefetch read of that word returns
+       is missed by the prefetch register, and 16 chips use stale code.
+     - medium
+     - Each write is also compared with the address of any read in flight, and
+       the returning data is replaced with the written word.
+     - bench run pilot_lead (write swept cycle by cycle across the prefetch)
+
+Checked and found sound
+-----------------------
+
+The review also recomputed and found sound the macro sizes and total
+(0.584 mm2), the outline of 2.65 x 1.65 mm at about 61% and 1.61:1, the pin
+edges and the read data bit order, the SRAM read slack of about 1 ns with the
+-0.70 ns offset, address and enable setup, SRAM input hold (about 1% of cell
+area in delay cells), the NLMS slots and the loop delay, the window reload, the
+code prefetch against write bursts, the fixed-point widths, the pin counts per
+edge, the port budgets, and the shift-mode holds on ``A_MEN`` and the clock
+gates.

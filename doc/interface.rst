@@ -1,0 +1,386 @@
+linsang-ceq interface specification
+===================================
+
+This document specifies what is seen at every port and register of
+``linsang_ceq``, fully enough to verify the block from. The arithmetic, the frame
+schedule and the adaptation loop are in the specification.
+
+Ports
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Clock
+     - Edge
+     - Budget from the mean clock arrival
+   * - ``clk_core``, ``rst_core_n``
+     - in
+     - 1
+     -
+     - south
+     -
+   * - ``clk_smp``, ``rst_smp_n``
+     - in
+     - 1
+     -
+     - west
+     -
+   * - ``clk_cfg``, ``rst_cfg_n``
+     - in
+     - 1
+     -
+     - north
+     -
+   * - ``smp_ant0``, ``smp_ant1``
+     - in
+     - 24 each, {I[11:0], Q[11:0]}
+     - clk_smp
+     - west
+     - input 7.3 ns
+   * - ``smp_carrier``, ``smp_valid``
+     - in
+     - 1
+     - clk_smp
+     - west
+     - input 7.3 ns
+   * - ``chip_i``, ``chip_q``
+     - out
+     - 10 each
+     - clk_core
+     - east
+     - output 2.6 ns
+   * - ``chip_tag``
+     - out
+     - 2, {carrier, stream}
+     - clk_core
+     - east
+     - output 2.6 ns
+   * - ``chip_valid``
+     - out
+     - 1
+     - clk_core
+     - east
+     - output 2.6 ns
+   * - ``chip_ready``
+     - in
+     - 1
+     - clk_core
+     - east
+     - input 2.6 ns
+   * - ``pc_data``
+     - in
+     - 32
+     - clk_core
+     - north
+     - input 3.3 ns
+   * - ``pc_addr``
+     - in
+     - 9 (bit 8 selects the carrier)
+     - clk_core
+     - north
+     - input 3.3 ns
+   * - ``pc_strobe``
+     - in
+     - 1
+     - clk_core
+     - north
+     - input 3.3 ns
+   * - ``cfg_addr``, ``cfg_wdata``, ``cfg_write``, ``cfg_req``
+     - in
+     - 16, 32, 1, 1
+     - clk_cfg
+     - north
+     - input 13 ns
+   * - ``cfg_rdata``, ``cfg_ack``
+     - out
+     - 32, 1
+     - clk_cfg
+     - north
+     - output 13 ns
+   * - ``scan_en``, ``test_mode``
+     - in
+     - 1
+     - static in ``func``
+     - south
+     - the shift-mode budget
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 18 each
+     - each chain's clock
+     - south
+     - the shift-mode budget
+
+Every input is registered in its clock domain before it is used, and every
+output comes from a register.
+
+Sample port
+-----------
+
+At each rising edge of ``clk_smp`` with ``smp_valid`` high, the entry
+``{smp_carrier, smp_ant1, smp_ant0}`` is offered. The nominal rate is one entry
+every four cycles, four entries a chip. Entries must alternate carrier 0 and
+carrier 1.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Outcome
+   * - FIFO not full, write side running
+     - the entry is accepted
+   * - FIFO full (16 entries)
+     - the entry is dropped and ``SMP_OVF`` is set; it clears only on a reset
+   * - First entries after a reset
+     - entries at the first two rising edges after the later of ``rst_smp_n``
+       and ``rst_core_n`` rises are dropped; from the third edge on the write
+       side accepts, starting at the first carrier-0 entry
+   * - Carrier tag out of order at the core side
+     - the entry is dropped and ``SEQ_ERR`` is set; the expected position does
+       not advance
+   * - Reset of either domain between the entries of a chip
+     - the partial chip of both carriers is discarded
+
+The latency from an entry to the chips computed from it is not fixed. It depends
+on the clock phase and on the frame in progress. Only the order of chips is
+specified, and every chip is a function of the accepted samples alone.
+
+Chip port
+---------
+
+A transfer takes place at a rising edge of ``clk_core`` with ``chip_valid`` and
+``chip_ready`` both high. ``chip_i``, ``chip_q`` and ``chip_tag`` are stable
+while ``chip_valid`` is high and ``chip_ready`` is low. Chips leave in the order
+cs = 0, 1, 2, 3 for each frame, tagged ``{carrier, stream}``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Outcome
+   * - Four or more entries free when a frame's first chip arrives
+     - all four chips of the frame are queued
+   * - Fewer than four free
+     - the whole frame is dropped, ``DROP_COUNT`` increments (saturating at
+       65535) and ``OUT_DROP`` is set
+   * - ``chip_ready`` held low
+     - the FIFO holds 16 chips, then frames are dropped as above; the tag order
+       at the port never changes
+   * - Core reset
+     - ``chip_valid`` is 0 and the FIFO is empty
+
+Pilot code port
+---------------
+
+At a rising edge of ``clk_core`` with ``pc_strobe`` high, word ``pc_addr[7:0]``
+of the code memory of carrier ``pc_addr[8]`` becomes ``pc_data``. A write is
+never lost or delayed, and it takes effect for every chip whose frame starts at
+least two cycles later, because a write also replaces the word in the reader's
+prefetch registers and the data of a read in flight. The writer must stay 1 to
+254 words ahead of the word in use. Writing the word in use affects an
+unspecified part of its remaining 16 chips. Writes while ``rst_core_n`` is low
+are ignored.
+
+Register port
+-------------
+
+The register port is a four-phase handshake on ``clk_cfg``.
+
+1. The master sets ``cfg_addr``, ``cfg_wdata`` and ``cfg_write``, then raises
+   ``cfg_req``.
+2. The block raises ``cfg_ack`` when the access is done. For a read,
+   ``cfg_rdata`` is valid while ``cfg_ack`` is high.
+3. The master drops ``cfg_req``, and the block then drops ``cfg_ack``.
+4. The master starts the next transfer only after it has seen ``cfg_ack`` low.
+
+An access takes about 4 clk_cfg cycles and 4 clk_core cycles. It takes longer
+while it is held off. An indirect weight access waits for a free bank slot (at
+most one frame) and is held off during the default-set initialization and
+during an NLMS pass, which can add up to 24 chips. Addresses that are not listed
+read 0 and ignore writes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Outcome
+   * - ``rst_cfg_n`` during a transfer
+     - the transfer ends and ``cfg_ack`` is low; a write that the core had
+       already taken stays done; the next request is taken once the core side
+       is idle again
+   * - ``rst_core_n`` during a transfer
+     - the access is made after the core leaves reset and the default set has
+       been written, as an access made after the reset
+   * - Request in the first cycle after a reset ends
+     - it is taken normally (after the initialization for a core reset)
+   * - Write to a shadowed setting
+     - applies from the next symbol boundary; a write that completes in the
+       last frame of a symbol may apply at that boundary or the next
+   * - Indirect weight access during a pass
+     - held off until the swap, then made in both sets (write) or from the new
+       active set (read)
+
+Registers
+~~~~~~~~~
+
+Addresses are word addresses. Unlisted bits read 0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Access
+     - Bits
+     - Reset
+   * - 0x00
+     - ID
+     - RO
+     - 0x0CE00100 + TAPS
+     - 0x0CE00120
+   * - 0x01
+     - CONTROL
+     - RW
+     - [0] ADAPT_EN (shadowed), [1] PILOT_EN (arms the reader), [11:8]
+       OUT_SCALE (shadowed)
+     - 0x00000600
+   * - 0x02
+     - STATUS
+     - R, W1C
+     - [0] BACKLOG, [1] SMP_OVF (RO), [2] SEQ_ERR, [3] OUT_DROP, [4] INIT_BUSY
+       (RO), [5] PASS_BUSY (RO), [6] PILOT_ON (RO), [7] SWAP_LATE
+     - 0
+   * - 0x03
+     - DROP_COUNT
+     - R, a write clears
+     - [15:0] dropped frames, saturating
+     - 0
+   * - 0x04
+     - CHIP_COUNT
+     - RO
+     - [23:0] chip number of the last frame started
+     - 0xFFFFFF
+   * - 0x05
+     - PILOT_START
+     - RW
+     - [15:0] START_SYMBOL, [23:16] START_WORD
+     - 0
+   * - 0x06
+     - REF
+     - RW, shadowed
+     - [15:0] pilot reference amplitude
+     - 0x4000
+   * - 0x07
+     - MU
+     - RW, shadowed
+     - [8cs+7:8cs] step size of carrier-stream cs
+     - 0x40404040
+   * - 0x08 to 0x0B
+     - WINDOW
+     - RW, shadowed
+     - [7:0] window of ring (c, a) at 0x08 + 2c + a
+     - 0
+   * - 0x0C
+     - LAST_SWAP
+     - RO
+     - [23:0] chip of the last set swap
+     - 0
+   * - 0x0D
+     - WADDR
+     - RW
+     - [7:0] weight index ``cs * 2 TAPS + a * TAPS + j``
+     - 0
+   * - 0x0E
+     - WDATA
+     - RW, indirect
+     - [27:14] I, [13:0] Q of the addressed weight
+     - 0
+   * - 0x10 + 2cs
+     - ERROR_I
+     - RO
+     - error I of carrier-stream cs after the last pilot symbol, sign-extended
+     - 0
+   * - 0x11 + 2cs
+     - ERROR_Q
+     - RO
+     - error Q, sign-extended
+     - 0
+
+``BACKLOG`` is set when two complete chips wait for a frame. ``SWAP_LATE`` is
+set if a pass has not finished by the swap chip, which the schedule rules out.
+``PILOT_EN`` reads back the reader's armed state, so it reads 0 after a reset or
+after the reader was stopped.
+
+Requests that meet on one resource
+----------------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Requests
+     - Outcome
+   * - Pilot code write against the reader's prefetch of the same word
+     - the write wins the macro; the prefetch register or the data in flight is
+       replaced, so the chip sees the written word
+   * - Array weight read against an NLMS access or an indirect access
+     - the array always wins; the others wait for a free slot (at least 7 a frame)
+   * - NLMS pass against an indirect weight access
+     - the indirect access waits until the swap
+   * - Default-set initialization against any weight access or a frame
+     - frames and indirect accesses wait until the initialization is done
+   * - Register writes against the set swap
+     - settings are copied once a symbol; the pass after a symbol uses the
+       settings applied for that symbol
+   * - Window change against a symbol in progress
+     - taken at the next symbol boundary; three zero reload frames follow and
+       that symbol is not used for adaptation
+   * - Output back-pressure against a new frame
+     - whole-frame drop, counted
+   * - Sample FIFO full or empty
+     - full drops the entry and sets ``SMP_OVF``; empty starts no frame
+   * - Ring write against a line read
+     - the write waits in a one-word buffer; the read schedule is fixed
+
+Verification
+------------
+
+The testbench plays the cases in tests/cases/, which the reference model
+generates with the expected chips and register reads. Its runs are listed below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - What it exercises
+   * - workload
+     - sustained traffic at the stated rates with adaptation on, every chip
+       matched; prints ``FIGURE chips_per_kcycle`` and ``FIGURE
+       weight_latency_chips``; gives the activity for power
+   * - adapt90
+     - one path at 90 degrees, the despread error falling symbol after symbol
+   * - pilot_lead
+     - the code writer at its minimum lead, writing words just after they are
+       prefetched
+   * - smp_fast
+     - clk_smp 1% fast over several symbols, ``BACKLOG`` clear
+   * - backlog
+     - a forced two-chip backlog, ``BACKLOG`` set and cleared
+   * - wacc
+     - indirect weight writes and reads during a pass and right after
+       ``rst_core_n``
+   * - backpressure
+     - output overflow, tag order and the dropped-frame count
+   * - clip_window
+     - clipped samples with a weight at the clamp, window changes and reloads
+   * - regs
+     - every register, W1C bits, unknown addresses and a carrier tag error
+   * - reset_core
+     - ``rst_core_n`` alone in mid-traffic at its minimum length, an access in
+       the first cycle after it
+   * - reset_smp_cfg
+     - ``rst_smp_n`` and ``rst_cfg_n`` alone, a partial chip, the reader re-armed
+   * - reset_all
+     - all resets together from a random start state

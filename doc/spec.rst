@@ -1,0 +1,558 @@
+linsang-ceq specification
+=========================
+
+linsang-ceq is a dual-carrier MIMO HSPA chip equalizer for IHP SG13G2. It takes
+half-chip samples from two receive antennas on both carriers, filters them into
+four carrier-streams of equalized chips and adapts its weights once per 256-chip
+pilot symbol with a normalized LMS loop. The block is implemented flat as one
+level, ``linsang_ceq``, with ten SRAM macros. This document is the
+specification and the implementation plan. The port-level behaviour that
+verification relies on is in the interface specification.
+
+Figures marked *plan* are estimates until a run measures them. Measured figures
+are in the README and in runs/, each with the run that produced it.
+
+Sizing
+------
+
+The size is set by ``TAPS``, the number of half-chip spaced taps per branch. The
+design accepts 16 to 32 in steps of 4 and is built with 32, so the taps of a
+branch span 16 chips. There are ``TAPS/4`` filter tiles, each with one complex
+multiply-accumulate unit (CMAC) and one correlator slice. ``TAPS`` is set in
+``ceq_pkg``. The figures below are for 32 taps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity
+     - Value
+   * - Taps per branch
+     - 32
+   * - Branches (carrier, stream, antenna)
+     - 8
+   * - Complex weights per set
+     - 256
+   * - Filter tiles and CMACs
+     - 8
+   * - Complex tap correlators
+     - 128
+   * - Scan chains
+     - 18 (16 in clk_core, 1 in clk_smp, 1 in clk_cfg)
+
+Clocks and modes
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Port edge
+     - Period
+     - Source
+     - Contents
+   * - clk_core
+     - south
+     - 6.5104 ns (153.6 MHz, 40 cycles a chip)
+     - modem clock generator
+     - all logic except the two groups below
+   * - clk_smp
+     - west
+     - 16.276 ns (61.44 MHz)
+     - front end
+     - sample input registers and the FIFO write side
+   * - clk_cfg
+     - north
+     - 26.042 ns (38.4 MHz)
+     - control bus
+     - register-port handshake and read-data register
+
+The three clocks are asynchronous in phase. clk_smp and clk_core are derived
+from the modem's common frequency reference, which is an integration
+requirement. The frame sequencer absorbs a sample clock up to 2.5% fast.
+
+In the functional mode ``func``, ``test_mode`` and ``scan_en`` are 0. In the
+scan shift mode ``shift`` both are 1 and each clock port is driven at 25 MHz
+(40 ns). Each scan chain holds registers of one clock only, so no lockup latch
+is needed and the clocks stay asynchronous in ``shift``.
+
+Every crossing between clock domains uses one of two structures. Single-bit
+levels and Gray-coded FIFO pointers pass through ``ceq_sync``, a two-stage
+synchronizer. Multi-bit data crosses as held data, qualified by a synchronized
+request or by the FIFO pointers. Resets are described under Resets.
+
+Data path
+---------
+
+Samples and chips
+~~~~~~~~~~~~~~~~~
+
+A sample is a 12-bit two's complement I and Q pair. Each entry of the sample
+port carries both antennas' samples and a carrier tag. Entries alternate
+carrier 0 and carrier 1, and within a carrier they alternate between the even
+and the odd half-chip. Four accepted entries (carrier 0 even, carrier 1 even,
+carrier 0 odd, carrier 1 odd) form one chip. Chips are numbered from 0 after
+``rst_core_n``.
+
+A chip is written into the four sample rings only when all four of its entries
+have arrived. A reset that falls between them therefore discards the partial
+chip of both carriers, and the carriers stay aligned to the common chip counter.
+
+Each ring holds 256 chips of one carrier and antenna as one 48-bit word a chip
+(odd sample in bits 47:24, even sample in bits 23:0) at address ``n mod 256``.
+Let ``x[m]`` be the half-chip sample sequence of a ring, with ``x[2n]`` the even
+and ``x[2n+1]`` the odd sample of chip n. Samples of negative index read as
+zero, so the first chips after ``rst_core_n`` never depend on stale ring
+contents.
+
+Tap lines and windows
+~~~~~~~~~~~~~~~~~~~~~
+
+Each of the four rings feeds a tap line of ``TAPS`` samples. The path searcher
+sets a window ``W`` (0 to 224) for each ring through the register port. During
+the frame of chip n, tap j of the line holds
+
+.. math::
+
+   x[2(n - 1 - W) + 1 - j], \quad j = 0 \ldots TAPS-1
+
+Tap 0 is the odd sample of the newest chip in the line. The line shifts by one
+chip word at the end of each frame, loading the ring word of chip ``n - W``.
+
+A window change takes effect at a symbol boundary. The line is then reloaded
+from the new position during the idle cycles of three frames (7, 7 and 2
+words), so the length of a reload is fixed in chips and does not depend on clock
+phase. The three reload frames output zero on all four carrier-streams, and the
+symbol that contains them is not used for adaptation.
+
+Filter
+~~~~~~
+
+There are four carrier-streams, ``cs = 2c + s`` for carrier c and stream s. The
+second stream of each carrier is equalized from both antennas through the
+cross-antenna branch, like the first. For the frame of chip n
+
+.. math::
+
+   acc_{cs} = \sum_{a=0}^{1} \sum_{j=0}^{TAPS-1} w^{*}_{cs,a,j}\, x_{c,a}[\mathrm{tap}\ j]
+
+The weight is conjugated, ``conj(w) x = (wr xr + wi xi) + j(wr xi - wi xr)``,
+so that the NLMS update below converges. A product is 26 bits, the tile's sum of
+eight products 29 bits and the sum over the tiles 32 bits, all exact. Weights
+are held to the symmetric range -8191 to +8191, so the product of full-scale
+corners cannot wrap.
+
+The output chip is the sum scaled by ``s_out = 8 + OUT_SCALE`` with rounding
+half up and saturation to 10 bits for I and Q separately:
+
+.. math::
+
+   y = \mathrm{sat}_{[-512,511]}\left(\left\lfloor (acc + 2^{s_{out}-1}) / 2^{s_{out}} \right\rfloor\right)
+
+Each frame gives four chips in the order cs = 0, 1, 2, 3, tagged ``{c, s}``.
+
+Output FIFO
+~~~~~~~~~~~
+
+The output stage holds 16 chips. A frame's four chips are admitted only if four
+entries are free when its first chip arrives. Otherwise the whole frame is
+dropped, ``DROP_COUNT`` increments and ``OUT_DROP`` is set, so the four
+carrier-streams stay in step and the tag order at the port never changes.
+Despreading and adaptation use the computed chips whether or not they were
+dropped.
+
+Frame schedule
+--------------
+
+A frame computes one chip for each of the four carrier-streams in 40 clk_core
+cycles, numbered ``t = 0 .. 39``. A frame starts once both carriers have a new
+chip in their rings and the default weight set has been written.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cycles
+     - Filter array
+     - Weight banks
+     - Tap lines and correlators
+   * - 0 to 31
+     - cycle t serves cs = t/8, antenna (t/4) mod 2, tap 4k + t mod 4 in tile k
+     - array reads at macro edges 39 and 0 to 30
+     - lines held
+   * - 32
+     - idle
+     - NLMS and register access at edges 31 to 37 (38 and 39 when the frame is 40 long)
+     - correlators accumulate, first line shift
+   * - 33 to 38
+     - idle
+     - as above
+     - further shifts during a reload, correlator readout in the last frame of a symbol
+   * - 39
+     - idle, left out when a chip is waiting
+     - array read for the next frame's cycle 0
+     - none
+
+A weight bank slot is counted at the macro's clock edge, one cycle ahead of
+use. The weight for active cycle t is read at macro edge ``t - 1`` and held in
+the macro's pin register during cycle t. When a further chip is already waiting
+at cycle 37, the frame ends after cycle 38, so the sequencer catches up one
+cycle a chip. This absorbs a sample clock up to 2.5% fast. Every slot that the
+NLMS engine relies on (edges 31 to 37) exists in both frame lengths, so its work
+is counted in slots and not in frames. A backlog of two complete chips sets the
+sticky ``BACKLOG`` status bit. The array never stalls.
+
+Weight banks
+~~~~~~~~~~~~
+
+Four 64 x 64 macros hold the active and the next weight set. Bank b serves two
+tiles. Word ``set * 32 + t`` holds the two weights used in cycle t, one in each
+32-bit half as ``{4'b0, I[13:0], Q[13:0]}``. The low half feeds the western tile
+of the pair as the banks are placed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bank
+     - Low half (bits 31:0)
+     - High half (bits 63:32)
+     - Placement
+   * - 0
+     - tile 0
+     - tile 1
+     - upper spine, west, MX
+   * - 1
+     - tile 2
+     - tile 3
+     - upper spine, east, MX
+   * - 2
+     - tile 5
+     - tile 4
+     - lower spine, east, R0
+   * - 3
+     - tile 7
+     - tile 6
+     - lower spine, west, R0
+
+Weight ``(cs, a, j)`` lies in tile ``k = j / 4``, at ``t = 8 cs + 4 a + j mod 4``.
+Its indirect index is ``cs * 2 TAPS + a * TAPS + j``.
+
+Pilot code and correlators
+--------------------------
+
+Two 256 x 32 macros hold the primary pilot's scrambling code, one per carrier,
+16 chips a word. Bit 2i of a word is the I bit and bit 2i+1 the Q bit of chip i,
+and the pilot chip is ``p = (1 - 2 bI) + j (1 - 2 bQ)``. The code generator
+writes words through the ``pc_*`` port one slot ahead of use. A write always
+wins the macro. The reader prefetches two words, so a write burst of up to 512
+cycles never starves it. A write to a word that is held in the prefetch
+registers, or whose read is in flight, also replaces that data.
+
+The reader starts when ``PILOT_EN`` is set at the boundary of symbol
+``START_SYMBOL``, at code word ``START_WORD``. This ties the code to the chip
+count, which software can read. Symbols from the start are pilot symbols
+``k' = 0, 1, 2 ...``. For pilot chip index ``q = 256 k' + (n mod 256)`` the word
+is ``(START_WORD + q/16) mod 256`` and the chip in it is ``q mod 16``. Either
+reset and a write of 0 stop the reader and clear ``PILOT_EN``, and the symbol in
+progress is then not a pilot symbol. Software re-arms the reader with a new
+start, so a sample-side reset never leaves the code misaligned with the samples.
+
+Each correlator slice k sits beside tile k and reads the same line registers. At
+cycle 32 of each frame of a pilot symbol, all 128 correlators accumulate in one
+cycle
+
+.. math::
+
+   z_{c,a,j} \mathrel{+}= x_{c,a}[\mathrm{tap}\ j]\; p_c^{*}[n]
+
+with the first chip of a symbol loading instead of adding. A correlator is
+2 x 21 bits. In the last frame of a symbol each slice reads its 16 results out
+over its own lane into snapshot storage beside the NLMS engine, so the slices
+hold only their accumulators.
+
+Adaptation
+----------
+
+The reference of stream s in pilot symbol k' is ``d_s = REF (1 + j) a_s(k')``,
+with ``a_0 = +1`` always and ``a_1`` = +1, -1, -1, +1 for ``k' mod 4`` = 0, 1,
+2, 3, the pattern of the pilot on the second transmit antenna.
+
+After each whole pilot symbol, and unless the symbol contained a reload or
+adaptation is off, the NLMS engine computes the next weight set as follows. The
+settings used are those applied for that symbol.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Computation
+     - Width
+   * - Despread output
+     - ``Y_cs = sum of y_cs[n] conj(p_c[n])`` over the symbol's 256 output chips
+     - 19 bits signed
+   * - Error
+     - ``e_cs = d_s - Y_cs``
+     - 20 bits signed
+   * - Tap energy
+     - ``E_c = sum over a, j of zr^2 + zi^2``
+     - 48 bits unsigned
+   * - Normalization
+     - ``L`` = index of the leading one of ``E_c``, ``m`` = the 16 bits from it (``2^15 <= m < 2^16``)
+     - 6 and 16 bits
+   * - Reciprocal
+     - ``r_c = floor(2^31 / m)``
+     - 17 bits
+   * - Gain
+     - ``g = sat18(rshr(MU_cs r_c conj(e_cs), 24))`` per component
+     - 18 bits signed
+   * - Step
+     - ``dw = sat(rshr(g z_c,a,j, max(L - s_out, 0)), +/-16383)`` per component
+     - 15 bits signed
+   * - New weight
+     - ``w_next = sat(w_active + dw, +/-8191)`` per component
+     - 14 bits signed
+
+``rshr(v, s)`` is ``floor((v + 2^(s-1)) / 2^s)`` for s of 1 or more and v for
+s = 0. ``MU_cs`` is an 8-bit step size, so ``mu = MU/256``. The gain carries
+``2^(s_out-24-L)`` of the ``1/E`` scale, so that with exact arithmetic the
+despread output moves by ``mu e`` each symbol and ``Y - d`` shrinks by
+``1 - mu``. A carrier whose energy is zero keeps its weights.
+
+The sequence after the last chip of symbol k takes about 2 frames to load the
+snapshot and the despread outputs, about 4 frames of cycles for the energies,
+reciprocals and gains, and 128 reads and 128 writes per set across the four
+banks, which need 64 bank slots per bank, 10 frames at 7 slots. The new set
+becomes active for the frame of chip ``256(k+1) + 24``. This point is fixed, so
+the bit-exact model agrees with the hardware at every clock phase. The loop delay
+is 25 chips, within the 64-chip bound, and the pass has about 8 frames of
+margin. The despread output of the symbol that contains the swap mixes the two
+sets for its first 24 chips, in the model too. ``LAST_SWAP`` records the chip of
+each swap.
+
+After ``rst_core_n`` the engine writes the default set into both sets before the
+first frame: a unit weight (4096) on the centre tap (j = 16) of each stream's own
+antenna (a = s), and zero elsewhere. This takes 64 cycles.
+
+Indirect weight access
+~~~~~~~~~~~~~~~~~~~~~~
+
+``WADDR`` selects a weight by its index. Writing ``WDATA`` writes that weight
+into both sets, clamped to +/-8191. Reading ``WDATA`` returns the active set's
+weight. Both are held off, with the acknowledge waiting, while the default-set
+initialization runs and while a pass runs (from the end of its symbol to the
+swap), so an indirect access never meets the pass or the initialization on one
+word.
+
+Settings and symbol boundaries
+------------------------------
+
+``OUT_SCALE``, ``ADAPT_EN``, ``MU``, ``REF`` and the four windows are written
+into shadow registers and copied at one instant in the last frame of each
+symbol, so each symbol uses one set of settings. Before the first frame after
+``rst_core_n`` the copy is continuous and the settings apply at once. A window
+write between two copies starts a reload at the next boundary.
+
+Resets
+------
+
+Each domain has an active-low reset port. Each is asserted asynchronously and
+released by a two-stage reset synchronizer in its domain, which ``test_mode``
+bypasses. The sample FIFO is reset from both sides, so a reset of either domain
+empties it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Alone it resets
+     - What the other domains see
+     - Minimum low time
+   * - ``rst_core_n``
+     - all clk_core logic, the register file, the chip count and the active set;
+       the output FIFO empties; the default weight set is rewritten; ``PILOT_EN``
+       clears
+     - the FIFO write side is flushed and drops samples; a register request waits
+       and completes after the reset and the initialization
+     - 100 ns
+   * - ``rst_smp_n``
+     - the clk_smp side; the FIFO's core side, the half-chip pairing and any
+       partial chip; ``PILOT_EN`` clears and the reader stops
+     - weights, chip count and settings are kept, and the chip numbering
+       continues when samples return
+     - 100 ns
+   * - ``rst_cfg_n``
+     - the clk_cfg handshake and the read-data register
+     - a transfer in flight ends; a write that the core had already taken stays
+       done; the register file is kept
+     - 100 ns
+
+The minimum of 100 ns covers the two-stage release in the slowest clock
+(26.04 ns a cycle) with margin and the cross-domain flush of the FIFO, with all
+three clocks running. No port accepts a transfer while the logic behind it is in
+reset: samples are dropped, ``pc_strobe`` is ignored, ``cfg_ack`` stays low and
+``chip_valid`` is 0. The FIFO write side resumes at a carrier-0 entry, and the
+half-chip phase after a reset is that of the first accepted entry.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Macro
+     - Count
+     - Instances
+     - Size (um)
+     - Use
+   * - RM_IHPSG13_1P_256x48_c2_bm_bist
+     - 4
+     - ``u_ring_c{0,1}a{0,1}``
+     - 596.48 x 118.78
+     - sample rings
+   * - RM_IHPSG13_1P_64x64_c2_bm_bist
+     - 4
+     - ``u_wbank{0..3}``
+     - 784.48 x 64.36
+     - weight banks
+   * - RM_IHPSG13_1P_256x32_c2_bm_bist
+     - 2
+     - ``u_code_c{0,1}``
+     - 416.64 x 118.78
+     - pilot code
+
+The macros total 0.584 mm2, more than the 0.46 mm2 first estimate. Their
+clock-to-output at the slow corner is about 5.3 ns of the 6.51 ns period, so
+every read data bit is registered at the macro pin and nothing else is on that
+path. ``A_DLY`` is tied to 1 and the BIST inputs are tied off. ``test_mode``
+holds every macro's ``A_MEN`` low, so scan patterns never write a macro. The
+macros appear only inside the wrappers ``ceq_sram_256x48``, ``ceq_sram_64x64``
+and ``ceq_sram_256x32``.
+
+Floorplan
+---------
+
+The core is a rectangle near 1.6:1, sized at the first synthesis so that the
+standard cells and the macros fill 62% of it, with a 30 um margin to the die.
+With the plan's 2.1 mm2 of cells that is about 2.65 x 1.65 mm. Macros are
+placed in R0 or MX only, with the pin edge facing the logic that uses it.
+
+.. code-block:: text
+
+                    north: cfg_*, pc_*, clk_cfg, rst_cfg_n (from x = 2.19 mm)
+     +------------------------------------------------------------------+
+     | [ring c1a0][ring c1a1][code c0][code c1]             regs        |  R0, pins down
+     |    tile 0 -> tile 1 -> tile 2 -> tile 3    (slices 0-3)     out  |
+   w |       [ wbank 0 (MX) ][ wbank 1 (MX) ]                    stage| e
+     |       [ wbank 3 (R0) ][ wbank 2 (R0) ]                    NLMS |
+     |    tile 7 <- tile 6 <- tile 5 <- tile 4    (slices 7-4)          |
+     |  FIFO, ring control                                              |
+     | [ring c0a0][ring c0a1]                                           |  MX, pins up
+     +------------------------------------------------------------------+
+      west: smp_*, clk_smp     south: clk_core (centre), rst_core_n, scan
+
+Row N holds 2,146 um of macros and 40 um gaps from the west corner, so the 127
+north pins start 40 um east of code c1 at about 3.4 um pitch. The weight banks
+form a back-to-back spine across the middle (1,609 um long), so each of the 256
+read bits travels only to the tile row beside its bank. The tap lines run from
+the rings near tile 0 along the upper row and back along the lower row, and the
+partial sums run east in both rows to the output stage. Tiles and slices are
+about three quarters of the standard-cell area, so their regions are sized from
+the first synthesis's area per module, and tiles 0, 3, 4 and 7 extend past the
+ends of the spine. Gaps between macros in a row are at least 40 um and carry
+soft placement blockages.
+
+The power grid is Metal1 rails, Metal5 straps over the macros for their Metal4
+supply pins, TopMetal1 vertical and TopMetal2 horizontal straps over the whole
+core, with block pins on TopMetal2. Signals use Metal1 to Metal5. The static IR
+drop limit is 3% per rail.
+
+Clock structure and skew schedule
+---------------------------------
+
+clk_core enters at the centre of the south edge and drives a placed trunk. The
+register tree hangs below the trunk. The SRAM clock pins are taken off the trunk
+ahead of the register tree through a branch of their own, and the late loop
+groups get a delay buffer after their clock gates. The budget is set on the
+latest sink, because every sink must arrive by 3.0 ns at the slow corner.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Sinks
+     - Planned offset
+     - Mean insertion
+     - Spread
+     - Latest sink
+   * - base registers
+     - all unscheduled clk_core registers
+     - 0
+     - 2.45 ns
+     - 2.15 to 2.75 ns
+     - 2.75 ns
+   * - port registers
+     - base registers on port paths
+     - 0
+     - 2.60 ns
+     - 2.50 to 2.75 ns
+     - 2.75 ns
+   * - SRAM clock pins
+     - the 10 macros
+     - -0.70 ns
+     - 1.75 ns
+     - +/-0.10 ns
+     - 1.85 ns
+   * - correlator accumulators
+     - 128 x 42 registers behind the slices' accumulator clock gates
+     - +0.25 ns
+     - 2.70 ns
+     - +/-0.15 ns
+     - 2.85 ns
+   * - CMAC accumulators
+     - 8 x 2 x 32 registers behind the tiles' accumulator clock gates
+     - +0.25 ns
+     - 2.70 ns
+     - +/-0.15 ns
+     - 2.85 ns
+
+Offsets are measured from the mean of the base registers. A late group that
+misses its plan by the allowed 150 ps still ends at 3.0 ns. The early SRAM clock
+gives the read path about 1 ns of slack and eases the macros' input hold, at the
+cost of address and write setup, which keep about 4 ns for logic and wire. A
+late loop group gives its input path the offset and takes it from its output
+path, a short snapshot or chain path. Hold moves onto the paths into a late
+group and out of an early one, and in ``shift`` onto scan paths that cross a
+group boundary, so each chain enters and leaves each group once.
+
+clk_smp gets its own tree, padded at the root to a 2.7 ns mean with 0.6 ns skew.
+clk_cfg gets a plain tree. The achieved figures are measured on each routed
+layout at the slow corner and recorded in runs/.
+
+Test
+----
+
+Every register is replaced by a scan multiplexer flip-flop after the
+floorplan, and the chains are stitched by location after a first global
+placement. A chain holds one clock domain and at most about 1,300 registers,
+which gives 16 chains in clk_core and one each in clk_smp and clk_cfg on
+``scan_in[17:0]`` and ``scan_out[17:0]``. No chain ends on a synchronizer's
+first stage. Clock gates are ``sg13g2_slgcp_1`` behind ``ceq_clock_gate`` with
+``scan_en`` on the test enable. Every multi-cycle enable is a gate (tap lines,
+correlators, snapshot, CMAC accumulators, NLMS engine and register file), which
+is most of the register clock power.
+
+Power
+-----
+
+The plan estimate is about 100 mW at the typical corner. About 21 mW is in the
+macros (a 64 x 64 read is 39 pJ in the typical Liberty, and the banks read in 32
+of 40 cycles), about 25 mW in the clock tree, and the rest in the datapath and
+leakage. The grid and the IR margin are planned from this figure.
+
+Verification
+------------
+
+The bit-exact reference model (model/) is written from this specification. It
+consumes the same event list as the testbench and gives every expected output
+chip and every register read that timing does not decide. The top-level
+testbench is self-checking and written from this specification by someone other
+than the RTL's author. Its runs are listed in the interface specification's
+verification section and in tests/cases/.

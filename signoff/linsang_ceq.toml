@@ -1,0 +1,31 @@
+include = "signoff/linsang_ceq.limits.toml"
+design = "design.json"
+patience = 3
+
+[files]
+synth = "build/synth/linsang_ceq.v"
+def = "build/pnr/results/6_final.def"
+gds = "build/pnr/results/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x48_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_64x64_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan chains are stitched into the placed database; the RTL ties scan_out low"
