@@ -1,0 +1,21 @@
+module linsang_ceq (clk_core, scan_in, scan_out, scan_en, chip_valid, cfg_ack);
+  input clk_core;
+  input [0:0] scan_in;
+  output [0:0] scan_out;
+  input scan_en;
+  output chip_valid;
+  output cfg_ack;
+  RM_IHPSG13_1P_256x48_c2_bm_bist \u_ring_c1a0.u_sram.u_macro  ();
+  RM_IHPSG13_1P_256x48_c2_bm_bist \u_ring_c1a1.u_sram.u_macro  ();
+  RM_IHPSG13_1P_256x32_c2_bm_bist \u_code_buf.u_code_c0.u_macro  ();
+  RM_IHPSG13_1P_256x32_c2_bm_bist \u_code_buf.u_code_c1.u_macro  ();
+  RM_IHPSG13_1P_256x48_c2_bm_bist \u_ring_c0a0.u_sram.u_macro  ();
+  RM_IHPSG13_1P_256x48_c2_bm_bist \u_ring_c0a1.u_sram.u_macro  ();
+  RM_IHPSG13_1P_64x64_c2_bm_bist \u_wbank0.u_sram.u_macro  ();
+  RM_IHPSG13_1P_64x64_c2_bm_bist \u_wbank1.u_sram.u_macro  ();
+  RM_IHPSG13_1P_64x64_c2_bm_bist \u_wbank2.u_sram.u_macro  ();
+  RM_IHPSG13_1P_64x64_c2_bm_bist \u_wbank3.u_sram.u_macro  ();
+  sg13g2_dfrbpq_1 \u_regs.data_hold_reg  (.CLK(clk_core));
+  sg13g2_dfrbpq_1 \u_regs.addr_hold_reg  (.CLK(clk_core));
+  sg13g2_dfrbpq_1 \u_regs.write_hold_reg  (.CLK(clk_core));
+endmodule
