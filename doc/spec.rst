@@ -287,7 +287,7 @@ settings used are those applied for that symbol.
      - Width
    * - Despread output
      - ``Y_cs = sum of y_cs[n] conj(p_c[n])`` over the symbol's 256 output chips
-     - 19 bits signed
+     - 20 bits signed (256 x 1024 reaches 2^18)
    * - Error
      - ``e_cs = d_s - Y_cs``
      - 20 bits signed
@@ -319,11 +319,12 @@ despread output moves by ``mu e`` each symbol and ``Y - d`` shrinks by
 The sequence after the last chip of symbol k takes about 2 frames to load the
 snapshot and the despread outputs, about 4 frames of cycles for the energies,
 reciprocals and gains, and 128 reads and 128 writes per set across the four
-banks, which need 64 bank slots per bank, 10 frames at 7 slots. The new set
-becomes active for the frame of chip ``256(k+1) + 24``. This point is fixed, so
-the bit-exact model agrees with the hardware at every clock phase. The loop delay
-is 25 chips, within the 64-chip bound, and the pass has about 8 frames of
-margin. The despread output of the symbol that contains the swap mixes the two
+banks, which need 64 bank slots per bank, about 9 frames at 7 slots. With
+39-cycle frames throughout, the pass is done in frame 12 after the symbol. The
+new set becomes active for the frame of chip ``256(k+1) + 24``, so the pass has
+about 11 frames of margin. This point is fixed, so the bit-exact model agrees
+with the hardware at every clock phase. The loop delay is 25 chips, within the
+64-chip bound. The despread output of the symbol that contains the swap mixes the two
 sets for its first 24 chips, in the model too. ``LAST_SWAP`` records the chip of
 each swap.
 
