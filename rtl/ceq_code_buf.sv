@@ -183,6 +183,7 @@ module ceq_code_buf
 
     ceq_clock_gate u_pin_gate (
       .clk         (clk),
+      .reset_n     (rst_n),
       .enable      (flight_valid),
       .test_enable (scan_en),
       .gclk        (pin_clk)
@@ -238,6 +239,7 @@ module ceq_code_buf
 
     ceq_clock_gate u_current_gate (
       .clk         (clk),
+      .reset_n     (rst_n),
       .enable      (current_enable),
       .test_enable (scan_en),
       .gclk        (current_clk)
@@ -245,6 +247,7 @@ module ceq_code_buf
 
     ceq_clock_gate u_next_gate (
       .clk         (clk),
+      .reset_n     (rst_n),
       .enable      (next_enable),
       .test_enable (scan_en),
       .gclk        (next_clk)

@@ -172,6 +172,7 @@ module ceq_frame_ctrl
 
   ceq_clock_gate u_frame_gate (
     .clk         (clk),
+    .reset_n     (rst_n),
     .enable      (pre_start),
     .test_enable (scan_en),
     .gclk        (frame_clk)
@@ -218,6 +219,7 @@ module ceq_frame_ctrl
 
   ceq_clock_gate u_swap_gate (
     .clk         (clk),
+    .reset_n     (rst_n),
     .enable      (pre_start & swap_frame),
     .test_enable (scan_en),
     .gclk        (swap_clk)

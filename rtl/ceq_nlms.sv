@@ -176,6 +176,7 @@ module ceq_nlms (
   // symbol settings, taken at the end of every symbol
   ceq_clock_gate u_setting_gate (
     .clk         (clk),
+    .reset_n     (rst_n),
     .enable      (sym_end),
     .test_enable (scan_en),
     .gclk        (setting_clk)
@@ -202,6 +203,7 @@ module ceq_nlms (
 
   ceq_clock_gate u_error_gate (
     .clk         (clk),
+    .reset_n     (rst_n),
     .enable      (despread_valid & despread_pilot),
     .test_enable (scan_en),
     .gclk        (error_clk)
@@ -395,6 +397,7 @@ module ceq_nlms (
   // tap energy
   ceq_clock_gate u_energy_gate (
     .clk         (clk),
+    .reset_n     (rst_n),
     .enable      (product_valid & (product_kind == KIND_ENERGY)),
     .test_enable (scan_en),
     .gclk        (energy_clk)
@@ -515,6 +518,7 @@ module ceq_nlms (
 
     ceq_clock_gate u_gain_gate (
       .clk         (clk),
+      .reset_n     (rst_n),
       .enable      (gain_load[cs]),
       .test_enable (scan_en),
       .gclk        (gain_clk)

@@ -56,6 +56,7 @@ module ceq_nlms_cmul #(
   // operand registers
   ceq_clock_gate u_operand_gate (
     .clk         (clk),
+    .reset_n     (rst_n),
     .enable      (in_valid),
     .test_enable (scan_en),
     .gclk        (operand_clk)
@@ -90,6 +91,7 @@ module ceq_nlms_cmul #(
   // partial products, the first operand split at bit 11
   ceq_clock_gate u_partial_gate (
     .clk         (clk),
+    .reset_n     (rst_n),
     .enable      (operand_valid),
     .test_enable (scan_en),
     .gclk        (partial_clk)
@@ -129,6 +131,7 @@ module ceq_nlms_cmul #(
 
   ceq_clock_gate u_product_gate (
     .clk         (clk),
+    .reset_n     (rst_n),
     .enable      (partial_valid),
     .test_enable (scan_en),
     .gclk        (product_clk)

@@ -327,6 +327,7 @@ module ceq_nlms_port #(
 
     ceq_clock_gate u_entry_gate (
       .clk         (clk),
+      .reset_n     (rst_n),
       .enable      (entry_enable[k]),
       .test_enable (scan_en),
       .gclk        (entry_clk)

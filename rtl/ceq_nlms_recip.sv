@@ -33,6 +33,7 @@ module ceq_nlms_recip (
   // leading-one normalization, eight places or one place a cycle
   ceq_clock_gate u_work_gate (
     .clk         (clk),
+    .reset_n     (rst_n),
     .enable      (start | (state == NORMALIZE)),
     .test_enable (scan_en),
     .gclk        (work_clk)

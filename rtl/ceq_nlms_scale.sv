@@ -55,6 +55,7 @@ module ceq_nlms_scale #(
 
   ceq_clock_gate u_stage_gate (
     .clk         (clk),
+    .reset_n     (rst_n),
     .enable      (in_valid),
     .test_enable (scan_en),
     .gclk        (stage_clk)

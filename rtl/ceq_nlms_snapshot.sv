@@ -19,6 +19,7 @@ module ceq_nlms_snapshot (
 
     ceq_clock_gate u_lane_gate (
       .clk         (clk),
+      .reset_n     (rst_n),
       .enable      (load | rotate),
       .test_enable (scan_en),
       .gclk        (lane_clk)

@@ -91,6 +91,7 @@ module ceq_out_stage (
 
   ceq_clock_gate u_stage_gate (
     .clk         (clk),
+    .reset_n     (rst_n),
     .enable      (sum_valid),
     .test_enable (scan_en),
     .gclk        (stage_clk)
@@ -148,6 +149,7 @@ module ceq_out_stage (
 
     ceq_clock_gate u_entry_gate (
       .clk         (clk),
+      .reset_n     (rst_n),
       .enable      (fifo_write & (write_ptr == 4'(e))),
       .test_enable (scan_en),
       .gclk        (entry_clk)
@@ -229,6 +231,7 @@ module ceq_out_stage (
 
     ceq_clock_gate u_acc_gate (
       .clk         (clk),
+      .reset_n     (rst_n),
       .enable      (scaled_valid & (scaled_cs == 2'(cs))),
       .test_enable (scan_en),
       .gclk        (acc_clk)

@@ -27,6 +27,7 @@ module ceq_ring
 
   ceq_clock_gate u_even_gate (
     .clk         (clk),
+    .reset_n     (rst_n),
     .enable      (load_even),
     .test_enable (scan_en),
     .gclk        (even_clk)
@@ -46,6 +47,7 @@ module ceq_ring
 
   ceq_clock_gate u_buffer_gate (
     .clk         (clk),
+    .reset_n     (rst_n),
     .enable      (load_odd),
     .test_enable (scan_en),
     .gclk        (buffer_clk)
@@ -125,6 +127,7 @@ module ceq_ring
 
   ceq_clock_gate u_pin_gate (
     .clk         (clk),
+    .reset_n     (rst_n),
     .enable      (pin_enable),
     .test_enable (scan_en),
     .gclk        (pin_clk)

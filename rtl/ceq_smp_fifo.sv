@@ -99,6 +99,7 @@ module ceq_smp_fifo
 
     ceq_clock_gate u_gate (
       .clk         (clk_smp),
+      .reset_n     (rst_smp_flush_n),
       .enable      (entry_enable),
       .test_enable (scan_en),
       .gclk        (entry_clk)
@@ -173,6 +174,7 @@ module ceq_smp_fifo
 
   ceq_clock_gate u_entry_gate (
     .clk         (clk_core),
+    .reset_n     (rst_core_flush_n),
     .enable      (deliver),
     .test_enable (scan_en),
     .gclk        (entry_clk)
