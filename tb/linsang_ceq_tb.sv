@@ -1,0 +1,912 @@
+`timescale 1ns/1ps
+
+module linsang_ceq_tb;
+
+  localparam int STIM_DEPTH = 1 << 18;
+  localparam int EXPECT_DEPTH = 1 << 18;
+  localparam real DRIVE_NS = 1.0;
+  localparam real POWER_ON_RESET_NS = 100.0;
+  localparam real RESET_FALL_NS = 0.1;
+  localparam real FIRST_EDGE_NS = 0.5;
+  localparam int RELEASE_HOLDOFF = 8;
+  localparam int SETTLE_EDGES = 8;
+  localparam int CORE_RELEASE_EDGES = 3;
+  localparam int ACK_LIMIT = 1000;
+  localparam int QUIET_CYCLES = 400;
+  localparam longint DROP_WINDOW = 2048;
+  localparam int LOST_LIMIT = 48;
+  localparam int FAILURE_LIMIT = 50;
+
+  // ports
+  logic        clk_core = 1'b0;
+  logic        clk_smp = 1'b0;
+  logic        clk_cfg = 1'b0;
+  logic        rst_core_n = 1'b1;
+  logic        rst_smp_n = 1'b1;
+  logic        rst_cfg_n = 1'b1;
+  logic [23:0] smp_ant0 = '0;
+  logic [23:0] smp_ant1 = '0;
+  logic        smp_carrier = 1'b0;
+  logic        smp_valid = 1'b0;
+  logic [9:0]  chip_i;
+  logic [9:0]  chip_q;
+  logic [1:0]  chip_tag;
+  logic        chip_valid;
+  logic        chip_ready = 1'b1;
+  logic [31:0] pc_data = '0;
+  logic [8:0]  pc_addr = '0;
+  logic        pc_strobe = 1'b0;
+  logic [15:0] cfg_addr = '0;
+  logic [31:0] cfg_wdata = '0;
+  logic        cfg_write = 1'b0;
+  logic        cfg_req = 1'b0;
+  logic [31:0] cfg_rdata;
+  logic        cfg_ack;
+  logic        scan_en = 1'b0;
+  logic        test_mode = 1'b0;
+  logic [17:0] scan_in = '0;
+  logic [17:0] scan_out;
+
+  linsang_ceq dut (
+    .clk_core    (clk_core),
+    .rst_core_n  (rst_core_n),
+    .clk_smp     (clk_smp),
+    .rst_smp_n   (rst_smp_n),
+    .clk_cfg     (clk_cfg),
+    .rst_cfg_n   (rst_cfg_n),
+    .smp_ant0    (smp_ant0),
+    .smp_ant1    (smp_ant1),
+    .smp_carrier (smp_carrier),
+    .smp_valid   (smp_valid),
+    .chip_i      (chip_i),
+    .chip_q      (chip_q),
+    .chip_tag    (chip_tag),
+    .chip_valid  (chip_valid),
+    .chip_ready  (chip_ready),
+    .pc_data     (pc_data),
+    .pc_addr     (pc_addr),
+    .pc_strobe   (pc_strobe),
+    .cfg_addr    (cfg_addr),
+    .cfg_wdata   (cfg_wdata),
+    .cfg_write   (cfg_write),
+    .cfg_req     (cfg_req),
+    .cfg_rdata   (cfg_rdata),
+    .cfg_ack     (cfg_ack),
+    .scan_en     (scan_en),
+    .test_mode   (test_mode),
+    .scan_in     (scan_in),
+    .scan_out    (scan_out)
+  );
+
+  // protocol checks
+  logic armed = 1'b0;
+  logic finishing = 1'b0;
+  logic finished = 1'b0;
+  int   protocol_failures;
+
+  ceq_tb_protocol protocol (
+    .clk_core   (clk_core),
+    .rst_core_n (rst_core_n),
+    .clk_cfg    (clk_cfg),
+    .rst_cfg_n  (rst_cfg_n),
+    .armed      (armed),
+    .finished   (finished),
+    .chip_i     (chip_i),
+    .chip_q     (chip_q),
+    .chip_tag   (chip_tag),
+    .chip_valid (chip_valid),
+    .chip_ready (chip_ready),
+    .cfg_write  (cfg_write),
+    .cfg_req    (cfg_req),
+    .cfg_ack    (cfg_ack),
+    .cfg_rdata  (cfg_rdata),
+    .failures   (protocol_failures)
+  );
+
+  // case files
+  logic [127:0] stim [0:STIM_DEPTH-1];
+  logic [31:0]  expect_words [0:EXPECT_DEPTH-1];
+  string case_name = "";
+  int    stim_length = 0;
+  int    epoch_begin [$];
+  int    epoch_end [$];
+
+  // clocks
+  real core_period = 6.5104;
+  real smp_period = 16.276;
+  real cfg_period = 26.0417;
+  real core_phase = 0.0;
+  real smp_phase = 0.0;
+  real cfg_phase = 0.0;
+  real watchdog_ns = 0.0;
+  real power_on_ns = 0.0;
+
+  // run state
+  int     failures = 0;
+  string  first_failure = "";
+  longint core_cycles = 0;
+  longint smp_edges = 0;
+  longint last_ready_low = -(1 << 30);
+  longint holdoff_until = 0;
+  longint core_release = 0;
+  logic   aligned = 1'b0;
+  logic   need_barrier = 1'b1;
+  int     pace = 4;
+  int     stim_index = 0;
+
+  // register and code queues
+  int     reg_queue [$];
+  logic   reg_busy = 1'b0;
+  logic   cfg_abort = 1'b0;
+  int     code_queue [$];
+  longint code_target [$];
+  int     reads_checked = 0;
+  int     writes_done = 0;
+  int     transfers_aborted = 0;
+  int     cfg_resets = 0;
+
+  // chip checker
+  int          epoch = 0;
+  int          expect_index = 0;
+  int          good_entries = 0;
+  int          entry_slot = 0;
+  longint      chip_done_edge = 0;
+  int          frame_fill = 0;
+  logic [21:0] frame_words [4];
+  longint      accepted_chips = 0;
+  int          matched_frames = 0;
+  int          drops = 0;
+  int          epoch_drops = 0;
+  int          clear_base = 0;
+  logic        clear_exact = 1'b1;
+  int          pending_value [$];
+  int          pending_low [$];
+  int          pending_limit [$];
+  int          pending_word [$];
+  int          lost_at_reset = 0;
+
+  // ready pattern
+  longint ready_low = 0;
+  longint ready_high = 0;
+  longint ready_count = 0;
+
+  // figures
+  logic   window_open = 1'b0;
+  longint window_start_cycle = 0;
+  longint window_start_chips = 0;
+  longint window_cycles = 0;
+  longint window_chips = 0;
+  int     latency_max = 0;
+
+  task automatic fail(input string text);
+    failures++;
+    if (first_failure == "")
+      first_failure = text;
+    if (failures <= 30 && !finished)
+      $display("BENCH ERROR case %s at %0t: %s", case_name, $realtime, text);
+    if (failures >= FAILURE_LIMIT && !finishing)
+      finish_run();
+  endtask
+
+  task automatic note(input string text);
+    if (!finished)
+      $display("BENCH NOTE case %s at %0t: %s", case_name, $realtime, text);
+  endtask
+
+  task automatic finish_run();
+    int total;
+    if (finishing) begin
+      forever #1000.0;
+    end
+    finishing = 1'b1;
+    resolve_drop_reads(1'b1);
+
+    if (window_cycles > 0)
+      $display("FIGURE chips_per_kcycle %.2f", 1000.0 * window_chips / window_cycles);
+    else if (case_name == "workload" && stim_length > 0)
+      fail("no figure window closed, chips_per_kcycle not measured");
+    if (latency_max > 0)
+      $display("FIGURE weight_latency_chips %0d", latency_max);
+    else if (case_name == "workload" && stim_length > 0)
+      fail("no LAST_SWAP read showed a weight swap, weight_latency_chips not measured");
+    finished = 1'b1;
+
+    $display("BENCH SUMMARY case %s: %0d chips accepted, %0d frames matched, %0d frames dropped, %0d chips lost at core resets, %0d register reads checked, %0d writes, %0d transfers ended by rst_cfg_n",
+             case_name, accepted_chips, matched_frames, drops, lost_at_reset, reads_checked, writes_done, transfers_aborted);
+    total = failures + protocol_failures;
+    if (total == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      if (first_failure == "")
+        first_failure = "protocol assertion, see the first BENCH ERROR line";
+      $display("case %s failed with %0d errors (%0d protocol), first: %s", case_name, total, protocol_failures, first_failure);
+      $display("BENCH FAIL");
+    end
+    $finish;
+    forever #1000.0;
+  endtask
+
+  function automatic string chip_text(input logic [21:0] word);
+    return $sformatf("tag %0d i %0d q %0d", word[21:20], $signed(word[19:10]), $signed(word[9:0]));
+  endfunction
+
+  function automatic logic [21:0] expect_chip(input int index);
+    logic [31:0] word;
+    word = expect_words[index];
+    return {word[25:24], word[19:10], word[9:0]};
+  endfunction
+
+  // case loading
+  task automatic load_case();
+    string path;
+    logic [3:0] kind;
+    int i;
+
+    foreach (stim[k])
+      stim[k] = '0;
+    foreach (expect_words[k])
+      expect_words[k] = '0;
+    path = {"tests/cases/", case_name, "/stim.hex"};
+    $readmemh(path, stim);
+    path = {"tests/cases/", case_name, "/expect.hex"};
+    $readmemh(path, expect_words);
+
+    if (stim[0] == '0) begin
+      fail($sformatf("tests/cases/%s/stim.hex is missing or empty", case_name));
+      finish_run();
+    end
+    if (expect_words[0] == '0) begin
+      fail($sformatf("tests/cases/%s/expect.hex is missing or empty", case_name));
+      finish_run();
+    end
+
+    stim_length = -1;
+    for (i = 0; i < STIM_DEPTH; i++) begin
+      kind = stim[i][127:124];
+      if (kind == 4'd15) begin
+        stim_length = i + 1;
+        break;
+      end
+      if (!(kind inside {[4'd1:4'd10]})) begin
+        fail($sformatf("stimulus word %0d of tests/cases/%s/stim.hex is not an event (%h)", i, case_name, stim[i]));
+        finish_run();
+      end
+    end
+    if (stim_length < 0) begin
+      fail($sformatf("tests/cases/%s/stim.hex has no end event", case_name));
+      finish_run();
+    end
+
+    epoch_begin.push_back(0);
+    for (i = 0; i < EXPECT_DEPTH; i++) begin
+      kind = expect_words[i][31:28];
+      if (kind == 4'd1)
+        continue;
+      if (kind == 4'd5) begin
+        epoch_end.push_back(i);
+        epoch_begin.push_back(i + 1);
+        continue;
+      end
+      if (kind == 4'd15) begin
+        epoch_end.push_back(i);
+        break;
+      end
+      fail($sformatf("expected word %0d of tests/cases/%s/expect.hex is not a chip, marker or end (%h)", i, case_name, expect_words[i]));
+      finish_run();
+    end
+    if (epoch_end.size() != epoch_begin.size()) begin
+      fail($sformatf("tests/cases/%s/expect.hex has no end word", case_name));
+      finish_run();
+    end
+    for (i = 0; i < epoch_end.size(); i++) begin
+      if ((epoch_end[i] - epoch_begin[i]) % 4 != 0) begin
+        fail($sformatf("expect.hex interval %0d holds %0d chips, not whole frames", i, epoch_end[i] - epoch_begin[i]));
+        finish_run();
+      end
+    end
+  endtask
+
+  // watchdog from the case length
+  task automatic plan_watchdog();
+    real estimate;
+    int step;
+    logic [127:0] word;
+    estimate = POWER_ON_RESET_NS + RELEASE_HOLDOFF * smp_period;
+    step = 4;
+    for (int i = 0; i < stim_length; i++) begin
+      word = stim[i];
+      case (word[127:124])
+        4'd1: estimate += step * smp_period;
+        4'd2, 4'd3: estimate += 300.0;
+        4'd5: estimate += word[95:64] + RELEASE_HOLDOFF * smp_period + 1000.0;
+        4'd6: step = word[123:96];
+        4'd7: estimate += word[123:96] * smp_period;
+        4'd8, 4'd15: estimate += 5000.0 + QUIET_CYCLES * core_period;
+        default: ;
+      endcase
+    end
+    watchdog_ns = 1.5 * estimate + 20000.0;
+  endtask
+
+  // clock generators on absolute edge times
+  task automatic run_clocks();
+    fork
+      begin
+        longint k = 0;
+        #(core_phase);
+        forever begin
+          clk_core = ~clk_core;
+          k++;
+          #(core_phase + k * core_period / 2.0 - $realtime);
+        end
+      end
+      begin
+        longint k = 0;
+        #(smp_phase);
+        forever begin
+          clk_smp = ~clk_smp;
+          k++;
+          #(smp_phase + k * smp_period / 2.0 - $realtime);
+        end
+      end
+      begin
+        longint k = 0;
+        #(cfg_phase);
+        forever begin
+          clk_cfg = ~clk_cfg;
+          k++;
+          #(cfg_phase + k * cfg_period / 2.0 - $realtime);
+        end
+      end
+    join_none
+  endtask
+
+  always @(posedge clk_smp)
+    smp_edges++;
+
+  // output monitor
+  always @(posedge clk_core) begin
+    core_cycles++;
+    if (!chip_ready)
+      last_ready_low = core_cycles;
+    if (armed && rst_core_n && chip_valid && chip_ready)
+      take_chip({chip_tag, chip_i, chip_q});
+  end
+
+  function automatic logic drops_allowed();
+    return core_cycles - last_ready_low < DROP_WINDOW;
+  endfunction
+
+  function automatic logic frame_matches(input int index);
+    for (int c = 0; c < 4; c++) begin
+      if (expect_chip(index + c) != frame_words[c])
+        return 1'b0;
+    end
+    return 1'b1;
+  endfunction
+
+  task automatic take_chip(input logic [21:0] word);
+    accepted_chips++;
+    frame_words[frame_fill] = word;
+    frame_fill++;
+    if (frame_fill == 4) begin
+      frame_fill = 0;
+      check_frame();
+    end
+  endtask
+
+  task automatic check_frame();
+    int limit;
+    int frame;
+    limit = epoch_end[epoch];
+    frame = (expect_index - epoch_begin[epoch]) / 4;
+    if (expect_index + 4 > limit) begin
+      fail($sformatf("frame received after the last expected frame %0d of reset interval %0d: %s, %s, %s, %s",
+                     frame - 1, epoch, chip_text(frame_words[0]), chip_text(frame_words[1]),
+                     chip_text(frame_words[2]), chip_text(frame_words[3])));
+      return;
+    end
+    if (frame_matches(expect_index)) begin
+      expect_index += 4;
+      matched_frames++;
+      resolve_drop_reads(1'b0);
+      return;
+    end
+
+    // whole-frame drops only follow back-pressure
+    if (drops_allowed()) begin
+      for (int p = expect_index + 4; p + 4 <= limit; p += 4) begin
+        if (frame_matches(p)) begin
+          drops += (p - expect_index) / 4;
+          epoch_drops += (p - expect_index) / 4;
+          expect_index = p + 4;
+          matched_frames++;
+          resolve_drop_reads(1'b0);
+          return;
+        end
+      end
+    end
+
+    for (int c = 0; c < 4; c++) begin
+      if (expect_chip(expect_index + c) != frame_words[c])
+        fail($sformatf("frame %0d (reset interval %0d) cs %0d: expected %s, got %s",
+                       frame, epoch, c, chip_text(expect_chip(expect_index + c)), chip_text(frame_words[c])));
+    end
+    expect_index += 4;
+  endtask
+
+  // core reset: resynchronize at the next marker
+  task automatic core_reset_resync();
+    int lost;
+    for (int c = 0; c < frame_fill; c++) begin
+      if (expect_index + c >= epoch_end[epoch])
+        fail($sformatf("chip received after the last expected frame of reset interval %0d: %s", epoch, chip_text(frame_words[c])));
+      else if (expect_chip(expect_index + c) != frame_words[c])
+        fail($sformatf("frame %0d cs %0d before core reset: expected %s, got %s",
+                       (expect_index - epoch_begin[epoch]) / 4, c, chip_text(expect_chip(expect_index + c)), chip_text(frame_words[c])));
+    end
+    if (expect_index + frame_fill <= epoch_end[epoch])
+      expect_index += frame_fill;
+    frame_fill = 0;
+    lost = epoch_end[epoch] - expect_index;
+    if (epoch + 1 >= epoch_begin.size()) begin
+      fail("core reset applied but expect.hex has no reset marker left");
+      return;
+    end
+    if (lost > LOST_LIMIT && !drops_allowed())
+      fail($sformatf("%0d expected chips still missing when rst_core_n fell, at most %0d can be in flight", lost, LOST_LIMIT));
+    if (lost > 0)
+      note($sformatf("core reset: %0d expected chips of reset interval %0d not received (in flight)", lost, epoch));
+    lost_at_reset += lost;
+    resolve_drop_reads(1'b1);
+    epoch++;
+    expect_index = epoch_begin[epoch];
+    good_entries = 0;
+    epoch_drops = 0;
+    clear_base = 0;
+    clear_exact = 1'b1;
+  endtask
+
+  // DROP_COUNT against the frames seen missing: a read counts the drops of every frame before it,
+  // which the output shows only once the frames started before the read have come out
+  function automatic int saturate_count(input int count);
+    return count > 65535 ? 65535 : count;
+  endfunction
+
+  task automatic resolve_drop_reads(input logic force_all);
+    int high;
+    while (pending_value.size() > 0 && (force_all || expect_index >= pending_limit[0])) begin
+      high = epoch_drops - clear_base;
+      if (expect_index < pending_limit[0])
+        high += (pending_limit[0] - expect_index) / 4;
+      if (pending_value[0] < saturate_count(pending_low[0]) || pending_value[0] > saturate_count(high))
+        fail($sformatf("DROP_COUNT read (stimulus word %0d) gave %0d, the output stream shows %0d to %0d dropped frames",
+                       pending_word[0], pending_value[0], pending_low[0], high));
+      pending_value.delete(0);
+      pending_low.delete(0);
+      pending_limit.delete(0);
+      pending_word.delete(0);
+    end
+  endtask
+
+  // drain and final check
+  task automatic drain(input logic final_drain);
+    int implied;
+    int target;
+    int quiet;
+    int missing;
+
+    while (reg_queue.size() != 0 || reg_busy || code_queue.size() != 0 || pc_strobe)
+      @(posedge clk_core);
+
+    implied = epoch_begin[epoch] + 4 * (good_entries / 4);
+    target = implied;
+    if (implied > epoch_end[epoch]) begin
+      fail($sformatf("stimulus gives %0d chips in reset interval %0d, expect.hex lists %0d",
+                     good_entries / 4, epoch, (epoch_end[epoch] - epoch_begin[epoch]) / 4));
+      target = epoch_end[epoch];
+    end
+    if (final_drain) begin
+      if (epoch != epoch_begin.size() - 1)
+        fail($sformatf("expect.hex holds %0d reset intervals, the stimulus reached %0d", epoch_begin.size(), epoch + 1));
+      if (implied < epoch_end[epoch])
+        fail($sformatf("expect.hex lists %0d chips in reset interval %0d, the stimulus gives %0d",
+                       (epoch_end[epoch] - epoch_begin[epoch]) / 4, epoch, good_entries / 4));
+      target = epoch_end[epoch];
+    end
+
+    quiet = 0;
+    while (expect_index < target && quiet < QUIET_CYCLES) begin
+      @(posedge clk_core);
+      if (chip_valid)
+        quiet = 0;
+      else
+        quiet++;
+    end
+
+    if (expect_index < target) begin
+      missing = target - expect_index;
+      if (frame_fill == 0 && drops_allowed()) begin
+        drops += missing / 4;
+        epoch_drops += missing / 4;
+        note($sformatf("%0d frames dropped at the end of the output stream", missing / 4));
+      end else begin
+        fail($sformatf("%0d expected chips of reset interval %0d not received (%0d of a frame pending), next expected frame %0d: %s",
+                       missing, epoch, frame_fill, (expect_index - epoch_begin[epoch]) / 4, chip_text(expect_chip(expect_index))));
+        frame_fill = 0;
+      end
+      expect_index = target;
+    end
+    resolve_drop_reads(1'b0);
+  endtask
+
+  // register master on clk_cfg
+  always @(negedge rst_cfg_n) begin
+    if (cfg_req)
+      cfg_abort = 1'b1;
+    cfg_req = 1'b0;
+  end
+
+  task automatic register_access(input int index);
+    logic [127:0] word;
+    logic         write;
+    logic [15:0]  addr;
+    logic [31:0]  data;
+    logic [31:0]  mask;
+    logic [31:0]  rdata;
+    logic         started;
+    int           cycles;
+    string        access;
+
+    word = stim[index];
+    write = (word[127:124] == 4'd2);
+    addr = word[111:96];
+    data = word[95:64];
+    mask = word[63:32];
+    if (write)
+      access = "write";
+    else
+      access = "read";
+
+    // issue once the register port is out of reset
+    started = 1'b0;
+    while (!started) begin
+      if (!rst_cfg_n)
+        @(posedge rst_cfg_n);
+      @(posedge clk_cfg);
+      #(DRIVE_NS);
+      cfg_addr = addr;
+      cfg_wdata = write ? data : 32'd0;
+      cfg_write = write;
+      #(cfg_period / 2.0 - DRIVE_NS);
+      if (rst_cfg_n) begin
+        cfg_abort = 1'b0;
+        cfg_req = 1'b1;
+        started = 1'b1;
+      end
+    end
+
+    cycles = 0;
+    forever begin
+      @(posedge clk_cfg);
+      if (cfg_abort || !rst_cfg_n)
+        break;
+      if (cfg_ack)
+        break;
+      cycles++;
+      if (cycles >= ACK_LIMIT) begin
+        fail($sformatf("no cfg_ack within %0d clk_cfg cycles for %s of address 0x%02h (stimulus word %0d)",
+                       ACK_LIMIT, access, addr, index));
+        finish_run();
+      end
+    end
+    if (cfg_abort || !rst_cfg_n) begin
+      transfers_aborted++;
+      note($sformatf("%s of address 0x%02h ended by rst_cfg_n", access, addr));
+      cfg_abort = 1'b0;
+      return;
+    end
+    rdata = cfg_rdata;
+
+    #(DRIVE_NS);
+    cfg_req = 1'b0;
+    cycles = 0;
+    forever begin
+      @(posedge clk_cfg);
+      if (!rst_cfg_n || !cfg_ack)
+        break;
+      cycles++;
+      if (cycles >= ACK_LIMIT) begin
+        fail($sformatf("cfg_ack stayed high for %0d clk_cfg cycles after cfg_req fell (address 0x%02h)", ACK_LIMIT, addr));
+        finish_run();
+      end
+    end
+
+    if (write) begin
+      writes_done++;
+      if (addr == 16'h0003) begin
+        resolve_drop_reads(1'b1);
+        clear_base = epoch_drops;
+        clear_exact = !drops_allowed();
+      end
+      return;
+    end
+
+    reads_checked++;
+    if (((rdata ^ data) & mask) != 32'd0)
+      fail($sformatf("read of address 0x%02h (stimulus word %0d): expected 0x%08h under mask 0x%08h, got 0x%08h",
+                     addr, index, data, mask, rdata));
+    if (addr == 16'h0003) begin
+      if (clear_exact) begin
+        pending_value.push_back(int'(rdata[15:0]));
+        pending_low.push_back(epoch_drops - clear_base);
+        pending_limit.push_back(epoch_begin[epoch] + 4 * (good_entries / 4));
+        pending_word.push_back(index);
+        resolve_drop_reads(1'b0);
+      end else begin
+        note("DROP_COUNT not compared, it was cleared while frames could be dropped");
+      end
+    end
+    if (addr == 16'h000C && rdata[23:0] != 24'd0) begin
+      if (rdata[7:0] + 1 > latency_max)
+        latency_max = rdata[7:0] + 1;
+    end
+  endtask
+
+  task automatic register_thread();
+    forever begin
+      while (reg_queue.size() == 0)
+        @(posedge clk_cfg);
+      reg_busy = 1'b1;
+      register_access(reg_queue[0]);
+      reg_queue.delete(0);
+      reg_busy = 1'b0;
+    end
+  endtask
+
+  // pilot code writer on clk_core
+  // writes wait out rst_core_n and its two-edge release, during which the port ignores pc_strobe
+  task automatic code_thread();
+    int pick;
+    logic [127:0] word;
+    forever begin
+      @(posedge clk_core);
+      #(DRIVE_NS);
+      pc_strobe = 1'b0;
+      if (!rst_core_n || core_cycles < core_release + CORE_RELEASE_EDGES)
+        continue;
+      pick = -1;
+      for (int i = 0; i < code_target.size(); i++) begin
+        if (code_target[i] <= core_cycles && (pick < 0 || code_target[i] < code_target[pick]))
+          pick = i;
+      end
+      if (pick >= 0) begin
+        word = stim[code_queue[pick]];
+        pc_addr = word[104:96];
+        pc_data = word[95:64];
+        pc_strobe = 1'b1;
+        code_queue.delete(pick);
+        code_target.delete(pick);
+      end
+    end
+  endtask
+
+  // chip_ready pattern
+  task automatic ready_thread();
+    forever begin
+      @(posedge clk_core);
+      #(DRIVE_NS);
+      if (ready_low == 0) begin
+        chip_ready = 1'b1;
+      end else begin
+        chip_ready = (ready_count % (ready_low + ready_high)) >= ready_low;
+        ready_count++;
+      end
+    end
+  endtask
+
+  // sample port steps
+  task automatic smp_step();
+    @(posedge clk_smp);
+    #(DRIVE_NS);
+    smp_valid = 1'b0;
+    aligned = 1'b1;
+  endtask
+
+  task automatic barrier();
+    while (reg_queue.size() != 0 || reg_busy || code_queue.size() != 0 || pc_strobe)
+      smp_step();
+  endtask
+
+  task automatic apply_reset(input logic core, input logic smp, input logic cfg, input real low_ns);
+    if (low_ns < 100.0)
+      fail($sformatf("reset event with %0.1f ns low time, below the 100 ns minimum", low_ns));
+
+    // let the last whole chip reach its ring before the sample path is flushed, because the
+    // chip count runs on across rst_smp_n and only partial chips are flagged discard
+    if (core || smp) begin
+      while (smp_edges < chip_done_edge + SETTLE_EDGES)
+        smp_step();
+    end
+
+    // let a register transfer queued just ahead of rst_cfg_n start first, so that the reset
+    // lands inside it, at the first, second or third clk_cfg edge after cfg_req rises in turn
+    if (cfg && reg_queue.size() != 0) begin
+      for (int k = 0; k < 50 && !cfg_req && reg_queue.size() != 0; k++)
+        @(posedge clk_cfg);
+      repeat (cfg_resets % 3)
+        @(posedge clk_cfg);
+      #(DRIVE_NS);
+    end
+    if (cfg)
+      cfg_resets++;
+
+    if (core)
+      rst_core_n = 1'b0;
+    if (smp)
+      rst_smp_n = 1'b0;
+    if (cfg)
+      rst_cfg_n = 1'b0;
+    if (core || smp)
+      entry_slot = 0;
+    if (core)
+      core_reset_resync();
+    #(low_ns);
+    rst_core_n = 1'b1;
+    rst_smp_n = 1'b1;
+    rst_cfg_n = 1'b1;
+    holdoff_until = smp_edges + RELEASE_HOLDOFF;
+    if (core)
+      core_release = core_cycles;
+    need_barrier = 1'b1;
+    aligned = 1'b0;
+  endtask
+
+  task automatic window_event(input logic start);
+    if (start) begin
+      window_open = 1'b1;
+      window_start_cycle = core_cycles;
+      window_start_chips = accepted_chips;
+    end else if (window_open) begin
+      window_open = 1'b0;
+      window_cycles += core_cycles - window_start_cycle;
+      window_chips += accepted_chips - window_start_chips;
+    end
+  endtask
+
+  // event player on clk_smp
+  task automatic play();
+    logic [127:0] word;
+    forever begin
+      word = stim[stim_index];
+      case (word[127:124])
+        4'd1: begin
+          if (need_barrier) begin
+            barrier();
+            need_barrier = 1'b0;
+          end
+          if (!aligned)
+            smp_step();
+          while (smp_edges < holdoff_until)
+            smp_step();
+          smp_carrier = word[96];
+          smp_ant1 = word[87:64];
+          smp_ant0 = word[55:32];
+          smp_valid = 1'b1;
+          if (!word[97] && word[96] == entry_slot[0]) begin
+            good_entries++;
+            entry_slot = (entry_slot + 1) % 4;
+            if (entry_slot == 0)
+              chip_done_edge = smp_edges + 1;
+          end
+          repeat (pace)
+            smp_step();
+        end
+        4'd2, 4'd3:
+          reg_queue.push_back(stim_index);
+        4'd4: begin
+          code_queue.push_back(stim_index);
+          code_target.push_back(core_cycles + word[123:108]);
+        end
+        4'd5:
+          apply_reset(word[96], word[97], word[98], real'(word[95:64]));
+        4'd6:
+          pace = word[123:96] == 0 ? 1 : int'(word[123:96]);
+        4'd7:
+          repeat (int'(word[123:96]))
+            smp_step();
+        4'd8: begin
+          drain(1'b0);
+          need_barrier = 1'b1;
+          aligned = 1'b0;
+        end
+        4'd9:
+          window_event(word[96]);
+        4'd10: begin
+          ready_low = word[123:96];
+          ready_high = word[95:64];
+          ready_count = 0;
+        end
+        4'd15: begin
+          drain(1'b1);
+          finish_run();
+        end
+        default: begin
+          fail($sformatf("stimulus word %0d not understood", stim_index));
+          finish_run();
+        end
+      endcase
+      stim_index++;
+    end
+  endtask
+
+  initial begin
+    $timeformat(-9, 3, " ns", 0);
+    if (!$value$plusargs("test=%s", case_name)) begin
+      fail("no +test=NAME given");
+      finish_run();
+    end
+    if (!$value$plusargs("period_ns=%f", core_period))
+      core_period = 6.5104;
+    if (!$value$plusargs("smp_period_ns=%f", smp_period))
+      smp_period = 16.276;
+    if (!$value$plusargs("cfg_period_ns=%f", cfg_period))
+      cfg_period = 26.0417;
+    core_phase = FIRST_EDGE_NS + core_period * $urandom_range(999, 0) / 1000.0;
+    smp_phase = FIRST_EDGE_NS + smp_period * $urandom_range(999, 0) / 1000.0;
+    cfg_phase = FIRST_EDGE_NS + cfg_period * $urandom_range(999, 0) / 1000.0;
+    run_clocks();
+
+    load_case();
+    plan_watchdog();
+    if ($value$plusargs("watchdog_us=%f", watchdog_ns))
+      watchdog_ns = watchdog_ns * 1000.0;
+    $display("BENCH START case %s: clk_core %.4f ns, clk_smp %.4f ns, clk_cfg %.4f ns, first edges %.3f/%.3f/%.3f ns, %0d events, %0d reset intervals, watchdog %.1f us",
+             case_name, core_period, smp_period, cfg_period, core_phase, smp_phase, cfg_phase,
+             stim_length, epoch_begin.size(), watchdog_ns / 1000.0);
+
+    fork
+      begin
+        #(watchdog_ns);
+        fail($sformatf("watchdog at %.1f us: stimulus word %0d of %0d, %0d chips accepted",
+                       watchdog_ns / 1000.0, stim_index, stim_length, accepted_chips));
+        finish_run();
+      end
+    join_none
+
+    // power-on reset with all clocks running
+    // a leading reset of all three domains in the case is taken as the power-on reset, so that it
+    // starts from the simulator's initial state
+    power_on_ns = POWER_ON_RESET_NS;
+    if (stim[0][127:124] == 4'd5 && stim[0][98:96] == 3'b111) begin
+      power_on_ns = real'(stim[0][95:64]);
+      if (power_on_ns < 100.0)
+        fail($sformatf("reset event with %0.1f ns low time, below the 100 ns minimum", power_on_ns));
+      stim_index = 1;
+      core_reset_resync();
+    end
+
+    // the resets fall before the first clock edge, so that every reset flop has been cleared
+    // asynchronously before any clock edge meets the simulator's initial state
+    #(RESET_FALL_NS);
+    rst_core_n = 1'b0;
+    rst_smp_n = 1'b0;
+    rst_cfg_n = 1'b0;
+    #(0.8 * power_on_ns);
+    armed = 1'b1;
+    #(0.2 * power_on_ns);
+    rst_core_n = 1'b1;
+    rst_smp_n = 1'b1;
+    rst_cfg_n = 1'b1;
+    holdoff_until = smp_edges + RELEASE_HOLDOFF;
+    core_release = core_cycles;
+
+    fork
+      register_thread();
+      code_thread();
+      ready_thread();
+    join_none
+    play();
+  end
+
+endmodule
