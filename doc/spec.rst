@@ -264,7 +264,9 @@ cycle
    z_{c,a,j} \mathrel{+}= x_{c,a}[\mathrm{tap}\ j]\; p_c^{*}[n]
 
 with the first chip of a symbol loading instead of adding. A correlator is
-2 x 21 bits. In the last frame of a symbol each slice reads its 16 results out
+2 x 21 bits and wraps in two's complement. Only one input reaches the wrap, a
+sample of -2048-2048j against the chip -1-j on all 256 chips of a symbol, whose
+sum of +2^20 reads as -2^20. In the last frame of a symbol each slice reads its 16 results out
 over its own lane into snapshot storage beside the NLMS engine, so the slices
 hold only their accumulators.
 

@@ -112,6 +112,11 @@ def output_chip(acc_r, acc_i, out_scale):
     return sat(rshr(acc_r, shift), -512, 511), sat(rshr(acc_i, shift), -512, 511)
 
 
+def wrap(value, bits):
+    half = 1 << (bits - 1)
+    return ((value + half) % (2 * half)) - half
+
+
 def reciprocal(energy):
     lead = energy.bit_length() - 1
     if lead >= 15:
@@ -160,7 +165,9 @@ def nlms_pass(weights, corr, errors, mu_reg, out_scale):
     result = copy_weights(weights)
     info = []
     for carrier in range(2):
-        corr_r, corr_i = corr[carrier]
+        # the correlators hold 21 bits, so the one full-scale corner of +2^20 wraps
+        corr_r = [wrap(value, 21) for value in corr[carrier][0]]
+        corr_i = [wrap(value, 21) for value in corr[carrier][1]]
         energy = sum(map(mul, corr_r, corr_r)) + sum(map(mul, corr_i, corr_i))
         if energy == 0:
             info.append((0, None, None))

@@ -336,3 +336,9 @@ def test_generated_files_are_current(build):
         lines = handle.read().splitlines()
     assert lines[0] == "// " + gen.HEADER
     assert lines[1:] == ["%08x" % word for word in model.expect]
+
+
+def test_correlation_wraps_at_21_bits():
+    assert cm.wrap(1 << 20, 21) == -(1 << 20)
+    assert cm.wrap(-(1 << 20), 21) == -(1 << 20)
+    assert cm.wrap((1 << 20) - 1, 21) == (1 << 20) - 1

@@ -652,7 +652,7 @@ module ceq_nlms (
   assign unused_bits = ^{wacc_source[63:60], wacc_source[31:28], scaled_tag[1:0]};
 
   // sequence checks
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge clk) begin
     if (rst_n) begin
       assert (!snapshot_load || (corr_idx == fill_count));
       assert (!pass_begin || !pass_busy);

@@ -345,7 +345,7 @@ module ceq_nlms_port #(
   end
 
   // protocol checks
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge clk) begin
     if (rst_n) begin
       assert (!read_return || rvalid);
       assert (!(req && !grant) || (req_next && (we_next == we) && (addr_next == addr) && !load_entry));
