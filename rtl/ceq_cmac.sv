@@ -18,6 +18,8 @@ module ceq_cmac (
   logic               input_first;
   logic               product_valid;
   logic               product_first;
+  logic               term_valid;
+  logic               term_first;
   logic signed [11:0] sample_i;
   logic signed [11:0] sample_q;
   logic signed [13:0] weight_i;
@@ -26,6 +28,8 @@ module ceq_cmac (
   logic signed [24:0] product_qq;
   logic signed [24:0] product_iq;
   logic signed [24:0] product_qi;
+  logic signed [25:0] term_i;
+  logic signed [25:0] term_q;
   logic signed [28:0] acc_base_i;
   logic signed [28:0] acc_base_q;
 
@@ -55,11 +59,15 @@ module ceq_cmac (
       input_first <= 1'b0;
       product_valid <= 1'b0;
       product_first <= 1'b0;
+      term_valid <= 1'b0;
+      term_first <= 1'b0;
     end else begin
       input_valid <= active;
       input_first <= group_first;
       product_valid <= input_valid;
       product_first <= input_first;
+      term_valid <= product_valid;
+      term_first <= product_first;
     end
   end
 
@@ -69,9 +77,10 @@ module ceq_cmac (
   assign weight_i = weight_reg[27:14];
   assign weight_q = weight_reg[13:0];
 
-  // The four real products of conj(w) * x are registered apart and summed in the
-  // accumulator stage. The product registers run every cycle, and their operands
-  // hold outside the active cycles, so they do not toggle there.
+  // The four real products of conj(w) * x are registered apart, and their sums for
+  // each part are registered before the accumulator. The product and term registers
+  // run every cycle, and their operands hold outside the active cycles, so they do
+  // not toggle there.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       product_ii <= '0;
@@ -86,25 +95,35 @@ module ceq_cmac (
     end
   end
 
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      term_i <= '0;
+      term_q <= '0;
+    end else begin
+      term_i <= product_ii + product_qq;
+      term_q <= product_iq - product_qi;
+    end
+  end
+
   // accumulators
   ceq_clock_gate u_acc_gate (
     .clk         (clk),
     .reset_n     (rst_n),
-    .enable      (product_valid),
+    .enable      (term_valid),
     .test_enable (scan_en),
     .gclk        (acc_clk)
   );
 
-  assign acc_base_i = product_first ? '0 : acc_i;
-  assign acc_base_q = product_first ? '0 : acc_q;
+  assign acc_base_i = term_first ? '0 : acc_i;
+  assign acc_base_q = term_first ? '0 : acc_q;
 
   always_ff @(posedge acc_clk or negedge rst_n) begin
     if (!rst_n) begin
       acc_i <= '0;
       acc_q <= '0;
     end else begin
-      acc_i <= acc_base_i + 29'(product_ii) + 29'(product_qq);
-      acc_q <= acc_base_q + 29'(product_iq) - 29'(product_qi);
+      acc_i <= acc_base_i + 29'(term_i);
+      acc_q <= acc_base_q + 29'(term_q);
     end
   end
 

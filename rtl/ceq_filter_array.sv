@@ -8,7 +8,6 @@ module ceq_filter_array (
   input  logic [ceq_pkg::BANKS-1:0][63:0]          bank_rdata,
   input  logic [3:0][47:0]                         line_word,
   input  logic                                     line_shift,
-  input  logic                                     corr_acc,
   input  logic                                     corr_dump,
   output logic                                     sum_valid,
   output logic [1:0]                               sum_cs,
@@ -21,8 +20,7 @@ module ceq_filter_array (
 );
 
   localparam int TILES = ceq_pkg::TILES;
-  localparam int PAIRS = (TILES + 1) / 2;
-  localparam int LOW_PAIRS = (PAIRS + 1) / 2;
+  localparam int HALF_TILES = TILES / 2;
 
   logic                                      active;
   logic                                      group_first;
@@ -32,24 +30,33 @@ module ceq_filter_array (
   logic                                      unused_cycle_bit;
   logic [TILES-1:0][3:0][1:0][23:0]          line_chain;
   logic [TILES-1:0][3:0][3:0][23:0]          line_tap;
-  logic [2*PAIRS-1:0][28:0]                  tile_sum_i;
-  logic [2*PAIRS-1:0][28:0]                  tile_sum_q;
-  logic [2:0]                                group_end;
-  logic [2:0][1:0]                           group_cs;
-  logic                                      pair_ready;
+  logic [TILES-1:0][28:0]                    tile_sum_i;
+  logic [TILES-1:0][28:0]                    tile_sum_q;
+  logic [3:0]                                group_end;
+  logic [3:0][1:0]                           group_cs;
+  logic                                      save_ready;
   logic                                      half_ready;
-  logic                                      pair_clk;
+  logic                                      save_clk;
   logic                                      half_clk;
   logic                                      sum_clk;
   logic                                      info_clk;
-  logic [PAIRS-1:0][29:0]                    pair_i;
-  logic [PAIRS-1:0][29:0]                    pair_q;
-  logic [1:0]                                pair_cs;
+  logic [1:0][1:0][30:0]                     save_next_i;
+  logic [1:0][1:0][30:0]                     save_next_q;
+  logic [1:0][1:0][30:0]                     save_i;
+  logic [1:0][1:0][30:0]                     save_q;
+  logic [1:0]                                save_cs;
   logic [1:0][30:0]                          half_i;
   logic [1:0][30:0]                          half_q;
-  logic [1:0][30:0]                          half_next_i;
-  logic [1:0][30:0]                          half_next_q;
   logic [1:0]                                half_cs;
+
+  // One full adder per bit takes a third word into a sum and carry pair; the sum
+  // of the words stays that of the pair modulo 2^31.
+  function automatic logic [1:0][30:0] full_add(logic [1:0][30:0] pair, logic [30:0] word);
+    logic [1:0][30:0] result;
+    result[0] = pair[0] ^ pair[1] ^ word;
+    result[1] = {(pair[0][29:0] & pair[1][29:0]) | (pair[0][29:0] & word[29:0]) | (pair[1][29:0] & word[29:0]), 1'b0};
+    return result;
+  endfunction
 
   // active cycle decode
   assign active = frame_run & ~frame_cycle[5];
@@ -102,71 +109,65 @@ module ceq_filter_array (
     );
   end
 
-  for (genvar k = TILES; k < 2 * PAIRS; k++) begin : g_pad
-    assign tile_sum_i[k] = '0;
-    assign tile_sum_q[k] = '0;
-  end
-
-  // The tile sums are valid for one cycle only, three cycles after the last
-  // product of their carrier-stream, so a tree takes them all at once.
+  // The tile sums are valid for one cycle only, four cycles after the last
+  // product of their carrier-stream. Each half of the array takes its four tile
+  // sums into a carry-save pair of words, so the wires from the tiles end at a
+  // few gates and the carry runs in the next stage.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       group_end <= '0;
       group_cs <= '0;
-      pair_ready <= 1'b0;
+      save_ready <= 1'b0;
       half_ready <= 1'b0;
       sum_valid <= 1'b0;
     end else begin
-      group_end <= {group_end[1:0], group_last};
-      group_cs <= {group_cs[1:0], frame_cycle[4:3]};
-      pair_ready <= group_end[2];
-      half_ready <= pair_ready;
+      group_end <= {group_end[2:0], group_last};
+      group_cs <= {group_cs[2:0], frame_cycle[4:3]};
+      save_ready <= group_end[3];
+      half_ready <= save_ready;
       sum_valid <= half_ready;
     end
   end
 
-  // pair of tiles on one bank
-  ceq_clock_gate u_pair_gate (
+  // carry-save half sums
+  always_comb begin
+    for (int h = 0; h < 2; h++) begin
+      save_next_i[h][0] = 31'(signed'(tile_sum_i[h * HALF_TILES]));
+      save_next_q[h][0] = 31'(signed'(tile_sum_q[h * HALF_TILES]));
+      save_next_i[h][1] = 31'(signed'(tile_sum_i[h * HALF_TILES + 1]));
+      save_next_q[h][1] = 31'(signed'(tile_sum_q[h * HALF_TILES + 1]));
+      for (int k = 2; k < HALF_TILES; k++) begin
+        save_next_i[h] = full_add(save_next_i[h], 31'(signed'(tile_sum_i[h * HALF_TILES + k])));
+        save_next_q[h] = full_add(save_next_q[h], 31'(signed'(tile_sum_q[h * HALF_TILES + k])));
+      end
+    end
+  end
+
+  ceq_clock_gate u_save_gate (
     .clk         (clk),
     .reset_n     (rst_n),
-    .enable      (group_end[2]),
+    .enable      (group_end[3]),
     .test_enable (scan_en),
-    .gclk        (pair_clk)
+    .gclk        (save_clk)
   );
 
-  always_ff @(posedge pair_clk or negedge rst_n) begin
+  always_ff @(posedge save_clk or negedge rst_n) begin
     if (!rst_n) begin
-      pair_i <= '0;
-      pair_q <= '0;
-      pair_cs <= '0;
+      save_i <= '0;
+      save_q <= '0;
+      save_cs <= '0;
     end else begin
-      for (int p = 0; p < PAIRS; p++) begin
-        pair_i[p] <= {tile_sum_i[2 * p][28], tile_sum_i[2 * p]} + {tile_sum_i[2 * p + 1][28], tile_sum_i[2 * p + 1]};
-        pair_q[p] <= {tile_sum_q[2 * p][28], tile_sum_q[2 * p]} + {tile_sum_q[2 * p + 1][28], tile_sum_q[2 * p + 1]};
-      end
-      pair_cs <= group_cs[2];
+      save_i <= save_next_i;
+      save_q <= save_next_q;
+      save_cs <= group_cs[3];
     end
   end
 
-  // row sums
-  always_comb begin
-    half_next_i = '0;
-    half_next_q = '0;
-    for (int p = 0; p < PAIRS; p++) begin
-      if (p < LOW_PAIRS) begin
-        half_next_i[0] = half_next_i[0] + {pair_i[p][29], pair_i[p]};
-        half_next_q[0] = half_next_q[0] + {pair_q[p][29], pair_q[p]};
-      end else begin
-        half_next_i[1] = half_next_i[1] + {pair_i[p][29], pair_i[p]};
-        half_next_q[1] = half_next_q[1] + {pair_q[p][29], pair_q[p]};
-      end
-    end
-  end
-
+  // half sums
   ceq_clock_gate u_half_gate (
     .clk         (clk),
     .reset_n     (rst_n),
-    .enable      (pair_ready),
+    .enable      (save_ready),
     .test_enable (scan_en),
     .gclk        (half_clk)
   );
@@ -177,9 +178,11 @@ module ceq_filter_array (
       half_q <= '0;
       half_cs <= '0;
     end else begin
-      half_i <= half_next_i;
-      half_q <= half_next_q;
-      half_cs <= pair_cs;
+      for (int h = 0; h < 2; h++) begin
+        half_i[h] <= save_i[h][0] + save_i[h][1];
+        half_q[h] <= save_q[h][0] + save_q[h][1];
+      end
+      half_cs <= save_cs;
     end
   end
 
@@ -205,6 +208,8 @@ module ceq_filter_array (
   end
 
   // frame info, taken in cycle 0
+  // The last sum of a frame leaves in its cycle 38, before the next frame's cycle 0
+  // comes at cycle 39 and retakes the info.
   ceq_clock_gate u_info_gate (
     .clk         (clk),
     .reset_n     (rst_n),
@@ -229,9 +234,9 @@ module ceq_filter_array (
     .frame_run    (frame_run),
     .frame_cycle  (frame_cycle),
     .symbol_start (frame_info[7:0] == 8'd0),
+    .pilot_frame  (frame_info[29]),
     .pilot_chip   (frame_info[33:30]),
     .line_tap     (line_tap),
-    .corr_acc     (corr_acc),
     .corr_dump    (corr_dump),
     .corr_valid   (corr_valid),
     .corr_idx     (corr_idx),

@@ -99,7 +99,7 @@ module linsang_ceq (
   logic [5:0]        array_rd_addr;
   logic              line_shift;
   logic [1:0]        reload_frame;
-  logic              corr_acc;
+  logic              unused_corr_acc;
   logic              unused_corr_first;
   logic              corr_dump;
   logic [INFO_W-1:0] frame_info;
@@ -133,7 +133,7 @@ module linsang_ceq (
     .array_rd_addr   (array_rd_addr),
     .line_shift      (line_shift),
     .reload_frame    (reload_frame),
-    .corr_acc        (corr_acc),
+    .corr_acc        (unused_corr_acc),
     .corr_first      (unused_corr_first),
     .corr_dump       (corr_dump),
     .frame_info      (frame_info),
@@ -348,7 +348,6 @@ module linsang_ceq (
     .bank_rdata (bank_rdata),
     .line_word  (line_word),
     .line_shift (line_shift),
-    .corr_acc   (corr_acc),
     .corr_dump  (corr_dump),
     .sum_valid  (sum_valid),
     .sum_cs     (sum_cs),
