@@ -1,0 +1,124 @@
+SHELL := /bin/bash
+.SHELLFLAGS := -o pipefail -c
+.DEFAULT_GOAL := synth
+
+THREADS ?= 8
+PYTHON ?= python3
+
+TOP := linsang_ceq
+BUILD := build
+STAGE := $(PYTHON) scripts/stage.py
+design = $(shell $(PYTHON) -c "import json; design = json.load(open('design.json')); print($(1))")
+
+RTL_FILES := $(call design,' '.join(design['files']))
+RESETS := $(call design,' '.join([design['reset']['port']] + [reset['port'] for reset in design['more_resets']]))
+MACROS := $(call design,' '.join(design['macros']))
+BENCH_TOP := $(call design,design['bench']['top'])
+BENCH_FILES := $(call design,' '.join(design['bench']['files']))
+FIRST_PERIOD := $(call design,design['clocks'][0]['period_ns'])
+
+FUNC_SDC := constraints/func.sdc
+SHIFT_SDC := constraints/shift.sdc
+KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref
+LIBERTY := $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+  $(foreach macro,$(MACROS),$(KIT)/sg13g2_sram/lib/$(macro)_slow_1p08V_125C.lib)
+LEF := $(KIT)/sg13g2_stdcell/lef/sg13g2_tech.lef $(KIT)/sg13g2_stdcell/lef/sg13g2_stdcell.lef \
+  $(foreach macro,$(MACROS),$(KIT)/sg13g2_sram/lef/$(macro).lef)
+SDC_HELPER := /opt/signoff/sdc.tcl
+
+SYNTH_DIR := $(BUILD)/synth
+SYNTH_REPORTS := $(SYNTH_DIR)/reports
+NETLIST := $(SYNTH_DIR)/$(TOP).v
+
+PNR_DIR := $(BUILD)/pnr
+RESULTS := $(PNR_DIR)/results
+REPORTS := $(PNR_DIR)/reports
+STAGE_SCRIPTS := flow/floorplan.tcl flow/place.tcl flow/cts.tcl flow/route.tcl flow/eco.tcl flow/final.tcl
+FLOW_HELPERS := $(filter-out $(STAGE_SCRIPTS),$(wildcard flow/*.tcl))
+LAYOUT_INPUTS := $(FLOW_HELPERS) $(FUNC_SDC) $(SHIFT_SDC) $(SDC_HELPER) $(LIBERTY) $(LEF) tools/flow.mk
+
+SIGNOFF_CONFIG := signoff/$(TOP).toml
+BENCH_DIR := $(BUILD)/bench
+
+include tools/flow.mk
+
+.PHONY: synth floorplan place cts route final early early-synth check-floorplan cases bench clean
+
+# synthesis
+synth:
+	@mkdir -p $(SYNTH_REPORTS)
+	$(STAGE) synth --log $(SYNTH_REPORTS)/synth.log \
+	  --in $(RTL_FILES) $(FUNC_SDC) $(SDC_HELPER) $(LIBERTY) $(LEF) tools/synth.tcl tools/flow.mk \
+	  --out $(NETLIST) \
+	  -- $(SYNTH_COMMAND)
+
+# layout
+floorplan: synth
+	@mkdir -p $(RESULTS) $(REPORTS)
+	$(STAGE) floorplan \
+	  --in $(NETLIST) flow/floorplan.tcl $(LAYOUT_INPUTS) \
+	  --out $(RESULTS)/1_floorplan.odb $(RESULTS)/1_floorplan.def \
+	  -- $(FLOORPLAN_COMMAND)
+
+place: floorplan
+	$(STAGE) place \
+	  --in $(RESULTS)/1_floorplan.odb flow/place.tcl $(LAYOUT_INPUTS) \
+	  --out $(RESULTS)/2_place.odb $(RESULTS)/2_place.def \
+	  -- $(PLACE_COMMAND)
+
+cts: place
+	$(STAGE) cts \
+	  --in $(RESULTS)/2_place.odb flow/cts.tcl $(LAYOUT_INPUTS) \
+	  --out $(RESULTS)/3_cts.odb $(RESULTS)/3_cts.def \
+	  -- $(CTS_COMMAND)
+
+route: cts
+	$(STAGE) route \
+	  --in $(RESULTS)/3_cts.odb flow/route.tcl $(LAYOUT_INPUTS) \
+	  --out $(RESULTS)/4_route.odb $(RESULTS)/4_route.def \
+	  -- $(ROUTE_COMMAND)
+
+final: route
+	$(STAGE) final \
+	  --in $(RESULTS)/4_route.odb flow/final.tcl flow/gds.py $(LAYOUT_INPUTS) \
+	  --out $(RESULTS)/5_final.odb $(RESULTS)/6_final.def $(RESULTS)/6_final.v $(RESULTS)/6_final.gds \
+	  -- $(FINAL_COMMAND)
+
+# checks before routing
+# the early sign-off judges both modes' constraints on the placed design, the second target on the
+# synthesized netlist alone
+early: place
+	signoff run $(SIGNOFF_CONFIG) --early $(RESULTS)/2_place.def --out $(BUILD)/signoff/early
+
+early-synth: synth
+	signoff run $(SIGNOFF_CONFIG) --early $(NETLIST) --out $(BUILD)/signoff/early_synth
+
+check-floorplan: place
+	$(PYTHON) scripts/check_floorplan.py --def $(RESULTS)/2_place.def --netlist $(NETLIST)
+
+# cases and bench
+cases:
+	$(PYTHON) model/gen_cases.py
+
+bench:
+	@rm -rf $(BENCH_DIR)
+	@mkdir -p $(BENCH_DIR)
+	@$(PYTHON) -c 'import json; print("\n".join(json.load(open("design.json"))["bench"]["plusargs"]))' > $(BENCH_DIR)/runs.txt
+	@failed=0; run=0; \
+	while IFS= read -r words; do \
+	  run=$$((run + 1)); \
+	  log=$(BENCH_DIR)/run$$run.log; \
+	  if $(BENCH_COMMAND) $$words +period_ns=$(FIRST_PERIOD) > $$log 2>&1 \
+	    && grep -q '^BENCH PASS' $$log && ! grep -q 'BENCH FAIL' $$log; then \
+	    echo "pass  $$words"; \
+	  else \
+	    echo "FAIL  $$words  ($$log)"; \
+	    failed=$$((failed + 1)); \
+	  fi; \
+	done < $(BENCH_DIR)/runs.txt; \
+	if [ $$run -eq 0 ]; then echo "bench: no runs listed"; exit 1; fi; \
+	echo "bench: $$failed of $$run runs failed"; \
+	[ $$failed -eq 0 ]
+
+clean:
+	rm -rf $(SYNTH_DIR) $(PNR_DIR) $(BENCH_DIR) $(BUILD)/stamps $(BUILD)/signoff/early $(BUILD)/signoff/early_synth
