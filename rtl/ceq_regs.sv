@@ -88,7 +88,6 @@ module ceq_regs
   end
 
   // clk_cfg handshake
-  logic        cfg_in_reset;
   logic        core_ack;
   logic        core_ack_sync;
   logic [1:0]  ack_settle;
@@ -120,7 +119,6 @@ module ceq_regs
     end
   end
 
-  assign cfg_in_reset = ~rst_cfg_n;
   assign xfer_take = port_req & ~cfg_ack & ~xfer_req & ~core_ack_sync & ack_settle[1];
   assign xfer_done = xfer_req & core_ack_sync;
 
@@ -144,10 +142,11 @@ module ceq_regs
     end
   end
 
-  // the held request has no reset, so a clk_cfg reset cannot change it while the core samples it
+  // the held request has no reset and its gate stays shut in reset, so a clk_cfg reset
+  // cannot change it while the core samples it
   ceq_clock_gate u_xfer_gate (
     .clk         (clk_cfg),
-    .reset_n     (rst_cfg_n),
+    .reset_n     (1'b1),
     .enable      (xfer_take),
     .test_enable (scan_en),
     .gclk        (xfer_clk)
@@ -165,7 +164,7 @@ module ceq_regs
   ceq_clock_gate u_cfg_rdata_gate (
     .clk         (clk_cfg),
     .reset_n     (rst_cfg_n),
-    .enable      (cfg_rdata_load | cfg_in_reset),
+    .enable      (cfg_rdata_load),
     .test_enable (scan_en),
     .gclk        (cfg_rdata_clk)
   );
@@ -187,7 +186,6 @@ module ceq_regs
   } access_state_t;
 
   access_state_t state;
-  logic          core_in_reset;
   logic          req_sync;
   logic          capture;
   logic          cmd_clk;
@@ -204,10 +202,6 @@ module ceq_regs
     .q     (req_sync)
   );
 
-  // the gated clocks also run in reset, so the reset values are loaded even where
-  // the reset was low from the start and never seen to fall
-  assign core_in_reset = ~rst_core_n;
-
   // init_busy is high from reset until the default set is written
   assign capture = (state == IDLE) & req_sync & ~init_busy;
   assign weight_done = (state == WEIGHT) & wacc_done;
@@ -215,7 +209,7 @@ module ceq_regs
   ceq_clock_gate u_cmd_gate (
     .clk         (clk_core),
     .reset_n     (rst_core_n),
-    .enable      (capture | core_in_reset),
+    .enable      (capture),
     .test_enable (scan_en),
     .gclk        (cmd_clk)
   );
@@ -322,7 +316,7 @@ module ceq_regs
   ceq_clock_gate u_wacc_gate (
     .clk         (clk_core),
     .reset_n     (rst_core_n),
-    .enable      (wacc_load | core_in_reset),
+    .enable      (wacc_load),
     .test_enable (scan_en),
     .gclk        (wacc_clk)
   );
@@ -355,7 +349,7 @@ module ceq_regs
   ceq_clock_gate u_control_gate (
     .clk         (clk_core),
     .reset_n     (rst_core_n),
-    .enable      (write_control | core_in_reset),
+    .enable      (write_control),
     .test_enable (scan_en),
     .gclk        (control_clk)
   );
@@ -373,7 +367,7 @@ module ceq_regs
   ceq_clock_gate u_pilot_start_gate (
     .clk         (clk_core),
     .reset_n     (rst_core_n),
-    .enable      (write_pilot_start | core_in_reset),
+    .enable      (write_pilot_start),
     .test_enable (scan_en),
     .gclk        (pilot_start_clk)
   );
@@ -391,7 +385,7 @@ module ceq_regs
   ceq_clock_gate u_ref_gate (
     .clk         (clk_core),
     .reset_n     (rst_core_n),
-    .enable      (write_ref | core_in_reset),
+    .enable      (write_ref),
     .test_enable (scan_en),
     .gclk        (ref_clk)
   );
@@ -407,7 +401,7 @@ module ceq_regs
   ceq_clock_gate u_mu_gate (
     .clk         (clk_core),
     .reset_n     (rst_core_n),
-    .enable      (write_mu | core_in_reset),
+    .enable      (write_mu),
     .test_enable (scan_en),
     .gclk        (mu_clk)
   );
@@ -424,7 +418,7 @@ module ceq_regs
     ceq_clock_gate u_window_gate (
       .clk         (clk_core),
       .reset_n     (rst_core_n),
-      .enable      (write_window[r] | core_in_reset),
+      .enable      (write_window[r]),
       .test_enable (scan_en),
       .gclk        (window_clk[r])
     );
@@ -445,7 +439,7 @@ module ceq_regs
   ceq_clock_gate u_waddr_gate (
     .clk         (clk_core),
     .reset_n     (rst_core_n),
-    .enable      (write_waddr | core_in_reset),
+    .enable      (write_waddr),
     .test_enable (scan_en),
     .gclk        (waddr_clk)
   );
@@ -477,7 +471,7 @@ module ceq_regs
   ceq_clock_gate u_applied_gate (
     .clk         (clk_core),
     .reset_n     (rst_core_n),
-    .enable      (sym_latch | core_in_reset),
+    .enable      (sym_latch),
     .test_enable (scan_en),
     .gclk        (applied_clk)
   );
@@ -572,7 +566,7 @@ module ceq_regs
   ceq_clock_gate u_drop_gate (
     .clk         (clk_core),
     .reset_n     (rst_core_n),
-    .enable      (drop_count_load | core_in_reset),
+    .enable      (drop_count_load),
     .test_enable (scan_en),
     .gclk        (drop_count_clk)
   );
@@ -628,15 +622,16 @@ module ceq_regs
   assign read_load = (execute & ~cmd_write & ~hit_wdata) | (weight_done & ~wacc_we);
   assign read_next = (state == WEIGHT) ? {4'd0, wacc_rdata} : read_value;
 
+  // no reset and a gate that stays shut in reset, so a core reset cannot change the value
+  // while clk_cfg samples it
   ceq_clock_gate u_read_gate (
     .clk         (clk_core),
-    .reset_n     (rst_core_n),
+    .reset_n     (1'b1),
     .enable      (read_load),
     .test_enable (scan_en),
     .gclk        (read_clk)
   );
 
-  // no reset, so a core reset cannot change the value while clk_cfg samples it
   always_ff @(posedge read_clk) begin
     read_hold <= read_next;
   end
