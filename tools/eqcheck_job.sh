@@ -147,7 +147,7 @@ EOF
 
 echo "equiv: $top, RTL of $root against ${layout:-$netlist}"
 status=0
-eqcheck --config job.yaml > out/run.log 2>&1 || status=$?
+timeout $((budget + 600)) eqcheck --config job.yaml > out/run.log 2>&1 || status=$?
 tail -n 15 out/run.log
 echo "equiv: eqcheck exited with $status after $(( $(date +%s) - start )) s, folder $work"
 case $status in
@@ -156,5 +156,6 @@ case $status in
   2) fail "no answer (exit 2): nothing was proved, which a real difference can also give" ;;
   3) fail "the netlist was refused" ;;
   4) fail "the job, a library or the reference was refused" ;;
+  124) fail "eqcheck overran its budget by ten minutes and was stopped" ;;
   *) fail "eqcheck could not run" ;;
 esac
