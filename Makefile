@@ -41,8 +41,9 @@ SIGNOFF_CONFIG := signoff/$(TOP).toml
 BENCH_DIR := $(BUILD)/bench
 
 include tools/flow.mk
+include tools/equiv.mk
 
-.PHONY: synth floorplan place cts route final early early-synth check-floorplan cases bench clean
+.PHONY: synth floorplan place cts route final early early-synth check-floorplan cases bench clean ci model-test function
 
 # synthesis
 synth:
@@ -95,6 +96,17 @@ early-synth: synth
 
 check-floorplan: place
 	$(PYTHON) scripts/check_floorplan.py --def $(RESULTS)/2_place.def --netlist $(NETLIST)
+
+# continuous integration
+# model checks, the sign-off command's function checks, the layout as far as the flow goes and the
+# checks on the placed design
+ci: model-test four-state function place early check-floorplan scan-shift equiv
+
+model-test:
+	$(PYTHON) -m pytest -q -p no:cacheprovider model/test_model.py
+
+function:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants -j $(THREADS) --out $(BUILD)/signoff/function
 
 # cases and bench
 cases:

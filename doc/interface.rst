@@ -196,8 +196,8 @@ The register port is a four-phase handshake on ``clk_cfg``.
 3. The master drops ``cfg_req``, and the block then drops ``cfg_ack``.
 4. The master starts the next transfer only after it has seen ``cfg_ack`` low.
 
-An access takes about 4 clk_cfg cycles and 4 clk_core cycles. It takes longer
-while it is held off. An indirect weight access waits for a free bank slot (at
+An access takes 6 clk_cfg edges from request to acknowledge, and 8 for a read
+of WDATA. It takes longer while it is held off. An indirect weight access waits for a free bank slot (at
 most one frame) and is held off during the default-set initialization and
 during an NLMS pass, which can add up to 24 chips. Addresses that are not listed
 read 0 and ignore writes.

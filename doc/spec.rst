@@ -452,7 +452,8 @@ placed in R0 or MX only, with the pin edge facing the logic that uses it.
       west: smp_*, clk_smp     south: clk_core (centre), rst_core_n, scan
 
 Row N holds 2,146 um of macros and 40 um gaps from the west corner, so the 127
-north pins start 40 um east of code c1 at about 3.4 um pitch. The weight banks
+north pins start 40 um east of code c1 and spread to the east end of the core,
+at most seven Metal2 tracks (3.36 um) and at least four (1.92 um) apart. The weight banks
 form a back-to-back spine across the middle (1,609 um long), so each of the 256
 read bits travels only to the tile row beside its bank. The tap lines run from
 the rings near tile 0 along the upper row and back along the lower row, and the

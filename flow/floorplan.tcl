@@ -158,17 +158,17 @@ channel_blockages $south_row
 channel_blockages {u_wbank0 u_wbank1}
 channel_blockages {u_wbank3 u_wbank2}
 
-# north pins from 40 um east of row N, seven Metal2 tracks apart
-set pin_pitch [expr {7 * $site_width}]
+# north pins from 40 um east of row N to the core's east edge, at most seven Metal2 tracks apart
 set north_pins {}
 foreach pattern {pc_strobe pc_addr* pc_data* clk_cfg rst_cfg_n cfg_req cfg_write cfg_addr* cfg_wdata* cfg_ack cfg_rdata*} {
   set ports [lmap port [get_ports $pattern] {get_full_name $port}]
   lappend north_pins {*}[lsort -dictionary $ports]
 }
 set x [snap_up [expr {$north_end + $macro_gap}] $site_width]
-set last_north_x [expr {$x + ([llength $north_pins] - 1) * $pin_pitch}]
-if {$last_north_x > $die_width - $core_margin} {
-  error "north pins run to x = $last_north_x um, past the core"
+set north_span [expr {$die_width - $core_margin - $x}]
+set pin_pitch [expr {min(7 * $site_width, floor($north_span / ([llength $north_pins] - 1) / $site_width) * $site_width)}]
+if {$pin_pitch < 4 * $site_width} {
+  error "north pins need [llength $north_pins] places at [expr {4 * $site_width}] um from x = $x um, past the core"
 }
 foreach port $north_pins {
   place_pin -pin_name $port -layer Metal2 -location [list $x $die_height] -force_to_die_boundary

@@ -25,6 +25,11 @@ estimate_parasitics -placement
 repair_design
 
 detailed_placement
+
+# A few endpoints are left behind long nets that the placement made. Setup repair here
+# buffers and sizes them, so that the tree step starts from the placement's own timing.
+repair_timing -setup -setup_margin 0.05
+detailed_placement
 check_placement -verbose
 
 write_db $::env(RESULTS)/2_place.odb

@@ -37,6 +37,11 @@ module ceq_out_stage (
   logic [CHIP_W-1:0]    round_q;
   logic [1:0]           code_next;
   logic                 stage_clk;
+  logic                 input_clk;
+  logic                 shifted_valid;
+  logic [1:0]           shifted_cs;
+  logic [1:0][SUM_W-8:0] shifted_part;
+  logic [5:0]           shifted_info;
 
   logic [15:0][ENTRY_W-1:0] fifo_mem;
   logic [3:0]           write_ptr;
@@ -61,13 +66,45 @@ module ceq_out_stage (
   logic [1:0][CHIP_W-1:0] round_part;
   logic [1:0]           unused_round;
 
+  // input stage
+  // The sums arrive over the width of the die, so they are registered here and
+  // shifted to scale before the range check and rounding of the next stage.
+  ceq_clock_gate u_input_gate (
+    .clk         (clk),
+    .reset_n     (rst_n),
+    .enable      (sum_valid),
+    .test_enable (scan_en),
+    .gclk        (input_clk)
+  );
+
+  always_ff @(posedge input_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      shifted_cs <= '0;
+      shifted_part <= '0;
+      shifted_info <= '0;
+    end else begin
+      shifted_cs <= sum_cs;
+      shifted_part[0] <= $signed(sum_i[SUM_W-1:7]) >>> sum_info[27:24];
+      shifted_part[1] <= $signed(sum_q[SUM_W-1:7]) >>> sum_info[27:24];
+      shifted_info <= {sum_cs[1] ? sum_info[33:32] : sum_info[31:30], sum_info[29:28], sum_info[7:0] == 8'd255, sum_info[7:0] == 8'd0};
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      shifted_valid <= 1'b0;
+    end else begin
+      shifted_valid <= sum_valid;
+    end
+  end
+
   // output scaling
   for (genvar part = 0; part < 2; part++) begin : g_scale
     logic signed [SUM_W-8:0] shifted;
     logic signed [11:0]      bounded;
     logic signed [11:0]      rounded;
 
-    assign shifted = $signed(part == 0 ? sum_i[SUM_W-1:7] : sum_q[SUM_W-1:7]) >>> sum_info[27:24];
+    assign shifted = shifted_part[part];
 
     always_comb begin
       if (shifted > 1022) begin
@@ -86,13 +123,13 @@ module ceq_out_stage (
 
   assign round_i = round_part[0];
   assign round_q = round_part[1];
-  assign code_next = sum_cs[1] ? sum_info[33:32] : sum_info[31:30];
+  assign code_next = shifted_info[5:4];
   assign unused_info = ^{sum_info[23:8], sum_i[6:0], sum_q[6:0], unused_round};
 
   ceq_clock_gate u_stage_gate (
     .clk         (clk),
     .reset_n     (rst_n),
-    .enable      (sum_valid),
+    .enable      (shifted_valid),
     .test_enable (scan_en),
     .gclk        (stage_clk)
   );
@@ -107,12 +144,12 @@ module ceq_out_stage (
       scaled_pilot <= 1'b0;
       scaled_code <= '0;
     end else begin
-      scaled_cs <= sum_cs;
-      scaled_i <= sum_info[28] ? '0 : round_i;
-      scaled_q <= sum_info[28] ? '0 : round_q;
-      scaled_first <= sum_info[7:0] == 8'd0;
-      scaled_last <= sum_info[7:0] == 8'd255;
-      scaled_pilot <= sum_info[29];
+      scaled_cs <= shifted_cs;
+      scaled_i <= shifted_info[2] ? '0 : round_i;
+      scaled_q <= shifted_info[2] ? '0 : round_q;
+      scaled_first <= shifted_info[0];
+      scaled_last <= shifted_info[1];
+      scaled_pilot <= shifted_info[3];
       scaled_code <= code_next;
     end
   end
@@ -121,7 +158,7 @@ module ceq_out_stage (
     if (!rst_n) begin
       scaled_valid <= 1'b0;
     end else begin
-      scaled_valid <= sum_valid;
+      scaled_valid <= shifted_valid;
     end
   end
 

@@ -29,3 +29,10 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched into the placed database; the RTL ties scan_out low"
+
+# the functional ports are held quiet by the tester during shift; they take the scan ports' budget
+[[timing.port]]
+name = ["smp_*", "chip_*", "pc_*", "cfg_*", "scan_*"]
+modes = ["shift"]
+input_ns = [0.0, 10.0]
+output_ns = [0.0, 10.0]

@@ -14,7 +14,8 @@ module four_state_tb;
   localparam logic [15:0] STATUS = 16'h02;
   localparam logic [15:0] CHIP_COUNT = 16'h04;
   localparam logic [15:0] PILOT_START = 16'h05;
-  localparam logic [15:0] WINDOW = 16'h08;
+  localparam logic [15:0] LAST_SWAP = 16'h0C;
+  localparam logic [15:0] ERROR_I = 16'h10;
 
   logic        clk_core = 1'b0;
   logic        clk_smp = 1'b0;
@@ -101,7 +102,10 @@ module four_state_tb;
   int   code_writes = 0;
   int   reads_unknown = 0;
   int   chips_unknown = 0;
+  int   chips_adapted_unknown = 0;
   logic [31:0] read_data;
+  logic pilot_on_written = 1'b0;
+  logic adapted = 1'b0;
 
   function automatic void check_controls(input string where);
     checks++;
@@ -121,8 +125,11 @@ module four_state_tb;
   always @(posedge clk_core)
     if (chip_valid === 1'b1 && chip_ready) begin
       chips++;
-      if ($isunknown({chip_i, chip_q}))
+      if ($isunknown({chip_i, chip_q})) begin
         chips_unknown++;
+        if (adapted)
+          chips_adapted_unknown++;
+      end
     end
 
   // sample stream: one entry every four cycles, carriers alternating
@@ -163,7 +170,7 @@ module four_state_tb;
       waited++;
     end while (cfg_ack !== 1'b1 && waited < ACK_LIMIT);
     if (cfg_ack !== 1'b1) begin
-      $display("FOUR-STATE FAIL: no cfg_ack within %0d cycles for address %h", ACK_LIMIT, address);
+      $display("FOUR-STATE BENCH FAIL: no cfg_ack within %0d cycles for address %h", ACK_LIMIT, address);
       $error("register port stalled");
       $finish;
     end
@@ -176,6 +183,11 @@ module four_state_tb;
       @(posedge clk_cfg);
       waited++;
     end while (cfg_ack !== 1'b0 && waited < ACK_LIMIT);
+    if (cfg_ack !== 1'b0) begin
+      $display("FOUR-STATE BENCH FAIL: cfg_ack still high %0d cycles after cfg_req fell, address %h", ACK_LIMIT, address);
+      $error("register port stalled");
+      $finish;
+    end
     transfers++;
   endtask
 
@@ -193,22 +205,23 @@ module four_state_tb;
     pc_strobe <= 1'b0;
   endtask
 
-  logic pilot_on_unwritten = 1'b0;
-
   task automatic finish_run();
     $display("FOUR-STATE SUMMARY: %0d checks, %0d unknown, %0d chips (%0d with unknown data), %0d register transfers (%0d reads with unknown data), %0d code words",
              checks, unknowns, chips, chips_unknown, transfers, reads_unknown, code_writes);
     if (unknowns > 0) begin
-      $display("FOUR-STATE FAIL: a control output was unknown");
+      $display("FOUR-STATE BENCH FAIL: a control output was unknown");
       $error("control output unknown");
     end else if (chips == 0 || transfers == 0) begin
-      $display("FOUR-STATE FAIL: no chip or no register transfer came out, nothing was checked in use");
+      $display("FOUR-STATE BENCH FAIL: no chip or no register transfer came out, nothing was checked in use");
       $error("no traffic");
-    end else if (!pilot_on_unwritten) begin
-      $display("FOUR-STATE FAIL: the reader was not running before the code was written, the late case was not reached");
+    end else if (!pilot_on_written) begin
+      $display("FOUR-STATE BENCH FAIL: the reader did not start on the late code, the case was not reached");
       $error("late code case not reached");
+    end else if (chips_adapted_unknown > 0) begin
+      $display("FOUR-STATE BENCH FAIL: %0d chips with unknown data after the first adapted set took over", chips_adapted_unknown);
+      $error("unknown chip data after adaptation");
     end else begin
-      $display("FOUR-STATE PASS");
+      $display("FOUR-STATE BENCH PASS");
     end
     $finish;
   endtask
@@ -227,30 +240,40 @@ module four_state_tb;
     rst_core_n = 1'b1;
     smp_running = 1'b1;
 
-    // the reader is armed for symbol 1 while the code memories are still unwritten
+    // The code memories stay unwritten through the first symbol. The code is written late and
+    // the reader armed only afterwards, as software must, so that no unwritten word can reach
+    // the correlators and the adapted weights must come out known.
     cfg_access(1'b0, STATUS, '0);
-    cfg_access(1'b1, WINDOW, 32'd8);
-    cfg_access(1'b1, PILOT_START, {8'd0, 8'd0, 16'd1});
+    #(1.3 * SYMBOL_NS - $realtime);
+    write_code();
+    cfg_access(1'b1, PILOT_START, {8'd0, 8'd0, 16'd2});
     cfg_access(1'b1, CONTROL, 32'h0000_0603);
     cfg_access(1'b0, CONTROL, '0);
-
-    // the code is written late, during the first pilot symbol
-    #(1.3 * SYMBOL_NS - $realtime);
-    cfg_access(1'b0, STATUS, '0);
-    pilot_on_unwritten = read_data[6] === 1'b1;
-    $display("FOUR-STATE NOTE: STATUS %h before the code is written", read_data);
-    write_code();
     cfg_access(1'b0, CHIP_COUNT, '0);
 
-    // past the first pass and swap on unwritten code, a core reset in the middle of traffic,
-    // then the reader armed again
-    #(2.6 * SYMBOL_NS - $realtime);
+    // the first pilot symbol is symbol 2; its weights are in use from chip 24 of symbol 3
+    #(2.2 * SYMBOL_NS - $realtime);
+    cfg_access(1'b0, STATUS, '0);
+    pilot_on_written = read_data[6] === 1'b1;
+    $display("FOUR-STATE NOTE: STATUS %h in the first pilot symbol", read_data);
+    #(3.15 * SYMBOL_NS - $realtime);
+    adapted = 1'b1;
+    cfg_access(1'b0, STATUS, '0);
+    $display("FOUR-STATE NOTE: STATUS %h after the first pass", read_data);
+    cfg_access(1'b0, LAST_SWAP, '0);
+    $display("FOUR-STATE NOTE: LAST_SWAP %h", read_data);
+    cfg_access(1'b0, ERROR_I, '0);
+    $display("FOUR-STATE NOTE: ERROR_I of stream 0 %h after the first pilot symbol", read_data);
+
+    // a core reset in the middle of traffic, then the reader armed again
+    #(3.6 * SYMBOL_NS - $realtime);
+    adapted = 1'b0;
     rst_core_n = 1'b0;
     #RESET_NS;
     rst_core_n = 1'b1;
     cfg_access(1'b1, PILOT_START, {8'd0, 8'd0, 16'd1});
     cfg_access(1'b1, CONTROL, 32'h0000_0603);
-    #(0.4 * SYMBOL_NS);
+    #(0.5 * SYMBOL_NS);
     cfg_access(1'b0, STATUS, '0);
     cfg_access(1'b1, STATUS, 32'hFF);
     finish_run();
