@@ -32,6 +32,23 @@ STATUS_PASS_BUSY = 1 << 5
 STATUS_PILOT_ON = 1 << 6
 STATUS_SWAP_LATE = 1 << 7
 
+# event word: kind [127:124], a [123:96], b [95:64], c [63:32], d [31:0]
+#   1 sample: a[0] carrier, a[1] discard, b smp_ant1, c smp_ant0
+#   2 register write: a address, b data
+#   3 register read: a address, b expected value, c compare mask
+#   4 code write: a[7:0] word, a[8] carrier, a[27:12] delay in clk_core cycles, b data
+#   5 reset: a[0] rst_core_n, a[1] rst_smp_n, a[2] rst_cfg_n, b low time in ns,
+#     c[0] release timed to clk_cfg and first access after it measured (rst_cfg_n alone)
+#   6 pace: a clk_smp cycles per sample entry
+#   7 gap: a clk_smp cycles without entries
+#   8 drain
+#   9 figure window: a[0] open
+#   10 ready pattern: a cycles low, b cycles high
+#   11 test levels: a[0] test_mode, a[1] scan_en, changed once the access queues are empty
+#   15 end
+# expected word: [31:28] 1 chip, 5 core reset marker, 15 end; a chip holds [27] not checked,
+# [25:24] tag, [19:10] i, [9:0] q
+
 KIND_SAMPLE = 1
 KIND_WRITE = 2
 KIND_READ = 3
@@ -42,11 +59,13 @@ KIND_GAP = 7
 KIND_DRAIN = 8
 KIND_FIGURE = 9
 KIND_READY = 10
+KIND_TEST = 11
 KIND_END = 15
 
 EXPECT_CHIP = 1
 EXPECT_RESET = 5
 EXPECT_END = 15
+EXPECT_FREE = 1 << 27
 
 FULL = 0xFFFFFFFF
 
@@ -54,6 +73,9 @@ FULL = 0xFFFFFFFF
 EDGE_MARGIN = 8
 SETTLE_CHIPS = 64
 ACCESS_CLEARANCE = 16
+
+# frames after the last test-mode frame whose tap lines may still hold words read in test mode
+TEST_FLUSH_FRAMES = 17
 
 
 class ModelError(Exception):
@@ -242,6 +264,9 @@ class Model:
         self.quiet = True
         self.ready_active = False
         self.drops_possible = False
+        self.test_mode = False
+        self.test_chips = []
+        self.free_until = -1
         self._core_reset()
 
     def _core_reset(self):
@@ -297,6 +322,8 @@ class Model:
                 self._code_write((a >> 8) & 1, a & 0xFF, b, (a >> 12) & 0xFFFF)
             elif kind == KIND_RESET:
                 self._reset(a & 1, (a >> 1) & 1, (a >> 2) & 1, b)
+                if c & 1 and (a & 7) != 4:
+                    raise ModelError("event %d: a timed release is for rst_cfg_n alone" % self.event_index)
             elif kind == KIND_DRAIN:
                 self.quiet = True
                 if not self.ready_active:
@@ -307,6 +334,8 @@ class Model:
                     self.drops_possible = True
                     self.drop_known = False
                     self.out_drop_known = False
+            elif kind == KIND_TEST:
+                self._test_level(a & 1, (a >> 1) & 1)
             elif kind == KIND_END:
                 break
             elif kind in (KIND_PACE, KIND_GAP, KIND_FIGURE):
@@ -372,6 +401,8 @@ class Model:
                         sample_r, sample_i = split_sample(self.partial[2 * half + carrier_index][antenna])
                         real.append(sample_r)
                         imag.append(sample_i)
+            if self.test_mode:
+                self._test_chip()
             self._frame()
 
     def _line(self, carrier, antenna, chip, window):
@@ -414,6 +445,7 @@ class Model:
             lines.append((line0[0] + line1[0], line0[1] + line1[1]))
 
         outputs = []
+        free = chip <= self.free_until
         for cs in range(4):
             if reload:
                 chip_i, chip_q = 0, 0
@@ -423,7 +455,10 @@ class Model:
                 chip_i, chip_q = output_chip(*filter_sum(weight_r, weight_i, sample_r, sample_i),
                                              settings.out_scale)
             outputs.append((chip_i, chip_q))
-            self.expect.append(expect_chip(cs, chip_i, chip_q))
+            if free:
+                self.expect.append(expect_chip(cs, 0, 0) | EXPECT_FREE)
+            else:
+                self.expect.append(expect_chip(cs, chip_i, chip_q))
 
         if swapped:
             for cs, index, value in self.queued_writes:
@@ -431,6 +466,8 @@ class Model:
             self.queued_writes = []
 
         if self.reader is not None:
+            if free:
+                raise ModelError("chip %d: reader running in a frame that test mode leaves unchecked" % chip)
             self._accumulate(chip, outputs, lines)
 
         if chip % SYMBOL_CHIPS == SYMBOL_CHIPS - 1:
@@ -513,6 +550,14 @@ class Model:
     # pilot code
 
     def _code_write(self, carrier, address, data, delay):
+        if self.test_mode:
+            # A_MEN is held low, so the word is not written; the prefetch registers still take a
+            # write to the start words, so those stay out of test mode
+            start_word = (self.pilot_start >> 16) & 0xFF
+            if self.reader is not None or address in (start_word, (start_word + 1) % 256):
+                raise ModelError("event %d: test-mode code write to word %d while the reader holds it"
+                                 % (self.event_index, address))
+            return
         effective = self.chip + 2 + (delay + 39) // 40
         self.code_pending.append((self.chip, effective, carrier, address, data & FULL))
 
@@ -531,11 +576,47 @@ class Model:
         if self.symbol is not None:
             self.symbol.pilot = False
 
+    # test mode
+
+    def _test_level(self, test, scan):
+        if scan:
+            raise ModelError("event %d: scan_en 1 is not modelled" % self.event_index)
+        if test and not self.test_mode:
+            if self.slot != 0 or self.reader is not None or self.pass_pending is not None:
+                raise ModelError("event %d: test mode entered with a partial chip, the reader running or "
+                                 "a pass pending" % self.event_index)
+            self.test_chips = []
+        if not test and self.test_mode and self.test_chips:
+            first, last = self.test_chips[0], self.test_chips[-1]
+            if min(self.applied.window) < last - first + TEST_FLUSH_FRAMES:
+                raise ModelError("event %d: a window below %d reads the test-mode ring words only in "
+                                 "unchecked frames" % (self.event_index, last - first + TEST_FLUSH_FRAMES))
+        self.test_mode = bool(test)
+
+    def _test_chip(self):
+        # the ring word of this chip keeps the chip 256 earlier, and the tap lines hold words read
+        # in test mode until they are shifted out
+        chip = self.chip
+        offset = chip % SYMBOL_CHIPS
+        if chip < SYMBOL_CHIPS or offset < EDGE_MARGIN or offset + TEST_FLUSH_FRAMES >= SYMBOL_CHIPS - EDGE_MARGIN:
+            raise ModelError("chip %d: test-mode chip before the ring wraps or near a symbol boundary" % chip)
+        if self.symbol is not None and (self.symbol.pilot or self.symbol.reload):
+            raise ModelError("chip %d: test-mode chip in a pilot or reload symbol" % chip)
+        for carrier in range(2):
+            for antenna in range(2):
+                for part in self.samples[carrier][antenna]:
+                    for half in range(2):
+                        part[2 * chip + half] = part[2 * (chip - SYMBOL_CHIPS) + half]
+        self.test_chips.append(chip)
+        self.free_until = chip + TEST_FLUSH_FRAMES
+
     # resets
 
     def _reset(self, core, smp, cfg, low_ns):
         if low_ns < 100:
             raise ModelError("event %d: reset shorter than 100 ns" % self.event_index)
+        if self.test_mode and (core or smp):
+            raise ModelError("event %d: rst_core_n or rst_smp_n in test mode" % self.event_index)
         if (core or smp) and self.slot != 0:
             raise ModelError("event %d: partial chip entries before a reset are not flagged discard"
                              % self.event_index)
@@ -575,7 +656,13 @@ class Model:
                 and chip % SYMBOL_CHIPS >= SYMBOL_CHIPS - EDGE_MARGIN:
             raise ModelError("event %d: %s at chip %d right before a pass" % (self.event_index, what, chip))
 
+    def _test_access(self, address):
+        if self.test_mode and address in (REG_PILOT_START, REG_WDATA):
+            raise ModelError("event %d: access to 0x%x in test mode reaches a memory"
+                             % (self.event_index, address))
+
     def _write(self, address, data):
+        self._test_access(address)
         if address == REG_CONTROL:
             self._shadow_write_allowed("CONTROL")
             self.shadow.adapt_en = data & 1
@@ -646,6 +733,7 @@ class Model:
         return value, mask
 
     def _read(self, address):
+        self._test_access(address)
         if address == REG_ID:
             return ID_VALUE, FULL
         if address == REG_CONTROL:

@@ -171,8 +171,8 @@ class Case:
             for carrier in range(2):
                 self.code(carrier, address, code[carrier][address])
 
-    def reset(self, core=False, smp=False, cfg=False, low_ns=100):
-        self.add(cm.KIND_RESET, int(core) | (int(smp) << 1) | (int(cfg) << 2), low_ns)
+    def reset(self, core=False, smp=False, cfg=False, low_ns=100, timed=False):
+        self.add(cm.KIND_RESET, int(core) | (int(smp) << 1) | (int(cfg) << 2), low_ns, int(timed))
         if core:
             self.chip = 0
 
@@ -190,6 +190,9 @@ class Case:
 
     def ready(self, low, high):
         self.add(cm.KIND_READY, low, high)
+
+    def test(self, test_mode, scan_en=False):
+        self.add(cm.KIND_TEST, int(test_mode) | (int(scan_en) << 1))
 
     def read_errors(self):
         for address in range(cm.REG_ERROR0, cm.REG_ERROR0 + 8):
@@ -244,6 +247,9 @@ def write_case(case):
         for word in model.expect:
             handle.write("%08x\n" % word)
     chips = sum(1 for word in model.expect if word >> 28 == cm.EXPECT_CHIP)
+    free = sum(1 for word in model.expect if word >> 28 == cm.EXPECT_CHIP and word & cm.EXPECT_FREE)
+    if free:
+        case.notes.append("%d expected chips are matched on the tag alone (test mode)" % free)
     resets = sum(1 for word in model.expect if word >> 28 == cm.EXPECT_RESET)
     with open(os.path.join(folder, "record.txt"), "w") as handle:
         handle.write("# %s\n" % HEADER)
@@ -330,7 +336,9 @@ def case_adapt90():
              "on antenna 0 only, carrier 1 receives transmit antenna 1 (pattern a_1) on antenna 1 only, the other "
              "rings carry zero samples. MU is 1/4 (0x40) on carrier-streams 0 and 3 and 0 on 1 and 2, so the two "
              "adapted streams are each a single-path NLMS loop and their despread error must fall symbol after "
-             "symbol; streams 1 and 2 keep e = d.")
+             "symbol; streams 1 and 2 keep e = d. Two chips before the reader moves to word 40, a burst of 320 "
+             "carrier-0 code writes, one a cycle, rewrites words 41 to 120 with their own contents, so the code "
+             "memory port of carrier 0 is taken for about eight chips across the word change.")
     case = Case("adapt90", about)
     code = random_code(rng)
     start_word = 0x00
@@ -344,7 +352,12 @@ def case_adapt90():
     warm_start(case, code, 1, start_word, pilot_symbols + 1, mu=0x40000040)
     case.run_to(100)
     case.write(cm.REG_CONTROL, control(adapt=1, pilot=1))
-    symbol_reads(case, range(1, pilot_symbols + 1))
+    symbol_reads(case, range(1, 3))
+    case.run_to(cm.SYMBOL_CHIPS + 16 * 40 - 2)
+    for index in range(320):
+        address = 41 + index % 80
+        case.code(0, address, code[0][address])
+    symbol_reads(case, range(3, pilot_symbols + 1))
     case.drain()
     case.write(cm.REG_WADDR, cm.weight_index(0, 0, 16))
     case.read(cm.REG_WDATA)
@@ -464,15 +477,78 @@ def case_backlog():
     return case
 
 
-def case_wacc():
+GAIN_BOUND = 262143 << 23
+
+
+def bound_link(rng, chips, plan):
+    # ring (0,1) carries the pilot at 45 degrees, so the saturated chips of carrier-stream 1 despread
+    # to nearly 1022j a chip. carrier 1 holds three samples of +/-1 or +/-j a ring, which keep its
+    # tap energy below 2^8 and its correlations odd.
+    gains = [[[0j, 0j], [0j, 0j]] for _ in range(2)]
+    gains[0][0][0] = 0.3 * (1 - 1j)
+    gains[0][1][0] = 0.9 * (1 + 1j) / math.sqrt(2)
+    link = Link(rng, chips, plan, [(0, gains)], data_amp=0, noise=2.0, live=(0, 1))
+    for ring in (2, 3):
+        for _ in range(3):
+            half = rng.randrange(2 * (cm.SYMBOL_CHIPS + 8), 2 * (2 * cm.SYMBOL_CHIPS - 16))
+            link.set_sample(ring, half, rng.choice(((1, 0), (-1, 0), (0, 1), (0, -1))))
+    return link
+
+
+def bound_settings(record):
+    # REF and MU for a pass in which the imaginary gain of carrier-stream 1 rounds to exactly 131072
+    # and saturates, and carrier 1 takes odd imaginary gains without saturated steps
+    placeholder = 0x4000
+    despread = [(placeholder - error[0], placeholder - error[1]) for error in record["errors"]]
+    energy0, lead0, recip0 = record["energy"][0]
+    energy1, lead1, recip1 = record["energy"][1]
+    if lead1 > 8:
+        raise cm.ModelError("wacc: carrier 1 tap energy %d gives a shifted step" % energy1)
+    found = None
+    for mu1 in range(255, 0, -1):
+        kk = mu1 * recip0
+        low = -(-GAIN_BOUND // kk)
+        high = -(-(GAIN_BOUND + (1 << 23)) // kk) - 1
+        ref = despread[1][1] - low
+        if low <= high and 0 <= ref <= 0xFFFF:
+            found = (mu1, ref)
+            break
+    if found is None:
+        raise cm.ModelError("wacc: no MU and REF put the gain of carrier-stream 1 on its bound")
+    mu1, ref = found
+    mus = [0x10, mu1, 0, 0]
+    for cs in (2, 3):
+        for mu in range(1, 256):
+            kk = mu * recip1
+            gain_r, gain_i = cm.gain(mu, recip1, ref - despread[cs][0], ref - despread[cs][1])
+            if gain_i % 2 and max(abs(gain_r), abs(gain_i)) < 1024:
+                mus[cs] = mu
+                break
+        if not mus[cs]:
+            raise cm.ModelError("wacc: no MU gives carrier-stream %d an odd imaginary gain" % cs)
+    return ref, mus[0] | (mus[1] << 8) | (mus[2] << 16) | (mus[3] << 24)
+
+
+def case_wacc(settings=None):
+    if settings is None:
+        placeholder = case_wacc((0x4000, 0x40404040)).build()
+        record = [item for item in placeholder.records if item["epoch"] == 2][0]
+        settings = bound_settings(record)
+    ref, mu = settings
     rng = random.Random(606)
     about = ("Indirect weight access. Ring (1,1) carries zero samples, so weights on that line cannot change a "
              "chip whenever they land. During the pass after symbol 1 a write and a read of a zero-line weight, "
              "and a write of -8192 - 8192j (clamped to -8191 - 8191j) and its read, are held off until the swap. "
              "After each swap the pass result of a live weight and the zero-line weights are read back. Then "
              "rst_core_n in mid-traffic, followed before the first sample by a write of tap 31 on line (0,0), "
-             "which first meets a nonzero sample in frame 16, and reads of it and of a default weight.")
+             "which first meets a nonzero sample in frame 16, and reads of it and of a default weight. After "
+             "the reset OUT_SCALE is 0 and ring (0,1) carries the pilot at 45 degrees, so the chips of "
+             "carrier-stream 1 saturate. REF and MU are chosen so that in the pass after symbol 1 the imaginary "
+             "gain of carrier-stream 1 rounds to exactly 131072 and saturates to 131071, while carrier 1, with a "
+             "few samples of +/-1 and +/-j, takes unshifted weight steps from odd gains and odd correlations. "
+             "Every weight is read back after the swap.")
     case = Case("wacc", about)
+    case.notes.append("REF 0x%04x, MU 0x%08x after the reset" % (ref, mu))
     code = random_code(rng)
     start_word = 0x30
     plan = PilotPlan(code, [(0, 1, start_word)])
@@ -505,12 +581,21 @@ def case_wacc():
     case.read(cm.REG_WDATA)
     case.write(cm.REG_WADDR, cm.weight_index(1, 1, 16))
     case.read(cm.REG_WDATA)
-    case.link = Link(rng, 256, PilotPlan(code, [(0, 1, 0)]), random_paths(rng))
+    bound_word = 0xA0
+    case.link = bound_link(rng, 2 * cm.SYMBOL_CHIPS + TRAILER_CHIPS, PilotPlan(code, [(0, 1, bound_word)]))
+    warm_start(case, code, 1, bound_word, 2, out_scale=0, mu=mu, ref=ref)
+    case.run_to(100)
+    case.write(cm.REG_CONTROL, control(adapt=1, pilot=1, out_scale=0))
     case.run_to(200)
     case.read(cm.REG_WDATA)
     case.write(cm.REG_WADDR, cm.weight_index(0, 0, 31))
     case.read(cm.REG_WDATA)
-    case.run_to(256)
+    symbol_reads(case, (1,))
+    case.drain()
+    for index in range(4 * cm.WEIGHTS_PER_CS):
+        case.write(cm.REG_WADDR, index)
+        case.read(cm.REG_WDATA)
+    case.run_to(2 * cm.SYMBOL_CHIPS + TRAILER_CHIPS)
     case.end()
     return case
 
@@ -719,14 +804,20 @@ def case_reset_smp_cfg():
              "entries. Chip numbering continues; PILOT_EN clears, the symbol in progress is not a pilot symbol "
              "and no pass follows it. Software re-arms in symbol 3 with START_SYMBOL 4 and a new START_WORD, and "
              "the reader restarts there. rst_cfg_n alone during a register write (WADDR rewritten with its own "
-             "value) and during a read of ID; accesses follow each reset at once.")
+             "value) and during a read of ID; accesses follow each reset at once. In a drained gap of symbol 3, "
+             "rst_cfg_n alone with its release timed to clk_cfg, then test_mode 1 and the same reset, whose first "
+             "access must complete sooner because test_mode bypasses the synchronizer. In test mode every macro is "
+             "disabled: code words of the restarted reader are rewritten with other contents, and four chips are "
+             "offered, whose ring words must keep the samples of 256 chips earlier. Windows 24 to 27 place the "
+             "frames that read those ring words after the unchecked frames of test mode.")
     case = Case("reset_smp_cfg", about)
     code = random_code(rng)
     first_word, second_word = 0x20, 0x70
+    windows = (24, 25, 26, 27)
     chips = 5 * cm.SYMBOL_CHIPS + TRAILER_CHIPS
     plan = PilotPlan(code, [(0, 1, first_word), (3 * cm.SYMBOL_CHIPS, 4, second_word)])
-    case.link = Link(rng, chips, plan, random_paths(rng))
-    warm_start(case, code, 1, first_word, 2)
+    case.link = Link(rng, chips, plan, random_paths(rng), align=windows)
+    warm_start(case, code, 1, first_word, 2, windows=windows)
     case.code_words(code, plan.words(second_word, 0, 2))
     case.run_to(100)
     case.write(cm.REG_CONTROL, control(adapt=1, pilot=1))
@@ -741,6 +832,19 @@ def case_reset_smp_cfg():
     case.run_to(850)
     case.write(cm.REG_PILOT_START, pilot_start(4, second_word))
     case.write(cm.REG_CONTROL, control(adapt=1, pilot=1))
+    case.read(cm.REG_CONTROL)
+    case.run_to(870)
+    case.drain()
+    case.reset(cfg=True, timed=True)
+    case.read(cm.REG_ID)
+    case.test(True)
+    case.reset(cfg=True, timed=True)
+    case.read(cm.REG_ID)
+    for address in range(second_word + 2, second_word + 18):
+        for carrier in range(2):
+            case.code(carrier, address, code[carrier][address] ^ rng.getrandbits(32))
+    case.run_to(874)
+    case.test(False)
     case.read(cm.REG_CONTROL)
     case.run_to(950)
     case.write(cm.REG_WADDR, 0)

@@ -342,3 +342,133 @@ def test_correlation_wraps_at_21_bits():
     assert cm.wrap(1 << 20, 21) == -(1 << 20)
     assert cm.wrap(-(1 << 20), 21) == -(1 << 20)
     assert cm.wrap((1 << 20) - 1, 21) == (1 << 20) - 1
+
+
+# test mode
+
+def pilot_setup(case, code, rng, chips, windows=(24, 24, 24, 24)):
+    case.link = gen.Link(rng, chips, gen.PilotPlan(code, [(0, 2, 0x40)]), gen.random_paths(rng), align=windows)
+    gen.warm_start(case, code, 2, 0x40, 2, adapt=0, windows=windows)
+    case.run_to(100)
+    case.write(cm.REG_CONTROL, gen.control(pilot=1))
+
+
+def test_mode_code_write_leaves_memory():
+    def outcome(test_mode, data_offset):
+        rng = gen.random.Random(11)
+        code = gen.random_code(rng)
+
+        def build(case):
+            pilot_setup(case, code, rng, 3 * cm.SYMBOL_CHIPS + 80)
+            case.run_to(300)
+            case.drain()
+            case.test(test_mode)
+            case.code(1, 0x45, code[1][0x45] ^ data_offset)
+            case.test(False)
+            case.run_to(3 * cm.SYMBOL_CHIPS + 80)
+            case.read_errors()
+            case.end()
+
+        return run_events(build)[1]
+
+    unchanged = outcome(False, 0)
+    assert outcome(True, 0x5A5A5A5A).expect == unchanged.expect
+    assert outcome(True, 0x5A5A5A5A).reads == unchanged.reads
+    assert outcome(False, 0x5A5A5A5A).reads != unchanged.reads
+
+
+def test_mode_code_write_to_start_word_is_refused():
+    rng = gen.random.Random(12)
+    code = gen.random_code(rng)
+
+    def build(case):
+        pilot_setup(case, code, rng, 400)
+        case.run_to(300)
+        case.test(True)
+        case.code(0, 0x41, 0)
+        case.end()
+
+    with pytest.raises(cm.ModelError):
+        run_events(build)
+
+
+def test_mode_chips_keep_ring_words_of_256_chips_earlier():
+    rng = gen.random.Random(13)
+    samples = {}
+
+    def values(chip, carrier, half):
+        key = (chip, carrier, half)
+        if key not in samples:
+            samples[key] = tuple((rng.randrange(-300, 300), rng.randrange(-300, 300)) for _ in range(2))
+        return samples[key]
+
+    def replayed(chip, carrier, half):
+        if 300 <= chip < 304:
+            return values(chip - cm.SYMBOL_CHIPS, carrier, half)
+        return values(chip, carrier, half)
+
+    def build(case, link, test):
+        case.link = ConstantLink(link)
+        for ring in range(4):
+            case.write(cm.REG_WINDOW0 + ring, 22)
+        case.run_to(300)
+        case.test(test)
+        case.run_to(304)
+        case.test(False)
+        case.run_to(400)
+        case.end()
+
+    _, tested = run_events(lambda case: build(case, values, True))
+    _, plain = run_events(lambda case: build(case, replayed, False))
+    free = [index for index, word in enumerate(tested.expect) if word & cm.EXPECT_FREE]
+    assert free == list(range(4 * 300, 4 * (303 + cm.TEST_FLUSH_FRAMES + 1)))
+    assert all(tested.expect[index] == plain.expect[index] for index in range(len(plain.expect))
+               if index not in free)
+    # the ring words of chips 300 to 303 are read in checked frames
+    _, written = run_events(lambda case: build(case, values, False))
+    assert any(written.expect[index] != plain.expect[index] for index in range(len(plain.expect))
+               if index not in free)
+
+
+def test_mode_window_too_small_is_refused():
+    def build(case):
+        case.link = ConstantLink(lambda chip, carrier, half: ((10, 20), (30, 40)))
+        case.run_to(300)
+        case.test(True)
+        case.run_to(304)
+        case.test(False)
+        case.end()
+
+    with pytest.raises(cm.ModelError):
+        run_events(build)
+
+
+@pytest.mark.parametrize("step", ["scan", "core", "wdata", "timed_core"])
+def test_mode_refusals(step):
+    def build(case):
+        case.link = ConstantLink(lambda chip, carrier, half: ((10, 20), (30, 40)))
+        case.run_to(20)
+        if step == "timed_core":
+            case.reset(core=True, timed=True)
+            return
+        case.test(True, scan_en=step == "scan")
+        if step == "core":
+            case.reset(core=True)
+        elif step == "wdata":
+            case.read(cm.REG_WDATA)
+        case.end()
+
+    with pytest.raises(cm.ModelError):
+        run_events(build)
+
+
+def test_wacc_gain_lands_on_its_bound():
+    case = gen.case_wacc()
+    model = case.build()
+    record = [item for item in model.records if item["epoch"] == 2][0]
+    ref, mu = [int(value, 16) for value in case.notes[0].replace(",", "").split()[1:4:2]]
+    energy, lead, recip = record["energy"][0]
+    kk = ((mu >> 8) & 0xFF) * recip
+    assert (-(kk * record["errors"][1][1])) >> 23 == 262143
+    assert cm.gain((mu >> 8) & 0xFF, recip, *record["errors"][1])[1] == 131071
+    assert record["energy"][1][1] <= 8

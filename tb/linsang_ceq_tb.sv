@@ -16,6 +16,7 @@ module linsang_ceq_tb;
   localparam longint DROP_WINDOW = 2048;
   localparam int LOST_LIMIT = 48;
   localparam int FAILURE_LIMIT = 50;
+  localparam int TEST_SETTLE = 8;
 
   // ports
   logic        clk_core = 1'b0;
@@ -145,6 +146,14 @@ module linsang_ceq_tb;
   int     transfers_aborted = 0;
   int     cfg_resets = 0;
 
+  // first access after a timed rst_cfg_n release, in clk_cfg cycles, per test_mode level
+  longint cfg_edges = 0;
+  longint cfg_release_edge = 0;
+  logic   release_timed = 1'b0;
+  logic   release_test = 1'b0;
+  int     first_access_func = -1;
+  int     first_access_test = -1;
+
   // chip checker
   int          epoch = 0;
   int          expect_index = 0;
@@ -209,6 +218,15 @@ module linsang_ceq_tb;
       $display("FIGURE weight_latency_chips %0d", latency_max);
     else if (case_name == "workload" && stim_length > 0)
       fail("no LAST_SWAP read showed a weight swap, weight_latency_chips not measured");
+    if (first_access_test >= 0) begin
+      if (first_access_func < 0)
+        fail("a timed rst_cfg_n release in test mode has no functional-mode release to compare with");
+      else if (first_access_test >= first_access_func)
+        fail($sformatf("first access after rst_cfg_n took %0d clk_cfg cycles in test mode and %0d in functional mode; the bypassed synchronizer must make it shorter",
+                       first_access_test, first_access_func));
+    end
+    if (release_timed)
+      fail("no access acknowledged after the last timed rst_cfg_n release");
     finished = 1'b1;
 
     $display("BENCH SUMMARY case %s: %0d chips accepted, %0d frames matched, %0d frames dropped, %0d chips lost at core resets, %0d register reads checked, %0d writes, %0d transfers ended by rst_cfg_n",
@@ -234,6 +252,13 @@ module linsang_ceq_tb;
     logic [31:0] word;
     word = expect_words[index];
     return {word[25:24], word[19:10], word[9:0]};
+  endfunction
+
+  // chips computed in test mode, or from tap lines loaded in it, are matched on the tag alone
+  function automatic logic chip_matches(input int index, input logic [21:0] word);
+    if (expect_words[index][27])
+      return expect_chip(index) >> 20 == word >> 20;
+    return expect_chip(index) == word;
   endfunction
 
   // case loading
@@ -267,7 +292,7 @@ module linsang_ceq_tb;
         stim_length = i + 1;
         break;
       end
-      if (!(kind inside {[4'd1:4'd10]})) begin
+      if (!(kind inside {[4'd1:4'd11]})) begin
         fail($sformatf("stimulus word %0d of tests/cases/%s/stim.hex is not an event (%h)", i, case_name, stim[i]));
         finish_run();
       end
@@ -322,6 +347,7 @@ module linsang_ceq_tb;
         4'd6: step = word[123:96];
         4'd7: estimate += word[123:96] * smp_period;
         4'd8, 4'd15: estimate += 5000.0 + QUIET_CYCLES * core_period;
+        4'd11: estimate += 1000.0;
         default: ;
       endcase
     end
@@ -364,6 +390,9 @@ module linsang_ceq_tb;
   always @(posedge clk_smp)
     smp_edges++;
 
+  always @(posedge clk_cfg)
+    cfg_edges++;
+
   // output monitor
   always @(posedge clk_core) begin
     core_cycles++;
@@ -379,7 +408,7 @@ module linsang_ceq_tb;
 
   function automatic logic frame_matches(input int index);
     for (int c = 0; c < 4; c++) begin
-      if (expect_chip(index + c) != frame_words[c])
+      if (!chip_matches(index + c, frame_words[c]))
         return 1'b0;
     end
     return 1'b1;
@@ -428,7 +457,7 @@ module linsang_ceq_tb;
     end
 
     for (int c = 0; c < 4; c++) begin
-      if (expect_chip(expect_index + c) != frame_words[c])
+      if (!chip_matches(expect_index + c, frame_words[c]))
         fail($sformatf("frame %0d (reset interval %0d) cs %0d: expected %s, got %s",
                        frame, epoch, c, chip_text(expect_chip(expect_index + c)), chip_text(frame_words[c])));
     end
@@ -441,7 +470,7 @@ module linsang_ceq_tb;
     for (int c = 0; c < frame_fill; c++) begin
       if (expect_index + c >= epoch_end[epoch])
         fail($sformatf("chip received after the last expected frame of reset interval %0d: %s", epoch, chip_text(frame_words[c])));
-      else if (expect_chip(expect_index + c) != frame_words[c])
+      else if (!chip_matches(expect_index + c, frame_words[c]))
         fail($sformatf("frame %0d cs %0d before core reset: expected %s, got %s",
                        (expect_index - epoch_begin[epoch]) / 4, c, chip_text(expect_chip(expect_index + c)), chip_text(frame_words[c])));
     end
@@ -591,8 +620,11 @@ module linsang_ceq_tb;
       @(posedge clk_cfg);
       if (cfg_abort || !rst_cfg_n)
         break;
-      if (cfg_ack)
+      if (cfg_ack) begin
+        if (release_timed)
+          first_access_done();
         break;
+      end
       cycles++;
       if (cycles >= ACK_LIMIT) begin
         fail($sformatf("no cfg_ack within %0d clk_cfg cycles for %s of address 0x%02h (stimulus word %0d)",
@@ -651,6 +683,18 @@ module linsang_ceq_tb;
       if (rdata[7:0] + 1 > latency_max)
         latency_max = rdata[7:0] + 1;
     end
+  endtask
+
+  task automatic first_access_done();
+    int cycles;
+    cycles = int'(cfg_edges - cfg_release_edge);
+    release_timed = 1'b0;
+    note($sformatf("first access after rst_cfg_n acknowledged at clk_cfg edge %0d after the release (test_mode %b)",
+                   cycles, release_test));
+    if (release_test)
+      first_access_test = cycles;
+    else
+      first_access_func = cycles;
   endtask
 
   task automatic register_thread();
@@ -718,7 +762,7 @@ module linsang_ceq_tb;
       smp_step();
   endtask
 
-  task automatic apply_reset(input logic core, input logic smp, input logic cfg, input real low_ns);
+  task automatic apply_reset(input logic core, input logic smp, input logic cfg, input real low_ns, input logic timed);
     if (low_ns < 100.0)
       fail($sformatf("reset event with %0.1f ns low time, below the 100 ns minimum", low_ns));
 
@@ -752,6 +796,16 @@ module linsang_ceq_tb;
     if (core)
       core_reset_resync();
     #(low_ns);
+
+    // a timed release lands DRIVE_NS after a clk_cfg edge, so that the first access after it
+    // can be compared in clk_cfg cycles between test_mode levels
+    if (timed) begin
+      @(posedge clk_cfg);
+      #(DRIVE_NS);
+      cfg_release_edge = cfg_edges;
+      release_timed = 1'b1;
+      release_test = test_mode;
+    end
     rst_core_n = 1'b1;
     rst_smp_n = 1'b1;
     rst_cfg_n = 1'b1;
@@ -760,6 +814,19 @@ module linsang_ceq_tb;
       core_release = core_cycles;
     need_barrier = 1'b1;
     aligned = 1'b0;
+  endtask
+
+  // test_mode and scan_en change on clk_core once every queued access is done
+  task automatic test_levels(input logic test, input logic scan);
+    while (reg_queue.size() != 0 || reg_busy || code_queue.size() != 0 || pc_strobe)
+      @(posedge clk_core);
+    repeat (TEST_SETTLE)
+      @(posedge clk_core);
+    #(DRIVE_NS);
+    test_mode = test;
+    scan_en = scan;
+    repeat (TEST_SETTLE)
+      @(posedge clk_core);
   endtask
 
   task automatic window_event(input logic start);
@@ -809,7 +876,7 @@ module linsang_ceq_tb;
           code_target.push_back(core_cycles + word[123:108]);
         end
         4'd5:
-          apply_reset(word[96], word[97], word[98], real'(word[95:64]));
+          apply_reset(word[96], word[97], word[98], real'(word[95:64]), word[32]);
         4'd6:
           pace = word[123:96] == 0 ? 1 : int'(word[123:96]);
         4'd7:
@@ -826,6 +893,11 @@ module linsang_ceq_tb;
           ready_low = word[123:96];
           ready_high = word[95:64];
           ready_count = 0;
+        end
+        4'd11: begin
+          test_levels(word[96], word[97]);
+          need_barrier = 1'b1;
+          aligned = 1'b0;
         end
         4'd15: begin
           drain(1'b1);
