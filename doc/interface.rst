@@ -360,7 +360,8 @@ generates with the expected chips and register reads. Its runs are listed below.
        matched; prints ``FIGURE chips_per_kcycle`` and ``FIGURE
        weight_latency_chips``; gives the activity for power
    * - adapt90
-     - one path at 90 degrees, the despread error falling symbol after symbol
+     - one path at 90 degrees, the despread error falling symbol after symbol,
+       and a code write burst that blocks a code memory across a word change
    * - pilot_lead
      - the code writer at its minimum lead, writing words just after they are
        prefetched
@@ -370,7 +371,8 @@ generates with the expected chips and register reads. Its runs are listed below.
      - a forced two-chip backlog, ``BACKLOG`` set and cleared
    * - wacc
      - indirect weight writes and reads during a pass and right after
-       ``rst_core_n``
+       ``rst_core_n``, and a low-energy carrier whose steps saturate, with all
+       256 weights read back
    * - backpressure
      - output overflow, tag order and the dropped-frame count
    * - clip_window
@@ -381,6 +383,8 @@ generates with the expected chips and register reads. Its runs are listed below.
      - ``rst_core_n`` alone in mid-traffic at its minimum length, an access in
        the first cycle after it
    * - reset_smp_cfg
-     - ``rst_smp_n`` and ``rst_cfg_n`` alone, a partial chip, the reader re-armed
+     - ``rst_smp_n`` and ``rst_cfg_n`` alone, a partial chip, the reader
+       re-armed, and a test-mode segment (macros left unwritten, reset
+       synchronizers bypassed)
    * - reset_all
      - all resets together from a random start state

@@ -535,10 +535,13 @@ Test
 
 Every register is replaced by a scan multiplexer flip-flop after the
 floorplan, and the chains are stitched by location after a first global
-placement. A chain holds one clock domain and at most about 1,300 registers,
-which gives 16 chains in clk_core and one each in clk_smp and clk_cfg on
-``scan_in[17:0]`` and ``scan_out[17:0]``. No chain ends on a synchronizer's
-first stage. Clock gates are ``sg13g2_slgcp_1`` behind ``ceq_clock_gate`` with
+placement. A chain holds one clock domain. The chain plan was fixed at the
+first synthesis with 32 taps, which has 22,571 clk_core registers (about 8%
+more than the plan's estimate), so the 16 clk_core chains hold 1,410 or 1,411
+registers each, at most 1,420. The clk_smp chain holds 858 and the clk_cfg chain
+139, on ``scan_in[17:0]`` and ``scan_out[17:0]`` (chains 0 to 15 clk_core, 16
+clk_smp, 17 clk_cfg). Chains are ordered by location, and each enters and
+leaves each skew group once. No chain ends on a synchronizer's first stage. Clock gates are ``sg13g2_slgcp_1`` behind ``ceq_clock_gate`` with
 ``scan_en`` on the test enable. Every multi-cycle enable is a gate (tap lines,
 correlators, snapshot, CMAC accumulators, NLMS engine and register file), which
 is most of the register clock power.

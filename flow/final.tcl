@@ -20,7 +20,7 @@ write_verilog $::env(RESULTS)/6_final.v
 
 # gds from the kit's cell and macro layouts
 set kit $::env(PDK_ROOT)/ihp-sg13g2
-set cell_lefs [list $stdcell_dir/lef/sg13g2_tech.lef $stdcell_dir/lef/sg13g2_stdcell.lef]
+set cell_lefs [list $platform_lef/sg13g2_tech.lef $platform_lef/sg13g2_stdcell.lef]
 set cell_gds [list $stdcell_dir/gds/sg13g2_stdcell.gds]
 foreach master $sram_masters {
   lappend cell_lefs $sram_dir/lef/$master.lef

@@ -1,4 +1,7 @@
 set platform_dir $::env(FLOW_HOME)/platforms/ihp-sg13g2
+
+# the platform's technology and cell views, which sign-off reads too
+set platform_lef $platform_dir/lef
 set stdcell_dir $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell
 set sram_dir $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 set sram_masters {
@@ -10,8 +13,8 @@ set sram_masters {
 set_thread_count $::env(THREADS)
 
 # libraries
-read_lef $stdcell_dir/lef/sg13g2_tech.lef
-read_lef $stdcell_dir/lef/sg13g2_stdcell.lef
+read_lef $platform_lef/sg13g2_tech.lef
+read_lef $platform_lef/sg13g2_stdcell.lef
 foreach master $sram_masters {
   read_lef $sram_dir/lef/$master.lef
 }

@@ -44,7 +44,7 @@ PLAIN_FLOPS = {"sg13g2_dfrbp_1", "sg13g2_dfrbp_2", "sg13g2_dfrbpq_1", "sg13g2_df
 CLOCK_GATES = {"sg13g2_slgcp_1", "sg13g2_lgcp_1"}
 PASS_CELLS = re.compile(r"sg13g2_(buf|inv|dlygate\w*)_\d+$")
 CHAINS = {"clk_core": 16, "clk_smp": 1, "clk_cfg": 1}
-CHAIN_LIMIT = 1300
+CHAIN_LIMIT = 1420
 LATE_GROUPS = {
     "correlator": r"g(en)?_slice\[\d+\]\..*u_acc_gate\.",
     "cmac": r"g(en)?_tile\[\d+\]\..*u_cmac\.u_acc_gate\.",
@@ -742,8 +742,8 @@ def main():
     args = parser.parse_args()
 
     library = os.path.join(args.pdk_root, "ihp-sg13g2", "libs.ref")
-    lefs = [os.path.join(library, "sg13g2_stdcell", "lef", "sg13g2_tech.lef"),
-            os.path.join(library, "sg13g2_stdcell", "lef", "sg13g2_stdcell.lef")]
+    platform = os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms", "ihp-sg13g2", "lef")
+    lefs = [os.path.join(platform, "sg13g2_tech.lef"), os.path.join(platform, "sg13g2_stdcell.lef")]
     lefs += [os.path.join(library, "sg13g2_sram", "lef", f"RM_IHPSG13_1P_{size}_c2_bm_bist.lef")
              for size in ("256x48", "64x64", "256x32")]
 

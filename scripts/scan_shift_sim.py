@@ -25,7 +25,8 @@ def kit_paths(design):
     sram = kit / "sg13g2_sram"
     liberty = [stdcell / "lib" / "sg13g2_stdcell_slow_1p08V_125C.lib"]
     macro_liberty = [sram / "lib" / f"{macro}_slow_1p08V_125C.lib" for macro in design["macros"]]
-    lef = [stdcell / "lef" / "sg13g2_tech.lef", stdcell / "lef" / "sg13g2_stdcell.lef"]
+    platform = Path(os.environ.get("FLOW_HOME", "/opt/orfs/flow")) / "platforms" / "ihp-sg13g2" / "lef"
+    lef = [platform / "sg13g2_tech.lef", platform / "sg13g2_stdcell.lef"]
     lef += [sram / "lef" / f"{macro}.lef" for macro in design["macros"]]
     for path in liberty + macro_liberty + lef:
         if not path.is_file():

@@ -30,6 +30,13 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched into the placed database; the RTL ties scan_out low"
 
+# scan ports in func take at least the tightest interface budget of the core clock
+[[timing.port]]
+name = ["scan_*"]
+modes = ["func"]
+input_ns = [0.0, 2.6]
+output_ns = [0.0, 2.6]
+
 # the functional ports are held quiet by the tester during shift; they take the scan ports' budget
 [[timing.port]]
 name = ["smp_*", "chip_*", "pc_*", "cfg_*", "scan_*"]

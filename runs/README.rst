@@ -1,0 +1,64 @@
+Runs
+====
+
+One line per run that decided something. Slack is at the slow corner with 5%
+derates and the specified uncertainty; placement runs use ideal clocks. Each
+record beside this file gives the paths, the diagnosis and the fix.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - Hold WNS (ns)
+     - Overflow
+     - Router DRC
+     - Cell area (mm2)
+     - Record
+   * - parallel correlators
+     - synthesis (145,675 cells)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 2.310
+     - r01_first_synthesis
+   * - serial correlators
+     - synthesis (100,679 cells)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 1.910
+     - r01_first_synthesis
+   * - first placement
+     - placement
+     - -1.515
+     - -19.172
+     - n/a
+     - 0.0995 (placer)
+     - n/a
+     - 2.354
+     - r02_first_placement
+   * - output stage input register
+     - placement
+     - -0.531
+     - -0.638
+     - n/a
+     - 0.0995 (placer)
+     - n/a
+     - 2.353
+     - r02_first_placement
+   * - setup repair after placement
+     - placement
+     - 0.000
+     - 0.000
+     - n/a
+     - 0.0995 (placer), 0.054 (50 um bins over 0.70)
+     - n/a
+     - 2.341
+     - r02_first_placement
