@@ -61,7 +61,8 @@ EOF
 
 kit=$(realpath "${PDK_ROOT:-/opt/pdk}/ihp-sg13g2/libs.ref")
 libs=("$kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib")
-lefs=("$kit/sg13g2_stdcell/lef/sg13g2_tech.lef" "$kit/sg13g2_stdcell/lef/sg13g2_stdcell.lef")
+platform=${FLOW_HOME:-/opt/orfs/flow}/platforms/ihp-sg13g2/lef
+lefs=("$platform/sg13g2_tech.lef" "$platform/sg13g2_stdcell.lef")
 for macro in "${macros[@]}"; do
   libs+=("$kit/sg13g2_sram/lib/${macro}_slow_1p08V_125C.lib")
   lefs+=("$kit/sg13g2_sram/lef/$macro.lef")
