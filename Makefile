@@ -43,7 +43,7 @@ BENCH_DIR := $(BUILD)/bench
 include tools/flow.mk
 include tools/equiv.mk
 
-.PHONY: synth floorplan place cts route final early early-synth check-floorplan cases bench clean ci model-test function
+.PHONY: picture signoff synth floorplan place cts route eco final early early-synth check-floorplan cases bench clean ci model-test function
 
 # synthesis
 synth:
@@ -79,9 +79,15 @@ route: cts
 	  --out $(RESULTS)/4_route.odb $(RESULTS)/4_route.def \
 	  -- $(ROUTE_COMMAND)
 
-final: route
+eco: route
+	$(STAGE) eco \
+	  --in $(RESULTS)/4_route.odb flow/eco.tcl $(LAYOUT_INPUTS) \
+	  --out $(RESULTS)/4_eco.odb $(RESULTS)/4_eco.def \
+	  -- $(ECO_COMMAND)
+
+final: eco
 	$(STAGE) final \
-	  --in $(RESULTS)/4_route.odb flow/final.tcl flow/gds.py $(LAYOUT_INPUTS) \
+	  --in $(RESULTS)/4_eco.odb flow/final.tcl flow/gds.py $(LAYOUT_INPUTS) \
 	  --out $(RESULTS)/5_final.odb $(RESULTS)/6_final.def $(RESULTS)/6_final.v $(RESULTS)/6_final.gds \
 	  -- $(FINAL_COMMAND)
 
@@ -96,6 +102,14 @@ early-synth: synth
 
 check-floorplan: place
 	$(PYTHON) scripts/check_floorplan.py --def $(RESULTS)/2_place.def --netlist $(NETLIST)
+
+# the README's layout picture, a reduced copy of the final stage's picture
+picture: final
+	convert $(REPORTS)/6_final.png -resize 700x doc/layout.png
+
+# whole sign-off on the final layout
+signoff: final
+	signoff run $(SIGNOFF_CONFIG) -j $(THREADS)
 
 # continuous integration
 # model checks, the sign-off command's function checks, the layout as far as the flow goes and the

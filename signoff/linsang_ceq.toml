@@ -43,3 +43,30 @@ name = ["smp_*", "chip_*", "pc_*", "cfg_*", "scan_*"]
 modes = ["shift"]
 input_ns = [0.0, 10.0]
 output_ns = [0.0, 10.0]
+
+# clock-domain crossings
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_regs.xfer_req", "u_regs.core_ack", "u_smp_fifo.write_gray", "u_smp_fifo.read_gray", "u_smp_fifo.overflow"]
+reason = "register-port request and acknowledge levels; Gray-coded FIFO pointers; the sticky overflow level"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.xfer_addr", "u_regs.xfer_wdata", "u_regs.xfer_write"]
+reason = "held by clk_cfg from the request until the acknowledge; the core loads them once the synchronized request is seen"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.read_hold"]
+reason = "held by clk_core while the acknowledge level is high; clk_cfg loads it once the synchronized acknowledge is seen"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_smp_fifo.g_entry[*].stored"]
+reason = "FIFO words, written before the write pointer that covers them crosses and read only behind the synchronized pointer"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_core_n", "rst_smp_n", "rst_cfg_n"]
+modes = ["func"]
+reason = "asynchronous reset ports, each released through a two-stage reset synchronizer in every domain it resets"
