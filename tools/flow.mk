@@ -12,7 +12,8 @@ FLOORPLAN_COMMAND = $(LAYOUT_ENV) $(LAYOUT_TOOL) -log $(REPORTS)/1_floorplan.log
 PLACE_COMMAND = $(LAYOUT_ENV) $(LAYOUT_TOOL) -log $(REPORTS)/2_place.log flow/place.tcl
 CTS_COMMAND = $(LAYOUT_ENV) $(LAYOUT_TOOL) -log $(REPORTS)/3_cts.log flow/cts.tcl
 ROUTE_COMMAND = $(LAYOUT_ENV) $(LAYOUT_TOOL) -log $(REPORTS)/4_route.log flow/route.tcl
-FINAL_COMMAND = $(LAYOUT_ENV) $(LAYOUT_TOOL) -log $(REPORTS)/6_final.log flow/final.tcl
+ECO_COMMAND = $(LAYOUT_ENV) $(LAYOUT_TOOL) -log $(REPORTS)/4_eco.log flow/eco.tcl
+FINAL_COMMAND = $(LAYOUT_ENV) ROUTED_DB=$(RESULTS)/4_eco.odb $(LAYOUT_TOOL) -log $(REPORTS)/6_final.log flow/final.tcl
 
 # simulation
 # the kit's models stand in for the macros and the clock gate cell; their timing checks are left out
