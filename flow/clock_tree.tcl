@@ -215,7 +215,7 @@ pad_clock_pins [list clk_sram_root/A] $sram_sinks [expr {$base_mean + $sram_offs
 
 # loop groups behind their own gates
 dict for {gate sinks} $loop_sinks {
-  set label [string map {. _ \[ _ \] _} [regsub {\.u_acc_gate.*} $gate {}]]
+  set label [string map {\\ {} . _ \[ _ \] _} [regsub {\.u_acc_gate.*} $gate {}]]
   pad_clock_pins [list $gate/CLK] [sample $sinks 100] [expr {$base_mean + $loop_offset}] ${label}_loop
 }
 
