@@ -19,8 +19,6 @@ module ceq_frame_ctrl
   output logic [5:0]        array_rd_addr,
   output logic              line_shift,
   output logic [1:0]        reload_frame,
-  output logic              corr_acc,
-  output logic              corr_first,
   output logic              corr_dump,
   output logic [INFO_W-1:0] frame_info,
   output logic              sym_end,
@@ -274,8 +272,6 @@ module ceq_frame_ctrl
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       line_shift <= 1'b0;
-      corr_acc <= 1'b0;
-      corr_first <= 1'b0;
       corr_dump <= 1'b0;
       sym_end <= 1'b0;
       sym_update <= 1'b0;
@@ -284,8 +280,6 @@ module ceq_frame_ctrl
       line_shift <= (cycle_next == SHIFT_CYCLE)
                   | (reload_long & (cycle_next > SHIFT_CYCLE) & (cycle_next <= LAST_SHIFT_CYCLE))
                   | ((reload_frame == 2'd3) & (cycle_next == SHIFT_CYCLE + 6'd1));
-      corr_acc <= (cycle_next == SHIFT_CYCLE) & info_pilot_sym;
-      corr_first <= (cycle_next == SHIFT_CYCLE) & info_pilot_sym & (frame_chip[7:0] == 8'd0);
       corr_dump <= (cycle_next == SHIFT_CYCLE + 6'd1) & symbol_last;
       sym_end <= (cycle_next == 6'd1) & symbol_last;
       sym_update <= (cycle_next == 6'd1) & symbol_last & adapt_en & pilot_whole & pilot_on & ~reload_symbol;

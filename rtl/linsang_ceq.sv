@@ -99,8 +99,6 @@ module linsang_ceq (
   logic [5:0]        array_rd_addr;
   logic              line_shift;
   logic [1:0]        reload_frame;
-  logic              unused_corr_acc;
-  logic              unused_corr_first;
   logic              corr_dump;
   logic [INFO_W-1:0] frame_info;
   logic              sym_end;
@@ -133,8 +131,6 @@ module linsang_ceq (
     .array_rd_addr   (array_rd_addr),
     .line_shift      (line_shift),
     .reload_frame    (reload_frame),
-    .corr_acc        (unused_corr_acc),
-    .corr_first      (unused_corr_first),
     .corr_dump       (corr_dump),
     .frame_info      (frame_info),
     .sym_end         (sym_end),
