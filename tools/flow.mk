@@ -22,3 +22,7 @@ KIT_MODELS = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_udp.v
   $(foreach macro,$(MACROS),$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/$(macro).v)
 BENCH_COMMAND = poppy sim --timescale 1ns/1ps -nospecify --threads $(THREADS) --top $(BENCH_TOP) \
   $(KIT_MODELS) $(RTL_FILES) $(BENCH_FILES)
+
+# clock measurement on the final layout
+CLOCK_REPORT_COMMAND = env DESIGN_DB=$(RESULTS)/5_final.odb SDC=$(FUNC_SDC) THREADS=$(THREADS) \
+  $(LAYOUT_TOOL) -log $(REPORTS)/clock_report.log scripts/clock_report.tcl
