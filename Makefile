@@ -43,7 +43,7 @@ BENCH_DIR := $(BUILD)/bench
 include tools/flow.mk
 include tools/equiv.mk
 
-.PHONY: picture signoff synth floorplan place cts route eco final early early-synth check-floorplan cases bench clean ci model-test function
+.PHONY: clock-report picture signoff synth floorplan place cts route eco final early early-synth check-floorplan cases bench clean ci model-test function
 
 # synthesis
 synth:
@@ -107,6 +107,10 @@ check-floorplan: place
 picture: final
 	convert $(REPORTS)/6_final.png -resize 700x doc/layout.png
 
+# insertion, skew, group offsets and hold-buffer share at the slow corner
+clock-report: final
+	$(CLOCK_REPORT_COMMAND)
+
 # whole sign-off on the final layout
 signoff: final
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS)
@@ -120,7 +124,7 @@ model-test:
 	$(PYTHON) -m pytest -q -p no:cacheprovider model/test_model.py
 
 function:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants -j $(THREADS) --out $(BUILD)/signoff/function
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(BUILD)/signoff/function
 
 # cases and bench
 cases:

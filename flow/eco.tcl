@@ -52,7 +52,10 @@ report_worst_slack -min -digits 3
 # incremental route redoes only the nets that they touch.
 remove_fillers
 global_route -start_incremental
-repair_timing -setup -setup_margin 0.0
+# Sign-off extracts at the slow corner with maximum RC, about a tenth over these
+# wires, so the round repairs slew and load first and keeps 0.25 ns of setup margin.
+repair_design
+repair_timing -setup -setup_margin 0.25
 repair_timing -hold -hold_margin 0.03
 detailed_placement
 global_route -end_incremental

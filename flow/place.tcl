@@ -20,6 +20,9 @@ foreach group [$block getGroups] {
 # timing-driven placement from there
 global_placement -timing_driven -skip_initial_place -density $place_density
 
+# a buffer on every port, so that the port's load and drive are its own
+buffer_ports
+
 # electrical repair, scan_en gets its buffer tree here
 estimate_parasitics -placement
 repair_design

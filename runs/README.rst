@@ -62,3 +62,21 @@ record beside this file gives the paths, the diagnosis and the fix.
      - n/a
      - 2.341
      - r02_first_placement
+   * - first route, ECO round
+     - GDS
+     - +0.003 (flow extraction)
+     - 0.000
+     - +0.064
+     - none after route
+     - 0
+     - 2.468
+     - r03_first_route
+   * - port buffers, ECO margin 0.25 ns
+     - GDS, sign-off timing run
+     - -0.049 (sign-off)
+     - -0.079 (sign-off)
+     - +0.090 (sign-off)
+     - none after route
+     - 0
+     - 2.480
+     - r04_first_signoff
