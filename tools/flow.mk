@@ -1,13 +1,17 @@
+# Synthesis and layout run on a fixed thread count, so that a stage repeats exactly whatever
+# THREADS the checks are given.
+STAGE_THREADS := 8
+
 # synthesis
 SYNTH_COMMAND = env TOP=$(TOP) "RTL_FILES=$(RTL_FILES)" "MACROS=$(MACROS)" "RESETS=$(RESETS)" \
-  SDC=$(FUNC_SDC) RESULTS=$(SYNTH_DIR) REPORTS=$(SYNTH_REPORTS) THREADS=$(THREADS) \
+  SDC=$(FUNC_SDC) RESULTS=$(SYNTH_DIR) REPORTS=$(SYNTH_REPORTS) THREADS=$(STAGE_THREADS) \
   gatesyn --run-record $(SYNTH_REPORTS)/synth.run.json tools/synth.tcl
 
 # placement and routing
 # each step is one session of the flow's own script, which finds its inputs and writes its
 # results through the environment
-LAYOUT_ENV = env NETLIST=$(NETLIST) SDC=$(FUNC_SDC) RESULTS=$(RESULTS) REPORTS=$(REPORTS) THREADS=$(THREADS)
-LAYOUT_TOOL = laypnr -no_init -no_splash -threads $(THREADS) -exit
+LAYOUT_ENV = env NETLIST=$(NETLIST) SDC=$(FUNC_SDC) RESULTS=$(RESULTS) REPORTS=$(REPORTS) THREADS=$(STAGE_THREADS)
+LAYOUT_TOOL = laypnr -no_init -no_splash -threads $(STAGE_THREADS) -exit
 FLOORPLAN_COMMAND = $(LAYOUT_ENV) $(LAYOUT_TOOL) -log $(REPORTS)/1_floorplan.log flow/floorplan.tcl
 PLACE_COMMAND = $(LAYOUT_ENV) $(LAYOUT_TOOL) -log $(REPORTS)/2_place.log flow/place.tcl
 CTS_COMMAND = $(LAYOUT_ENV) $(LAYOUT_TOOL) -log $(REPORTS)/3_cts.log flow/cts.tcl
