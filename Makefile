@@ -43,7 +43,7 @@ BENCH_DIR := $(BUILD)/bench
 include tools/flow.mk
 include tools/equiv.mk
 
-.PHONY: clock-report picture signoff synth floorplan place cts route eco final early early-synth check-floorplan cases bench clean ci model-test function
+.PHONY: clock-report picture signoff layout-check synth floorplan place cts route eco final early early-synth check-floorplan cases bench clean ci model-test function
 
 # synthesis
 synth:
@@ -111,14 +111,24 @@ picture: final
 clock-report: final
 	$(CLOCK_REPORT_COMMAND)
 
-# whole sign-off on the final layout
+# whole sign-off on the final layout, then the project's own checks on it
+# SIGNOFF_ARGS=--record writes the run's figures to runs/signoff.csv.
+SIGNOFF_ARGS ?=
 signoff: final
-	signoff run $(SIGNOFF_CONFIG) -j $(THREADS)
+	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_ARGS)
+	$(MAKE) check-floorplan clock-report scan-shift equiv THREADS=$(THREADS)
+
+# the sign-off command's constraint, layout and slack checks on the final layout; a miss that
+# signoff/pending doesn't list fails
+LAYOUT_CHECKS := constrained,sdc,exceptions,placement,macros,grid,routing,antenna,parasitics,slack
+layout-check: final
+	signoff run $(SIGNOFF_CONFIG) --only $(LAYOUT_CHECKS) -j $(THREADS) --out $(BUILD)/signoff/layout
 
 # continuous integration
-# model checks, the sign-off command's function checks, the layout as far as the flow goes and the
-# checks on the placed design
-ci: model-test four-state function place early check-floorplan scan-shift equiv
+# model checks, the sign-off command's function checks, the checks on the placed design, the
+# layout through detailed routing and its checks, the scan flush and the equivalence proof of
+# the final netlist
+ci: model-test four-state function place early check-floorplan layout-check scan-shift equiv
 
 model-test:
 	$(PYTHON) -m pytest -q -p no:cacheprovider model/test_model.py

@@ -1,7 +1,10 @@
 set block [ord::get_db_block]
-set base_target 2.45
+# The plan's base tree has a mean of 2.45 ns and its latest sink at 2.75 ns. The routed tree
+# spreads to about 0.35 ns over its mean, so the mean is aimed 50 ps early; port registers
+# below 2.60 ns are padded towards 2.65 ns, inside their 2.50 to 2.75 ns window.
+set base_target 2.40
 set port_register_window {2.50 2.75}
-set port_register_target 2.60
+set port_register_target 2.65
 set sram_offset -0.70
 set loop_offset 0.25
 set smp_target 2.70
@@ -158,7 +161,10 @@ if {[llength $sram_pins] == 0 || [llength [dict get $loop_gates correlator]] == 
 foreach iterm $sram_pins {
   $iterm disconnect
 }
-clock_tree_synthesis -sink_clustering_size 8 -max_skew 0.3
+# Leaf clusters span at most 60 um and aim at 0.15 ns at the register clock pins at the slow
+# corner, which keeps the routed edge under the typical corner's 150 ps limit.
+clock_tree_synthesis -sink_clustering_size 8 -sink_clustering_max_diameter 60 -max_sink_slew 0.15 \
+  -max_skew 0.3
 
 # trunk buffer at the clk_core pin
 set core_pin [[lindex [[$block findBTerm clk_core] getBPins] 0] getBBox]
@@ -178,7 +184,8 @@ $sram_net setSigType CLOCK
 foreach iterm $sram_pins {
   $iterm connect $sram_net
 }
-clock_tree_synthesis -clk_nets clk_sram -sink_clustering_size 8 -no_insertion_delay
+# the macros' clock pins allow 0.476 ns of slew at the typical corner
+clock_tree_synthesis -clk_nets clk_sram -sink_clustering_size 8 -max_sink_slew 0.30 -no_insertion_delay
 set ::clock_tree_built 1
 estimate_parasitics -placement
 
@@ -256,7 +263,7 @@ set early_port_pins 0
 dict for {leaf pins} $port_clock_pins {
   set early {}
   foreach pin $pins {
-    if {[insertion [get_pins $pin]] < [lindex $port_register_window 0] + 0.03} {
+    if {[insertion [get_pins $pin]] < [lindex $port_register_window 0] + 0.10} {
       lappend early $pin
     }
   }

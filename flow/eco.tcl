@@ -50,19 +50,54 @@ report_worst_slack -min -digits 3
 # repair on the routed database
 # The placer's legalization is incremental, so only new and resized cells move, and the
 # incremental route redoes only the nets that they touch.
+# Sign-off times the slow corner with maximum RC, 1.12 times the capacitance of these wires,
+# and read the last layout's worst path 0.3 ns later than this session did. The rounds keep a
+# fifth of each slew limit and 15% of each load limit in hand, and 0.40 ns of setup margin.
+proc eco_round {round timing} {
+  global reports
+  remove_fillers
+  global_route -start_incremental
+  repair_design -slew_margin 20 -cap_margin 15
+  if {$timing} {
+    repair_timing -setup -setup_margin 0.40
+    repair_timing -hold -hold_margin 0.03
+    # timing repair can leave a new buffer over its load limit
+    repair_design -slew_margin 20 -cap_margin 15
+  }
+  detailed_placement
+  global_route -end_incremental
+  repair_antennas sg13g2_antennanp -ratio_margin 20
+  filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+  global_connect
+  detailed_route -output_drc $reports/4_eco_drc_$round.rpt -verbose 1
+}
+
+eco_round 1 1
+
+# The first round's new nets were repaired on estimates; a second round repairs slew and load
+# on their extracted wires.
+extract_parasitics -ext_model_file $platform_dir/IHP_rcx_patterns.rules -for_timing
+eco_round 2 0
+
+# Nets routed anew. The router joined net39406's segments at a point where the sign-off
+# extraction splits the net into two pieces, which it then reads as partly unextracted,
+# although the metal is connected (the sign-off routing check passes on it). Its new route
+# extracts whole. A listed net that is missing stops the stage.
+set reroute_nets {net39406}
 remove_fillers
 global_route -start_incremental
-# Sign-off extracts at the slow corner with maximum RC, about a tenth over these
-# wires, so the round repairs slew and load first and keeps 0.25 ns of setup margin.
-repair_design
-repair_timing -setup -setup_margin 0.25
-repair_timing -hold -hold_margin 0.03
-detailed_placement
+foreach name $reroute_nets {
+  set net [$block findNet $name]
+  if {$net eq "NULL"} {
+    error "ECO reroute: net $name not found"
+  }
+  odb::dbWire_destroy [$net getWire]
+}
 global_route -end_incremental
-repair_antennas sg13g2_antennanp -ratio_margin 20
 filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 global_connect
-detailed_route -output_drc $reports/4_eco_drc.rpt -verbose 1
+detailed_route -output_drc $reports/4_eco_drc_3.rpt -verbose 1
+file copy -force $reports/4_eco_drc_3.rpt $reports/4_eco_drc.rpt
 check_antennas -report_file $reports/4_eco_antenna.rpt
 
 write_db $::env(RESULTS)/4_eco.odb

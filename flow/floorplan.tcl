@@ -192,6 +192,12 @@ set_io_pin_constraint -pin_names [get_ports {rst_core_n scan_en test_mode scan_i
   -region bottom:[format %.2f [expr {$south_end + $macro_gap}]]-[format %.2f $core_x1]
 place_pins -hor_layers Metal3 -ver_layers Metal2 -min_distance 2 -min_distance_in_tracks
 
+# one tie cell for each tied pin
+# Synthesis shares a tie cell among all the pins that it ties, so a single cell would drive
+# the delay inputs of every macro across the die; each pin gets its own next to it.
+repair_tie_fanout sg13g2_tielo/L_LO
+repair_tie_fanout sg13g2_tiehi/L_HI
+
 # scan flops
 source $flow_dir/scan_swap.tcl
 source $flow_dir/scan_stitch.tcl

@@ -94,7 +94,7 @@ global_route -start_incremental
 estimate_parasitics -global_routing
 report_wns -digits 3
 report_tns -digits 3
-repair_design
+repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin 0.03
 repair_timing -hold -hold_margin 0.03
 detailed_placement

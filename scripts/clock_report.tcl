@@ -274,8 +274,28 @@ if {[catch {
   exit 2
 }
 print_table
-if {$failures} {
+
+# A row keyed clock_report in signoff/pending lists the misses as open; a row under which
+# nothing fails is itself an error, as for the sign-off command's own rows.
+set listed 0
+set pending_file [file join [file dirname $flow_dir] signoff pending]
+if {[file exists $pending_file]} {
+  set handle [open $pending_file]
+  foreach line [split [read $handle] "\n"] {
+    if {[regexp {^clock_report\s} $line]} {
+      set listed 1
+    }
+  }
+  close $handle
+}
+if {$failures && $listed} {
+  puts "clock report: $failures of [llength $rows] checks FAIL, listed as open in signoff/pending"
+  exit 0
+} elseif {$failures} {
   puts "clock report: $failures of [llength $rows] checks FAIL"
+  exit 1
+} elseif {$listed} {
+  puts "clock report: all [llength $rows] checks pass, but signoff/pending still lists clock_report"
   exit 1
 }
 puts "clock report: all [llength $rows] checks pass"

@@ -2,10 +2,14 @@ include = "signoff/linsang_ceq.limits.toml"
 design = "design.json"
 patience = 3
 
+# the build folder; -D build=FOLDER judges a layout built elsewhere
+[vars]
+build = "build"
+
 [files]
-synth = "build/synth/linsang_ceq.v"
-def = "build/pnr/results/6_final.def"
-gds = "build/pnr/results/6_final.gds"
+synth = "$build/synth/linsang_ceq.v"
+def = "$build/pnr/results/6_final.def"
+gds = "$build/pnr/results/6_final.gds"
 
 [[mode]]
 name = "func"
