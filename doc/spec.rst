@@ -530,6 +530,48 @@ clk_smp gets its own tree, padded at the root to a 2.7 ns mean with 0.6 ns skew.
 clk_cfg gets a plain tree. The achieved figures are measured on each routed
 layout at the slow corner and recorded in runs/.
 
+Achieved on the final layout (``make clock-report``, run r05, slow corner, the
+flow's own extraction):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Planned
+     - Achieved
+   * - every clk_core sink (22,583)
+     - at most 3.0 ns
+     - latest 2.834 ns
+   * - base registers (16,733)
+     - mean 2.45 ns, 2.15 to 2.75 ns
+     - mean 2.428 ns, 2.336 to 2.822 ns (latest over the plan)
+   * - unscheduled skew
+     - at most 0.6 ns
+     - 0.486 ns
+   * - port registers (105)
+     - 2.50 to 3.0 ns
+     - mean 2.712 ns, 2.611 to 2.822 ns
+   * - SRAM clock pins (10)
+     - -0.70 ns, +/-0.10 ns
+     - -0.749 ns, -0.025 to +0.015 ns
+   * - correlator accumulators (5,376)
+     - +0.25 ns, +/-0.15 ns
+     - +0.258 ns, -0.132 to +0.148 ns
+   * - CMAC accumulators (464)
+     - +0.25 ns, +/-0.15 ns
+     - +0.239 ns, -0.090 to +0.062 ns
+   * - clk_smp (858)
+     - 2.7 ns, skew at most 0.6 ns
+     - mean 2.722 ns, skew 0.032 ns
+   * - hold buffers
+     - under 2% of cell area
+     - 0.80% (2,442 cells, 20,223 of 2,520,283 um2)
+
+The base tree is aimed at a 2.40 ns mean, 50 ps early, because its registers
+behind clock gates spread to about 0.4 ns over the mean. The latest of them
+still end 0.07 ns after the plan's 2.75 ns, within the 3.0 ns requirement; this
+is listed as open.
+
 Test
 ----
 
@@ -560,6 +602,16 @@ Verification
 The bit-exact reference model (model/) is written from this specification. It
 consumes the same event list as the testbench and gives every expected output
 chip and every register read that timing does not decide. The top-level
-testbench is self-checking and written from this specification by someone other
-than the RTL's author. Its runs are listed in the interface specification's
+testbench is self-checking and written from this specification, not from the
+RTL. Its runs are listed in the interface specification's
 verification section and in tests/cases/.
+
+RTL freeze
+----------
+
+The RTL is frozen from commit 0fc62d3 ("Frame sequencer drops the correlator
+strobes that the serial correlators no longer read"), the last change to rtl/.
+The sign-off runs on the routed layout called for no RTL change: the remaining
+misses were closed or are open in the layout (signoff/pending). After freeze an
+RTL change needs a reason from a report, a review or a failing test, and the
+commit that makes it names that reason.

@@ -80,3 +80,16 @@ record beside this file gives the paths, the diagnosis and the fix.
      - 0
      - 2.480
      - r04_first_signoff
+   * - own tie cells, clock-leaf slew, two ECO rounds
+     - GDS, whole sign-off: SIGNOFF PASS
+     - +0.255 (sign-off)
+     - 0.000 (sign-off)
+     - +0.079 (sign-off)
+     - 2,758 tracks over the adjusted capacity, none over the real one
+     - 0
+     - 2.520
+     - r05_signoff_pass
+
+runs/signoff.csv holds the main figures of run r05, written by the sign-off
+command (``make signoff SIGNOFF_ARGS=--record``); its record check compares
+later runs with them.
