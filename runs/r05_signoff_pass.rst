@@ -99,3 +99,15 @@ over the requirement's 3.0 ns, where the flow's extraction gives 2.822 ns.
 Sign-off's clocks check bounds port registers by their distance from the mean
 and passes; the 3.0 ns figure is the project's own target and stands in
 signoff/pending.
+
+Global route of r05 (route stage log, GRT-9010): 2,758 tracks over the adjusted
+capacity on 1,559 gcell edges before repair and 2,020 on 1,156 after, every edge
+with free tracks left; the tightest area, at the mouth of the channel between
+u_wbank3 and u_wbank2 (1252.8, 748.8 um), at 141% of what detailed routing can
+fill. Two trials on the same placement, judged at global route only: adjustments
+of 0.45 on Metal2 and 0.35 on Metal3 left 874 tracks over on 441 edges, and
+0.30, 0.25 and 0.10 above left 212 on 128 (526 after repair), the tightest area
+then at the east end of the spine. The overflow sits at the channel mouths of
+the spine, so it needs wider channels or blockages there, not lower
+adjustments; the flow keeps 0.65, 0.5 and 0.15, on which detailed routing and
+sign-off are clean. This stands in signoff/pending.
