@@ -107,7 +107,8 @@ u_wbank3 and u_wbank2 (1252.8, 748.8 um), at 141% of what detailed routing can
 fill. Two trials on the same placement, judged at global route only: adjustments
 of 0.45 on Metal2 and 0.35 on Metal3 left 874 tracks over on 441 edges, and
 0.30, 0.25 and 0.10 above left 212 on 128 (526 after repair), the tightest area
-then at the east end of the spine. The overflow sits at the channel mouths of
-the spine, so it needs wider channels or blockages there, not lower
+then at the east end of the spine. A third trial, routability-driven
+global placement, gave the same placement as before. The overflow sits at the
+channel mouths of the spine and along the east port edge, so it needs wider channels or blockages there, not lower
 adjustments; the flow keeps 0.65, 0.5 and 0.15, on which detailed routing and
 sign-off are clean. This stands in signoff/pending.
