@@ -112,3 +112,7 @@ global placement, gave the same placement as before. The overflow sits at the
 channel mouths of the spine and along the east port edge, so it needs wider channels or blockages there, not lower
 adjustments; the flow keeps 0.65, 0.5 and 0.15, on which detailed routing and
 sign-off are clean. This stands in signoff/pending.
+
+CI (``.ci/run`` in a clean clone of commit f313a1f, empty home folder) passed
+in 28 minutes and rebuilt the same final DEF as this run, byte for byte (same
+SHA-256), with the stages on their fixed eight threads.
