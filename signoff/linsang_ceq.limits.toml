@@ -67,3 +67,8 @@ min = 99.5
 [[goal]]
 figure = "bench_weight_latency_chips"
 max = 64
+
+[[goal]]
+figure = "die_area_um2"
+min = 4250000
+max = 4300000
