@@ -108,15 +108,15 @@ Tap lines and windows
 ~~~~~~~~~~~~~~~~~~~~~
 
 Each of the four rings feeds a tap line of ``TAPS`` samples. The path searcher
-sets a window ``W`` (0 to 224) for each ring through the register port. During
-the frame of chip n, tap j of the line holds
+sets a window ``W`` (0 to 224) for each ring through the register port. In
+cycles 0 to 32 of the frame of chip n, tap j of the line holds
 
 .. math::
 
    x[2(n - 1 - W) + 1 - j], \quad j = 0 \ldots TAPS-1
 
 Tap 0 is the odd sample of the newest chip in the line. The line shifts by one
-chip word at the end of each frame, loading the ring word of chip ``n - W``.
+chip word in cycle 32 of each frame, loading the ring word of chip ``n - W``.
 
 A window change takes effect at a symbol boundary. The line is then reloaded
 from the new position during the idle cycles of three frames (7, 7 and 2
@@ -165,7 +165,9 @@ Frame schedule
 
 A frame computes one chip for each of the four carrier-streams in 40 clk_core
 cycles, numbered ``t = 0 .. 39``. A frame starts once both carriers have a new
-chip in their rings and the default weight set has been written.
+chip in their rings and the default weight set has been written. A register
+said to be loaded in cycle t takes its new value at the clock edge that ends
+cycle t, and holds it from cycle t + 1.
 
 .. list-table::
    :header-rows: 1
@@ -175,21 +177,24 @@ chip in their rings and the default weight set has been written.
      - Weight banks
      - Tap lines and correlators
    * - 0 to 31
-     - cycle t serves cs = t/8, antenna (t/4) mod 2, tap 4k + t mod 4 in tile k
+     - cycle t serves cs = t/8, antenna (t/4) mod 2, tap 4k + t mod 4 in tile
+       k; the sums of cs = 0, 1 and 2 leave in cycles 14, 22 and 30
      - array reads at macro edges 39 and 0 to 30
-     - lines held
+     - lines held; cycle t of 0 to 15 starts the step of correlator t in each
+       slice, which writes its accumulator in cycle t + 3
    * - 32
-     - idle
+     - no new operands
      - NLMS and register access at edges 31 to 37 (38 and 39 when the frame is 40 long)
-     - correlators accumulate, first line shift
+     - first line shift
    * - 33 to 38
-     - idle
+     - no new operands; the sum of cs = 3 leaves in cycle 38
      - as above
-     - further shifts during a reload, correlator readout in the last frame of a symbol
+     - further shifts during a reload; in the last frame of a symbol the
+       readout request in cycle 33 and the readout from cycle 34
    * - 39
      - idle, left out when a chip is waiting
      - array read for the next frame's cycle 0
-     - none
+     - readout continues in the last frame of a symbol
 
 A weight bank slot is counted at the macro's clock edge, one cycle ahead of
 use. The weight for active cycle t is read at macro edge ``t - 1`` and held in
@@ -199,6 +204,49 @@ cycle a chip. This absorbs a sample clock up to 2.5% fast. Every slot that the
 NLMS engine relies on (edges 31 to 37) exists in both frame lengths, so its work
 is counted in slots and not in frames. A backlog of two complete chips sets the
 sticky ``BACKLOG`` status bit. The array never stalls.
+
+Filter pipeline
+~~~~~~~~~~~~~~~
+
+In every active cycle t each tile selects one of its line registers and loads
+it, with the weight from the bank's pin register, into the CMAC's operand
+registers. The select is registered from the decode of cycle t - 1. The terms
+of carrier-stream cs, from cycles 8 cs to 8 cs + 7, then pass these stages.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Loaded in cycle
+     - Registers
+     - Width
+   * - t
+     - operands (sample and weight)
+     - 24 + 28 bits
+   * - t + 1
+     - the four real products of ``conj(w) x``
+     - 4 x 25 bits
+   * - t + 2
+     - ``wr xr + wi xi`` and ``wr xi - wi xr``
+     - 2 x 26 bits
+   * - t + 3
+     - tile accumulator, loading instead of adding when t mod 8 = 0
+     - 2 x 29 bits
+   * - 8 cs + 11
+     - sum and carry words of each row (tiles 0 to 3 and tiles 4 to 7)
+     - 2 x 2 x 31 bits a row
+   * - 8 cs + 12
+     - row sums
+     - 2 x 31 bits a row
+   * - 8 cs + 13
+     - array sum and its cs
+     - 2 x 32 bits
+
+A tile accumulator holds the sum of cs in cycle 8 cs + 11 only, the cycle in
+which full adders reduce the four tile sums of each row to a sum and a carry
+word. The array sum is valid, with its valid flag, in cycle 8 cs + 14, that is
+in cycles 14, 22, 30 and 38. The array loads the frame information in cycle 0
+and holds it with its sums until cycle 0 of the next frame, which comes after
+cycle 38 in both frame lengths.
 
 Weight banks
 ~~~~~~~~~~~~
@@ -255,20 +303,131 @@ reset and a write of 0 stop the reader and clear ``PILOT_EN``, and the symbol in
 progress is then not a pilot symbol. Software re-arms the reader with a new
 start, so a sample-side reset never leaves the code misaligned with the samples.
 
-Each correlator slice k sits beside tile k and reads the same line registers. At
-cycle 32 of each frame of a pilot symbol, all 128 correlators accumulate in one
-cycle
+Tap correlators
+~~~~~~~~~~~~~~~
+
+Each correlator slice k sits beside tile k and reads the same line registers.
+It holds the 16 correlators of taps 4k to 4k + 3 of the four lines. Correlator
+i of a slice (i = 0 to 15) belongs to carrier ``c = i/8``, antenna
+``a = (i/4) mod 2`` and tap ``j = 4k + i mod 4``, and reads the line register
+of tap j in the line of ring ``(c, a)``. The 16 correlators share one complex
+accumulate datapath. Cycle i of every frame starts the step of correlator i in
+all eight slices, so the 128 correlators are stepped in cycles 0 to 15 while
+the tap lines hold. A step computes
 
 .. math::
 
    z_{c,a,j} \mathrel{+}= x_{c,a}[\mathrm{tap}\ j]\; p_c^{*}[n]
 
-with the first chip of a symbol loading instead of adding. A correlator is
-2 x 21 bits and wraps in two's complement. Only one input reaches the wrap, a
-sample of -2048-2048j against the chip -1-j on all 256 chips of a symbol, whose
-sum of +2^20 reads as -2^20. In the last frame of a symbol each slice reads its 16 results out
-over its own lane into snapshot storage beside the NLMS engine, so the slices
-hold only their accumulators.
+for the frame's chip n, and it writes the accumulator as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Frame
+     - Pilot frame
+     - Other frame
+   * - first of a symbol (n mod 256 = 0)
+     - ``z = x conj(p)``
+     - ``z = 0``
+   * - any other
+     - ``z = z + x conj(p)``
+     - no write, z holds
+
+A frame is a pilot frame when the code reader is running at its start. The
+frame's chip number, its pilot flag and the pilot chips ``p_0[n]`` and
+``p_1[n]`` are loaded into the frame information at the clock edge that starts
+cycle 0 and hold to the end of the frame, so every step of the frame uses the
+same chip. The step of correlator i runs through these stages.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Loaded in cycle
+     - Registers
+     - Their clock gate is enabled in
+   * - i
+     - step: the index i, the frame's pilot and first-chip flags, the pilot
+       chip of carrier i/8
+     - cycles 0 to 15 of every frame
+   * - i + 1
+     - term ``x conj(p)`` (2 x 14 bits) from the selected line register, zero
+       in a frame off the pilot, and the base, which is accumulator i or zero
+       in the first frame of a symbol
+     - cycles 1 to 16 of every frame
+   * - i + 2
+     - base plus term (2 x 21 bits) and its index
+     - cycles 2 to 17 of a pilot frame or of the first frame of a symbol
+   * - i + 3
+     - accumulator i
+     - cycle i + 3 of a pilot frame or of the first frame of a symbol
+
+Each of the 128 accumulators has a clock gate of its own, so an accumulator is
+clocked at most once a frame and not at all in a frame that writes nothing.
+Accumulator i is read as the base in cycle i + 1 and written in cycle i + 3 of
+the same frame. This is safe because it is written only once a frame. The last
+write of a frame is in cycle 18, and the lines shift only in cycles 32 to 38,
+so a line never changes under a step.
+
+A correlator is 2 x 21 bits and wraps in two's complement. Only one input
+reaches the wrap, a sample of -2048-2048j against the chip -1-j on all 256
+chips of a symbol, whose sum of +2^20 reads as -2^20.
+
+Readout and snapshot
+~~~~~~~~~~~~~~~~~~~~
+
+In the last frame of every symbol (n mod 256 = 255) the frame sequencer
+requests the readout in cycle 33. Each slice counts its own readout. It loads
+accumulator i into its 42-bit lane register (``zr`` in bits 41:21, ``zi`` in
+bits 20:0) in cycle 34 + i, and the word of index i is valid at the NLMS engine
+in cycle 35 + i, for i = 0 to 15. Lane k carries slice k. These cycles are
+counted in clk_core cycles from cycle 0 of the last frame, so the readout runs
+on into the first 10 or 11 cycles of the next frame or into idle cycles. The
+next symbol's first frame writes accumulator i in its cycle i + 3, which is no
+earlier than cycle 42 + i of that count, so the readout returns the symbol's
+final values. A simulation assertion in each slice checks that no write reaches
+an accumulator before the readout has read it.
+
+The snapshot beside the NLMS engine holds a ring of 16 words of 42 bits for each
+lane. It is loaded only for a symbol whose pass begins. The sequencer signals
+this in cycle 1 of the last frame when adaptation is on, the reader has run from
+the start of the symbol through cycle 0 of that frame, and the symbol contains
+no reload. The snapshot then takes the 16 words of every lane in cycles 35 to 50
+in index order, and an assertion checks each index against the count. After the
+16th word the tail of each ring holds index 0. The engine reads the snapshot no
+earlier than cycle 51, at the tail of each ring only, and each rotation moves a
+ring on by one index. For any other symbol the readout still runs and the
+snapshot keeps its contents.
+
+Reloads and resets
+~~~~~~~~~~~~~~~~~~
+
+The three reload frames of a window change are the first three frames of a
+symbol, and their extra line shifts come in cycles 33 to 38 (see Tap lines and
+windows), after the steps. The correlators step in these frames on the lines as
+they stand, partly reloaded, and the symbol's readout runs at its end, but no
+pass begins for that symbol and its correlations never reach the snapshot. The
+next symbol steps on complete lines from its first frame.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset during a symbol
+     - Correlators, readout and snapshot
+   * - ``rst_core_n``
+     - Accumulators, slice pipelines, readout counters, lane registers and the
+       snapshot are cleared. A readout or a snapshot load in progress ends and
+       no pass begins. The chip count restarts at 0, so the first frame after
+       the reset is the first of a symbol.
+   * - ``rst_smp_n``
+     - The slices are not reset. A frame that has started completes its steps
+       with its own pilot flag and chips. The reader stops, so the later frames
+       of the symbol write nothing and the symbol is not a pilot symbol. Its
+       readout runs, no pass begins and the snapshot keeps its contents. The
+       next symbol's first frame writes all 128 correlators. A write of 0 to
+       ``PILOT_EN`` has the same effect.
+   * - ``rst_cfg_n``
+     - no effect
 
 Adaptation
 ----------
@@ -505,13 +664,13 @@ latest sink, because every sink must arrive by 3.0 ns at the slow corner.
      - +/-0.10 ns
      - 1.85 ns
    * - correlator accumulators
-     - 128 x 42 registers behind the slices' accumulator clock gates
+     - 128 x 42 registers, each correlator behind a clock gate of its own
      - +0.25 ns
      - 2.70 ns
      - +/-0.15 ns
      - 2.85 ns
    * - CMAC accumulators
-     - 8 x 2 x 32 registers behind the tiles' accumulator clock gates
+     - 8 x 2 x 29 registers behind the tiles' accumulator clock gates
      - +0.25 ns
      - 2.70 ns
      - +/-0.15 ns
@@ -521,10 +680,13 @@ Offsets are measured from the mean of the base registers. A late group that
 misses its plan by the allowed 150 ps still ends at 3.0 ns. The early SRAM clock
 gives the read path about 1 ns of slack and eases the macros' input hold, at the
 cost of address and write setup, which keep about 4 ns for logic and wire. A
-late loop group gives its input path the offset and takes it from its output
-path, a short snapshot or chain path. Hold moves onto the paths into a late
-group and out of an early one, and in ``shift`` onto scan paths that cross a
-group boundary, so each chain enters and leaves each group once.
+late group gives the paths into it the offset and takes it from the paths out
+of it. For the correlators these are the slice's sum register in, and the
+accumulator select to the slice's base and lane registers out. For the CMACs
+they are the product sums in, and the tile sums to the row registers out. Hold
+moves onto the paths into a late group and out of an early one, and in
+``shift`` onto scan paths that cross a group boundary, so each chain enters and
+leaves each group once.
 
 clk_smp gets its own tree, padded at the root to a 2.7 ns mean with 0.6 ns skew.
 clk_cfg gets a plain tree. The achieved figures are measured on each routed
@@ -611,6 +773,9 @@ RTL freeze
 
 The RTL is frozen from commit 0fc62d3 ("Frame sequencer drops the correlator
 strobes that the serial correlators no longer read"), the last change to rtl/.
+The correlators' shared accumulate datapath and the filter pipeline's product
+sum and row registers (commit 007fc9a) came after the plan's review, and this
+specification describes them as built.
 The sign-off runs on the routed layout called for no RTL change: the remaining
 misses were closed or are open in the layout (signoff/pending). After freeze an
 RTL change needs a reason from a report, a review or a failing test, and the
