@@ -1,7 +1,8 @@
 set block [ord::get_db_block]
-# The plan's base tree has a mean of 2.45 ns and its latest sink at 2.75 ns. The routed tree
-# spreads to about 0.35 ns over its mean, so the mean is aimed 50 ps early; port registers
-# below 2.60 ns are padded towards 2.65 ns, inside their 2.50 to 2.75 ns window.
+# The tree is aimed in the requirement's reading, the late arrival at the slow corner with its
+# derate. The plan's base tree has a mean of 2.45 ns and its latest sink at 2.75 ns. The routed
+# tree spreads to about 0.4 ns over its mean behind the clock gates, so the mean is aimed 50 ps
+# early; port registers below 2.60 ns are padded towards 2.65 ns, inside their window.
 set base_target 2.40
 set port_register_window {2.50 2.75}
 set port_register_target 2.65
@@ -58,7 +59,7 @@ proc output_net {inst} {
 }
 
 proc insertion {pin} {
-  expr {([get_property $pin arrival_max_rise] + [get_property $pin arrival_min_rise]) / 2}
+  get_property $pin arrival_max_rise
 }
 
 proc mean_insertion {pins} {
