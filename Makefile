@@ -43,7 +43,7 @@ BENCH_DIR := $(BUILD)/bench
 include tools/flow.mk
 include tools/equiv.mk
 
-.PHONY: clock-report picture signoff layout-check synth floorplan place cts route eco final early early-synth check-floorplan cases bench clean ci model-test function
+.PHONY: clock-report hold-report picture signoff layout-check synth floorplan place cts route eco final early early-synth check-floorplan cases bench clean ci model-test function
 
 # synthesis
 synth:
@@ -110,6 +110,27 @@ picture: final
 # insertion, skew, group offsets and hold-buffer share at the slow corner
 clock-report: final
 	$(CLOCK_REPORT_COMMAND)
+
+# hold report from a sign-off slack run on the final layout
+# The run's folder is HOLD_SIGNOFF, made by signoff run SIGNOFF_CONFIG --only slack --out HOLD_SIGNOFF.
+# The timing sessions read the Liberty views that sign-off reads: the platform's where it has
+# them, the kit's otherwise.
+HOLD_SIGNOFF ?= $(BUILD)/signoff/slack
+HOLD_RUN ?= r05
+HOLD_THREADS ?= 4
+HOLD_DIR := $(BUILD)/hold_report
+HOLD_STAGES := 1_floorplan 2_place 3_cts 4_route 4_eco 5_final
+PLATFORM_LIB := $(FLOW_HOME)/platforms/ihp-sg13g2/lib
+HOLD_FAST_LIBERTY := $(PLATFORM_LIB)/sg13g2_stdcell_fast_1p32V_m40C.lib \
+  $(foreach macro,$(MACROS),$(firstword $(wildcard $(PLATFORM_LIB)/$(macro)_fast_1p32V_m55C.lib) \
+    $(KIT)/sg13g2_sram/lib/$(macro)_fast_1p32V_m55C.lib))
+hold-report: final
+	@mkdir -p $(HOLD_DIR)/cells $(HOLD_DIR)/paths
+	rm -f $(HOLD_DIR)/cells/*.txt $(HOLD_DIR)/paths/*.tsv
+	$(foreach stage,$(HOLD_STAGES),$(call HOLD_CELLS_COMMAND,$(stage)) > /dev/null &&) true
+	$(foreach mode,func shift,$(call HOLD_PATHS_COMMAND,$(mode)) > /dev/null &&) true
+	$(PYTHON) scripts/hold_report.py --signoff $(HOLD_SIGNOFF) --cells $(HOLD_DIR)/cells \
+	  --paths $(HOLD_DIR)/paths --run $(HOLD_RUN) --out doc/hold_report.rst
 
 # whole sign-off on the final layout, then the project's own checks on it
 # SIGNOFF_ARGS=--record writes the run's figures to runs/signoff.csv.
