@@ -1,0 +1,16 @@
+# Commands of the checks and reports on the built layout. No layout stage reads this file, so
+# a change here leaves the stages as they are.
+
+# clock measurement on the final layout
+CLOCK_REPORT_COMMAND = env DESIGN_DB=$(RESULTS)/5_final.odb SDC=$(FUNC_SDC) THREADS=$(THREADS) \
+  $(LAYOUT_TOOL) -log $(REPORTS)/clock_report.log scripts/clock_report.tcl
+
+# hold report: one instance list per stage database, and the hold paths of each mode at the
+# fast corner on the final database
+HOLD_TOOL = laypnr -no_init -no_splash -threads $(HOLD_THREADS) -exit
+HOLD_CELLS_COMMAND = env DESIGN_DB=$(RESULTS)/$(1).odb INSTANCE_LIST=$(HOLD_DIR)/cells/$(1).txt \
+  $(HOLD_TOOL) -log $(HOLD_DIR)/cells/$(1).log scripts/hold_cells.tcl
+HOLD_PATHS_COMMAND = env DESIGN_DB=$(RESULTS)/5_final.odb SPEF=$(HOLD_SIGNOFF)/parasitics/fast_1p32V_m40C.spef \
+  MODE_SDC=constraints/$(1).sdc MODE=$(1) CORNER=fast_1p32V_m40C "LIBERTY=$(HOLD_FAST_LIBERTY)" \
+  PATH_LIST=$(HOLD_DIR)/paths/$(1).tsv THREADS=$(HOLD_THREADS) \
+  $(HOLD_TOOL) -log $(HOLD_DIR)/paths/$(1).log scripts/hold_paths.tcl
