@@ -42,6 +42,7 @@ BENCH_DIR := $(BUILD)/bench
 
 include tools/flow.mk
 include tools/equiv.mk
+include tools/checks.mk
 
 .PHONY: clock-report hold-report picture signoff layout-check synth floorplan place cts route eco final early early-synth check-floorplan cases bench clean ci model-test function
 
