@@ -1,12 +1,15 @@
 set block [ord::get_db_block]
-# The tree is aimed in the requirement's reading, the late arrival at the slow corner with its
-# derate. The plan's base tree has a mean of 2.45 ns and its latest sink at 2.75 ns. The routed
-# tree spreads to about 0.4 ns over its mean behind the clock gates, so the mean is aimed 50 ps
-# early; port registers below 2.60 ns are padded towards 2.65 ns, inside their window.
-set base_target 2.40
-set port_register_window {2.50 2.75}
-set port_register_target 2.65
-set sram_offset -0.70
+# Targets are set in the tree stage's reading, the arrival midway between early and late at
+# the slow corner on placement estimates. Sign-off reads the routed tree with its own
+# extraction, which put the base registers 0.29 ns, the port registers 0.12 ns and the macro
+# clock pins 0.11 ns later than this reading (run r11). The base mean is aimed so that the
+# latest base register, about 0.6 ns after the mean behind the clock gates, stays under 3.0 ns
+# as sign-off reads it; port registers are padded towards 2.50 ns, which sign-off reads inside
+# their 2.5 to 3.0 ns window; the macro branch aims its offset with the difference of the two.
+set base_target 2.05
+set port_register_floor 2.45
+set port_register_target 2.50
+set sram_offset [expr {-0.70 + 0.29 - 0.11}]
 set loop_offset 0.25
 set smp_target 2.70
 set delay_cells {sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd1_1 sg13g2_buf_2 sg13g2_buf_1}
@@ -59,7 +62,7 @@ proc output_net {inst} {
 }
 
 proc insertion {pin} {
-  get_property $pin arrival_max_rise
+  expr {([get_property $pin arrival_max_rise] + [get_property $pin arrival_min_rise]) / 2}
 }
 
 proc mean_insertion {pins} {
@@ -219,7 +222,11 @@ pad_clock_pins [list "[get_full_name $trunk]/A"] $base_sample $base_target core_
 set base_mean [mean_insertion [get_pins $base_sample]]
 
 # macro branch at its planned offset
-pad_clock_pins [list clk_sram_root/A] $sram_sinks [expr {$base_mean + $sram_offset}] sram_branch
+# The macros lie across the whole die, so each clock pin is padded to the offset on its own.
+foreach pin $sram_sinks {
+  set label [string map {\\ {} . _ / _} [lindex [split $pin /] 0]]
+  pad_clock_pins [list $pin] [list $pin] [expr {$base_mean + $sram_offset}] ${label}_clock
+}
 
 # loop groups behind their own gates
 dict for {gate sinks} $loop_sinks {
@@ -264,7 +271,7 @@ set early_port_pins 0
 dict for {leaf pins} $port_clock_pins {
   set early {}
   foreach pin $pins {
-    if {[insertion [get_pins $pin]] < [lindex $port_register_window 0] + 0.10} {
+    if {[insertion [get_pins $pin]] < $port_register_floor} {
       lappend early $pin
     }
   }
