@@ -40,10 +40,14 @@ LAYOUT_INPUTS := $(FLOW_HELPERS) $(FUNC_SDC) $(SHIFT_SDC) $(SDC_HELPER) $(LIBERT
 SIGNOFF_CONFIG := signoff/$(TOP).toml
 BENCH_DIR := $(BUILD)/bench
 
+CLOCK_DIR := $(BUILD)/clock
+CLOCK_SPEF := $(CLOCK_DIR)/slow_1p08V_125C.spef
+SKEW_SCHEDULE := $(CLOCK_DIR)/skew_schedule.rst
+
 include tools/flow.mk
 include tools/equiv.mk
 
-.PHONY: clock-report picture signoff layout-check synth floorplan place cts route eco final early early-synth check-floorplan cases bench clean ci model-test function
+.PHONY: clock-report skew-schedule picture signoff layout-check synth floorplan place cts route eco final early early-synth check-floorplan cases bench clean ci model-test function
 
 # synthesis
 synth:
@@ -107,9 +111,20 @@ check-floorplan: place
 picture: final
 	convert $(REPORTS)/6_final.png -resize 700x doc/layout.png
 
-# insertion, skew, group offsets and hold-buffer share at the slow corner
+# insertion, skew, group offsets and hold-buffer share at the slow corner, read as sign-off reads
+# them, on an extraction of the final layout with sign-off's rules and slow-corner scaling
 clock-report: final
+	$(MAKE) $(CLOCK_SPEF)
 	$(CLOCK_REPORT_COMMAND)
+
+$(CLOCK_SPEF): $(RESULTS)/6_final.def $(LEF) scripts/clock_extract.tcl
+	@mkdir -p $(CLOCK_DIR)
+	env DEF=$< SPEF=$@ "LEFS=$(LEF)" THREADS=$(THREADS) \
+	  openroad -no_init -no_splash -threads $(THREADS) -exit -log $(CLOCK_DIR)/extract.log scripts/clock_extract.tcl
+
+# the skew schedule table that doc/skew_schedule.rst includes
+skew-schedule: clock-report
+	cp $(SKEW_SCHEDULE) doc/skew_schedule_table.rst
 
 # whole sign-off on the final layout, then the project's own checks on it
 # SIGNOFF_ARGS=--record writes the run's figures to runs/signoff.csv.
@@ -161,4 +176,4 @@ bench:
 	[ $$failed -eq 0 ]
 
 clean:
-	rm -rf $(SYNTH_DIR) $(PNR_DIR) $(BENCH_DIR) $(BUILD)/stamps $(BUILD)/signoff/early $(BUILD)/signoff/early_synth
+	rm -rf $(SYNTH_DIR) $(PNR_DIR) $(BENCH_DIR) $(CLOCK_DIR) $(BUILD)/stamps $(BUILD)/signoff/early $(BUILD)/signoff/early_synth

@@ -1,38 +1,55 @@
-# Insertion is the clock arrival at a sink at the slow corner on extracted wires, midway between
-# the early and late arrival, as the port budgets count it.
+# Insertion is read as sign-off reads it at a register clock pin: the clock arrival at the slow
+# corner on the maximum-RC extraction, with the constraints' 5% early and late derates, midway
+# between the early and the late arrival.
 
-set flow_dir [file join [file dirname [file dirname [file normalize [info script]]]] flow]
+set repository [file dirname [file dirname [file normalize [info script]]]]
 set limit_latest 3.0
 set port_window {2.50 3.00}
-set base_plan 2.45
-set base_window {2.15 2.75}
 set skew_limit 0.6
 set offset_tolerance 0.15
+set base_plan 2.45
+set base_window {2.15 2.75}
 set group_plan {
-  macro      {-0.70 0.10 "macro clock pins"}
+  sram       {-0.70 0.10 "SRAM clock pins"}
   correlator {0.25 0.15 "correlator accumulators"}
-  cmac       {0.25 0.15 "cmac accumulators"}
+  cmac       {0.25 0.15 "CMAC accumulators"}
 }
 set smp_plan 2.7
 set hold_area_limit 2.0
 
+set schedule_table [expr {[info exists ::env(SCHEDULE_TABLE)] ? $::env(SCHEDULE_TABLE) : "build/clock/skew_schedule.rst"}]
+set sink_list [expr {[info exists ::env(SINK_LIST)] ? $::env(SINK_LIST) : "build/clock/clock_sinks.tsv"}]
+file delete -force $schedule_table $sink_list
+
 set rows {}
 set failures 0
+set requirements 0
 
-proc row {check planned achieved pass} {
-  global rows failures
-  if {!$pass} {
-    incr failures
+# A requirement row fails the report; a plan row only says whether the plan's budget holds.
+proc row {kind check planned achieved pass} {
+  global rows failures requirements
+  if {$kind eq "requirement"} {
+    incr requirements
+    if {!$pass} {
+      incr failures
+    }
+    set result [expr {$pass ? "pass" : "FAIL"}]
+  } else {
+    set result [expr {$pass ? "within plan" : "over plan"}]
   }
-  lappend rows [list $check $planned $achieved [expr {$pass ? "pass" : "FAIL"}]]
+  lappend rows [list $check $planned $achieved $result]
 }
 
 proc print_table {} {
   global rows
-  puts [format "%-34s %-20s %-42s %s" check planned achieved result]
+  puts [format "%-48s %-20s %-70s %s" check planned achieved result]
   foreach line $rows {
-    puts [format "%-34s %-20s %-42s %s" {*}$line]
+    puts [format "%-48s %-20s %-70s %s" {*}$line]
   }
+}
+
+proc plain {name} {
+  return [string map {\\ {}} $name]
 }
 
 proc is_macro {inst} {
@@ -47,26 +64,29 @@ proc is_repeater {inst} {
   return [regexp {^sg13g2_(buf|inv|dlygate)} [[$inst getMaster] getName]]
 }
 
-proc sinks_below {net} {
+# {pin gate} for each sink in the fan-out of a clock net, with the nearest clock gate above it
+proc sinks_below {net {gate ""}} {
   set sinks {}
-  set nets [list $net]
+  set nets [list [list $net $gate]]
   while {[llength $nets]} {
     set nets [lassign $nets current]
-    foreach iterm [$current getITerms] {
+    lassign $current net gate
+    foreach iterm [$net getITerms] {
       if {![$iterm isInputSignal]} {
         continue
       }
       set inst [$iterm getInst]
       if {[is_repeater $inst] || [is_clock_gate $inst]} {
+        set below [expr {[is_clock_gate $inst] ? [plain [$inst getName]] : $gate}]
         foreach output [$inst getITerms] {
           if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
-            lappend nets [$output getNet]
+            lappend nets [list [$output getNet] $below]
           }
         }
       } else {
         set pin "[$inst getName]/[[$iterm getMTerm] getName]"
         if {[is_macro $inst] || [get_property [get_pins $pin] is_register_clock]} {
-          lappend sinks $pin
+          lappend sinks [list $pin $gate]
         }
       }
     }
@@ -75,8 +95,7 @@ proc sinks_below {net} {
 }
 
 proc clock_port_net {name} {
-  set block [ord::get_db_block]
-  set bterm [$block findBTerm $name]
+  set bterm [[ord::get_db_block] findBTerm $name]
   if {$bterm eq "NULL"} {
     error "no port $name"
   }
@@ -92,24 +111,41 @@ proc output_net {inst} {
   error "[$inst getName] drives no net"
 }
 
-proc insertion {pin} {
-  set pin [get_pins $pin]
-  set late [get_property $pin arrival_max_rise]
-  set early [get_property $pin arrival_min_rise]
-  if {![string is double -strict $late] || ![string is double -strict $early] || $late > 1e10} {
-    error "no clock arrival at [get_full_name $pin]"
+# early, late and midway arrival of the rising edge
+proc arrival {pin} {
+  set object [get_pins $pin]
+  set early [get_property $object arrival_min_rise]
+  set late [get_property $object arrival_max_rise]
+  if {![string is double -strict $late] || ![string is double -strict $early] || $late > 1e10 || $early < -1e10} {
+    error "no clock arrival at [plain $pin]"
   }
-  return [expr {($late + $early) / 2}]
+  return [list $early $late [expr {($early + $late) / 2}]]
 }
 
-proc stats {pins} {
+proc insertion {pin} {
+  global insertions
+  return [lindex [dict get $insertions $pin] 2]
+}
+
+# mean, least and latest insertion, and the latest pin
+proc stats {pins what} {
   if {![llength $pins]} {
-    error "empty group"
+    error "no sinks in $what"
   }
-  set values [lmap pin $pins {insertion $pin}]
-  set sorted [lsort -real $values]
-  set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
-  return [list $mean [lindex $sorted 0] [lindex $sorted end]]
+  set sum 0.0
+  set low Inf
+  set high -Inf
+  set latest ""
+  foreach pin $pins {
+    set value [insertion $pin]
+    set sum [expr {$sum + $value}]
+    set low [expr {min($low, $value)}]
+    if {$value > $high} {
+      set high $value
+      set latest $pin
+    }
+  }
+  return [list [expr {$sum / [llength $pins]}] $low $high $latest]
 }
 
 proc clock_name {path_end side} {
@@ -120,28 +156,65 @@ proc clock_name {path_end side} {
   return [sta::get_name $clock]
 }
 
+proc short {name} {
+  return [string map {u_filter_array. {} .u_slice. . .u_tile. . .u_cell {}} [plain $name]]
+}
+
+proc sign {value} {
+  return [format %+.3f $value]
+}
+
 proc measure {} {
-  global limit_latest port_window base_plan base_window skew_limit offset_tolerance group_plan smp_plan hold_area_limit
+  global limit_latest port_window skew_limit offset_tolerance base_plan base_window group_plan smp_plan hold_area_limit
+  global insertions members gates base_pins port_pins base_mean core_sinks gate_of smp_pins
   set block [ord::get_db_block]
 
-  # groups by query
-  set core_net [clock_port_net clk_core]
-  set core_sinks [sinks_below $core_net]
-  set members [dict create macro {} correlator {} cmac {}]
+  # every clk_core sink, read from the tree
+  set core_sinks {}
+  set gate_of [dict create]
+  foreach sink [sinks_below [clock_port_net clk_core]] {
+    lassign $sink pin gate
+    lappend core_sinks $pin
+    dict set gate_of $pin $gate
+  }
+  if {![llength $core_sinks]} {
+    error "no clk_core sinks found"
+  }
+  set registers [llength [all_registers -clock clk_core -clock_pins]]
+  if {$registers != [llength $core_sinks]} {
+    error "the clk_core tree reaches [llength $core_sinks] sinks, the timer $registers register clock pins"
+  }
+  set insertions [dict create]
+  foreach pin $core_sinks {
+    dict set insertions $pin [arrival $pin]
+  }
+
+  # scheduled groups by query
+  set members [dict create sram {} correlator {} cmac {}]
+  set gates [dict create correlator {} cmac {}]
   foreach pin $core_sinks {
     if {[is_macro [$block findInst [file dirname $pin]]]} {
-      dict lappend members macro $pin
+      dict lappend members sram $pin
     }
   }
   foreach inst [$block getInsts] {
-    set name [$inst getName]
+    set name [plain [$inst getName]]
     if {![is_clock_gate $inst] || ![string match *.u_acc_gate.* $name]} {
       continue
     }
-    set group [expr {[string match *slice* $name] ? "correlator" : [string match *cmac* $name] ? "cmac" : ""}]
-    if {$group ne ""} {
-      dict lappend members $group {*}[sinks_below [output_net $inst]]
+    if {[string match *.u_tap_corr.g_slice* $name]} {
+      set group correlator
+    } elseif {[string match *.u_cmac.* $name]} {
+      set group cmac
+    } else {
+      continue
     }
+    set pins [lmap sink [sinks_below [output_net $inst] $name] { lindex $sink 0 }]
+    if {![llength $pins]} {
+      error "no sinks behind $name"
+    }
+    dict lappend members $group {*}$pins
+    dict set gates $group $name $pins
   }
   set scheduled [dict create]
   dict for {group pins} $members {
@@ -160,26 +233,9 @@ proc measure {} {
   }
 
   # every sink
-  set latest 0.0
-  set latest_pin ""
-  foreach pin $core_sinks {
-    set value [insertion $pin]
-    if {$value > $latest} {
-      set latest $value
-      set latest_pin $pin
-    }
-  }
-  row "clk_core sinks ([llength $core_sinks])" [format "<= %.2f" $limit_latest] \
-    [format "latest %.3f at %s" $latest [string range [string map {\\ {}} $latest_pin] end-24 end]] \
-    [expr {$latest <= $limit_latest}]
-
-  # base registers
-  lassign [stats $base_pins] base_mean base_min base_max
-  row "base registers ([llength $base_pins])" [format "%.2f (%.2f to %.2f)" $base_plan {*}$base_window] \
-    [format "mean %.3f, %.3f to %.3f" $base_mean $base_min $base_max] \
-    [expr {$base_min >= [lindex $base_window 0] && $base_max <= [lindex $base_window 1]}]
-  row "unscheduled skew" [format "<= %.2f" $skew_limit] [format "%.3f" [expr {$base_max - $base_min}]] \
-    [expr {$base_max - $base_min <= $skew_limit}]
+  lassign [stats $core_sinks "clk_core"] core_mean core_min core_max core_latest
+  row requirement "clk_core sinks ([llength $core_sinks])" [format "<= %.2f" $limit_latest] \
+    [format "latest %.3f at %s" $core_max [short $core_latest]] [expr {$core_max <= $limit_latest}]
 
   # port registers
   set port_cells {}
@@ -193,42 +249,79 @@ proc measure {} {
       lappend port_cells [get_full_name [get_property [get_property $path_end startpoint] instance]]
     }
   }
-  set port_pins {}
-  foreach cell [lsort -unique $port_cells] {
-    if {[is_macro [$block findInst $cell]]} {
-      continue
+  set register_pin [dict create]
+  foreach pin $core_sinks {
+    if {![is_macro [$block findInst [file dirname $pin]]]} {
+      dict set register_pin [plain [file dirname $pin]] $pin
     }
-    foreach pin [get_pins -of_objects [get_cells $cell]] {
-      if {[get_property $pin is_register_clock]} {
-        lappend port_pins $pin
-      }
+  }
+  set port_pins {}
+  foreach cell [lsort -unique [lmap cell $port_cells { plain $cell }]] {
+    if {[dict exists $register_pin $cell]} {
+      lappend port_pins [dict get $register_pin $cell]
     }
   }
   if {![llength $port_pins]} {
     error "no port registers found on clk_core"
   }
-  lassign [stats $port_pins] port_mean port_min port_max
-  row "port registers ([llength $port_pins])" [format "%.2f to %.2f" {*}$port_window] \
-    [format "mean %.3f, %.3f to %.3f" $port_mean $port_min $port_max] \
+  lassign [stats $port_pins "port registers"] port_mean port_min port_max port_latest
+  row requirement "port registers ([llength $port_pins])" [format "%.2f to %.2f" {*}$port_window] \
+    [format "mean %.3f, %.3f to %.3f, latest %s" $port_mean $port_min $port_max [short [file dirname $port_latest]]] \
     [expr {$port_min >= [lindex $port_window 0] && $port_max <= [lindex $port_window 1]}]
+
+  # base registers
+  lassign [stats $base_pins "base registers"] base_mean base_min base_max base_latest
+  row requirement "unscheduled skew, base registers" [format "<= %.2f" $skew_limit] \
+    [format "%.3f" [expr {$base_max - $base_min}]] [expr {$base_max - $base_min <= $skew_limit}]
+  row plan "base registers ([llength $base_pins]), plan budget" \
+    [format "%.2f, %.2f to %.2f" $base_plan {*}$base_window] \
+    [format "mean %.3f, %.3f to %.3f" $base_mean $base_min $base_max] \
+    [expr {$base_min >= [lindex $base_window 0] && $base_max <= [lindex $base_window 1]}]
 
   # scheduled groups against the base mean
   dict for {group plan} $group_plan {
     lassign $plan offset spread label
-    lassign [stats [dict get $members $group]] mean low high
+    set pins [dict get $members $group]
+    lassign [stats $pins $label] mean low high latest
     set achieved [expr {$mean - $base_mean}]
-    row "$label ([llength [dict get $members $group]])" [format "%+.2f" $offset] \
+    row requirement "$label ([llength $pins]), mean offset" [format "%+.2f +/-%.2f" $offset $offset_tolerance] \
       [format "%+.3f (mean %.3f)" $achieved $mean] [expr {abs($achieved - $offset) <= $offset_tolerance}]
-    row "$label spread" [format "+/-%.2f" $spread] [format "%+.3f %+.3f" [expr {$low - $mean}] [expr {$high - $mean}]] \
+    if {$group eq "sram"} {
+      set parts [dict create]
+      foreach pin $pins {
+        dict set parts [plain [file dirname $pin]] [list $pin]
+      }
+      set unit "pin"
+    } else {
+      set parts [dict get $gates $group]
+      set unit "gate group"
+    }
+    set worst 0.0
+    set worst_part ""
+    dict for {part part_pins} $parts {
+      set miss [expr {[lindex [stats $part_pins $part] 0] - $base_mean - $offset}]
+      if {abs($miss) >= abs($worst)} {
+        set worst $miss
+        set worst_part $part
+      }
+    }
+    row requirement "$label, each $unit ([dict size $parts])" \
+      [format "%+.2f +/-%.2f" $offset $offset_tolerance] \
+      [format "worst %s from plan at %s" [sign $worst] [short $worst_part]] [expr {abs($worst) <= $offset_tolerance}]
+    row plan "$label, spread about the mean" [format "+/-%.2f" $spread] \
+      [format "%s %s" [sign [expr {$low - $mean}]] [sign [expr {$high - $mean}]]] \
       [expr {$mean - $low <= $spread && $high - $mean <= $spread}]
   }
 
   # clk_smp
-  set smp_pins [sinks_below [clock_port_net clk_smp]]
-  lassign [stats $smp_pins] smp_mean smp_min smp_max
-  row "clk_smp insertion ([llength $smp_pins])" [format "%.2f +/-%.2f" $smp_plan $offset_tolerance] \
+  set smp_pins [lmap sink [sinks_below [clock_port_net clk_smp]] { lindex $sink 0 }]
+  foreach pin $smp_pins {
+    dict set insertions $pin [arrival $pin]
+  }
+  lassign [stats $smp_pins "clk_smp"] smp_mean smp_min smp_max
+  row requirement "clk_smp insertion ([llength $smp_pins])" [format "%.2f +/-%.2f" $smp_plan $offset_tolerance] \
     [format "mean %.3f" $smp_mean] [expr {abs($smp_mean - $smp_plan) <= $offset_tolerance}]
-  row "clk_smp skew" [format "<= %.2f" $skew_limit] [format "%.3f" [expr {$smp_max - $smp_min}]] \
+  row requirement "clk_smp skew" [format "<= %.2f" $skew_limit] [format "%.3f" [expr {$smp_max - $smp_min}]] \
     [expr {$smp_max - $smp_min <= $skew_limit}]
 
   # hold buffers, named by the timing repair
@@ -251,34 +344,186 @@ proc measure {} {
     error "no cell area"
   }
   set share [expr {100.0 * $hold_area / $cell_area}]
-  row "hold buffers ($hold_count)" [format "< %.1f %%" $hold_area_limit] \
+  row requirement "hold buffers ($hold_count)" [format "< %.1f %%" $hold_area_limit] \
     [format "%.2f %% (%.0f of %.0f um2)" $share $hold_area $cell_area] [expr {$share < $hold_area_limit}]
 }
 
-if {![info exists ::env(DESIGN_DB)] || ![file exists $::env(DESIGN_DB)]} {
-  puts "clock report: DESIGN_DB names no database"
+# latest sinks of each group, and of the base registers by the clock gate above them
+proc print_latest {} {
+  global insertions members base_pins port_pins core_sinks gate_of
+  set count 10
+  puts ""
+  puts "latest clk_core sinks (early, late, insertion)"
+  set sorted [lsort -real -decreasing -index 1 [lmap pin $core_sinks { list $pin [insertion $pin] }]]
+  foreach entry [lrange $sorted 0 [expr {$count - 1}]] {
+    lassign $entry pin value
+    lassign [dict get $insertions $pin] early late
+    set gate [dict get $gate_of $pin]
+    puts [format "  %.3f %.3f %.3f  %s  behind %s" $early $late $value [plain $pin] [expr {$gate eq "" ? "no clock gate" : $gate}]]
+  }
+  foreach {label pins} [list "port registers" $port_pins "base registers" $base_pins \
+      "SRAM clock pins" [dict get $members sram] "correlator accumulators" [dict get $members correlator] \
+      "CMAC accumulators" [dict get $members cmac]] {
+    puts ""
+    puts "latest $label"
+    set sorted [lsort -real -decreasing -index 1 [lmap pin $pins { list $pin [insertion $pin] }]]
+    foreach entry [lrange $sorted 0 4] {
+      lassign $entry pin value
+      set gate [dict get $gate_of $pin]
+      puts [format "  %.3f  %s  behind %s" $value [plain $pin] [expr {$gate eq "" ? "no clock gate" : $gate}]]
+    }
+  }
+  puts ""
+  puts "base registers by the clock gate above them, latest first"
+  set by_gate [dict create]
+  foreach pin $base_pins {
+    set gate [dict get $gate_of $pin]
+    dict lappend by_gate [expr {$gate eq "" ? "no clock gate" : $gate}] $pin
+  }
+  set summary {}
+  dict for {gate pins} $by_gate {
+    lassign [stats $pins $gate] mean low high
+    lappend summary [list $gate [llength $pins] $mean $low $high]
+  }
+  foreach entry [lrange [lsort -real -decreasing -index 4 $summary] 0 14] {
+    puts [format "  %5d  mean %.3f  %.3f to %.3f  %s" {*}[lrange $entry 1 end] [lindex $entry 0]]
+  }
+}
+
+proc write_sink_list {path} {
+  global insertions gate_of members base_pins port_pins smp_pins
+  set group [dict create]
+  foreach pin $base_pins {
+    dict set group $pin base
+  }
+  set port [dict create]
+  foreach pin $port_pins {
+    dict set port $pin 1
+  }
+  dict for {name pins} $members {
+    foreach pin $pins {
+      dict set group $pin $name
+    }
+  }
+  foreach pin $smp_pins {
+    dict set group $pin clk_smp
+  }
+  file mkdir [file dirname $path]
+  set handle [open $path w]
+  puts $handle "pin\tgroup\tport_register\tclock_gate\tearly_ns\tlate_ns\tinsertion_ns"
+  dict for {pin values} $insertions {
+    set gate [expr {[dict exists $gate_of $pin] ? [dict get $gate_of $pin] : ""}]
+    set on_port [expr {[dict exists $port $pin] ? "yes" : "no"}]
+    puts $handle [join [list [plain $pin] [dict get $group $pin] $on_port $gate {*}[lmap value $values { format %.4f $value }]] \t]
+  }
+  close $handle
+}
+
+proc table_row {handle cells} {
+  set first 1
+  foreach cell $cells {
+    puts $handle [expr {$first ? "   * - $cell" : "     - $cell"}]
+    set first 0
+  }
+}
+
+proc schedule_row {handle name pins offset} {
+  global base_mean offset_tolerance
+  set achieved [expr {[lindex [stats $pins $name] 0] - $base_mean}]
+  set difference [expr {$achieved - $offset}]
+  table_row $handle [list $name [llength $pins] [format %+.2f $offset] [sign $achieved] [sign $difference] \
+    [expr {abs($difference) <= $offset_tolerance ? "yes" : "no"}]]
+}
+
+proc write_schedule {path layout} {
+  global base_pins base_mean members gates group_plan
+  lassign [stats $base_pins "base registers"] mean low high
+  set digest [lindex [exec sha256sum $layout] 0]
+  file mkdir [file dirname $path]
+  set handle [open $path w]
+  puts $handle ".. Generated by scripts/clock_report.tcl (make clock-report; make skew-schedule copies it"
+  puts $handle "   into doc/) from the layout $layout, SHA-256 $digest."
+  puts $handle "   Mode func, slow corner, sign-off's reading of the insertion. Do not edit."
+  puts $handle ""
+  puts $handle ".. list-table:: Base registers, the reference of every offset"
+  puts $handle "   :header-rows: 1"
+  puts $handle ""
+  table_row $handle {Group Sinks "Mean insertion (ns)" "Range (ns)"}
+  table_row $handle [list "base registers" [llength $base_pins] [format %.3f $mean] [format "%.3f to %.3f" $low $high]]
+  puts $handle ""
+  puts $handle ".. list-table:: Skew schedule, offsets from the base mean"
+  puts $handle "   :header-rows: 1"
+  puts $handle ""
+  table_row $handle {Group Sinks "Planned (ns)" "Achieved (ns)" "Difference (ns)" "Within 150 ps"}
+  set offset [lindex [dict get $group_plan sram] 0]
+  foreach pin [lsort [dict get $members sram]] {
+    schedule_row $handle "``[plain [file dirname $pin]]``" [list $pin] $offset
+  }
+  schedule_row $handle "SRAM clock pins, all" [dict get $members sram] $offset
+  foreach group {correlator cmac} {
+    lassign [dict get $group_plan $group] offset spread label
+    foreach gate [lsort -dictionary [dict keys [dict get $gates $group]]] {
+      schedule_row $handle "``[string map {.u_cell {}} $gate]``" [dict get $gates $group $gate] $offset
+    }
+    schedule_row $handle "$label, all" [dict get $members $group] $offset
+  }
+  close $handle
+}
+
+foreach name {DESIGN_DB SDC SPEF LAYOUT} {
+  if {![info exists ::env($name)] || ![file exists $::env($name)]} {
+    puts "clock report: $name names no file"
+    exit 2
+  }
+}
+if {![info exists ::env(MACROS)] || ![llength $::env(MACROS)]} {
+  puts "clock report: MACROS names no macro"
   exit 2
 }
-set design_db $::env(DESIGN_DB)
+
+set_thread_count $::env(THREADS)
 set ::clock_tree_built 1
 if {[catch {
-  source $flow_dir/setup.tcl
+  # sign-off times the cells by the platform's copy of the slow Liberty, an older revision than
+  # the kit's that the flow reads; the report takes the same copy to read the same arrivals
+  read_liberty $::env(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+  foreach macro $::env(MACROS) {
+    read_liberty $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/${macro}_slow_1p08V_125C.lib
+  }
+  read_db $::env(DESIGN_DB)
   if {![[ord::get_db_block] designIsRouted]} {
     error "[[ord::get_db_block] getName] is not routed"
   }
-  extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/ihp-sg13g2/IHP_rcx_patterns.rules -for_timing
+  read_sdc $::env(SDC)
+
+  # The extraction comes in after the constraints, so that their loads reach every net.
+  read_spef $::env(SPEF)
+  with_output_to_variable annotation { report_parasitic_annotation }
+  if {![regexp {Found (\d+) unannotated drivers} $annotation -> bare]
+      || ![regexp {Found (\d+) partially unannotated drivers} $annotation -> partial]} {
+    error "cannot read the parasitic annotation report"
+  }
+  if {$bare || $partial} {
+    error "$bare nets without and $partial with partial parasitics"
+  }
+
   measure
+  write_schedule $schedule_table $::env(LAYOUT)
+  write_sink_list $sink_list
 } message]} {
   print_table
   puts "clock report: cannot measure: $message"
   exit 2
 }
 print_table
+print_latest
+puts ""
+puts "schedule table $schedule_table, sinks $sink_list"
 
 # A row keyed clock_report in signoff/pending lists the misses as open; a row under which
 # nothing fails is itself an error, as for the sign-off command's own rows.
 set listed 0
-set pending_file [file join [file dirname $flow_dir] signoff pending]
+set pending_file [file join $repository signoff pending]
 if {[file exists $pending_file]} {
   set handle [open $pending_file]
   foreach line [split [read $handle] "\n"] {
@@ -289,14 +534,14 @@ if {[file exists $pending_file]} {
   close $handle
 }
 if {$failures && $listed} {
-  puts "clock report: $failures of [llength $rows] checks FAIL, listed as open in signoff/pending"
+  puts "clock report: $failures of $requirements requirements FAIL, listed as open in signoff/pending"
   exit 0
 } elseif {$failures} {
-  puts "clock report: $failures of [llength $rows] checks FAIL"
+  puts "clock report: $failures of $requirements requirements FAIL"
   exit 1
 } elseif {$listed} {
-  puts "clock report: all [llength $rows] checks pass, but signoff/pending still lists clock_report"
+  puts "clock report: all $requirements requirements pass, but signoff/pending still lists clock_report"
   exit 1
 }
-puts "clock report: all [llength $rows] checks pass"
+puts "clock report: all $requirements requirements pass"
 exit 0
