@@ -27,6 +27,10 @@ KIT_MODELS = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_udp.v
 BENCH_COMMAND = poppy sim --timescale 1ns/1ps -nospecify --threads $(THREADS) --top $(BENCH_TOP) \
   $(KIT_MODELS) $(RTL_FILES) $(BENCH_FILES)
 
-# clock measurement on the final layout
-CLOCK_REPORT_COMMAND = env DESIGN_DB=$(RESULTS)/5_final.odb SDC=$(FUNC_SDC) THREADS=$(THREADS) \
-  $(LAYOUT_TOOL) -log $(REPORTS)/clock_report.log scripts/clock_report.tcl
+# clock measurement on the final layout, timed on the extraction that the Makefile makes with
+# OpenROAD; this tool's own extraction, with the same rules and scaling, puts the clock arrivals
+# 0.09 ns earlier on average (up to 0.13 ns) than sign-off's
+CLOCK_REPORT_COMMAND = env DESIGN_DB=$(RESULTS)/5_final.odb LAYOUT=$(RESULTS)/6_final.def SDC=$(FUNC_SDC) \
+  SPEF=$(CLOCK_SPEF) "MACROS=$(MACROS)" SCHEDULE_TABLE=$(SKEW_SCHEDULE) SINK_LIST=$(CLOCK_DIR)/clock_sinks.tsv \
+  THREADS=$(THREADS) laypnr -no_init -no_splash -threads $(THREADS) -exit -log $(REPORTS)/clock_report.log \
+  scripts/clock_report.tcl
