@@ -1,9 +1,13 @@
 # Commands of the checks and reports on the built layout. No layout stage reads this file, so
 # a change here leaves the stages as they are.
 
-# clock measurement on the final layout
-CLOCK_REPORT_COMMAND = env DESIGN_DB=$(RESULTS)/5_final.odb SDC=$(FUNC_SDC) THREADS=$(THREADS) \
-  $(LAYOUT_TOOL) -log $(REPORTS)/clock_report.log scripts/clock_report.tcl
+# clock measurement on the final layout, timed on the extraction that the Makefile makes with
+# OpenROAD; this tool's own extraction, with the same rules and scaling, puts the clock arrivals
+# 0.09 ns earlier on average (up to 0.13 ns) than sign-off's
+CLOCK_REPORT_COMMAND = env DESIGN_DB=$(RESULTS)/5_final.odb LAYOUT=$(RESULTS)/6_final.def SDC=$(FUNC_SDC) \
+  SPEF=$(CLOCK_SPEF) "MACROS=$(MACROS)" SCHEDULE_TABLE=$(SKEW_SCHEDULE) SINK_LIST=$(CLOCK_DIR)/clock_sinks.tsv \
+  THREADS=$(THREADS) laypnr -no_init -no_splash -threads $(THREADS) -exit -log $(REPORTS)/clock_report.log \
+  scripts/clock_report.tcl
 
 # hold report: one instance list per stage database, and the hold paths of each mode at the
 # fast corner on the final database
