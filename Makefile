@@ -34,16 +34,23 @@ PNR_DIR := $(BUILD)/pnr
 RESULTS := $(PNR_DIR)/results
 REPORTS := $(PNR_DIR)/reports
 STAGE_SCRIPTS := flow/floorplan.tcl flow/place.tcl flow/cts.tcl flow/route.tcl flow/eco.tcl flow/final.tcl
-FLOW_HELPERS := $(filter-out $(STAGE_SCRIPTS),$(wildcard flow/*.tcl))
+# the views' scripts read the final layout and are no input of any stage
+VIEW_SCRIPTS := $(wildcard flow/views*.tcl)
+FLOW_HELPERS := $(filter-out $(STAGE_SCRIPTS) $(VIEW_SCRIPTS),$(wildcard flow/*.tcl))
 LAYOUT_INPUTS := $(FLOW_HELPERS) $(FUNC_SDC) $(SHIFT_SDC) $(SDC_HELPER) $(LIBERTY) $(LEF) tools/flow.mk
 
 SIGNOFF_CONFIG := signoff/$(TOP).toml
 BENCH_DIR := $(BUILD)/bench
 
+VIEWS_DIR := $(BUILD)/views
+VIEW_CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
+VIEW_MODES := func shift
+
 include tools/flow.mk
 include tools/equiv.mk
+include tools/views.mk
 
-.PHONY: clock-report picture signoff layout-check synth floorplan place cts route eco final early early-synth check-floorplan cases bench clean ci model-test function
+.PHONY: views view-files views-check clock-report picture signoff layout-check synth floorplan place cts route eco final early early-synth check-floorplan cases bench clean ci model-test function
 
 # synthesis
 synth:
@@ -123,6 +130,40 @@ signoff: final
 LAYOUT_CHECKS := constrained,sdc,exceptions,placement,macros,grid,routing,antenna,parasitics,slack
 layout-check: final
 	signoff run $(SIGNOFF_CONFIG) --only $(LAYOUT_CHECKS) -j $(THREADS) --out $(BUILD)/signoff/layout
+
+# hard-macro views
+# the final GDS, abstract, netlist, parasitics at each corner, the constraints of each mode and the
+# functional timing model at each corner, all from the final layout
+VIEW_SPEFS := $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/$(TOP)_$(corner).spef)
+VIEW_SDCS := $(foreach mode,$(VIEW_MODES),$(VIEWS_DIR)/$(TOP)_$(mode).sdc)
+VIEW_MODELS := $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/$(TOP)_func_$(corner).lib)
+VIEW_FILES := $(VIEWS_DIR)/$(TOP).gds $(VIEWS_DIR)/$(TOP).lef $(VIEWS_DIR)/$(TOP).v $(VIEW_SPEFS) $(VIEW_SDCS) $(VIEW_MODELS)
+VIEW_JOBS ?= 3
+
+views: final
+	$(MAKE) --no-print-directory -j $(VIEW_JOBS) view-files
+
+view-files: $(VIEW_FILES)
+
+$(VIEWS_DIR)/work:
+	mkdir -p $@
+
+$(VIEWS_DIR)/$(TOP).gds: $(RESULTS)/6_final.gds | $(VIEWS_DIR)/work
+	cp $< $@
+
+$(VIEWS_DIR)/$(TOP).lef $(VIEWS_DIR)/$(TOP).v &: $(RESULTS)/5_final.odb flow/views.tcl tools/views.mk | $(VIEWS_DIR)/work
+	$(VIEWS_COMMAND)
+
+$(VIEW_SPEFS) &: $(RESULTS)/6_final.def flow/views_spef.tcl tools/views.mk | $(VIEWS_DIR)/work
+	$(VIEWS_SPEF_COMMAND)
+
+$(VIEWS_DIR)/$(TOP)_%.sdc $(VIEWS_DIR)/work/$(TOP)_%_model.sdc: constraints/%.sdc $(SDC_HELPER) $(RESULTS)/5_final.odb \
+    $(VIEW_SPEFS) flow/views_sdc.tcl flow/views_corners.tcl tools/views.mk
+	$(call VIEWS_SDC_COMMAND,$*)
+
+$(VIEWS_DIR)/$(TOP)_func_%.lib: $(VIEWS_DIR)/work/$(TOP)_func_model.sdc $(VIEWS_DIR)/$(TOP)_%.spef $(RESULTS)/5_final.odb \
+    flow/views_model.tcl flow/views_corners.tcl tools/views.mk
+	$(call VIEWS_MODEL_COMMAND,$*)
 
 # continuous integration
 # model checks, the sign-off command's function checks, the checks on the placed design, the
