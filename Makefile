@@ -50,7 +50,7 @@ include tools/flow.mk
 include tools/equiv.mk
 include tools/views.mk
 
-.PHONY: views view-files views-check clock-report picture signoff layout-check synth floorplan place cts route eco final early early-synth check-floorplan cases bench clean ci model-test function
+.PHONY: views view-files views-check views-check-bad clock-report picture signoff layout-check synth floorplan place cts route eco final early early-synth check-floorplan cases bench clean ci model-test function
 
 # synthesis
 synth:
@@ -164,6 +164,28 @@ $(VIEWS_DIR)/$(TOP)_%.sdc $(VIEWS_DIR)/work/$(TOP)_%_model.sdc: constraints/%.sd
 $(VIEWS_DIR)/$(TOP)_func_%.lib: $(VIEWS_DIR)/work/$(TOP)_func_model.sdc $(VIEWS_DIR)/$(TOP)_%.spef $(RESULTS)/5_final.odb \
     flow/views_model.tcl flow/views_corners.tcl tools/views.mk
 	$(call VIEWS_MODEL_COMMAND,$*)
+
+# each view read back once: the abstract and the GDS in the layout tools, the netlist, parasitics and
+# constraints in a fresh timing session against sign-off's slack, the timing models against flat timing
+views-check:
+	$(PYTHON) scripts/views_check.py --views $(VIEWS_DIR) --work $(VIEWS_DIR)/check \
+	  --tech-lef $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef --jobs $(VIEW_JOBS)
+
+# the same readback on a copy of the views whose functional constraints misspell a port; it must fail
+# and name the port
+VIEWS_BAD := $(BUILD)/views_bad
+views-check-bad:
+	rm -rf $(VIEWS_BAD)
+	mkdir -p $(VIEWS_BAD)
+	for view in $(notdir $(VIEW_FILES)); do ln -s $(abspath $(VIEWS_DIR))/$$view $(VIEWS_BAD)/$$view; done
+	rm $(VIEWS_BAD)/$(TOP)_func.sdc
+	sed 's/get_ports chip_ready/get_ports chip_redy/' $(VIEWS_DIR)/$(TOP)_func.sdc > $(VIEWS_BAD)/$(TOP)_func.sdc
+	grep -q chip_redy $(VIEWS_BAD)/$(TOP)_func.sdc
+	if $(PYTHON) scripts/views_check.py --views $(VIEWS_BAD) --work $(VIEWS_BAD)/check \
+	    --tech-lef $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef --jobs $(VIEW_JOBS) > $(VIEWS_BAD)/check.log; then \
+	  echo "views-check-bad: the readback passed a misspelled port"; exit 1; fi
+	grep 'FAIL.*chip_redy' $(VIEWS_BAD)/check.log
+	tail -1 $(VIEWS_BAD)/check.log
 
 # continuous integration
 # model checks, the sign-off command's function checks, the checks on the placed design, the
