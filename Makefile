@@ -50,7 +50,7 @@ include tools/flow.mk
 include tools/equiv.mk
 include tools/views.mk
 
-.PHONY: views view-files views-check views-check-bad clock-report picture signoff layout-check synth floorplan place cts route eco final early early-synth check-floorplan cases bench clean ci model-test function
+.PHONY: views view-files views-check views-check-bad pin-table clock-report picture signoff layout-check synth floorplan place cts route eco final early early-synth check-floorplan cases bench clean ci model-test function
 
 # synthesis
 synth:
@@ -186,6 +186,11 @@ views-check-bad:
 	  echo "views-check-bad: the readback passed a misspelled port"; exit 1; fi
 	grep 'FAIL.*chip_redy' $(VIEWS_BAD)/check.log
 	tail -1 $(VIEWS_BAD)/check.log
+
+# the pin table of the integration guide, from the final DEF of the run named
+PIN_TABLE_RUN ?= r05
+pin-table: final
+	$(PYTHON) scripts/pin_table.py --def $(RESULTS)/6_final.def --run $(PIN_TABLE_RUN) --out doc/integration_pins.rst
 
 # continuous integration
 # model checks, the sign-off command's function checks, the checks on the placed design, the
