@@ -1,0 +1,521 @@
+linsang-ceq integration guide
+=============================
+
+``linsang_ceq`` is delivered to the chip as a hard macro: a routed, flat block
+with ten SRAM macros inside, in IHP SG13G2, signed off on its own at 153.6 MHz.
+This guide gives what the chip needs to place, power, clock, reset, test and
+time it. The behaviour at the ports is in the interface specification, and the
+design in the specification.
+
+Every figure names the run that made it. Run r05 is the signed-off layout. Run
+r09 is the build of the views from that layout and their readback. Both are
+recorded in runs/.
+
+Outline
+-------
+
+The block is a rectangle of 2598.72 x 1644.30 um (4,273,075 um2, run r05), with
+its origin at the lower left corner of the outline. The abstract declares it as
+``CLASS BLOCK`` with ``FOREIGN linsang_ceq 0 0``, so the GDS and the abstract
+share that origin. The standard-cell core lies 30.24 um inside the outline on
+every side, from (30.24, 30.24) to (2568.48, 1614.06) um. The supply ring lies
+between 13.74 and 30.24 um from the outline.
+
+The views were read back with the block placed in orientation N only. Other
+orientations have not been tried.
+
+Pins
+----
+
+The signal pins lie on the outline, with 0.20 um along the edge and 0.72 um into
+the block. North and south pins are on Metal2, east and west pins on Metal3. The
+block routes signals on Metal1 to Metal5 and its grid up to TopMetal2.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Ports
+     - Layer
+     - Span along the edge (um)
+   * - north
+     - ``pc_*``, ``cfg_*``, ``clk_cfg``, ``rst_cfg_n`` (127 pins at 2.40 um)
+     - Metal2
+     - x = 2217.12 to 2519.52
+   * - east
+     - ``chip_*`` (24 pins)
+     - Metal3
+     - y = 875.28 to 983.64
+   * - south
+     - ``clk_core``, ``rst_core_n``, ``test_mode``, ``scan_en``, ``scan_in``,
+       ``scan_out`` (40 pins)
+     - Metal2
+     - x = 1299.36 to 2568.00
+   * - west
+     - ``smp_*``, ``clk_smp``, ``rst_smp_n`` (52 pins)
+     - Metal3
+     - y = 225.96 to 616.56
+
+The table below gives every pin group. It is generated from the final DEF by
+``make pin-table`` (scripts/pin_table.py) and is not edited by hand. The
+coordinate is x on the north and south edges and y on the east and west edges.
+
+.. include:: integration_pins.rst
+
+Power
+-----
+
+The block has one supply, VDD, and its ground, VSS, at 1.2 V typical. Its pins
+are on TopMetal2 only, which is the kit's top metal. Each net has 23 pin shapes:
+21 horizontal straps and the two horizontal segments of the supply ring.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Net
+     - Shapes
+     - Width (um)
+     - Centre lines, y (um)
+     - Extent in x (um)
+   * - VDD
+     - 21 straps
+     - 2.2
+     - 81.64 + 75.6 k, k = 0 to 20 (81.64 to 1593.64)
+     - 13.74 to 2584.98
+   * - VSS
+     - 21 straps
+     - 2.2
+     - 43.84 + 75.6 k, k = 0 to 20 (43.84 to 1555.84)
+     - 13.74 to 2584.98
+   * - VDD
+     - ring, south and north
+     - 5.0
+     - 16.24 and 1628.06
+     - 13.74 to 2584.98
+   * - VSS
+     - ring, south and north
+     - 5.0
+     - 23.24 and 1621.06
+     - 20.74 to 2577.98
+
+Inside the block, TopMetal1 straps (2.2 um at 75.6 um) cross the TopMetal2
+straps and feed Metal1 rails, and Metal5 straps at 10 um carry the SRAM supplies
+up to TopMetal1. These are obstructions in the abstract, not pins.
+
+The abstract obstructs TopMetal2 over the whole ring, from 13.74 to 2584.98 um in
+x and 13.74 to 1630.56 um in y, so the chip grid can't cross the block. It must
+meet the straps at their ends, in the 13.74 um between the outline and the
+obstruction, on the west edge, the east edge or both, at the y of each strap,
+or join the ring segments. The chip grid's layout has not been drawn or checked
+against the block.
+
+Static IR drop
+~~~~~~~~~~~~~~
+
+The specification allows a static drop of 3% on each rail (section Floorplan).
+Sign-off measured the block's own drop at the typical corner on the workload
+(95.13 mW), run r05:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Net
+     - Drop
+     - Share of the 3% limit
+   * - VDD
+     - 1.84 mV, 0.154%
+     - 5.1%
+   * - VSS
+     - 1.68 mV, 0.140%
+     - 4.7%
+
+Sign-off feeds each supply net over its block pins on their highest layer, and
+the sign-off configuration names no other sources. The figures therefore assume
+that the chip holds every TopMetal2 pin shape at the supply. A chip grid that
+feeds the straps only at their ends adds the drop along 2571 um of each strap,
+and the drop of its own grid, to these figures. Neither has been analysed.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Period
+     - Port and edge
+     - Registers
+     - Tree
+   * - ``clk_core``
+     - 6.5104 ns (153.6 MHz)
+     - south, x = 1299.36 um
+     - 22,583 sinks
+     - placed trunk, skew schedule (specification, section Clock structure and skew schedule)
+   * - ``clk_smp``
+     - 16.276 ns (61.44 MHz)
+     - west, y = 490.56 um
+     - 858
+     - own tree, padded at the root
+   * - ``clk_cfg``
+     - 26.0417 ns (38.4 MHz)
+     - north, x = 2317.92 um
+     - 139
+     - plain tree
+
+The chip's clock tree must allow for the block's insertion delay. The
+specification requires the clk_core registers on port paths to be reached
+2.5 to 3.0 ns after the clock port at the slow corner. Run r05 reads:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock and sinks
+     - Slow corner
+     - Source
+   * - ``clk_core`` port registers (105)
+     - mean 2.712 ns, 2.611 to 2.822 ns
+     - ``make clock-report``, the flow's extraction, run r05
+   * - ``clk_core`` latest port register (``u_out_stage.read_ptr[3]``)
+     - 3.005 ns, 5 ps over the requirement (open)
+     - sign-off clocks check, maximum-RC extraction, run r05
+   * - ``clk_core`` every sink (22,583)
+     - latest 2.834 ns
+     - ``make clock-report``, run r05
+   * - ``clk_smp`` registers (858)
+     - mean 2.722 ns, skew 0.032 ns
+     - ``make clock-report``, run r05
+
+The mean arrival at all rising-edge registers of each clock, at each corner,
+on sign-off's extraction (run r09, from the r05 layout):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - slow_1p08V_125C
+     - typ_1p20V_25C
+     - fast_1p32V_m40C
+   * - ``clk_core``
+     - 2.666 ns
+     - 1.708 ns
+     - 1.165 ns
+   * - ``clk_smp``
+     - 2.751 ns
+     - 1.728 ns
+     - 1.169 ns
+   * - ``clk_cfg``
+     - 0.692 ns
+     - 0.440 ns
+     - 0.293 ns
+
+The timing models hold each clock's insertion as ``max_clock_tree_path`` and
+``min_clock_tree_path`` arcs, and the port budgets count from the mean arrival
+(interface specification, section Ports). The clock tree is being retuned, so
+these figures will change with the release run.
+
+Asynchronous clocks and crossings
+---------------------------------
+
+The three clocks are asynchronous in phase. ``clk_smp`` and ``clk_core`` must
+come from the modem's common frequency reference, and the frame sequencer
+absorbs a sample clock up to 2.5% fast. The chip must treat every path between
+two of these clocks as asynchronous. No data crosses between them outside the
+structures below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Crossing
+     - Direction
+     - Structure
+   * - register-port request ``u_regs.xfer_req``
+     - clk_cfg to clk_core
+     - level through a two-stage synchronizer
+   * - register-port address, data and write (``u_regs.xfer_*``)
+     - clk_cfg to clk_core
+     - held from the request until the acknowledge, loaded once the
+       synchronized request is seen
+   * - acknowledge ``u_regs.core_ack``
+     - clk_core to clk_cfg
+     - level through a two-stage synchronizer
+   * - read data ``u_regs.read_hold``
+     - clk_core to clk_cfg
+     - held while the acknowledge is high, loaded once the synchronized
+       acknowledge is seen
+   * - sample FIFO write pointer ``u_smp_fifo.write_gray``
+     - clk_smp to clk_core
+     - Gray code through two-stage synchronizers
+   * - sample FIFO entries ``u_smp_fifo.g_entry[*].stored``
+     - clk_smp to clk_core
+     - written before the pointer that covers them crosses, read only behind
+       the synchronized pointer
+   * - sample FIFO overflow ``u_smp_fifo.overflow``
+     - clk_smp to clk_core
+     - sticky level through a two-stage synchronizer
+   * - sample FIFO read pointer ``u_smp_fifo.read_gray``
+     - clk_core to clk_smp
+     - Gray code through two-stage synchronizers
+   * - reset ports
+     - each into its domains
+     - asserted asynchronously, released through a two-stage reset synchronizer
+       in each domain
+
+In the hand-off constraints each crossing is bounded to one clk_core period
+(one shift period in ``shift``) with ``set_max_delay -ignore_clock_latency`` and
+has no hold check.
+
+Resets
+------
+
+Each domain has an active-low reset port, asserted asynchronously and released
+through a two-stage reset synchronizer in its domain. Each must be held low for
+at least 100 ns with all three clocks running (specification, section Resets).
+In the hand-off constraints the path from each reset port is bounded to one
+clk_core period in ``func`` and one shift period in ``shift``, and has no hold
+check. In ``shift`` the synchronizers are bypassed, so a reset port reaches the
+clear pin of every register of its domains.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Minimum low time
+     - Alone it resets
+     - What the other domains see
+   * - ``rst_core_n``
+     - 100 ns
+     - all clk_core logic, the register file, the chip count and the active
+       weight set; the output FIFO empties, the default weight set is
+       rewritten and ``PILOT_EN`` clears
+     - the FIFO write side is flushed and drops samples; a register request
+       waits and completes after the reset and the initialization
+   * - ``rst_smp_n``
+     - 100 ns
+     - the clk_smp side, the FIFO's core side, the half-chip pairing and any
+       partial chip; ``PILOT_EN`` clears and the code reader stops
+     - weights, chip count and settings are kept, and the chip numbering
+       continues when samples return
+   * - ``rst_cfg_n``
+     - 100 ns
+     - the clk_cfg handshake and the read-data register
+     - a transfer in flight ends, a write that the core had taken stays done,
+       and the register file is kept
+
+No port accepts a transfer while the logic behind it is in reset.
+
+Test
+----
+
+``test_mode`` and ``scan_en`` are static 0 in functional operation. For scan,
+both are 1: ``test_mode`` hands every register reset to the reset ports,
+bypassing the synchronizers, and holds every SRAM's ``A_MEN`` low, so scan
+patterns never write a macro. ``scan_en`` selects the scan data of every
+register and opens every clock gate. The tester drives each clock port at
+25 MHz (40 ns) in shift, and the three clocks stay asynchronous.
+
+Every register is on one of 18 chains, and each chain holds registers of one
+clock only, so no chain needs a lockup latch. The lengths are those of the r05
+layout's scan report, and the scan shift simulation of run r05 passed all 18
+chains (23,570 flip-flops).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chains
+     - Clock
+     - Flip-flops each
+     - Ports
+   * - 0 to 14
+     - ``clk_core``
+     - 1,411
+     - ``scan_in[n]``, ``scan_out[n]``
+   * - 15
+     - ``clk_core``
+     - 1,408
+     - ``scan_in[15]``, ``scan_out[15]``
+   * - 16
+     - ``clk_smp``
+     - 858
+     - ``scan_in[16]``, ``scan_out[16]``
+   * - 17
+     - ``clk_cfg``
+     - 139
+     - ``scan_in[17]``, ``scan_out[17]``
+
+In ``shift`` every port is budgeted 10 ns, input and output, against the clock
+of its chain or interface. The worst shift setup slack at sign-off is
++25.609 ns and the worst hold slack +0.079 ns (run r05).
+
+Keep-outs
+---------
+
+The chip routes nothing over the block. The abstract obstructs every layer from
+Metal1 to TopMetal2 over most of the outline:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Obstruction shapes
+     - Share of the outline
+   * - Metal1
+     - 26
+     - 91.3%
+   * - Metal2
+     - 513
+     - 94.8%
+   * - Metal3
+     - 1,199
+     - 93.7%
+   * - Metal4
+     - 4,149
+     - 87.8%
+   * - Metal5
+     - 2,767
+     - 85.3%
+   * - TopMetal1
+     - 71
+     - 96.5%
+   * - TopMetal2
+     - 1
+     - 97.3%
+
+The gaps between obstructions are no routing channels and must not be used as
+such. Metal2 to Metal5 obstructions reach to within 0.32 um of the outline
+beside the pins. The SRAM halos (10 um in x, 20 um in y) and the soft blockages
+between macros lie inside the block. The block asks for no halo outside its
+outline. The chip's spacing to the outline follows the kit's rules, and no
+chip-level spacing has been checked.
+
+Views
+-----
+
+``make views`` builds every view from the final layout into build/views/, and
+``make views-check`` reads each back once. Neither is committed: they are built
+from the layout of the run being handed over. ``make views-check-bad`` repeats the
+readback on a copy of the views whose functional constraints misspell a port,
+and passes only if the readback fails and names the port.
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Contents
+     - Read back by
+   * - ``linsang_ceq.gds``
+     - the final GDS, as the flow merged it
+     - KLayout: top cell, layers with shapes, extent equal to the abstract's size
+   * - ``linsang_ceq.lef``
+     - abstract: signal pins with antenna figures, VDD and VSS pins,
+       obstructions by layer
+     - OpenROAD: technology LEF, the abstract and a die that places it once;
+       pins against the netlist's ports and directions
+   * - ``linsang_ceq.v``
+     - flat netlist, without fill and decap cells
+     - each timing session below
+   * - ``linsang_ceq_<corner>.spef``
+     - parasitics at slow_1p08V_125C, typ_1p20V_25C and fast_1p32V_m40C
+     - one timing session for each mode and corner: every driver annotated
+   * - ``linsang_ceq_func.sdc``, ``linsang_ceq_shift.sdc``
+     - constraints of each mode, standing alone
+     - the same sessions: no timer message, and worst setup and hold slack
+       within 5 ps of sign-off's
+   * - ``linsang_ceq_func_<corner>.lib``
+     - timing model of the functional mode at each corner
+     - the model in a wrapper against the flat netlist, port by port, within
+       5 ps
+
+Parasitics are extracted from the final DEF with the kit's extraction rules
+and per-cut via resistances, as sign-off extracts them. The slow corner scales
+the capacitance by 1.12 and the fast corner by 0.88, with the resistance
+unchanged, as sign-off does. In run r09 the three files equal sign-off's but for
+the date line.
+
+The constraints are the project's own for each mode, with the port budgets
+written out. The project's constraints count the budgets from the mean clock
+arrival through a helper of the sign-off installation, which the chip does not
+have. The hand-off files instead name, for each clock, the register whose clock
+arrival is nearest the mean at every corner, as ``-reference_pin`` of each port
+delay, and list the means in a comment. Sign-off picks that register at each
+corner separately, so port paths can differ from sign-off's by a few
+picoseconds. The registers are named for the block as top: flat chip timing
+with the block's netlist needs the instance path in front of each name.
+
+The timing models are written one corner in a session, from the functional
+constraints without ``set_driving_cell``, whose delay would otherwise enter
+every arc. Their arcs are not derated. With the block's uncertainty and 5%
+derates applied at the chip, they give the flat timing of the ports within
+3.1 ps (run r09). The model leaves out path exceptions with ``-through`` or
+``-to``. In this block those are the clock-to-clock crossing bounds, which lie
+between registers and enter no port arc.
+
+Readback in run r09, worst slack in ns against sign-off run r05:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Corner
+     - Setup
+     - Sign-off
+     - Hold
+     - Sign-off
+   * - func
+     - slow_1p08V_125C
+     - +0.2547
+     - +0.2547
+     - +0.2599
+     - +0.2599
+   * - func
+     - typ_1p20V_25C
+     - +1.6847
+     - +1.6843
+     - +0.1479
+     - +0.1479
+   * - func
+     - fast_1p32V_m40C
+     - +2.1828
+     - +2.1808
+     - +0.0789
+     - +0.0789
+   * - shift
+     - slow_1p08V_125C
+     - +25.6096
+     - +25.6086
+     - +0.2599
+     - +0.2599
+   * - shift
+     - typ_1p20V_25C
+     - +26.8417
+     - +26.8421
+     - +0.1479
+     - +0.1479
+   * - shift
+     - fast_1p32V_m40C
+     - +27.5211
+     - +27.5231
+     - +0.0789
+     - +0.0789
+
+Sign-off's timing adds recovery, removal and clock-gating checks to setup and
+hold. The chip's timing of the block must enable them too.
+
+What was not checked
+--------------------
+
+- The chip's grid against the block's TopMetal2 pins, and the drop along the
+  straps when they are fed at their ends.
+- Any orientation of the block other than N, and spacing from the outline to
+  the chip's own cells and wires.
+- DRC and LVS of a chip that instantiates the abstract. The GDS was read for
+  its top cell, layers and extent only. Its DRC and LVS are those of the
+  block's sign-off (run r05).
+- Antenna rules across the block's edge. The abstract carries antenna figures
+  for every signal pin, but no chip route has been checked against them.
+- Timing models of the ``shift`` mode. None is built, so scan timing at the chip
+  needs the netlist, the parasitics and ``linsang_ceq_shift.sdc``.
+- The reset ports and ``test_mode``, ``scan_en``, ``scan_in`` and ``scan_out``
+  in the model comparison, which covers the functional data ports only.
+- Flat chip timing with the block's netlist under a chip's instance path.
+- The clk_core port registers' insertion of 3.005 ns at sign-off's maximum-RC
+  reading, 5 ps over the requirement, which stays open until the release run.
