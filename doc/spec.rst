@@ -184,7 +184,8 @@ cycle t, and holds it from cycle t + 1.
        slice, which writes its accumulator in cycle t + 3
    * - 32
      - no new operands
-     - NLMS and register access at edges 31 to 37 (38 and 39 when the frame is 40 long)
+     - NLMS and register access at edges 31 to 37, and at 38 in a frame of 40
+       cycles or more
      - first line shift
    * - 33 to 38
      - no new operands; the sum of cs = 3 leaves in cycle 38
@@ -193,16 +194,29 @@ cycle t, and holds it from cycle t + 1.
        readout request in cycle 33 and the readout from cycle 34
    * - 39
      - idle, left out when a chip is waiting
-     - array read for the next frame's cycle 0
+     - array read for the next frame's cycle 0 when the frame ends after
+       cycle 39, otherwise NLMS and register access
      - readout continues in the last frame of a symbol
 
 A weight bank slot is counted at the macro's clock edge, one cycle ahead of
-use. The weight for active cycle t is read at macro edge ``t - 1`` and held in
-the macro's pin register during cycle t. When a further chip is already waiting
-at cycle 37, the frame ends after cycle 38, so the sequencer catches up one
-cycle a chip. This absorbs a sample clock up to 2.5% fast. Every slot that the
-NLMS engine relies on (edges 31 to 37) exists in both frame lengths, so its work
-is counted in slots and not in frames. A backlog of two complete chips sets the
+use. Macro edge e is the edge that starts cycle e. The weight for active cycle t
+is read at macro edge ``t - 1`` and held in the macro's pin register during
+cycle t, so the read for cycle 0 is at the edge that starts the last cycle
+before it. That is edge 38 in a 39-cycle frame, edge 39 in a 40-cycle frame and
+the edge that starts the last idle cycle when idle cycles follow cycle 39. The
+NLMS engine and the register port get edges 31 to 37 in every frame, edge 38 in
+a frame of 40 cycles or more, and edge 39 and every idle edge but the last in a
+frame with idle cycles.
+
+The sequencer decides the frame length in cycle 36. When a further chip has
+been written into the rings by the end of cycle 35, the bank read enable for
+the next frame is set in cycle 37, macro edge 38 goes to the array and the
+frame ends after cycle 38, so the sequencer catches up one cycle a chip. A chip
+written one cycle later gives a 40-cycle frame, and a chip written later still
+gives idle cycles, whose count follows the chip's arrival. This absorbs a
+sample clock up to 2.5% fast. Every slot that the NLMS engine relies on (edges
+31 to 37) exists in every frame length, so its work is counted in slots and not
+in frames. A backlog of two complete chips sets the
 sticky ``BACKLOG`` status bit. The array never stalls.
 
 Filter pipeline
