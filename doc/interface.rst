@@ -177,11 +177,18 @@ Pilot code port
 
 At a rising edge of ``clk_core`` with ``pc_strobe`` high, word ``pc_addr[7:0]``
 of the code memory of carrier ``pc_addr[8]`` becomes ``pc_data``. A write is
-never lost or delayed, and it takes effect for every chip whose frame starts at
-least two cycles later, because a write also replaces the word in the reader's
-prefetch registers and the data of a read in flight. The writer must stay 1 to
-254 words ahead of the word in use. Writing the word in use affects an
-unspecified part of its remaining 16 chips. Writes while ``rst_core_n`` is low
+never lost or delayed, because it also replaces the word in the reader's
+prefetch registers and the data of a read in flight. A write with ``pc_strobe``
+high in clk_core cycle c takes effect for every chip whose frame has its cycle
+0 in cycle c + 2 or later, and a frame that starts sooner uses the word's
+earlier contents. This holds at a word change too, so a write of word W + 1 at
+the edge that ends cycle 37 of a 39-cycle frame that holds the last chip of
+word W reaches the next chip, and one at the edge that ends cycle 38 does not.
+The writer must stay 1 to 254 words ahead of the word in use, and a word must be
+written at least two cycles before the frame of the first chip that uses it
+starts. Because the chip port does not show where frames start, writing the
+word in use, or the next word within a frame of its first use, affects an
+unspecified part of its chips. Writes while ``rst_core_n`` is low
 are ignored.
 
 Register port
@@ -342,7 +349,8 @@ Requests that meet on one resource
    * - Sample FIFO full or empty
      - full drops the entry and sets ``SMP_OVF``; empty starts no frame
    * - Ring write against a line read
-     - the write waits in a one-word buffer; the read schedule is fixed
+     - the write waits in a one-word buffer; the read schedule is fixed; while
+       the buffer is full the FIFO holds the next chip's first odd entry
 
 Verification
 ------------

@@ -119,10 +119,12 @@ Tap 0 is the odd sample of the newest chip in the line. The line shifts by one
 chip word in cycle 32 of each frame, loading the ring word of chip ``n - W``.
 
 A window change takes effect at a symbol boundary. The line is then reloaded
-from the new position during the idle cycles of three frames (7, 7 and 2
-words), so the length of a reload is fixed in chips and does not depend on clock
-phase. The three reload frames output zero on all four carrier-streams, and the
-symbol that contains them is not used for adaptation.
+from the new position during the idle cycles of three frames (7, 7 and 2 words),
+so the length of a reload is fixed in chips and does not depend on clock phase.
+The reload reads these 16 words, oldest first, at every size, and below 32 taps
+the words beyond ``TAPS/2`` shift out of the line. The three reload frames
+output zero on all four carrier-streams, and the symbol that contains them is
+not used for adaptation.
 
 Filter
 ~~~~~~
@@ -258,9 +260,12 @@ of carrier-stream cs, from cycles 8 cs to 8 cs + 7, then pass these stages.
 A tile accumulator holds the sum of cs in cycle 8 cs + 11 only, the cycle in
 which full adders reduce the four tile sums of each row to a sum and a carry
 word. The array sum is valid, with its valid flag, in cycle 8 cs + 14, that is
-in cycles 14, 22, 30 and 38. The array loads the frame information in cycle 0
-and holds it with its sums until cycle 0 of the next frame, which comes after
-cycle 38 in both frame lengths.
+in cycles 14, 22, 30 and 38. The array keeps a copy of its own of the
+sequencer's frame information (see Tap correlators), loaded in cycle 0 and held
+with its sums until cycle 0 of the next frame, which comes after cycle 38 in
+every frame length. The output stage takes ``OUT_SCALE``, the first-chip and
+last-chip flags and the despreader's pilot chip ``p_c[n]`` from this copy with
+each sum.
 
 Weight banks
 ~~~~~~~~~~~~
@@ -309,11 +314,18 @@ cycles never starves it. A write to a word that is held in the prefetch
 registers, or whose read is in flight, also replaces that data.
 
 The reader starts when ``PILOT_EN`` is set at the boundary of symbol
-``START_SYMBOL``, at code word ``START_WORD``. This ties the code to the chip
-count, which software can read. Symbols from the start are pilot symbols
-``k' = 0, 1, 2 ...``. For pilot chip index ``q = 256 k' + (n mod 256)`` the word
-is ``(START_WORD + q/16) mod 256`` and the chip in it is ``q mod 16``. Either
-reset and a write of 0 stop the reader and clear ``PILOT_EN``, and the symbol in
+``START_SYMBOL``, at code word ``START_WORD``. It tests ``PILOT_EN`` in cycle 33
+of the last frame of symbol ``START_SYMBOL - 1``, and frame ``256 START_SYMBOL``
+is then the first pilot frame, with chip 0 of ``START_WORD``, which the idle
+reader keeps fetched. Before the first frame after ``rst_core_n`` the reader
+starts at once for ``START_SYMBOL`` 0. When ``PILOT_EN`` is set later, the
+reader waits until the 16-bit symbol count next reaches ``START_SYMBOL``, 2^16
+symbols on, and ``PILOT_EN`` reads 1 while ``PILOT_ON`` reads 0, so software
+arms the reader at least one symbol ahead. This ties the code to the chip count,
+which software can read. Symbols from the start are pilot symbols ``k' = 0, 1, 2
+...``. For pilot chip index ``q = 256 k' + (n mod 256)`` the word is
+``(START_WORD + q/16) mod 256`` and the chip in it is ``q mod 16``. Either reset
+and a write of 0 stop the reader and clear ``PILOT_EN``, and the symbol in
 progress is then not a pilot symbol. Software re-arms the reader with a new
 start, so a sample-side reset never leaves the code misaligned with the samples.
 
@@ -349,10 +361,14 @@ for the frame's chip n, and it writes the accumulator as follows.
      - no write, z holds
 
 A frame is a pilot frame when the code reader is running at its start. The
-frame's chip number, its pilot flag and the pilot chips ``p_0[n]`` and
-``p_1[n]`` are loaded into the frame information at the clock edge that starts
-cycle 0 and hold to the end of the frame, so every step of the frame uses the
-same chip. The step of correlator i runs through these stages.
+sequencer's frame information register holds the frame's chip number, its
+pilot flag, the pilot chips ``p_0[n]`` and ``p_1[n]`` and ``OUT_SCALE``. It is
+loaded in the last cycle before cycle 0 (cycle 38 or 39 of the previous frame
+or the last idle cycle) and holds from cycle 0 to the last cycle of the frame.
+The step registers read it directly in cycles 0 to 15, so correlator 0 takes
+the frame's own chip in cycle 0 and every step of the frame uses the same chip.
+The array's copy, loaded in cycle 0, is not used by the correlators. The step
+of correlator i runs through these stages.
 
 .. list-table::
    :header-rows: 1
@@ -366,8 +382,8 @@ same chip. The step of correlator i runs through these stages.
      - cycles 0 to 15 of every frame
    * - i + 1
      - term ``x conj(p)`` (2 x 14 bits) from the selected line register, zero
-       in a frame off the pilot, and the base, which is accumulator i or zero
-       in the first frame of a symbol
+       in a frame off the pilot, the base, which is accumulator i or zero in
+       the first frame of a symbol, and the index i
      - cycles 1 to 16 of every frame
    * - i + 2
      - base plus term (2 x 21 bits) and its index
@@ -383,9 +399,11 @@ the same frame. This is safe because it is written only once a frame. The last
 write of a frame is in cycle 18, and the lines shift only in cycles 32 to 38,
 so a line never changes under a step.
 
-A correlator is 2 x 21 bits and wraps in two's complement. Only one input
-reaches the wrap, a sample of -2048-2048j against the chip -1-j on all 256
-chips of a symbol, whose sum of +2^20 reads as -2^20.
+A correlator is 2 x 21 bits and wraps in two's complement. A term reaches a
+value of +4096 in one component only for a sample of -2048-2048j, against the
+chip -1-j in ``zr`` and against the chip -1+j in ``zi``. Only these two inputs
+on all 256 chips of a symbol reach the wrap, and their sum of +2^20 reads as
+-2^20.
 
 Readout and snapshot
 ~~~~~~~~~~~~~~~~~~~~
@@ -413,6 +431,13 @@ earlier than cycle 51, at the tail of each ring only, and each rotation moves a
 ring on by one index. For any other symbol the readout still runs and the
 snapshot keeps its contents.
 
+The decision of cycle 1 is final. A stop of the reader that takes effect in
+cycle 1 of the last frame or later (``rst_smp_n`` or a write of 0 to
+``PILOT_EN``) leaves the symbol's readout, snapshot load and pass as they are,
+and applies to the symbol after it. When the stop comes after the next frame's
+frame information was loaded, that frame keeps its pilot flag and chips, and
+the later frames of its symbol write nothing.
+
 Reloads and resets
 ~~~~~~~~~~~~~~~~~~
 
@@ -439,7 +464,8 @@ next symbol steps on complete lines from its first frame.
        of the symbol write nothing and the symbol is not a pilot symbol. Its
        readout runs, no pass begins and the snapshot keeps its contents. The
        next symbol's first frame writes all 128 correlators. A write of 0 to
-       ``PILOT_EN`` has the same effect.
+       ``PILOT_EN`` has the same effect. A stop from cycle 1 of the symbol's
+       last frame on applies to the next symbol (see Readout and snapshot).
    * - ``rst_cfg_n``
      - no effect
 
@@ -470,7 +496,9 @@ settings used are those applied for that symbol.
      - ``E_c = sum over a, j of zr^2 + zi^2``
      - 48 bits unsigned
    * - Normalization
-     - ``L`` = index of the leading one of ``E_c``, ``m`` = the 16 bits from it (``2^15 <= m < 2^16``)
+     - ``L`` = index of the leading one of ``E_c``, ``m`` = the 16 bits from it
+       (``2^15 <= m < 2^16``), with zeros below bit 0 when ``L < 15``, so that
+       ``m = E_c 2^(15-L)``
      - 6 and 16 bits
    * - Reciprocal
      - ``r_c = floor(2^31 / m)``
@@ -491,21 +519,25 @@ s = 0. ``MU_cs`` is an 8-bit step size, so ``mu = MU/256``. The gain carries
 despread output moves by ``mu e`` each symbol and ``Y - d`` shrinks by
 ``1 - mu``. A carrier whose energy is zero keeps its weights.
 
-The sequence after the last chip of symbol k takes about 2 frames to load the
-snapshot and the despread outputs, about 4 frames of cycles for the energies,
-reciprocals and gains, and 128 reads and 128 writes per set across the four
-banks, which need 64 bank slots per bank, about 9 frames at 7 slots. With
-39-cycle frames throughout, the pass is done in frame 12 after the symbol. The
-new set becomes active for the frame of chip ``256(k+1) + 24``, so the pass has
-about 11 frames of margin. This point is fixed, so the bit-exact model agrees
-with the hardware at every clock phase. The loop delay is 25 chips, within the
-64-chip bound. The despread output of the symbol that contains the swap mixes the two
+The pass begins with the decision in cycle 1 of the last frame of symbol k, and
+its phases follow one another, counted in cycles from that frame's cycle 0. The
+snapshot and the despread outputs are loaded by cycle 50. The engine then forms
+the 64 energy terms a carrier in cycles 51 to about 118, and the 256 steps start
+at about cycle 122, once the reciprocals and gains are ready. Each bank reads 32
+words of the active set and writes 32 of the next, 64 bank slots per bank, which
+at 7 slots a frame take about 9 frames. The bank reads start with the steps, so
+the phases overlap only there, and the pass is done between about cycles 480 and
+512, in frame 12 of the next symbol with 39-cycle frames throughout. The new set
+becomes active for the frame of chip ``256(k+1) + 24``, so the pass has about 11
+frames of margin. This point is fixed, so the bit-exact model agrees with the
+hardware at every clock phase. The loop delay is 25 chips, within the 64-chip
+bound. The despread output of the symbol that contains the swap mixes the two
 sets for its first 24 chips, in the model too. ``LAST_SWAP`` records the chip of
 each swap.
 
 After ``rst_core_n`` the engine writes the default set into both sets before the
-first frame: a unit weight (4096) on the centre tap (j = 16) of each stream's own
-antenna (a = s), and zero elsewhere. This takes 64 cycles.
+first frame: a unit weight (4096) on the centre tap (j = TAPS/2) of each
+stream's own antenna (a = s), and zero elsewhere. This takes 64 cycles.
 
 Indirect weight access
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -521,18 +553,29 @@ Settings and symbol boundaries
 ------------------------------
 
 ``OUT_SCALE``, ``ADAPT_EN``, ``MU``, ``REF`` and the four windows are written
-into shadow registers and copied at one instant in the last frame of each
-symbol, so each symbol uses one set of settings. Before the first frame after
-``rst_core_n`` the copy is continuous and the settings apply at once. A window
-write between two copies starts a reload at the next boundary.
+into shadow registers and copied in cycle 33 of the last frame of each symbol,
+so each symbol uses one set of settings. The copy applies to the next symbol:
+the pass decision in cycle 1 uses the symbol's own ``ADAPT_EN``, every frame
+takes ``OUT_SCALE`` with its frame information, and the NLMS engine holds
+``MU``, ``REF`` and ``OUT_SCALE`` for the pass from cycle 1. Before the first
+frame after ``rst_core_n`` the copy is continuous and the settings apply at
+once. A window write between two copies starts a reload at the next boundary.
 
 Resets
 ------
 
 Each domain has an active-low reset port. Each is asserted asynchronously and
 released by a two-stage reset synchronizer in its domain, which ``test_mode``
-bypasses. The sample FIFO is reset from both sides, so a reset of either domain
-empties it.
+bypasses. The effects of ``rst_smp_n`` in clk_core (the FIFO's core side with
+the half-chip pairing, ``PILOT_EN`` and the reader) come through a clk_core
+synchronizer of their own on the AND of ``rst_smp_n`` and ``rst_core_n``,
+asserted asynchronously and released at the second clk_core edge. The reader
+therefore stops at the instant of assertion and not at an edge. A frame whose
+frame information is loaded at that instant takes either pilot flag and either
+chips, and its symbol is not a pilot symbol in any case. Only a reset at the
+edge that ends cycle 0 of a symbol's last frame leaves the pass decision open,
+and then either outcome is consistent. The sample FIFO is reset from both sides,
+so a reset of either domain empties it.
 
 .. list-table::
    :header-rows: 1
@@ -695,8 +738,12 @@ misses its plan by the allowed 150 ps still ends at 3.0 ns. The early SRAM clock
 gives the read path about 1 ns of slack and eases the macros' input hold, at the
 cost of address and write setup, which keep about 4 ns for logic and wire. A
 late group gives the paths into it the offset and takes it from the paths out
-of it. For the correlators these are the slice's sum register in, and the
-accumulator select to the slice's base and lane registers out. For the CMACs
+of it. For the correlators these are the slice's sum register in, a path with
+no logic, and out the two 16:1 accumulator selects, one to the base register
+under the step index and one to the lane register under the slice's readout
+counter. Because the correlators accumulate over three stages and no longer in
+one cycle, their offset helps no setup path. It only moves hold onto the sum
+register's path into the 16 accumulators. For the CMACs
 they are the product sums in, and the tile sums to the row registers out. Hold
 moves onto the paths into a late group and out of an early one, and in
 ``shift`` onto scan paths that cross a group boundary, so each chain enters and
