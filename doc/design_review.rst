@@ -145,3 +145,143 @@ area in delay cells), the NLMS slots and the loop delay, the window reload, the
 code prefetch against write bursts, the fixed-point widths, the pin counts per
 edge, the port budgets, and the shift-mode holds on ``A_MEN`` and the clock
 gates.
+
+Review of the correlator change
+-------------------------------
+
+The correlators and the frame schedule were changed after the plan's review.
+Each slice now steps its 16 correlators through one shared accumulate datapath
+in cycles 0 to 15, the CMAC registers its product sum, and the row sums are
+formed in carry-save form. As the requirements ask for such a change, the
+changed units were reviewed again by working concrete cases through them with
+only the requirements and the specification. Findings C1 to C15 were each
+checked against the RTL, the reference model and the testbench. None showed a
+fault in the RTL, so the fixes are all to the specification, and the RTL is
+unchanged.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - C1
+     - The frame information is said to be loaded both at the edge that starts
+       cycle 0 and in cycle 0, so correlator 0 of every slice could take the
+       previous chip's first-chip flag and pilot chip.
+     - medium
+     - The RTL has two copies. The correlators read the sequencer's register,
+       loaded in the cycle before cycle 0, and the array's copy, loaded in
+       cycle 0, serves the output stage. Both are named in the specification.
+     - bench runs workload, adapt90 and wacc, every weight and chip matched;
+       a probe that fed the correlators from the array's copy (not
+       committed) failed all three at the first swap
+   * - C2
+     - Macro edge 39 of a 40-cycle frame is given to the array and to the NLMS
+       engine, and the read edge for cycle 0 is not given for 39-cycle frames
+       or idle cycles.
+     - medium
+     - Edges numbered. The array takes the edge that starts the last cycle
+       before cycle 0 (38, 39 or the last idle cycle), and the frame length is
+       decided in cycle 36.
+     - bench runs smp_fast, backlog and workload (39-cycle, 40-cycle and idle
+       frames, every chip matched)
+   * - C3
+     - A pilot stop after the cycle-1 decision meets the reset table's "no
+       pass" rule.
+     - medium
+     - The decision of cycle 1 is final, as built. A later stop applies to the
+       next symbol.
+     - none; the bench cannot place a stop at a cycle of the last frame, and
+       the model decides at chip level
+   * - C4
+     - The path of ``rst_smp_n`` into clk_core and the edge at which the reader
+       stops are not given.
+     - medium
+     - A clk_core synchronizer of its own (asynchronous assert, release at the
+       second edge) is specified. The reader stops at the instant of assertion.
+       A frame loaded at that instant takes either pilot flag, which is
+       harmless because its symbol cannot pass.
+     - bench run reset_smp_cfg (two mid-traffic resets); the assertion instant
+       against an edge is not simulated
+   * - C5
+     - A minimum-lead write of word W + 1 at the end of cycle 37 or 38 of the
+       frame of W's last chip has no stated outcome.
+     - medium
+     - The write rule is given in cycles. A write in cycle c reaches frames
+       from cycle 0 at c + 2, also at a word change.
+     - none at cycle level; bench run pilot_lead keeps the writer at the
+       model's chip-level minimum lead
+   * - C6
+     - The cycle by which ``PILOT_EN`` must be set, and the outcome of a late
+       arm, are not given.
+     - low
+     - The reader tests ``PILOT_EN`` in cycle 33 of the last frame before
+       ``START_SYMBOL``. A late arm waits 2^16 symbols with ``PILOT_EN`` 1 and
+       ``PILOT_ON`` 0.
+     - bench run reset_smp_cfg (armed a symbol ahead); a late arm is not run
+   * - C7
+     - One accumulator select seems to serve the base and the lane registers.
+     - low
+     - There are two 16:1 selects, under the step index and the readout
+       counter. The base is forced to zero in the first frame.
+     - slice assertion on writes against the readout; every bench pass
+   * - C8
+     - Stage i + 1 lists no index for stage i + 2.
+     - low
+     - The RTL carries the index in stage i + 1. The stage table now says so.
+     - every bench pass (a wrong index would corrupt the weights)
+   * - C9
+     - The late skew on the correlators gains no setup path and moves hold
+       onto the sum register's path into the 16 accumulators.
+     - low
+     - Confirmed on r05. Slow-corner setup slack is 3.76 ns into the
+       correlator accumulators and 3.56 and 2.84 ns out, and fast-corner hold
+       slack into them is 0.10 ns. Offset 0 is recommended for the correlators
+       at the next layout. The CMAC offset helps its tightest path (0.66 ns,
+       against 0.91 ns for the loop and 1.35 ns out), so it stays. The text no
+       longer gives a reason for the correlator offset.
+     - a path query (not committed) on the r05 layout with the sign-off
+       extraction; the clock report checks the offsets on every layout
+   * - C10
+     - The sample -2048-2048j against the chip -1+j also wraps ``zi``, and only
+       one input is named.
+     - low
+     - Both inputs are named. The model wraps both components.
+     - model unit test of the 21-bit wrap; no bench run reaches the wrap
+   * - C11
+     - The settings copy instant is not given.
+     - low
+     - Copy in cycle 33 of the last frame. The decision uses the symbol's own
+       ``ADAPT_EN``, and the engine holds ``MU``, ``REF`` and ``OUT_SCALE`` from
+       cycle 1.
+     - bench runs wacc and clip_window (settings changed between symbols); a
+       write at the copy cycle is not run
+   * - C12
+     - A backlog during a reload could overflow the one-word ring write buffer.
+     - low
+     - Sound as built, because the FIFO holds the next chip's first odd entry
+       while the buffer is full. The interface now says so.
+     - bench runs backlog and clip_window; a backlog inside a reload is not run
+   * - C13
+     - The centre tap j = 16 and the 7, 7 and 2 word reload do not fit 16 taps.
+     - low
+     - The RTL uses j = TAPS/2 and reloads 16 words at every size, the extra
+       words shifting out. The text says so.
+     - none; only 32 taps are built and run
+   * - C14
+     - The pass phases add up to 16 frames, not 12.
+     - low
+     - The phases were overstated. As built the pass ends between cycles 480
+       and 512 after the symbol's last frame starts, because the bank accesses
+       run with the steps.
+     - simulation assertion on the pass deadline; bench runs smp_fast and
+       workload (cycle counts read from a scratch copy with a print)
+   * - C15
+     - ``m`` is undefined for ``E_c`` below 2^15.
+     - low
+     - ``m = E_c 2^(15-L)`` with zero fill, as in the RTL and the model.
+     - bench run wacc (a carrier with ``E_c`` = 196, L = 7)
