@@ -1,15 +1,15 @@
 set block [ord::get_db_block]
-# Targets are set in the tree stage's reading, the arrival midway between early and late at
-# the slow corner on placement estimates. Sign-off reads the routed tree with its own
-# extraction, which put the base registers 0.29 ns, the port registers 0.12 ns and the macro
-# clock pins 0.11 ns later than this reading (run r11). The base mean is aimed so that the
-# latest base register, about 0.6 ns after the mean behind the clock gates, stays under 3.0 ns
-# as sign-off reads it; port registers are padded towards 2.50 ns, which sign-off reads inside
-# their 2.5 to 3.0 ns window; the macro branch aims its offset with the difference of the two.
-set base_target 2.05
-set port_register_floor 2.45
-set port_register_target 2.50
-set sram_offset [expr {-0.70 + 0.29 - 0.11}]
+# The targets are set in the tree stage's reading, midway between early and late arrival at
+# the slow corner on placement estimates. Sign-off reads the routed tree on its own extraction
+# with 12% more capacitance, which put the base registers 0.17 ns and the macro clock pins
+# 0.10 ns later than the flow's extraction (run r08). The base mean is aimed 0.10 ns below the
+# plan's, so that the latest sink, 0.40 ns after the mean behind the clock gates, stays under
+# 3.0 ns as sign-off reads it; port registers below 2.50 ns are padded towards 2.55 ns, which
+# sign-off reads near 2.7 ns, and the macro branch gives back the difference of the two drifts.
+set base_target 2.30
+set port_register_floor 2.50
+set port_register_target 2.55
+set sram_offset [expr {-0.70 + 0.075}]
 set loop_offset 0.25
 set smp_target 2.70
 set delay_cells {sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd1_1 sg13g2_buf_2 sg13g2_buf_1}
@@ -222,11 +222,7 @@ pad_clock_pins [list "[get_full_name $trunk]/A"] $base_sample $base_target core_
 set base_mean [mean_insertion [get_pins $base_sample]]
 
 # macro branch at its planned offset
-# The macros lie across the whole die, so each clock pin is padded to the offset on its own.
-foreach pin $sram_sinks {
-  set label [string map {\\ {} . _ / _} [lindex [split $pin /] 0]]
-  pad_clock_pins [list $pin] [list $pin] [expr {$base_mean + $sram_offset}] ${label}_clock
-}
+pad_clock_pins [list clk_sram_root/A] $sram_sinks [expr {$base_mean + $sram_offset}] sram_branch
 
 # loop groups behind their own gates
 dict for {gate sinks} $loop_sinks {

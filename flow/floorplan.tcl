@@ -91,56 +91,40 @@ set macro_halo_x 10.0
 set macro_halo_y 20.0
 set spine_gap [expr {2 * $row_height}]
 
-proc place_row {names x y orientation gap} {
-  global site_width
+proc place_row {names x y orientation} {
+  global macro_gap site_width
   foreach name $names {
     set inst [find_macro $name]
     place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation -exact
     $inst setPlacementStatus FIRM
-    set x [snap_up [expr {$x + [macro_width $inst] + $gap}] $site_width]
+    set x [snap_up [expr {$x + [macro_width $inst] + $macro_gap}] $site_width]
   }
+  return [expr {$x - $macro_gap}]
 }
 
 # row N along the north edge, pins down
 set north_row {u_ring_c1a0 u_ring_c1a1 u_code_c0 u_code_c1}
 set north_height [macro_height [find_macro u_ring_c1a0]]
 set north_y [expr {$core_y0 + [snap [expr {$core_height - $north_height}] $row_height]}]
-place_row $north_row $core_x0 $north_y R0 $macro_gap
+place_row $north_row $core_x0 $north_y R0
 set north_end [expr {[ord::dbu_to_microns [[[find_macro u_code_c1] getBBox] xMax]]}]
 
 # row S along the south edge, pins up
 set south_row {u_ring_c0a0 u_ring_c0a1}
 set south_height [macro_height [find_macro u_ring_c0a0]]
-place_row $south_row $core_x0 $core_y0 MX $macro_gap
+place_row $south_row $core_x0 $core_y0 MX
 set south_end [expr {[ord::dbu_to_microns [[[find_macro u_ring_c0a1] getBBox] xMax]]}]
 
 # spine, banks 0 and 1 face the upper tile row, 3 and 2 the lower
 set bank_width [macro_width [find_macro u_wbank0]]
 set bank_height [macro_height [find_macro u_wbank0]]
-
-# spine channel and ends
-# The banks block Metal1 to Metal4, so signals cross the spine only on Metal2 and Metal4, in
-# the channel between its banks and past its ends. The routed layout of run r05 had 632 nets
-# crossing the spine's middle line west of it, 139 in its 40 um channel and 1,158 east of it,
-# and global route overflowed in the channel and east of the spine. A channel widened for its
-# 139 crossings drew the macro clock branch and more of the line between tiles 3 and 4 into
-# it and overflowed further (run r11), so the channel keeps the plan's width, and its
-# crossings are counted with the east end's, where the line turns. The two ends share the
-# free width in proportion to their crossings.
-set spine_crossings {west 632 channel 139 east 1158}
-set bank_channel $macro_gap
-set spine_width [expr {2 * $bank_width + $bank_channel}]
-set west_share [expr {double([dict get $spine_crossings west]) / ([dict get $spine_crossings west] + \
-  [dict get $spine_crossings channel] + [dict get $spine_crossings east])}]
-set spine_x [expr {$core_x0 + [snap [expr {($core_width - $spine_width) * $west_share}] $site_width]}]
-puts [format "spine: channel %.2f um, x %.2f to %.2f um, %.2f um free west and %.2f um east" \
-  $bank_channel $spine_x [expr {$spine_x + $spine_width}] [expr {$spine_x - $core_x0}] \
-  [expr {$core_x1 - $spine_x - $spine_width}]]
+set spine_width [expr {2 * $bank_width + $macro_gap}]
+set spine_x [expr {$core_x0 + [snap [expr {($core_width - $spine_width) / 2}] $site_width]}]
 set spine_mid [expr {$core_y0 + [snap [expr {$core_height / 2}] $row_height]}]
 set upper_bank_y [expr {$spine_mid + $spine_gap / 2}]
 set lower_bank_y [snap [expr {$spine_mid - $spine_gap / 2 - $bank_height}] $track_y]
-place_row {u_wbank0 u_wbank1} $spine_x $upper_bank_y MX $bank_channel
-place_row {u_wbank3 u_wbank2} $spine_x $lower_bank_y R0 $bank_channel
+place_row {u_wbank0 u_wbank1} $spine_x $upper_bank_y MX
+place_row {u_wbank3 u_wbank2} $spine_x $lower_bank_y R0
 set spine_end [ord::dbu_to_microns [[[find_macro u_wbank1] getBBox] xMax]]
 
 foreach inst [$block getInsts] {
@@ -330,11 +314,7 @@ set regs_y0 [expr {$core_y1 - $regs_height}]
 
 set east_y0 $lower_band_y0
 set east_y1 [expr {min($upper_band_y1, $regs_y0 - $channel)}]
-# The NLMS engine is wired more densely than the tiles: at the tiles' density its region
-# overflowed global route away from the spine too (run r11), so it is placed at the core's
-# starting utilization.
-set nlms_density 0.62
-set east_width [snap_up [expr {($nlms_area + $out_area) / ($nlms_density * ($east_y1 - $east_y0))}] $site_width]
+set east_width [snap_up [expr {($nlms_area + $out_area) / ($region_density * ($east_y1 - $east_y0))}] $site_width]
 set east_x0 [expr {$core_x1 - $east_width}]
 set out_x0 [expr {max($east_x0, [snap_up [expr {$spine_end + $macro_halo_x + $channel}] $site_width])}]
 set out_height [snap_up [expr {$out_area / ($region_density * ($core_x1 - $out_x0))}] $row_height]

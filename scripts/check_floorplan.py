@@ -399,9 +399,6 @@ def read_settings(flow_dir, check):
     if "aspect_ratio" in settings:
         check.expect(abs(settings["aspect_ratio"] - TARGET_ASPECT) < 1e-9,
                      f"flow: aspect ratio {settings['aspect_ratio']}, planned {TARGET_ASPECT}")
-    found = re.search(r"^\s*set spine_crossings \{west (\d+) channel (\d+) east (\d+)\}\s*$", floorplan, re.M)
-    if found:
-        settings["spine_crossings"] = dict(zip(("west", "channel", "east"), map(int, found.groups())))
     if "macro_gap" in settings:
         check.expect(settings["macro_gap"] >= MIN_MACRO_GAP, f"flow: macro gap {settings['macro_gap']} um")
 
@@ -534,13 +531,8 @@ def check_floorplan(layout, libraries, settings, cell_area, netlist_macro_area, 
                          f"macros: {upper} and {lower} are not back to back")
         spine = (boxes["u_wbank0"][0], boxes["u_wbank1"][2])
         print(f"spine x {spine[0] / 1000:.3f} to {spine[1] / 1000:.3f} mm")
-        crossings = settings.get("spine_crossings")
-        if check.expect(crossings, "flow: spine crossings not found in floorplan.tcl"):
-            west, east = spine[0] - core[0], core[2] - spine[1]
-            share = crossings["west"] / sum(crossings.values())
-            print(f"spine ends {west / 1000:.3f} mm free west and {east / 1000:.3f} mm east, west share {share:.3f}")
-            check.expect(abs(west - share * (west + east)) <= SITE_WIDTH,
-                         "macros: the spine's ends do not share the free width by their crossings")
+        check.expect(abs((spine[0] + spine[1]) / 2 - (core[0] + core[2]) / 2) <= SITE_WIDTH,
+                     "macros: the spine is not centred in the core")
         middle = (boxes["u_wbank0"][1] + boxes["u_wbank3"][3]) / 2
         check.expect(abs(middle - (core[1] + core[3]) / 2) <= 2 * ROW_HEIGHT, "macros: the spine is off the middle")
 
