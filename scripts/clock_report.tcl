@@ -26,12 +26,21 @@ set failures 0
 set requirements 0
 
 # A requirement row fails the report; a plan row only says whether the plan's budget holds.
+# Each requirement row has a key, its name up to the count, for signoff/pending.
+set failed_keys {}
+
+proc row_key {check} {
+  set name [string trim [regsub { \(.*} $check {}]]
+  return [string trim [regsub -all {[^a-z0-9]+} [string tolower $name] _] _]
+}
+
 proc row {kind check planned achieved pass} {
-  global rows failures requirements
+  global rows failures requirements failed_keys
   if {$kind eq "requirement"} {
     incr requirements
     if {!$pass} {
       incr failures
+      lappend failed_keys [row_key $check]
     }
     set result [expr {$pass ? "pass" : "FAIL"}]
   } else {
@@ -520,28 +529,44 @@ print_latest
 puts ""
 puts "schedule table $schedule_table, sinks $sink_list"
 
-# A row keyed clock_report in signoff/pending lists the misses as open; a row under which
-# nothing fails is itself an error, as for the sign-off command's own rows.
-set listed 0
+# A row keyed clock_report:KEY in signoff/pending lists the miss of that requirement as open.
+# A miss that no row lists fails, and so does a row whose requirement passes, as for the
+# sign-off command's own rows.
+set listed {}
 set pending_file [file join $repository signoff pending]
 if {[file exists $pending_file]} {
   set handle [open $pending_file]
   foreach line [split [read $handle] "\n"] {
-    if {[regexp {^clock_report\s} $line]} {
-      set listed 1
+    if {[regexp {^clock_report:(\S+)} $line -> key]} {
+      lappend listed $key
+    } elseif {[regexp {^clock_report\s} $line]} {
+      puts "clock report: signoff/pending lists clock_report without a requirement key"
+      exit 1
     }
   }
   close $handle
 }
-if {$failures && $listed} {
-  puts "clock report: $failures of $requirements requirements FAIL, listed as open in signoff/pending"
-  exit 0
+set unlisted {}
+foreach key $failed_keys {
+  if {$key ni $listed} {
+    lappend unlisted $key
+  }
+}
+set passing {}
+foreach key $listed {
+  if {$key ni $failed_keys} {
+    lappend passing $key
+  }
+}
+if {[llength $unlisted]} {
+  puts "clock report: $failures of $requirements requirements FAIL, not listed as open: [join $unlisted {, }]"
+  exit 1
+} elseif {[llength $passing]} {
+  puts "clock report: signoff/pending lists requirements that pass or do not exist: [join $passing {, }]"
+  exit 1
 } elseif {$failures} {
-  puts "clock report: $failures of $requirements requirements FAIL"
-  exit 1
-} elseif {$listed} {
-  puts "clock report: all $requirements requirements pass, but signoff/pending still lists clock_report"
-  exit 1
+  puts "clock report: $failures of $requirements requirements FAIL, each listed as open in signoff/pending"
+  exit 0
 }
 puts "clock report: all $requirements requirements pass"
 exit 0

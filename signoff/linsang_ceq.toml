@@ -89,7 +89,7 @@ says = "MISS: macros: u_code_c1 is FS, planned N"
 name = "slow_port_clock"
 build = "tools/faults/slow_port_clock.sh"
 command = "make -o final clock-report THREADS=4"
-says = "4 of 13 checks FAIL"
+says = "not listed as open"
 needs = ["build/pnr/results/5_final.odb"]
 
 # planted: scan chains 5 and 6 crossed halfway in the final DEF
