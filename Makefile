@@ -54,7 +54,7 @@ include tools/equiv.mk
 include tools/checks.mk
 include tools/views.mk
 
-.PHONY: views view-files views-check views-check-bad pin-table clock-report hold-report skew-schedule picture signoff layout-check synth floorplan place cts route eco final early early-synth check-floorplan cases bench clean ci model-test function
+.PHONY: release views view-files views-check views-check-bad pin-table clock-report hold-report skew-schedule picture signoff layout-check synth floorplan place cts route eco final early early-synth check-floorplan cases bench clean ci model-test function
 
 # synthesis
 synth:
@@ -129,7 +129,7 @@ clock-report: final
 # The timing sessions read the Liberty views that sign-off reads: the platform's where it has
 # them, the kit's otherwise.
 HOLD_SIGNOFF ?= $(BUILD)/signoff/slack
-HOLD_RUN ?= r05
+HOLD_RUN ?= $(RUN)
 HOLD_THREADS ?= 4
 HOLD_DIR := $(BUILD)/hold_report
 HOLD_STAGES := 1_floorplan 2_place 3_cts 4_route 4_eco 5_final
@@ -160,6 +160,14 @@ SIGNOFF_ARGS ?=
 signoff: final
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_ARGS)
 	$(MAKE) check-floorplan clock-report scan-shift equiv THREADS=$(THREADS)
+
+# release run: the whole sign-off, the hand-off views read back against it, and the generated
+# documents (hold report, skew schedule table, pin table) from the same layout, named RUN
+RUN ?= r05
+release: final
+	$(MAKE) signoff THREADS=$(THREADS)
+	$(MAKE) views views-check THREADS=$(THREADS)
+	$(MAKE) hold-report skew-schedule pin-table HOLD_SIGNOFF=$(BUILD)/signoff/$(TOP) THREADS=$(THREADS)
 
 # the sign-off command's constraint, layout and slack checks on the final layout; a miss that
 # signoff/pending doesn't list fails
@@ -201,11 +209,15 @@ $(VIEWS_DIR)/$(TOP)_func_%.lib: $(VIEWS_DIR)/work/$(TOP)_func_model.sdc $(VIEWS_
     flow/views_model.tcl flow/views_corners.tcl tools/views.mk
 	$(call VIEWS_MODEL_COMMAND,$*)
 
+# the sign-off report of the same layout, whose slack the readback must reproduce
+VIEWS_SIGNOFF ?= $(BUILD)/signoff/$(TOP)/report.json
+
 # each view read back once: the abstract and the GDS in the layout tools, the netlist, parasitics and
 # constraints in a fresh timing session against sign-off's slack, the timing models against flat timing
 views-check:
 	$(PYTHON) scripts/views_check.py --views $(VIEWS_DIR) --work $(VIEWS_DIR)/check \
-	  --tech-lef $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef --jobs $(VIEW_JOBS)
+	  --tech-lef $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef --jobs $(VIEW_JOBS) \
+	  --signoff $(VIEWS_SIGNOFF)
 
 # the same readback on a copy of the views whose functional constraints misspell a port; it must fail
 # and name the port
@@ -218,13 +230,14 @@ views-check-bad:
 	sed 's/get_ports chip_ready/get_ports chip_redy/' $(VIEWS_DIR)/$(TOP)_func.sdc > $(VIEWS_BAD)/$(TOP)_func.sdc
 	grep -q chip_redy $(VIEWS_BAD)/$(TOP)_func.sdc
 	if $(PYTHON) scripts/views_check.py --views $(VIEWS_BAD) --work $(VIEWS_BAD)/check \
-	    --tech-lef $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef --jobs $(VIEW_JOBS) > $(VIEWS_BAD)/check.log; then \
+	    --tech-lef $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef --jobs $(VIEW_JOBS) \
+	  --signoff $(VIEWS_SIGNOFF) > $(VIEWS_BAD)/check.log; then \
 	  echo "views-check-bad: the readback passed a misspelled port"; exit 1; fi
 	grep 'FAIL.*chip_redy' $(VIEWS_BAD)/check.log
 	tail -1 $(VIEWS_BAD)/check.log
 
 # the pin table of the integration guide, from the final DEF of the run named
-PIN_TABLE_RUN ?= r05
+PIN_TABLE_RUN ?= $(RUN)
 pin-table: final
 	$(PYTHON) scripts/pin_table.py --def $(RESULTS)/6_final.def --run $(PIN_TABLE_RUN) --out doc/integration_pins.rst
 

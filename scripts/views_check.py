@@ -11,16 +11,21 @@ CORNERS = ["slow_1p08V_125C", "typ_1p20V_25C", "fast_1p32V_m40C"]
 MODES = ["func", "shift"]
 TOLERANCE_NS = 0.005
 
-# worst slack of the whole sign-off of run r05, ns
-SIGNOFF_RUN = "r05"
-SIGNOFF = {
-    ("func", "slow_1p08V_125C"): (0.2547, 0.2599),
-    ("func", "typ_1p20V_25C"): (1.6843, 0.1479),
-    ("func", "fast_1p32V_m40C"): (2.1808, 0.0789),
-    ("shift", "slow_1p08V_125C"): (25.609, 0.2599),
-    ("shift", "typ_1p20V_25C"): (26.842, 0.1479),
-    ("shift", "fast_1p32V_m40C"): (27.523, 0.0789),
-}
+# worst slack of each mode and corner, from the report of the sign-off run on the same layout
+def signoff_slack(path):
+    import json
+    with open(path) as handle:
+        figures = json.load(handle)["figures"]
+    table = {}
+    for mode in MODES:
+        for corner in CORNERS:
+            keys = ["%s_slack_%s_%s_ns" % (kind, mode, corner) for kind in ("setup", "hold")]
+            missing = [key for key in keys if key not in figures]
+            if missing:
+                raise SystemExit("views check: %s has no figure %s" % (path, " ".join(missing)))
+            table[(mode, corner)] = tuple(float(figures[key]) for key in keys)
+    return table
+
 
 # the clock of each functional port group, from the interface specification
 PORT_CLOCKS = [("smp_", "clk_smp"), ("chip_", "clk_core"), ("pc_", "clk_core"), ("cfg_", "clk_cfg")]
@@ -281,7 +286,10 @@ def main():
     parser.add_argument("--work", required=True)
     parser.add_argument("--tech-lef", required=True)
     parser.add_argument("--jobs", type=int, default=3)
+    parser.add_argument("--signoff", required=True, help="report.json of the sign-off run on this layout")
     options = parser.parse_args()
+    global SIGNOFF
+    SIGNOFF = signoff_slack(options.signoff)
     views = os.path.abspath(options.views)
     work = os.path.abspath(options.work)
     os.makedirs(work, exist_ok=True)
@@ -312,8 +320,8 @@ def main():
             result = job.result()
             slacks = check_timing(result)
             rows.append((result[0], result[1], slacks))
-        print("%-6s %-16s %10s %10s %8s %10s %10s %8s" % ("mode", "corner", "setup", SIGNOFF_RUN, "diff",
-                                                       "hold", SIGNOFF_RUN, "diff"))
+        print("%-6s %-16s %10s %10s %8s %10s %10s %8s" % ("mode", "corner", "setup", "sign-off", "diff",
+                                                       "hold", "sign-off", "diff"))
         for mode, corner, slacks in rows:
             reference = SIGNOFF[(mode, corner)]
             if slacks is None:
