@@ -240,10 +240,13 @@ unchanged.
      - low
      - Confirmed on r05. Slow-corner setup slack is 3.76 ns into the
        correlator accumulators and 3.56 and 2.84 ns out, and fast-corner hold
-       slack into them is 0.10 ns. Offset 0 is recommended for the correlators
-       at the next layout. The CMAC offset helps its tightest path (0.66 ns,
-       against 0.91 ns for the loop and 1.35 ns out), so it stays. The text no
-       longer gives a reason for the correlator offset.
+       slack into them is 0.10 ns. Offset 0 would suit the correlators. The
+       CMAC offset helps its tightest path (0.66 ns, against 0.91 ns for the
+       loop and 1.35 ns out), so it stays. The correlator offset stays too:
+       branches behind clock gates already arrive late (on r05 the latest
+       base registers sit behind gates, up to 0.4 ns after the mean), the
+       tree can only delay a branch, not advance it, and the hold that the
+       offset costs is within the buffer budget.
      - a path query (not committed) on the r05 layout with the sign-off
        extraction; the clock report checks the offsets on every layout
    * - C10

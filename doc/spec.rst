@@ -669,15 +669,33 @@ placed in R0 or MX only, with the pin edge facing the logic that uses it.
 
 Row N holds 2,146 um of macros and 40 um gaps from the west corner, so the 127
 north pins start 40 um east of code c1 and spread to the east end of the core,
-at most seven Metal2 tracks (3.36 um) and at least four (1.92 um) apart. The weight banks
-form a back-to-back spine across the middle (1,609 um long), so each of the 256
-read bits travels only to the tile row beside its bank. The tap lines run from
-the rings near tile 0 along the upper row and back along the lower row, and the
-partial sums run east in both rows to the output stage. Tiles and slices are
-about three quarters of the standard-cell area, so their regions are sized from
-the first synthesis's area per module, and tiles 0, 3, 4 and 7 extend past the
-ends of the spine. Gaps between macros in a row are at least 40 um and carry
-soft placement blockages.
+at most seven Metal2 tracks (3.36 um) and at least four (1.92 um) apart. The
+weight banks form a back-to-back spine, centred in the core, 1,609 um long, so
+each of the 256 read bits travels only to the tile row beside its bank. The tap
+lines run from the rings near tile 0 along the upper row and back along the
+lower row, and the partial sums run east in both rows to the output stage.
+The tile and slice regions are sized from the first synthesis's area per
+module at 70% density and centred on the spine where the NLMS column leaves
+room, which makes the tile rows 1,009 um long, shorter than the spine. Gaps
+between macros in a row are at least 40 um and carry soft placement blockages.
+
+The banks block Metal1 to Metal4 over their whole length, so every signal
+between the two halves of the die crosses the spine on Metal2 or Metal4, in the
+channel between its banks or past one of its ends. Global route leaves 35% of
+the Metal2 tracks and 85% of the Metal4 tracks, 2.5 vertical tracks per um.
+The routed layout of run r05 had 632 nets crossing the spine's middle line
+west of it, 139 in the channel and 1,158 east of it, where the two halves of
+the NLMS engine and the output stage lie and the line between tiles 3 and 4
+turns. The channel's 139 crossings would need 56 um at full use of those
+tracks and 70 um at 80%, but a channel of 69.6 um drew the macro clock branch
+and more of the line between tiles 3 and 4 and carried 251 nets, and the ends
+moved to share the free width by their crossings changed the east end's load
+little and moved the north-east registers up to 0.5 ns later on the clock
+tree (run r11). The channel therefore keeps 40 um, the back-to-back gap keeps
+two rows (7.56 um, inside the macros' 20 um halo, with no crossing and no
+overflow), and the spine stays centred. Global route ends over its adjusted
+capacity in the channel and east of the spine, an item that stays open in
+the sign-off with its figure; detailed routing is clean.
 
 The power grid is Metal1 rails, Metal5 straps over the macros for their Metal4
 supply pins, TopMetal1 vertical and TopMetal2 horizontal straps over the whole
