@@ -23,6 +23,7 @@ FINAL_COMMAND = $(LAYOUT_ENV) ROUTED_DB=$(RESULTS)/4_eco.odb $(LAYOUT_TOOL) -log
 # the kit's models stand in for the macros and the clock gate cell; their timing checks are left out
 KIT_MODELS = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_udp.v \
   $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
+  $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
   $(foreach macro,$(MACROS),$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/$(macro).v)
 BENCH_COMMAND = poppy sim --timescale 1ns/1ps -nospecify --threads $(THREADS) --top $(BENCH_TOP) \
   $(KIT_MODELS) $(RTL_FILES) $(BENCH_FILES)
