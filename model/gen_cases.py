@@ -338,7 +338,11 @@ def case_adapt90():
              "adapted streams are each a single-path NLMS loop and their despread error must fall symbol after "
              "symbol; streams 1 and 2 keep e = d. Two chips before the reader moves to word 40, a burst of 320 "
              "carrier-0 code writes, one a cycle, rewrites words 41 to 120 with their own contents, so the code "
-             "memory port of carrier 0 is taken for about eight chips across the word change.")
+             "memory port of carrier 0 is taken for about eight chips across the word change. Two chips before the "
+             "reader moves to words 49, 53, 65 and 69, 400 carrier-0 writes on every other clk_core cycle "
+             "(starting one cycle later at words 53 and 69) rewrite the 80 words from three ahead with their own "
+             "contents, so the reader finds the port free only in alternate cycles for 20 chips, across two word "
+             "changes.")
     case = Case("adapt90", about)
     code = random_code(rng)
     start_word = 0x00
@@ -357,7 +361,23 @@ def case_adapt90():
     for index in range(320):
         address = 41 + index % 80
         case.code(0, address, code[0][address])
-    symbol_reads(case, range(3, pilot_symbols + 1))
+
+    # writes on every other cycle across two word changes, in both phases of the clk_core cycle
+    reads = [cm.SYMBOL_CHIPS * (symbol + 1) + 80 for symbol in range(3, pilot_symbols + 1)]
+    actions = [(position, "read", None) for position in reads]
+    actions += [(cm.SYMBOL_CHIPS + 16 * word - 2, "burst", (word, phase))
+                for word, phase in ((49, 0), (53, 1), (65, 0), (69, 1))]
+    actions.sort()
+    for position, action, detail in actions:
+        case.run_to(position)
+        if action == "read":
+            case.read_errors()
+            case.read(cm.REG_LAST_SWAP)
+            continue
+        word, phase = detail
+        for index in range(400):
+            address = word + 3 + index % 80
+            case.code(0, address, code[0][address], phase + 2 * index)
     case.drain()
     case.write(cm.REG_WADDR, cm.weight_index(0, 0, 16))
     case.read(cm.REG_WDATA)
