@@ -43,7 +43,7 @@ BENCH_DIR := $(BUILD)/bench
 include tools/flow.mk
 include tools/equiv.mk
 
-.PHONY: clock-report picture signoff layout-check synth floorplan place cts route eco final early early-synth check-floorplan cases bench clean ci model-test function
+.PHONY: clock-report picture signoff layout-check synth floorplan place cts route eco final early early-synth check-floorplan cases bench clean ci model-test function mutant-proofs
 
 # synthesis
 synth:
@@ -159,6 +159,13 @@ bench:
 	if [ $$run -eq 0 ]; then echo "bench: no runs listed"; exit 1; fi; \
 	echo "bench: $$failed of $$run runs failed"; \
 	[ $$failed -eq 0 ]
+
+# the surviving mutants that no port can see are proved equal to the RTL at the top level; the
+# mutant that the adapt90 case kills must give a counterexample, so the proof is seen to fail
+MUTANT_PROOF_SECONDS ?= 1800
+mutant-proofs:
+	tests/mutants/prove.sh --seconds $(MUTANT_PROOF_SECONDS) m04 m07 m29 m101
+	tests/mutants/prove.sh --seconds $(MUTANT_PROOF_SECONDS) --expect different m99
 
 clean:
 	rm -rf $(SYNTH_DIR) $(PNR_DIR) $(BENCH_DIR) $(BUILD)/stamps $(BUILD)/signoff/early $(BUILD)/signoff/early_synth
