@@ -361,7 +361,9 @@ generates with the expected chips and register reads. Its runs are listed below.
        weight_latency_chips``; gives the activity for power
    * - adapt90
      - one path at 90 degrees, the despread error falling symbol after symbol,
-       and a code write burst that blocks a code memory across a word change
+       a code write burst that blocks a code memory across a word change, and
+       code writes on every other cycle, in both phases, across four word
+       changes
    * - pilot_lead
      - the code writer at its minimum lead, writing words just after they are
        prefetched
@@ -388,3 +390,49 @@ generates with the expected chips and register reads. Its runs are listed below.
        synchronizers bypassed)
    * - reset_all
      - all resets together from a random start state
+
+Surviving mutants
+~~~~~~~~~~~~~~~~~
+
+The sign-off mutation check (``signoff run signoff/linsang_ceq.toml --only
+mutants``, default draw) left five mutants alive on commit cfb23e1, three of
+the 30 drawn over all modules and two of the 20 in control logic. One is now
+killed by the testbench. For the other four no port can see the change in the
+functional mode. The top-level equivalence proof of each against the RTL
+(``make mutant-proofs``) did not decide within its 900 s limit, so each rests on
+the written argument below and is open. Note that all four do show in the
+shift mode, where the clock gates are open.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Group
+     - Outcome
+   * - 99: ``rtl/ceq_code_buf.sv`` line 233, carrier 0 ``next_valid`` inverted
+       in ``next_valid | load_next``
+     - control
+     - killed by adapt90 (run r06). The inverted flag toggles while the port is
+       busy, so with writes on alternate cycles the reader never fetches the
+       next word and takes the stale one at the word change.
+   * - 4 and 29: ``rtl/ceq_nlms_snapshot.sv`` line 28, lane 1 (4) or lane 5
+       (29) of the snapshot without reset
+     - all
+     - written argument. A lane is read only by energy and weight-step
+       operations, and after ``rst_core_n`` none starts and nothing rotates the
+       lane until the first pass has made its 16 loads. Those loads replace all
+       16 words, so a word kept across the reset is never read.
+   * - 7: ``rtl/ceq_nlms.sv`` line 637, ``wacc_rdata[4]`` cleared while an
+       indirect access waits
+     - all
+     - written argument. The register file takes ``wacc_rdata`` only in the
+       cycle of the acknowledge of a WDATA read, which follows the read that
+       loads it. The bit is cleared only while the next access waits.
+   * - 101: ``rtl/ceq_nlms.sv`` line 467, ``step_shift`` loaded while
+       ``recip_done`` is low instead of when it is high
+     - control
+     - written argument. The reciprocal unit holds its result from the end of
+       normalization to the next start, so the shift of a carrier settles 17
+       cycles before its done pulse. Weight steps of a carrier use the shift
+       only after its gains, which follow that pulse. ``OUT_SCALE`` changes at
+       a symbol boundary, and each pass ends at its swap before the next one.
