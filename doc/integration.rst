@@ -7,14 +7,15 @@ This guide gives what the chip needs to place, power, clock, reset, test and
 time it. The behaviour at the ports is in the interface specification, and the
 design in the specification.
 
-Every figure names the run that made it. Run r05 is the signed-off layout. Run
-r09 is the build of the views from that layout and their readback. Both are
-recorded in runs/.
+Every figure names the run that made it. All of them come from run r12, the
+release run, made in a clean clone of the repository at commit f9a016b. It
+built the layout, signed it off, and built and read back the views of that
+layout.
 
 Outline
 -------
 
-The block is a rectangle of 2598.72 x 1644.30 um (4,273,075 um2, run r05), with
+The block is a rectangle of 2598.72 x 1644.30 um (4,273,075 um2, run r12), with
 its origin at the lower left corner of the outline. The abstract declares it as
 ``CLASS BLOCK`` with ``FOREIGN linsang_ceq 0 0``, so the GDS and the abstract
 share that origin. The standard-cell core lies 30.24 um inside the outline on
@@ -114,7 +115,7 @@ Static IR drop
 
 The specification allows a static drop of 3% on each rail (section Floorplan).
 Sign-off measured the block's own drop at the typical corner on the workload
-(95.13 mW), run r05:
+(94.92 mW), run r12:
 
 .. list-table::
    :header-rows: 1
@@ -123,11 +124,11 @@ Sign-off measured the block's own drop at the typical corner on the workload
      - Drop
      - Share of the 3% limit
    * - VDD
-     - 1.84 mV, 0.154%
-     - 5.1%
+     - 1.73 mV, 0.144%
+     - 4.8%
    * - VSS
-     - 1.68 mV, 0.140%
-     - 4.7%
+     - 1.63 mV, 0.136%
+     - 4.5%
 
 Sign-off feeds each supply net over its block pins on their highest layer, and
 the sign-off configuration names no other sources. The figures therefore assume
@@ -164,7 +165,12 @@ Clocks
 
 The chip's clock tree must allow for the block's insertion delay. The
 specification requires the clk_core registers on port paths to be reached
-2.5 to 3.0 ns after the clock port at the slow corner. Run r05 reads:
+2.5 to 3.0 ns after the clock port at the slow corner. The insertion of a
+register is read as sign-off reads it, midway between its early and late clock
+arrival with the 5% derates, on an extraction with sign-off's rules, scaled to
+the slow corner as sign-off scales it. ``make clock-report`` forms it the same
+way. In run r12 its figures lie within -0.6 to +1.1 ps of sign-off's at the
+23,431 register clock pins that both read. Run r12 reads:
 
 .. list-table::
    :header-rows: 1
@@ -173,20 +179,20 @@ specification requires the clk_core registers on port paths to be reached
      - Slow corner
      - Source
    * - ``clk_core`` port registers (105)
-     - mean 2.712 ns, 2.611 to 2.822 ns
-     - ``make clock-report``, the flow's extraction, run r05
+     - mean 2.783 ns, 2.651 to 2.882 ns
+     - ``make clock-report``, run r12
    * - ``clk_core`` latest port register (``u_out_stage.read_ptr[3]``)
-     - 3.005 ns, 5 ps over the requirement (open)
-     - sign-off clocks check, maximum-RC extraction, run r05
+     - 2.882 ns
+     - ``make clock-report`` and sign-off's clocks check, run r12
    * - ``clk_core`` every sink (22,583)
-     - latest 2.834 ns
-     - ``make clock-report``, run r05
+     - latest 2.936 ns, a correlator accumulator behind its clock gate
+     - ``make clock-report``, run r12
    * - ``clk_smp`` registers (858)
-     - mean 2.722 ns, skew 0.032 ns
-     - ``make clock-report``, run r05
+     - mean 2.753 ns, skew 0.032 ns
+     - ``make clock-report``, run r12
 
 The mean arrival at all rising-edge registers of each clock, at each corner,
-on sign-off's extraction (run r09, from the r05 layout):
+from sign-off's clocks check in run r12:
 
 .. list-table::
    :header-rows: 1
@@ -196,22 +202,21 @@ on sign-off's extraction (run r09, from the r05 layout):
      - typ_1p20V_25C
      - fast_1p32V_m40C
    * - ``clk_core``
-     - 2.666 ns
-     - 1.708 ns
-     - 1.165 ns
+     - 2.555 ns
+     - 1.639 ns
+     - 1.122 ns
    * - ``clk_smp``
-     - 2.751 ns
-     - 1.728 ns
+     - 2.752 ns
+     - 1.729 ns
      - 1.169 ns
    * - ``clk_cfg``
-     - 0.692 ns
-     - 0.440 ns
-     - 0.293 ns
+     - 0.693 ns
+     - 0.441 ns
+     - 0.294 ns
 
 The timing models hold each clock's insertion as ``max_clock_tree_path`` and
 ``min_clock_tree_path`` arcs, and the port budgets count from the mean arrival
-(interface specification, section Ports). The clock tree is being retuned, so
-these figures will change with the release run.
+(interface specification, section Ports).
 
 Asynchronous clocks and crossings
 ---------------------------------
@@ -314,9 +319,9 @@ register and opens every clock gate. The tester drives each clock port at
 25 MHz (40 ns) in shift, and the three clocks stay asynchronous.
 
 Every register is on one of 18 chains, and each chain holds registers of one
-clock only, so no chain needs a lockup latch. The lengths are those of the r05
-layout's scan report, and the scan shift simulation of run r05 passed all 18
-chains (23,570 flip-flops).
+clock only, so no chain needs a lockup latch. The lengths are those of the scan
+report of run r12, and the scan shift simulation of run r12 passed all 18 chains
+(23,570 flip-flops).
 
 .. list-table::
    :header-rows: 1
@@ -344,13 +349,13 @@ chains (23,570 flip-flops).
 
 In ``shift`` every port is budgeted 10 ns, input and output, against the clock
 of its chain or interface. The worst shift setup slack at sign-off is
-+25.609 ns and the worst hold slack +0.079 ns (run r05).
++25.914 ns and the worst hold slack +0.079 ns (run r12).
 
 Keep-outs
 ---------
 
 The chip routes nothing over the block. The abstract obstructs every layer from
-Metal1 to TopMetal2 over most of the outline:
+Metal1 to TopMetal2 over most of the outline (run r12):
 
 .. list-table::
    :header-rows: 1
@@ -362,17 +367,17 @@ Metal1 to TopMetal2 over most of the outline:
      - 26
      - 91.3%
    * - Metal2
-     - 513
-     - 94.8%
+     - 486
+     - 94.9%
    * - Metal3
-     - 1,199
+     - 1,279
      - 93.7%
    * - Metal4
-     - 4,149
-     - 87.8%
+     - 4,156
+     - 87.9%
    * - Metal5
-     - 2,767
-     - 85.3%
+     - 2,736
+     - 85.2%
    * - TopMetal1
      - 71
      - 96.5%
@@ -428,7 +433,7 @@ and passes only if the readback fails and names the port.
 Parasitics are extracted from the final DEF with the kit's extraction rules
 and per-cut via resistances, as sign-off extracts them. The slow corner scales
 the capacitance by 1.12 and the fast corner by 0.88, with the resistance
-unchanged, as sign-off does. In run r09 the three files equal sign-off's but for
+unchanged, as sign-off does. In run r12 the three files equal sign-off's but for
 the date line.
 
 The constraints are the project's own for each mode, with the port budgets
@@ -445,11 +450,11 @@ The timing models are written one corner in a session, from the functional
 constraints without ``set_driving_cell``, whose delay would otherwise enter
 every arc. Their arcs are not derated. With the block's uncertainty and 5%
 derates applied at the chip, they give the flat timing of the ports within
-3.1 ps (run r09). The model leaves out path exceptions with ``-through`` or
+2.8 ps (run r12). The model leaves out path exceptions with ``-through`` or
 ``-to``. In this block those are the clock-to-clock crossing bounds, which lie
 between registers and enter no port arc.
 
-Readback in run r09, worst slack in ns against sign-off run r05:
+Readback in run r12, worst slack in ns against the sign-off of the same run:
 
 .. list-table::
    :header-rows: 1
@@ -462,40 +467,40 @@ Readback in run r09, worst slack in ns against sign-off run r05:
      - Sign-off
    * - func
      - slow_1p08V_125C
-     - +0.2547
-     - +0.2547
-     - +0.2599
-     - +0.2599
+     - +0.3015
+     - +0.3015
+     - +0.2713
+     - +0.2713
    * - func
      - typ_1p20V_25C
-     - +1.6847
-     - +1.6843
-     - +0.1479
-     - +0.1479
+     - +1.7858
+     - +1.7861
+     - +0.1496
+     - +0.1496
    * - func
      - fast_1p32V_m40C
-     - +2.1828
-     - +2.1808
-     - +0.0789
-     - +0.0789
+     - +2.2158
+     - +2.2149
+     - +0.0793
+     - +0.0793
    * - shift
      - slow_1p08V_125C
-     - +25.6096
-     - +25.6086
-     - +0.2599
-     - +0.2599
+     - +25.9155
+     - +25.9139
+     - +0.2713
+     - +0.2713
    * - shift
      - typ_1p20V_25C
-     - +26.8417
-     - +26.8421
-     - +0.1479
-     - +0.1479
+     - +26.9694
+     - +26.9697
+     - +0.1496
+     - +0.1496
    * - shift
      - fast_1p32V_m40C
-     - +27.5211
-     - +27.5231
-     - +0.0789
-     - +0.0789
+     - +27.5715
+     - +27.5706
+     - +0.0793
+     - +0.0793
 
 Sign-off's timing adds recovery, removal and clock-gating checks to setup and
 hold. The chip's timing of the block must enable them too.
@@ -509,7 +514,8 @@ What was not checked
   the chip's own cells and wires.
 - DRC and LVS of a chip that instantiates the abstract. The GDS was read for
   its top cell, layers and extent only. Its DRC and LVS are those of the
-  block's sign-off (run r05).
+  block's sign-off (run r12), which takes the SRAM macros as the kit's black
+  boxes and does not check metal density.
 - Antenna rules across the block's edge. The abstract carries antenna figures
   for every signal pin, but no chip route has been checked against them.
 - Timing models of the ``shift`` mode. None is built, so scan timing at the chip
@@ -517,5 +523,3 @@ What was not checked
 - The reset ports and ``test_mode``, ``scan_en``, ``scan_in`` and ``scan_out``
   in the model comparison, which covers the functional data ports only.
 - Flat chip timing with the block's netlist under a chip's instance path.
-- The clk_core port registers' insertion of 3.005 ns at sign-off's maximum-RC
-  reading, 5 ps over the requirement, which stays open until the release run.

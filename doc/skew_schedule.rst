@@ -75,14 +75,17 @@ Achieved
 .. the sentence below names the run whose final layout wrote the table, and
    changes with it
 
-The table below was written by the clock report on the final layout of run r05.
+The table below was written by the clock report on the final layout of run r12,
+the release run.
 
-On that layout the base registers have a mean insertion of 2.602 ns, and every
-offset lies within 150 ps of its plan. The SRAM clock pins sit 0.108 to
-0.139 ns earlier than planned. In the same reading the requirement on every
-sink is missed by 39 ps (eight correlator accumulators behind
-``u_filter_array.u_tap_corr.g_slice[4].u_slice.g_corr[0].u_acc_gate``, the
-latest at 3.039 ns), and the port register ``u_out_stage.read_ptr[3]`` arrives
-at 3.006 ns. Both misses are open.
+On that layout the base registers have a mean insertion of 2.494 ns, and every
+offset lies within 150 ps of its plan. The SRAM clock pins sit 0.029 to
+0.051 ns earlier than planned, the correlator gate groups up to 0.121 ns later
+and the CMAC gate groups up to 0.092 ns earlier. The latest sink is a
+correlator accumulator behind
+``u_filter_array.u_tap_corr.g_slice[4].u_slice.g_corr[0].u_acc_gate`` at
+2.936 ns, and the port registers arrive at 2.651 to 2.882 ns, so the
+requirements on every sink (3.0 ns) and on the port registers (2.5 to 3.0 ns)
+hold in this reading.
 
 .. include:: skew_schedule_table.rst

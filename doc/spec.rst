@@ -771,8 +771,17 @@ clk_smp gets its own tree, padded at the root to a 2.7 ns mean with 0.6 ns skew.
 clk_cfg gets a plain tree. The achieved figures are measured on each routed
 layout at the slow corner and recorded in runs/.
 
-Achieved on the final layout (``make clock-report``, run r05, slow corner, the
-flow's own extraction):
+Insertion is read as sign-off reads it: the clock arrival in ``func`` at the
+slow corner, midway between the early and late arrival with the 5% derates, on
+an extraction of the routed layout with the kit's rules and 12% more
+capacitance. That reading puts the routed tree about 0.17 ns later than the
+flow's own extraction, and the macro branch about 0.10 ns later (run r08), so
+the tree stage aims the base mean at 2.30 ns, pads port registers under 2.50 ns
+towards 2.55 ns, and aims the macro branch at -0.625 ns, all in its own reading
+on placement estimates (flow/clock_tree.tcl).
+
+Achieved on the final layout (``make clock-report``, run r12, sign-off's
+reading):
 
 .. list-table::
    :header-rows: 1
@@ -782,36 +791,40 @@ flow's own extraction):
      - Achieved
    * - every clk_core sink (22,583)
      - at most 3.0 ns
-     - latest 2.834 ns
+     - latest 2.936 ns
    * - base registers (16,733)
      - mean 2.45 ns, 2.15 to 2.75 ns
-     - mean 2.428 ns, 2.336 to 2.822 ns (latest over the plan)
+     - mean 2.494 ns, 2.365 to 2.882 ns (latest over the plan's budget)
    * - unscheduled skew
      - at most 0.6 ns
-     - 0.486 ns
+     - 0.517 ns
    * - port registers (105)
      - 2.50 to 3.0 ns
-     - mean 2.712 ns, 2.611 to 2.822 ns
+     - mean 2.783 ns, 2.651 to 2.882 ns
    * - SRAM clock pins (10)
-     - -0.70 ns, +/-0.10 ns
-     - -0.749 ns, -0.025 to +0.015 ns
-   * - correlator accumulators (5,376)
-     - +0.25 ns, +/-0.15 ns
-     - +0.258 ns, -0.132 to +0.148 ns
-   * - CMAC accumulators (464)
-     - +0.25 ns, +/-0.15 ns
-     - +0.239 ns, -0.090 to +0.062 ns
+     - -0.70 ns, each within 0.15 ns
+     - -0.730 ns, each -0.029 to -0.051 ns from plan
+   * - correlator accumulators (5,376, 128 gate groups)
+     - +0.25 ns, each group within 0.15 ns
+     - +0.241 ns, groups up to +0.121 ns from plan
+   * - CMAC accumulators (464, 8 gate groups)
+     - +0.25 ns, each group within 0.15 ns
+     - +0.216 ns, groups up to -0.092 ns from plan
    * - clk_smp (858)
      - 2.7 ns, skew at most 0.6 ns
-     - mean 2.722 ns, skew 0.032 ns
+     - mean 2.753 ns, skew 0.032 ns
    * - hold buffers
      - under 2% of cell area
-     - 0.80% (2,442 cells, 20,223 of 2,520,283 um2)
+     - 0.87% (2,579 cells, 21,983 of 2,521,764 um2) that the repair named;
+       0.96% with the buffers it sized into delay cells (hold report, run r12)
 
-The base tree is aimed at a 2.40 ns mean, 50 ps early, because its registers
-behind clock gates spread to about 0.4 ns over the mean. The latest of them
-still end 0.07 ns after the plan's 2.75 ns, within the 3.0 ns requirement; this
-is listed as open.
+The latest base registers are the output stage's ungated read pointer and
+count and the pilot code write register, up to 2.882 ns, 0.13 ns over the
+plan's 2.75 ns budget. That budget was set so that a late group missing its
+plan by 150 ps still ends at 3.0 ns; the late groups end at 2.936 ns, so every
+requirement holds and the budget is not kept. Each SRAM clock pin and each
+accumulator gate group, with its planned and achieved offset, is listed in
+the skew schedule for integration.
 
 Test
 ----

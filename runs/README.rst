@@ -89,7 +89,35 @@ record beside this file gives the paths, the diagnosis and the fix.
      - 0
      - 2.520
      - r05_signoff_pass
+   * - checks and reports on the r05 layout: mutants, planted faults, clock
+       reading, views, hold report
+     - sign-off checks run alone
+     - +0.255 (sign-off)
+     - 0.000
+     - +0.079
+     - as r05
+     - 0
+     - 2.520
+     - r06_mutants to r10_hold_report
+   * - spine trials T1 to T4 (channel width, spine position, NLMS density)
+     - global route, clock report
+     - not signed off
+     - n/a
+     - n/a
+     - 1,751 to 2,697 tracks over the adjusted capacity
+     - n/a
+     - 2.52
+     - r11_spine_and_clock
+   * - release 1.0: centred spine, tree aimed in sign-off's reading
+     - GDS, whole sign-off: SIGNOFF PASS, views read back
+     - +0.302 (sign-off)
+     - 0.000 (sign-off)
+     - +0.079 (sign-off)
+     - 2,276 tracks over the adjusted capacity, none over the real one
+     - 0
+     - 2.522
+     - r12_release
 
-runs/signoff.csv holds the main figures of run r05, written by the sign-off
+runs/signoff.csv holds the main figures of run r12, written by the sign-off
 command (``make signoff SIGNOFF_ARGS=--record``); its record check compares
 later runs with them.
