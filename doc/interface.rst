@@ -165,7 +165,8 @@ cs = 0, 1, 2, 3 for each frame, tagged ``{carrier, stream}``.
      - all four chips of the frame are queued
    * - Fewer than four free
      - the whole frame is dropped, ``DROP_COUNT`` increments (saturating at
-       65535) and ``OUT_DROP`` is set
+       65535) and ``OUT_DROP`` is set; saturated chips of the dropped frame
+       still count in ``CLIP_COUNT``
    * - ``chip_ready`` held low
      - the FIFO holds 16 chips, then frames are dropped as above; the tag order
        at the port never changes
@@ -246,8 +247,8 @@ Addresses are word addresses. Unlisted bits read 0.
    * - 0x00
      - ID
      - RO
-     - 0x0CE00100 + TAPS
-     - 0x0CE00120
+     - [31:16] 0x0CE0, [15:8] REVISION, [7:0] TAPS
+     - 0x0CE00220
    * - 0x01
      - CONTROL
      - RW
@@ -315,6 +316,33 @@ Addresses are word addresses. Unlisted bits read 0.
      - RO
      - error Q, sign-extended
      - 0
+   * - 0x18 + cs
+     - CLIP_COUNT
+     - R, a write clears
+     - [15:0] saturated chips of carrier-stream cs, saturating
+     - 0
+
+``REVISION`` is 0x02 in release 1.1 and was 0x01 in release 1.0, so the ID
+reads 0x0CE00220 and 0x0CE00120 with 32 taps.
+
+``CLIP_COUNT`` at 0x18 + cs counts the chips of carrier-stream cs whose I or Q
+was held at the saturation bound, that is, whose rounded value lay outside
+-512 to 511 before saturation (the output scaling in the specification's
+filter section). A chip with both I and Q saturated counts once. Every chip
+that the array computes is counted, whether the output FIFO delivers it or
+drops it with its frame, because the gain control that reads the count judges
+the scaling and not the port. Chips of the zero reload frames after a window
+change leave as zero and never count. A count is taken in the clk_core cycle
+in which its chip is offered to the output FIFO, stops at 0xFFFF and stays
+there until it is cleared. A write of any data to the address clears it, and
+``rst_core_n`` sets all four to 0. Bits [31:16] read 0.
+
+A read returns the count as it stood at one clk_core edge, the one at which
+the core executes the access, so the 16 bits always belong to one value. It
+includes every chip counted before that edge, and a chip counted at the same
+edge shows in the next read. The counts keep running while the clk_cfg side
+of the handshake completes, so a read gives a count that the block may
+already have passed by the time ``cfg_ack`` rises.
 
 ``BACKLOG`` is set when two complete chips wait for a frame. ``SWAP_LATE`` is
 set if a pass has not finished by the swap chip, which the schedule rules out.
@@ -338,6 +366,15 @@ Requests that meet on one resource
      - the indirect access waits until the swap
    * - Default-set initialization against any weight access or a frame
      - frames and indirect accesses wait until the initialization is done
+   * - Clearing write to ``CLIP_COUNT`` against a saturated chip of the same
+       carrier-stream in the same cycle
+     - the chip is counted after the clear, so the count reads 1; the same rule
+       holds for ``DROP_COUNT``
+   * - Read of ``CLIP_COUNT`` against a saturated chip in the same cycle
+     - the read returns the count without that chip
+   * - ``rst_core_n`` against a count in progress
+     - every count is 0 once the reset is asserted; chips computed after the
+       reset and the initialization count from 0
    * - Register writes against the set swap
      - settings are copied once a symbol; the pass after a symbol uses the
        settings applied for that symbol

@@ -152,6 +152,11 @@ half up and saturation to 10 bits for I and Q separately:
 
 Each frame gives four chips in the order cs = 0, 1, 2, 3, tagged ``{c, s}``.
 
+A chip whose I or Q is changed by the saturation is counted for its
+carrier-stream in ``CLIP_COUNT``, whether the output FIFO admits it or not. The
+modem's gain control sets ``OUT_SCALE`` from these counts. The interface
+specification gives the counting rules.
+
 Output FIFO
 ~~~~~~~~~~~
 
@@ -585,7 +590,8 @@ so a reset of either domain empties it.
      - What the other domains see
      - Minimum low time
    * - ``rst_core_n``
-     - all clk_core logic, the register file, the chip count and the active set;
+     - all clk_core logic, the register file, the chip count, the saturation
+       counts and the active set;
        the output FIFO empties; the default weight set is rewritten; ``PILOT_EN``
        clears
      - the FIFO write side is flushed and drops samples; a register request waits
@@ -860,6 +866,81 @@ testbench is self-checking and written from this specification, not from the
 RTL. Its runs are listed in the interface specification's
 verification section and in tests/cases/.
 
+Release 1.1
+-----------
+
+Release 1.1 adds the saturation counts (``CLIP_COUNT``) and raises the ID
+register's revision field to 0x02. Release 1.0 is signed off, so the change is
+made as an ECO on its routed layout. The start is the final database of
+release 1.0, which make rebuilds from the files of commit
+f5542a18e397aac8fdde042351faab47e8ebb0b6. No 1.0 cell is moved or resized, the
+clock tree is not rebuilt, and only new and touched nets are routed.
+
+New logic
+~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Logic
+     - Placed beside
+     - Inputs taken from
+   * - saturation flag (one register in the output stage)
+     - the output stage's scaled-sum registers
+     - the shifted sums, the valid bit and the zero-reload bit of the stage
+       before rounding
+   * - four 16-bit counts, increment and saturation
+     - the register file's read register
+     - the flag and the carrier-stream of the chip at the FIFO input
+   * - clear decode
+     - the register file's command registers
+     - the command address and write bit in the execute state
+   * - read join
+     - the read register ``read_hold``
+     - the old read data, the counts and the command address
+
+Addresses 0x18 to 0x1B read 0 in release 1.0, so the counts join the old read
+data by an OR ahead of the read register, and the rest of the read multiplexer
+is left as it is. The revision field changes by a decode of address 0 on bits 8
+and 9. The counts have no clock gate. A gate would need a branch of the clock
+tree of its own, and 64 registers clocked every cycle cost about 0.1% of the
+clock power. Each new register's clock pin joins the nearest leaf net of the
+base register tree that has room under the Liberty fanout limit of 8, so the
+new registers are base registers with offset 0 and the other skew groups keep
+their branches. A leaf that passes the limit gets its sinks split by a new leaf
+buffer beside the old one.
+
+Each new register is a scan flip-flop with reset. It is stitched into the
+clk_core chain that passes nearest, between two neighbouring registers of that
+chain, and a chain takes new registers only up to the ceiling of 1,420 in the
+test section. The ECO then repairs setup, hold, slew and load on the new and
+touched nets only, and routes them incrementally.
+
+Spare cells
+~~~~~~~~~~~
+
+The same ECO places groups of spare cells, so that a later fix can be made in
+the metal layers alone. A group holds two inverters, two buffers, two two-input
+NAND gates, two two-input NOR gates, one XOR gate, two two-input multiplexers
+and one scan flip-flop with reset, with one tie-low and one tie-high cell
+(``sg13g2_inv_1``, ``sg13g2_buf_1``, ``sg13g2_nand2_1``, ``sg13g2_nor2_1``,
+``sg13g2_xor2_1``, ``sg13g2_mux2_1``, ``sg13g2_sdfrbpq_1``, ``sg13g2_tielo``,
+``sg13g2_tiehi``). Inputs are tied through the group's tie cells and outputs are
+left open. The flip-flop's clock and scan enable are tied low and its reset
+high, so it takes no clock power and holds 0.
+
+Groups sit on a grid of 120 um over the core, at the free sites nearest each
+grid point, and a grid point over a macro or its halo gets no group. The
+sizing case is a change the size of the saturation counts' read path: a 16-bit
+four-to-one selection joined into a register's input, which takes three
+multiplexers and an OR for each bit, 48 multiplexers and 16 NOR gates with
+inverters in all, and a few gates of decode. With two multiplexers a group,
+that needs 24 groups, and a circle of 400 um radius around any point of the
+core holds about 34 grid points (fewer near the edges and macros). 400 um of
+Metal2 to Metal5 adds well under a nanosecond at the slow corner, within the
+5 ns that such register paths have to spare. The groups are listed in the
+integration notes with their places.
+
 RTL freeze
 ----------
 
@@ -871,4 +952,5 @@ specification describes them as built.
 The sign-off runs on the routed layout called for no RTL change: the remaining
 misses were closed or are open in the layout (signoff/pending). After freeze an
 RTL change needs a reason from a report, a review or a failing test, and the
-commit that makes it names that reason.
+commit that makes it names that reason. The saturation counts of release 1.1 are
+such a change, made for the modem's gain control.
