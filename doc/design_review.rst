@@ -288,3 +288,212 @@ unchanged.
      - low
      - ``m = E_c 2^(15-L)`` with zero fill, as in the RTL and the model.
      - bench run wacc (a carrier with ``E_c`` = 196, L = 7)
+
+Review of the release 1.1 change
+--------------------------------
+
+Release 1.1 adds a saturation count for each carrier-stream (``CLIP_COUNT`` at
+0x18 + cs) and raises the ID register's revision field, as an ECO on the routed
+and signed-off 1.0 layout that also places spare-cell groups. The change was
+reviewed with only the requirements, the specification (Filter, Output FIFO,
+Resets, Clock structure and skew schedule, Test, Release 1.1) and the interface
+specification (Registers, Requests that meet on one resource), by working
+concrete cases through the counters and the ECO plan. Every figure below was
+recomputed from those documents, and the spare cells' sizes, pins and limits
+were taken from the kit's LEF and Liberty. Each finding holds for
+the specification of release 1.1 as first written.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - D1
+     - A new register joins "the nearest leaf net of the base register tree".
+       The base registers include the gated branches, and the register file
+       is one of the gated enables of the Test section. A count placed beside
+       ``read_hold`` joins the register file's gated leaf and is clocked only
+       while a register access runs, so a saturated chip in a frame without an
+       access is never counted. The same rule can put the flag on a gated leaf
+       of the output stage, where it holds its value between enabled edges.
+     - high
+     - A new register joins only an ungated leaf of the base register tree,
+       one whose path from the root passes no clock gate. The 64 counts sit in
+       one corner and a leaf takes at most 8 sinks, so the plan expects at
+       least eight new leaf buffers there and names the parent that drives
+       them.
+     - bench case clip_count on the 1.1 netlist, with saturating traffic and
+       no register access for a whole symbol; clock report on the 1.1 release
+       run, listing each new sink with its leaf and insertion
+   * - D2
+     - A spare group has 25 inputs to tie (2 inverter, 2 buffer, 4 NAND,
+       4 NOR, 2 XOR, 6 multiplexer and 5 flip-flop inputs) and one tie-low
+       and one tie-high cell, so one tie cell drives 13 or more pins.
+       The kit's Liberty limit, which the specification itself cites, is a
+       fanout of 8. The sign-off fanout check fails at every one of the 252
+       groups.
+     - high
+     - No tie cell drives more than eight inputs. With the reset tied low
+       (D9) every input is tied low, through four tie-low cells with 8, 8, 8
+       and 1 loads. A group is then 197.8 um2 instead of 183.3 um2.
+     - sign-off fanout check on the 1.1 ECO run
+   * - D3
+     - The spare flip-flop's clock is tied low, so it is a register without a
+       clock. Its D, SCD, SCE and RESET_B pins are endpoints with no check, 252
+       flip-flops and 1,008 pins in all. The requirements make an
+       unconstrained endpoint a failure of the flow's check, and the flip-flops
+       are scan cells in no chain.
+     - medium
+     - Spare instances carry a fixed name prefix. The ECO's constraints set
+       exactly those flip-flops aside with a written reason (a tied clock and
+       no load), and the flow's endpoint and chain checks accept that many
+       and no more.
+     - flow endpoint check and CI scan check on the 1.1 ECO run; sign-off
+       timing and clock-domain crossing checks on the same run
+   * - D4
+     - The ECO repairs hold on new and touched nets in no named mode or
+       corner. A new register's scan output feeds its neighbour's scan input
+       with no logic between, and that path exists only in ``shift``. Base
+       leaves lie 2.365 to 2.882 ns apart (run r12), so a count on an early
+       leaf ahead of a neighbour on a late one has only its clock-to-output
+       delay against up to 0.517 ns of skew. A repair in ``func`` never sees
+       it. In ``func`` the count to ``read_hold`` path has a few gates and
+       captures on the register file's gated branch, which arrives late.
+     - medium
+     - The ECO repairs and reports hold on the new and touched nets in
+       ``func`` and ``shift`` at the slow and fast corners, and the hold
+       buffer area after the ECO is reported against the 2% budget.
+     - sign-off hold in both modes at both corners on the 1.1 ECO run;
+       make scan-shift on the 1.1 netlist; hold report on the 1.1 release run
+   * - D5
+     - The sizing case is the counts' read path, which lies at the register
+       file below the north pins, near the north edge and the end of row N.
+       A 120 um grid over the 2.65 x 1.65 mm core, less the macros and their
+       20 um halos, has 252 points. Around (2.42, 1.55) mm only 18 of them are
+       within 400 um, not the 24 that the case needs, and the 24th is about
+       460 um away. The 34 points of an open circle (35 from the area) are
+       found only away from edges and macros (20 to 30 at the spine's
+       centre). The case also leaves out the address gating of the selected
+       count, one AND a bit.
+     - medium
+     - A 100 um grid, 370 groups of 197.8 um2 (73,200 um2, 1.7% of the
+       core). It puts 28 points within 400 um of the register file, the 24th
+       at about 330 um. The case counts the gating, and the specification
+       states the group count and total area.
+     - spare-group listing from the 1.1 run in the integration notes, with
+       the distance of the 24th group from the register file
+   * - D6
+     - The flag is taken from the shifted sums of the stage before rounding,
+       and the interface defines the count on the rounded value. With
+       ``OUT_SCALE`` 5 (s_out 13) and the default unit weight, an odd
+       half-chip sample of I = 1023 at the centre tap gives acc = 511.5 x
+       2^13, which rounds to 512 and saturates. A flag on the truncated sum
+       (511) misses it. I = -1025 gives -512.5 x 2^13, which rounds to -512
+       and does not saturate, and the truncated sum (-513) counts it.
+     - medium
+     - The flag is taken from the rounded value before saturation (or from
+       the saturation's own select), and the specification says so. The
+       interface says "changed by the saturation" in place of "held at the
+       saturation bound", which also reads true of a chip of exactly 511.
+     - bench case clip_count with these two samples on I and on Q; model unit
+       test of the count at both bounds
+   * - D7
+     - The new cells and 252 spare groups go to free sites of a routed layout,
+       and only new and touched nets are routed. Once the rows are filled the
+       free sites hold filler cells, and the requirements allow signals on
+       Metal1. A spare cell at a site under a 1.0 route on Metal1 shorts its
+       pins to a net that is neither new nor touched, so nothing reroutes
+       it.
+     - medium
+     - Sites are chosen with no 1.0 shape over the cell's Metal1 and its
+       Metal2 pin access. Fillers are removed at those sites and the rows are
+       refilled after the ECO. A net that still crosses a chosen site counts
+       as touched and is rerouted.
+     - router DRC count and sign-off DRC and LVS on the 1.1 ECO run
+   * - D8
+     - No run in the interface specification's verification table covers
+       ``CLIP_COUNT`` or the revision. The model gives only register reads
+       that timing does not decide, so the same-edge rules (a clear meeting
+       an increment reads 1, a read excludes a chip counted at its edge) and
+       the hold at 0xFFFF are checked by nothing.
+     - medium
+     - A run clip_count is added. It compares counts read with traffic
+       stopped exactly with the model, checks reads during traffic between
+       the model's counts before and after, and holds the same-edge rules and
+       the 0xFFFF limit by simulation assertions at the counts. It covers a
+       dropped frame, the reload frames and ``rst_core_n`` in mid-count with a
+       read in the first cycle after it.
+     - bench case clip_count; bench run regs (ID read)
+   * - D9
+     - The spare flip-flop's reset is tied high "so it holds 0", but
+       ``RESET_B`` of ``sg13g2_sdfrbpq_1`` is active low. The flip-flop is
+       never cleared and holds an unknown state, X in a four-state
+       simulation.
+     - low
+     - ``RESET_B`` is tied low, so the flip-flop is held cleared and its
+       output is 0.
+     - four-state simulation of the 1.1 netlist, spare flip-flop outputs 0
+       after reset
+   * - D10
+     - The revision goes from 0x01 to 0x02, so bit 8 of the ID must clear and
+       bit 9 set. An OR join like the counts' can only set bits, and would
+       read 0x0CE00320 (revision 0x03). The text says only "a decode of
+       address 0 on bits 8 and 9".
+     - low
+     - At address 0 bit 8 is cleared by an AND with the inverted decode and
+       bit 9 is set by an OR with it.
+     - bench run regs (ID reads 0x0CE00220)
+   * - D11
+     - The counts are left ungated because "64 registers clocked every cycle
+       cost about 0.1% of the clock power". The typical Liberty gives a scan
+       flip-flop about 0.011 pJ of clock-pin energy per edge and 2.9 fF of
+       clock pin, about 4 uW each at 153.6 MHz. The 65 new registers take
+       about 0.26 mW, 1% of the 25 mW clock estimate.
+     - low
+     - The figure becomes about 0.26 mW, 1% of the clock power and 0.3% of
+       the block. The decision stands, since a gate needs a branch of its
+       own.
+     - sign-off power report of the 1.1 release run with the workload
+       activity
+   * - D12
+     - The interface now states that a clearing write to ``DROP_COUNT`` at the
+       edge of a dropped frame reads 1. ``DROP_COUNT`` is 1.0 logic that the
+       change leaves as built, the 1.0 interface gave no outcome, and no run
+       checks it.
+     - low
+     - The outcome is stated from the 1.0 RTL once a simulation assertion has
+       shown it, or the interface says that the order is free.
+     - simulation assertion at ``DROP_COUNT`` in bench run backpressure
+
+The review also worked through these cases and found them sound as specified.
+A clearing write that meets an increment gives 1, also at 0xFFFF, where an
+increment alone leaves the count at 0xFFFF. A read loads ``read_hold`` once, at
+the execute edge, so its 16 bits belong to one value, and a chip counted at that
+edge shows in the next read. ``rst_core_n`` alone clears the four counts as it
+is asserted, and a read in the first cycle after it waits for the 64-cycle
+initialization and returns 0, because no frame starts before that. A dropped
+frame's chips count and the zero reload frames' chips do not, and a
+carrier-stream counts at most one chip a frame, so 0xFFFF takes 65,535
+saturated chips, about 17 ms. Addresses 0x18 to 0x1B read 0 in release 1.0,
+so the OR join under the address decode changes no other read. The 22,571
+clk_core registers fill the 16 chains with 1,411 (11 chains) or 1,410
+(5 chains), which leaves 149 places under the 1,420 ceiling for the 65 new
+registers, spread over at least seven chains. The new registers are clk_core
+registers inserted between two neighbours, so every chain keeps one clock and
+its ends, and none ends on a synchronizer. No late-group register lies near
+the register file or the output stage (the tile rows end at about x = 1.83 mm),
+so the insertion adds no crossing of a skew group. On the clock, a new register
+on an existing base leaf takes that leaf's arrival, inside the 2.365 to
+2.882 ns of run r12 apart from the added load, and no port register is moved,
+so no breach of 3.0 ns, the 2.50 to 3.0 ns port window or the 0.6 ns skew
+could be shown from the documents. The groups of the 120 um plan are 252 of
+183.3 um2, 46,200 um2 or about 1% of the core and under 4% of its free area
+beside the 2.52 mm2 of cells of run r12. Spare cells are not repair cells, so
+the hold-buffer figure (0.96% of the 2%) is unchanged. A ``sg13g2_mux2_1``
+driving 400 um of wire (about 70 fF) adds about 0.65 ns at the slow corner,
+under the nanosecond stated. Open spare outputs load nothing, so they raise no
+slew, capacitance or LVS error and no unknown at a port.
