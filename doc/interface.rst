@@ -326,8 +326,9 @@ Addresses are word addresses. Unlisted bits read 0.
 reads 0x0CE00220 and 0x0CE00120 with 32 taps.
 
 ``CLIP_COUNT`` at 0x18 + cs counts the chips of carrier-stream cs whose I or Q
-was held at the saturation bound, that is, whose rounded value lay outside
--512 to 511 before saturation (the output scaling in the specification's
+was changed by the saturation, that is, whose rounded value lay outside
+-512 to 511 before saturation. A chip that rounds to exactly 511 or -512 is
+not counted (the output scaling in the specification's
 filter section). A chip with both I and Q saturated counts once. Every chip
 that the array computes is counted, whether the output FIFO delivers it or
 drops it with its frame, because the gain control that reads the count judges

@@ -899,22 +899,34 @@ New logic
      - the read register ``read_hold``
      - the old read data, the counts and the command address
 
+The shifted sums keep one bit below the chip's LSB, so the rounded value
+leaves -512 to 511 exactly when a shifted sum lies above 1022 or below -1025,
+the same comparisons that select the saturation. The flag is set from those
+comparisons and is exact at both bounds.
+
 Addresses 0x18 to 0x1B read 0 in release 1.0, so the counts join the old read
 data by an OR ahead of the read register, and the rest of the read multiplexer
-is left as it is. The revision field changes by a decode of address 0 on bits 8
-and 9. The counts have no clock gate. A gate would need a branch of the clock
-tree of its own, and 64 registers clocked every cycle cost about 0.1% of the
-clock power. Each new register's clock pin joins the nearest leaf net of the
-base register tree that has room under the Liberty fanout limit of 8, so the
-new registers are base registers with offset 0 and the other skew groups keep
-their branches. A leaf that passes the limit gets its sinks split by a new leaf
-buffer beside the old one.
+is left as it is. The revision field changes by a decode of address 0: bit 8 is
+cleared by an AND with the inverted decode and bit 9 is set by an OR with it.
+The counts have no clock gate. A gate would need a branch of the clock tree of
+its own, and the 65 new registers clocked every cycle take about 0.26 mW, 1% of
+the clock power. Each new register's clock pin joins the nearest ungated leaf
+net of the base register tree, one whose path from the root passes no clock
+gate, that has room under the Liberty fanout limit of 8. A gated leaf would
+clock a count only while its enable is on. The new registers are therefore base
+registers with offset 0, and the other skew groups keep their branches. Where
+no leaf within reach has room, a new leaf buffer is added beside an existing
+one on the same parent net.
 
 Each new register is a scan flip-flop with reset. It is stitched into the
 clk_core chain that passes nearest, between two neighbouring registers of that
 chain, and a chain takes new registers only up to the ceiling of 1,420 in the
 test section. The ECO then repairs setup, hold, slew and load on the new and
-touched nets only, and routes them incrementally.
+touched nets only, in ``func`` and ``shift`` at the slow and fast corners,
+because a new scan link has no logic and faces the full base skew. It routes
+the new and touched nets incrementally. New cells take sites freed by removing
+fill cells, and the rows are refilled afterwards. A 1.0 net whose wires cross
+a new cell's pins is rerouted by the router and counts as touched.
 
 Spare cells
 ~~~~~~~~~~~
@@ -922,24 +934,29 @@ Spare cells
 The same ECO places groups of spare cells, so that a later fix can be made in
 the metal layers alone. A group holds two inverters, two buffers, two two-input
 NAND gates, two two-input NOR gates, one XOR gate, two two-input multiplexers
-and one scan flip-flop with reset, with one tie-low and one tie-high cell
-(``sg13g2_inv_1``, ``sg13g2_buf_1``, ``sg13g2_nand2_1``, ``sg13g2_nor2_1``,
-``sg13g2_xor2_1``, ``sg13g2_mux2_1``, ``sg13g2_sdfrbpq_1``, ``sg13g2_tielo``,
-``sg13g2_tiehi``). Inputs are tied through the group's tie cells and outputs are
-left open. The flip-flop's clock and scan enable are tied low and its reset
-high, so it takes no clock power and holds 0.
+and one scan flip-flop with reset, with four tie-low cells and one tie-high
+cell (``sg13g2_inv_1``, ``sg13g2_buf_1``, ``sg13g2_nand2_1``,
+``sg13g2_nor2_1``, ``sg13g2_xor2_1``, ``sg13g2_mux2_1``,
+``sg13g2_sdfrbpq_1``, ``sg13g2_tielo``, ``sg13g2_tiehi``). Every input, the
+flip-flop's clock, scan enable and reset among them, is tied low, with no tie
+cell driving more than eight inputs, the Liberty fanout limit. Outputs are left
+open. The flip-flop is held cleared, so its output is 0 and it takes no clock
+power. The tie-high cell is left free for a later change. Spare instances are
+named ``spare_*``, and the checks that must allow an unclocked register or an
+open output list them by that name.
 
-Groups sit on a grid of 120 um over the core, at the free sites nearest each
+Groups sit on a grid of 100 um over the core, at the free sites nearest each
 grid point, and a grid point over a macro or its halo gets no group. The
 sizing case is a change the size of the saturation counts' read path: a 16-bit
-four-to-one selection joined into a register's input, which takes three
-multiplexers and an OR for each bit, 48 multiplexers and 16 NOR gates with
-inverters in all, and a few gates of decode. With two multiplexers a group,
-that needs 24 groups, and a circle of 400 um radius around any point of the
-core holds about 34 grid points (fewer near the edges and macros). 400 um of
-Metal2 to Metal5 adds well under a nanosecond at the slow corner, within the
-5 ns that such register paths have to spare. The groups are listed in the
-integration notes with their places.
+four-to-one selection, gated by the address decode and joined into a
+register's input. It takes three multiplexers, two NAND gates and an inverter
+for each bit, 48 multiplexers, 32 NAND gates and 16 inverters in all, and a few
+gates of decode. With two multiplexers a group that needs 24 groups. The
+register file lies near the north edge and the end of the north macro row, the
+worst place for reach, and 28 grid points lie within 400 um of it, the 24th at
+about 330 um. 400 um of Metal2 to Metal5 adds about 0.65 ns at the slow corner,
+within the 5 ns that such register paths have to spare. The groups are listed
+in the integration notes with their places and total area.
 
 RTL freeze
 ----------
