@@ -10,5 +10,5 @@ VIEWS_SPEF_COMMAND = $(VIEWS_ENV) openroad -no_init -no_splash -threads 1 -exit 
 VIEWS_SDC_COMMAND = $(VIEWS_ENV) MODE=$(1) MODE_SDC=constraints/$(1).sdc LAYOUT=$(RESULTS)/5_final.odb \
   LAYOUT_DIGEST=$$(sha256sum $(RESULTS)/6_final.def | cut -d' ' -f1) \
   $(VIEW_TOOL) -log $(VIEWS_DIR)/work/sdc_$(1).log flow/views_sdc.tcl
-VIEWS_MODEL_COMMAND = $(VIEWS_ENV) MODE=func CORNER=$(1) $(VIEW_TOOL) -log $(VIEWS_DIR)/work/model_$(1).log \
+VIEWS_MODEL_COMMAND = $(VIEWS_ENV) MODE=$(1) CORNER=$(2) $(VIEW_TOOL) -log $(VIEWS_DIR)/work/model_$(1)_$(2).log \
   flow/views_model.tcl
