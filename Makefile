@@ -54,7 +54,7 @@ include tools/equiv.mk
 include tools/checks.mk
 include tools/views.mk
 
-.PHONY: release views view-files views-check views-check-bad pin-table clock-report hold-report skew-schedule picture signoff layout-check synth floorplan place cts route eco final early early-synth check-floorplan cases bench clean ci model-test function mutant-proofs
+.PHONY: release views view-files views-check views-check-bad views-check-bad-shift pin-table clock-report hold-report skew-schedule picture signoff layout-check synth floorplan place cts route eco final early early-synth check-floorplan cases bench clean ci model-test function mutant-proofs
 
 # synthesis
 synth:
@@ -177,10 +177,10 @@ layout-check: final
 
 # hard-macro views
 # the final GDS, abstract, netlist, parasitics at each corner, the constraints of each mode and the
-# functional timing model at each corner, all from the final layout
+# timing model of each mode at each corner, all from the final layout
 VIEW_SPEFS := $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/$(TOP)_$(corner).spef)
 VIEW_SDCS := $(foreach mode,$(VIEW_MODES),$(VIEWS_DIR)/$(TOP)_$(mode).sdc)
-VIEW_MODELS := $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/$(TOP)_func_$(corner).lib)
+VIEW_MODELS := $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/$(TOP)_$(mode)_$(corner).lib))
 VIEW_FILES := $(VIEWS_DIR)/$(TOP).gds $(VIEWS_DIR)/$(TOP).lef $(VIEWS_DIR)/$(TOP).v $(VIEW_SPEFS) $(VIEW_SDCS) $(VIEW_MODELS)
 VIEW_JOBS ?= 3
 
@@ -207,7 +207,11 @@ $(VIEWS_DIR)/$(TOP)_%.sdc $(VIEWS_DIR)/work/$(TOP)_%_model.sdc: constraints/%.sd
 
 $(VIEWS_DIR)/$(TOP)_func_%.lib: $(VIEWS_DIR)/work/$(TOP)_func_model.sdc $(VIEWS_DIR)/$(TOP)_%.spef $(RESULTS)/5_final.odb \
     flow/views_model.tcl flow/views_corners.tcl tools/views.mk
-	$(call VIEWS_MODEL_COMMAND,$*)
+	$(call VIEWS_MODEL_COMMAND,func,$*)
+
+$(VIEWS_DIR)/$(TOP)_shift_%.lib: $(VIEWS_DIR)/work/$(TOP)_shift_model.sdc $(VIEWS_DIR)/$(TOP)_%.spef $(RESULTS)/5_final.odb \
+    flow/views_model.tcl flow/views_corners.tcl tools/views.mk
+	$(call VIEWS_MODEL_COMMAND,shift,$*)
 
 # the sign-off report of the same layout, whose slack the readback must reproduce
 VIEWS_SIGNOFF ?= $(BUILD)/signoff/$(TOP)/report.json
@@ -235,6 +239,31 @@ views-check-bad:
 	  echo "views-check-bad: the readback passed a misspelled port"; exit 1; fi
 	grep 'FAIL.*chip_redy' $(VIEWS_BAD)/check.log
 	tail -1 $(VIEWS_BAD)/check.log
+
+# the same readback on copies of the views with the first corner's shift model missing, and then with
+# that model's scan_in[5] setup made 20 ps longer; each must fail and name the model or the port
+VIEWS_BAD_SHIFT := $(BUILD)/views_bad_shift
+BAD_SHIFT_MODEL := $(TOP)_shift_$(firstword $(VIEW_CORNERS)).lib
+views-check-bad-shift:
+	rm -rf $(VIEWS_BAD_SHIFT)
+	mkdir -p $(VIEWS_BAD_SHIFT)
+	for view in $(notdir $(VIEW_FILES)); do ln -s $(abspath $(VIEWS_DIR))/$$view $(VIEWS_BAD_SHIFT)/$$view; done
+	rm $(VIEWS_BAD_SHIFT)/$(BAD_SHIFT_MODEL)
+	if $(PYTHON) scripts/views_check.py --views $(VIEWS_BAD_SHIFT) --work $(VIEWS_BAD_SHIFT)/check \
+	    --tech-lef $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef --jobs $(VIEW_JOBS) \
+	  --signoff $(VIEWS_SIGNOFF) > $(VIEWS_BAD_SHIFT)/missing.log; then \
+	  echo "views-check-bad-shift: the readback passed without $(BAD_SHIFT_MODEL)"; exit 1; fi
+	grep 'FAIL  views missing:.* $(BAD_SHIFT_MODEL)' $(VIEWS_BAD_SHIFT)/missing.log
+	perl -pe 'if (/pin\("scan_in\[5\]"\)/ .. /pin\("scan_in\[4\]"\)/) { $$setup = 1 if /timing_type : setup_rising/; \
+	  s/-?\d+\.\d+/sprintf("%.5f", $$& + 0.02)/ge if $$setup && /^ (values\(|")/ }' \
+	  $(VIEWS_DIR)/$(BAD_SHIFT_MODEL) > $(VIEWS_BAD_SHIFT)/$(BAD_SHIFT_MODEL)
+	! cmp -s $(VIEWS_DIR)/$(BAD_SHIFT_MODEL) $(VIEWS_BAD_SHIFT)/$(BAD_SHIFT_MODEL)
+	if $(PYTHON) scripts/views_check.py --views $(VIEWS_BAD_SHIFT) --work $(VIEWS_BAD_SHIFT)/check \
+	    --tech-lef $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef --jobs $(VIEW_JOBS) \
+	  --signoff $(VIEWS_SIGNOFF) > $(VIEWS_BAD_SHIFT)/check.log; then \
+	  echo "views-check-bad-shift: the readback passed a shift model with a longer scan_in[5] setup"; exit 1; fi
+	grep 'FAIL  model shift $(firstword $(VIEW_CORNERS)): in scan_in\[5\] max' $(VIEWS_BAD_SHIFT)/check.log
+	tail -1 $(VIEWS_BAD_SHIFT)/check.log
 
 # the pin table of the integration guide, from the final DEF of the run named
 PIN_TABLE_RUN ?= $(RUN)

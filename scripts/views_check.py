@@ -29,6 +29,9 @@ def signoff_slack(path):
 
 # the clock of each functional port group, from the interface specification
 PORT_CLOCKS = [("smp_", "clk_smp"), ("chip_", "clk_core"), ("pc_", "clk_core"), ("cfg_", "clk_cfg")]
+# the clock of each scan chain, from the specification's test section; the shift models are compared on
+# these ports too
+SCAN_CLOCKS = dict([(chain, "clk_core") for chain in range(16)] + [(16, "clk_smp"), (17, "clk_cfg")])
 MODEL_SDC_COMMANDS = ("create_clock", "set_clock_uncertainty", "set_propagated_clock", "set_timing_derate",
                       "set_case_analysis", "set_load")
 
@@ -184,28 +187,39 @@ def check_timing(result):
     return setup, hold
 
 
-def model_ports(ports):
+def model_ports(ports, mode):
     chosen = []
     for name, direction in sorted(ports.items()):
         clock = next((clock for prefix, clock in PORT_CLOCKS if name.startswith(prefix)), None)
+        scan = re.match(r"scan_(in|out)\[(\d+)\]$", name)
+        if scan and mode == "shift":
+            chain = int(scan.group(2))
+            if chain not in SCAN_CLOCKS:
+                raise SystemExit("views check: scan port %s belongs to no known chain" % name)
+            clock = SCAN_CLOCKS[chain]
         if clock:
             chosen.append((direction, name, clock))
+    if mode == "shift":
+        found = {int(re.search(r"\d+", name).group()) for _, name, _ in chosen if name.startswith("scan_")}
+        if found != set(SCAN_CLOCKS):
+            raise SystemExit("views check: the netlist's scan ports cover chains %s, not %s"
+                             % (sorted(found), sorted(SCAN_CLOCKS)))
     return chosen
 
 
-def write_model_inputs(views, work, ports):
-    with open(os.path.join(views, TOP + "_func.sdc")) as handle:
+def write_model_inputs(views, work, ports, mode):
+    with open(os.path.join(views, "%s_%s.sdc" % (TOP, mode))) as handle:
         lines = [line for line in handle.read().splitlines() if line.startswith(MODEL_SDC_COMMANDS)]
     if not any(line.startswith("create_clock") for line in lines):
-        raise SystemExit("views check: no clocks in %s_func.sdc" % TOP)
-    chosen = model_ports(ports)
+        raise SystemExit("views check: no clocks in %s_%s.sdc" % (TOP, mode))
+    chosen = model_ports(ports, mode)
     for direction, name, clock in chosen:
         command = "set_input_delay" if direction == "input" else "set_output_delay"
         lines.append("%s 0.0 -clock %s [get_ports {%s}]" % (command, clock, name))
-    sdc = os.path.join(work, "model_check.sdc")
+    sdc = os.path.join(work, "model_check_%s.sdc" % mode)
     with open(sdc, "w") as handle:
         handle.write("\n".join(lines) + "\n")
-    listing = os.path.join(work, "model_ports.txt")
+    listing = os.path.join(work, "model_ports_%s.txt" % mode)
     with open(listing, "w") as handle:
         for direction, name, _ in chosen:
             handle.write("%s {%s}\n" % ("in" if direction == "input" else "out", name))
@@ -226,40 +240,61 @@ def write_model_inputs(views, work, ports):
     return sdc, listing, wrapper
 
 
-def model_job(views, work, corner, side, sdc, listing, wrapper):
-    log = os.path.join(work, "model_%s_%s.log" % (side, corner))
+def model_job(views, work, mode, corner, side, sdc, listing, wrapper):
+    log = os.path.join(work, "model_%s_%s_%s.log" % (mode, side, corner))
     code, text = run(["sta", "-no_init", "-no_splash", "-threads", "1", "-exit", "scripts/views_model_check.tcl"], log,
-                     {"VIEWS": views, "CORNER": corner, "SIDE": side, "CHECK_SDC": sdc, "PORTS": listing,
-                      "WRAPPER": wrapper})
-    return corner, side, log, code, text
+                     {"VIEWS": views, "MODE": mode, "CORNER": corner, "SIDE": side, "CHECK_SDC": sdc,
+                      "PORTS": listing, "WRAPPER": wrapper})
+    return mode, corner, side, log, code, text
+
+
+# the model's library must be the one of its mode and corner, at that corner's voltage and temperature
+def check_model_header(views, mode, corner):
+    name = "%s_%s_%s" % (TOP, mode, corner)
+    with open(os.path.join(views, name + ".lib")) as handle:
+        head = handle.read(4000)
+    library = re.search(r"^library \((\w+)\)", head, re.M)
+    voltage = re.search(r"^\s*nom_voltage : (\S+);", head, re.M)
+    temperature = re.search(r"^\s*nom_temperature : (\S+);", head, re.M)
+    units, hundredths, degrees = re.search(r"_(\d+)p(\d+)V_(m?\d+)C$", corner).groups()
+    if not library or library.group(1) != name:
+        fail("model %s %s: library %s, not %s" % (mode, corner, library.group(1) if library else "missing", name))
+    if not voltage or abs(float(voltage.group(1)) - float(units + "." + hundredths)) > 1e-6:
+        fail("model %s %s: nominal voltage %s, not the corner's" % (mode, corner, voltage.group(1) if voltage else "missing"))
+    if not temperature or abs(float(temperature.group(1)) - float(degrees.replace("m", "-"))) > 1e-6:
+        fail("model %s %s: nominal temperature %s, not the corner's"
+             % (mode, corner, temperature.group(1) if temperature else "missing"))
 
 
 def port_figures(result):
-    corner, side, log, code, text = result
+    mode, corner, side, log, code, text = result
     if code != 0:
-        fail("model %s %s: the timer ended with %d (%s)" % (corner, side, code, log))
+        fail("model %s %s %s: the timer ended with %d (%s)" % (mode, corner, side, code, log))
         return None
     for line in messages(text):
-        fail("model %s %s: %s" % (corner, side, line.strip()))
+        fail("model %s %s %s: %s" % (mode, corner, side, line.strip()))
     figures = {}
     for direction, name, kind, value in re.findall(r"^PORT (in|out) (\S+) (max|min) (\S+)$", text, re.M):
         figures[(direction, name, kind)] = value
     if not figures:
-        fail("model %s %s: no port figures in %s" % (corner, side, log))
+        fail("model %s %s %s: no port figures in %s" % (mode, corner, side, log))
         return None
     return figures
 
 
-def compare_model(corner, flat, model, samples):
+def compare_model(mode, corner, flat, model, samples):
+    name = "%s %s" % (mode, corner)
     worst = {}
     timed = 0
     for key in sorted(flat):
         if key not in model:
-            fail("model %s: no figure for %s %s %s" % (corner, *key))
+            fail("model %s: no figure for %s %s %s" % (name, *key))
             continue
         if flat[key] == "none" or model[key] == "none":
             if flat[key] != model[key]:
-                fail("model %s: %s %s %s is %s flat and %s in the model" % (corner, *key, flat[key], model[key]))
+                fail("model %s: %s %s %s is %s flat and %s in the model" % (name, *key, flat[key], model[key]))
+            elif key[1].startswith("scan_"):
+                fail("model %s: %s %s %s is not timed" % (name, *key))
             continue
         timed += 1
         gap = float(model[key]) - float(flat[key])
@@ -267,16 +302,17 @@ def compare_model(corner, flat, model, samples):
         if group not in worst or abs(gap) > abs(worst[group][0]):
             worst[group] = (gap, key[1])
         if abs(gap) > TOLERANCE_NS:
-            fail("model %s: %s %s %s %s ns flat, %s ns in the model" % (corner, *key, flat[key], model[key]))
+            fail("model %s: %s %s %s %s ns flat, %s ns in the model" % (name, *key, flat[key], model[key]))
     if not timed:
-        fail("model %s: no port is timed" % corner)
+        fail("model %s: no port is timed" % name)
     labels = {("in", "max"): "input setup slack", ("in", "min"): "input hold slack",
               ("out", "max"): "latest output arrival", ("out", "min"): "earliest output arrival"}
-    for group, (gap, name) in sorted(worst.items()):
-        print("model %-16s %-24s largest difference %+.4f ns (%s)" % (corner, labels[group], gap, name))
+    for group, (gap, port) in sorted(worst.items()):
+        print("model %-5s %-16s %-24s largest difference %+.4f ns (%s)" % (mode, corner, labels[group], gap, port))
     for key in samples:
         if key in flat and key in model:
-            print("model %-16s %-3s %-14s %s  flat %9s  model %9s" % (corner, key[0], key[1], key[2], flat[key], model[key]))
+            print("model %-5s %-16s %-3s %-14s %s  flat %9s  model %9s"
+                  % (mode, corner, key[0], key[1], key[2], flat[key], model[key]))
     return timed
 
 
@@ -297,7 +333,7 @@ def main():
     needed = [TOP + ".gds", TOP + ".lef", TOP + ".v"]
     needed += ["%s_%s.spef" % (TOP, corner) for corner in CORNERS]
     needed += ["%s_%s.sdc" % (TOP, mode) for mode in MODES]
-    needed += ["%s_func_%s.lib" % (TOP, corner) for corner in CORNERS]
+    needed += ["%s_%s_%s.lib" % (TOP, mode, corner) for mode in MODES for corner in CORNERS]
     missing = [name for name in needed if not os.path.isfile(os.path.join(views, name))]
     if missing:
         fail("views missing: " + " ".join(missing))
@@ -306,12 +342,15 @@ def main():
 
     ports = netlist_ports(os.path.join(views, TOP + ".v"))
     print("netlist %s: %d ports" % (TOP, len(ports)))
-    sdc, listing, wrapper = write_model_inputs(views, work, ports)
+    inputs = {mode: write_model_inputs(views, work, ports, mode) for mode in MODES}
+    for mode in MODES:
+        for corner in CORNERS:
+            check_model_header(views, mode, corner)
 
     with concurrent.futures.ThreadPoolExecutor(max_workers=options.jobs) as pool:
         timing = [pool.submit(timing_job, views, work, mode, corner) for mode in MODES for corner in CORNERS]
-        models = [pool.submit(model_job, views, work, corner, side, sdc, listing, wrapper)
-                  for corner in CORNERS for side in ("flat", "model")]
+        models = [pool.submit(model_job, views, work, mode, corner, side, *inputs[mode])
+                  for mode in MODES for corner in CORNERS for side in ("flat", "model")]
         size = check_lef(views, work, ports, options.tech_lef)
         check_gds(views, size)
 
@@ -334,14 +373,17 @@ def main():
         figures = {}
         for job in models:
             result = job.result()
-            figures[(result[0], result[1])] = port_figures(result)
-        samples = [("in", "smp_valid", "max"), ("in", "pc_strobe", "min"), ("in", "cfg_req", "max"),
-                   ("out", "chip_valid", "max"), ("out", "chip_valid", "min"), ("out", "cfg_ack", "min")]
-        for corner in CORNERS:
-            flat, model = figures[(corner, "flat")], figures[(corner, "model")]
-            if flat is not None and model is not None:
-                timed = compare_model(corner, flat, model, samples)
-                print("model %-16s %d port figures compared" % (corner, timed))
+            figures[result[:3]] = port_figures(result)
+        samples = {"func": [("in", "smp_valid", "max"), ("in", "pc_strobe", "min"), ("in", "cfg_req", "max"),
+                            ("out", "chip_valid", "max"), ("out", "chip_valid", "min"), ("out", "cfg_ack", "min")],
+                   "shift": [("in", "scan_in[0]", "max"), ("in", "scan_in[0]", "min"), ("in", "scan_in[16]", "max"),
+                             ("out", "scan_out[0]", "max"), ("out", "scan_out[17]", "min"), ("in", "smp_valid", "max")]}
+        for mode in MODES:
+            for corner in CORNERS:
+                flat, model = figures[(mode, corner, "flat")], figures[(mode, corner, "model")]
+                if flat is not None and model is not None:
+                    timed = compare_model(mode, corner, flat, model, samples[mode])
+                    print("model %-5s %-16s %d port figures compared" % (mode, corner, timed))
 
     if failures:
         print("views check: FAIL (%d)" % len(failures))

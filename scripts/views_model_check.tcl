@@ -1,4 +1,4 @@
-# port timing of one corner, either flat (netlist and parasitics) or through the timing model
+# port timing of one mode and corner, either flat (netlist and parasitics) or through the timing model
 source [file join [file dirname [file dirname [file normalize [info script]]]] flow views_corners.tcl]
 set views $::env(VIEWS)
 set corner $::env(CORNER)
@@ -12,7 +12,7 @@ if {$::env(SIDE) eq "flat"} {
   read_sdc $::env(CHECK_SDC)
   read_spef $views/linsang_ceq_$corner.spef
 } else {
-  read_liberty $views/linsang_ceq_func_$corner.lib
+  read_liberty $views/linsang_ceq_$::env(MODE)_$corner.lib
   read_verilog $::env(WRAPPER)
   link_design linsang_ceq_wrapper
   read_sdc $::env(CHECK_SDC)
