@@ -10,7 +10,10 @@ design in the specification.
 Every figure names the run that made it. All of them come from run r12, the
 release run, made in a clean clone of the repository at commit f9a016b. It
 built the layout, signed it off, and built and read back the views of that
-layout.
+layout. The one exception is the readback of the shift-mode timing models,
+which were added after the release. They were built and read back at commit
+5eee4fb from the 1.0 layout (run r12's final DEF, SHA-256 3352572c...), and
+their figures say so.
 
 Outline
 -------
@@ -351,6 +354,72 @@ In ``shift`` every port is budgeted 10 ns, input and output, against the clock
 of its chain or interface. The worst shift setup slack at sign-off is
 +25.914 ns and the worst hold slack +0.079 ns (run r12).
 
+Scan timing at the chip
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The chip times the block's shift paths either flat, with the netlist, the
+parasitics and ``linsang_ceq_shift.sdc``, or with the shift timing model of
+each corner, ``linsang_ceq_shift_<corner>.lib``. In the model every
+``scan_in`` has a setup and a hold arc to the clock port of its chain, every
+``scan_out`` a clock-to-output arc from it, and each clock its insertion delay
+as ``max_clock_tree_path`` and ``min_clock_tree_path`` arcs. The functional
+data ports keep their arcs too, because the tester holds and strobes them in
+``shift`` as well. The model was written with ``test_mode`` and ``scan_en`` at
+1 and has no arc from either, so the chip's shift constraints must hold both
+at 1. The functional models were written with both at 0 and are not for
+``shift``.
+
+Each corner's model must be timed at its own corner, in a session or scene of
+its own. With several corners loaded in one session, the model writer gives the
+fast model the slow corner's clock-to-output delays, which would hide hold
+misses at the chip, so the flow writes each model in a session of its own. As
+with the functional models, the arcs are not derated, and the chip applies the
+block's shift uncertainty (1.2 ns setup, 0.05 ns hold) and the 5% derates.
+
+The models were read back against flat timing of the block in ``shift`` at
+commit 5eee4fb, on the 1.0 layout. Each was timed in a wrapper with the clocks,
+uncertainty, derates, case analysis and load of ``linsang_ceq_shift.sdc`` and
+zero port delays, and so was the flat netlist with its parasitics. The
+comparison covers the 36 scan ports and the 199 functional data ports: setup
+and hold slack of each input, latest and earliest arrival at each output, 470
+figures at each corner. The largest differences, model minus flat:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Input setup slack
+     - Input hold slack
+     - Latest output arrival
+     - Earliest output arrival
+   * - slow_1p08V_125C
+     - -3.2 ps (``scan_in[15]``)
+     - +1.6 ps (``scan_in[12]``)
+     - +7.4 ps (``scan_out[10]``)
+     - -3.5 ps (``scan_out[15]``)
+   * - typ_1p20V_25C
+     - +1.6 ps (``scan_in[12]``)
+     - +0.9 ps (``scan_in[3]``)
+     - +1.5 ps (``scan_out[16]``)
+     - -2.3 ps (``chip_q[1]``)
+   * - fast_1p32V_m40C
+     - -0.8 ps (``scan_in[3]``)
+     - -0.4 ps (``pc_data[13]``)
+     - +0.9 ps (``scan_out[16]``)
+     - -1.6 ps (``scan_out[3]``)
+
+At the slow corner three scan outputs miss the readback's 5 ps. The model puts
+the latest arrival at ``scan_out[10]``, ``scan_out[9]`` and ``scan_out[15]``
+7.4, 5.3 and 5.1 ps later than flat timing, so ``make views-check`` fails on
+them, and the miss is listed as pending. Each output arc of a model is a table
+over the load. For these three ports its only load points are the capacitance
+of the port's own net (22 to 42 fF, from an output buffer placed away from the
+pin) and 0.18 and 0.3 pF. Over that span the delay is not linear in the load,
+so at the 20 fF load of the constraints the table reads late. The error lies on the safe side at the chip,
+since latest arrivals read later and earliest arrivals earlier. The functional
+models have the same kind of arcs at these ports. One session outside the
+readback compared them at the slow corner and found 7.3, 5.3 and 5.2 ps.
+
 Keep-outs
 ---------
 
@@ -399,7 +468,14 @@ Views
 ``make views-check`` reads each back once. Neither is committed: they are built
 from the layout of the run being handed over. ``make views-check-bad`` repeats the
 readback on a copy of the views whose functional constraints misspell a port,
-and passes only if the readback fails and names the port.
+and passes only if the readback fails and names the port. ``make
+views-check-bad-shift`` does the same on a copy without the slow shift model,
+and then on one whose slow shift model has a ``scan_in[5]`` setup 20 ps longer.
+It passes only if the first readback names the missing model and the second
+names ``scan_in[5]``. At commit 5eee4fb on the 1.0 layout it passed: the
+readback failed with ``views missing: linsang_ceq_shift_slow_1p08V_125C.lib``,
+and with the edited model read the setup slack of ``scan_in[5]`` as 39.7930 ns
+against 39.8127 ns flat.
 
 .. list-table::
    :header-rows: 1
@@ -428,7 +504,11 @@ and passes only if the readback fails and names the port.
    * - ``linsang_ceq_func_<corner>.lib``
      - timing model of the functional mode at each corner
      - the model in a wrapper against the flat netlist, port by port, within
-       5 ps
+       5 ps, on the functional data ports
+   * - ``linsang_ceq_shift_<corner>.lib``
+     - timing model of the shift mode at each corner
+     - the same comparison in ``shift``, on the scan ports and the functional
+       data ports
 
 Parasitics are extracted from the final DEF with the kit's extraction rules
 and per-cut via resistances, as sign-off extracts them. The slow corner scales
@@ -446,13 +526,15 @@ corner separately, so port paths can differ from sign-off's by a few
 picoseconds. The registers are named for the block as top: flat chip timing
 with the block's netlist needs the instance path in front of each name.
 
-The timing models are written one corner in a session, from the functional
-constraints without ``set_driving_cell``, whose delay would otherwise enter
-every arc. Their arcs are not derated. With the block's uncertainty and 5%
-derates applied at the chip, they give the flat timing of the ports within
-2.8 ps (run r12). The model leaves out path exceptions with ``-through`` or
-``-to``. In this block those are the clock-to-clock crossing bounds, which lie
-between registers and enter no port arc.
+The timing models are written one mode and corner in a session, from that
+mode's constraints without ``set_driving_cell``, whose delay would otherwise
+enter every arc. Their arcs are not derated. With the block's uncertainty and
+5% derates applied at the chip, the functional models give the flat timing of
+the functional data ports within 2.8 ps (run r12). The shift models and their
+readback are described under Test. A model leaves out path exceptions with
+``-through`` or ``-to``. In this block those are the clock-to-clock crossing
+bounds, which lie between registers and enter no port arc. The reset ports have
+setup arcs and no hold arcs in both kinds of model.
 
 Readback in run r12, worst slack in ns against the sign-off of the same run:
 
@@ -518,8 +600,8 @@ What was not checked
   boxes and does not check metal density.
 - Antenna rules across the block's edge. The abstract carries antenna figures
   for every signal pin, but no chip route has been checked against them.
-- Timing models of the ``shift`` mode. None is built, so scan timing at the chip
-  needs the netlist, the parasitics and ``linsang_ceq_shift.sdc``.
-- The reset ports and ``test_mode``, ``scan_en``, ``scan_in`` and ``scan_out``
-  in the model comparison, which covers the functional data ports only.
+- The reset ports, ``test_mode`` and ``scan_en`` in the model comparison of
+  either mode, and the scan ports in that of the functional models (but for
+  the one session at the slow corner described under Test).
+- The shift models at a load other than the 20 fF of the constraints.
 - Flat chip timing with the block's netlist under a chip's instance path.
