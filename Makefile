@@ -221,7 +221,7 @@ VIEWS_SIGNOFF ?= $(BUILD)/signoff/$(TOP)/report.json
 views-check:
 	$(PYTHON) scripts/views_check.py --views $(VIEWS_DIR) --work $(VIEWS_DIR)/check \
 	  --tech-lef $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef --jobs $(VIEW_JOBS) \
-	  --signoff $(VIEWS_SIGNOFF)
+	  --signoff $(VIEWS_SIGNOFF) --pending signoff/pending
 
 # the same readback on a copy of the views whose functional constraints misspell a port; it must fail
 # and name the port

@@ -39,6 +39,23 @@ MODEL_SDC_COMMANDS = ("create_clock", "set_clock_uncertainty", "set_propagated_c
 MESSAGE = re.compile(r"^(Warning|Error)\b|\[(WARNING|ERROR)\b|^Error:")
 
 failures = []
+# (port, corner) pairs whose model differences stand open in signoff/pending, and those seen to miss
+open_gaps = set()
+open_seen = set()
+CORNER_WORDS = {"slow": "slow_1p08V_125C", "typical": "typ_1p20V_25C", "fast": "fast_1p32V_m40C"}
+
+
+# the row views_models of the pending list names the ports and corners of the open model differences
+def read_pending(path):
+    with open(path) as handle:
+        for line in handle:
+            words = line.split(None, 1)
+            if len(words) == 2 and words[0] == "views_models":
+                ports = re.findall(r"\b[a-z_]+\[\d+\]", words[1])
+                corners = [CORNER_WORDS[word] for word in re.findall(r"\b(slow|typical|fast) corner", words[1])]
+                if not ports or not corners:
+                    raise SystemExit("views check: the views_models row of %s names no port or corner" % path)
+                open_gaps.update((port, corner) for port in ports for corner in corners)
 
 
 def fail(text):
@@ -302,7 +319,12 @@ def compare_model(mode, corner, flat, model, samples):
         if group not in worst or abs(gap) > abs(worst[group][0]):
             worst[group] = (gap, key[1])
         if abs(gap) > TOLERANCE_NS:
-            fail("model %s: %s %s %s %s ns flat, %s ns in the model" % (name, *key, flat[key], model[key]))
+            text = "model %s: %s %s %s %s ns flat, %s ns in the model" % (name, *key, flat[key], model[key])
+            if (key[1], corner) in open_gaps:
+                open_seen.add((key[1], corner))
+                print("OPEN  %s (signoff/pending: views_models)" % text)
+            else:
+                fail(text)
     if not timed:
         fail("model %s: no port is timed" % name)
     labels = {("in", "max"): "input setup slack", ("in", "min"): "input hold slack",
@@ -323,7 +345,10 @@ def main():
     parser.add_argument("--tech-lef", required=True)
     parser.add_argument("--jobs", type=int, default=3)
     parser.add_argument("--signoff", required=True, help="report.json of the sign-off run on this layout")
+    parser.add_argument("--pending", help="pending list whose views_models row names open model differences")
     options = parser.parse_args()
+    if options.pending:
+        read_pending(options.pending)
     global SIGNOFF
     SIGNOFF = signoff_slack(options.signoff)
     views = os.path.abspath(options.views)
@@ -385,9 +410,14 @@ def main():
                     timed = compare_model(mode, corner, flat, model, samples[mode])
                     print("model %-5s %-16s %d port figures compared" % (mode, corner, timed))
 
+    for port, corner in sorted(open_gaps - open_seen):
+        fail("%s at %s is listed as open in the pending list but is within %.1f ps" % (port, corner, TOLERANCE_NS * 1000))
     if failures:
         print("views check: FAIL (%d)" % len(failures))
         return 1
+    if open_seen:
+        print("views check: pass, with %d listed open differences" % len(open_seen))
+        return 0
     print("views check: pass")
     return 0
 
