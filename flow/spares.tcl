@@ -13,7 +13,6 @@ proc place_spares {pitch} {
   if {[llength $rows] == 0} {
     error "spares: the block has no rows"
   }
-  set row_height [ord::dbu_to_microns [[[lindex $rows 0] getSite] getHeight]]
 
   # macros and their halos
   # The floorplan cuts the rows around each macro and keeps no halo on the instance, so
@@ -85,7 +84,7 @@ proc place_spares {pitch} {
     }
   }
 
-  # group contents, in the order they are set down around the grid point
+  # group contents, largest first, so that the flip-flop takes the nearest wide gap
   set spare_group {
     {dff sg13g2_sdfrbpq_1 1}
     {mux2 sg13g2_mux2_1 2}
@@ -98,50 +97,170 @@ proc place_spares {pitch} {
     {tiehi sg13g2_tiehi 1}
   }
   set tie_high_pins {RESET_B}
+  set db [ord::get_db]
+  foreach entry $spare_group {
+    if {[$db findMaster [lindex $entry 1]] eq "NULL"} {
+      error "spares: no master [lindex $entry 1]"
+    }
+  }
+
+  # free sites of every row
+  set row_boxes {}
+  set taken [dict create]
+  foreach row $rows {
+    set row_box [$row getBBox]
+    lappend row_boxes [list [$row_box xMin] [$row_box yMin] [$row_box xMax] [$row_box yMax] [$row getOrient]]
+  }
+  set row_boxes [lsort -integer -index 1 $row_boxes]
+  set rows_at [dict create]
+  foreach row_box $row_boxes {
+    dict lappend rows_at [lindex $row_box 1] $row_box
+  }
+  set site_width [[[lindex $rows 0] getSite] getWidth]
+  set site_height [[[lindex $rows 0] getSite] getHeight]
+  # placement blockages count as taken, so the channels between macros stay free for wires
+  set boxes {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] ni {NONE UNPLACED}} {
+      lappend boxes [$inst getBBox]
+    }
+  }
+  foreach blockage [$block getBlockages] {
+    lappend boxes [$blockage getBBox]
+  }
+  foreach box $boxes {
+    if {[$box dy] <= $site_height && [dict exists $rows_at [$box yMin]]} {
+      set near [dict get $rows_at [$box yMin]]
+    } else {
+      set near $row_boxes
+    }
+    foreach row_box $near {
+      lassign $row_box x0 y0 x1 y1
+      if {[$box yMin] < $y1 && [$box yMax] > $y0 && [$box xMin] < $x1 && [$box xMax] > $x0} {
+        dict lappend taken "$x0 $y0" [list [$box xMin] [$box xMax]]
+      }
+    }
+  }
+  set free {}
+  foreach row_box $row_boxes {
+    lassign $row_box x0 y0 x1 y1
+    set gaps {}
+    set cursor $x0
+    if {[dict exists $taken "$x0 $y0"]} {
+      foreach span [lsort -integer -index 0 [dict get $taken "$x0 $y0"]] {
+        lassign $span left right
+        if {$left > $cursor} {
+          lappend gaps [list $cursor $left]
+        }
+        set cursor [expr {max($cursor, $right)}]
+      }
+    }
+    if {$cursor < $x1} {
+      lappend gaps [list $cursor $x1]
+    }
+    lappend free $gaps
+  }
+
+  # Every other instance is locked until the spares are legalized and then given back its
+  # status, so cells of the change that are only placed stay where they are.
+  set held {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      lappend held $inst
+      $inst setPlacementStatus LOCKED
+    }
+  }
 
   # groups
-  set db [ord::get_db]
   set spare_insts {}
   set spare_nets {}
   set group_insts [dict create]
-  set group_width 0.0
-  foreach entry $spare_group {
-    lassign $entry kind master_name count
-    set master [$db findMaster $master_name]
-    if {$master eq "NULL"} {
-      error "spares: no master $master_name"
-    }
-    set group_width [expr {$group_width + $count * [ord::dbu_to_microns [$master getWidth]]}]
-  }
-  set line_width [expr {$group_width / 2}]
-
   foreach point $spare_points {
     lassign $point column row x y
     set prefix spare_${column}_${row}
     set low_net [odb::dbNet_create $block ${prefix}_tielo]
     set high_net [odb::dbNet_create $block ${prefix}_tiehi]
+    if {$low_net eq "NULL" || $high_net eq "NULL"} {
+      error "spares: the block already has nets of $prefix"
+    }
     lappend spare_nets $low_net $high_net
+    set grid_x [ord::microns_to_dbu $x]
+    set grid_y [ord::microns_to_dbu $y]
 
-    # two lines of cells centred on the grid point
-    set line_y [list [expr {$y - $row_height}] $y]
-    set line 0
-    set cursor [expr {$x - $line_width / 2}]
     foreach entry $spare_group {
       lassign $entry kind master_name count
       set master [$db findMaster $master_name]
+      set width [$master getWidth]
       for {set index 0} {$index < $count} {incr index} {
         set inst [odb::dbInst_create $block $master ${prefix}_${kind}_${index}]
+        if {$inst eq "NULL"} {
+          error "spares: the block already has ${prefix}_${kind}_${index}"
+        }
         lappend spare_insts $inst
         dict lappend group_insts $prefix $inst
-        set width [ord::dbu_to_microns [$master getWidth]]
-        if {$line == 0 && $cursor + $width > $x + $line_width / 2} {
-          set line 1
-          set cursor [expr {$x - $line_width / 2}]
-        }
-        $inst setLocation [ord::microns_to_dbu $cursor] [ord::microns_to_dbu [lindex $line_y $line]]
-        $inst setPlacementStatus PLACED
-        set cursor [expr {$cursor + $width}]
 
+        # nearest free sites that fit the cell
+        # The search box grows until the best place found lies within it, since a place
+        # found in the box can be farther than one just outside it.
+        set window [ord::microns_to_dbu 30.0]
+        while {1} {
+          set best {}
+          set best_distance {}
+          set row_index -1
+          foreach row_box $row_boxes gaps $free {
+            incr row_index
+            lassign $row_box x0 y0 x1 y1
+            set dy [expr {abs(($y0 + $y1) / 2 - $grid_y)}]
+            if {$dy > $window} {
+              continue
+            }
+            set gap_index -1
+            foreach gap $gaps {
+              incr gap_index
+              lassign $gap left right
+              if {$left >= $grid_x + $window} {
+                break
+              }
+              if {$right - $left < $width || $right <= $grid_x - $window} {
+                continue
+              }
+              set place [expr {$grid_x - $width / 2}]
+              set place [expr {$x0 + round(double($place - $x0) / $site_width) * $site_width}]
+              set place [expr {min(max($place, $left), $right - $width)}]
+              set distance [expr {abs($place + $width / 2 - $grid_x) + $dy}]
+              if {$best_distance eq "" || $distance < $best_distance} {
+                set best [list $row_index $gap_index $place]
+                set best_distance $distance
+              }
+            }
+          }
+          if {$best ne "" && $best_distance <= $window} {
+            break
+          }
+          if {$window > [$core dx] + [$core dy]} {
+            error "spares: no free place for $master_name near ($x, $y)"
+          }
+          set window [expr {$best eq "" ? 2 * $window : max(2 * $window, $best_distance)}]
+        }
+        lassign $best row_index gap_index place
+        lassign [lindex $row_boxes $row_index] x0 y0 x1 y1 orient
+        $inst setOrient $orient
+        $inst setLocation $place $y0
+        $inst setPlacementStatus PLACED
+
+        # the cell splits its gap
+        set gaps [lindex $free $row_index]
+        lassign [lindex $gaps $gap_index] left right
+        set rest {}
+        if {$place > $left} {
+          lappend rest [list $left $place]
+        }
+        if {$place + $width < $right} {
+          lappend rest [list [expr {$place + $width}] $right]
+        }
+        lset free $row_index [lreplace $gaps $gap_index $gap_index {*}$rest]
+
+        # ties
         foreach iterm [$inst getITerms] {
           set mterm [$iterm getMTerm]
           if {[$mterm getSigType] ne "SIGNAL" && [$mterm getSigType] ne "CLOCK"} {
@@ -165,19 +284,6 @@ proc place_spares {pitch} {
   global_connect
 
   # legalize the spares alone
-  # Every other instance is locked for the legalization and given back its own status after
-  # it, so cells of the change that are still only placed stay where they are.
-  set held {}
-  foreach inst [$block getInsts] {
-    if {[string match spare_* [$inst getName]]} {
-      continue
-    }
-    set status [$inst getPlacementStatus]
-    if {$status eq "PLACED"} {
-      lappend held $inst
-      $inst setPlacementStatus LOCKED
-    }
-  }
   detailed_placement
   foreach inst $held {
     $inst setPlacementStatus PLACED
@@ -211,9 +317,13 @@ proc place_spares {pitch} {
   foreach inst $spare_insts {
     set master [$inst getMaster]
     set area [expr {[ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
-    incr master_count([$master getName])
-    set master_area([$master getName]) [expr {[info exists master_area([$master getName])] ? \
-      $master_area([$master getName]) + $area : $area}]
+    set name [$master getName]
+    if {![info exists master_count($name)]} {
+      set master_count($name) 0
+      set master_area($name) 0.0
+    }
+    incr master_count($name)
+    set master_area($name) [expr {$master_area($name) + $area}]
     set total_area [expr {$total_area + $area}]
   }
   foreach name [lsort [array names master_count]] {
@@ -221,7 +331,7 @@ proc place_spares {pitch} {
   }
   puts $report [format "cells %d, area %.2f um2" [llength $spare_insts] $total_area]
 
-  puts $report "group column row grid_x grid_y centre_x centre_y worst_cell_distance"
+  puts $report "group column row grid_x grid_y centre_x centre_y farthest_cell distance"
   set worst_distance 0.0
   foreach point $spare_points {
     lassign $point column row x y
@@ -229,6 +339,7 @@ proc place_spares {pitch} {
     set sum_y 0.0
     set count 0
     set group_worst 0.0
+    set farthest {}
     foreach inst [dict get $group_insts spare_${column}_${row}] {
       set box [$inst getBBox]
       set cell_x [expr {([ord::dbu_to_microns [$box xMin]] + [ord::dbu_to_microns [$box xMax]]) / 2}]
@@ -236,11 +347,15 @@ proc place_spares {pitch} {
       set sum_x [expr {$sum_x + $cell_x}]
       set sum_y [expr {$sum_y + $cell_y}]
       incr count
-      set group_worst [expr {max($group_worst, abs($cell_x - $x) + abs($cell_y - $y))}]
+      set distance [expr {abs($cell_x - $x) + abs($cell_y - $y)}]
+      if {$distance >= $group_worst} {
+        set group_worst $distance
+        set farthest [$inst getName]
+      }
     }
     set worst_distance [expr {max($worst_distance, $group_worst)}]
-    puts $report [format "spare_%d_%d %d %d %.2f %.2f %.2f %.2f %.2f" $column $row $column $row $x $y \
-      [expr {$sum_x / $count}] [expr {$sum_y / $count}] $group_worst]
+    puts $report [format "spare_%d_%d %d %d %.2f %.2f %.2f %.2f %s %.2f" $column $row $column $row $x $y \
+      [expr {$sum_x / $count}] [expr {$sum_y / $count}] $farthest $group_worst]
   }
   puts $report [format "worst cell distance from its grid point %.2f um (x plus y)" $worst_distance]
   close $report
