@@ -56,6 +56,27 @@ proc place_spares {pitch} {
       [expr {[ord::dbu_to_microns [$box yMax]] + $halo_y}] $halo_x $halo_y]
   }
 
+  # A gap under half the pitch between two keep-outs is a channel and is kept out too. A group
+  # there would be split across the macros, with its tie nets in the channel.
+  set channels {}
+  foreach first $macro_keepouts {
+    lassign $first name_a ax0 ay0 ax1 ay1
+    foreach second $macro_keepouts {
+      lassign $second name_b bx0 by0 bx1 by1
+      set overlap_y0 [expr {max($ay0, $by0)}]
+      set overlap_y1 [expr {min($ay1, $by1)}]
+      set overlap_x0 [expr {max($ax0, $bx0)}]
+      set overlap_x1 [expr {min($ax1, $bx1)}]
+      if {$overlap_y0 < $overlap_y1 && $bx0 > $ax1 && $bx0 - $ax1 < $pitch / 2} {
+        lappend channels [list "channel $name_a $name_b" $ax1 $overlap_y0 $bx0 $overlap_y1 0.0 0.0]
+      }
+      if {$overlap_x0 < $overlap_x1 && $by0 > $ay1 && $by0 - $ay1 < $pitch / 2} {
+        lappend channels [list "channel $name_a $name_b" $overlap_x0 $ay1 $overlap_x1 $by0 0.0 0.0]
+      }
+    }
+  }
+  set macro_keepouts [concat $macro_keepouts $channels]
+
   # grid centred on the core
   set columns [expr {int(floor(($core_x1 - $core_x0) / $pitch))}]
   set grid_rows [expr {int(floor(($core_y1 - $core_y0) / $pitch))}]
@@ -74,6 +95,19 @@ proc place_spares {pitch} {
         if {$x >= $x0 && $x <= $x1 && $y >= $y0 && $y <= $y1} {
           set keepout $name
           break
+        }
+      }
+      if {$keepout eq ""} {
+        set keepout "no row"
+        set dbu_x [ord::microns_to_dbu $x]
+        set dbu_y [ord::microns_to_dbu $y]
+        foreach site_row $rows {
+          set row_box [$site_row getBBox]
+          if {$dbu_x >= [$row_box xMin] && $dbu_x <= [$row_box xMax] && \
+              $dbu_y >= [$row_box yMin] && $dbu_y <= [$row_box yMax]} {
+            set keepout {}
+            break
+          }
         }
       }
       if {$keepout eq ""} {
@@ -309,7 +343,14 @@ proc place_spares {pitch} {
     puts $report [format "keep-out %s (%.2f, %.2f) to (%.2f, %.2f) um, halo %.2f um in x, %.2f um in y" \
       $name $x0 $y0 $x1 $y1 $halo_x $halo_y]
   }
+  set reasons [dict create]
+  foreach point $skipped_points {
+    dict incr reasons [lindex $point 2]
+  }
   puts $report "groups [llength $spare_points], grid points left out [llength $skipped_points]"
+  dict for {reason count} $reasons {
+    puts $report "left out at $reason: $count"
+  }
 
   set total_area 0.0
   array set master_count {}
