@@ -946,17 +946,29 @@ named ``spare_*``, and the checks that must allow an unclocked register or an
 open output list them by that name.
 
 Groups sit on a grid of 100 um over the core, at the free sites nearest each
-grid point, and a grid point over a macro or its halo gets no group. The
-sizing case is a change the size of the saturation counts' read path: a 16-bit
-four-to-one selection, gated by the address decode and joined into a
+grid point. A grid point over a macro or its halo gets no group, and neither
+does one in a channel narrower than half the pitch between two macros' halos,
+because its group would be split across the macros. The core holds 25 by 15
+grid points. Of these, 49 lie over the macros and their halos and one, the
+core's centre, in the channel between the weight banks, so the core takes 325
+groups of 17 cells (5,525 cells, 66,634 um2). On the final layout of release
+1.0 that is 9.1% of the 733,896 um2 of row sites left free by its cells. Free
+sites lie in small gaps, so a group spreads around its point, and every cell
+ended within 156 um (x plus y) of its grid point.
+
+The sizing case is a change the size of the saturation counts' read path: a
+16-bit four-to-one selection, gated by the address decode and joined into a
 register's input. It takes three multiplexers, two NAND gates and an inverter
 for each bit, 48 multiplexers, 32 NAND gates and 16 inverters in all, and a few
-gates of decode. With two multiplexers a group that needs 24 groups. The
-register file lies near the north edge and the end of the north macro row, the
-worst place for reach, and 28 grid points lie within 400 um of it, the 24th at
-about 330 um. 400 um of Metal2 to Metal5 adds about 0.65 ns at the slow corner,
-within the 5 ns that such register paths have to spare. The groups are listed
-in the integration notes with their places and total area.
+gates of decode. With two multiplexers a group, that needs 24 groups. The
+register file's read register lies in the north-east corner below the north
+pins, where 18 groups lie within 400 um and the 24th at 462 um (623 um of wire
+along x and y). Every point of the core has 24 groups within 651 um, or 862 um
+of wire. A wire of that length loads a spare multiplexer with about 0.15 pF and
+adds about 0.8 ns at the slow corner (the cell's Liberty table and the
+platform's wire resistance and capacitance), which a register path of a few
+gates in the 6.51 ns cycle can take. The groups are listed in the integration
+notes with their places.
 
 RTL freeze
 ----------
