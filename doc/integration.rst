@@ -587,6 +587,114 @@ Readback in run r12, worst slack in ns against the sign-off of the same run:
 Sign-off's timing adds recovery, removal and clock-gating checks to setup and
 hold. The chip's timing of the block must enable them too.
 
+Spare cells
+-----------
+
+From release 1.1 the block holds groups of spare cells, so that a later fix
+can be made in the metal layers alone. The figures in this section come from
+the spare cell script (flow/spares.tcl) run on the final database of release
+1.0. The release 1.1 layout places the groups after its own change, so a few
+cells can end at other free sites. That run's report (spares.rpt in the layout
+reports) gives each group's centre.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cell
+     - In a group
+     - In the block
+   * - ``sg13g2_inv_1``
+     - 2
+     - 464
+   * - ``sg13g2_buf_1``
+     - 2
+     - 464
+   * - ``sg13g2_nand2_1``
+     - 2
+     - 464
+   * - ``sg13g2_nor2_1``
+     - 2
+     - 464
+   * - ``sg13g2_xor2_1``
+     - 1
+     - 232
+   * - ``sg13g2_mux2_1``
+     - 2
+     - 464
+   * - ``sg13g2_sdfrbpq_1``
+     - 1
+     - 232
+   * - ``sg13g2_tielo``
+     - 1
+     - 232
+   * - ``sg13g2_tiehi``
+     - 1
+     - 232
+   * - all
+     - 14
+     - 3,248 (42,515 um2)
+
+Group ``spare_C_R`` belongs to the grid point at x = 99.36 + 120 C and
+y = 102.15 + 120 R um, in block coordinates. Its cells sit at the free sites
+nearest that point, all within 150 um (x plus y) and in half the groups within
+31 um. The flip-flop needs the widest gap, so it is most often the farthest.
+Points over a macro, its halo or the channel between the weight banks have no
+group.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Grid row R
+     - y (um)
+     - Columns C with a group
+   * - 0
+     - 102.15
+     - 10 to 20
+   * - 1 to 5
+     - 222.15 to 702.15
+     - 0 to 20
+   * - 6
+     - 822.15
+     - 0 to 3, 17 to 20
+   * - 7 to 11
+     - 942.15 to 1422.15
+     - 0 to 20
+   * - 12
+     - 1542.15
+     - 18 to 20
+
+Cells are named ``spare_C_R_KIND_N``, with KIND one of ``inv``, ``buf``,
+``nand2``, ``nor2``, ``xor2``, ``mux2``, ``dff``, ``tielo`` and ``tiehi``, and N
+counting from 0. Every input is on the group's tie-low net ``spare_C_R_tielo``
+except the flip-flop's ``RESET_B``, which is on ``spare_C_R_tiehi``. Outputs are
+open. The flip-flop's clock and scan enable are therefore low and its reset
+inactive, so it is never clocked and keeps its power-up state. Every spare cell
+and tie net is marked dont_touch, so that timing repair leaves them alone, and
+every spare cell is fixed in place.
+
+A metal-only change uses the spares as follows:
+
+1. Cells are taken from the groups nearest the logic that changes. Every point
+   of the core has 24 groups within 855 um of wire along x and y (specification,
+   section Release 1.1, Spare cells).
+2. The dont_touch mark is cleared on the cells that are used and on the tie nets
+   whose pins move.
+3. Each input that the change uses is disconnected from its tie net and
+   connected to its new net. Inputs that stay unused remain tied, and the tie
+   cells stay in place. Each output that is used joins its new net.
+4. A flip-flop takes its clock from a leaf net of the base register tree nearby
+   that has fewer than 8 sinks, the Liberty fanout limit. Its reset is taken
+   from a nearby buffer of its domain's synchronized reset, and its scan enable
+   from the nearest buffer of ``scan_en``. To stay on a chain, it is stitched
+   between two neighbouring registers of the nearest chain of its clock.
+5. Only the changed nets are routed. Their old wires, and those of the tie nets
+   that lost pins, are removed, then they are routed incrementally and the rest
+   of the wiring is kept. No cell is added, moved, resized or removed and the
+   fill is not touched, so the base layers stay those of the release.
+
+The change then has its own sign-off, in which the base layers are frozen
+against the release it starts from.
+
 What was not checked
 --------------------
 
@@ -605,3 +713,5 @@ What was not checked
   the one session at the slow corner described under Test).
 - The shift models at a load other than the 20 fF of the constraints.
 - Flat chip timing with the block's netlist under a chip's instance path.
+- A metal-only change through the spare cells. No such change has been made,
+  so the procedure under Spare cells has not been run end to end.
