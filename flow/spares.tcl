@@ -127,10 +127,13 @@ proc place_spares {pitch} {
     {nor2 sg13g2_nor2_1 2}
     {buf sg13g2_buf_1 2}
     {inv sg13g2_inv_1 2}
-    {tielo sg13g2_tielo 1}
+    {tielo sg13g2_tielo 4}
     {tiehi sg13g2_tiehi 1}
   }
-  set tie_high_pins {RESET_B}
+  # every input is tied low, the flip-flop's reset too so that it holds 0, with at most
+  # eight inputs on a tie cell, the Liberty fanout limit; the tie-high cell stays free
+  set tie_low_cells 4
+  set tie_fanout 8
   set db [ord::get_db]
   foreach entry $spare_group {
     if {[$db findMaster [lindex $entry 1]] eq "NULL"} {
@@ -212,12 +215,16 @@ proc place_spares {pitch} {
   foreach point $spare_points {
     lassign $point column row x y
     set prefix spare_${column}_${row}
-    set low_net [odb::dbNet_create $block ${prefix}_tielo]
-    set high_net [odb::dbNet_create $block ${prefix}_tiehi]
-    if {$low_net eq "NULL" || $high_net eq "NULL"} {
-      error "spares: the block already has nets of $prefix"
+    set low_nets {}
+    for {set index 0} {$index < $tie_low_cells} {incr index} {
+      set low_net [odb::dbNet_create $block ${prefix}_tielo_$index]
+      if {$low_net eq "NULL"} {
+        error "spares: the block already has nets of $prefix"
+      }
+      lappend low_nets $low_net
     }
-    lappend spare_nets $low_net $high_net
+    lappend spare_nets {*}$low_nets
+    set tied_inputs 0
     set grid_x [ord::microns_to_dbu $x]
     set grid_y [ord::microns_to_dbu $y]
 
@@ -301,15 +308,14 @@ proc place_spares {pitch} {
             continue
           }
           if {$kind eq "tielo" && [$mterm getIoType] eq "OUTPUT"} {
-            $iterm connect $low_net
-          } elseif {$kind eq "tiehi" && [$mterm getIoType] eq "OUTPUT"} {
-            $iterm connect $high_net
+            $iterm connect [lindex $low_nets $index]
           } elseif {[$mterm getIoType] eq "INPUT"} {
-            if {[lsearch -exact $tie_high_pins [$mterm getName]] >= 0} {
-              $iterm connect $high_net
-            } else {
-              $iterm connect $low_net
+            set net_index [expr {$tied_inputs / $tie_fanout}]
+            if {$net_index >= $tie_low_cells} {
+              error "spares: a group has more than [expr {$tie_low_cells * $tie_fanout}] inputs"
             }
+            $iterm connect [lindex $low_nets $net_index]
+            incr tied_inputs
           }
         }
       }
@@ -404,4 +410,4 @@ proc place_spares {pitch} {
     [llength $spare_points] [llength $spare_insts] $total_area $worst_distance]
 }
 
-place_spares 120.0
+place_spares 100.0
