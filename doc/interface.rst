@@ -413,9 +413,8 @@ generates with the expected chips and register reads. Its runs are listed below.
      - the code writer at its minimum lead, writing words just after they are
        prefetched
    * - smp_fast
-     - clk_smp 1% fast over several symbols, ``BACKLOG`` clear
-   * - backlog
-     - a forced two-chip backlog, ``BACKLOG`` set and cleared
+     - clk_smp 1% fast over several symbols, ``BACKLOG`` clear, then a forced
+       two-chip backlog, ``BACKLOG`` set and cleared
    * - wacc
      - indirect weight writes and reads during a pass and right after
        ``rst_core_n``, and a low-energy carrier whose steps saturate, with all
@@ -426,6 +425,16 @@ generates with the expected chips and register reads. Its runs are listed below.
      - clipped samples with a weight at the clamp, window changes and reloads
    * - regs
      - every register, W1C bits, unknown addresses and a carrier tag error
+   * - clip_count
+     - the four ``CLIP_COUNT`` at different saturation rates, read while they
+       run and after a drain, with dropped frames counted, reload frames not
+       counted and rounded values at the bound; clears with any data, in
+       traffic and swept across the cycles of a frame; ``rst_core_n`` alone in
+       mid-count with the counts read in the first cycle after it
+   * - clip_saturate
+     - the counts held at 0xFFFF and then cleared. It needs 65,535 saturated
+       chips (about 2.6 million clk_core cycles), so it is run on its own with
+       ``+test=clip_saturate`` and is not one of the sign-off bench runs
    * - reset_core
      - ``rst_core_n`` alone in mid-traffic at its minimum length, an access in
        the first cycle after it
