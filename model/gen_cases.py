@@ -805,20 +805,20 @@ def case_clip_count():
     about = ("Saturation counts. Adaptation is off, so each carrier-stream 2c + s is the centre tap of ring (c, s) "
              "under the default weights. Symbol 0 and 1: OUT_SCALE 3 and ring gains 1.45, 0.95, 0.8 and 0.6 give "
              "each carrier-stream its own saturation rate; the four counts are read every 8 to 32 chips while they "
-             "run, across the carry from 0x00FF to 0x0100 of the fastest, then exactly after a drain, with the "
-             "unlisted addresses 0x1C, 0x118 and 0x8018. Clears of one count with data 0 and with all ones. "
+             "run, across the carry from 0x00FF to 0x0100 of the fastest, then exactly after a drain, and after writes "
+             "and reads of the unlisted addresses 0x1C, 0x118 and 0x8018. Clears of one count with data 0 and with all ones. "
              "chip_ready low 250 and high 60 cycles from chip 440 to 490 drops frames, whose chips still count. "
              "Symbol 2: OUT_SCALE 5 and WINDOW0 2, and the reload frames fall on saturating samples of every ring, "
              "so they must not count; then rounded values at the bound (1022 and 1023, -1025 and -1026 on I and Q "
-             "and both) in every ring. A sweep of 64 clears in traffic, one carrier-stream in turn, each after a "
-             "gap of 0 to 15 clk_smp cycles, moves the clear across the cycles of a frame, so that clears meet "
-             "saturated chips, which every ring gives in every frame from then on; each clear is followed by a read "
-             "of its count. rst_core_n alone in mid-count, with the four counts read in the first cycle after it, "
+             "and both) in every ring. A sweep of 512 clears in traffic, one carrier-stream in turn, each after "
+             "two chips and a gap of 0 to 15 clk_smp cycles, repeated at eight phases of the entries against "
+             "clk_cfg, moves the clear across the cycles of a frame, so that clears meet saturated chips, which "
+             "every ring gives in every frame from then on; each clear is followed by a read of its count. rst_core_n alone in mid-count, with the four counts read in the first cycle after it, "
              "and counting from 0 afterwards.")
     case = Case("clip_count", about)
     code = random_code(rng)
     plan = PilotPlan(code, [(0, 1, 0)])
-    chips = 1380
+    chips = 2100
     case.link = rate_link(rng, chips, plan, (1.45, 0.95, 0.8, 0.6))
 
     # reload and boundary samples
@@ -844,7 +844,9 @@ def case_clip_count():
     case.drain()
     case.read_counts()
     for address in (0x1C, 0x118, 0x8018):
+        case.write(address, cm.FULL)
         case.read(address)
+    case.read_counts()
     case.clear_counts((1,), 0)
     case.read_counts()
     case.clear_counts((2,), cm.FULL)
@@ -869,9 +871,12 @@ def case_clip_count():
     case.read_counts()
 
     # clears against saturated chips
-    for step in range(64):
-        case.chips(3)
-        case.gap(step // 4)
+    for step in range(512):
+        # one more clk_smp cycle before each full sweep moves the entries against clk_cfg
+        if step and step % 64 == 0:
+            case.gap(1)
+        case.chips(2)
+        case.gap(step // 4 % 16)
         cs = step % 4
         case.clear_counts((cs,), step)
         case.read(cm.REG_CLIP_COUNT0 + cs)
