@@ -800,6 +800,9 @@ CLIP_BOUNDARY = (((1022, 0), False), ((1023, 0), True), ((0, 1023), True), ((-10
                  ((-1026, 0), True), ((0, -1026), True), ((1023, -1026), True), ((-1025, 1022), False))
 
 
+RATE_CHIPS = 430
+
+
 def case_clip_count():
     rng = random.Random(1313)
     about = ("Saturation counts. Adaptation is off, so each carrier-stream 2c + s is the centre tap of ring (c, s) "
@@ -840,7 +843,7 @@ def case_clip_count():
     for position in positions:
         case.run_to(position)
         case.read_counts()
-    case.run_to(430)
+    case.run_to(RATE_CHIPS)
     case.drain()
     case.read_counts()
     for address in (0x1C, 0x118, 0x8018):
@@ -899,6 +902,27 @@ def case_clip_count():
     case.read_counts()
     case.end()
     return case
+
+
+def rate_counts(case):
+    # the reads of the four counts after the drain that ends the rate segment
+    model = case.build()
+    reads = []
+    index = 0
+    drained = False
+    for word in case.events:
+        kind, address, _, _, _ = cm.decode_event(word)
+        drained = drained or kind == cm.KIND_DRAIN
+        if kind == cm.KIND_READ:
+            value, mask = model.reads[index]
+            index += 1
+            if drained and cm.REG_CLIP_COUNT0 <= address < cm.REG_CLIP_COUNT0 + 4:
+                if mask != cm.FULL:
+                    raise cm.ModelError("clip_count: a count read after the first drain is not exact")
+                reads.append(value)
+                if len(reads) == 4:
+                    return reads
+    raise cm.ModelError("clip_count: no four count reads after the first drain")
 
 
 def case_clip_saturate():
@@ -1106,6 +1130,9 @@ def main(names):
             if changed == 0:
                 raise cm.ModelError("pilot_lead: stale code leaves every chip unchanged")
             case.notes.append("with the minimum-lead writes left out, %d expected chips differ" % changed)
+        if name == "clip_count":
+            case.notes.append("saturated chips of carrier-streams 0 to 3 in the first %d chips at OUT_SCALE 3: %s"
+                              % (RATE_CHIPS, ", ".join(str(count) for count in rate_counts(case))))
         model = write_case(case)
         print("%-14s %6d chips %5.2f symbols %6d output chips %4d reads"
               % (name, case.total_chips, case.total_chips / cm.SYMBOL_CHIPS,
