@@ -428,9 +428,9 @@ generates with the expected chips and register reads. Its runs are listed below.
    * - clip_count
      - the four ``CLIP_COUNT`` at different saturation rates, read while they
        run and after a drain, with dropped frames counted, reload frames not
-       counted and rounded values at the bound; clears with any data, in
-       traffic and swept across the cycles of a frame; ``rst_core_n`` alone in
-       mid-count with the counts read in the first cycle after it
+       counted and rounded values at the bound. Clears with any data, in
+       traffic and swept across the cycles of a frame, and ``rst_core_n`` alone
+       in mid-count with the counts read in the first cycle after it
    * - clip_saturate
      - the counts held at 0xFFFF and then cleared. It needs 65,535 saturated
        chips (about 2.6 million clk_core cycles), so it is run on its own with

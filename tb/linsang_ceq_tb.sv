@@ -178,8 +178,9 @@ module linsang_ceq_tb;
   int          pending_word [$];
   int          lost_at_reset = 0;
 
-  // saturation counts: the expected chips before index C_low were counted before the last clear,
-  // those from C_high on after it; a clear's chip boundary lies between
+  // saturation counts
+  // expected chips below clip_clear_low were counted before the last clear and those from
+  // clip_clear_high on after it, because the bench cannot see the cycle of the clear
   int          clip_clear_low [4];
   int          clip_clear_high [4];
   int          clip_last [4];
