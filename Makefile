@@ -54,7 +54,7 @@ include tools/equiv.mk
 include tools/checks.mk
 include tools/views.mk
 
-.PHONY: release views view-files views-check views-check-bad views-check-bad-shift pin-table clock-report hold-report skew-schedule picture signoff layout-check synth floorplan place cts route eco final early early-synth check-floorplan cases bench clean ci model-test function mutant-proofs
+.PHONY: bench-saturate release views view-files views-check views-check-bad views-check-bad-shift pin-table clock-report hold-report skew-schedule picture signoff layout-check synth floorplan place cts route eco final early early-synth check-floorplan cases bench clean ci model-test function mutant-proofs
 
 # synthesis
 synth:
@@ -274,7 +274,7 @@ pin-table: final
 # model checks, the sign-off command's function checks, the checks on the placed design, the
 # layout through detailed routing and its checks, the scan flush and the equivalence proof of
 # the final netlist
-ci: model-test four-state function place early check-floorplan layout-check scan-shift equiv
+ci: model-test four-state function bench-saturate place early check-floorplan layout-check scan-shift equiv
 
 model-test:
 	$(PYTHON) -m pytest -q -p no:cacheprovider model/test_model.py
@@ -305,6 +305,17 @@ bench:
 	if [ $$run -eq 0 ]; then echo "bench: no runs listed"; exit 1; fi; \
 	echo "bench: $$failed of $$run runs failed"; \
 	[ $$failed -eq 0 ]
+
+# the saturation counts held at 0xFFFF, which takes 2.6 million clk_core cycles and is too long for
+# the sign-off bench runs
+SATURATE_DIR := $(BUILD)/bench_saturate
+bench-saturate:
+	@rm -rf $(SATURATE_DIR)
+	@mkdir -p $(SATURATE_DIR)
+	$(BENCH_COMMAND) +test=clip_saturate +period_ns=$(FIRST_PERIOD) > $(SATURATE_DIR)/run.log 2>&1 \
+	  && grep -q '^BENCH PASS' $(SATURATE_DIR)/run.log && ! grep -q 'BENCH FAIL' $(SATURATE_DIR)/run.log \
+	  || { echo "bench-saturate: FAIL ($(SATURATE_DIR)/run.log)"; exit 1; }
+	@echo "bench-saturate: pass"
 
 # the surviving mutants that no port can see are proved equal to the RTL at the top level; the
 # mutant that the adapt90 case kills must give a counterexample, so the proof is seen to fail

@@ -54,7 +54,7 @@ reading of the plan and the requirements.
      - Common frequency reference; a frame starts one cycle early when a chip
        is waiting; NLMS and reload count slots; a two-chip backlog sets a sticky
        bit.
-     - bench runs smp_fast and backlog
+     - bench run smp_fast (with its forced-backlog segment)
    * - R6
      - An indirect write after the pass read the word is lost at the swap; a
        request held across ``rst_core_n`` is overwritten by the initialization.
@@ -187,7 +187,7 @@ unchanged.
      - Edges numbered. The array takes the edge that starts the last cycle
        before cycle 0 (38, 39 or the last idle cycle), and the frame length is
        decided in cycle 36.
-     - bench runs smp_fast, backlog and workload (39-cycle, 40-cycle and idle
+     - bench runs smp_fast (with its forced-backlog segment) and workload (39-cycle, 40-cycle and idle
        frames, every chip matched)
    * - C3
      - A pilot stop after the cycle-1 decision meets the reset table's "no
@@ -268,7 +268,7 @@ unchanged.
      - low
      - Sound as built, because the FIFO holds the next chip's first odd entry
        while the buffer is full. The interface now says so.
-     - bench runs backlog and clip_window; a backlog inside a reload is not run
+     - bench runs smp_fast (forced backlog) and clip_window; a backlog inside a reload is not run
    * - C13
      - The centre tap j = 16 and the 7, 7 and 2 word reload do not fit 16 taps.
      - low

@@ -243,7 +243,7 @@ def is_hold_cell(name, entry):
 
 def hold_cells_by_stage(folder):
     lists = {stage: read_instances(folder / f"{stage}.txt") for stage in STAGES}
-    final = lists["5_final"]
+    final = lists[STAGES[-1]]
     total_area = sum(area for _, area, kind, _ in final.values() if kind == "cell")
     if total_area <= 0:
         fail("no cell area in the final database")
@@ -547,7 +547,19 @@ def main():
     parser.add_argument("--paths", required=True, type=Path, help="folder of hold path lists")
     parser.add_argument("--run", required=True, help="run name")
     parser.add_argument("--out", required=True, type=Path)
+    parser.add_argument("--stages", nargs="+", metavar="LIST=NAME",
+                        help="stage instance lists in flow order with their names in the report, the final "
+                             "layout's last; the first stage's name is not printed")
     args = parser.parse_args()
+    if args.stages:
+        STAGES.clear()
+        STAGE_NAMES.clear()
+        for entry in args.stages:
+            stem, _, name = entry.partition("=")
+            if not stem or not name:
+                fail(f"--stages: '{entry}' is not LIST=NAME")
+            STAGES.append(stem)
+            STAGE_NAMES[stem] = name
     args.signoff_label = args.signoff.as_posix()
     try:
         report, signoff = read_signoff(args.signoff)
