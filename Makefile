@@ -54,7 +54,7 @@ include tools/equiv.mk
 include tools/checks.mk
 include tools/views.mk
 
-.PHONY: release views view-files views-check views-check-bad pin-table clock-report hold-report skew-schedule picture signoff layout-check synth floorplan place cts route eco final early early-synth check-floorplan cases bench clean ci model-test function mutant-proofs
+.PHONY: release views view-files views-check views-check-bad pin-table clock-report hold-report skew-schedule picture signoff layout-check synth floorplan place cts route eco final early early-synth check-floorplan cases bench clean ci model-test function mutant-proofs mutant-proofs-bad
 
 # synthesis
 synth:
@@ -277,12 +277,19 @@ bench:
 	echo "bench: $$failed of $$run runs failed"; \
 	[ $$failed -eq 0 ]
 
-# the surviving mutants that no port can see are proved equal to the RTL at the top level; the
-# mutant that the adapt90 case kills must give a counterexample, so the proof is seen to fail
-MUTANT_PROOF_SECONDS ?= 1800
+# module-level proofs of the surviving mutants, each with the verdict that the table expects;
+# the planted mutants change a compared port, so every one of them must fail
 mutant-proofs:
-	tests/mutants/prove.sh --seconds $(MUTANT_PROOF_SECONDS) m04 m07 m29 m101
-	tests/mutants/prove.sh --seconds $(MUTANT_PROOF_SECONDS) --expect different m99
+	tests/mutants/module_proof.sh --work $(BUILD)/mutant_proofs
+
+mutant-proofs-bad:
+	@if tests/mutants/module_proof.sh --work $(BUILD)/mutant_proofs_bad --table tests/mutants/bad_proofs.txt; then \
+	  echo "mutant-proofs-bad: the planted mutants passed"; exit 1; \
+	fi; \
+	rows=$$(grep -v '^#' tests/mutants/bad_proofs.txt | grep -c .); \
+	seen=$$(grep -c '^FAIL .*: visible in' $(BUILD)/mutant_proofs_bad/summary.txt || true); \
+	if [ "$$seen" -ne "$$rows" ]; then echo "mutant-proofs-bad: $$seen of $$rows planted mutants shown visible"; exit 1; fi; \
+	echo "mutant-proofs-bad: all $$rows planted mutants shown visible"
 
 clean:
 	rm -rf $(SYNTH_DIR) $(PNR_DIR) $(BENCH_DIR) $(CLOCK_DIR) $(BUILD)/stamps $(BUILD)/signoff/early $(BUILD)/signoff/early_synth

@@ -1,0 +1,163 @@
+#!/usr/bin/env bash
+set -euo pipefail
+
+# usage: module_proof.sh [--work DIR] [--table FILE] [PROOF...]
+# runs the proofs named in the table (all of them without names) and
+# compares each verdict with the one that the table expects
+
+here=$(cd "$(dirname "$0")" && pwd)
+repo=$(cd "$here/../.." && pwd)
+work=$repo/build/mutant_proofs
+table=$here/proofs.txt
+
+while [ $# -gt 0 ]; do
+  case $1 in
+    --work) work=$2; shift 2 ;;
+    --table) table=$2; shift 2 ;;
+    -*) echo "module_proof: unknown option $1"; exit 2 ;;
+    *) break ;;
+  esac
+done
+
+for tool in yosys yosys-abc sby patch python3 timeout; do
+  command -v $tool > /dev/null || { echo "module_proof: $tool is not installed"; exit 1; }
+done
+[ -f "$table" ] || { echo "module_proof: no table $table"; exit 1; }
+
+mkdir -p "$work"
+work=$(cd "$work" && pwd)
+files=$(cd "$repo" && python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
+
+# one flat copy of MODULE from the sources in TREE, renamed to MODULE_SUFFIX,
+# with the registers that the miter's lemmas name made into ports
+flatten() {
+  local tree=$1 module=$2 suffix=$3 registers=$4 sources=()
+  local expose_command=""
+  [ "$registers" = "-" ] || expose_command="expose -dff w:$registers"
+  for file in $files; do
+    sources+=("$tree/$file")
+  done
+  cat > "$tree/$module.ys" <<YOSYS
+read_verilog -sv $here/cells.v
+read_slang --top $module --ignore-timing --ignore-assertions --compat vcs ${sources[*]}
+hierarchy -top $module
+setattr -unset keep_hierarchy -unset keep
+setattr -mod -unset keep_hierarchy -unset keep
+proc
+flatten
+hierarchy -top $module
+opt_clean
+$expose_command
+rename $module ${module}_$suffix
+write_rtlil $tree/${module}_$suffix.il
+YOSYS
+  yosys -q -l "$tree/$module.log" "$tree/$module.ys" > /dev/null 2>&1
+}
+
+# proof table: name, mutant, module, registers, miter, define, mode, expect, depth, seconds
+rows=$(grep -v '^#' "$table" | awk 'NF == 10')
+if [ $# -gt 0 ]; then
+  selected=""
+  for name in "$@"; do
+    row=$(echo "$rows" | awk -v name="$name" '$1 == name')
+    [ -n "$row" ] || { echo "module_proof: no proof $name in $table"; exit 2; }
+    selected+="$row"$'\n'
+  done
+  rows=$selected
+fi
+count=$(echo "$rows" | grep -c . || true)
+[ "$count" -gt 0 ] || { echo "module_proof: no proofs listed"; exit 1; }
+
+failed=0
+summary=$work/summary.txt
+: > "$summary"
+while read -r name mutant module registers miter define mode expect depth seconds; do
+  [ -n "$name" ] || continue
+  folder=$work/$name
+  rm -rf "$folder"
+  mkdir -p "$folder/gold/rtl" "$folder/gate/rtl"
+  cp "$repo"/rtl/*.sv "$folder/gold/rtl/"
+  cp "$repo"/rtl/*.sv "$folder/gate/rtl/"
+
+  if [ "$mutant" != "-" ]; then
+    if ! (cd "$folder/gate" && patch -s -p1 < "$here/$mutant.patch"); then
+      echo "FAIL  $name: $mutant.patch does not apply" | tee -a "$summary"
+      failed=$((failed + 1))
+      continue
+    fi
+  fi
+  if ! (cd "$repo" && flatten "$folder/gold" "$module" gold "$registers" && flatten "$folder/gate" "$module" gate "$registers"); then
+    echo "FAIL  $name: $module could not be read, see $folder/gold/$module.log and $folder/gate/$module.log" | tee -a "$summary"
+    failed=$((failed + 1))
+    continue
+  fi
+
+  # prove runs register correspondence ahead of reachability, induct is
+  # k-induction over the given depth with the miter's lemmas, and bmc looks
+  # for a trace up to the given depth (steps, two a clock cycle)
+  defines=""
+  [ "$define" = "-" ] || defines=$(echo "$define" | tr ',' '\n' | sed 's/^/-D/' | tr '\n' ' ')
+  top=${miter%.sv}
+  case $mode in
+    prove) engine="abc &get -n; &scorr; &put; pdr" ;;
+    induct) engine="smtbmc yices" ;;
+    bmc) engine="abc bmc3" ;;
+    *) echo "FAIL  $name: unknown mode $mode" | tee -a "$summary"; failed=$((failed + 1)); continue ;;
+  esac
+  sby_mode=$([ "$mode" = "bmc" ] && echo bmc || echo prove)
+  cat > "$folder/$name.sby" <<SBY
+[options]
+mode $sby_mode
+depth $depth
+multiclock on
+timeout $seconds
+
+[engines]
+$engine
+
+[script]
+read_rtlil ${module}_gold.il
+read_rtlil ${module}_gate.il
+read_verilog -formal -sv $defines $miter
+prep -top $top
+
+[files]
+$folder/gold/${module}_gold.il
+$folder/gate/${module}_gate.il
+$here/$miter
+SBY
+
+  start=$(date +%s)
+  status=0
+  timeout $((seconds + 120)) sby -f -d "$folder/run" "$folder/$name.sby" > "$folder/sby.log" 2>&1 || status=$?
+  elapsed=$(( $(date +%s) - start ))
+
+  # the verdict is taken from the status line alone, so a crash, a time-out
+  # or a missing line is undecided
+  result=$(grep -oE "DONE \((PASS|FAIL|UNKNOWN|TIMEOUT|ERROR)" "$folder/sby.log" | tail -n 1 | cut -d'(' -f2 || true)
+  case $result in
+    PASS) verdict=$([ "$sby_mode" = "prove" ] && echo equal || echo undecided) ;;
+    FAIL) verdict=visible ;;
+    *) verdict=undecided ;;
+  esac
+  detail=""
+  if [ "$verdict" = "visible" ]; then
+    trace=$(find "$folder/run" -name 'trace*.vcd' | head -n 1)
+    [ -n "$trace" ] && cp "$trace" "$folder/trace.vcd"
+    step=$(grep -oE "failed assertion .* step [0-9]+" "$folder/sby.log" | head -n 1 | grep -oE "[0-9]+$" || true)
+    detail=$(python3 "$here/trace_summary.py" "$folder/trace.vcd" $step 2>&1 | tail -n 1 || true)
+  elif [ "$verdict" = "undecided" ]; then
+    detail="status ${result:-none}, exit $status"
+  fi
+
+  line="$name: $verdict in $elapsed s, expected $expect${detail:+ ($detail)}"
+  if [ "$verdict" = "$expect" ]; then
+    echo "pass  $line" | tee -a "$summary"
+  else
+    echo "FAIL  $line, see $folder/sby.log" | tee -a "$summary"
+    failed=$((failed + 1))
+  fi
+done <<< "$rows"
+
+echo "module proofs: $failed of $count failed" | tee -a "$summary"
+[ $failed -eq 0 ]
