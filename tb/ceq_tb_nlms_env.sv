@@ -1,0 +1,80 @@
+`timescale 1ns/1ps
+
+// the input assumptions of the module-level proofs of the surviving mutants,
+// checked on the NLMS engine's own nets
+module ceq_tb_nlms_env (
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        armed,
+  input  logic        finished,
+  input  logic        snapshot_load,
+  input  logic        snapshot_rotate,
+  input  logic        tail_read,
+  input  logic        sym_end,
+  input  logic        pass_busy,
+  input  logic        wacc_req,
+  input  logic        wacc_we,
+  input  logic [7:0]  wacc_index,
+  input  logic [27:0] wacc_wdata,
+  input  logic        wacc_done,
+  output int          failures
+);
+
+  string       case_name;
+  logic [4:0]  loads;
+  logic        req_past;
+  logic        done_past;
+  logic        we_past;
+  logic [7:0]  index_past;
+  logic [27:0] wdata_past;
+
+  initial begin
+    failures = 0;
+    if (!$value$plusargs("test=%s", case_name))
+      case_name = "none";
+  end
+
+  task automatic report(input string text);
+    failures++;
+    if (failures <= 20 && !finished)
+      $display("BENCH ERROR case %s at %0t: %s", case_name, $realtime, text);
+  endtask
+
+  // snapshot loads since the last reset
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      loads <= 5'd0;
+    else if (snapshot_load && loads != 5'd16)
+      loads <= loads + 5'd1;
+  end
+
+  // previous cycle of the indirect access port
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      req_past <= 1'b0;
+      done_past <= 1'b0;
+    end else begin
+      req_past <= wacc_req;
+      done_past <= wacc_done;
+    end
+    we_past <= wacc_we;
+    index_past <= wacc_index;
+    wdata_past <= wacc_wdata;
+  end
+
+  always @(posedge clk) begin
+    if (armed && rst_n) begin
+      if (snapshot_rotate && !snapshot_load && loads != 5'd16)
+        report($sformatf("snapshot rotated after %0d loads since reset", loads));
+      if (tail_read && loads != 5'd16)
+        report($sformatf("snapshot tail read after %0d loads since reset", loads));
+      if (sym_end && pass_busy)
+        report("symbol end while an NLMS pass is busy");
+      if (req_past && !done_past && !wacc_req)
+        report("indirect access request dropped before done");
+      if (req_past && wacc_req && (wacc_we != we_past || wacc_index != index_past || wacc_wdata != wdata_past))
+        report("indirect access fields changed while the request was high");
+    end
+  end
+
+endmodule
