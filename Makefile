@@ -279,11 +279,12 @@ bench:
 
 # module-level proofs of the surviving mutants, each with the verdict that the table expects;
 # the planted mutants change a compared port, so every one of them must fail
+PROOF_JOBS ?= 4
 mutant-proofs:
-	tests/mutants/module_proof.sh --work $(BUILD)/mutant_proofs
+	tests/mutants/module_proof.sh --work $(BUILD)/mutant_proofs --jobs $(PROOF_JOBS)
 
 mutant-proofs-bad:
-	@if tests/mutants/module_proof.sh --work $(BUILD)/mutant_proofs_bad --table tests/mutants/bad_proofs.txt; then \
+	@if tests/mutants/module_proof.sh --work $(BUILD)/mutant_proofs_bad --table tests/mutants/bad_proofs.txt --jobs $(PROOF_JOBS); then \
 	  echo "mutant-proofs-bad: the planted mutants passed"; exit 1; \
 	fi; \
 	rows=$$(grep -v '^#' tests/mutants/bad_proofs.txt | grep -c .); \

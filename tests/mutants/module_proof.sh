@@ -1,7 +1,7 @@
 #!/usr/bin/env bash
 set -euo pipefail
 
-# usage: module_proof.sh [--work DIR] [--table FILE] [PROOF...]
+# usage: module_proof.sh [--work DIR] [--table FILE] [--jobs N] [PROOF...]
 # runs the proofs named in the table (all of them without names) and
 # compares each verdict with the one that the table expects
 
@@ -9,11 +9,13 @@ here=$(cd "$(dirname "$0")" && pwd)
 repo=$(cd "$here/../.." && pwd)
 work=$repo/build/mutant_proofs
 table=$here/proofs.txt
+jobs=1
 
 while [ $# -gt 0 ]; do
   case $1 in
     --work) work=$2; shift 2 ;;
     --table) table=$2; shift 2 ;;
+    --jobs) jobs=$2; shift 2 ;;
     -*) echo "module_proof: unknown option $1"; exit 2 ;;
     *) break ;;
   esac
@@ -28,12 +30,15 @@ mkdir -p "$work"
 work=$(cd "$work" && pwd)
 files=$(cd "$repo" && python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
 
-# one flat copy of MODULE from the sources in TREE, renamed to MODULE_SUFFIX,
-# with the registers that the miter's lemmas name made into ports
+# one flat copy of MODULE from the sources in TREE, renamed to MODULE_SUFFIX;
+# PORTS is dff:PATTERN for registers that the miter's lemmas name, made into
+# outputs
 flatten() {
-  local tree=$1 module=$2 suffix=$3 registers=$4 sources=()
+  local tree=$1 module=$2 suffix=$3 ports=$4 sources=()
   local expose_command=""
-  [ "$registers" = "-" ] || expose_command="expose -dff w:$registers"
+  case $ports in
+    dff:*) expose_command="expose -dff w:${ports#dff:}" ;;
+  esac
   for file in $files; do
     sources+=("$tree/$file")
   done
@@ -54,7 +59,7 @@ YOSYS
   yosys -q -l "$tree/$module.log" "$tree/$module.ys" > /dev/null 2>&1
 }
 
-# proof table: name, mutant, module, registers, miter, define, mode, expect, depth, seconds
+# proof table: name, mutant, module, ports, miter, define, mode, expect, depth, seconds
 rows=$(grep -v '^#' "$table" | awk 'NF == 10')
 if [ $# -gt 0 ]; then
   selected=""
@@ -68,12 +73,10 @@ fi
 count=$(echo "$rows" | grep -c . || true)
 [ "$count" -gt 0 ] || { echo "module_proof: no proofs listed"; exit 1; }
 
-failed=0
-summary=$work/summary.txt
-: > "$summary"
-while read -r name mutant module registers miter define mode expect depth seconds; do
-  [ -n "$name" ] || continue
-  folder=$work/$name
+# one proof in its own folder, ending in a result line
+prove_one() {
+  local name=$1 mutant=$2 module=$3 ports=$4 miter=$5 define=$6 mode=$7 expect=$8 depth=$9 seconds=${10}
+  local folder=$work/$name
   rm -rf "$folder"
   mkdir -p "$folder/gold/rtl" "$folder/gate/rtl"
   cp "$repo"/rtl/*.sv "$folder/gold/rtl/"
@@ -81,15 +84,13 @@ while read -r name mutant module registers miter define mode expect depth second
 
   if [ "$mutant" != "-" ]; then
     if ! (cd "$folder/gate" && patch -s -p1 < "$here/$mutant.patch"); then
-      echo "FAIL  $name: $mutant.patch does not apply" | tee -a "$summary"
-      failed=$((failed + 1))
-      continue
+      echo "FAIL  $name: $mutant.patch does not apply" > "$folder/result"
+      return
     fi
   fi
-  if ! (cd "$repo" && flatten "$folder/gold" "$module" gold "$registers" && flatten "$folder/gate" "$module" gate "$registers"); then
-    echo "FAIL  $name: $module could not be read, see $folder/gold/$module.log and $folder/gate/$module.log" | tee -a "$summary"
-    failed=$((failed + 1))
-    continue
+  if ! (cd "$repo" && flatten "$folder/gold" "$module" gold "$ports" && flatten "$folder/gate" "$module" gate "$ports"); then
+    echo "FAIL  $name: $module could not be read, see $folder/gold/$module.log and $folder/gate/$module.log" > "$folder/result"
+    return
   fi
 
   # prove runs register correspondence ahead of reachability, induct is
@@ -102,7 +103,7 @@ while read -r name mutant module registers miter define mode expect depth second
     prove) engine="abc &get -n; &scorr; &put; pdr" ;;
     induct) engine="smtbmc yices" ;;
     bmc) engine="abc bmc3" ;;
-    *) echo "FAIL  $name: unknown mode $mode" | tee -a "$summary"; failed=$((failed + 1)); continue ;;
+    *) echo "FAIL  $name: unknown mode $mode" > "$folder/result"; return ;;
   esac
   sby_mode=$([ "$mode" = "bmc" ] && echo bmc || echo prove)
   cat > "$folder/$name.sby" <<SBY
@@ -152,12 +153,36 @@ SBY
 
   line="$name: $verdict in $elapsed s, expected $expect${detail:+ ($detail)}"
   if [ "$verdict" = "$expect" ]; then
-    echo "pass  $line" | tee -a "$summary"
+    echo "pass  $line" > "$folder/result"
   else
-    echo "FAIL  $line, see $folder/sby.log" | tee -a "$summary"
-    failed=$((failed + 1))
+    echo "FAIL  $line, see $folder/sby.log" > "$folder/result"
   fi
+  echo "done  $name"
+}
+
+# up to JOBS proofs at once, then their results in table order
+names=()
+while read -r name mutant module ports miter define mode expect depth seconds; do
+  [ -n "$name" ] || continue
+  while [ "$(jobs -rp | wc -l)" -ge "$jobs" ]; do
+    wait -n || true
+  done
+  prove_one "$name" "$mutant" "$module" "$ports" "$miter" "$define" "$mode" "$expect" "$depth" "$seconds" &
+  names+=("$name")
 done <<< "$rows"
+wait
+
+failed=0
+summary=$work/summary.txt
+: > "$summary"
+for name in "${names[@]}"; do
+  result=$(cat "$work/$name/result" 2>/dev/null || echo "FAIL  $name: no result")
+  echo "$result" | tee -a "$summary"
+  case $result in
+    pass*) ;;
+    *) failed=$((failed + 1)) ;;
+  esac
+done
 
 echo "module proofs: $failed of $count failed" | tee -a "$summary"
 [ $failed -eq 0 ]
