@@ -61,6 +61,8 @@ YOSYS
 
 # proof table: name, mutant, module, ports, miter, define, mode, expect, depth, seconds
 rows=$(grep -v '^#' "$table" | awk 'NF == 10')
+bad=$(grep -v '^#' "$table" | awk 'NF != 0 && NF != 10' | head -n 1)
+[ -z "$bad" ] || { echo "module_proof: unparsed row in $table: $bad"; exit 1; }
 if [ $# -gt 0 ]; then
   selected=""
   for name in "$@"; do
