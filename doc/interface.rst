@@ -405,42 +405,69 @@ Surviving mutants
 The sign-off mutation check (``signoff run signoff/linsang_ceq.toml --only
 mutants``, default draw) left five mutants alive on commit cfb23e1, three of
 the 30 drawn over all modules and two of the 20 in control logic. One is now
-killed by the testbench. For the other four no port can see the change in the
-functional mode. The top-level equivalence proof of each against the RTL
-(``make mutant-proofs``) did not decide within its 900 s limit, so each rests on
-the written argument below and is open. Note that all four do show in the
-shift mode, where the clock gates are open.
+killed by the testbench. Each of the other four is compared with the RTL at the
+level of the module that it changes (``make mutant-proofs``, run r13). Both
+copies of the module start from any state, spend their first clock cycle in
+reset and then take the same inputs, with ``scan_en`` held at 0. Without
+assumptions on its inputs every one of the four reaches a module port, so each
+is then compared under assumptions that the parent module meets. Mutants 4 and
+29 are proved equal that way. The proofs for 7 and 101 stop undecided at their
+limit, so those two rest on the written argument and stay open. The testbench
+checks every assumption in every run (``ceq_tb_nlms_env``). Note that
+all four do show in the shift mode, where the clock gates are open.
 
 .. list-table::
    :header-rows: 1
 
    * - Mutant
-     - Group
-     - Outcome
+     - Module-level result (run r13)
+     - Assumptions and what stands on argument
    * - 99: ``rtl/ceq_code_buf.sv`` line 233, carrier 0 ``next_valid`` inverted
-       in ``next_valid | load_next``
-     - control
+       in ``next_valid | load_next`` (control)
      - killed by adapt90 (run r06). The inverted flag toggles while the port is
        busy, so with writes on alternate cycles the reader never fetches the
        next word and takes the stale one at the word change.
+     - none
    * - 4 and 29: ``rtl/ceq_nlms_snapshot.sv`` line 28, lane 1 (4) or lane 5
-       (29) of the snapshot without reset
-     - all
-     - written argument. A lane is read only by energy and weight-step
-       operations, and after ``rst_core_n`` none starts and nothing rotates the
-       lane until the first pass has made its 16 loads. Those loads replace all
-       16 words, so a word kept across the reset is never read.
+       (29) of the snapshot without reset (all)
+     - ``ceq_nlms_snapshot``. Without assumptions visible in the first cycle
+       after reset, where ``tail`` bits 83:42 (lane 1) or 251:210 (lane 5)
+       still hold a word from before the reset (8 s each). Under the
+       assumptions proved equal by 4-step induction (155 s and 151 s).
+     - ``rotate`` stays low after a reset until ``load`` has been high in 16
+       cycles, and ``tail`` is compared from the 16th load on. The NLMS engine
+       rotates the lanes and reads their tails only in energy and weight-step
+       issues, which begin after the 16th load of a pass. The argument rests on
+       that ordering inside ``ceq_nlms``, which the testbench checks.
    * - 7: ``rtl/ceq_nlms.sv`` line 637, ``wacc_rdata[4]`` cleared while an
-       indirect access waits
-     - all
-     - written argument. The register file takes ``wacc_rdata`` only in the
-       cycle of the acknowledge of a WDATA read, which follows the read that
-       loads it. The bit is cleared only while the next access waits.
+       indirect access waits (all)
+     - ``ceq_nlms``. Without assumptions visible in cycle 72 after reset: a
+       read returns a word with bit 4 set, and in the first waiting cycle of
+       the next access (a write) ``wacc_rdata[4]`` falls (80 s, found with
+       passes held off and every bank request granted). Under the assumptions
+       undecided at the 1500 s limit.
+     - ``wacc_req`` is held from its rise until the cycle after
+       ``wacc_done``, ``wacc_we``, ``wacc_index`` and ``wacc_wdata`` are held
+       while it is high, and ``wacc_rdata`` is compared only in a cycle with
+       ``wacc_done`` high and ``wacc_we`` low. The trace shows that the bit
+       also stays cleared after a write completes, until the next read. The
+       register file is safe because it loads its read register from
+       ``wacc_rdata`` only with ``wacc_done`` of a read (``read_load`` in
+       ``ceq_regs``), and that edge reloads all 28 bits. The sampling rule is
+       argued from the register file, the request rules are checked by the
+       testbench.
    * - 101: ``rtl/ceq_nlms.sv`` line 467, ``step_shift`` loaded while
-       ``recip_done`` is low instead of when it is high
-     - control
-     - written argument. The reciprocal unit holds its result from the end of
-       normalization to the next start, so the shift of a carrier settles 17
-       cycles before its done pulse. Weight steps of a carrier use the shift
-       only after its gains, which follow that pulse. ``OUT_SCALE`` changes at
-       a symbol boundary, and each pass ends at its swap before the next one.
+       ``recip_done`` is low instead of when it is high (control)
+     - ``ceq_nlms``. Without assumptions visible in cycle 91 after reset:
+       further symbol ends in the middle of a pass take a new ``OUT_SCALE``,
+       the mutant keeps loading the shift of the carrier whose reciprocal
+       finished last, and ``nlms_wdata`` of a weight step staged for its
+       write differs (88 s, found with fixed data, one pass and every bank
+       request granted). Under the assumption undecided at the 1500 s
+       limit.
+     - ``sym_end`` stays low while ``pass_busy`` is high. The mutant's shift
+       follows the settings held at the last symbol end, so it matters only
+       when a symbol end falls inside a pass. A pass ends at its swap about 15
+       chips after the symbol end that starts it and never later than 24
+       chips, which the engine's own assertion on the pass age checks, while
+       symbol ends are 256 chips apart. The testbench checks the assumption.

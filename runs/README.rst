@@ -117,6 +117,15 @@ record beside this file gives the paths, the diagnosis and the fix.
      - 0
      - 2.522
      - r12_release
+   * - module-level proofs of the four surviving mutants
+     - equivalence proofs alone: 4 and 29 equal, 7 and 101 undecided
+     - as r12
+     - as r12
+     - as r12
+     - as r12
+     - as r12
+     - as r12
+     - r13_mutant_proofs
 
 runs/signoff.csv holds the main figures of run r12, written by the sign-off
 command (``make signoff SIGNOFF_ARGS=--record``); its record check compares
