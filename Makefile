@@ -54,7 +54,7 @@ include tools/equiv.mk
 include tools/checks.mk
 include tools/views.mk
 
-.PHONY: bench-saturate release views view-files views-check views-check-bad views-check-bad-shift pin-table clock-report hold-report skew-schedule picture signoff layout-check synth floorplan place cts route eco final early early-synth check-floorplan cases bench clean ci model-test function mutant-proofs mutant-proofs-bad
+.PHONY: bench-env bench-saturate release views view-files views-check views-check-bad views-check-bad-shift pin-table clock-report hold-report skew-schedule picture signoff layout-check synth floorplan place cts route eco final early early-synth check-floorplan cases bench clean ci model-test function mutant-proofs mutant-proofs-bad
 
 # synthesis
 synth:
@@ -274,7 +274,7 @@ pin-table: final
 # model checks, the sign-off command's function checks, the checks on the placed design, the
 # layout through detailed routing and its checks, the scan flush and the equivalence proof of
 # the final netlist
-ci: model-test four-state function bench-saturate place early check-floorplan layout-check scan-shift equiv
+ci: model-test four-state function bench-saturate bench-env place early check-floorplan layout-check scan-shift equiv
 
 model-test:
 	$(PYTHON) -m pytest -q -p no:cacheprovider model/test_model.py
@@ -295,7 +295,7 @@ bench:
 	  run=$$((run + 1)); \
 	  log=$(BENCH_DIR)/run$$run.log; \
 	  if $(BENCH_COMMAND) $$words +period_ns=$(FIRST_PERIOD) > $$log 2>&1 \
-	    && grep -q '^BENCH PASS' $$log && ! grep -q 'BENCH FAIL' $$log; then \
+	    && grep -q '^BENCH PASS' $$log && ! grep -q 'BENCH FAIL\|BENCH ERROR' $$log; then \
 	    echo "pass  $$words"; \
 	  else \
 	    echo "FAIL  $$words  ($$log)"; \
@@ -316,6 +316,11 @@ bench-saturate:
 	  && grep -q '^BENCH PASS' $(SATURATE_DIR)/run.log && ! grep -q 'BENCH FAIL' $(SATURATE_DIR)/run.log \
 	  || { echo "bench-saturate: FAIL ($(SATURATE_DIR)/run.log)"; exit 1; }
 	@echo "bench-saturate: pass"
+
+# every bench run again with the checker of the module proofs' input assumptions beside the bench
+bench-env:
+	$(MAKE) --no-print-directory bench BENCH_DIR=$(BUILD)/bench_env BENCH_TOP=nlms_env_top \
+	  "BENCH_FILES=$(BENCH_FILES) tests/mutants/ceq_tb_nlms_env.sv tests/mutants/nlms_env_top.sv"
 
 # module-level proofs of the surviving mutants, each with the verdict that the table expects;
 # the planted mutants change a compared port, so every one of them must fail

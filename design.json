@@ -69,7 +69,6 @@
     "top": "linsang_ceq_tb",
     "files": [
       "tb/ceq_tb_protocol.sv",
-      "tb/ceq_tb_nlms_env.sv",
       "tb/linsang_ceq_tb.sv"
     ],
     "inc": [],

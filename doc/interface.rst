@@ -459,8 +459,10 @@ reset and then take the same inputs, with ``scan_en`` held at 0. Without
 assumptions on its inputs every one of the four reaches a module port, so each
 is then compared under assumptions that the parent module meets. Mutants 4 and
 29 are proved equal that way. The proofs for 7 and 101 stop undecided at their
-limit, so those two rest on the written argument and stay open. The testbench
-checks every assumption in every run (``ceq_tb_nlms_env``). Note that
+limit, so those two rest on the written argument and stay open. Every bench run is
+repeated with a checker of these assumptions beside the testbench (``make
+bench-env``, tests/mutants/ceq_tb_nlms_env.sv), which reads the NLMS engine's
+own nets and so stays out of the sign-off bench. Note that
 all four do show in the shift mode, where the clock gates are open.
 
 .. list-table::

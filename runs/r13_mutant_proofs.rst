@@ -64,8 +64,9 @@ two mutants therefore rest on the written arguments and on the testbench's
 checks of their assumptions, and signoff/pending keeps the row
 ``mutant_proofs`` for them. ``make mutant-proofs`` fails until they decide.
 
-The testbench now checks the assumptions in every run on the NLMS engine's
-nets (tb/ceq_tb_nlms_env.sv): no rotation of the snapshot and no read of its
+A checker of the assumptions on the NLMS engine's nets
+(tests/mutants/ceq_tb_nlms_env.sv) runs beside the testbench in every bench
+run of ``make bench-env``: no rotation of the snapshot and no read of its
 tail before the 16th load after a reset, no symbol end while a pass is busy,
 and the indirect access request held until done with its fields steady. All
 12 runs pass (``make bench``, 2 minutes), and so does the sign-off bench check
@@ -113,3 +114,12 @@ the clock gates are open; the sampling rule of the register file for mutant 7,
 which is argued from ``ceq_regs`` and not proved; and the proofs of 7 and 101
 under assumptions, which stay open. The top-level proof script is removed,
 since it decided nothing.
+
+The checker was first part of the sign-off bench, whose design check then
+failed ("12 places where the bench reaches inside the design"), because it
+reads internal nets. It therefore runs beside the bench in a top of its own
+(tests/mutants/nlms_env_top.sv), and ``make bench-env`` fails on any of its
+error lines. CI runs it.
+With the tail check set to 17 loads in a copy of the checker, the adapt90 run
+of that top printed "snapshot tail read after 16 loads since reset", which
+``make bench-env`` counts as a failure.

@@ -106,27 +106,6 @@ module linsang_ceq_tb;
     .failures   (protocol_failures)
   );
 
-  // input assumptions of the surviving mutants' module proofs
-  int   env_failures;
-
-  ceq_tb_nlms_env nlms_env (
-    .clk             (clk_core),
-    .rst_n           (dut.rst_core_sync_n),
-    .armed           (armed),
-    .finished        (finished),
-    .snapshot_load   (dut.u_nlms.snapshot_load),
-    .snapshot_rotate (dut.u_nlms.snapshot_rotate),
-    .tail_read       (dut.u_nlms.issue_energy | dut.u_nlms.issue_step),
-    .sym_end         (dut.sym_end),
-    .pass_busy       (dut.pass_busy),
-    .wacc_req        (dut.wacc_req),
-    .wacc_we         (dut.wacc_we),
-    .wacc_index      (dut.wacc_index),
-    .wacc_wdata      (dut.wacc_wdata),
-    .wacc_done       (dut.wacc_done),
-    .failures        (env_failures)
-  );
-
   // case files
   logic [127:0] stim [0:STIM_DEPTH-1];
   logic [31:0]  expect_file [0:EXPECT_FILE_DEPTH-1];
@@ -266,13 +245,13 @@ module linsang_ceq_tb;
 
     $display("BENCH SUMMARY case %s: %0d chips accepted, %0d frames matched, %0d frames dropped, %0d chips lost at core resets, %0d register reads checked (%0d CLIP_COUNT against the chips), %0d writes, %0d transfers ended by rst_cfg_n",
              case_name, accepted_chips, matched_frames, drops, lost_at_reset, reads_checked, clip_reads, writes_done, transfers_aborted);
-    total = failures + protocol_failures + env_failures;
+    total = failures + protocol_failures;
     if (total == 0) begin
       $display("BENCH PASS");
     end else begin
       if (first_failure == "")
         first_failure = "protocol assertion, see the first BENCH ERROR line";
-      $display("case %s failed with %0d errors (%0d protocol, %0d proof assumptions), first: %s", case_name, total, protocol_failures, env_failures, first_failure);
+      $display("case %s failed with %0d errors (%0d protocol), first: %s", case_name, total, protocol_failures, first_failure);
       $display("BENCH FAIL");
     end
     $finish;

@@ -1,0 +1,26 @@
+`timescale 1ns/1ps
+// the testbench with the checker of the module proofs' input assumptions beside it; the checker
+// reads the NLMS engine's own nets, which the sign-off bench may not reach into
+module nlms_env_top;
+
+  linsang_ceq_tb tb ();
+
+  ceq_tb_nlms_env nlms_env (
+    .clk             (tb.clk_core),
+    .rst_n           (tb.dut.rst_core_sync_n),
+    .armed           (tb.armed),
+    .finished        (tb.finished),
+    .snapshot_load   (tb.dut.u_nlms.snapshot_load),
+    .snapshot_rotate (tb.dut.u_nlms.snapshot_rotate),
+    .tail_read       (tb.dut.u_nlms.issue_energy | tb.dut.u_nlms.issue_step),
+    .sym_end         (tb.dut.sym_end),
+    .pass_busy       (tb.dut.pass_busy),
+    .wacc_req        (tb.dut.wacc_req),
+    .wacc_we         (tb.dut.wacc_we),
+    .wacc_index      (tb.dut.wacc_index),
+    .wacc_wdata      (tb.dut.wacc_wdata),
+    .wacc_done       (tb.dut.wacc_done),
+    .failures        ()
+  );
+
+endmodule
