@@ -2,7 +2,7 @@
 # deliberate test bug: see slow_port_clock.tcl; run from the root of a scratch copy
 set -euo pipefail
 
-log=build/pnr/reports/fault_slow_port_clock.log
+log=build/eco/reports/fault_slow_port_clock.log
 env THREADS=4 SDC=constraints/func.sdc \
   laypnr -no_init -no_splash -threads 4 -exit -log $log tools/faults/slow_port_clock.tcl > /dev/null
 grep '^slow clock leaf:' $log
