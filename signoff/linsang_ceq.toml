@@ -80,8 +80,8 @@ reason = "asynchronous reset ports, each released through a two-stage reset sync
 # planted: the committed bad floorplan case in place of the placed DEF and its netlist
 [[fault]]
 name = "floorplan_bad_case"
-build = "cp tests/cases/floorplan_bad/bad.def build/pnr/results/2_place.def && cp tests/cases/floorplan_bad/bad.v build/synth/linsang_ceq.v"
-command = "make -o place check-floorplan"
+build = "cp tests/cases/floorplan_bad/bad.def build/release_1.0/src/build/pnr/results/2_place.def && cp tests/cases/floorplan_bad/bad.v build/release_1.0/src/build/synth/linsang_ceq.v"
+command = "make -o base-layout check-floorplan"
 says = "MISS: macros: u_code_c1 is FS, planned N"
 
 # planted: delay cells for the leaf clock buffers of the chip port registers, in the final database
@@ -90,7 +90,7 @@ name = "slow_port_clock"
 build = "tools/faults/slow_port_clock.sh"
 command = "make -o final clock-report THREADS=4"
 says = "not listed as open"
-needs = ["build/pnr/results/5_final.odb"]
+needs = ["build/eco/results/5_final.odb"]
 
 # planted: scan chains 5 and 6 crossed halfway in the final DEF
 [[fault]]
@@ -98,7 +98,7 @@ name = "crossed_scan_chains"
 build = "python3 tests/faults/cross_scan_chains.py"
 command = "make scan-shift THREADS=4"
 says = "scan_out[5] carries the pattern of scan_in[6]"
-needs = ["build/pnr/results/6_final.def"]
+needs = ["build/eco/results/6_final.def"]
 
 # planted: the chip FIFO count left out of the core reset
 [[fault]]
@@ -113,4 +113,4 @@ name = "chip_clip_off_by_one"
 patch = "tests/faults/chip_clip_off_by_one.patch"
 command = "make equiv THREADS=4"
 says = "equiv: not equivalent"
-needs = ["build/pnr/results/6_final.def"]
+needs = ["build/eco/results/6_final.def"]
