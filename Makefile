@@ -30,14 +30,21 @@ SYNTH_DIR := $(BUILD)/synth
 SYNTH_REPORTS := $(SYNTH_DIR)/reports
 NETLIST := $(SYNTH_DIR)/$(TOP).v
 
-PNR_DIR := $(BUILD)/pnr
-RESULTS := $(PNR_DIR)/results
-REPORTS := $(PNR_DIR)/reports
-STAGE_SCRIPTS := flow/floorplan.tcl flow/place.tcl flow/cts.tcl flow/route.tcl flow/eco.tcl flow/final.tcl
-# the views' scripts read the final layout and are no input of any stage
-VIEW_SCRIPTS := $(wildcard flow/views*.tcl)
-FLOW_HELPERS := $(filter-out $(STAGE_SCRIPTS) $(VIEW_SCRIPTS),$(wildcard flow/*.tcl))
-LAYOUT_INPUTS := $(FLOW_HELPERS) $(FUNC_SDC) $(SHIFT_SDC) $(SDC_HELPER) $(LIBERTY) $(LEF) tools/flow.mk
+# release 1.0 layout, rebuilt by its own make from the files of its commit; the ECO starts from it
+BASE_COMMIT := f5542a18e397aac8fdde042351faab47e8ebb0b6
+BASE_SRC := $(BUILD)/release_1.0/src
+BASE_RESULTS := $(BASE_SRC)/build/pnr/results
+BASE_NETLIST := $(BASE_SRC)/build/synth/$(TOP).v
+
+# release 1.1 layout, the ECO on the routed 1.0 database
+ECO_DIR := $(BUILD)/eco
+RESULTS := $(ECO_DIR)/results
+REPORTS := $(ECO_DIR)/reports
+ECO_PATCH := $(RESULTS)/0_patch.txt
+ROUTED_DB := $(RESULTS)/2_repair.odb
+STDCELL_LIBERTY := $(firstword $(LIBERTY))
+ECO_HELPERS := flow/setup.tcl flow/scan_stitch.tcl flow/eco_fill.tcl flow/picture.tcl
+LAYOUT_INPUTS := $(ECO_HELPERS) $(FUNC_SDC) $(SHIFT_SDC) $(SDC_HELPER) $(LIBERTY) $(LEF) tools/flow.mk
 
 SIGNOFF_CONFIG := signoff/$(TOP).toml
 BENCH_DIR := $(BUILD)/bench
@@ -54,7 +61,7 @@ include tools/equiv.mk
 include tools/checks.mk
 include tools/views.mk
 
-.PHONY: release views view-files views-check views-check-bad pin-table clock-report hold-report skew-schedule picture signoff layout-check synth floorplan place cts route eco final early early-synth check-floorplan cases bench clean ci model-test function mutant-proofs
+.PHONY: release views view-files views-check views-check-bad pin-table clock-report hold-report skew-schedule picture signoff layout-check synth base-layout eco-patch eco-apply eco-repair final early early-synth check-floorplan cases bench clean ci model-test function mutant-proofs
 
 # synthesis
 synth:
@@ -64,55 +71,59 @@ synth:
 	  --out $(NETLIST) \
 	  -- $(SYNTH_COMMAND)
 
-# layout
-floorplan: synth
+# start of the ECO
+# The 1.0 database is rebuilt by the make of its own commit in a folder of its own; no tag or
+# committed database stands in for it, so a clone without that commit stops here.
+base-layout:
+	@git cat-file -e $(BASE_COMMIT)^{commit} 2> /dev/null || { \
+	  echo "base-layout: release 1.0 commit $(BASE_COMMIT) is not in this clone; fetch it to build the ECO's start"; \
+	  exit 1; }
+	@mkdir -p $(BASE_SRC)
+	find $(BASE_SRC) -mindepth 1 -maxdepth 1 ! -name build -exec rm -rf {} +
+	git archive $(BASE_COMMIT) | tar -x -C $(BASE_SRC)
+	cd $(BASE_SRC) && env -u MAKEFLAGS -u MAKEOVERRIDES -u MFLAGS $(MAKE) final
+
+# ECO
+# the patch: the registers new in 1.1, their fan-in from the 1.1 synthesis and the read join
+eco-patch: synth base-layout
 	@mkdir -p $(RESULTS) $(REPORTS)
-	$(STAGE) floorplan \
-	  --in $(NETLIST) flow/floorplan.tcl $(LAYOUT_INPUTS) \
-	  --out $(RESULTS)/1_floorplan.odb $(RESULTS)/1_floorplan.def \
-	  -- $(FLOORPLAN_COMMAND)
+	$(STAGE) eco-patch \
+	  --in $(NETLIST) $(BASE_NETLIST) $(BASE_RESULTS)/6_final.v $(STDCELL_LIBERTY) scripts/eco_patch.py \
+	  --out $(ECO_PATCH) $(REPORTS)/0_patch.rpt \
+	  -- $(PYTHON) scripts/eco_patch.py --new-synth $(NETLIST) --old-synth $(BASE_NETLIST) \
+	  --layout $(BASE_RESULTS)/6_final.v --liberty $(STDCELL_LIBERTY) --patch $(ECO_PATCH) --report $(REPORTS)/0_patch.rpt
 
-place: floorplan
-	$(STAGE) place \
-	  --in $(RESULTS)/1_floorplan.odb flow/place.tcl $(LAYOUT_INPUTS) \
-	  --out $(RESULTS)/2_place.odb $(RESULTS)/2_place.def \
-	  -- $(PLACE_COMMAND)
+# the patch placed, stitched, clocked and routed on the final 1.0 database
+eco-apply: eco-patch
+	$(STAGE) eco-apply \
+	  --in $(ECO_PATCH) $(BASE_RESULTS)/5_final.odb flow/eco_apply.tcl $(LAYOUT_INPUTS) \
+	  --out $(RESULTS)/1_apply.odb $(RESULTS)/1_apply.def $(RESULTS)/1_apply_nets.txt $(RESULTS)/1_apply_cells.txt \
+	  -- $(ECO_APPLY_COMMAND)
 
-cts: place
-	$(STAGE) cts \
-	  --in $(RESULTS)/2_place.odb flow/cts.tcl $(LAYOUT_INPUTS) \
-	  --out $(RESULTS)/3_cts.odb $(RESULTS)/3_cts.def \
-	  -- $(CTS_COMMAND)
+# setup, hold, slew and load on the new and touched nets
+eco-repair: eco-apply
+	$(STAGE) eco-repair \
+	  --in $(RESULTS)/1_apply.odb $(RESULTS)/1_apply_nets.txt $(RESULTS)/1_apply_cells.txt flow/eco_repair.tcl $(LAYOUT_INPUTS) \
+	  --out $(RESULTS)/2_repair.odb $(RESULTS)/2_repair.def \
+	  -- $(ECO_REPAIR_COMMAND)
 
-route: cts
-	$(STAGE) route \
-	  --in $(RESULTS)/3_cts.odb flow/route.tcl $(LAYOUT_INPUTS) \
-	  --out $(RESULTS)/4_route.odb $(RESULTS)/4_route.def \
-	  -- $(ROUTE_COMMAND)
-
-eco: route
-	$(STAGE) eco \
-	  --in $(RESULTS)/4_route.odb flow/eco.tcl $(LAYOUT_INPUTS) \
-	  --out $(RESULTS)/4_eco.odb $(RESULTS)/4_eco.def \
-	  -- $(ECO_COMMAND)
-
-final: eco
+final: eco-repair
 	$(STAGE) final \
-	  --in $(RESULTS)/4_eco.odb flow/final.tcl flow/gds.py $(LAYOUT_INPUTS) \
+	  --in $(ROUTED_DB) flow/final.tcl flow/gds.py $(LAYOUT_INPUTS) \
 	  --out $(RESULTS)/5_final.odb $(RESULTS)/6_final.def $(RESULTS)/6_final.v $(RESULTS)/6_final.gds \
 	  -- $(FINAL_COMMAND)
 
 # checks before routing
-# the early sign-off judges both modes' constraints on the placed design, the second target on the
-# synthesized netlist alone
-early: place
-	signoff run $(SIGNOFF_CONFIG) --early $(RESULTS)/2_place.def --out $(BUILD)/signoff/early
+# the early sign-off judges both modes' constraints on the placed 1.0 design, the second target on
+# the synthesized netlist alone
+early: base-layout
+	signoff run $(SIGNOFF_CONFIG) --early $(BASE_RESULTS)/2_place.def --out $(BUILD)/signoff/early
 
 early-synth: synth
 	signoff run $(SIGNOFF_CONFIG) --early $(NETLIST) --out $(BUILD)/signoff/early_synth
 
-check-floorplan: place
-	$(PYTHON) scripts/check_floorplan.py --def $(RESULTS)/2_place.def --netlist $(NETLIST)
+check-floorplan: base-layout
+	$(PYTHON) scripts/check_floorplan.py --def $(BASE_RESULTS)/2_place.def --netlist $(BASE_NETLIST)
 
 # the README's layout picture, a reduced copy of the final stage's picture
 picture: final
@@ -245,7 +256,7 @@ pin-table: final
 # model checks, the sign-off command's function checks, the checks on the placed design, the
 # layout through detailed routing and its checks, the scan flush and the equivalence proof of
 # the final netlist
-ci: model-test four-state function place early check-floorplan layout-check scan-shift equiv
+ci: model-test four-state function base-layout early check-floorplan layout-check scan-shift equiv
 
 model-test:
 	$(PYTHON) -m pytest -q -p no:cacheprovider model/test_model.py
@@ -285,4 +296,4 @@ mutant-proofs:
 	tests/mutants/prove.sh --seconds $(MUTANT_PROOF_SECONDS) --expect different m99
 
 clean:
-	rm -rf $(SYNTH_DIR) $(PNR_DIR) $(BENCH_DIR) $(CLOCK_DIR) $(BUILD)/stamps $(BUILD)/signoff/early $(BUILD)/signoff/early_synth
+	rm -rf $(SYNTH_DIR) $(ECO_DIR) $(BENCH_DIR) $(CLOCK_DIR) $(BUILD)/stamps $(BUILD)/signoff/early $(BUILD)/signoff/early_synth
