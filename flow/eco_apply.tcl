@@ -163,10 +163,16 @@ foreach {prefix pattern} $anchors {
   dict set anchor_location $prefix [list [expr {$sum_x / $count}] [expr {$sum_y / $count}]]
 }
 set location [dict create]
+set window_of [dict create]
 # The free sites are the fill cells' sites. Each group of new cells (a count, the flag, the read
 # join, shared decode) takes the nearest window to the logic it serves that has three times its
-# area free, so that each count stays compact where the register file itself has no room. Groups
-# are taken in order, and each uses up the free area of its window.
+# area free. Groups are taken in order, and each uses up that much of its window, so that the
+# groups keep apart.
+# The register file's rows have too few free sites for a compact count (about 13% within 100 um
+# of the read register), and a count spread over them misses the period along its carry. The
+# counts therefore sit beside the output stage, whose flags they count, with their selection
+# beside them, so that 16 selected bits cross to the read register rather than 64 count bits.
+# Gates that synthesis left at the top level sit between the flag and the counts.
 set filler_count [save_fillers]
 puts "ECO: $filler_count fill cells taken out for legalization"
 
@@ -270,14 +276,22 @@ foreach cell $new_cells {
   dict set group_area $group [expr {([dict exists $group_area $group] ? [dict get $group_area $group] : 0.0) \
     + [ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
 }
+# the read join goes first, beside the read register, and the count selection last, beside the
+# counts
 set order {}
 foreach group [lsort [dict keys $group_cells]] {
   if {[string match *read_join $group]} {
     set order [linsert $order 0 $group]
-  } else {
+  } elseif {![string match *read_select $group]} {
     lappend order $group
   }
 }
+foreach group [dict keys $group_cells] {
+  if {[string match *read_select $group]} {
+    lappend order $group
+  }
+}
+set count_centers {}
 
 # the window grows up to 120 um until it holds the group's area three times over; a group takes
 # the window whose far edge is nearest to its anchor
@@ -285,8 +299,12 @@ set reach 100
 set new_insts {}
 foreach group $order {
   set anchor [dict get $anchor_location u_regs.]
-  if {[string match u_out_stage.* $group]} {
+  if {[string match u_out_stage.* $group] || [string match *g_clip_count* $group] || [string first . $group] < 0} {
     set anchor [dict get $anchor_location u_out_stage.]
+  }
+  if {[string match *read_select $group]} {
+    set anchor [list [expr {round([::tcl::mathop::+ {*}[lmap center $count_centers {lindex $center 0}]] / [llength $count_centers])}] \
+      [expr {round([::tcl::mathop::+ {*}[lmap center $count_centers {lindex $center 1}]] / [llength $count_centers])}]]
   }
   set anchor_column [expr {([lindex $anchor 0] - [$core xMin]) / $bin}]
   set anchor_row [expr {([lindex $anchor 1] - [$core yMin]) / $bin}]
@@ -315,22 +333,66 @@ foreach group $order {
     error "ECO: no window near the anchor of $group has [format %.0f $need] um2 free"
   }
   lassign $best column row half sum sum_wide
-  use_window free $column $row $half [expr {$need / 3.0 / $sum}]
+  use_window free $column $row $half [expr {$need / $sum}]
   if {$need_wide > 0} {
-    use_window free_wide $column $row $half [expr {$need_wide / 3.0 / $sum_wide}]
+    use_window free_wide $column $row $half [expr {$need_wide / $sum_wide}]
   }
   set best_distance [expr {abs($column - $anchor_column) + abs($row - $anchor_row)}]
   set x [expr {[$core xMin] + $column * $bin}]
   set y [expr {[$core yMin] + $row * $bin}]
+  if {[string match *g_clip_count* $group]} {
+    lappend count_centers [list $x $y]
+  }
   puts $changes [format "group  %-28s %4d cells %7.1f um2 at %8.2f %8.2f, %6.1f um from its anchor, window %d um" \
     $group [llength [dict get $group_cells $group]] [dict get $group_area $group] [ord::dbu_to_microns $x] \
     [ord::dbu_to_microns $y] [expr {10.0 * $best_distance}] [expr {20 * $half}]]
+  set half_size [expr {$half * $bin}]
   foreach inst [dict get $group_cells $group] {
     dict set location [$inst getName] [list $x $y]
+    dict set window_of [$inst getName] [list [expr {$x - $half_size}] [expr {$y - $half_size}] \
+      [expr {$x + $half_size}] [expr {$y + $half_size}]]
     lappend new_insts $inst
-    $inst setLocation [expr {$x - [[$inst getMaster] getWidth] / 2}] [expr {$y - [[$inst getMaster] getHeight] / 2}]
-    $inst setPlacementStatus PLACED
   }
+}
+
+# within its window each cell moves towards the cells it connects to, so that chains of gates
+# (the counts' carry) start beside each other
+for {set pass 0} {$pass < 20} {incr pass} {
+  foreach inst $new_insts {
+    set sum_x 0
+    set sum_y 0
+    set count 0
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK} || [llength [$net getITerms]] > 20} {
+        continue
+      }
+      foreach other [$net getITerms] {
+        set other_inst [$other getInst]
+        if {$other_inst eq $inst} {
+          continue
+        }
+        if {[dict exists $location [$other_inst getName]]} {
+          lassign [dict get $location [$other_inst getName]] other_x other_y
+        } else {
+          lassign [plain_location $other_inst] other_x other_y
+        }
+        incr sum_x $other_x
+        incr sum_y $other_y
+        incr count
+      }
+    }
+    if {$count > 0} {
+      lassign [dict get $window_of [$inst getName]] left bottom right top
+      dict set location [$inst getName] [list [expr {min($right, max($left, $sum_x / $count))}] \
+        [expr {min($top, max($bottom, $sum_y / $count))}]]
+    }
+  }
+}
+foreach inst $new_insts {
+  lassign [dict get $location [$inst getName]] x y
+  $inst setLocation [expr {$x - [[$inst getMaster] getWidth] / 2}] [expr {$y - [[$inst getMaster] getHeight] / 2}]
+  $inst setPlacementStatus PLACED
 }
 
 # legalization into free sites, 1.0 cells fixed
@@ -616,35 +678,25 @@ proc leaf_driver {net} {
   error "ECO: clock net [$net getName] has no driver"
 }
 
-# A new leaf buffer takes the master of the old leaf beside it and hangs on the same parent net,
-# so its sinks see the old leaf's insertion delay.
-proc add_leaf {here} {
-  global block clock_leaves fanout_limit changes
-  set best {}
-  set best_distance {}
-  foreach net [dict values $clock_leaves] {
-    set driver [leaf_driver $net]
-    set input {}
-    foreach iterm [$driver getITerms] {
-      if {[$iterm isInputSignal]} {
-        set input $iterm
-      }
-    }
-    if {[load_count [$input getNet]] >= $fanout_limit} {
-      continue
-    }
-    set far [distance $here [plain_location $driver]]
-    if {$best_distance eq {} || $far < $best_distance} {
-      set best [list $driver $input]
-      set best_distance $far
+proc leaf_input {net} {
+  foreach iterm [[leaf_driver $net] getITerms] {
+    if {[$iterm isInputSignal]} {
+      return $iterm
     }
   }
-  if {$best eq {}} {
-    error "ECO: no clk_core leaf has room on its parent net for a new leaf"
-  }
-  lassign $best driver input
+  error "ECO: the driver of clock net [$net getName] has no input"
+}
+
+# A leaf that passes the fanout limit is split by a new leaf buffer beside its own and on the same
+# parent net, so its sinks see about the old leaf's insertion delay. The new buffer drives eight
+# sinks up to a few hundred microns away, so it is a buf_4 whatever the old one is.
+set leaf_master sg13g2_buf_4
+proc split_leaf {leaf} {
+  global block changes
+  set driver [leaf_driver $leaf]
+  set input [leaf_input $leaf]
   set count [dict size $::eco_leaves]
-  set buffer [odb::dbInst_create $block [$driver getMaster] clkbuf_eco_leaf_$count]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::leaf_master] clkbuf_eco_leaf_$count]
   set net [odb::dbNet_create $block clknet_eco_leaf_$count]
   $net setSigType CLOCK
   [$buffer findITerm [[$input getMTerm] getName]] connect [$input getNet]
@@ -657,15 +709,22 @@ proc add_leaf {here} {
   $buffer setLocation $x $y
   $buffer setPlacementStatus PLACED
   touch [$input getNet]
-  dict set clock_leaves [$net getName] $net
   dict set ::eco_leaves [$buffer getName] $buffer
-  puts $changes [format "leaf buffer  %s  %s  beside %s on %s (%.1f um from the first sink)" [$buffer getName] \
-    [[$driver getMaster] getName] [plain_name [$driver getName]] [[$input getNet] getName] [ord::dbu_to_microns $best_distance]]
+  puts $changes [format "leaf buffer  %s  %s  beside %s on %s, splitting %s" [$buffer getName] \
+    [[$driver getMaster] getName] [plain_name [$driver getName]] [[$input getNet] getName] [$leaf getName]]
   return $net
 }
 
-set eco_leaves [dict create]
-set reach [ord::microns_to_dbu 100]
+# A register joins an ungated leaf with room only where one of its sinks is near, since a long
+# branch would delay the leaf's own sinks. The rest of a group (a count, the flag) takes new leaf
+# buffers that split the leaves nearest to it, each beside the old leaf's buffer and on its parent
+# net, once on each parent before any parent takes a second, so a parent net gains one or two
+# small inputs and its other leaves keep their delay.
+set cell_group [dict create]
+foreach cell $new_cells {
+  dict set cell_group [odb_name [lindex $cell 0]] [lindex $cell 2]
+}
+set clock_groups [dict create]
 foreach item $deferred {
   lassign $item inst pin reference
   if {[lindex [split $reference] 0] ne "clock"} {
@@ -674,15 +733,67 @@ foreach item $deferred {
   if {[lindex [split $reference] 1] ne "clk_core"} {
     error "ECO: [$inst getName] is clocked by [lindex [split $reference] 1], which takes no ECO register"
   }
-  lassign [nearest_net [dict values $clock_leaves] [plain_location $inst]] net far
-  if {$net eq {} || $far > $reach} {
-    set net [add_leaf [plain_location $inst]]
-    set far 0
+  dict lappend clock_groups [dict get $cell_group [$inst getName]] $item
+}
+set eco_leaves [dict create]
+set split_parents [dict create]
+set near [ord::microns_to_dbu 40]
+set reach [ord::microns_to_dbu 300]
+dict for {group items} $clock_groups {
+  set sum_x 0
+  set sum_y 0
+  foreach item $items {
+    lassign [plain_location [lindex $item 0]] x y
+    incr sum_x $x
+    incr sum_y $y
   }
-  touch $net
-  [$inst findITerm $pin] connect $net
-  puts $changes [format "clock  %s  on %s (%.1f um, %d sinks now)" [plain_name [$inst getName]] [$net getName] \
-    [ord::dbu_to_microns $far] [load_count $net]]
+  set center [list [expr {$sum_x / [llength $items]}] [expr {$sum_y / [llength $items]}]]
+  set left {}
+  foreach item $items {
+    lassign $item inst pin
+    lassign [nearest_net [dict values $clock_leaves] [plain_location $inst]] net far
+    if {$net ne {} && $far <= $near} {
+      touch $net
+      [$inst findITerm $pin] connect $net
+      puts $changes [format "clock  %s  on %s (a sink %.1f um away, %d sinks now)" [plain_name [$inst getName]] \
+        [$net getName] [ord::dbu_to_microns $far] [load_count $net]]
+    } else {
+      lappend left $item
+    }
+  }
+  set candidates {}
+  foreach net [dict values $clock_leaves] {
+    set far [distance $center [plain_location [leaf_driver $net]]]
+    if {$far <= $reach && ![dict exists $eco_leaves [[leaf_driver $net] getName]]} {
+      lappend candidates [list $far $net]
+    }
+  }
+  foreach {splits candidate} [concat {*}[lmap candidate [lsort -integer -index 0 $candidates] {list 1 $candidate}] \
+      {*}[lmap candidate [lsort -integer -index 0 $candidates] {list 2 $candidate}]] {
+    if {[llength $left] == 0} {
+      break
+    }
+    lassign $candidate far leaf
+    set parent [[leaf_input $leaf] getNet]
+    set done [expr {[dict exists $split_parents [$parent getName]] ? [dict get $split_parents [$parent getName]] : 0}]
+    if {$done >= $splits || [load_count $parent] >= $fanout_limit} {
+      continue
+    }
+    dict incr split_parents [$parent getName]
+    set net [split_leaf $leaf]
+    dict set clock_leaves [$net getName] $net
+    while {[llength $left] > 0 && [load_count $net] < $fanout_limit} {
+      lassign [lindex $left 0] inst pin
+      set left [lrange $left 1 end]
+      touch $net
+      [$inst findITerm $pin] connect $net
+      puts $changes [format "clock  %s  on %s (split leaf %.1f um from the group, %d sinks now)" [plain_name [$inst getName]] \
+        [$net getName] [ord::dbu_to_microns $far] [load_count $net]]
+    }
+  }
+  if {[llength $left] > 0} {
+    error "ECO: the clk_core leaves within [ord::dbu_to_microns $reach] um of $group have no room for [llength $left] of its registers"
+  }
 }
 if {[dict size $eco_leaves] > 0} {
   detailed_placement -use_diamond_legalizer
@@ -775,3 +886,10 @@ close $cell_list
 
 write_db $::env(RESULTS)/1_apply.odb
 write_def $::env(RESULTS)/1_apply.def
+
+set drc_file [open $reports/1_apply_drc.rpt]
+set violations [regexp -all {violation type} [read $drc_file]]
+close $drc_file
+if {$violations > 0} {
+  error "ECO: the route left $violations violations, see $reports/1_apply_drc.rpt"
+}

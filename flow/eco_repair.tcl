@@ -92,7 +92,7 @@ save_fillers
 lock_cells $base_cells
 repair_design -slew_margin 20 -cap_margin 15
 repair_timing -setup -setup_margin 0.40
-repair_timing -hold -hold_margin 0.05
+repair_timing -hold -hold_margin 0.08
 repair_design -slew_margin 20 -cap_margin 15
 detailed_placement -use_diamond_legalizer
 global_route -end_incremental -congestion_report_file $reports/2_repair_congestion.rpt
@@ -106,6 +106,27 @@ global_connect
 unlock_cells
 check_placement -verbose
 
+detailed_route -output_drc $reports/2_repair_drc_1.rpt -verbose 1
+
+# The first round's new cells were repaired on global routes; a second round repairs setup and
+# hold again on their extracted wires.
+extract_parasitics -ext_model_file $platform_dir/IHP_rcx_patterns.rules -for_timing
+global_route -start_incremental
+save_fillers
+lock_cells $base_cells
+repair_timing -setup -setup_margin 0.20
+repair_timing -hold -hold_margin 0.08
+repair_design -slew_margin 20 -cap_margin 15
+detailed_placement -use_diamond_legalizer
+global_route -end_incremental
+repair_antennas sg13g2_antennanp -ratio_margin 20
+set fill_report [open $reports/2_repair_fill.rpt a]
+incr fill_removed [restore_fillers $base_cells $fill_report]
+close $fill_report
+filler_placement -prefix ECO_REPAIR2_FILLER_ $fill_masters
+global_connect
+unlock_cells
+check_placement -verbose
 detailed_route -output_drc $reports/2_repair_drc.rpt -verbose 1
 check_antennas -report_file $reports/2_repair_antenna.rpt
 
@@ -131,6 +152,13 @@ foreach net [$block getNets] {
 }
 write_db $::env(RESULTS)/2_repair.odb
 write_def $::env(RESULTS)/2_repair.def
+
+set drc_file [open $reports/2_repair_drc.rpt]
+set violations [regexp -all {violation type} [read $drc_file]]
+close $drc_file
+if {$violations > 0} {
+  error "ECO repair: the route left $violations violations, see $reports/2_repair_drc.rpt"
+}
 
 extract_parasitics -ext_model_file $platform_dir/IHP_rcx_patterns.rules -for_timing
 report_clock_latency -digits 3 > $timing

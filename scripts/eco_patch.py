@@ -329,8 +329,10 @@ def main():
     def out(name):
         return "new u_regs.clip_read_" + name
 
-    def gate(name, master, pins, why="read join"):
-        patch.add_cell("u_regs.clip_read_" + name + "_gate", master, pins, why, "u_regs.read_join")
+    # the count selection sits beside the counts and the rest beside the read register, so that
+    # 16 selected bits cross the die rather than 64 count bits
+    def gate(name, master, pins, why="read join", group="u_regs.read_join"):
+        patch.add_cell("u_regs.clip_read_" + name + "_gate", master, pins, why, group)
         return out(name)
 
     upper = [gate("upper%d" % k, "sg13g2_nor4_1", {"A": address[15 - 4 * k], "B": address[14 - 4 * k],
@@ -346,14 +348,15 @@ def main():
         gate("hit%d" % half, "sg13g2_and4_1", {"A": out("upper"), "B": address[4], "C": address[3], "D": out("low"),
              "X": out("hit%d" % half)})
         for bit in range(2):
-            gate("select%d_%d" % (bit, half), "sg13g2_buf_1", {"A": address[bit], "X": out("select%d_%d" % (bit, half))})
+            gate("select%d_%d" % (bit, half), "sg13g2_buf_1", {"A": address[bit], "X": out("select%d_%d" % (bit, half))},
+                 group="u_regs.read_select")
     for bit in range(READ_BITS):
         half = bit // 8
         register = READ_REGISTER.format(bit=bit)
         old_data = patch.reference("pin", register, "D")
         gate("count%d" % bit, "sg13g2_mux4_1", {"A0": count[0, bit], "A1": count[1, bit], "A2": count[2, bit],
              "A3": count[3, bit], "S0": out("select0_%d" % half), "S1": out("select1_%d" % half),
-             "X": out("count%d" % bit)})
+             "X": out("count%d" % bit)}, group="u_regs.read_select")
         if bit == REVISION_CLEARED:
             old_data = gate("revision%d" % bit, "sg13g2_nor2b_1", {"A": out("id"), "B_N": old_data,
                             "Y": out("revision%d" % bit)}, "revision field 0x01 to 0x02")
