@@ -103,7 +103,8 @@ eco-apply: eco-patch
 # setup, hold, slew and load on the new and touched nets
 eco-repair: eco-apply
 	$(STAGE) eco-repair \
-	  --in $(RESULTS)/1_apply.odb $(RESULTS)/1_apply_nets.txt $(RESULTS)/1_apply_cells.txt flow/eco_repair.tcl $(LAYOUT_INPUTS) \
+	  --in $(RESULTS)/1_apply.odb $(RESULTS)/1_apply_nets.txt $(RESULTS)/1_apply_cells.txt flow/eco_repair.tcl \
+	  tools/eco_repair_hook.tcl $(LAYOUT_INPUTS) \
 	  --out $(RESULTS)/2_repair.odb $(RESULTS)/2_repair.def \
 	  -- $(ECO_REPAIR_COMMAND)
 

@@ -53,13 +53,15 @@ set patch_file [open $::env(PATCH)]
 set new_cells {}
 set cell_pins [dict create]
 set reset_like [dict create]
+set reset_sources [dict create]
 set joins {}
 foreach line [split [read $patch_file] \n] {
   set fields [split $line \t]
   switch -- [lindex $fields 0] {
     cell { lappend new_cells [lrange $fields 1 3] }
     pin { dict lappend cell_pins [lindex $fields 1] [lrange $fields 2 3] }
-    reset { dict set reset_like [lindex $fields 1] [split [lindex $fields 2]] }
+    reset_source { dict set reset_sources [lindex $fields 1] [split [lindex $fields 2]] }
+    reset { dict set reset_like [lindex $fields 1] [lindex $fields 2] }
     join { lappend joins [lrange $fields 1 3] }
     "" {}
     default { error "ECO: patch line not understood: $line" }
@@ -165,9 +167,9 @@ foreach {prefix pattern} $anchors {
 set location [dict create]
 set window_of [dict create]
 # The free sites are the fill cells' sites. Each group of new cells (a count, the flag, the read
-# join, shared decode) takes the nearest window to the logic it serves that has three times its
+# join, shared decode) takes the nearest window to the logic it serves that has four times its
 # area free. Groups are taken in order, and each uses up that much of its window, so that the
-# groups keep apart.
+# groups keep apart: four counts in one window left the router 30% short of tracks there.
 # The register file's rows have too few free sites for a compact count (about 13% within 100 um
 # of the read register), and a count spread over them misses the period along its carry. The
 # counts therefore sit beside the output stage, whose flags they count, with their selection
@@ -293,7 +295,7 @@ foreach group [dict keys $group_cells] {
 }
 set count_centers {}
 
-# the window grows up to 120 um until it holds the group's area three times over; a group takes
+# the window grows up to 120 um until it holds the group's area four times over; a group takes
 # the window whose far edge is nearest to its anchor
 set reach 100
 set new_insts {}
@@ -308,8 +310,8 @@ foreach group $order {
   }
   set anchor_column [expr {([lindex $anchor 0] - [$core xMin]) / $bin}]
   set anchor_row [expr {([lindex $anchor 1] - [$core yMin]) / $bin}]
-  set need [expr {3.0 * [dict get $group_area $group]}]
-  set need_wide [expr {3.0 * [dict get $group_flop_area $group]}]
+  set need [expr {4.0 * [dict get $group_area $group]}]
+  set need_wide [expr {4.0 * [dict get $group_flop_area $group]}]
   build_totals free totals
   build_totals free_wide totals_wide
   set best {}
@@ -687,10 +689,14 @@ proc leaf_input {net} {
   error "ECO: the driver of clock net [$net getName] has no input"
 }
 
-# A leaf that passes the fanout limit is split by a new leaf buffer beside its own and on the same
-# parent net, so its sinks see about the old leaf's insertion delay. The new buffer drives eight
-# sinks up to a few hundred microns away, so it is a buf_4 whatever the old one is.
-set leaf_master sg13g2_buf_4
+# A leaf that passes the fanout limit is split by a new leaf buffer beside the old one and on the
+# same parent net, so its sinks see about the old leaf's insertion delay and the parent net gains
+# one input and no wire. No ungated leaf lies within 120 um of the counts (the output stage's
+# registers are gated), so the new buffer drives its sinks over up to 300 um: a buf_16 keeps that
+# within the clock slew limit, where a buf_4 gave 196 ps against 150 ps at the typical corner.
+# A buffer among the sinks instead took the wire onto the parent net and delayed its other
+# leaves by 80 ps.
+set leaf_master sg13g2_buf_16
 proc split_leaf {leaf} {
   global block changes
   set driver [leaf_driver $leaf]
@@ -710,8 +716,8 @@ proc split_leaf {leaf} {
   $buffer setPlacementStatus PLACED
   touch [$input getNet]
   dict set ::eco_leaves [$buffer getName] $buffer
-  puts $changes [format "leaf buffer  %s  %s  beside %s on %s, splitting %s" [$buffer getName] \
-    [[$driver getMaster] getName] [plain_name [$driver getName]] [[$input getNet] getName] [$leaf getName]]
+  puts $changes [format "leaf buffer  %s  %s  on %s, splitting %s (%s)" [$buffer getName] $::leaf_master \
+    [[$input getNet] getName] [$leaf getName] [plain_name [$driver getName]]]
   return $net
 }
 
@@ -799,21 +805,25 @@ if {[dict size $eco_leaves] > 0} {
   detailed_placement -use_diamond_legalizer
 }
 
-# reset from the nearest 1.0 register on the same reset, on its own reset net
+# reset from the reset net of the nearest 1.0 register on the same reset source
+set reset_nets [dict create]
+dict for {key registers} $reset_sources {
+  set nets [dict create]
+  foreach register $registers {
+    set net [[[find_inst $register] findITerm RESET_B] getNet]
+    dict set nets [$net getName] $net
+  }
+  dict set reset_nets $key [dict values $nets]
+}
 foreach item $deferred {
   lassign $item inst pin reference
   if {[lindex [split $reference] 0] ne "reset"} {
     continue
   }
   set name [string map {\\ {}} [$inst getName]]
-  set nets [dict create]
-  foreach register [dict get $reset_like $name] {
-    set net [[[find_inst $register] findITerm RESET_B] getNet]
-    dict set nets [$net getName] $net
-  }
-  lassign [nearest_net [dict values $nets] [plain_location $inst]] net far
+  lassign [nearest_net [dict get $reset_nets [dict get $reset_like $name]] [plain_location $inst]] net far
   if {$net eq {}} {
-    error "ECO: no reset net of the registers beside [$inst getName] has room"
+    error "ECO: no reset net on the source of [$inst getName] has room"
   }
   touch $net
   [$inst findITerm $pin] connect $net

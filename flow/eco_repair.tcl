@@ -76,21 +76,50 @@ foreach net [$block getNets] {
     incr held_nets
   }
 }
-puts "ECO repair: [dict size $new_cells] new cells and [dict size $touched_nets] touched nets free, $held_nets nets held"
 
+# 1.0 nets that the ECO's route moved past a slew or load limit are freed too, so that a buffer
+# can mend them; their drivers stay as they are
 extract_parasitics -ext_model_file $platform_dir/IHP_rcx_patterns.rules -for_timing
+report_check_types -max_slew -max_capacitance -violators > $reports/2_repair_limits_before.rpt
+set limits_file [open $reports/2_repair_limits_before.rpt]
+set freed 0
+foreach line [split [read $limits_file] \n] {
+  if {[regexp {^(\S+)/(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> instance pin]} {
+    set inst [$block findInst $instance]
+    if {$inst eq "NULL"} {
+      continue
+    }
+    set net [[$inst findITerm $pin] getNet]
+    if {$net ne "NULL" && [$net isDoNotTouch]} {
+      $net setDoNotTouch 0
+      dict set touched_nets [$net getName] 1
+      incr freed
+      incr held_nets -1
+    }
+  }
+}
+close $limits_file
+puts "ECO repair: [dict size $new_cells] new cells and [dict size $touched_nets] touched nets free ($freed over a limit after the route), $held_nets nets held"
+
 set timing $reports/2_repair_timing.rpt
 puts "before repair"
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
 report_checks -path_delay max -through [get_nets -quiet *clip*] -digits 3 -format end > $reports/2_repair_before.rpt
 
+# settings of the repair that only the tool layer knows
+if {[info exists ::env(REPAIR_HOOK)]} {
+  source $::env(REPAIR_HOOK)
+}
+
 # Sign-off times the slow corner with maximum RC, 1.12 times the capacitance of these wires,
-# so the round keeps a fifth of each slew limit and 15% of each load limit in hand.
+# so the rounds keep at least a fifth of each slew limit and 15% of each load limit in hand.
+# The first repair_design keeps half of each load limit in hand: the counts' enable and carry
+# nets cross their windows, and timing repair did not buffer them.
 global_route -start_incremental
 save_fillers
 lock_cells $base_cells
-repair_design -slew_margin 20 -cap_margin 15
+repair_design -slew_margin 40 -cap_margin 50
 repair_timing -setup -setup_margin 0.40
 repair_timing -hold -hold_margin 0.08
 repair_design -slew_margin 20 -cap_margin 15
@@ -109,12 +138,13 @@ check_placement -verbose
 detailed_route -output_drc $reports/2_repair_drc_1.rpt -verbose 1
 
 # The first round's new cells were repaired on global routes; a second round repairs setup and
-# hold again on their extracted wires.
+# hold again on their extracted wires. The count paths lost about 0.4 ns from the repair's
+# estimate to the routed wires, so this round aims 0.6 ns further.
 extract_parasitics -ext_model_file $platform_dir/IHP_rcx_patterns.rules -for_timing
 global_route -start_incremental
 save_fillers
 lock_cells $base_cells
-repair_timing -setup -setup_margin 0.20
+repair_timing -setup -setup_margin 0.60
 repair_timing -hold -hold_margin 0.08
 repair_design -slew_margin 20 -cap_margin 15
 detailed_placement -use_diamond_legalizer

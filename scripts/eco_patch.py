@@ -243,7 +243,32 @@ def main():
     # registers keep their 1.1 names, scan twins of the synthesized flops
     scan_twin = {"sg13g2_dfrbpq_1": "sg13g2_sdfrbpq_1", "sg13g2_dfrbp_1": "sg13g2_sdfrbp_1",
                  "sg13g2_dfrbpq_2": "sg13g2_sdfrbpq_2", "sg13g2_dfrbp_2": "sg13g2_sdfrbp_2"}
+    # a reset net's source: back through buffers and inverters to the first other driver, with
+    # the number of inversions on the way
+    drivers = {}
+    for name, (master, connections) in new.cells.items():
+        for pin, net in connections.items():
+            if liberty.get(master, {"pins": {}})["pins"].get(pin) == "output":
+                drivers[net] = (master, connections)
+    sources = {}
+
+    def reset_source(net):
+        if net in sources:
+            return sources[net]
+        start = net
+        inversions = 0
+        while net in drivers:
+            master, connections = drivers[net]
+            inputs = [value for pin, value in connections.items() if liberty[master]["pins"].get(pin) == "input"]
+            if not re.match(r"sg13g2_(buf|inv)_\d+$", master) or len(inputs) != 1:
+                break
+            inversions += master.startswith("sg13g2_inv")
+            net = inputs[0]
+        sources[start] = (net, inversions % 2)
+        return sources[start]
+
     reset_like = {}
+    reset_groups = {}
     for register in new_registers:
         master, connections = new.cells[register]
         if master not in scan_twin:
@@ -255,15 +280,15 @@ def main():
                     raise SystemExit("eco_patch: new register %s is clocked through %s, not a clock port" % (register, net))
                 pins[pin] = "clock " + net
             elif pin == "RESET_B":
-                # the reset joins the reset net of a 1.0 register on the same reset
-                sharing = sorted(name for name, (_, other) in new.cells.items()
-                                 if other.get("RESET_B") == net and name in old.cells)
-                if not sharing:
-                    raise SystemExit("eco_patch: no 1.0 register shares the reset of %s" % register)
-                old_nets = {old.cells[name][1].get("RESET_B") for name in sharing}
-                if len(old_nets) != 1:
-                    raise SystemExit("eco_patch: the registers on the reset of %s have %d resets in 1.0" % (register, len(old_nets)))
-                reset_like[register] = sharing
+                # the reset joins the reset net of a 1.0 register on the same reset source
+                key = reset_source(net)
+                if key not in reset_groups:
+                    sharing = sorted(name for name, (_, other) in new.cells.items()
+                                     if name in old.cells and "RESET_B" in other and reset_source(other["RESET_B"]) == key)
+                    if not sharing:
+                        raise SystemExit("eco_patch: no 1.0 register shares the reset of %s" % register)
+                    reset_groups[key] = sharing
+                reset_like[register] = "%s:%d" % key
                 pins[pin] = "reset"
             else:
                 pins[pin] = net_of(net)
@@ -367,17 +392,19 @@ def main():
              "B1": old_data, "X": out("data%d" % bit)})
         patch.joins.append((register, "D", out("data%d" % bit)))
 
-    write(patch, args, new_registers, gates, boundary, reset_like, new, old)
+    write(patch, args, new_registers, gates, boundary, reset_like, reset_groups, new, old)
 
 
-def write(patch, args, new_registers, gates, boundary, reset_like, new, old):
+def write(patch, args, new_registers, gates, boundary, reset_like, reset_groups, new, old):
     with open(args.patch, "w") as handle:
         for name, master, pins, why, group in patch.cells:
             handle.write("cell\t%s\t%s\t%s\n" % (name, master, group))
             for pin, net in sorted(pins.items()):
                 handle.write("pin\t%s\t%s\t%s\n" % (name, pin, net))
-        for register, names in sorted(reset_like.items()):
-            handle.write("reset\t%s\t%s\n" % (register, " ".join(names)))
+        for key, names in sorted(reset_groups.items()):
+            handle.write("reset_source\t%s:%d\t%s\n" % (key[0], key[1], " ".join(names)))
+        for register, key in sorted(reset_like.items()):
+            handle.write("reset\t%s\t%s\n" % (register, key))
         for register, pin, net in patch.joins:
             handle.write("join\t%s\t%s\t%s\n" % (register, pin, net))
 
