@@ -14,7 +14,8 @@ LAYOUT_ENV = env NETLIST=$(NETLIST) SDC=$(FUNC_SDC) RESULTS=$(RESULTS) REPORTS=$
 LAYOUT_TOOL = laypnr -no_init -no_splash -threads $(STAGE_THREADS) -exit
 ECO_APPLY_COMMAND = $(LAYOUT_ENV) BASE_DB=$(BASE_RESULTS)/5_final.odb PATCH=$(ECO_PATCH) \
   $(LAYOUT_TOOL) -log $(REPORTS)/1_apply.log flow/eco_apply.tcl
-ECO_REPAIR_COMMAND = $(LAYOUT_ENV) $(LAYOUT_TOOL) -log $(REPORTS)/2_repair.log flow/eco_repair.tcl
+ECO_REPAIR_COMMAND = $(LAYOUT_ENV) REPAIR_HOOK=tools/eco_repair_hook.tcl $(LAYOUT_TOOL) -log $(REPORTS)/2_repair.log \
+  flow/eco_repair.tcl
 FINAL_COMMAND = $(LAYOUT_ENV) ROUTED_DB=$(ROUTED_DB) $(LAYOUT_TOOL) -log $(REPORTS)/6_final.log flow/final.tcl
 
 # simulation
