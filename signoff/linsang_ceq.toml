@@ -6,10 +6,19 @@ patience = 3
 [vars]
 build = "build"
 
+# release 1.1: the ECO's final layout, compared with the 1.1 synthesis
 [files]
 synth = "$build/synth/linsang_ceq.v"
-def = "$build/pnr/results/6_final.def"
-gds = "$build/pnr/results/6_final.gds"
+def = "$build/eco/results/6_final.def"
+gds = "$build/eco/results/6_final.gds"
+
+# the ECO on the final 1.0 layout, rebuilt from its own commit
+# The clock tree is not kept: its check counts each new register as a new sink and each split
+# leaf's buffer as a change. The fill cells that gave way to new cells need no entry, since the
+# placement check does not count fill.
+[frozen]
+start = "$build/release_1.0/src/build/pnr/results/6_final.def"
+keep = ["placement", "pins", "outline"]
 
 [[mode]]
 name = "func"
