@@ -81,7 +81,7 @@ base-layout:
 	@mkdir -p $(BASE_SRC)
 	find $(BASE_SRC) -mindepth 1 -maxdepth 1 ! -name build -exec rm -rf {} +
 	git archive $(BASE_COMMIT) | tar -x -C $(BASE_SRC)
-	cd $(BASE_SRC) && env -u MAKEFLAGS -u MAKEOVERRIDES -u MFLAGS $(MAKE) final
+	cd $(BASE_SRC) && env -u MAKEFLAGS -u MAKEOVERRIDES -u MFLAGS $(MAKE) -s --no-print-directory final
 
 # ECO
 # the patch: the registers new in 1.1, their fan-in from the 1.1 synthesis and the read join

@@ -77,29 +77,35 @@ foreach net [$block getNets] {
   }
 }
 
-# 1.0 nets that the ECO's route moved past a slew or load limit are freed too, so that a buffer
-# can mend them; their drivers stay as they are
+# 1.0 nets that the ECO's route moved near a slew or load limit are freed too, so that a buffer
+# can mend them; their drivers stay as they are. Sign-off's slow corner reads 1.12 times these
+# wires' capacitance, so a pin within that factor of its limit counts.
 extract_parasitics -ext_model_file $platform_dir/IHP_rcx_patterns.rules -for_timing
-report_check_types -max_slew -max_capacitance -violators > $reports/2_repair_limits_before.rpt
+report_check_types -max_slew -max_capacitance -max_count 500 -digits 4 > $reports/2_repair_limits_before.rpt
 set limits_file [open $reports/2_repair_limits_before.rpt]
 set freed 0
 foreach line [split [read $limits_file] \n] {
-  if {[regexp {^(\S+)/(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> instance pin]} {
-    set inst [$block findInst $instance]
-    if {$inst eq "NULL"} {
-      continue
-    }
-    set net [[$inst findITerm $pin] getNet]
-    if {$net ne "NULL" && [$net isDoNotTouch]} {
-      $net setDoNotTouch 0
-      dict set touched_nets [$net getName] 1
-      incr freed
-      incr held_nets -1
-    }
+  if {![regexp {^(\S+)/(\S+)\s+([0-9.]+)\s+([0-9.]+)\s+-?[0-9.]+ \((MET|VIOLATED)\)} $line -> instance pin limit value]} {
+    continue
+  }
+  if {$value * 1.12 <= $limit} {
+    continue
+  }
+  set inst [$block findInst $instance]
+  if {$inst eq "NULL"} {
+    continue
+  }
+  set net [[$inst findITerm $pin] getNet]
+  if {$net ne "NULL" && [$net isDoNotTouch]} {
+    $net setDoNotTouch 0
+    dict set touched_nets [$net getName] 1
+    puts "ECO repair: [$net getName] freed, $instance/$pin at $value of $limit"
+    incr freed
+    incr held_nets -1
   }
 }
 close $limits_file
-puts "ECO repair: [dict size $new_cells] new cells and [dict size $touched_nets] touched nets free ($freed over a limit after the route), $held_nets nets held"
+puts "ECO repair: [dict size $new_cells] new cells and [dict size $touched_nets] touched nets free ($freed near a limit after the route), $held_nets nets held"
 
 set timing $reports/2_repair_timing.rpt
 puts "before repair"
