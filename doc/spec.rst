@@ -889,8 +889,9 @@ New logic
      - the output stage's scaled-sum registers
      - the shifted sums, the valid bit and the zero-reload bit of the stage
        before rounding
-   * - four 16-bit counts, increment and saturation
-     - the register file's read register
+   * - four 16-bit counts, increment and saturation, and the count
+       selection of the read join
+     - the saturation flag, in the output stage's free sites
      - the flag and the carrier-stream of the chip at the FIFO input
    * - clear decode
      - the register file's command registers
@@ -901,14 +902,22 @@ New logic
 
 Addresses 0x18 to 0x1B read 0 in release 1.0, so the counts join the old read
 data by an OR ahead of the read register, and the rest of the read multiplexer
-is left as it is. The revision field changes by a decode of address 0 on bits 8
+is left as it is. The register file's rows have too few free sites for a
+compact count (about 13% of the area within 100 um of the read register is
+free), and a count spread over them misses the period along its carry. The
+counts therefore sit beside the output stage, where about half the sites are
+free, and only the 16 selected bits cross to the read register. The revision field changes by a decode of address 0 on bits 8
 and 9. The counts have no clock gate. A gate would need a branch of the clock
 tree of its own, and 64 registers clocked every cycle cost about 0.1% of the
 clock power. Each new register's clock pin joins the nearest leaf net of the
 base register tree that has room under the Liberty fanout limit of 8, so the
 new registers are base registers with offset 0 and the other skew groups keep
 their branches. A leaf that passes the limit gets its sinks split by a new leaf
-buffer beside the old one.
+buffer beside the old one. The output stage's registers are gated, so no
+ungated leaf lies within 40 um of the counts, and every new register hangs on
+one of nine new leaf buffers, each on a parent net of its own. They are
+``sg13g2_buf_16``, which drive their sinks over up to 300 um within the clock
+slew limit.
 
 Each new register is a scan flip-flop with reset. It is stitched into the
 clk_core chain that passes nearest, between two neighbouring registers of that
