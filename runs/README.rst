@@ -117,6 +117,17 @@ record beside this file gives the paths, the diagnosis and the fix.
      - 0
      - 2.522
      - r12_release
+   * - release 1.1 ECO: counts beside the output stage, split clock leaves,
+       incremental route and repair on the final 1.0 database
+     - GDS, sign-off subset (frozen, equiv, layout, slack, clocks,
+       electrical)
+     - +0.099 (sign-off)
+     - 0.000 (sign-off)
+     - +0.079 (sign-off)
+     - incremental routes only
+     - 0
+     - 2.531
+     - r13_eco_release_1_1
 
 runs/signoff.csv holds the main figures of run r12, written by the sign-off
 command (``make signoff SIGNOFF_ARGS=--record``); its record check compares

@@ -1,0 +1,136 @@
+ECO of release 1.1
+==================
+
+Run r13 puts the saturation counts and the new revision field of release 1.1
+into the final layout of release 1.0 by ECO. The start is the final database
+that ``make base-layout`` rebuilds from the files of commit f5542a1; its own
+make found every stage up to date against a finished build of the same flow
+files. ``make final`` then runs the four ECO stages on eight threads, and the
+sign-off subset ran with ``--only
+frozen,equiv,placement,routing,antenna,slack,clocks,electrical``.
+
+Change
+------
+
+The patch compares the 1.1 synthesis with the 1.0 synthesis and the 1.0 layout
+netlist. It finds 65 registers new in 1.1 and none dropped: the flag
+``u_out_stage.clip_set`` and the four counts ``u_regs.g_clip_count[cs].count``.
+Their fan-in is copied from the 1.1 synthesis back to 1.0 registers
+(``shifted_part``, ``shifted_info[2]``, ``shifted_valid``, ``scaled_cs``,
+``cmd_addr``, ``state``, ``cmd_write``). The read join ORs the selected count
+into bits 0 to 15 of the read register's old input for addresses 0x18 to 0x1B,
+and changes bits 8 and 9 at address 0. Its decode includes the state, so that the
+read register's next state matches the RTL in the weight state too.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cells
+     - Count
+   * - scan flip-flops (``sg13g2_sdfrbpq_1``), 64 count bits and the flag
+     - 65
+   * - gates copied from the 1.1 synthesis
+     - 319
+   * - read join (16 ``sg13g2_mux4_1``, 16 ``sg13g2_a21o_1``, decode, select buffers)
+     - 48
+   * - leaf buffers (``sg13g2_buf_16``) splitting nine ungated leaves
+     - 9
+   * - repair buffers
+     - 23
+   * - fill cells removed for the new cells (not counted by [frozen])
+     - 831
+
+Sixteen read register D pins moved to the join. Each new register went into a
+clk_core chain between two base-group neighbours: chains 4, 7 to 12 take nine
+each and chain 5 two, so chains 4 and 7 to 12 hold 1,420, the ceiling. Scan
+enable and reset come from the nearest 1.0 net with room (at most 150 um and
+92 um away). Each new cell, change and reconnected net is listed in
+``0_patch.rpt``, ``1_apply_changes.rpt``, ``1_apply_fill.rpt``,
+``2_repair_changes.rpt`` and ``2_repair_fill.rpt`` in the ECO's reports folder.
+
+Placement trials
+----------------
+
+The register file's rows have few free sites (13% within 100 um of the read
+register), and the counts' carry runs through about 14 gates. Each trial below
+was routed and repaired; the slack is the flow's own at the slow corner unless
+sign-off is named.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Placement of the counts
+     - Result
+   * - pulled beside the read register, legalized into free sites
+     - cells up to 532 um from their place, -2.12 ns
+   * - nearest windows with room, 700 um south of the read register
+     - router 6,380 violations after the last iteration, stopped
+   * - beside the output stage, all four counts in one window
+     - router clean, -0.34 ns, 1.0 hold paths -0.11 ns from two leaf splits on one parent
+   * - beside the output stage, windows of four times each count's area
+     - sign-off -0.687 ns, clock slew 196 ps (limit 150), one 1.0 pin at 320 fF (limit 300)
+   * - as above, new leaf buffers among their sinks
+     - sign-off -0.014 ns on a 1.0 path whose parent clock net took the wire (+80 ps)
+   * - as above, ``sg13g2_buf_16`` leaves beside the old ones, load repair at half the limit
+     - sign-off +0.099 ns, every check of the subset passes
+
+The kept layout places the counts beside the output stage, each in a window that
+holds four times its area, the count selection beside them and the rest of the
+join beside the read register. The 1.0 net that the route pushed over its load
+limit (``u_nlms.g_port[3].u_port.g_entry[2].entry_value[41]``) took a buffer.
+
+Sign-off subset
+---------------
+
+::
+
+    PASS  placement    3 of 3 items passed, 32 s
+    PASS  antenna      1 of 1 items passed, 101 s
+    PASS  equiv        6 of 6 items passed, 114 s
+    PASS  frozen       3 of 3 items passed, 201 s
+    PASS  electrical   19 of 19 items passed, 208 s
+    PASS  slack        39 of 39 items passed, 210 s
+    PASS  clocks       22 of 22 items passed, 506 s
+    PASS  routing      6 of 6 items passed, 715 s
+
+[frozen] against the final 1.0 DEF, keeping placement, pins and outline: 464
+cells added, 0 removed, 0 resized, 0 moved, 1,248 nets rerouted.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode, corner
+     - Setup WNS (ns)
+     - Hold WNS (ns)
+   * - func, slow
+     - +0.099
+     - +0.271
+   * - func, typical
+     - +1.784
+     - +0.150
+   * - func, fast
+     - +2.214
+     - +0.079
+   * - shift, slow
+     - +25.913
+     - +0.271
+   * - shift, typical
+     - +26.969
+     - +0.150
+   * - shift, fast
+     - +27.571
+     - +0.079
+
+The worst setup path is the flag's carrier-stream decode into count 1's carry.
+The clock report (``make clock-report``) passes all 12 requirements: the new
+registers' insertion is 2.526 to 2.682 ns, and the latest clk_core sink is
+2.947 ns. That sink, ``u_out_stage.read_ptr[3]``, was at 2.882 ns in release
+1.0; the output stage's port registers sit 65 ps later because their parent
+clock nets carry the new leaf buffers.
+
+Not run
+-------
+
+DRC, LVS, IR drop, power, crossings and the function checks were not run on this
+layout. The spare cell groups are not placed yet: ``flow/eco_apply.tcl`` has
+their place after the new logic and before fill and routing.
