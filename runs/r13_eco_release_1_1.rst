@@ -128,9 +128,39 @@ registers' insertion is 2.526 to 2.682 ns, and the latest clk_core sink is
 1.0; the output stage's port registers sit 65 ps later because their parent
 clock nets carry the new leaf buffers.
 
+The project's own checks pass on the same layout: ``make equiv`` (eqcheck,
+equivalent to the 1.1 RTL in 31 s), ``make scan-shift`` (23,635 flip-flops on
+18 chains, the chain lengths of the ECO's chain table) and ``make
+clock-report``.
+
+Stage times
+-----------
+
+With the start up to date, each stage was run again from its own make target;
+the times include make's check of the stages before it (about 7 s). The final
+DEF came out identical (SHA-256 3ed471da...).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Wall time
+   * - base-layout, every 1.0 stage up to date
+     - 7 s
+   * - eco-patch
+     - 17 s
+   * - eco-apply (legalization, stitching, clock, incremental route)
+     - 58 s
+   * - eco-repair (two rounds, each with its incremental route)
+     - 40 s
+   * - final
+     - 46 s
+
 Not run
 -------
 
-DRC, LVS, IR drop, power, crossings and the function checks were not run on this
-layout. The spare cell groups are not placed yet: ``flow/eco_apply.tcl`` has
+DRC, LVS, IR drop, power, crossings, the faults and the function checks were
+not run on this layout, and the 1.0 database was not rebuilt from an empty
+build folder here: its stages were found up to date against a finished build
+of the same flow files. The spare cell groups are not placed yet: ``flow/eco_apply.tcl`` has
 their place after the new logic and before fill and routing.
