@@ -488,7 +488,6 @@ foreach inst $new_insts {
     lappend new_flops $inst
   }
 }
-set scan_enable_load [dict create]
 foreach inst $new_flops {
   set here [plain_location $inst]
   set best {}
@@ -839,8 +838,8 @@ foreach inst $new_insts {
 }
 
 # spare cell groups
-# The spare groups are placed here, after the new logic and before fill and routing, into the
-# sites that the fill left free, with every other cell fixed.
+# The spare groups are placed here, after the new logic and before fill and routing, while the
+# fill is out and every 1.0 cell is locked; the fill is put back around them below.
 
 # routes of the new and touched nets
 foreach net [dict values $touched_nets] {
