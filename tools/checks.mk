@@ -12,8 +12,9 @@ CLOCK_REPORT_COMMAND = env DESIGN_DB=$(RESULTS)/5_final.odb LAYOUT=$(RESULTS)/6_
 # hold report: one instance list per stage database, and the hold paths of each mode at the
 # fast corner on the final database
 HOLD_TOOL = laypnr -no_init -no_splash -threads $(HOLD_THREADS) -exit
-HOLD_CELLS_COMMAND = env DESIGN_DB=$(RESULTS)/$(1).odb INSTANCE_LIST=$(HOLD_DIR)/cells/$(1).txt \
-  $(HOLD_TOOL) -log $(HOLD_DIR)/cells/$(1).log scripts/hold_cells.tcl
+# $(1) is the stage database, $(2) the name of its instance list
+HOLD_CELLS_COMMAND = env DESIGN_DB=$(1) INSTANCE_LIST=$(HOLD_DIR)/cells/$(2).txt \
+  $(HOLD_TOOL) -log $(HOLD_DIR)/cells/$(2).log scripts/hold_cells.tcl
 HOLD_PATHS_COMMAND = env DESIGN_DB=$(RESULTS)/5_final.odb SPEF=$(HOLD_SIGNOFF)/parasitics/fast_1p32V_m40C.spef \
   MODE_SDC=constraints/$(1).sdc MODE=$(1) CORNER=fast_1p32V_m40C "LIBERTY=$(HOLD_FAST_LIBERTY)" \
   PATH_LIST=$(HOLD_DIR)/paths/$(1).tsv THREADS=$(HOLD_THREADS) \
