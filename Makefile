@@ -43,7 +43,7 @@ REPORTS := $(ECO_DIR)/reports
 ECO_PATCH := $(RESULTS)/0_patch.txt
 ROUTED_DB := $(RESULTS)/2_repair.odb
 STDCELL_LIBERTY := $(firstword $(LIBERTY))
-ECO_HELPERS := flow/setup.tcl flow/scan_stitch.tcl flow/eco_fill.tcl flow/picture.tcl
+ECO_HELPERS := flow/setup.tcl flow/scan_stitch.tcl flow/eco_fill.tcl flow/spares.tcl flow/picture.tcl
 LAYOUT_INPUTS := $(ECO_HELPERS) $(FUNC_SDC) $(SHIFT_SDC) $(SDC_HELPER) $(LIBERTY) $(LEF) tools/flow.mk
 
 SIGNOFF_CONFIG := signoff/$(TOP).toml
@@ -144,7 +144,18 @@ HOLD_SIGNOFF ?= $(BUILD)/signoff/slack
 HOLD_RUN ?= $(RUN)
 HOLD_THREADS ?= 4
 HOLD_DIR := $(BUILD)/hold_report
-HOLD_STAGES := 1_floorplan 2_place 3_cts 4_route 4_eco 5_final
+# the stages of the 1.0 flow, then those of the 1.1 ECO, each as list:database:name in the report
+HOLD_STAGES := \
+  base_1_floorplan:$(BASE_RESULTS)/1_floorplan.odb:floorplan \
+  base_2_place:$(BASE_RESULTS)/2_place.odb:placement_(setup_repair) \
+  base_3_cts:$(BASE_RESULTS)/3_cts.odb:clock_tree \
+  base_4_route:$(BASE_RESULTS)/4_route.odb:route \
+  base_4_eco:$(BASE_RESULTS)/4_eco.odb:ECO_rounds_of_1.0 \
+  base_5_final:$(BASE_RESULTS)/5_final.odb:final_1.0 \
+  eco_1_apply:$(RESULTS)/1_apply.odb:ECO_1.1_change \
+  eco_2_repair:$(RESULTS)/2_repair.odb:ECO_1.1_repair \
+  eco_5_final:$(RESULTS)/5_final.odb:final_1.1
+hold_field = $(word $(2),$(subst :, ,$(1)))
 PLATFORM_LIB := $(FLOW_HOME)/platforms/ihp-sg13g2/lib
 HOLD_FAST_LIBERTY := $(PLATFORM_LIB)/sg13g2_stdcell_fast_1p32V_m40C.lib \
   $(foreach macro,$(MACROS),$(firstword $(wildcard $(PLATFORM_LIB)/$(macro)_fast_1p32V_m55C.lib) \
@@ -152,10 +163,11 @@ HOLD_FAST_LIBERTY := $(PLATFORM_LIB)/sg13g2_stdcell_fast_1p32V_m40C.lib \
 hold-report: final
 	@mkdir -p $(HOLD_DIR)/cells $(HOLD_DIR)/paths
 	rm -f $(HOLD_DIR)/cells/*.txt $(HOLD_DIR)/paths/*.tsv
-	$(foreach stage,$(HOLD_STAGES),$(call HOLD_CELLS_COMMAND,$(stage)) > /dev/null &&) true
+	$(foreach stage,$(HOLD_STAGES),$(call HOLD_CELLS_COMMAND,$(call hold_field,$(stage),2),$(call hold_field,$(stage),1)) > /dev/null &&) true
 	$(foreach mode,func shift,$(call HOLD_PATHS_COMMAND,$(mode)) > /dev/null &&) true
 	$(PYTHON) scripts/hold_report.py --signoff $(HOLD_SIGNOFF) --cells $(HOLD_DIR)/cells \
-	  --paths $(HOLD_DIR)/paths --run $(HOLD_RUN) --out doc/hold_report.rst
+	  --paths $(HOLD_DIR)/paths --run $(HOLD_RUN) --out doc/hold_report.rst \
+	  --stages $(foreach stage,$(HOLD_STAGES),$(call hold_field,$(stage),1)=$(call hold_field,$(stage),3))
 
 $(CLOCK_SPEF): $(RESULTS)/6_final.def $(LEF) scripts/clock_extract.tcl
 	@mkdir -p $(CLOCK_DIR)

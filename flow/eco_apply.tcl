@@ -840,6 +840,7 @@ foreach inst $new_insts {
 # spare cell groups
 # The spare groups are placed here, after the new logic and before fill and routing, while the
 # fill is out and every 1.0 cell is locked; the fill is put back around them below.
+source $flow_dir/spares.tcl
 
 # routes of the new and touched nets
 foreach net [dict values $touched_nets] {

@@ -387,7 +387,10 @@ def write_document(args, report, signoff, cells, paths):
         "extra hold uncertainty during repair, because the macros' inputs need 0.1 ns of margin at the "
         "fast corner. The repair inserts buffers and delay cells before the endpoints and sizes "
         "existing buffers into delay cells. The setup repair of the placement stage also inserts a few "
-        "hold buffers. Sign-off times the final layout with its own extraction, 5% OCV derates and the "
+        "hold buffers. Release 1.1 is an ECO on the final 1.0 layout, whose repair stage repairs setup, "
+        "hold, slew and load on the new and touched nets only, in func at the slow and fast corners and in "
+        "shift at the fast corner, with 0.08 ns of hold margin, and leaves every 1.0 cell as it is. "
+        "Sign-off times the final layout with its own extraction, 5% OCV derates and the "
         "specified 0.05 ns hold uncertainty, without the extra 0.12 ns at the macros.",
         "",
         "Sign-off hold",
@@ -548,8 +551,8 @@ def main():
     parser.add_argument("--run", required=True, help="run name")
     parser.add_argument("--out", required=True, type=Path)
     parser.add_argument("--stages", nargs="+", metavar="LIST=NAME",
-                        help="stage instance lists in flow order with their names in the report, the final "
-                             "layout's last; the first stage's name is not printed")
+                        help="stage instance lists in flow order with their names in the report (an underscore for "
+                             "a space), the final layout's last; the first stage's name is not printed")
     args = parser.parse_args()
     if args.stages:
         STAGES.clear()
@@ -559,7 +562,7 @@ def main():
             if not stem or not name:
                 fail(f"--stages: '{entry}' is not LIST=NAME")
             STAGES.append(stem)
-            STAGE_NAMES[stem] = name
+            STAGE_NAMES[stem] = name.replace("_", " ")
     args.signoff_label = args.signoff.as_posix()
     try:
         report, signoff = read_signoff(args.signoff)
