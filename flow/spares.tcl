@@ -217,7 +217,7 @@ proc place_spares {pitch} {
     set prefix spare_${column}_${row}
     set low_nets {}
     for {set index 0} {$index < $tie_low_cells} {incr index} {
-      set low_net [odb::dbNet_create $block ${prefix}_tielo_$index]
+      set low_net [odb::dbNet_create $block ${prefix}_low_$index]
       if {$low_net eq "NULL"} {
         error "spares: the block already has nets of $prefix"
       }
