@@ -348,10 +348,11 @@ the specification of release 1.1 as first written.
        unconstrained endpoint a failure of the flow's check, and the flip-flops
        are scan cells in no chain.
      - medium
-     - Spare instances carry a fixed name prefix. The ECO's constraints set
-       exactly those flip-flops aside with a written reason (a tied clock and
-       no load), and the flow's endpoint and chain checks accept that many
-       and no more.
+     - Spare instances carry the prefix ``spare_``. With every input tied low
+       the flip-flop is held cleared, and sign-off's constrained, clock and
+       structure checks found no endpoint to object to, so the constraints
+       need no exception. The scan shift check leaves exactly the
+       ``spare_*`` flip-flops off the chains and fails on any other.
      - flow endpoint check and CI scan check on the 1.1 ECO run; sign-off
        timing and clock-domain crossing checks on the same run
    * - D4
@@ -380,10 +381,12 @@ the specification of release 1.1 as first written.
        centre). The case also leaves out the address gating of the selected
        count, one AND a bit.
      - medium
-     - A 100 um grid, 370 groups of 197.8 um2 (73,200 um2, 1.7% of the
-       core). It puts 28 points within 400 um of the register file, the 24th
-       at about 330 um. The case counts the gating, and the specification
-       states the group count and total area.
+     - A 100 um grid and four tie-low cells a group: 325 groups of 17 cells
+       (66,634 um2) on the 1.1 layout. Measured there, 18 groups lie within
+       400 um of the read register and the 24th at 462 um (623 um of wire),
+       not the 28 that this review estimated, and every point of the core has
+       24 within 862 um of wire, about 0.8 ns at the slow corner. The case
+       counts the gating, and the specification states these figures.
      - spare-group listing from the 1.1 run in the integration notes, with
        the distance of the 24th group from the register file
    * - D6

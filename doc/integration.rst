@@ -591,11 +591,10 @@ Spare cells
 -----------
 
 From release 1.1 the block holds groups of spare cells, so that a later fix
-can be made in the metal layers alone. The figures in this section come from
-the spare cell script (flow/spares.tcl) run on the final database of release
-1.0. The release 1.1 layout places the groups after its own change, so a few
-cells can end at other free sites. That run's report (spares.rpt in the layout
-reports) gives each group's centre.
+can be made in the metal layers alone. The spare cell script (flow/spares.tcl)
+places them in the ECO stage after the saturation counts. The figures below
+are those of that stage's report (spares.rpt in the ECO's reports) on the
+release 1.1 layout, which also gives each group's centre.
 
 .. list-table::
    :header-rows: 1
@@ -605,41 +604,41 @@ reports) gives each group's centre.
      - In the block
    * - ``sg13g2_inv_1``
      - 2
-     - 464
+     - 650
    * - ``sg13g2_buf_1``
      - 2
-     - 464
+     - 650
    * - ``sg13g2_nand2_1``
      - 2
-     - 464
+     - 650
    * - ``sg13g2_nor2_1``
      - 2
-     - 464
+     - 650
    * - ``sg13g2_xor2_1``
      - 1
-     - 232
+     - 325
    * - ``sg13g2_mux2_1``
      - 2
-     - 464
+     - 650
    * - ``sg13g2_sdfrbpq_1``
      - 1
-     - 232
+     - 325
    * - ``sg13g2_tielo``
-     - 1
-     - 232
+     - 4
+     - 1,300
    * - ``sg13g2_tiehi``
      - 1
-     - 232
+     - 325
    * - all
-     - 14
-     - 3,248 (42,515 um2)
+     - 17
+     - 5,525 (66,634 um2)
 
-Group ``spare_C_R`` belongs to the grid point at x = 99.36 + 120 C and
-y = 102.15 + 120 R um, in block coordinates. Its cells sit at the free sites
-nearest that point, all within 150 um (x plus y) and in half the groups within
-31 um. The flip-flop needs the widest gap, so it is most often the farthest.
+Group ``spare_C_R`` belongs to the grid point at x = 99.36 + 100 C and
+y = 122.15 + 100 R um, in block coordinates. Its cells sit at the free sites
+nearest that point, all within 156 um (x plus y) and in half the groups within
+32 um. The flip-flop needs the widest gap, so it is most often the farthest.
 Points over a macro, its halo or the channel between the weight banks have no
-group.
+group (50 of the 375).
 
 .. list-table::
    :header-rows: 1
@@ -648,37 +647,38 @@ group.
      - y (um)
      - Columns C with a group
    * - 0
-     - 102.15
-     - 10 to 20
-   * - 1 to 5
-     - 222.15 to 702.15
-     - 0 to 20
-   * - 6
+     - 122.15
+     - 12 to 24
+   * - 1 to 6
+     - 222.15 to 722.15
+     - 0 to 24
+   * - 7
      - 822.15
-     - 0 to 3, 17 to 20
-   * - 7 to 11
-     - 942.15 to 1422.15
-     - 0 to 20
-   * - 12
-     - 1542.15
-     - 18 to 20
+     - 0 to 3, 21 to 24
+   * - 8 to 13
+     - 922.15 to 1422.15
+     - 0 to 24
+   * - 14
+     - 1522.15
+     - 21 to 24
 
 Cells are named ``spare_C_R_KIND_N``, with KIND one of ``inv``, ``buf``,
 ``nand2``, ``nor2``, ``xor2``, ``mux2``, ``dff``, ``tielo`` and ``tiehi``, and N
-counting from 0. Every input is on the group's tie-low net ``spare_C_R_tielo``
-except the flip-flop's ``RESET_B``, which is on ``spare_C_R_tiehi``. Outputs are
-open. The flip-flop's clock and scan enable are therefore low and its reset
-inactive, so it is never clocked and keeps its power-up state. Every spare cell
-and tie net is marked dont_touch, so that timing repair leaves them alone, and
-every spare cell is fixed in place.
+counting from 0. Every input, the flip-flop's clock, scan enable and reset
+among them, is on one of the group's four tie-low nets ``spare_C_R_low_N``,
+with at most eight inputs a net. Outputs are open and the tie-high cell is
+free. The flip-flop is held cleared, so its output is 0 and it is never
+clocked. Every spare cell and tie net is marked dont_touch, so that timing
+repair leaves them alone, and every spare cell is fixed in place.
 
 A metal-only change uses the spares as follows:
 
 1. Cells are taken from the groups nearest the logic that changes. Every point
-   of the core has 24 groups within 855 um of wire along x and y (specification,
+   of the core has 24 groups within 862 um of wire along x and y (specification,
    section Release 1.1, Spare cells).
 2. The dont_touch mark is cleared on the cells that are used and on the tie nets
-   whose pins move.
+   whose pins move. A flip-flop that is used has its reset taken off the tie-low
+   net first.
 3. Each input that the change uses is disconnected from its tie net and
    connected to its new net. Inputs that stay unused remain tied, and the tie
    cells stay in place. Each output that is used joins its new net.
