@@ -79,8 +79,11 @@ base-layout:
 	  echo "base-layout: release 1.0 commit $(BASE_COMMIT) is not in this clone; fetch it to build the ECO's start"; \
 	  exit 1; }
 	@mkdir -p $(BASE_SRC)
-	find $(BASE_SRC) -mindepth 1 -maxdepth 1 ! -name build -exec rm -rf {} +
-	git archive $(BASE_COMMIT) | tar -x -C $(BASE_SRC)
+	@if [ "$$(cat $(BASE_SRC)/.release_commit 2> /dev/null)" != "$(BASE_COMMIT)" ]; then \
+	  find $(BASE_SRC) -mindepth 1 -maxdepth 1 ! -name build -exec rm -rf {} + && \
+	  git archive $(BASE_COMMIT) | tar -x -C $(BASE_SRC) && \
+	  echo $(BASE_COMMIT) > $(BASE_SRC)/.release_commit; \
+	fi
 	cd $(BASE_SRC) && env -u MAKEFLAGS -u MAKEOVERRIDES -u MFLAGS $(MAKE) -s --no-print-directory final
 
 # ECO

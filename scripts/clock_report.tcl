@@ -29,6 +29,37 @@ set requirements 0
 # Each requirement row has a key, its name up to the count, for signoff/pending.
 set failed_keys {}
 
+# parasitic annotation of the drivers that have a net; the spare cells' outputs are left open,
+# carry no net and so no parasitics
+proc annotation_counts {file} {
+  report_parasitic_annotation -report_unannotated > $file
+  set handle [open $file]
+  set lines [split [read $handle] "\n"]
+  close $handle
+  set counts {}
+  set open_outputs 0
+  set section -1
+  foreach line $lines {
+    if {[regexp {^Found (\d+) (partially )?unannotated drivers} $line -> total]} {
+      lappend counts $total
+      incr section
+      continue
+    }
+    set pin [string trim $line]
+    if {$pin eq "" || $section < 0} {
+      continue
+    }
+    if {[catch {get_full_name [get_nets -quiet -of_objects [get_pins $pin]]}]} {
+      lset counts $section [expr {[lindex $counts $section] - 1}]
+      incr open_outputs
+    }
+  }
+  if {[llength $counts] != 2} {
+    error "cannot read the parasitic annotation report $file"
+  }
+  return [concat $counts $open_outputs]
+}
+
 proc row_key {check} {
   set name [string trim [regsub { \(.*} $check {}]]
   return [string trim [regsub -all {[^a-z0-9]+} [string tolower $name] _] _]
@@ -507,11 +538,8 @@ if {[catch {
 
   # The extraction comes in after the constraints, so that their loads reach every net.
   read_spef $::env(SPEF)
-  with_output_to_variable annotation { report_parasitic_annotation }
-  if {![regexp {Found (\d+) unannotated drivers} $annotation -> bare]
-      || ![regexp {Found (\d+) partially unannotated drivers} $annotation -> partial]} {
-    error "cannot read the parasitic annotation report"
-  }
+  lassign [annotation_counts [file join [file dirname $::env(SPEF)] annotation.txt]] bare partial open_outputs
+  puts "parasitics: $open_outputs open outputs without a net left out"
   if {$bare || $partial} {
     error "$bare nets without and $partial with partial parasitics"
   }

@@ -175,7 +175,7 @@ def check_lef(views, work, ports, tech_lef):
 def timing_job(views, work, mode, corner):
     log = os.path.join(work, "timing_%s_%s.log" % (mode, corner))
     code, text = run(["sta", "-no_init", "-no_splash", "-threads", "1", "-exit", "scripts/views_timing.tcl"], log,
-                     {"VIEWS": views, "MODE": mode, "CORNER": corner})
+                     {"VIEWS": views, "MODE": mode, "CORNER": corner, "WORK": work})
     return mode, corner, log, code, text
 
 
