@@ -49,7 +49,7 @@ proc annotation_counts {file} {
     if {$pin eq "" || $section < 0} {
       continue
     }
-    if {[catch {get_full_name [get_nets -quiet -of_objects [get_pins $pin]]}]} {
+    if {[string match spare_* $pin] && [catch {get_full_name [get_nets -quiet -of_objects [get_pins $pin]]}]} {
       lset counts $section [expr {[lindex $counts $section] - 1}]
       incr open_outputs
     }
