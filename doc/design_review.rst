@@ -425,12 +425,15 @@ the specification of release 1.1 as first written.
        the hold at 0xFFFF are checked by nothing.
      - medium
      - A run clip_count is added. It compares counts read with traffic
-       stopped exactly with the model, checks reads during traffic between
-       the model's counts before and after, and holds the same-edge rules and
-       the 0xFFFF limit by simulation assertions at the counts. It covers a
-       dropped frame, the reload frames and ``rst_core_n`` in mid-count with a
-       read in the first cycle after it.
-     - bench case clip_count; bench run regs (ID read)
+       stopped exactly with the model and checks reads during traffic between
+       the counts that the port traffic allows. It covers a dropped frame, the
+       reload frames, rounded values at the bound and ``rst_core_n`` in
+       mid-count with a read in the first cycle after it. A run clip_saturate
+       reaches 0xFFFF (2.6 million cycles, so outside the sign-off bench). The
+       same-edge rules are not checked: the bench reads only ports, and no
+       assertion at the counts was written.
+     - bench runs clip_count and regs; make bench-saturate (in CI); the
+       same-edge rules are not covered
    * - D9
      - The spare flip-flop's reset is tied high "so it holds 0", but
        ``RESET_B`` of ``sg13g2_sdfrbpq_1`` is active low. The flip-flop is
@@ -470,7 +473,8 @@ the specification of release 1.1 as first written.
      - low
      - The outcome is stated from the 1.0 RTL once a simulation assertion has
        shown it, or the interface says that the order is free.
-     - simulation assertion at ``DROP_COUNT`` in bench run backpressure
+     - not covered: no assertion at ``DROP_COUNT`` was written, and the
+       interface states the outcome from the 1.0 RTL as read
 
 The review also worked through these cases and found them sound as specified.
 A clearing write that meets an increment gives 1, also at 0xFFFF, where an

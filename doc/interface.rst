@@ -446,6 +446,16 @@ generates with the expected chips and register reads. Its runs are listed below.
    * - reset_all
      - all resets together from a random start state
 
+The same-edge rules of ``CLIP_COUNT`` (a clear meeting an increment reads 1,
+and a read leaves out a chip counted at its own edge) cannot be seen at the
+ports, because the latency from samples to chips is not fixed. The clip_count
+run accepts every read between the counts that the port traffic allows, so it
+would catch an increment that wins over a clear but not a clear that wins,
+nor a read that includes the chip of its own edge. No run checks those two
+rules, and the mutation check's default draw took no mutant in the new logic.
+The 0xFFFF limit is checked by clip_saturate (``make bench-saturate``, in CI)
+and not by the sign-off bench runs.
+
 Surviving mutants
 ~~~~~~~~~~~~~~~~~
 

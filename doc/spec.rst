@@ -982,8 +982,8 @@ notes with their places.
 RTL freeze
 ----------
 
-The RTL is frozen from commit 0fc62d3 ("Frame sequencer drops the correlator
-strobes that the serial correlators no longer read"), the last change to rtl/.
+Release 1.0 froze the RTL at commit 0fc62d3 ("Frame sequencer drops the
+correlator strobes that the serial correlators no longer read").
 The correlators' shared accumulate datapath and the filter pipeline's product
 sum and row registers (commit 007fc9a) came after the plan's review, and this
 specification describes them as built.
@@ -991,4 +991,6 @@ The sign-off runs on the routed layout called for no RTL change: the remaining
 misses were closed or are open in the layout (signoff/pending). After freeze an
 RTL change needs a reason from a report, a review or a failing test, and the
 commit that makes it names that reason. The saturation counts of release 1.1 are
-such a change, made for the modem's gain control.
+such a change, made for the modem's gain control (commit cd87dc8, the last
+change to rtl/). The files of release 1.0 stay as they are in its commit, from
+which make rebuilds the ECO's start, and rtl/ holds the 1.1 RTL.
