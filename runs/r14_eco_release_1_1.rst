@@ -156,11 +156,48 @@ DEF came out identical (SHA-256 3ed471da...).
    * - final
      - 46 s
 
+Spare groups added
+------------------
+
+The same stage then placed the 325 spare groups (5,525 cells, 66,634 um2)
+after the new logic, with their tie nets routed in the same incremental route,
+and the whole ECO was run again from the patch. Two faults showed on the way
+and were fixed before the run below. The tie nets first had the names of
+their tie cells, which the scan shift's simulator refused ("Instance has the
+same name as variable"), so they are now ``spare_C_R_low_N``. The scan shift
+then failed on 325 flip-flops on no chain, the spare flip-flops, which it now
+leaves off by name and counts. The clock report stopped on 4,225 drivers
+without parasitics, the spare cells' open outputs (13 a group), which it and
+the views' timing readback now leave out by name.
+
+With the spares the router ends with 0 violations, and the sign-off subset,
+with structure, constrained and crossings added (``--only
+frozen,equiv,placement,routing,antenna,slack,clocks,electrical,structure,constrained,crossings``),
+passes 11 of 11 checks:
+
+::
+
+    PASS  placement    3 of 3 items passed, 43 s
+    PASS  structure    6 of 6 items passed, 61 s
+    PASS  antenna      1 of 1 items passed, 127 s
+    PASS  crossings    7 of 7 items passed, 149 s
+    PASS  equiv        6 of 6 items passed, 156 s
+    PASS  electrical   19 of 19 items passed, 256 s
+    PASS  slack        39 of 39 items passed, 264 s
+    PASS  frozen       3 of 3 items passed, 270 s
+    PASS  clocks       22 of 22 items passed, 562 s
+    PASS  constrained  19 of 19 items passed, 562 s
+    PASS  routing      6 of 6 items passed, 790 s
+
+Worst setup slack +0.121 ns, worst hold slack +0.079 ns. [frozen]: 5,665 cells
+added, 0 removed, 0 resized, 0 moved, 4,289 nets rerouted. The clock report
+passes all 12 requirements (latest sink 2.948 ns, port registers 2.652 to
+2.948 ns, unscheduled skew 0.582 ns, hold buffers 0.85%), scan shift passes
+(23,635 flip-flops on 18 chains, 325 spare flip-flops off them) and the
+equivalence proof against the 1.1 RTL passes in 60 s.
+
 Not run
 -------
 
-DRC, LVS, IR drop, power, crossings, the faults and the function checks were
-not run on this layout, and the 1.0 database was not rebuilt from an empty
-build folder here: its stages were found up to date against a finished build
-of the same flow files. The spare cell groups are not placed yet: ``flow/eco_apply.tcl`` has
-their place after the new logic and before fill and routing.
+DRC, LVS, IR drop, power, the faults and the function checks were not run on
+this layout; the release run r15 runs them.
