@@ -150,7 +150,7 @@ HOLD_DIR := $(BUILD)/hold_report
 # the stages of the 1.0 flow, then those of the 1.1 ECO, each as list:database:name in the report
 HOLD_STAGES := \
   base_1_floorplan:$(BASE_RESULTS)/1_floorplan.odb:floorplan \
-  base_2_place:$(BASE_RESULTS)/2_place.odb:placement_(setup_repair) \
+  base_2_place:$(BASE_RESULTS)/2_place.odb:placement_with_setup_repair \
   base_3_cts:$(BASE_RESULTS)/3_cts.odb:clock_tree \
   base_4_route:$(BASE_RESULTS)/4_route.odb:route \
   base_4_eco:$(BASE_RESULTS)/4_eco.odb:ECO_rounds_of_1.0 \
