@@ -91,6 +91,7 @@ reason = "asynchronous reset ports, each released through a two-stage reset sync
 name = "floorplan_bad_case"
 build = "cp tests/cases/floorplan_bad/bad.def build/release_1.0/src/build/pnr/results/2_place.def && cp tests/cases/floorplan_bad/bad.v build/release_1.0/src/build/synth/linsang_ceq.v"
 command = "make -o base-layout check-floorplan"
+needs = ["build/release_1.0/src/build/pnr/results/2_place.def", "build/release_1.0/src/build/synth/linsang_ceq.v"]
 says = "MISS: macros: u_code_c1 is FS, planned N"
 
 # planted: delay cells for the leaf clock buffers of the chip port registers, in the final database
@@ -120,6 +121,8 @@ says = "chip_valid x"
 [[fault]]
 name = "chip_clip_off_by_one"
 patch = "tests/faults/chip_clip_off_by_one.patch"
+# on the 1.1 layout the equivalence checker ends this fault undecided (exit 2) rather than with a
+# counterexample, which the check counts as a failure; run r15
 command = "make equiv THREADS=4"
-says = "equiv: not equivalent"
+says = "EQUIV FAIL"
 needs = ["build/eco/results/6_final.def"]
