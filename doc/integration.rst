@@ -7,13 +7,14 @@ This guide gives what the chip needs to place, power, clock, reset, test and
 time it. The behaviour at the ports is in the interface specification, and the
 design in the specification.
 
-Every figure names the run that made it. All of them come from run r12, the
-release run, made in a clean clone of the repository at commit f9a016b. It
-built the layout, signed it off, and built and read back the views of that
-layout. The one exception is the readback of the shift-mode timing models,
-which were added after the release. They were built and read back at commit
-5eee4fb from the 1.0 layout (run r12's final DEF, SHA-256 3352572c...), and
-their figures say so.
+Every figure names the run that made it. Release 1.1 is an ECO on the 1.0
+layout that leaves every 1.0 cell, pin and the outline as they were, so the
+outline, pins, grid and supply figures hold for both. Run r15, the release run
+of 1.1 in a clean clone at commit 8b1feb5, gives the clock insertion, the hand-off
+views and their readback, and the spare cells below. Figures that name run r12
+come from the release run of 1.0 at commit f9a016b and were not measured again
+on the 1.1 layout unless r15 is named beside them. Run r15 measured 95.84 mW of
+power and a static drop of 0.154% on VDD and 0.138% on VSS.
 
 Outline
 -------
@@ -173,7 +174,7 @@ register is read as sign-off reads it, midway between its early and late clock
 arrival with the 5% derates, on an extraction with sign-off's rules, scaled to
 the slow corner as sign-off scales it. ``make clock-report`` forms it the same
 way. In run r12 its figures lie within -0.6 to +1.1 ps of sign-off's at the
-23,431 register clock pins that both read. Run r12 reads:
+23,431 register clock pins that both read. The runs named below read:
 
 .. list-table::
    :header-rows: 1
@@ -182,17 +183,17 @@ way. In run r12 its figures lie within -0.6 to +1.1 ps of sign-off's at the
      - Slow corner
      - Source
    * - ``clk_core`` port registers (105)
-     - mean 2.783 ns, 2.651 to 2.882 ns
-     - ``make clock-report``, run r12
+     - mean 2.791 ns, 2.652 to 2.948 ns
+     - ``make clock-report``, run r15
    * - ``clk_core`` latest port register (``u_out_stage.read_ptr[3]``)
-     - 2.882 ns
-     - ``make clock-report`` and sign-off's clocks check, run r12
-   * - ``clk_core`` every sink (22,583)
-     - latest 2.936 ns, a correlator accumulator behind its clock gate
-     - ``make clock-report``, run r12
+     - 2.948 ns
+     - ``make clock-report`` and sign-off's clocks check, run r15
+   * - ``clk_core`` every sink (22,648)
+     - latest 2.948 ns, the port register above
+     - ``make clock-report``, run r15
    * - ``clk_smp`` registers (858)
      - mean 2.753 ns, skew 0.032 ns
-     - ``make clock-report``, run r12
+     - ``make clock-report``, run r15
 
 The mean arrival at all rising-edge registers of each clock, at each corner,
 from sign-off's clocks check in run r12:

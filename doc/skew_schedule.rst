@@ -75,17 +75,18 @@ Achieved
 .. the sentence below names the run whose final layout wrote the table, and
    changes with it
 
-The table below was written by the clock report on the final layout of run r12,
-the release run.
+The table below was written by the clock report on the final layout of run r15,
+the release run of 1.1.
 
-On that layout the base registers have a mean insertion of 2.494 ns, and every
-offset lies within 150 ps of its plan. The SRAM clock pins sit 0.029 to
-0.051 ns earlier than planned, the correlator gate groups up to 0.121 ns later
-and the CMAC gate groups up to 0.092 ns earlier. The latest sink is a
-correlator accumulator behind
-``u_filter_array.u_tap_corr.g_slice[4].u_slice.g_corr[0].u_acc_gate`` at
-2.936 ns, and the port registers arrive at 2.651 to 2.882 ns, so the
-requirements on every sink (3.0 ns) and on the port registers (2.5 to 3.0 ns)
-hold in this reading.
+On that layout the base registers have a mean insertion of 2.497 ns, and every
+offset lies within 150 ps of its plan. The SRAM clock pins sit at most 0.054 ns
+from plan, the correlator gate groups at most 0.119 ns and the CMAC gate groups
+at most 0.095 ns. The 65 registers that the ECO of release 1.1 added are base
+registers, hung on nine new leaf buffers of the register tree. The latest sink
+is the port register ``u_out_stage.read_ptr[3]`` at 2.948 ns, 66 ps later than
+in release 1.0 because its parent clock net now also drives a new leaf buffer,
+and the port registers arrive at 2.652 to 2.948 ns, so the requirements on
+every sink (3.0 ns) and on the port registers (2.5 to 3.0 ns) hold in this
+reading.
 
 .. include:: skew_schedule_table.rst

@@ -137,6 +137,24 @@ record beside this file gives the paths, the diagnosis and the fix.
      - 0
      - 2.531
      - r14_eco_release_1_1
+   * - release 1.1 ECO with the 325 spare groups
+     - GDS, sign-off subset of 11 checks
+     - +0.121 (sign-off)
+     - 0.000 (sign-off)
+     - +0.079 (sign-off)
+     - incremental, 119 tracks on 104 edges over the adjusted capacity
+     - 0
+     - 2.597
+     - r14_eco_release_1_1
+   * - release run of 1.1, clean clone of 8b1feb5
+     - whole sign-off: FAIL on the faults check only (29 passed)
+     - +0.121
+     - 0.000
+     - +0.079
+     - as above
+     - 0 (DRC 0)
+     - 2.597
+     - r15_release_1_1
 
 runs/signoff.csv holds the main figures of run r12, written by the sign-off
 command (``make signoff SIGNOFF_ARGS=--record``); its record check compares
