@@ -7,9 +7,7 @@ SYMBOL_CHIPS = 256
 SWAP_CHIP = 24
 RELOAD_FRAMES = 3
 WEIGHT_MAX = 8191
-REVISION = 0x02
-ID_VALUE = 0x0CE00000 | (REVISION << 8) | TAPS
-COUNT_MAX = 0xFFFF
+ID_VALUE = 0x0CE00100 + TAPS
 
 REG_ID = 0x00
 REG_CONTROL = 0x01
@@ -24,7 +22,6 @@ REG_LAST_SWAP = 0x0C
 REG_WADDR = 0x0D
 REG_WDATA = 0x0E
 REG_ERROR0 = 0x10
-REG_CLIP_COUNT0 = 0x18
 
 STATUS_BACKLOG = 1 << 0
 STATUS_SMP_OVF = 1 << 1
@@ -48,11 +45,9 @@ STATUS_SWAP_LATE = 1 << 7
 #   9 figure window: a[0] open
 #   10 ready pattern: a cycles low, b cycles high
 #   11 test levels: a[0] test_mode, a[1] scan_en, changed once the access queues are empty
-#   12 repeat: the b sample events before this one are played a more times
 #   15 end
-# expected word: [31:28] 1 chip, 2 repeat, 5 core reset marker, 15 end; a chip holds [27] not checked,
-# [26] saturated, [25:24] tag, [19:10] i, [9:0] q; a repeat word [23:0] gives how many more times the
-# frame before it follows
+# expected word: [31:28] 1 chip, 5 core reset marker, 15 end; a chip holds [27] not checked,
+# [25:24] tag, [19:10] i, [9:0] q
 
 KIND_SAMPLE = 1
 KIND_WRITE = 2
@@ -65,15 +60,12 @@ KIND_DRAIN = 8
 KIND_FIGURE = 9
 KIND_READY = 10
 KIND_TEST = 11
-KIND_REPEAT = 12
 KIND_END = 15
 
 EXPECT_CHIP = 1
-EXPECT_REPEAT = 2
 EXPECT_RESET = 5
 EXPECT_END = 15
 EXPECT_FREE = 1 << 27
-EXPECT_CLIPPED = 1 << 26
 
 FULL = 0xFFFFFFFF
 
@@ -140,20 +132,6 @@ def filter_sum(weight_r, weight_i, sample_r, sample_i):
 def output_chip(acc_r, acc_i, out_scale):
     shift = 8 + out_scale
     return sat(rshr(acc_r, shift), -512, 511), sat(rshr(acc_i, shift), -512, 511)
-
-
-def output_clipped(acc_r, acc_i, out_scale):
-    shift = 8 + out_scale
-    return any(not -512 <= rshr(value, shift) <= 511 for value in (acc_r, acc_i))
-
-
-def clip_count_next(count, clear, clipped):
-    # a clear and a saturated chip in one cycle leave the chip counted
-    if clear:
-        count = 0
-    if clipped:
-        count = min(count + 1, COUNT_MAX)
-    return count
 
 
 def wrap(value, bits):
@@ -240,30 +218,8 @@ def decode_event(word):
             (word >> 32) & FULL, word & FULL)
 
 
-def expect_chip(tag, chip_i, chip_q, clipped=False):
-    return (EXPECT_CHIP << 28) | (int(clipped) << 26) | (tag << 24) | ((chip_i & 0x3FF) << 10) | (chip_q & 0x3FF)
-
-
-def compress_expect(words, shortest=256):
-    # runs of one frame repeated at least `shortest` times become the frame and a repeat word
-    result = []
-    index = 0
-    while index < len(words):
-        frame = words[index:index + 4]
-        if len(frame) < 4 or any(word >> 28 != EXPECT_CHIP for word in frame):
-            result.append(words[index])
-            index += 1
-            continue
-        copies = 1
-        while words[index + 4 * copies:index + 4 * copies + 4] == frame and copies <= 0xFFFFFF:
-            copies += 1
-        if copies >= shortest:
-            result.extend(frame)
-            result.append((EXPECT_REPEAT << 28) | (copies - 1))
-        else:
-            result.extend(words[index:index + 4 * copies])
-        index += 4 * copies
-    return result
+def expect_chip(tag, chip_i, chip_q):
+    return (EXPECT_CHIP << 28) | (tag << 24) | ((chip_i & 0x3FF) << 10) | (chip_q & 0x3FF)
 
 
 class Settings:
@@ -311,7 +267,6 @@ class Model:
         self.test_mode = False
         self.test_chips = []
         self.free_until = -1
-        self.settled = True
         self._core_reset()
 
     def _core_reset(self):
@@ -340,9 +295,6 @@ class Model:
         self.symbol = None
         self.accepted = False
         self.pilot_start_chip = None
-        self.clip_counts = [0] * 4
-        self.clip_known = [True] * 4
-        self.settled = True
 
     # event loop
 
@@ -351,11 +303,8 @@ class Model:
             kind, a, b, c, d = decode_event(word)
             if kind == KIND_SAMPLE:
                 self.quiet = False
-                self.settled = False
                 if not (a >> 1) & 1:
                     self._sample(a & 1, b & 0xFFFFFF, c & 0xFFFFFF)
-            elif kind == KIND_REPEAT:
-                self._repeat(words, self.event_index, a, b)
             elif kind == KIND_WRITE:
                 self._check_access_clearance(words, self.event_index)
                 if self._next_is_cfg_reset(words, self.event_index):
@@ -377,7 +326,6 @@ class Model:
                     raise ModelError("event %d: a timed release is for rst_cfg_n alone" % self.event_index)
             elif kind == KIND_DRAIN:
                 self.quiet = True
-                self.settled = True
                 if not self.ready_active:
                     self.drops_possible = False
             elif kind == KIND_READY:
@@ -397,17 +345,6 @@ class Model:
         self._check_settled_reads()
         self.expect.append(EXPECT_END << 28)
         return self
-
-    def _repeat(self, words, index, times, length):
-        block = words[index - length:index]
-        if length == 0 or len(block) != length or length % 4:
-            raise ModelError("event %d: a repeat needs whole chips of sample events before it" % index)
-        decoded = [decode_event(word) for word in block]
-        if any(kind != KIND_SAMPLE or (a >> 1) & 1 for kind, a, _, _, _ in decoded):
-            raise ModelError("event %d: a repeated block holds only sample events" % index)
-        for _ in range(times):
-            for _, a, b, c, _ in decoded:
-                self._sample(a & 1, b & 0xFFFFFF, c & 0xFFFFFF)
 
     def _next_is_cfg_reset(self, words, index):
         if index + 1 >= len(words):
@@ -430,16 +367,12 @@ class Model:
         chips = 0
         slot = self.slot
         for later in words[index + 1:]:
-            kind, a, b, _, _ = decode_event(later)
+            kind, a, _, _, _ = decode_event(later)
             if kind == KIND_SAMPLE and not (a >> 1) & 1:
                 slot += 1
                 if slot == 4:
                     slot = 0
                     chips += 1
-                if chips >= ACCESS_CLEARANCE:
-                    return
-            elif kind == KIND_REPEAT:
-                chips += a * b // 4
                 if chips >= ACCESS_CLEARANCE:
                     return
             elif kind == KIND_RESET:
@@ -514,23 +447,18 @@ class Model:
         outputs = []
         free = chip <= self.free_until
         for cs in range(4):
-            clipped = False
             if reload:
                 chip_i, chip_q = 0, 0
             else:
                 sample_r, sample_i = lines[cs // 2]
                 weight_r, weight_i = self.weights[cs]
-                acc = filter_sum(weight_r, weight_i, sample_r, sample_i)
-                chip_i, chip_q = output_chip(*acc, settings.out_scale)
-                clipped = output_clipped(*acc, settings.out_scale)
+                chip_i, chip_q = output_chip(*filter_sum(weight_r, weight_i, sample_r, sample_i),
+                                             settings.out_scale)
             outputs.append((chip_i, chip_q))
-            self.clip_counts[cs] = clip_count_next(self.clip_counts[cs], False, clipped)
             if free:
-                # test mode leaves these chips unpredicted, and with them the counts
-                self.clip_known[cs] = False
                 self.expect.append(expect_chip(cs, 0, 0) | EXPECT_FREE)
             else:
-                self.expect.append(expect_chip(cs, chip_i, chip_q, clipped))
+                self.expect.append(expect_chip(cs, chip_i, chip_q))
 
         if swapped:
             for cs, index, value in self.queued_writes:
@@ -766,11 +694,6 @@ class Model:
             self.window_written = True
         elif address == REG_WADDR:
             self.waddr = data & 0xFF
-        elif REG_CLIP_COUNT0 <= address < REG_CLIP_COUNT0 + 4:
-            # in traffic the clear lands among chips that the event order cannot place
-            cs = address - REG_CLIP_COUNT0
-            self.clip_counts[cs] = clip_count_next(self.clip_counts[cs], True, False)
-            self.clip_known[cs] = self.settled
         elif address == REG_WDATA:
             self._pass_window_check("weight write")
             value = (sat(signed(data >> 14, 14), -WEIGHT_MAX, WEIGHT_MAX),
@@ -845,11 +768,6 @@ class Model:
                 weights = self.weights
             real, imag = weights[cs][0][index], weights[cs][1][index]
             return ((real & 0x3FFF) << 14) | (imag & 0x3FFF), FULL
-        if REG_CLIP_COUNT0 <= address < REG_CLIP_COUNT0 + 4:
-            cs = address - REG_CLIP_COUNT0
-            if self.settled and self.clip_known[cs]:
-                return self.clip_counts[cs], FULL
-            return self.clip_counts[cs], FULL & ~COUNT_MAX
         if REG_ERROR0 <= address < REG_ERROR0 + 8:
             self.read_log.append((self.epoch, self.chip, self.event_index))
             cs, part = (address - REG_ERROR0) // 2, (address - REG_ERROR0) % 2

@@ -191,20 +191,6 @@ class Case:
     def ready(self, low, high):
         self.add(cm.KIND_READY, low, high)
 
-    def repeat(self, chips, times):
-        # the last `chips` chips of entries are played `times` more times
-        self.add(cm.KIND_REPEAT, times, 4 * chips)
-        self.chip += chips * times
-        self.total_chips += chips * times
-
-    def clear_counts(self, carrier_streams=range(4), data=0):
-        for cs in carrier_streams:
-            self.write(cm.REG_CLIP_COUNT0 + cs, data)
-
-    def read_counts(self):
-        for cs in range(4):
-            self.read(cm.REG_CLIP_COUNT0 + cs)
-
     def test(self, test_mode, scan_en=False):
         self.add(cm.KIND_TEST, int(test_mode) | (int(scan_en) << 1))
 
@@ -258,18 +244,13 @@ def write_case(case):
             handle.write("%032x\n" % word)
     with open(os.path.join(folder, "expect.hex"), "w") as handle:
         handle.write("// %s\n" % HEADER)
-        for word in cm.compress_expect(model.expect):
+        for word in model.expect:
             handle.write("%08x\n" % word)
     chips = sum(1 for word in model.expect if word >> 28 == cm.EXPECT_CHIP)
     free = sum(1 for word in model.expect if word >> 28 == cm.EXPECT_CHIP and word & cm.EXPECT_FREE)
     if free:
         case.notes.append("%d expected chips are matched on the tag alone (test mode)" % free)
     resets = sum(1 for word in model.expect if word >> 28 == cm.EXPECT_RESET)
-    clipped = [sum(1 for word in model.expect if word >> 28 == cm.EXPECT_CHIP and word & cm.EXPECT_CLIPPED
-                   and (word >> 24) & 3 == cs) for cs in range(4)]
-    if any(clipped):
-        case.notes.append("saturated chips of carrier-streams 0 to 3: %s of %d each"
-                          % (", ".join(str(count) for count in clipped), chips // 4))
     with open(os.path.join(folder, "record.txt"), "w") as handle:
         handle.write("# %s\n" % HEADER)
         handle.write("case %s\n" % case.name)
@@ -463,40 +444,52 @@ def case_smp_fast():
     rng = random.Random(404)
     about = ("Sample clock 1% fast (clk_smp period 16.114 ns against 16.276 ns), so the sample stream delivers a "
              "chip about every 39.6 clk_core cycles and the sequencer must start frames one cycle early. Four "
-             "symbols with adaptation on; BACKLOG (STATUS bit 0) must read 0 after them. Then, still 1% fast, a "
-             "burst of four chips offered back to back (pace 1) in symbol 5 puts three complete chips behind the "
-             "running frame; BACKLOG must read 1 afterwards, clear by W1C and read 0 while traffic runs at the "
-             "normal rate and at the end. Every chip is checked.")
+             "symbols with adaptation on; BACKLOG (STATUS bit 0) must read 0 at the end.")
     case = Case("smp_fast", about)
     case.notes.append("run with +smp_period_ns=16.114")
     code = random_code(rng)
     start_word = 0x50
-    chips = 6 * cm.SYMBOL_CHIPS
+    chips = 4 * cm.SYMBOL_CHIPS
     plan = PilotPlan(code, [(0, 1, start_word)])
     case.link = Link(rng, chips, plan, random_paths(rng), align=(2, 2, 3, 3))
-    warm_start(case, code, 1, start_word, 5, windows=(2, 2, 3, 3))
+    warm_start(case, code, 1, start_word, 3, windows=(2, 2, 3, 3))
     case.run_to(100)
     case.write(cm.REG_CONTROL, control(adapt=1, pilot=1))
     symbol_reads(case, (1, 2))
-    case.run_to(4 * cm.SYMBOL_CHIPS)
+    case.run_to(chips)
     case.drain()
     case.read(cm.REG_STATUS, value=0, mask=cm.STATUS_BACKLOG)
+    case.end()
+    return case
 
-    # forced backlog
-    burst = 5 * cm.SYMBOL_CHIPS + 44
-    case.run_to(burst)
+
+def case_backlog():
+    rng = random.Random(505)
+    about = ("A burst of four chips offered back to back (pace 1) in symbol 1 puts three complete chips behind "
+             "the running frame; BACKLOG must read 1 afterwards, clear by W1C and read 0 while traffic runs at "
+             "the normal rate. Every chip is still checked, with adaptation on.")
+    case = Case("backlog", about)
+    code = random_code(rng)
+    start_word = 0x08
+    chips = 3 * cm.SYMBOL_CHIPS
+    plan = PilotPlan(code, [(0, 1, start_word)])
+    case.link = Link(rng, chips, plan, random_paths(rng))
+    warm_start(case, code, 1, start_word, 2)
+    case.run_to(100)
+    case.write(cm.REG_CONTROL, control(adapt=1, pilot=1))
+    case.run_to(300)
     case.gap(24)
     case.pace(1)
     case.chips(4)
     case.gap(100)
     case.pace(4)
-    case.run_to(burst + 20)
+    case.run_to(320)
     case.read(cm.REG_STATUS, value=cm.STATUS_BACKLOG, mask=cm.STATUS_BACKLOG)
-    case.run_to(burst + 30)
+    case.run_to(330)
     case.write(cm.REG_STATUS, cm.STATUS_BACKLOG)
-    case.run_to(burst + 40)
+    case.run_to(340)
     case.read(cm.REG_STATUS, value=0, mask=cm.STATUS_BACKLOG)
-    symbol_reads(case, (4,), offset=100)
+    symbol_reads(case, (1,))
     case.run_to(chips)
     case.drain()
     case.read(cm.REG_STATUS, value=0, mask=cm.STATUS_BACKLOG)
@@ -720,15 +713,14 @@ def case_regs():
     chips = 3 * cm.SYMBOL_CHIPS + TRAILER_CHIPS
     plan = PilotPlan(code, [(0, 1, start_word)])
     case.link = Link(rng, chips, plan, random_paths(rng), align=(0, 3, 0, 2))
-    unknown = (0x0F, 0x1C, 0x1F, 0x20, 0x7F, 0x100, 0x118, 0x8000, 0x8018, 0xFFFF)
-    registers = list(range(0x00, 0x0F)) + list(range(0x10, 0x1C)) + list(unknown)
+    unknown = (0x0F, 0x18, 0x1F, 0x20, 0x7F, 0x100, 0x8000, 0xFFFF)
+    registers = list(range(0x00, 0x0F)) + list(range(0x10, 0x18)) + list(unknown)
     for address in registers:
         if address == cm.REG_STATUS:
             case.read(address, value=0, mask=cm.STATUS_BACKLOG)
         else:
             case.read(address)
-    for address in (cm.REG_ID, cm.REG_CHIP_COUNT, cm.REG_LAST_SWAP, cm.REG_ERROR0, cm.REG_ERROR0 + 7,
-                    cm.REG_CLIP_COUNT0, cm.REG_CLIP_COUNT0 + 3) + unknown:
+    for address in (cm.REG_ID, cm.REG_CHIP_COUNT, cm.REG_LAST_SWAP, cm.REG_ERROR0, cm.REG_ERROR0 + 7) + unknown:
         case.write(address, 0xFFFFFFFF)
         case.read(address)
     case.write(cm.REG_CONTROL, 0xFFFFFFFD)
@@ -777,192 +769,6 @@ def case_regs():
     case.drain()
     for address in (cm.REG_CHIP_COUNT, cm.REG_DROP_COUNT, cm.REG_STATUS, cm.REG_CONTROL):
         case.read(address)
-    case.read_counts()
-    case.end()
-    return case
-
-
-def rate_link(rng, chips, plan, magnitudes):
-    # ring (c, a) carries stream a of carrier c alone, so with the default weights carrier-stream
-    # 2c + s is the centre tap of ring (c, s) and its saturation rate follows the ring's gain
-    gains = [[[0j, 0j], [0j, 0j]] for _ in range(2)]
-    for ring, magnitude in enumerate(magnitudes):
-        gains[ring // 2][ring % 2][ring % 2] = magnitude * complex(math.cos(0.3 * ring + 0.2), math.sin(0.3 * ring + 0.2))
-    return Link(rng, chips, plan, [(0, gains)], data_amp=96, noise=30.0, pulse=((0, 1.0),))
-
-
-def set_centre(link, ring, chip, value):
-    # the odd sample of chip n is the centre tap of frame n + 9 + W
-    link.set_sample(ring, 2 * chip + 1, value)
-
-
-CLIP_BOUNDARY = (((1022, 0), False), ((1023, 0), True), ((0, 1023), True), ((-1025, 0), False),
-                 ((-1026, 0), True), ((0, -1026), True), ((1023, -1026), True), ((-1025, 1022), False))
-
-
-RATE_CHIPS = 430
-
-
-def case_clip_count():
-    rng = random.Random(1313)
-    about = ("Saturation counts. Adaptation is off, so each carrier-stream 2c + s is the centre tap of ring (c, s) "
-             "under the default weights. Symbol 0 and 1: OUT_SCALE 3 and ring gains 1.45, 0.95, 0.8 and 0.6 give "
-             "each carrier-stream its own saturation rate; the four counts are read every 8 to 32 chips while they "
-             "run, across the carry from 0x00FF to 0x0100 of the fastest, then exactly after a drain, and after writes "
-             "and reads of the unlisted addresses 0x1C, 0x118 and 0x8018. Clears of one count with data 0 and with all ones. "
-             "chip_ready low 250 and high 60 cycles from chip 440 to 490 drops frames, whose chips still count. "
-             "Symbol 2: OUT_SCALE 5 and WINDOW0 2, and the reload frames fall on saturating samples of every ring, "
-             "so they must not count; then rounded values at the bound (1022 and 1023, -1025 and -1026 on I and Q "
-             "and both) in every ring. A sweep of 512 clears in traffic, one carrier-stream in turn, each after "
-             "two chips and a gap of 0 to 15 clk_smp cycles, repeated at eight phases of the entries against "
-             "clk_cfg, moves the clear across the cycles of a frame, so that clears meet saturated chips, which "
-             "every ring gives in every frame from then on; each clear is followed by a read of its count. rst_core_n alone in mid-count, with the four counts read in the first cycle after it, "
-             "and counting from 0 afterwards.")
-    case = Case("clip_count", about)
-    code = random_code(rng)
-    plan = PilotPlan(code, [(0, 1, 0)])
-    chips = 2100
-    case.link = rate_link(rng, chips, plan, (1.45, 0.95, 0.8, 0.6))
-
-    # reload and boundary samples
-    for chip in range(500, 530):
-        for ring in range(4):
-            set_centre(case.link, ring, chip, (1500, -1500))
-    for chip in range(530, 620):
-        for ring in range(4):
-            value, _ = CLIP_BOUNDARY[(chip + 3 * ring) % len(CLIP_BOUNDARY)]
-            set_centre(case.link, ring, chip, value)
-    for chip in range(620, chips):
-        for ring, value in enumerate(((-1400, 300), (200, 1300), (-1100, -1100), (1100, -30))):
-            set_centre(case.link, ring, chip, value)
-
-    # rates, reads while counting
-    case.write(cm.REG_CONTROL, control(out_scale=3))
-    case.read_counts()
-    positions = list(range(32, 360, 32)) + list(range(360, 425, 8))
-    for position in positions:
-        case.run_to(position)
-        case.read_counts()
-    case.run_to(RATE_CHIPS)
-    case.drain()
-    case.read_counts()
-    for address in (0x1C, 0x118, 0x8018):
-        case.write(address, cm.FULL)
-        case.read(address)
-    case.read_counts()
-    case.clear_counts((1,), 0)
-    case.read_counts()
-    case.clear_counts((2,), cm.FULL)
-    case.read_counts()
-
-    # drops
-    case.write(cm.REG_CONTROL, control(out_scale=5))
-    case.write(cm.REG_WINDOW0, 2)
-    case.run_to(440)
-    case.ready(250, 60)
-    case.run_to(470)
-    case.read_counts()
-    case.run_to(490)
-    case.ready(0, 0)
-    case.run_to(500)
-    case.drain()
-    case.read_counts()
-
-    # reload frames and the bound
-    case.run_to(620)
-    case.drain()
-    case.read_counts()
-
-    # clears against saturated chips
-    for step in range(512):
-        # one more clk_smp cycle before each full sweep moves the entries against clk_cfg
-        if step and step % 64 == 0:
-            case.gap(1)
-        case.chips(2)
-        case.gap(step // 4 % 16)
-        cs = step % 4
-        case.clear_counts((cs,), step)
-        case.read(cm.REG_CLIP_COUNT0 + cs)
-    case.run_to(chips - 40)
-    case.drain()
-    case.read_counts()
-
-    # rst_core_n in mid-count
-    case.run_to(chips)
-    case.partial(2, rng)
-    case.reset(core=True)
-    case.read_counts()
-    case.read(cm.REG_ID)
-    case.link = rate_link(rng, 300, plan, (1.2, 1.0, 0.9, 0.7))
-    case.write(cm.REG_CONTROL, control(out_scale=3))
-    case.run_to(150)
-    case.read_counts()
-    case.run_to(300)
-    case.drain()
-    case.read_counts()
-    case.end()
-    return case
-
-
-def rate_counts(case):
-    # the reads of the four counts after the drain that ends the rate segment
-    model = case.build()
-    reads = []
-    index = 0
-    drained = False
-    for word in case.events:
-        kind, address, _, _, _ = cm.decode_event(word)
-        drained = drained or kind == cm.KIND_DRAIN
-        if kind == cm.KIND_READ:
-            value, mask = model.reads[index]
-            index += 1
-            if drained and cm.REG_CLIP_COUNT0 <= address < cm.REG_CLIP_COUNT0 + 4:
-                if mask != cm.FULL:
-                    raise cm.ModelError("clip_count: a count read after the first drain is not exact")
-                reads.append(value)
-                if len(reads) == 4:
-                    return reads
-    raise cm.ModelError("clip_count: no four count reads after the first drain")
-
-
-def case_clip_saturate():
-    about = ("Counts held at 0xFFFF. OUT_SCALE 0 and the same entries for every chip, so carrier-streams 0, 1 and 2 "
-             "saturate in every frame from chip 9 on and carrier-stream 3 never does. The counts are read exactly at "
-             "0xFFFE, at 0xFFFF, one chip later and after 16 more, with reads while the counts stand at 0xFFFF in "
-             "traffic; a clear then gives 0 and one more chip 1. The long stretch is one chip of entries repeated, "
-             "and the run is left out of the sign-off bench for its length.")
-    case = Case("clip_saturate", about)
-    values = ((1200, -900), (-700, 1500), (40, -1900), (3, -4))
-
-    class Steady:
-        def entry(self, chip, carrier, half):
-            return sample_word(values[2 * carrier + 1]), sample_word(values[2 * carrier])
-
-    case.link = Steady()
-    case.write(cm.REG_CONTROL, control(out_scale=0))
-    case.run_to(20)
-    case.repeat(1, 65534 - (20 - 9))
-    case.drain()
-    case.read_counts()
-    case.chips(1)
-    case.drain()
-    case.read_counts()
-    case.chips(1)
-    case.drain()
-    case.read_counts()
-    case.chips(16)
-    case.read_counts()
-    case.chips(1)
-    case.repeat(1, 100)
-    case.read_counts()
-    case.chips(20)
-    case.drain()
-    case.read_counts()
-    case.clear_counts()
-    case.read_counts()
-    case.chips(1)
-    case.drain()
-    case.read_counts()
     case.end()
     return case
 
@@ -1108,9 +914,8 @@ def case_reset_all():
     return case
 
 
-CASES = (case_workload, case_adapt90, case_pilot_lead, case_smp_fast, case_wacc, case_backpressure,
-         case_clip_window, case_regs, case_clip_count, case_reset_core, case_reset_smp_cfg, case_reset_all,
-         case_clip_saturate)
+CASES = (case_workload, case_adapt90, case_pilot_lead, case_smp_fast, case_backlog, case_wacc,
+         case_backpressure, case_clip_window, case_regs, case_reset_core, case_reset_smp_cfg, case_reset_all)
 
 
 def stale_code_difference():
@@ -1130,9 +935,6 @@ def main(names):
             if changed == 0:
                 raise cm.ModelError("pilot_lead: stale code leaves every chip unchanged")
             case.notes.append("with the minimum-lead writes left out, %d expected chips differ" % changed)
-        if name == "clip_count":
-            case.notes.append("saturated chips of carrier-streams 0 to 3 in the first %d chips at OUT_SCALE 3: %s"
-                              % (RATE_CHIPS, ", ".join(str(count) for count in rate_counts(case))))
         model = write_case(case)
         print("%-14s %6d chips %5.2f symbols %6d output chips %4d reads"
               % (name, case.total_chips, case.total_chips / cm.SYMBOL_CHIPS,

@@ -22,8 +22,6 @@ module ceq_regs
   input  logic            smp_ovf,
   input  logic            seq_err_set,
   input  logic            drop_set,
-  input  logic            clip_set,
-  input  logic [1:0]      clip_cs,
 
   input  logic            pilot_en,
   input  logic            pilot_on,
@@ -63,9 +61,8 @@ module ceq_regs
   localparam logic [15:0] ADDR_WADDR = 16'h000D;
   localparam logic [15:0] ADDR_WDATA = 16'h000E;
   localparam logic [15:0] ADDR_ERROR = 16'h0010;
-  localparam logic [15:0] ADDR_CLIP_COUNT = 16'h0018;
 
-  localparam logic [31:0] ID_VALUE = 32'h0CE00200 + 32'(TAPS);
+  localparam logic [31:0] ID_VALUE = 32'h0CE00100 + 32'(TAPS);
   localparam logic [3:0] OUT_SCALE_DEFAULT = 4'd6;
   localparam logic [15:0] REF_DEFAULT = 16'h4000;
   localparam logic [31:0] MU_DEFAULT = 32'h40404040;
@@ -584,33 +581,6 @@ module ceq_regs
     end
   end
 
-  // saturation counts
-  // no clock gate: the counts were added to a routed layout, where a gate would need
-  // a branch of the clock tree of its own
-  logic [3:0]       write_clip_count;
-  logic [3:0][15:0] clip_count;
-
-  for (genvar cs = 0; cs < 4; cs++) begin : g_clip_count
-    logic       increment;
-    logic [15:0] count;
-
-    assign write_clip_count[cs] = execute & cmd_write & (cmd_addr == ADDR_CLIP_COUNT + 16'(cs));
-    assign increment = clip_set & (clip_cs == 2'(cs));
-
-    // a chip in the cycle of a clearing write is counted after the clear
-    always_ff @(posedge clk_core or negedge rst_core_n) begin
-      if (!rst_core_n) begin
-        count <= '0;
-      end else if (write_clip_count[cs]) begin
-        count <= {15'd0, increment};
-      end else if (increment & ~&count) begin
-        count <= count + 16'd1;
-      end
-    end
-
-    assign clip_count[cs] = count;
-  end
-
   // read data
   logic [31:0] read_value;
   logic [31:0] read_next;
@@ -645,10 +615,6 @@ module ceq_regs
       ADDR_ERROR + 5:   read_value = {{12{error[2][19]}}, error[2][19:0]};
       ADDR_ERROR + 6:   read_value = {{12{error[3][39]}}, error[3][39:20]};
       ADDR_ERROR + 7:   read_value = {{12{error[3][19]}}, error[3][19:0]};
-      ADDR_CLIP_COUNT:     read_value = {16'd0, clip_count[0]};
-      ADDR_CLIP_COUNT + 1: read_value = {16'd0, clip_count[1]};
-      ADDR_CLIP_COUNT + 2: read_value = {16'd0, clip_count[2]};
-      ADDR_CLIP_COUNT + 3: read_value = {16'd0, clip_count[3]};
       default:          read_value = '0;
     endcase
   end

@@ -6,19 +6,10 @@ patience = 3
 [vars]
 build = "build"
 
-# release 1.1: the ECO's final layout, compared with the 1.1 synthesis
 [files]
 synth = "$build/synth/linsang_ceq.v"
-def = "$build/eco/results/6_final.def"
-gds = "$build/eco/results/6_final.gds"
-
-# the ECO on the final 1.0 layout, rebuilt from its own commit
-# The clock tree is not kept: its check counts each new register as a new sink and each split
-# leaf's buffer as a change. The fill cells that gave way to new cells need no entry, since the
-# placement check does not count fill.
-[frozen]
-start = "$build/release_1.0/src/build/pnr/results/6_final.def"
-keep = ["placement", "pins", "outline"]
+def = "$build/pnr/results/6_final.def"
+gds = "$build/pnr/results/6_final.gds"
 
 [[mode]]
 name = "func"
@@ -89,9 +80,8 @@ reason = "asynchronous reset ports, each released through a two-stage reset sync
 # planted: the committed bad floorplan case in place of the placed DEF and its netlist
 [[fault]]
 name = "floorplan_bad_case"
-build = "cp tests/cases/floorplan_bad/bad.def build/release_1.0/src/build/pnr/results/2_place.def && cp tests/cases/floorplan_bad/bad.v build/release_1.0/src/build/synth/linsang_ceq.v"
-command = "make -o base-layout check-floorplan"
-needs = ["build/release_1.0/src/build/pnr/results/2_place.def", "build/release_1.0/src/build/synth/linsang_ceq.v"]
+build = "cp tests/cases/floorplan_bad/bad.def build/pnr/results/2_place.def && cp tests/cases/floorplan_bad/bad.v build/synth/linsang_ceq.v"
+command = "make -o place check-floorplan"
 says = "MISS: macros: u_code_c1 is FS, planned N"
 
 # planted: delay cells for the leaf clock buffers of the chip port registers, in the final database
@@ -100,7 +90,7 @@ name = "slow_port_clock"
 build = "tools/faults/slow_port_clock.sh"
 command = "make -o final clock-report THREADS=4"
 says = "not listed as open"
-needs = ["build/eco/results/5_final.odb"]
+needs = ["build/pnr/results/5_final.odb"]
 
 # planted: scan chains 5 and 6 crossed halfway in the final DEF
 [[fault]]
@@ -108,7 +98,7 @@ name = "crossed_scan_chains"
 build = "python3 tests/faults/cross_scan_chains.py"
 command = "make scan-shift THREADS=4"
 says = "scan_out[5] carries the pattern of scan_in[6]"
-needs = ["build/eco/results/6_final.def"]
+needs = ["build/pnr/results/6_final.def"]
 
 # planted: the chip FIFO count left out of the core reset
 [[fault]]
@@ -121,8 +111,6 @@ says = "chip_valid x"
 [[fault]]
 name = "chip_clip_off_by_one"
 patch = "tests/faults/chip_clip_off_by_one.patch"
-# on the 1.1 layout the equivalence checker ends this fault undecided (exit 2) rather than with a
-# counterexample, which the check counts as a failure; run r15
 command = "make equiv THREADS=4"
-says = "EQUIV FAIL"
-needs = ["build/eco/results/6_final.def"]
+says = "equiv: not equivalent"
+needs = ["build/pnr/results/6_final.def"]

@@ -9,11 +9,13 @@ work=$repo/build/equiv
 threads=4
 budget=3000
 
-# --root takes design.json and the RTL from another tree; --def or --netlist names the layout,
+# --root takes design.json and the RTL from another tree, --design another design description
+# whose files are named from the root; --def or --netlist names the layout,
 # else the newest stage of build/pnr/results
 while [ $# -gt 0 ]; do
   case $1 in
     --root) root=$(cd "$2" && pwd); shift 2 ;;
+    --design) design_file=$(realpath "$2"); shift 2 ;;
     --def) layout=$(realpath "$2"); shift 2 ;;
     --netlist) netlist=$(realpath "$2"); shift 2 ;;
     --work) work=$2; shift 2 ;;
@@ -32,7 +34,8 @@ fail() {
 for tool in gatesyn eqcheck openroad python3; do
   command -v $tool > /dev/null || fail "$tool is not installed"
 done
-[ -f "$root/design.json" ] || fail "no design.json in $root"
+design_file=${design_file:-$root/design.json}
+[ -f "$design_file" ] || fail "no design description $design_file"
 
 if [ -z "$layout" ] && [ -z "$netlist" ]; then
   for stage in 2_place 4_cts 5_route 6_final; do
@@ -47,10 +50,10 @@ fi
 [ -z "$netlist" ] || [ -f "$netlist" ] || fail "missing netlist $netlist"
 
 # design facts
-eval "$(python3 - "$root" <<'EOF'
+eval "$(python3 - "$root" "$design_file" <<'EOF'
 import json, os, shlex, sys
-root = sys.argv[1]
-design = json.load(open(os.path.join(root, "design.json")))
+root, design_file = sys.argv[1:3]
+design = json.load(open(design_file))
 files = [os.path.realpath(os.path.join(root, name)) for name in design["files"]]
 print("top=" + shlex.quote(design["top"]))
 print("files=(" + " ".join(shlex.quote(name) for name in files) + ")")

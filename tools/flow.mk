@@ -12,11 +12,12 @@ SYNTH_COMMAND = env TOP=$(TOP) "RTL_FILES=$(RTL_FILES)" "MACROS=$(MACROS)" "RESE
 # results through the environment
 LAYOUT_ENV = env NETLIST=$(NETLIST) SDC=$(FUNC_SDC) RESULTS=$(RESULTS) REPORTS=$(REPORTS) THREADS=$(STAGE_THREADS)
 LAYOUT_TOOL = laypnr -no_init -no_splash -threads $(STAGE_THREADS) -exit
-ECO_APPLY_COMMAND = $(LAYOUT_ENV) BASE_DB=$(BASE_RESULTS)/5_final.odb PATCH=$(ECO_PATCH) \
-  $(LAYOUT_TOOL) -log $(REPORTS)/1_apply.log flow/eco_apply.tcl
-ECO_REPAIR_COMMAND = $(LAYOUT_ENV) REPAIR_HOOK=tools/eco_repair_hook.tcl $(LAYOUT_TOOL) -log $(REPORTS)/2_repair.log \
-  flow/eco_repair.tcl
-FINAL_COMMAND = $(LAYOUT_ENV) ROUTED_DB=$(ROUTED_DB) $(LAYOUT_TOOL) -log $(REPORTS)/6_final.log flow/final.tcl
+FLOORPLAN_COMMAND = $(LAYOUT_ENV) $(LAYOUT_TOOL) -log $(REPORTS)/1_floorplan.log flow/floorplan.tcl
+PLACE_COMMAND = $(LAYOUT_ENV) $(LAYOUT_TOOL) -log $(REPORTS)/2_place.log flow/place.tcl
+CTS_COMMAND = $(LAYOUT_ENV) $(LAYOUT_TOOL) -log $(REPORTS)/3_cts.log flow/cts.tcl
+ROUTE_COMMAND = $(LAYOUT_ENV) $(LAYOUT_TOOL) -log $(REPORTS)/4_route.log flow/route.tcl
+ECO_COMMAND = $(LAYOUT_ENV) $(LAYOUT_TOOL) -log $(REPORTS)/4_eco.log flow/eco.tcl
+FINAL_COMMAND = $(LAYOUT_ENV) ROUTED_DB=$(RESULTS)/4_eco.odb $(LAYOUT_TOOL) -log $(REPORTS)/6_final.log flow/final.tcl
 
 # simulation
 # the kit's models stand in for the macros and the clock gate cell; their timing checks are left out

@@ -8,10 +8,12 @@ seed=1
 work=$repo/build/four_state
 threads=4
 
-# --root takes design.json and the RTL from another tree, such as a scratch copy with a fault in it
+# --root takes design.json and the RTL from another tree, such as a scratch copy with a fault in it;
+# --design takes another design description, whose files are named from the root
 while [ $# -gt 0 ]; do
   case $1 in
     --root) root=$(cd "$2" && pwd); shift 2 ;;
+    --design) design_file=$(realpath "$2"); shift 2 ;;
     --netlist) netlist=$(realpath "$2"); shift 2 ;;
     --seed) seed=$2; shift 2 ;;
     --work) work=$2; shift 2 ;;
@@ -26,7 +28,8 @@ fail() {
 }
 
 command -v poppy > /dev/null || fail "poppy is not installed"
-[ -f "$root/design.json" ] || fail "no design.json in $root"
+design_file=${design_file:-$root/design.json}
+[ -f "$design_file" ] || fail "no design description $design_file"
 [ -z "$netlist" ] || [ -f "$netlist" ] || fail "missing netlist $netlist"
 
 kit=${PDK_ROOT:-/opt/pdk}/ihp-sg13g2/libs.ref
@@ -34,10 +37,10 @@ rm -rf "$work"
 mkdir -p "$work"
 
 # file list: kit models, then the design, then the bench
-python3 - "$root" "$kit" "$netlist" "$repo/tb/four_state_tb.sv" > "$work/files.f" <<'EOF' || fail "cannot build the file list"
+python3 - "$root" "$design_file" "$kit" "$netlist" "$repo/tb/four_state_tb.sv" > "$work/files.f" <<'EOF' || fail "cannot build the file list"
 import json, os, sys
-root, kit, netlist, bench = sys.argv[1:]
-design = json.load(open(os.path.join(root, "design.json")))
+root, design_file, kit, netlist, bench = sys.argv[1:]
+design = json.load(open(design_file))
 files = [f"{kit}/sg13g2_stdcell/verilog/sg13g2_udp.v", f"{kit}/sg13g2_stdcell/verilog/sg13g2_stdcell.v",
          f"{kit}/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v"]
 files += [f"{kit}/sg13g2_sram/verilog/{macro}.v" for macro in design["macros"]]

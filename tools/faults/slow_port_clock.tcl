@@ -1,6 +1,9 @@
 # deliberate test bug: the leaf clock buffers of the chip port registers are swapped for delay
 # cells and rerouted, and the damaged database replaces the final one
-set results build/eco/results
+set results build/pnr/results
+if {[info exists ::env(RESULTS)]} {
+  set results $::env(RESULTS)
+}
 set design_db $results/5_final.odb
 set ::clock_tree_built 1
 source flow/setup.tcl
