@@ -26,42 +26,84 @@ LEF := $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef $(FLOW_HOME)/platfo
   $(foreach macro,$(MACROS),$(KIT)/sg13g2_sram/lef/$(macro).lef)
 SDC_HELPER := /opt/signoff/sdc.tcl
 
+# release 1.0, the frozen design, built from rtl/ by the stages below
 SYNTH_DIR := $(BUILD)/synth
 SYNTH_REPORTS := $(SYNTH_DIR)/reports
 NETLIST := $(SYNTH_DIR)/$(TOP).v
 
-# release 1.0 layout, rebuilt by its own make from the files of its commit; the ECO starts from it
-BASE_COMMIT := f5542a18e397aac8fdde042351faab47e8ebb0b6
-BASE_SRC := $(BUILD)/release_1.0/src
-BASE_RESULTS := $(BASE_SRC)/build/pnr/results
-BASE_NETLIST := $(BASE_SRC)/build/synth/$(TOP).v
+PNR_DIR := $(BUILD)/pnr
+RESULTS := $(PNR_DIR)/results
+REPORTS := $(PNR_DIR)/reports
+STAGE_SCRIPTS := flow/floorplan.tcl flow/place.tcl flow/cts.tcl flow/route.tcl flow/eco.tcl flow/final.tcl
+# the helpers that the 1.0 stages source; the ECO's scripts are no input of theirs
+FLOW_HELPERS := flow/clock_tree.tcl flow/pdn.tcl flow/picture.tcl flow/scan_stitch.tcl flow/scan_swap.tcl flow/setup.tcl
+LAYOUT_INPUTS := $(FLOW_HELPERS) $(FUNC_SDC) $(SHIFT_SDC) $(SDC_HELPER) $(LIBERTY) $(LEF) tools/flow.mk
 
-# release 1.1 layout, the ECO on the routed 1.0 database
+# release 1.1, the ECO on the final 1.0 database
+# Its RTL, testbench, model and cases are the 1.0 files with the patches of eco/release_1_1 applied,
+# in a copy in the build folder; its design description lists the files of that copy.
+ECO_NAME := release_1_1
+ECO_PATCHES := $(addprefix eco/$(ECO_NAME)/,design.patch rtl.patch tb.patch model.patch cases.patch)
 ECO_DIR := $(BUILD)/eco
-RESULTS := $(ECO_DIR)/results
-REPORTS := $(ECO_DIR)/reports
-ECO_PATCH := $(RESULTS)/0_patch.txt
-ROUTED_DB := $(RESULTS)/2_repair.odb
+ECO_SRC := $(ECO_DIR)/src
+ECO_DESIGN := $(ECO_SRC)/design.json
+eco_design = $(shell $(PYTHON) -c "import json; design = json.load(open('$(ECO_DESIGN)')); print($(1))")
+ECO_RTL_FILES = $(call eco_design,' '.join(design['files']))
+ECO_BENCH_TOP = $(call eco_design,design['bench']['top'])
+ECO_BENCH_FILES = $(call eco_design,' '.join(design['bench']['files']))
+ECO_SYNTH_DIR := $(ECO_DIR)/synth
+ECO_SYNTH_REPORTS := $(ECO_SYNTH_DIR)/reports
+ECO_NETLIST := $(ECO_SYNTH_DIR)/$(TOP).v
+ECO_RESULTS := $(ECO_DIR)/results
+ECO_REPORTS := $(ECO_DIR)/reports
+ECO_PATCH := $(ECO_RESULTS)/0_patch.txt
 STDCELL_LIBERTY := $(firstword $(LIBERTY))
 ECO_HELPERS := flow/setup.tcl flow/scan_stitch.tcl flow/eco_fill.tcl flow/spares.tcl flow/picture.tcl
-LAYOUT_INPUTS := $(ECO_HELPERS) $(FUNC_SDC) $(SHIFT_SDC) $(SDC_HELPER) $(LIBERTY) $(LEF) tools/flow.mk
+ECO_INPUTS := $(ECO_HELPERS) $(FUNC_SDC) $(SHIFT_SDC) $(SDC_HELPER) $(LIBERTY) $(LEF) tools/eco.mk
 
+# the layout that the checks and reports below judge: the latest release unless RELEASE=1.0
+RELEASE ?= 1.1
+ifeq ($(RELEASE),1.0)
+LAYOUT_FINAL := final
+LAYOUT_RESULTS := $(RESULTS)
+LAYOUT_REPORTS := $(REPORTS)
+LAYOUT_NETLIST := $(NETLIST)
+LAYOUT_DESIGN := design.json
+LAYOUT_SOURCES :=
 SIGNOFF_CONFIG := signoff/$(TOP).toml
+SIGNOFF_NAME := $(TOP)
+else ifeq ($(RELEASE),1.1)
+LAYOUT_FINAL := eco-final
+LAYOUT_RESULTS := $(ECO_RESULTS)
+LAYOUT_REPORTS := $(ECO_REPORTS)
+LAYOUT_NETLIST := $(ECO_NETLIST)
+LAYOUT_DESIGN := $(ECO_DESIGN)
+LAYOUT_SOURCES := eco-src
+SIGNOFF_CONFIG := signoff/$(TOP)_1_1.toml
+SIGNOFF_NAME := $(TOP)-1_1
+else
+$(error RELEASE is 1.0 or 1.1, not $(RELEASE))
+endif
+
 BENCH_DIR := $(BUILD)/bench
 
-CLOCK_DIR := $(BUILD)/clock
+CLOCK_DIR := $(BUILD)/clock/$(RELEASE)
 CLOCK_SPEF := $(CLOCK_DIR)/slow_1p08V_125C.spef
 SKEW_SCHEDULE := $(CLOCK_DIR)/skew_schedule.rst
-VIEWS_DIR := $(BUILD)/views
+VIEWS_DIR := $(BUILD)/views/$(RELEASE)
 VIEW_CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
 VIEW_MODES := func shift
 
 include tools/flow.mk
+include tools/eco.mk
 include tools/equiv.mk
 include tools/checks.mk
 include tools/views.mk
 
-.PHONY: bench-env bench-saturate release views view-files views-check views-check-bad views-check-bad-shift pin-table clock-report hold-report skew-schedule picture signoff layout-check synth base-layout eco-patch eco-apply eco-repair final early early-synth check-floorplan cases bench clean ci model-test function mutant-proofs mutant-proofs-bad
+.PHONY: bench-env bench-saturate release views view-files views-check views-check-bad views-check-bad-shift pin-table \
+  clock-report hold-report skew-schedule picture signoff signoff-1.0 layout-check synth floorplan place cts route eco \
+  final eco-src eco-src-bad eco-synth eco-patch eco-apply eco-repair eco-final early early-synth check-floorplan cases bench \
+  bench-eco clean ci ci-function ci-layout rule-events rule-events-bad model-test model-test-eco function mutant-proofs mutant-proofs-bad
 
 # synthesis
 synth:
@@ -71,71 +113,118 @@ synth:
 	  --out $(NETLIST) \
 	  -- $(SYNTH_COMMAND)
 
-# start of the ECO
-# The 1.0 database is rebuilt by the make of its own commit in a folder of its own; no tag or
-# committed database stands in for it, so a clone without that commit stops here.
-base-layout:
-	@git cat-file -e $(BASE_COMMIT)^{commit} 2> /dev/null || { \
-	  echo "base-layout: release 1.0 commit $(BASE_COMMIT) is not in this clone; fetch it to build the ECO's start"; \
-	  exit 1; }
-	@mkdir -p $(BASE_SRC)
-	@if [ "$$(cat $(BASE_SRC)/.release_commit 2> /dev/null)" != "$(BASE_COMMIT)" ]; then \
-	  find $(BASE_SRC) -mindepth 1 -maxdepth 1 ! -name build -exec rm -rf {} + && \
-	  git archive $(BASE_COMMIT) | tar -x -C $(BASE_SRC) && \
-	  echo $(BASE_COMMIT) > $(BASE_SRC)/.release_commit; \
-	fi
-	cd $(BASE_SRC) && env -u MAKEFLAGS -u MAKEOVERRIDES -u MFLAGS $(MAKE) -s --no-print-directory final
-
-# ECO
-# the patch: the registers new in 1.1, their fan-in from the 1.1 synthesis and the read join
-eco-patch: synth base-layout
+# layout
+floorplan: synth
 	@mkdir -p $(RESULTS) $(REPORTS)
+	$(STAGE) floorplan \
+	  --in $(NETLIST) flow/floorplan.tcl $(LAYOUT_INPUTS) \
+	  --out $(RESULTS)/1_floorplan.odb $(RESULTS)/1_floorplan.def \
+	  -- $(FLOORPLAN_COMMAND)
+
+place: floorplan
+	$(STAGE) place \
+	  --in $(RESULTS)/1_floorplan.odb flow/place.tcl $(LAYOUT_INPUTS) \
+	  --out $(RESULTS)/2_place.odb $(RESULTS)/2_place.def \
+	  -- $(PLACE_COMMAND)
+
+cts: place
+	$(STAGE) cts \
+	  --in $(RESULTS)/2_place.odb flow/cts.tcl $(LAYOUT_INPUTS) \
+	  --out $(RESULTS)/3_cts.odb $(RESULTS)/3_cts.def \
+	  -- $(CTS_COMMAND)
+
+route: cts
+	$(STAGE) route \
+	  --in $(RESULTS)/3_cts.odb flow/route.tcl $(LAYOUT_INPUTS) \
+	  --out $(RESULTS)/4_route.odb $(RESULTS)/4_route.def \
+	  -- $(ROUTE_COMMAND)
+
+eco: route
+	$(STAGE) eco \
+	  --in $(RESULTS)/4_route.odb flow/eco.tcl $(LAYOUT_INPUTS) \
+	  --out $(RESULTS)/4_eco.odb $(RESULTS)/4_eco.def \
+	  -- $(ECO_COMMAND)
+
+final: eco
+	$(STAGE) final \
+	  --in $(RESULTS)/4_eco.odb flow/final.tcl flow/gds.py $(LAYOUT_INPUTS) \
+	  --out $(RESULTS)/5_final.odb $(RESULTS)/6_final.def $(RESULTS)/6_final.v $(RESULTS)/6_final.gds \
+	  -- $(FINAL_COMMAND)
+
+# release 1.1 sources
+# a copy of the 1.0 files with the ECO's patches applied; a patch that does not apply exactly stops
+# the build
+eco-src:
+	@$(PYTHON) scripts/eco_src.py --patches $(ECO_PATCHES) --out $(ECO_SRC)
+
+# the same with a copy of the RTL patch whose context no longer matches the 1.0 files; it must stop
+ECO_SRC_BAD := $(ECO_DIR)/src_bad
+eco-src-bad:
+	@mkdir -p $(ECO_DIR)
+	sed '0,/^ /s/^\( .*\)$$/\1 changed/' eco/$(ECO_NAME)/rtl.patch > $(ECO_DIR)/rtl_bad.patch
+	! cmp -s eco/$(ECO_NAME)/rtl.patch $(ECO_DIR)/rtl_bad.patch
+	@if $(PYTHON) scripts/eco_src.py --patches $(ECO_DIR)/rtl_bad.patch --out $(ECO_SRC_BAD) > $(ECO_DIR)/src_bad.log 2>&1; then \
+	  echo "eco-src-bad: a patch that does not apply was taken"; exit 1; fi
+	grep 'does not apply' $(ECO_DIR)/src_bad.log
+
+eco-synth: eco-src
+	@mkdir -p $(ECO_SYNTH_REPORTS)
+	$(STAGE) eco-synth --log $(ECO_SYNTH_REPORTS)/synth.log \
+	  --in $(ECO_RTL_FILES) $(FUNC_SDC) $(SDC_HELPER) $(LIBERTY) $(LEF) tools/synth.tcl tools/eco.mk \
+	  --out $(ECO_NETLIST) \
+	  -- $(ECO_SYNTH_COMMAND)
+
+# the patch: the registers new in 1.1, their fan-in from the 1.1 synthesis and the read join
+eco-patch: eco-synth final
+	@mkdir -p $(ECO_RESULTS) $(ECO_REPORTS)
 	$(STAGE) eco-patch \
-	  --in $(NETLIST) $(BASE_NETLIST) $(BASE_RESULTS)/6_final.v $(STDCELL_LIBERTY) scripts/eco_patch.py \
-	  --out $(ECO_PATCH) $(REPORTS)/0_patch.rpt \
-	  -- $(PYTHON) scripts/eco_patch.py --new-synth $(NETLIST) --old-synth $(BASE_NETLIST) \
-	  --layout $(BASE_RESULTS)/6_final.v --liberty $(STDCELL_LIBERTY) --patch $(ECO_PATCH) --report $(REPORTS)/0_patch.rpt
+	  --in $(ECO_NETLIST) $(NETLIST) $(RESULTS)/6_final.v $(STDCELL_LIBERTY) scripts/eco_patch.py \
+	  --out $(ECO_PATCH) $(ECO_REPORTS)/0_patch.rpt \
+	  -- $(PYTHON) scripts/eco_patch.py --new-synth $(ECO_NETLIST) --old-synth $(NETLIST) \
+	  --layout $(RESULTS)/6_final.v --liberty $(STDCELL_LIBERTY) --patch $(ECO_PATCH) --report $(ECO_REPORTS)/0_patch.rpt
 
 # the patch placed, stitched, clocked and routed on the final 1.0 database
 eco-apply: eco-patch
 	$(STAGE) eco-apply \
-	  --in $(ECO_PATCH) $(BASE_RESULTS)/5_final.odb flow/eco_apply.tcl $(LAYOUT_INPUTS) \
-	  --out $(RESULTS)/1_apply.odb $(RESULTS)/1_apply.def $(RESULTS)/1_apply_nets.txt $(RESULTS)/1_apply_cells.txt \
+	  --in $(ECO_PATCH) $(RESULTS)/5_final.odb flow/eco_apply.tcl $(ECO_INPUTS) \
+	  --out $(ECO_RESULTS)/1_apply.odb $(ECO_RESULTS)/1_apply.def $(ECO_RESULTS)/1_apply_nets.txt \
+	  $(ECO_RESULTS)/1_apply_cells.txt \
 	  -- $(ECO_APPLY_COMMAND)
 
 # setup, hold, slew and load on the new and touched nets
 eco-repair: eco-apply
 	$(STAGE) eco-repair \
-	  --in $(RESULTS)/1_apply.odb $(RESULTS)/1_apply_nets.txt $(RESULTS)/1_apply_cells.txt flow/eco_repair.tcl \
-	  tools/eco_repair_hook.tcl $(LAYOUT_INPUTS) \
-	  --out $(RESULTS)/2_repair.odb $(RESULTS)/2_repair.def \
+	  --in $(ECO_RESULTS)/1_apply.odb $(ECO_RESULTS)/1_apply_nets.txt $(ECO_RESULTS)/1_apply_cells.txt \
+	  flow/eco_repair.tcl tools/eco_repair_hook.tcl $(ECO_INPUTS) \
+	  --out $(ECO_RESULTS)/2_repair.odb $(ECO_RESULTS)/2_repair.def \
 	  -- $(ECO_REPAIR_COMMAND)
 
-final: eco-repair
-	$(STAGE) final \
-	  --in $(ROUTED_DB) flow/final.tcl flow/gds.py $(LAYOUT_INPUTS) \
-	  --out $(RESULTS)/5_final.odb $(RESULTS)/6_final.def $(RESULTS)/6_final.v $(RESULTS)/6_final.gds \
-	  -- $(FINAL_COMMAND)
+eco-final: eco-repair
+	$(STAGE) eco-final \
+	  --in $(ECO_RESULTS)/2_repair.odb flow/final.tcl flow/gds.py $(ECO_INPUTS) \
+	  --out $(ECO_RESULTS)/5_final.odb $(ECO_RESULTS)/6_final.def $(ECO_RESULTS)/6_final.v $(ECO_RESULTS)/6_final.gds \
+	  -- $(ECO_FINAL_COMMAND)
 
 # checks before routing
 # the early sign-off judges both modes' constraints on the placed 1.0 design, the second target on
 # the synthesized netlist alone
-early: base-layout
-	signoff run $(SIGNOFF_CONFIG) --early $(BASE_RESULTS)/2_place.def --out $(BUILD)/signoff/early
+early: place $(LAYOUT_SOURCES)
+	env RELEASE=$(RELEASE) signoff run $(SIGNOFF_CONFIG) --early $(RESULTS)/2_place.def --out $(BUILD)/signoff/early
 
 early-synth: synth
-	signoff run $(SIGNOFF_CONFIG) --early $(NETLIST) --out $(BUILD)/signoff/early_synth
+	signoff run signoff/$(TOP).toml --early $(NETLIST) --out $(BUILD)/signoff/early_synth
 
-check-floorplan: base-layout
-	$(PYTHON) scripts/check_floorplan.py --def $(BASE_RESULTS)/2_place.def --netlist $(BASE_NETLIST)
+# the ECO keeps the 1.0 placement, so both releases are held to the floorplan on it
+check-floorplan: place
+	$(PYTHON) scripts/check_floorplan.py --def $(RESULTS)/2_place.def --netlist $(NETLIST)
 
 # the README's layout picture, a reduced copy of the final stage's picture
-picture: final
-	convert $(REPORTS)/6_final.png -resize 700x doc/layout.png
+picture: $(LAYOUT_FINAL)
+	convert $(LAYOUT_REPORTS)/6_final.png -resize 700x doc/layout.png
 
 # insertion, skew, group offsets and hold-buffer share at the slow corner, read as sign-off reads
 # them, on an extraction of the final layout with sign-off's rules and slow-corner scaling
-clock-report: final
+clock-report: $(LAYOUT_FINAL)
 	$(MAKE) $(CLOCK_SPEF)
 	$(CLOCK_REPORT_COMMAND)
 
@@ -146,24 +235,27 @@ clock-report: final
 HOLD_SIGNOFF ?= $(BUILD)/signoff/slack
 HOLD_RUN ?= $(RUN)
 HOLD_THREADS ?= 4
-HOLD_DIR := $(BUILD)/hold_report
+HOLD_DIR := $(BUILD)/hold_report/$(RELEASE)
 # the stages of the 1.0 flow, then those of the 1.1 ECO, each as list:database:name in the report
 HOLD_STAGES := \
-  base_1_floorplan:$(BASE_RESULTS)/1_floorplan.odb:floorplan \
-  base_2_place:$(BASE_RESULTS)/2_place.odb:placement_with_setup_repair \
-  base_3_cts:$(BASE_RESULTS)/3_cts.odb:clock_tree \
-  base_4_route:$(BASE_RESULTS)/4_route.odb:route \
-  base_4_eco:$(BASE_RESULTS)/4_eco.odb:ECO_rounds_of_1.0 \
-  base_5_final:$(BASE_RESULTS)/5_final.odb:final_1.0 \
-  eco_1_apply:$(RESULTS)/1_apply.odb:ECO_1.1_change \
-  eco_2_repair:$(RESULTS)/2_repair.odb:ECO_1.1_repair \
-  eco_5_final:$(RESULTS)/5_final.odb:final_1.1
+  base_1_floorplan:$(RESULTS)/1_floorplan.odb:floorplan \
+  base_2_place:$(RESULTS)/2_place.odb:placement_with_setup_repair \
+  base_3_cts:$(RESULTS)/3_cts.odb:clock_tree \
+  base_4_route:$(RESULTS)/4_route.odb:route \
+  base_4_eco:$(RESULTS)/4_eco.odb:ECO_rounds_of_1.0 \
+  base_5_final:$(RESULTS)/5_final.odb:final_1.0
+ifeq ($(RELEASE),1.1)
+HOLD_STAGES += \
+  eco_1_apply:$(ECO_RESULTS)/1_apply.odb:ECO_1.1_change \
+  eco_2_repair:$(ECO_RESULTS)/2_repair.odb:ECO_1.1_repair \
+  eco_5_final:$(ECO_RESULTS)/5_final.odb:final_1.1
+endif
 hold_field = $(word $(2),$(subst :, ,$(1)))
 PLATFORM_LIB := $(FLOW_HOME)/platforms/ihp-sg13g2/lib
 HOLD_FAST_LIBERTY := $(PLATFORM_LIB)/sg13g2_stdcell_fast_1p32V_m40C.lib \
   $(foreach macro,$(MACROS),$(firstword $(wildcard $(PLATFORM_LIB)/$(macro)_fast_1p32V_m55C.lib) \
     $(KIT)/sg13g2_sram/lib/$(macro)_fast_1p32V_m55C.lib))
-hold-report: final
+hold-report: $(LAYOUT_FINAL)
 	@mkdir -p $(HOLD_DIR)/cells $(HOLD_DIR)/paths
 	rm -f $(HOLD_DIR)/cells/*.txt $(HOLD_DIR)/paths/*.tsv
 	$(foreach stage,$(HOLD_STAGES),$(call HOLD_CELLS_COMMAND,$(call hold_field,$(stage),2),$(call hold_field,$(stage),1)) > /dev/null &&) true
@@ -172,7 +264,7 @@ hold-report: final
 	  --paths $(HOLD_DIR)/paths --run $(HOLD_RUN) --out doc/hold_report.rst \
 	  --stages $(foreach stage,$(HOLD_STAGES),$(call hold_field,$(stage),1)=$(call hold_field,$(stage),3))
 
-$(CLOCK_SPEF): $(RESULTS)/6_final.def $(LEF) scripts/clock_extract.tcl
+$(CLOCK_SPEF): $(LAYOUT_RESULTS)/6_final.def $(LEF) scripts/clock_extract.tcl
 	@mkdir -p $(CLOCK_DIR)
 	env DEF=$< SPEF=$@ "LEFS=$(LEF)" THREADS=$(THREADS) \
 	  openroad -no_init -no_splash -threads $(THREADS) -exit -log $(CLOCK_DIR)/extract.log scripts/clock_extract.tcl
@@ -181,26 +273,31 @@ $(CLOCK_SPEF): $(RESULTS)/6_final.def $(LEF) scripts/clock_extract.tcl
 skew-schedule: clock-report
 	cp $(SKEW_SCHEDULE) doc/skew_schedule_table.rst
 
-# whole sign-off on the final layout, then the project's own checks on it
+# whole sign-off of the latest release, after both layouts are built, then the project's own
+# checks on it; `make signoff-1.0` signs off the frozen 1.0 layout with its own configuration
 # SIGNOFF_ARGS=--record writes the run's figures to runs/signoff.csv.
 SIGNOFF_ARGS ?=
-signoff: final
-	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_ARGS)
-	$(MAKE) check-floorplan clock-report scan-shift equiv THREADS=$(THREADS)
+signoff: final $(LAYOUT_FINAL)
+	env RELEASE=$(RELEASE) signoff run $(SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_ARGS)
+	$(MAKE) check-floorplan clock-report scan-shift equiv THREADS=$(THREADS) RELEASE=$(RELEASE)
+
+signoff-1.0:
+	$(MAKE) signoff RELEASE=1.0 THREADS=$(THREADS)
 
 # release run: the whole sign-off, the hand-off views read back against it, and the generated
 # documents (hold report, skew schedule table, pin table) from the same layout, named RUN
 RUN ?= r05
-release: final
-	$(MAKE) signoff THREADS=$(THREADS)
-	$(MAKE) views views-check THREADS=$(THREADS)
-	$(MAKE) hold-report skew-schedule pin-table HOLD_SIGNOFF=$(BUILD)/signoff/$(TOP) THREADS=$(THREADS)
+release: final $(LAYOUT_FINAL)
+	$(MAKE) signoff THREADS=$(THREADS) RELEASE=$(RELEASE)
+	$(MAKE) views views-check THREADS=$(THREADS) RELEASE=$(RELEASE)
+	$(MAKE) hold-report skew-schedule pin-table HOLD_SIGNOFF=$(BUILD)/signoff/$(SIGNOFF_NAME) THREADS=$(THREADS) \
+	  RELEASE=$(RELEASE)
 
 # the sign-off command's constraint, layout and slack checks on the final layout; a miss that
 # signoff/pending doesn't list fails
 LAYOUT_CHECKS := constrained,sdc,exceptions,placement,macros,grid,routing,antenna,parasitics,slack
-layout-check: final
-	signoff run $(SIGNOFF_CONFIG) --only $(LAYOUT_CHECKS) -j $(THREADS) --out $(BUILD)/signoff/layout
+layout-check: $(LAYOUT_FINAL)
+	env RELEASE=$(RELEASE) signoff run $(SIGNOFF_CONFIG) --only $(LAYOUT_CHECKS) -j $(THREADS) --out $(BUILD)/signoff/layout
 
 # hard-macro views
 # the final GDS, abstract, netlist, parasitics at each corner, the constraints of each mode and the
@@ -211,37 +308,37 @@ VIEW_MODELS := $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(V
 VIEW_FILES := $(VIEWS_DIR)/$(TOP).gds $(VIEWS_DIR)/$(TOP).lef $(VIEWS_DIR)/$(TOP).v $(VIEW_SPEFS) $(VIEW_SDCS) $(VIEW_MODELS)
 VIEW_JOBS ?= 3
 
-views: final
-	$(MAKE) --no-print-directory -j $(VIEW_JOBS) view-files
+views: $(LAYOUT_FINAL)
+	$(MAKE) --no-print-directory -j $(VIEW_JOBS) view-files RELEASE=$(RELEASE)
 
 view-files: $(VIEW_FILES)
 
 $(VIEWS_DIR)/work:
 	mkdir -p $@
 
-$(VIEWS_DIR)/$(TOP).gds: $(RESULTS)/6_final.gds | $(VIEWS_DIR)/work
+$(VIEWS_DIR)/$(TOP).gds: $(LAYOUT_RESULTS)/6_final.gds | $(VIEWS_DIR)/work
 	cp $< $@
 
-$(VIEWS_DIR)/$(TOP).lef $(VIEWS_DIR)/$(TOP).v &: $(RESULTS)/5_final.odb flow/views.tcl tools/views.mk | $(VIEWS_DIR)/work
+$(VIEWS_DIR)/$(TOP).lef $(VIEWS_DIR)/$(TOP).v &: $(LAYOUT_RESULTS)/5_final.odb flow/views.tcl tools/views.mk | $(VIEWS_DIR)/work
 	$(VIEWS_COMMAND)
 
-$(VIEW_SPEFS) &: $(RESULTS)/6_final.def flow/views_spef.tcl tools/views.mk | $(VIEWS_DIR)/work
+$(VIEW_SPEFS) &: $(LAYOUT_RESULTS)/6_final.def flow/views_spef.tcl tools/views.mk | $(VIEWS_DIR)/work
 	$(VIEWS_SPEF_COMMAND)
 
-$(VIEWS_DIR)/$(TOP)_%.sdc $(VIEWS_DIR)/work/$(TOP)_%_model.sdc: constraints/%.sdc $(SDC_HELPER) $(RESULTS)/5_final.odb \
+$(VIEWS_DIR)/$(TOP)_%.sdc $(VIEWS_DIR)/work/$(TOP)_%_model.sdc: constraints/%.sdc $(SDC_HELPER) $(LAYOUT_RESULTS)/5_final.odb \
     $(VIEW_SPEFS) flow/views_sdc.tcl flow/views_corners.tcl tools/views.mk
 	$(call VIEWS_SDC_COMMAND,$*)
 
-$(VIEWS_DIR)/$(TOP)_func_%.lib: $(VIEWS_DIR)/work/$(TOP)_func_model.sdc $(VIEWS_DIR)/$(TOP)_%.spef $(RESULTS)/5_final.odb \
-    flow/views_model.tcl flow/views_corners.tcl tools/views.mk
+$(VIEWS_DIR)/$(TOP)_func_%.lib: $(VIEWS_DIR)/work/$(TOP)_func_model.sdc $(VIEWS_DIR)/$(TOP)_%.spef \
+    $(LAYOUT_RESULTS)/5_final.odb flow/views_model.tcl flow/views_corners.tcl tools/views.mk
 	$(call VIEWS_MODEL_COMMAND,func,$*)
 
-$(VIEWS_DIR)/$(TOP)_shift_%.lib: $(VIEWS_DIR)/work/$(TOP)_shift_model.sdc $(VIEWS_DIR)/$(TOP)_%.spef $(RESULTS)/5_final.odb \
-    flow/views_model.tcl flow/views_corners.tcl tools/views.mk
+$(VIEWS_DIR)/$(TOP)_shift_%.lib: $(VIEWS_DIR)/work/$(TOP)_shift_model.sdc $(VIEWS_DIR)/$(TOP)_%.spef \
+    $(LAYOUT_RESULTS)/5_final.odb flow/views_model.tcl flow/views_corners.tcl tools/views.mk
 	$(call VIEWS_MODEL_COMMAND,shift,$*)
 
 # the sign-off report of the same layout, whose slack the readback must reproduce
-VIEWS_SIGNOFF ?= $(BUILD)/signoff/$(TOP)/report.json
+VIEWS_SIGNOFF ?= $(BUILD)/signoff/$(SIGNOFF_NAME)/report.json
 
 # each view read back once: the abstract and the GDS in the layout tools, the netlist, parasitics and
 # constraints in a fresh timing session against sign-off's slack, the timing models against flat timing
@@ -294,29 +391,46 @@ views-check-bad-shift:
 
 # the pin table of the integration guide, from the final DEF of the run named
 PIN_TABLE_RUN ?= $(RUN)
-pin-table: final
-	$(PYTHON) scripts/pin_table.py --def $(RESULTS)/6_final.def --run $(PIN_TABLE_RUN) --out doc/integration_pins.rst
+pin-table: $(LAYOUT_FINAL)
+	$(PYTHON) scripts/pin_table.py --def $(LAYOUT_RESULTS)/6_final.def --run $(PIN_TABLE_RUN) --out doc/integration_pins.rst
 
-# continuous integration
-# model checks, the sign-off command's function checks, the checks on the placed design, the
-# layout through detailed routing and its checks, the scan flush and the equivalence proof of
-# the final netlist
-ci: model-test four-state function bench-saturate bench-env base-layout early check-floorplan layout-check scan-shift equiv
+# continuous integration, on the latest release
+# Two lines run side by side: the model and function checks, and both layouts through detailed
+# routing with the checks of the latest (early sign-off on the placed design, floorplan, layout
+# checks, scan flush and the equivalence proof of the final netlist).
+ci: eco-src
+	$(MAKE) -j2 --output-sync=target ci-function ci-layout
+
+ci-function:
+	$(MAKE) -j1 model-test model-test-eco four-state function bench-saturate bench-env rule-events eco-src-bad THREADS=6
+
+ci-layout:
+	$(MAKE) -j1 final eco-final
+	$(MAKE) -j3 early check-floorplan layout-check scan-shift equiv THREADS=4
 
 model-test:
 	$(PYTHON) -m pytest -q -p no:cacheprovider model/test_model.py
 
-function:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(BUILD)/signoff/function
+# the ECO's model tests, run in its copy, whose cases they read
+model-test-eco: eco-src
+	cd $(ECO_SRC) && $(PYTHON) -m pytest -q -p no:cacheprovider model/test_model.py
+
+function: $(LAYOUT_SOURCES)
+	env RELEASE=$(RELEASE) signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(BUILD)/signoff/function
 
 # cases and bench
 cases:
 	$(PYTHON) model/gen_cases.py
 
+# every run of a design description's bench, or those whose plusargs hold BENCH_ONLY; a failing
+# run prints its first error lines
+BENCH_DESIGN ?= design.json
+BENCH_ONLY ?= +test=
 bench:
 	@rm -rf $(BENCH_DIR)
 	@mkdir -p $(BENCH_DIR)
-	@$(PYTHON) -c 'import json; print("\n".join(json.load(open("design.json"))["bench"]["plusargs"]))' > $(BENCH_DIR)/runs.txt
+	@$(PYTHON) -c 'import json; print("\n".join(json.load(open("$(BENCH_DESIGN)"))["bench"]["plusargs"]))' \
+	  | grep -e '$(BENCH_ONLY)' > $(BENCH_DIR)/runs.txt || true
 	@failed=0; run=0; \
 	while IFS= read -r words; do \
 	  run=$$((run + 1)); \
@@ -326,6 +440,7 @@ bench:
 	    echo "pass  $$words"; \
 	  else \
 	    echo "FAIL  $$words  ($$log)"; \
+	    grep -m3 -i 'error' $$log || true; \
 	    failed=$$((failed + 1)); \
 	  fi; \
 	done < $(BENCH_DIR)/runs.txt; \
@@ -333,21 +448,32 @@ bench:
 	echo "bench: $$failed of $$run runs failed"; \
 	[ $$failed -eq 0 ]
 
+# the same on the ECO's copy
+bench-eco: eco-src
+	$(MAKE) --no-print-directory bench BENCH_DIR=$(BUILD)/bench_eco BENCH_DESIGN=$(ECO_DESIGN) \
+	  "RTL_FILES=$(ECO_RTL_FILES)" BENCH_TOP=$(ECO_BENCH_TOP) "BENCH_FILES=$(ECO_BENCH_FILES)"
+
 # the saturation counts held at 0xFFFF, which takes 2.6 million clk_core cycles and is too long for
 # the sign-off bench runs
 SATURATE_DIR := $(BUILD)/bench_saturate
-bench-saturate:
+bench-saturate: eco-src
 	@rm -rf $(SATURATE_DIR)
 	@mkdir -p $(SATURATE_DIR)
 	$(BENCH_COMMAND) +test=clip_saturate +period_ns=$(FIRST_PERIOD) > $(SATURATE_DIR)/run.log 2>&1 \
 	  && grep -q '^BENCH PASS' $(SATURATE_DIR)/run.log && ! grep -q 'BENCH FAIL' $(SATURATE_DIR)/run.log \
 	  || { echo "bench-saturate: FAIL ($(SATURATE_DIR)/run.log)"; exit 1; }
 	@echo "bench-saturate: pass"
+bench-saturate: RTL_FILES = $(ECO_RTL_FILES)
+bench-saturate: BENCH_TOP = $(ECO_BENCH_TOP)
+bench-saturate: BENCH_FILES = $(ECO_BENCH_FILES)
 
-# every bench run again with the checker of the module proofs' input assumptions beside the bench
-bench-env:
-	$(MAKE) --no-print-directory bench BENCH_DIR=$(BUILD)/bench_env BENCH_TOP=nlms_env_top \
-	  "BENCH_FILES=$(BENCH_FILES) tests/mutants/ceq_tb_nlms_env.sv tests/mutants/nlms_env_top.sv"
+# every bench run of the latest release again with the checker of the module proofs' input
+# assumptions beside the bench
+bench-env: $(LAYOUT_SOURCES)
+	$(MAKE) --no-print-directory bench BENCH_DIR=$(BUILD)/bench_env BENCH_TOP=nlms_env_top BENCH_DESIGN=$(LAYOUT_DESIGN) \
+	  "RTL_FILES=$(call layout_design,' '.join(design['files']))" \
+	  "BENCH_FILES=$(call layout_design,' '.join(design['bench']['files'])) tests/mutants/ceq_tb_nlms_env.sv tests/mutants/nlms_env_top.sv"
+layout_design = $(shell $(PYTHON) -c "import json; design = json.load(open('$(LAYOUT_DESIGN)')); print($(1))")
 
 # module-level proofs of the surviving mutants, each with the verdict that the table expects;
 # the planted mutants change a compared port, so every one of them must fail
@@ -365,4 +491,5 @@ mutant-proofs-bad:
 	echo "mutant-proofs-bad: all $$rows planted mutants shown visible"
 
 clean:
-	rm -rf $(SYNTH_DIR) $(ECO_DIR) $(BENCH_DIR) $(CLOCK_DIR) $(BUILD)/stamps $(BUILD)/signoff/early $(BUILD)/signoff/early_synth
+	rm -rf $(SYNTH_DIR) $(PNR_DIR) $(ECO_DIR) $(BENCH_DIR) $(BUILD)/clock $(BUILD)/stamps $(BUILD)/signoff/early \
+	  $(BUILD)/signoff/early_synth

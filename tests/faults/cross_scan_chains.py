@@ -4,7 +4,7 @@
 import re
 import sys
 
-DEF = "build/eco/results/6_final.def"
+DEF = sys.argv[1] if len(sys.argv) > 1 else "build/pnr/results/6_final.def"
 CHAINS = (5, 6)
 CONNECTION = re.compile(r"\(\s*(\S+)\s+(\S+)\s*\)")
 REPEATER = re.compile(r"sg13g2_(buf_\d+|inv_\d+|dlygate\w+)$")
