@@ -103,7 +103,7 @@ include tools/views.mk
 .PHONY: bench-env bench-saturate release views view-files views-check views-check-bad views-check-bad-shift pin-table \
   clock-report hold-report skew-schedule picture signoff signoff-1.0 layout-check synth floorplan place cts route eco \
   final eco-src eco-src-bad eco-synth eco-patch eco-apply eco-repair eco-final early early-synth check-floorplan cases bench \
-  bench-eco clean ci ci-function ci-layout rule-events rule-events-bad model-test model-test-eco function mutant-proofs mutant-proofs-bad
+  bench-eco clean ci ci-function ci-layout rule-events rule-events-bad picture-eco model-test model-test-eco function mutant-proofs mutant-proofs-bad
 
 # synthesis
 synth:
@@ -221,6 +221,19 @@ check-floorplan: place
 # the README's layout picture, a reduced copy of the final stage's picture
 picture: $(LAYOUT_FINAL)
 	convert $(LAYOUT_REPORTS)/6_final.png -resize 700x doc/layout.png
+
+# the README's ECO picture, the cells that the final 1.1 layout adds to the final 1.0 layout
+# It takes the two DEF files as they stand and rebuilds neither.
+BASE_DEF ?= $(RESULTS)/6_final.def
+ECO_DEF ?= $(ECO_RESULTS)/6_final.def
+PICTURE_ECO_DIR := $(BUILD)/picture_eco
+
+picture-eco: $(BASE_DEF) $(ECO_DEF) scripts/eco_cells.py flow/picture_eco.tcl
+	@mkdir -p $(PICTURE_ECO_DIR)
+	$(PYTHON) scripts/eco_cells.py --base $(BASE_DEF) --eco $(ECO_DEF) --out $(PICTURE_ECO_DIR)/cells.txt
+	env QT_QPA_PLATFORM=offscreen DEF=$(ECO_DEF) CELLS=$(PICTURE_ECO_DIR)/cells.txt PICTURE=$(PICTURE_ECO_DIR)/layout_eco.png \
+	  openroad -no_init -no_splash -threads $(THREADS) -exit -log $(PICTURE_ECO_DIR)/picture_eco.log flow/picture_eco.tcl
+	convert $(PICTURE_ECO_DIR)/layout_eco.png -resize 700x doc/layout_eco.png
 
 # insertion, skew, group offsets and hold-buffer share at the slow corner, read as sign-off reads
 # them, on an extraction of the final layout with sign-off's rules and slow-corner scaling
@@ -402,7 +415,7 @@ ci: eco-src
 	$(MAKE) -j2 --output-sync=target ci-function ci-layout
 
 ci-function:
-	$(MAKE) -j1 model-test model-test-eco four-state function bench-saturate bench-env rule-events eco-src-bad THREADS=6
+	$(MAKE) -j1 model-test model-test-eco four-state function bench-saturate bench-env rule-events rule-events-bad eco-src-bad THREADS=6
 
 ci-layout:
 	$(MAKE) -j1 final eco-final
@@ -452,6 +465,30 @@ bench:
 bench-eco: eco-src
 	$(MAKE) --no-print-directory bench BENCH_DIR=$(BUILD)/bench_eco BENCH_DESIGN=$(ECO_DESIGN) \
 	  "RTL_FILES=$(ECO_RTL_FILES)" BENCH_TOP=$(ECO_BENCH_TOP) "BENCH_FILES=$(ECO_BENCH_FILES)"
+
+# same-edge rule events of the register file in the bench logs, by run, rule and carrier-stream;
+# the logs are those of the function checks' bench runs
+RULE_LOGS ?= $(BUILD)/signoff/function/bench
+RULE_BAD_DIR := $(BUILD)/rule_events_bad
+rule-events:
+	$(PYTHON) scripts/rule_events.py --folder $(RULE_LOGS)
+
+# the same count on a copy of the logs without the clip_read lines of carrier-stream 3; it must fail
+# and name them
+rule-events-bad:
+	@rm -rf $(RULE_BAD_DIR)
+	@mkdir -p $(RULE_BAD_DIR)/logs
+	@grep -q 'RULE clip_read cs=3 ' $(RULE_LOGS)/run*.log \
+	  || { echo "rule-events-bad: no clip_read cs=3 line in $(RULE_LOGS) to remove"; exit 1; }
+	@for log in $(RULE_LOGS)/run*.log; do \
+	  grep -v 'RULE clip_read cs=3 ' "$$log" > "$(RULE_BAD_DIR)/logs/$$(basename "$$log")" || true; \
+	done
+	@if $(PYTHON) scripts/rule_events.py --folder $(RULE_BAD_DIR)/logs > $(RULE_BAD_DIR)/out.txt 2>&1; then \
+	  echo "rule-events-bad: passed without the clip_read cs=3 lines ($(RULE_BAD_DIR)/out.txt)"; exit 1; \
+	fi
+	@grep -q '^MISS clip_read cs=3:' $(RULE_BAD_DIR)/out.txt \
+	  || { echo "rule-events-bad: failed without naming clip_read cs=3 ($(RULE_BAD_DIR)/out.txt)"; exit 1; }
+	@echo "rule-events-bad: fails and names clip_read cs=3"
 
 # the saturation counts held at 0xFFFF, which takes 2.6 million clk_core cycles and is too long for
 # the sign-off bench runs

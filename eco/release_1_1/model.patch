@@ -233,7 +233,7 @@ index c36b6ef..3cd9486 100644
              self.read_log.append((self.epoch, self.chip, self.event_index))
              cs, part = (address - REG_ERROR0) // 2, (address - REG_ERROR0) % 2
 diff --git a/model/gen_cases.py b/model/gen_cases.py
-index f4a0b04..a13976f 100644
+index f4a0b04..6a34894 100644
 --- a/model/gen_cases.py
 +++ b/model/gen_cases.py
 @@ -191,6 +191,20 @@ class Case:
@@ -344,7 +344,69 @@ index f4a0b04..a13976f 100644
      case.run_to(chips)
      case.drain()
      case.read(cm.REG_STATUS, value=0, mask=cm.STATUS_BACKLOG)
-@@ -713,14 +720,15 @@ def case_regs():
+@@ -620,19 +627,41 @@ def case_wacc(settings=None):
+     return case
+ 
+ 
++def access_sweep(case, accesses, steps):
++    # each access finds the register port idle, after two chips and a gap of 0 to 15 clk_smp cycles,
++    # with one more clk_smp cycle before each full sweep, so that it lands on every cycle of a frame
++    for step in range(steps):
++        if step and step % (16 * len(accesses)) == 0:
++            case.gap(1)
++        case.chips(2)
++        case.gap(step // len(accesses) % 16)
++        kind, address = accesses[step % len(accesses)]
++        if kind == "clear":
++            case.write(address, step)
++        else:
++            case.read(address)
++
++
++DROP_SWEEP_STEPS = 384
++
++
+ def case_backpressure():
+     rng = random.Random(707)
+     about = ("Output back-pressure: chip_ready low 250 and high 60 clk_core cycles, repeating, from chip 100 to "
+              "chip 600, which overflows the 16-entry output FIFO. The bench checks whole-frame drops, tag order "
+              "and DROP_COUNT. Adaptation stays on, since despreading uses every computed chip. After a drain "
+-             "DROP_COUNT and OUT_DROP are cleared and read 0.")
++             "DROP_COUNT and OUT_DROP are cleared and read 0. From chip 848 chip_ready is low 1000 and high 40 "
++             "cycles, so nearly every frame is dropped, while %d reads and as many clears of DROP_COUNT, "
++             "alternating, each after two chips and a gap of 0 to 15 clk_smp cycles, repeated at %d phases of "
++             "the entries against clk_cfg, move across the cycles of a frame and meet dropped frames. A drain, "
++             "a read, a clear and a read of 0 end the run." % (DROP_SWEEP_STEPS // 2, DROP_SWEEP_STEPS // 32))
+     case = Case("backpressure", about)
+     code = random_code(rng)
+     start_word = 0x60
+-    chips = 3 * cm.SYMBOL_CHIPS + TRAILER_CHIPS
++    chips = 7 * cm.SYMBOL_CHIPS
+     plan = PilotPlan(code, [(0, 1, start_word)])
+     case.link = Link(rng, chips, plan, random_paths(rng))
+-    warm_start(case, code, 1, start_word, 3)
++    warm_start(case, code, 1, start_word, 7)
+     case.run_to(100)
+     case.write(cm.REG_CONTROL, control(adapt=1, pilot=1))
+     case.ready(250, 60)
+@@ -650,6 +679,16 @@ def case_backpressure():
+     case.read(cm.REG_DROP_COUNT)
+     case.read(cm.REG_STATUS)
+     symbol_reads(case, (2,))
++
++    # clears and reads against dropped frames
++    case.ready(1000, 40)
++    access_sweep(case, [("read", cm.REG_DROP_COUNT), ("clear", cm.REG_DROP_COUNT)], DROP_SWEEP_STEPS)
++    case.ready(0, 0)
++    case.run_to(chips - 80)
++    case.drain()
++    case.read(cm.REG_DROP_COUNT)
++    case.write(cm.REG_DROP_COUNT, 0)
++    case.read(cm.REG_DROP_COUNT)
+     case.run_to(chips)
+     case.end()
+     return case
+@@ -713,14 +752,15 @@ def case_regs():
      chips = 3 * cm.SYMBOL_CHIPS + TRAILER_CHIPS
      plan = PilotPlan(code, [(0, 1, start_word)])
      case.link = Link(rng, chips, plan, random_paths(rng), align=(0, 3, 0, 2))
@@ -363,7 +425,7 @@ index f4a0b04..a13976f 100644
          case.write(address, 0xFFFFFFFF)
          case.read(address)
      case.write(cm.REG_CONTROL, 0xFFFFFFFD)
-@@ -769,6 +777,192 @@ def case_regs():
+@@ -769,6 +809,198 @@ def case_regs():
      case.drain()
      for address in (cm.REG_CHIP_COUNT, cm.REG_DROP_COUNT, cm.REG_STATUS, cm.REG_CONTROL):
          case.read(address)
@@ -391,6 +453,7 @@ index f4a0b04..a13976f 100644
 +
 +
 +RATE_CHIPS = 430
++CLIP_SWEEP_STEPS = 512
 +
 +
 +def case_clip_count():
@@ -406,12 +469,15 @@ index f4a0b04..a13976f 100644
 +             "and both) in every ring. A sweep of 512 clears in traffic, one carrier-stream in turn, each after "
 +             "two chips and a gap of 0 to 15 clk_smp cycles, repeated at eight phases of the entries against "
 +             "clk_cfg, moves the clear across the cycles of a frame, so that clears meet saturated chips, which "
-+             "every ring gives in every frame from then on; each clear is followed by a read of its count. rst_core_n alone in mid-count, with the four counts read in the first cycle after it, "
-+             "and counting from 0 afterwards.")
++             "every ring gives in every frame from then on; each clear is followed by a read of its count. A second "
++             "sweep of %d reads, one count in turn, each after two chips and a gap of 0 to 15 clk_smp cycles with "
++             "the register port idle, moves the reads across the cycles of a frame in the same way, so that reads "
++             "meet saturated chips of every carrier-stream. rst_core_n alone in mid-count, with the four counts "
++             "read in the first cycle after it, and counting from 0 afterwards." % CLIP_SWEEP_STEPS)
 +    case = Case("clip_count", about)
 +    code = random_code(rng)
 +    plan = PilotPlan(code, [(0, 1, 0)])
-+    chips = 2100
++    chips = 2100 + 2 * CLIP_SWEEP_STEPS + 20
 +    case.link = rate_link(rng, chips, plan, (1.45, 0.95, 0.8, 0.6))
 +
 +    # reload and boundary samples
@@ -473,6 +539,8 @@ index f4a0b04..a13976f 100644
 +        cs = step % 4
 +        case.clear_counts((cs,), step)
 +        case.read(cm.REG_CLIP_COUNT0 + cs)
++    # reads against saturated chips
++    access_sweep(case, [("read", cm.REG_CLIP_COUNT0 + cs) for cs in range(4)], CLIP_SWEEP_STEPS)
 +    case.run_to(chips - 40)
 +    case.drain()
 +    case.read_counts()
@@ -556,7 +624,7 @@ index f4a0b04..a13976f 100644
      case.end()
      return case
  
-@@ -914,8 +1108,9 @@ def case_reset_all():
+@@ -914,8 +1146,9 @@ def case_reset_all():
      return case
  
  
@@ -568,7 +636,7 @@ index f4a0b04..a13976f 100644
  
  
  def stale_code_difference():
-@@ -935,6 +1130,9 @@ def main(names):
+@@ -935,6 +1168,9 @@ def main(names):
              if changed == 0:
                  raise cm.ModelError("pilot_lead: stale code leaves every chip unchanged")
              case.notes.append("with the minimum-lead writes left out, %d expected chips differ" % changed)

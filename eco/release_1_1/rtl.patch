@@ -47,7 +47,7 @@ index ee5f2df..622c2fe 100644
    assign occupancy = {1'b0, fifo_count} + {4'd0, chip_valid};
    assign room = occupancy <= 5'd12;
 diff --git a/rtl/ceq_regs.sv b/rtl/ceq_regs.sv
-index b6af26f..4c3e4b4 100644
+index b6af26f..53fa8f0 100644
 --- a/rtl/ceq_regs.sv
 +++ b/rtl/ceq_regs.sv
 @@ -22,6 +22,8 @@ module ceq_regs
@@ -70,30 +70,27 @@ index b6af26f..4c3e4b4 100644
    localparam logic [3:0] OUT_SCALE_DEFAULT = 4'd6;
    localparam logic [15:0] REF_DEFAULT = 16'h4000;
    localparam logic [31:0] MU_DEFAULT = 32'h40404040;
-@@ -581,6 +584,85 @@ module ceq_regs
+@@ -581,6 +584,83 @@ module ceq_regs
      end
    end
  
-+  // same-edge rules, checked in simulation only
++  // same-edge rules, checked in simulation only, as the counts' rules are
 +  int unsigned drop_clear_events;
 +  int unsigned drop_read_events;
 +
 +  always_ff @(posedge clk_core) begin
-+    if (rst_core_n) begin
-+      drop_clear_rule: assert (!$past(write_drop_count & drop_set) || (drop_count == 16'd1)) begin
-+        if ($past(write_drop_count & drop_set)) begin
-+          drop_clear_events++;
-+          $info("RULE drop_clear event %0d", drop_clear_events);
-+        end
-+      end else begin
-+        $error("DROP_COUNT: a clear meeting a dropped frame does not leave 1");
++    drop_clear_rule: assert (~rst_core_n | ~$past(rst_core_n) | ~$past(write_drop_count & drop_set) | (drop_count == 16'd1)) begin
++      if (rst_core_n & $past(rst_core_n) & $past(write_drop_count & drop_set)) begin
++        drop_clear_events++;
++        $info("RULE drop_clear event %0d", drop_clear_events);
 +      end
-+      drop_read_rule: assert (!$past(execute & ~cmd_write & (cmd_addr == ADDR_DROP_COUNT) & drop_set)
-+                              || (read_hold == {16'd0, $past(drop_count)})) begin
-+        if ($past(execute & ~cmd_write & (cmd_addr == ADDR_DROP_COUNT) & drop_set)) begin
-+          drop_read_events++;
-+          $info("RULE drop_read event %0d", drop_read_events);
-+        end
++    end else begin
++      $error("DROP_COUNT: a clear meeting a dropped frame does not leave 1");
++    end
++    if (rst_core_n & execute & ~cmd_write & (cmd_addr == ADDR_DROP_COUNT) & drop_set) begin
++      drop_read_rule: assert (read_load & (read_next == {16'd0, drop_count})) begin
++        drop_read_events++;
++        $info("RULE drop_read event %0d", drop_read_events);
 +      end else begin
 +        $error("DROP_COUNT: a read meeting a dropped frame does not return the count before it");
 +      end
@@ -127,25 +124,26 @@ index b6af26f..4c3e4b4 100644
 +    assign clip_count[cs] = count;
 +
 +    // same-edge rules, checked in simulation only
++    // The clear is checked one edge later, with every operand evaluated in every cycle so that each
++    // $past samples each edge. The read is checked at its own edge on the value that the read
++    // register loads: the simulators differ on which side of the count's update a register on a
++    // gated clock samples, while in the layout that is the read register's hold check.
 +    int unsigned clear_events;
 +    int unsigned read_events;
 +
 +    always_ff @(posedge clk_core) begin
-+      if (rst_core_n) begin
-+        clip_clear_rule: assert (!$past(write_clip_count[cs] & increment) || (count == 16'd1)) begin
-+          if ($past(write_clip_count[cs] & increment)) begin
-+            clear_events++;
-+            $info("RULE clip_clear cs=%0d event %0d", cs, clear_events);
-+          end
-+        end else begin
-+          $error("CLIP_COUNT %0d: a clear meeting a counted chip does not leave 1", cs);
++      clip_clear_rule: assert (~rst_core_n | ~$past(rst_core_n) | ~$past(write_clip_count[cs] & increment) | (count == 16'd1)) begin
++        if (rst_core_n & $past(rst_core_n) & $past(write_clip_count[cs] & increment)) begin
++          clear_events++;
++          $info("RULE clip_clear cs=%0d event %0d", cs, clear_events);
 +        end
-+        clip_read_rule: assert (!$past(execute & ~cmd_write & (cmd_addr == ADDR_CLIP_COUNT + 16'(cs)) & increment)
-+                                || (read_hold == {16'd0, $past(count)})) begin
-+          if ($past(execute & ~cmd_write & (cmd_addr == ADDR_CLIP_COUNT + 16'(cs)) & increment)) begin
-+            read_events++;
-+            $info("RULE clip_read cs=%0d event %0d", cs, read_events);
-+          end
++      end else begin
++        $error("CLIP_COUNT %0d: a clear meeting a counted chip does not leave 1", cs);
++      end
++      if (rst_core_n & execute & ~cmd_write & (cmd_addr == ADDR_CLIP_COUNT + 16'(cs)) & increment) begin
++        clip_read_rule: assert (read_load & (read_next == {16'd0, count})) begin
++          read_events++;
++          $info("RULE clip_read cs=%0d event %0d", cs, read_events);
 +        end else begin
 +          $error("CLIP_COUNT %0d: a read meeting a counted chip does not return the count before it", cs);
 +        end
@@ -156,7 +154,7 @@ index b6af26f..4c3e4b4 100644
    // read data
    logic [31:0] read_value;
    logic [31:0] read_next;
-@@ -615,6 +697,10 @@ module ceq_regs
+@@ -615,6 +695,10 @@ module ceq_regs
        ADDR_ERROR + 5:   read_value = {{12{error[2][19]}}, error[2][19:0]};
        ADDR_ERROR + 6:   read_value = {{12{error[3][39]}}, error[3][39:20]};
        ADDR_ERROR + 7:   read_value = {{12{error[3][19]}}, error[3][19:0]};
