@@ -161,11 +161,11 @@ says = "a read meeting a counted chip does not return the count before it"
 [[fault]]
 name = "drop_clear_loses_frame"
 build = "make eco-src && patch -p1 -d build/eco/src < tests/faults/drop_clear_loses_frame.patch"
-command = "make -o eco-src bench-eco THREADS=4"
+command = "make -o eco-src bench-eco BENCH_ONLY=+test=backpressure THREADS=4"
 says = "DROP_COUNT: a clear meeting a dropped frame does not leave 1"
 
 [[fault]]
 name = "drop_read_counts_frame"
 build = "make eco-src && patch -p1 -d build/eco/src < tests/faults/drop_read_counts_frame.patch"
-command = "make -o eco-src bench-eco THREADS=4"
+command = "make -o eco-src bench-eco BENCH_ONLY=+test=backpressure THREADS=4"
 says = "DROP_COUNT: a read meeting a dropped frame does not return the count before it"
