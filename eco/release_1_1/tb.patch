@@ -1,5 +1,5 @@
 diff --git a/tb/linsang_ceq_tb.sv b/tb/linsang_ceq_tb.sv
-index 324f629..135c2af 100644
+index 324f629..ad5d3f1 100644
 --- a/tb/linsang_ceq_tb.sv
 +++ b/tb/linsang_ceq_tb.sv
 @@ -3,7 +3,8 @@
@@ -30,22 +30,7 @@ index 324f629..135c2af 100644
    string case_name = "";
    int    stim_length = 0;
    int    epoch_begin [$];
-@@ -166,14 +170,28 @@ module linsang_ceq_tb;
-   int          matched_frames = 0;
-   int          drops = 0;
-   int          epoch_drops = 0;
--  int          clear_base = 0;
--  logic        clear_exact = 1'b1;
-+  logic        frame_dropped [EXPECT_DEPTH];
-+  int          drop_clear_low = 0;
-+  int          drop_clear_high = 0;
-+  logic        drop_unknown = 1'b0;
-   int          pending_value [$];
--  int          pending_low [$];
-+  int          pending_seen [$];
-   int          pending_limit [$];
-+  int          pending_clear_low [$];
-+  int          pending_clear_high [$];
+@@ -174,6 +178,16 @@ module linsang_ceq_tb;
    int          pending_word [$];
    int          lost_at_reset = 0;
  
@@ -62,7 +47,7 @@ index 324f629..135c2af 100644
    // ready pattern
    longint ready_low = 0;
    longint ready_high = 0;
-@@ -229,8 +247,8 @@ module linsang_ceq_tb;
+@@ -229,8 +243,8 @@ module linsang_ceq_tb;
        fail("no access acknowledged after the last timed rst_cfg_n release");
      finished = 1'b1;
  
@@ -73,7 +58,7 @@ index 324f629..135c2af 100644
      total = failures + protocol_failures;
      if (total == 0) begin
        $display("BENCH PASS");
-@@ -269,19 +287,22 @@ module linsang_ceq_tb;
+@@ -269,19 +283,22 @@ module linsang_ceq_tb;
  
      foreach (stim[k])
        stim[k] = '0;
@@ -101,7 +86,7 @@ index 324f629..135c2af 100644
        finish_run();
      end
  
-@@ -292,13 +313,13 @@ module linsang_ceq_tb;
+@@ -292,13 +309,13 @@ module linsang_ceq_tb;
          stim_length = i + 1;
          break;
        end
@@ -118,7 +103,7 @@ index 324f629..135c2af 100644
        finish_run();
      end
  
-@@ -316,11 +337,11 @@ module linsang_ceq_tb;
+@@ -316,11 +333,11 @@ module linsang_ceq_tb;
          epoch_end.push_back(i);
          break;
        end
@@ -132,7 +117,7 @@ index 324f629..135c2af 100644
        finish_run();
      end
      for (i = 0; i < epoch_end.size(); i++) begin
-@@ -329,6 +350,53 @@ module linsang_ceq_tb;
+@@ -329,6 +346,53 @@ module linsang_ceq_tb;
          finish_run();
        end
      end
@@ -186,7 +171,7 @@ index 324f629..135c2af 100644
    endtask
  
    // watchdog from the case length
-@@ -346,6 +414,7 @@ module linsang_ceq_tb;
+@@ -346,6 +410,7 @@ module linsang_ceq_tb;
          4'd5: estimate += word[95:64] + RELEASE_HOLDOFF * smp_period + 1000.0;
          4'd6: step = word[123:96];
          4'd7: estimate += word[123:96] * smp_period;
@@ -194,39 +179,13 @@ index 324f629..135c2af 100644
          4'd8, 4'd15: estimate += 5000.0 + QUIET_CYCLES * core_period;
          4'd11: estimate += 1000.0;
          default: ;
-@@ -438,7 +507,6 @@ module linsang_ceq_tb;
-     if (frame_matches(expect_index)) begin
-       expect_index += 4;
-       matched_frames++;
--      resolve_drop_reads(1'b0);
-       return;
-     end
- 
-@@ -448,9 +516,9 @@ module linsang_ceq_tb;
-         if (frame_matches(p)) begin
-           drops += (p - expect_index) / 4;
-           epoch_drops += (p - expect_index) / 4;
-+          mark_dropped(expect_index, p);
-           expect_index = p + 4;
-           matched_frames++;
--          resolve_drop_reads(1'b0);
-           return;
-         end
-       end
-@@ -492,32 +560,106 @@ module linsang_ceq_tb;
-     expect_index = epoch_begin[epoch];
-     good_entries = 0;
+@@ -494,6 +559,51 @@ module linsang_ceq_tb;
      epoch_drops = 0;
--    clear_base = 0;
--    clear_exact = 1'b1;
-+    drop_clear_low = epoch_begin[epoch];
-+    drop_clear_high = epoch_begin[epoch];
-+    drop_unknown = 1'b0;
+     clear_base = 0;
+     clear_exact = 1'b1;
 +    clip_restart();
-   endtask
- 
--  // DROP_COUNT against the frames seen missing: a read counts the drops of every frame before it,
--  // which the output shows only once the frames started before the read have come out
++  endtask
++
 +  // rst_core_n sets every count to 0
 +  function automatic void clip_restart();
 +    for (int c = 0; c < 4; c++) begin
@@ -269,84 +228,10 @@ index 324f629..135c2af 100644
 +      fail($sformatf("CLIP_COUNT %0d read (stimulus word %0d) gave %0d, below the %0d read before it without a clear",
 +                     cs, index, value, clip_last[cs]));
 +    clip_last[cs] = value;
-+  endtask
-+
-+  // DROP_COUNT against the frames seen missing: a read returns the count at one core edge between
-+  // cfg_req and cfg_ack, which holds at least the drops of frames resolved at the port before the
-+  // request and at most those of every frame offered by cfg_ack. As for CLIP_COUNT, the frames that
-+  // may have met the last clear are left out of the lower bound and kept in the upper one.
-   function automatic int saturate_count(input int count);
-     return count > 65535 ? 65535 : count;
-   endfunction
- 
-+  function automatic void mark_dropped(input int from, input int to);
-+    for (int p = from; p < to; p += 4)
-+      frame_dropped[p] = 1'b1;
-+  endfunction
-+
-+  function automatic int dropped_between(input int from, input int to);
-+    int count;
-+    count = 0;
-+    for (int p = from; p < to; p += 4) begin
-+      if (frame_dropped[p])
-+        count++;
-+    end
-+    return count;
-+  endfunction
-+
-+  // frames not yet resolved when a read is forced count as possible drops
-   task automatic resolve_drop_reads(input logic force_all);
-+    int low;
-     int high;
-+    int resolved;
-     while (pending_value.size() > 0 && (force_all || expect_index >= pending_limit[0])) begin
--      high = epoch_drops - clear_base;
--      if (expect_index < pending_limit[0])
--        high += (pending_limit[0] - expect_index) / 4;
--      if (pending_value[0] < saturate_count(pending_low[0]) || pending_value[0] > saturate_count(high))
-+      resolved = expect_index < pending_limit[0] ? expect_index : pending_limit[0];
-+      low = dropped_between(pending_clear_high[0], pending_seen[0]);
-+      high = dropped_between(pending_clear_low[0], resolved);
-+      if (resolved < pending_limit[0])
-+        high += (pending_limit[0] - (resolved > pending_clear_low[0] ? resolved : pending_clear_low[0])) / 4;
-+      if (pending_value[0] < saturate_count(low) || pending_value[0] > saturate_count(high))
-         fail($sformatf("DROP_COUNT read (stimulus word %0d) gave %0d, the output stream shows %0d to %0d dropped frames",
--                       pending_word[0], pending_value[0], pending_low[0], high));
-+                       pending_word[0], pending_value[0], low, high));
-       pending_value.delete(0);
--      pending_low.delete(0);
-+      pending_seen.delete(0);
-       pending_limit.delete(0);
-+      pending_clear_low.delete(0);
-+      pending_clear_high.delete(0);
-       pending_word.delete(0);
-     end
    endtask
  
-+  // a pending read is judged once the output has shown every frame offered before its acknowledge
-+  always @(posedge clk_core)
-+    resolve_drop_reads(1'b0);
-+
-   // drain and final check
-   task automatic drain(input logic final_drain);
-     int implied;
-@@ -558,6 +700,7 @@ module linsang_ceq_tb;
-       if (frame_fill == 0 && drops_allowed()) begin
-         drops += missing / 4;
-         epoch_drops += missing / 4;
-+        mark_dropped(expect_index, target);
-         note($sformatf("%0d frames dropped at the end of the output stream", missing / 4));
-       end else begin
-         fail($sformatf("%0d expected chips of reset interval %0d not received (%0d of a frame pending), next expected frame %0d: %s",
-@@ -566,7 +709,6 @@ module linsang_ceq_tb;
-       end
-       expect_index = target;
-     end
--    resolve_drop_reads(1'b0);
-   endtask
- 
-   // register master on clk_cfg
-@@ -586,6 +728,10 @@ module linsang_ceq_tb;
+   // DROP_COUNT against the frames seen missing: a read counts the drops of every frame before it,
+@@ -586,6 +696,10 @@ module linsang_ceq_tb;
      logic         started;
      int           cycles;
      string        access;
@@ -357,7 +242,7 @@ index 324f629..135c2af 100644
  
      word = stim[index];
      write = (word[127:124] == 4'd2);
-@@ -614,6 +760,9 @@ module linsang_ceq_tb;
+@@ -614,6 +728,9 @@ module linsang_ceq_tb;
          started = 1'b1;
        end
      end
@@ -367,14 +252,12 @@ index 324f629..135c2af 100644
  
      cycles = 0;
      forever begin
-@@ -636,10 +785,21 @@ module linsang_ceq_tb;
+@@ -636,10 +753,19 @@ module linsang_ceq_tb;
        transfers_aborted++;
        note($sformatf("%s of address 0x%02h ended by rst_cfg_n", access, addr));
        cfg_abort = 1'b0;
 +      if (write && addr >= 16'h0018 && addr <= 16'h001B)
 +        clip_unknown[cs] = 1'b1;
-+      if (write && addr == 16'h0003)
-+        drop_unknown = 1'b1;
        return;
      end
      rdata = cfg_rdata;
@@ -389,44 +272,21 @@ index 324f629..135c2af 100644
      #(DRIVE_NS);
      cfg_req = 1'b0;
      cycles = 0;
-@@ -657,9 +817,15 @@ module linsang_ceq_tb;
-     if (write) begin
-       writes_done++;
-       if (addr == 16'h0003) begin
--        resolve_drop_reads(1'b1);
--        clear_base = epoch_drops;
--        clear_exact = !drops_allowed();
-+        drop_clear_low = req_seen;
-+        drop_clear_high = offered;
-+        drop_unknown = 1'b0;
-+      end
+@@ -661,6 +787,12 @@ module linsang_ceq_tb;
+         clear_base = epoch_drops;
+         clear_exact = !drops_allowed();
+       end
 +      if (addr >= 16'h0018 && addr <= 16'h001B) begin
 +        clip_clear_low[cs] = req_seen;
 +        clip_clear_high[cs] = offered;
 +        clip_last[cs] = 0;
 +        clip_unknown[cs] = 1'b0;
-       end
++      end
        return;
      end
-@@ -669,16 +835,19 @@ module linsang_ceq_tb;
-       fail($sformatf("read of address 0x%02h (stimulus word %0d): expected 0x%08h under mask 0x%08h, got 0x%08h",
-                      addr, index, data, mask, rdata));
-     if (addr == 16'h0003) begin
--      if (clear_exact) begin
-+      if (drop_unknown) begin
-+        note("DROP_COUNT not compared, its last clear was ended by rst_cfg_n");
-+      end else begin
-         pending_value.push_back(int'(rdata[15:0]));
--        pending_low.push_back(epoch_drops - clear_base);
--        pending_limit.push_back(epoch_begin[epoch] + 4 * (good_entries / 4));
-+        pending_seen.push_back(req_seen);
-+        pending_limit.push_back(offered);
-+        pending_clear_low.push_back(drop_clear_low);
-+        pending_clear_high.push_back(drop_clear_high);
-         pending_word.push_back(index);
--        resolve_drop_reads(1'b0);
--      end else begin
--        note("DROP_COUNT not compared, it was cleared while frames could be dropped");
+ 
+@@ -679,6 +811,8 @@ module linsang_ceq_tb;
+         note("DROP_COUNT not compared, it was cleared while frames could be dropped");
        end
      end
 +    if (addr >= 16'h0018 && addr <= 16'h001B)
@@ -434,7 +294,7 @@ index 324f629..135c2af 100644
      if (addr == 16'h000C && rdata[23:0] != 24'd0) begin
        if (rdata[7:0] + 1 > latency_max)
          latency_max = rdata[7:0] + 1;
-@@ -899,6 +1068,16 @@ module linsang_ceq_tb;
+@@ -899,6 +1033,16 @@ module linsang_ceq_tb;
            need_barrier = 1'b1;
            aligned = 1'b0;
          end
