@@ -430,10 +430,11 @@ the specification of release 1.1 as first written.
        reload frames, rounded values at the bound and ``rst_core_n`` in
        mid-count with a read in the first cycle after it. A run clip_saturate
        reaches 0xFFFF (2.6 million cycles, so outside the sign-off bench). The
-       same-edge rules are not checked: the bench reads only ports, and no
-       assertion at the counts was written.
-     - bench runs clip_count and regs; make bench-saturate (in CI); the
-       same-edge rules are not covered
+       same-edge rules are checked by simulation-only assertions at the
+       counts, which clip_count meets for every carrier-stream (run r16).
+     - bench runs clip_count and regs; make bench-saturate (in CI); the rule
+       assertions with make rule-events, and one fault entry per rule (run
+       r16)
    * - D9
      - The spare flip-flop's reset is tied high "so it holds 0", but
        ``RESET_B`` of ``sg13g2_sdfrbpq_1`` is active low. The flip-flop is
@@ -472,9 +473,11 @@ the specification of release 1.1 as first written.
        checks it.
      - low
      - The outcome is stated from the 1.0 RTL once a simulation assertion has
-       shown it, or the interface says that the order is free.
-     - not covered: no assertion at ``DROP_COUNT`` was written, and the
-       interface states the outcome from the 1.0 RTL as read
+       shown it, or the interface says that the order is free. The assertion
+       at ``DROP_COUNT`` passes in both simulators, so the stated outcome
+       stands.
+     - the ``DROP_COUNT`` rule assertions, met by backpressure, with
+       make rule-events and one fault entry per rule (run r16)
 
 The review also worked through these cases and found them sound as specified.
 A clearing write that meets an increment gives 1, also at 0xFFFF, where an

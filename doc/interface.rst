@@ -446,14 +446,22 @@ generates with the expected chips and register reads. Its runs are listed below.
    * - reset_all
      - all resets together from a random start state
 
-The same-edge rules of ``CLIP_COUNT`` (a clear meeting an increment reads 1,
-and a read leaves out a chip counted at its own edge) cannot be seen at the
-ports, because the latency from samples to chips is not fixed. The clip_count
-run accepts every read between the counts that the port traffic allows, so it
-would catch an increment that wins over a clear but not a clear that wins,
-nor a read that includes the chip of its own edge. No run checks those two
-rules, and the mutation check's default draw took no mutant in the new logic.
-The 0xFFFF limit is checked by clip_saturate (``make bench-saturate``, in CI)
+The same-edge rules cannot be seen at the ports, because the latency from
+samples to chips is not fixed, so the register file checks them with
+assertions that exist in simulation only and change no logic. For each
+carrier-stream a clearing write to ``CLIP_COUNT`` that meets a counted chip
+must leave 1, and a read that meets one must load the count without it. The
+same two rules are checked for ``DROP_COUNT`` against a dropped frame. The
+clear is checked one edge later and the read at its own edge, on the value that
+the read register loads. Each assertion prints ``RULE`` with the rule, the
+carrier-stream and a running event number, and ``make rule-events`` tables
+these lines from the bench logs and fails on a rule without an event. The
+clip_count run sweeps reads and clears across the cycles of a frame and meets
+the ``CLIP_COUNT`` rules of every carrier-stream, and backpressure meets both
+``DROP_COUNT`` rules (run r16). A fault entry of the sign-off configuration
+breaks each rule once in the RTL and sees its assertion fail. The assertions
+are part of the RTL modules, so they are absent when the bench runs on a
+netlist. The 0xFFFF limit is checked by clip_saturate (``make bench-saturate``, in CI)
 and not by the sign-off bench runs.
 
 Surviving mutants

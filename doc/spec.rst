@@ -872,8 +872,9 @@ Release 1.1
 Release 1.1 adds the saturation counts (``CLIP_COUNT``) and raises the ID
 register's revision field to 0x02. Release 1.0 is signed off, so the change is
 made as an ECO on its routed layout. The start is the final database of
-release 1.0, which make rebuilds from the files of commit
-f5542a18e397aac8fdde042351faab47e8ebb0b6. No 1.0 cell is moved or resized, the
+release 1.0, which make builds from the frozen files in the tree, and the 1.1
+RTL, testbench, model and cases are those files with the patches of
+eco/release_1_1 applied to a copy. No 1.0 cell is moved or resized, the
 clock tree is not rebuilt, and only new and touched nets are routed.
 
 New logic
@@ -991,6 +992,6 @@ The sign-off runs on the routed layout called for no RTL change: the remaining
 misses were closed or are open in the layout (signoff/pending). After freeze an
 RTL change needs a reason from a report, a review or a failing test, and the
 commit that makes it names that reason. The saturation counts of release 1.1 are
-such a change, made for the modem's gain control (commit cd87dc8, the last
-change to rtl/). The files of release 1.0 stay as they are in its commit, from
-which make rebuilds the ECO's start, and rtl/ holds the 1.1 RTL.
+such a change, made for the modem's gain control (commit cd87dc8). rtl/ holds
+the 1.0 RTL as frozen, and the 1.1 change, with its simulation-only assertions
+of the counts' same-edge rules, stands in eco/release_1_1/rtl.patch.

@@ -155,6 +155,16 @@ record beside this file gives the paths, the diagnosis and the fix.
      - 0 (DRC 0)
      - 2.597
      - r15_release_1_1
+   * - 1.1 as patches on the frozen 1.0 files, rule assertions, seven mutation draws
+     - GDS of both layouts from the tree (final DEFs as in r12 and r15); bench,
+       coverage and faults (9 of 9) of the 1.1 configuration
+     - as r15 (same layout)
+     - as r15
+     - as r15
+     - as r15
+     - as r15
+     - 2.597
+     - r16_release_1_1_1
 
 runs/signoff.csv holds the main figures of run r12, written by the sign-off
 command (``make signoff SIGNOFF_ARGS=--record``); its record check compares
