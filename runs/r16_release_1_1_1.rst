@@ -188,6 +188,18 @@ sign-off draw is the default one, which passes, but these survivors show that
 the testbench is weaker than the default draw says. They are listed in each
 seed's mutants/mutants.csv and have no better test yet.
 
+The 1.0 configuration
+---------------------
+
+``RELEASE=1.0 signoff run signoff/linsang_ceq.toml --only faults`` (as ``make
+signoff-1.0`` runs it) on the same build passed four of its five entries and
+ended in error on floorplan_bad_case: "the command fails without the fault".
+With both layouts the build folder is over 3 GB, so the fault's copies lack the
+1.0 placement and netlist, and the 1.0 entry names no ``needs`` (it was written
+when the project was smaller; run r15 met the same). The 1.0 configuration is
+kept as at release 1.0, so the entry is not changed there; the 1.1
+configuration's entry has the ``needs`` and passes.
+
 What was not run
 ----------------
 
