@@ -259,7 +259,8 @@ Addresses are word addresses. Unlisted bits read 0.
      - STATUS
      - R, W1C
      - [0] BACKLOG, [1] SMP_OVF (RO), [2] SEQ_ERR, [3] OUT_DROP, [4] INIT_BUSY
-       (RO), [5] PASS_BUSY (RO), [6] PILOT_ON (RO), [7] SWAP_LATE
+       (RO), [5] PASS_BUSY (RO), [6] PILOT_ON (RO), [7] SWAP_LATE, [11:8]
+       CLIP_SEEN (release 1.2)
      - 0
    * - 0x03
      - DROP_COUNT
@@ -322,8 +323,9 @@ Addresses are word addresses. Unlisted bits read 0.
      - [15:0] saturated chips of carrier-stream cs, saturating
      - 0
 
-``REVISION`` is 0x02 in release 1.1 and was 0x01 in release 1.0, so the ID
-reads 0x0CE00220 and 0x0CE00120 with 32 taps.
+``REVISION`` is 0x03 in release 1.2, 0x02 in releases 1.1 and 1.1.1 and 0x01
+in release 1.0, so the ID reads 0x0CE00320, 0x0CE00220 and 0x0CE00120 with
+32 taps.
 
 ``CLIP_COUNT`` at 0x18 + cs counts the chips of carrier-stream cs whose I or Q
 was changed by the saturation, that is, whose rounded value lay outside
@@ -344,6 +346,19 @@ includes every chip counted before that edge, and a chip counted at the same
 edge shows in the next read. The counts keep running while the clk_cfg side
 of the handshake completes, so a read gives a count that the block may
 already have passed by the time ``cfg_ack`` rises.
+
+``CLIP_SEEN`` (``STATUS`` bits [11:8], release 1.2) lets the gain control
+poll one register instead of the four counts. Bit 8 + cs is set at the
+clk_core edge at which ``CLIP_COUNT`` of carrier-stream cs takes a chip, so it
+is set by exactly the chips that the count takes, dropped frames included,
+and also by such a chip while the count stands at 0xFFFF. It stays set until a
+write to ``STATUS`` with a 1 in that bit, and ``rst_core_n`` clears all four
+bits. A counted chip in the cycle of such a write sets the bit again, as for
+the other W1C bits, so the bit reads 1 and the chip is not lost. Writes to
+``CLIP_COUNT`` leave ``CLIP_SEEN`` as it is, and writes to ``STATUS`` leave
+the counts as they are. A read of ``STATUS`` returns the bits as they stood
+at the edge at which the core executes the access, so a bit set at that
+edge shows in the next read, as for the counts.
 
 ``BACKLOG`` is set when two complete chips wait for a frame. ``SWAP_LATE`` is
 set if a pass has not finished by the swap chip, which the schedule rules out.
@@ -373,6 +388,11 @@ Requests that meet on one resource
        holds for ``DROP_COUNT``
    * - Read of ``CLIP_COUNT`` against a saturated chip in the same cycle
      - the read returns the count without that chip
+   * - Write of 1 to a ``CLIP_SEEN`` bit against a counted chip of the same
+       carrier-stream in the same cycle (release 1.2)
+     - the set wins and the bit reads 1, as for every W1C bit of ``STATUS``
+   * - Read of ``STATUS`` against a counted chip in the same cycle (release 1.2)
+     - the read returns ``CLIP_SEEN`` as it was before that chip
    * - ``rst_core_n`` against a count in progress
      - every count is 0 once the reset is asserted; chips computed after the
        reset and the initialization count from 0
