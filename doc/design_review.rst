@@ -507,3 +507,65 @@ the hold-buffer figure (0.96% of the 2%) is unchanged. A ``sg13g2_mux2_1``
 driving 400 um of wire (about 70 fF) adds about 0.65 ns at the slow corner,
 under the nanosecond stated. Open spare outputs load nothing, so they raise no
 slew, capacitance or LVS error and no unknown at a port.
+
+Weaknesses found after release 1.1
+----------------------------------
+
+Two weaknesses came out of run r16, after the review above. Neither changes
+the 1.1 RTL, so release 1.1.1 carries both as they stand.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - W1
+     - A read of ``CLIP_COUNT`` executes at the edge at which its count takes
+       a chip. The read register ``read_hold`` is clocked through the clock
+       gate ``u_read_gate`` and the count on the ungated ``clk_core``. The
+       sign-off's simulator loads ``read_hold`` with the count after that
+       chip, while the other simulator, and the layout through the read
+       register's hold check, load the count before it (run r16). The same
+       race exists for every other source of the read multiplexer that can
+       change at the read's edge: on the ungated clock ``BACKLOG``,
+       ``SMP_OVF``, ``SEQ_ERR``, ``OUT_DROP``, ``PASS_BUSY``, ``PILOT_ON``,
+       ``SWAP_LATE``, ``CHIP_COUNT`` and the register file's ``state``, which
+       selects the weight read return; on other gated clocks ``DROP_COUNT``
+       (``u_drop_gate``), ``LAST_SWAP`` (``u_swap_gate``) and ``ERROR``
+       (``u_error_gate``). In the register file the applied settings
+       (``u_applied_gate``) sample the shadow registers, which a write can
+       change at the symbol-latch edge, and ``drop_count`` samples the
+       ungated ``drop_set`` and ``state``.
+     - low
+     - None in 1.1.1, because the RTL is correct and the difference lies in
+       the simulator's ordering of a gated clock. The port-level testbench
+       compares every such read in a window of the values before and after
+       the edge, or not at all within a few chips of a change, so it cannot
+       tell the two outcomes apart. The one exception is the weight read
+       return, which the wacc run compares exactly and which passes in both
+       simulators. The same-edge read rules of ``CLIP_COUNT`` and
+       ``DROP_COUNT`` are asserted on ``read_next`` at the read's own edge,
+       in the RTL only. On the gate netlists nothing checks them, because the
+       assertions are inside RTL modules. On the layout the sign-off's hold
+       check at every corner in both modes covers every path into
+       ``read_hold``, with no exception on clk_core paths. The reads of the
+       other sources have no stated same-edge outcome and no assertion.
+     - rule assertions with make rule-events (run r16); sign-off hold, release
+       run r17
+   * - W2
+     - Seven further draws of the sign-off mutation check (seeds 2 to 8, on
+       the 1.1 RTL and testbench of commit f6fdaa0) miss the 85% bar over all
+       modules with seeds 3, 4, 6 and 8 (23 or 24 of 30), and leave 35
+       mutants alive, all in 1.0 logic: the NLMS engine (9), its weight ports
+       (5), the rings (4), the register file (4), the output stage (3), the
+       frame sequencer (3) and others. The sign-off passes on its default
+       draw only (27 of 30, 19 of 20).
+     - medium
+     - None in 1.1.1. The surviving mutants need better tests, which go into
+       the testbench of a later release. This row stays until a later
+       release's testbench kills them.
+     - the further draws of run r16, by seed
