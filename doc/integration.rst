@@ -9,12 +9,15 @@ design in the specification.
 
 Every figure names the run that made it. Release 1.1 is an ECO on the 1.0
 layout that leaves every 1.0 cell, pin and the outline as they were, so the
-outline, pins, grid and supply figures hold for both. Run r15, the release run
-of 1.1 in a clean clone at commit 8b1feb5, gives the clock insertion, the hand-off
-views and their readback, and the spare cells below. Figures that name run r12
-come from the release run of 1.0 at commit f9a016b and were not measured again
-on the 1.1 layout unless r15 is named beside them. Run r15 measured 95.84 mW of
-power and a static drop of 0.154% on VDD and 0.138% on VSS.
+outline, pins, grid and supply figures hold for both. Release 1.1.1 signs off
+the same 1.1 layout, rebuilt from the frozen 1.0 design and the patches of
+eco/release_1_1. Run r17, its release run in a clean clone at commit 6cf2b0d,
+gives the clock insertion, the hand-off views and their readback, and the pin
+table. Run r15, the earlier release run of 1.1, gave the same figures on the
+same final DEF and the spare cells below. Figures that name run r12 come from
+the release run of 1.0 at commit f9a016b and were not measured again on the
+1.1 layout unless r15 or r17 is named beside them. Run r17 measured 95.84 mW of
+power and a static drop of 0.154% on VDD and 0.137% on VSS.
 
 Outline
 -------
@@ -184,16 +187,16 @@ way. In run r12 its figures lie within -0.6 to +1.1 ps of sign-off's at the
      - Source
    * - ``clk_core`` port registers (105)
      - mean 2.791 ns, 2.652 to 2.948 ns
-     - ``make clock-report``, run r15
+     - ``make clock-report``, run r17
    * - ``clk_core`` latest port register (``u_out_stage.read_ptr[3]``)
      - 2.948 ns
-     - ``make clock-report`` and sign-off's clocks check, run r15
+     - ``make clock-report`` and sign-off's clocks check, run r17
    * - ``clk_core`` every sink (22,648)
      - latest 2.948 ns, the port register above
-     - ``make clock-report``, run r15
+     - ``make clock-report``, run r17
    * - ``clk_smp`` registers (858)
      - mean 2.753 ns, skew 0.032 ns
-     - ``make clock-report``, run r15
+     - ``make clock-report``, run r17
 
 The mean arrival at all rising-edge registers of each clock, at each corner,
 from sign-off's clocks check in run r12:

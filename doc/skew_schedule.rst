@@ -75,8 +75,9 @@ Achieved
 .. the sentence below names the run whose final layout wrote the table, and
    changes with it
 
-The table below was written by the clock report on the final layout of run r15,
-the release run of 1.1.
+The table below was written by the clock report on the final layout of run r17,
+the release run of 1.1.1, which is the 1.1 layout of run r15 rebuilt with the
+same final DEF.
 
 On that layout the base registers have a mean insertion of 2.497 ns, and every
 offset lies within 150 ps of its plan. The SRAM clock pins sit at most 0.054 ns

@@ -166,6 +166,18 @@ record beside this file gives the paths, the diagnosis and the fix.
      - 2.597
      - r16_release_1_1_1
 
-runs/signoff.csv holds the main figures of run r12, written by the sign-off
-command (``make signoff SIGNOFF_ARGS=--record``); its record check compares
-later runs with them.
+   * - release run of 1.1.1, clean clone of 6cf2b0d
+     - whole sign-off: SIGNOFF PASS (31 passed), project checks and views
+       read back
+     - +0.121
+     - 0.000
+     - +0.079
+     - as r15
+     - 0 (DRC 0)
+     - 2.597
+     - r17_release_1_1_1
+
+runs/signoff.csv holds the main figures of run r12 (name linsang_ceq) and of
+run r17 (name linsang_ceq-1_1), written by the sign-off command (``make signoff
+SIGNOFF_ARGS=--record``); its record check compares later runs of each
+configuration with them.

@@ -14,3 +14,18 @@ linsang_ceq,setup_slack_ns,0.121273
 linsang_ceq,synth_cells,101328
 linsang_ceq,timed_endpoints,143217
 linsang_ceq,wire_length_um,9.35227e+06
+linsang_ceq-1_1,bench_chips_per_kcycle,100
+linsang_ceq-1_1,bench_weight_latency_chips,25
+linsang_ceq-1_1,cell_area_um2,2.59711e+06
+linsang_ceq-1_1,core_area_um2,4.02012e+06
+linsang_ceq-1_1,die_area_um2,4.27308e+06
+linsang_ceq-1_1,excepted_endpoints,48354
+linsang_ceq-1_1,exceptions,24
+linsang_ceq-1_1,hold_slack_ns,0.07937
+linsang_ceq-1_1,max_delays_ns,46.5104
+linsang_ceq-1_1,period_ns,6.5104
+linsang_ceq-1_1,power_mw,95.8375
+linsang_ceq-1_1,setup_slack_ns,0.121273
+linsang_ceq-1_1,synth_cells,101328
+linsang_ceq-1_1,timed_endpoints,143217
+linsang_ceq-1_1,wire_length_um,9.35227e+06
