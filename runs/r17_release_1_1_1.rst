@@ -107,6 +107,12 @@ default mutant draw catches 27 of 30 (90%) and 19 of 20 in control logic (95%).
 The faults check saw all nine planted faults fail their checks, the four rule
 assertions of the counts among them.
 
+The same-edge rule assertions met their events in the sign-off's bench runs
+(``python3 scripts/rule_events.py --folder build/signoff/linsang_ceq-1_1/bench``,
+run on this run's logs): ``CLIP_COUNT`` clears 4, 3, 2 and 3 and reads 51, 3, 3
+and 4 for carrier-streams 0 to 3, all in clip_count, and 3 clears and 3 reads
+of ``DROP_COUNT`` in backpressure, the same counts as CI in run r16.
+
 The frozen check against the final 1.0 DEF, keeping placement, pins and
 outline, passed with 0 changes in each. Its figures are 5,665 cells added,
 0 removed, 0 resized, 0 moved and 4,289 nets rerouted, and the goals check holds
