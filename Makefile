@@ -61,6 +61,18 @@ STDCELL_LIBERTY := $(firstword $(LIBERTY))
 ECO_HELPERS := flow/setup.tcl flow/scan_stitch.tcl flow/eco_fill.tcl flow/spares.tcl flow/picture.tcl
 ECO_INPUTS := $(ECO_HELPERS) $(FUNC_SDC) $(SHIFT_SDC) $(SDC_HELPER) $(LIBERTY) $(LEF) tools/eco.mk
 
+# release 1.2, a change in the metal layers alone on the final 1.1.1 layout
+# Its files are the 1.1 copy with the patches of eco/release_1_2 on top, in a copy of their own. Its
+# layout is not made yet, so only its sources, model and bench are built here.
+ECO12_PATCHES := $(ECO_PATCHES) $(addprefix eco/release_1_2/,design.patch rtl.patch tb.patch model.patch cases.patch)
+ECO12_DIR := $(BUILD)/eco12
+ECO12_SRC := $(ECO12_DIR)/src
+ECO12_DESIGN := $(ECO12_SRC)/design.json
+eco12_design = $(shell $(PYTHON) -c "import json; design = json.load(open('$(ECO12_DESIGN)')); print($(1))")
+ECO12_RTL_FILES = $(call eco12_design,' '.join(design['files']))
+ECO12_BENCH_TOP = $(call eco12_design,design['bench']['top'])
+ECO12_BENCH_FILES = $(call eco12_design,' '.join(design['bench']['files']))
+
 # the layout that the checks and reports below judge: the latest release unless RELEASE=1.0
 RELEASE ?= 1.1
 ifeq ($(RELEASE),1.0)
@@ -103,7 +115,7 @@ include tools/views.mk
 .PHONY: bench-env bench-saturate release views view-files views-check views-check-bad views-check-bad-shift pin-table \
   clock-report hold-report skew-schedule picture signoff signoff-1.0 layout-check synth floorplan place cts route eco \
   final eco-src eco-src-bad eco-synth eco-patch eco-apply eco-repair eco-final early early-synth check-floorplan cases bench \
-  bench-eco clean ci ci-function ci-layout rule-events rule-events-bad picture-eco model-test model-test-eco function mutant-proofs mutant-proofs-bad
+  bench-eco eco12-src bench-eco12 rule-events-eco12 model-test-eco12 mutant-survivors mutant-survivors-bad clean ci ci-function ci-layout rule-events rule-events-bad picture-eco model-test model-test-eco function mutant-proofs mutant-proofs-bad
 
 # synthesis
 synth:
@@ -156,6 +168,10 @@ final: eco
 # the build
 eco-src:
 	@$(PYTHON) scripts/eco_src.py --patches $(ECO_PATCHES) --out $(ECO_SRC)
+
+# release 1.2 sources: the 1.1 copy's patches, then those of release 1.2
+eco12-src:
+	@$(PYTHON) scripts/eco_src.py --patches $(ECO12_PATCHES) --out $(ECO12_SRC)
 
 # the same with a copy of the RTL patch whose context no longer matches the 1.0 files; it must stop
 ECO_SRC_BAD := $(ECO_DIR)/src_bad
@@ -415,7 +431,8 @@ ci: eco-src
 	$(MAKE) -j2 --output-sync=target ci-function ci-layout
 
 ci-function:
-	$(MAKE) -j1 model-test model-test-eco four-state function bench-saturate bench-env rule-events rule-events-bad eco-src-bad THREADS=6
+	$(MAKE) -j1 model-test model-test-eco four-state function bench-saturate bench-env rule-events rule-events-bad eco-src-bad \
+	  model-test-eco12 bench-eco12 rule-events-eco12 THREADS=6
 
 ci-layout:
 	$(MAKE) -j1 final eco-final
@@ -466,6 +483,19 @@ bench-eco: eco-src
 	$(MAKE) --no-print-directory bench BENCH_DIR=$(BUILD)/bench_eco BENCH_DESIGN=$(ECO_DESIGN) \
 	  "RTL_FILES=$(ECO_RTL_FILES)" BENCH_TOP=$(ECO_BENCH_TOP) "BENCH_FILES=$(ECO_BENCH_FILES)"
 
+# the release 1.2 bench, and its same-edge rule events, which add those of CLIP_SEEN
+BENCH12_DIR := $(BUILD)/bench_eco12
+bench-eco12: eco12-src
+	$(MAKE) --no-print-directory bench BENCH_DIR=$(BENCH12_DIR) BENCH_DESIGN=$(ECO12_DESIGN) \
+	  "RTL_FILES=$(ECO12_RTL_FILES)" BENCH_TOP=$(ECO12_BENCH_TOP) "BENCH_FILES=$(ECO12_BENCH_FILES)"
+
+rule-events-eco12:
+	$(PYTHON) scripts/rule_events.py --folder $(BENCH12_DIR) --rules clip_clear clip_read drop_clear drop_read \
+	  seen_clear seen_read
+
+model-test-eco12: eco12-src
+	cd $(ECO12_SRC) && $(PYTHON) -m pytest -q -p no:cacheprovider model/test_model.py
+
 # same-edge rule events of the register file in the bench logs, by run, rule and carrier-stream;
 # the logs are those of the function checks' bench runs
 RULE_LOGS ?= $(BUILD)/signoff/function/bench
@@ -511,6 +541,30 @@ bench-env: $(LAYOUT_SOURCES)
 	  "RTL_FILES=$(call layout_design,' '.join(design['files']))" \
 	  "BENCH_FILES=$(call layout_design,' '.join(design['bench']['files'])) tests/mutants/ceq_tb_nlms_env.sv tests/mutants/nlms_env_top.sv"
 layout_design = $(shell $(PYTHON) -c "import json; design = json.load(open('$(LAYOUT_DESIGN)')); print($(1))")
+
+# the table of surviving mutants of mutation draws, each made with its own --out in DRAW_DIR/sSEED
+DRAW_DIR ?= $(BUILD)/draws
+DRAW_SEEDS ?= 2 3 4 5 6 7 8
+SURVIVORS_TABLE ?= runs/mutant_survivors.rst
+SURVIVORS_BAD_DIR = $(BUILD)/survivors_bad
+mutant-survivors:
+	$(PYTHON) scripts/mutant_survivors.py $(foreach seed,$(DRAW_SEEDS),$(seed)=$(DRAW_DIR)/s$(seed)) -o $(SURVIVORS_TABLE)
+
+# the same on a copy of the first draw whose mutants.csv is cut inside a row; it must fail and name the file
+mutant-survivors-bad:
+	@rm -rf $(SURVIVORS_BAD_DIR)
+	@mkdir -p $(SURVIVORS_BAD_DIR)/draw/mutants
+	@first=$(DRAW_DIR)/s$(firstword $(DRAW_SEEDS)); \
+	cp $$first/report.json $(SURVIVORS_BAD_DIR)/draw/ \
+	  && ln -s $$(realpath $$first/mutants/runs) $$(realpath $$first/mutants/bench0) $(SURVIVORS_BAD_DIR)/draw/mutants/ \
+	  && head -n 20 $$first/mutants/mutants.csv | head -c -10 > $(SURVIVORS_BAD_DIR)/draw/mutants/mutants.csv
+	@if $(PYTHON) scripts/mutant_survivors.py 0=$(SURVIVORS_BAD_DIR)/draw -o $(SURVIVORS_BAD_DIR)/table.rst \
+	    > $(SURVIVORS_BAD_DIR)/out.txt 2>&1; then \
+	  echo "mutant-survivors-bad: passed on a cut mutants.csv ($(SURVIVORS_BAD_DIR)/out.txt)"; exit 1; \
+	fi
+	@grep -q 'mutants.csv: last line is not terminated' $(SURVIVORS_BAD_DIR)/out.txt \
+	  || { echo "mutant-survivors-bad: failed without naming the cut file ($(SURVIVORS_BAD_DIR)/out.txt)"; exit 1; }
+	@echo "mutant-survivors-bad: fails on a cut mutants.csv and names it"
 
 # module-level proofs of the surviving mutants, each with the verdict that the table expects;
 # the planted mutants change a compared port, so every one of them must fail

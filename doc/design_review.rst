@@ -559,13 +559,139 @@ the 1.1 RTL, so release 1.1.1 carries both as they stand.
    * - W2
      - Seven further draws of the sign-off mutation check (seeds 2 to 8, on
        the 1.1 RTL and testbench of commit f6fdaa0) miss the 85% bar over all
-       modules with seeds 3, 4, 6 and 8 (23 or 24 of 30), and leave 35
-       mutants alive, all in 1.0 logic: the NLMS engine (9), its weight ports
-       (5), the rings (4), the register file (4), the output stage (3), the
-       frame sequencer (3) and others. The sign-off passes on its default
-       draw only (27 of 30, 19 of 20).
+       modules with seeds 3, 4, 6 and 8 (23 or 24 of 30). They leave 52
+       mutants alive, all in 1.0 logic: 33 in the draws over all modules and
+       19 in the control draws (runs/mutant_survivors.rst, generated from the
+       draws' output; run r16 gave 35, a count that its own module figures
+       do not reproduce). The sign-off passes on its default draw only (27 of
+       30, 19 of 20).
      - medium
      - None in 1.1.1. The surviving mutants need better tests, which go into
        the testbench of a later release. This row stays until a later
        release's testbench kills them.
      - the further draws of run r16, by seed
+
+Review of the release 1.2 change
+--------------------------------
+
+Release 1.2 adds ``CLIP_SEEN`` to ``STATUS`` bits [11:8] and raises the
+revision to 0x03, as a change in the metal layers alone on the 1.1 layout,
+built from its spare cells. Before the change was mapped, it was reviewed with
+only the requirements, the interface specification (Registers, Requests that
+meet on one resource), the specification (Release 1.1, Spare cells), the skew
+schedule, the integration notes (Spare cells) and the final 1.1 layout with its
+netlist, spare and scan chain reports and sign-off timing. Logic was checked
+by exhaustive truth tables over the register file's address, state and write
+inputs where the cone allowed, loads and delays were estimated from the slow
+Liberty at 0.175 fF/um of wire, and path slacks were read from the sign-off
+timing of that layout. No changed netlist was timed, routed or proved. The
+fixes below are those that the change must take; the metal-only ECO of release
+1.2 has not been made yet, so no run covers them so far.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E1
+     - The bits are to be set from the counts' increments. No net carries the
+       increment of carrier-stream 1 (it exists only inside two three-input
+       gates with count terms), and those of 0, 2 and 3 are driven by x1
+       gates beside the counts, 0.6 to 0.84 mm from the register file, in the
+       area that holds 82 of the 86 overflow markers of the 1.1 route. At
+       0.13 pF a ``nor2_1`` rises in 1.31 ns instead of 0.23 ns, which leaves
+       the count 0 path about 0.1 ns of its 1.403 ns.
+     - high
+     - The four increments are rebuilt in the register file from the
+       saturation flag and carrier-stream nets that already reach it (four
+       NOR2, one NAND2, one inverter), each tap within about 150 um of the
+       net's existing pins, because two of those nets lie on the 0.140 ns
+       path into ``CLIP_COUNT`` 1.
+     - slack check of the 1.2 layout, with the counts' endpoints before and
+       after; bench run clip_count with every carrier-stream saturating
+   * - E2
+     - Mapping by random-vector signatures cannot tell the register-file
+       decodes apart. ``write_status`` is true with probability 1.9e-6 under
+       uniform vectors, as are 13 other decodes, among them the clear of
+       ``CLIP_COUNT`` 0. Its signature is all zeros, like a tie-low net, so a
+       wrong cut can let a write to 0x18 clear ``CLIP_SEEN``.
+     - medium
+     - Address and count buses take small values in half the vectors, and
+       every cut is proved before use; the equivalence check of the ECO
+       netlist with the 1.2 RTL stays the final proof.
+     - equivalence check of the 1.2 layout; bench run clip_count, which writes
+       0x18 and 0x02 and reads ``STATUS`` after each
+   * - E3
+     - The scan shift check subtracts every ``spare_*`` flip-flop from the
+       count of flops on no chain. Four stitched spares would give -4, and a
+       used spare left off its chain would pass.
+     - medium
+     - Only spares whose clock is still tied low are exempt, and the chain
+       report is written from the 1.2 layout.
+     - scan shift of the 1.2 layout
+   * - E4
+     - Every chain near the counts is at the ceiling of 1,420 but chain 5,
+       whose only link there is 504 um long.
+     - medium
+     - The flip-flops of groups 22_14, 23_14, 22_13 and 23_13 go on chain 15
+       (1,408 to 1,412), each between two neighbours 4 to 24 um away.
+     - chain report and scan shift of the 1.2 layout
+   * - E5
+     - The 1.1 ECO stages repair antennas with diodes and refill the rows
+       (one diode and 29 jumpers in 1.1). A diode or filler is a new cell and
+       breaks the base layers. The margins near the change are small: the
+       latest sink arrives at 2.948 ns against 3.0 ns and the clk_core port
+       registers spread 0.390 ns against 0.5 ns.
+     - medium
+     - Only the changed nets are routed, with no antenna repair or filler
+       placement; an antenna fault is mended by a jumper or another route.
+       The frozen check keeps the base layers, pins and outline, and the
+       layers TopVia1, TopMetal1, TopVia2 and TopMetal2, which no 1.1 signal
+       uses.
+     - frozen check with 0 cells added, antenna check and clock report of
+       the 1.2 layout
+   * - E6
+     - A decode of address 2 exists, but none that also excludes the weight
+       state. With it on the read select, the weight state with address 2
+       loads ``CLIP_SEEN`` where the RTL loads the weight data. The state is
+       unreachable, but a register-by-register proof compares it.
+     - low
+     - The select is a NOR2 of the inverted decode and the 1.1 join's weight
+       state, as the 1.1 join does for the counts.
+     - equivalence check on ``read_hold[11:8]``
+   * - E7
+     - 231 nets of the scan-enable tree are inverted, and some lie within 60
+       um of the groups with room. A flip-flop on one would shift in the
+       functional mode.
+     - low
+     - The scan enable is taken only from a net that already drives SCE pins
+       and has fewer than 8 sinks.
+     - scan shift and a gate-level run of clip_count on the 1.2 netlist
+   * - E8
+     - Moving the 1.1 revision join's input leaves the output of a cell that
+       is not a spare open, which the clock report and the views' readback
+       excuse only on spare pins.
+     - low
+     - The revision gate keeps its output, and its input that clears bit 8
+       at address 0 is tied low from the group's tie-low net, so bit 8 reads
+       1 at the ID address without a spare cell.
+     - bench run regs (ID reads 0x0CE00320) and the equivalence check
+
+The review also worked through these cases and found them sound. The logic of
+each bit, with ``write_status`` and the ID decode proved exact, equals the 1.2
+RTL in every state, lets a set win over a clearing write at the same edge and
+returns the value before that edge to a read; a count at 0xFFFF still sets its
+bit. The mapping takes 4 flip-flops, 9 NAND2, 7 NOR2, 3 inverters, 6 MUX2 and 2
+tie-high cells from five groups, and leaves every buffer and XOR2 free. Ungated
+base-tree leaves with 2 to 4 sinks lie 19 to 83 um from the four flip-flops and
+arrive at 2.463 to 2.571 ns, inside the base window, and the added load
+delays them by 14 to 43 ps. Reset nets of the rst_core_n tree with room lie 2
+to 51 um away. The read register's inputs keep 0.47 ns of hold at the fast
+corner, and their setup slack of 0.643 to 0.895 ns at the slow corner bounds
+the read multiplexers to about 130 um from ``read_hold``. No 1.1 overflow
+marker lies in the register file's area, and the new nets, all under 230 um,
+stay under the antenna limit before their driver is joined.

@@ -248,7 +248,7 @@ Addresses are word addresses. Unlisted bits read 0.
      - ID
      - RO
      - [31:16] 0x0CE0, [15:8] REVISION, [7:0] TAPS
-     - 0x0CE00220
+     - 0x0CE00320 (0x0CE00220 before release 1.2)
    * - 0x01
      - CONTROL
      - RW
@@ -451,7 +451,11 @@ generates with the expected chips and register reads. Its runs are listed below.
        run and after a drain, with dropped frames counted, reload frames not
        counted and rounded values at the bound. Clears with any data, in
        traffic and swept across the cycles of a frame, and ``rst_core_n`` alone
-       in mid-count with the counts read in the first cycle after it
+       in mid-count with the counts read in the first cycle after it. From
+       release 1.2 also ``CLIP_SEEN``: each carrier-stream saturating alone,
+       clears of one, two or no bits in traffic and after a drain, clears and
+       ``STATUS`` reads swept over a frame and over the clk_cfg phases so that
+       they meet sets, and ``STATUS`` read first after ``rst_core_n``
    * - clip_saturate
      - the counts held at 0xFFFF and then cleared. It needs 65,535 saturated
        chips (about 2.6 million clk_core cycles), so it is run on its own with
@@ -478,7 +482,12 @@ carrier-stream and a running event number, and ``make rule-events`` tables
 these lines from the bench logs and fails on a rule without an event. The
 clip_count run sweeps reads and clears across the cycles of a frame and meets
 the ``CLIP_COUNT`` rules of every carrier-stream, and backpressure meets both
-``DROP_COUNT`` rules (run r16). A fault entry of the sign-off configuration
+``DROP_COUNT`` rules (run r16). From release 1.2 two more rules are checked
+for each carrier-stream in the same way: a write of 1 to a ``CLIP_SEEN`` bit
+that meets a counted chip of its carrier-stream must leave the bit 1, and a
+``STATUS`` read that meets one must load the bit as it was before
+(``make rule-events-eco12``). On the gate netlists nothing checks these reads,
+and on the layout the hold check of the read register's inputs does. A fault entry of the sign-off configuration
 breaks each rule once in the RTL and sees its assertion fail. The assertions
 are part of the RTL modules, so they are absent when the bench runs on a
 netlist. The 0xFFFF limit is checked by clip_saturate (``make bench-saturate``, in CI)

@@ -5,9 +5,12 @@ import os
 import re
 import sys
 
-RULES = ["clip_clear cs=%d" % cs for cs in range(4)] + ["clip_read cs=%d" % cs for cs in range(4)] + ["drop_clear", "drop_read"]
+# rules of each carrier-stream, and rules of the whole block
+PER_STREAM = {"clip_clear", "clip_read", "seen_clear", "seen_read"}
+FAMILIES = ["clip_clear", "clip_read", "drop_clear", "drop_read"]
+RULES = []
 
-RULE_LINE = re.compile(r"\bRULE (clip_clear|clip_read|drop_clear|drop_read)(?: cs=([0-3]))? event (\d+)$")
+RULE_LINE = re.compile(r"\bRULE (\w+)(?: cs=([0-3]))? event (\d+)$")
 ERROR_LINE = re.compile(r"^(%Error|ERROR\b)|Assertion failed|BENCH (FAIL|ERROR)")
 
 
@@ -38,7 +41,7 @@ def read_log(path):
             faults.append("line %d: RULE line not understood: %s" % (number, line.strip()))
             continue
         rule, cs, event = match.groups()
-        if rule.startswith("clip") != (cs is not None):
+        if rule not in FAMILIES or (rule in PER_STREAM) != (cs is not None):
             faults.append("line %d: RULE line not understood: %s" % (number, line.strip()))
             continue
         key = rule if cs is None else "%s cs=%s" % (rule, cs)
@@ -56,7 +59,12 @@ def main():
     parser = argparse.ArgumentParser(description="Count the same-edge rule events in bench run logs.")
     parser.add_argument("--folder", default="build/signoff/function/bench", help="folder of run logs")
     parser.add_argument("--glob", default="run*.log", help="log file pattern inside the folder")
+    parser.add_argument("--rules", nargs="+", default=FAMILIES, help="rule families that the logs must meet")
     args = parser.parse_args()
+
+    FAMILIES[:] = args.rules
+    for family in FAMILIES:
+        RULES.extend(["%s cs=%d" % (family, cs) for cs in range(4)] if family in PER_STREAM else [family])
 
     paths = sorted(glob.glob(os.path.join(args.folder, args.glob)))
     if not paths:
