@@ -994,4 +994,8 @@ RTL change needs a reason from a report, a review or a failing test, and the
 commit that makes it names that reason. The saturation counts of release 1.1 are
 such a change, made for the modem's gain control (commit cd87dc8). rtl/ holds
 the 1.0 RTL as frozen, and the 1.1 change, with its simulation-only assertions
-of the counts' same-edge rules, stands in eco/release_1_1/rtl.patch.
+of the counts' same-edge rules, stands in eco/release_1_1/rtl.patch. Release
+1.2 adds ``CLIP_SEEN`` to ``STATUS`` on a change request of the same gain
+control, which wants one register to poll instead of four counts (commit
+7f39c81). Its change stands in eco/release_1_2/rtl.patch, applied after the 1.1
+patches, and is to be made in the metal layers alone.
