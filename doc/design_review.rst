@@ -566,10 +566,12 @@ the 1.1 RTL, so release 1.1.1 carries both as they stand.
        do not reproduce). The sign-off passes on its default draw only (27 of
        30, 19 of 20).
      - medium
-     - None in 1.1.1. The surviving mutants need better tests, which go into
-       the testbench of a later release. This row stays until a later
-       release's testbench kills them.
-     - the further draws of run r16, by seed
+     - None in 1.1.1. The testbench of release 1.2 reaches 11 of them and
+       the draws made again on it catch those 11; seeds 3 and 6 still miss
+       the bar (24 of 30) and 41 survive, most of them candidates for
+       module-level proofs (run r18). This row stays until a release's
+       testbench or proofs decide them.
+     - the further draws of runs r16 and r18, by seed
 
 Review of the release 1.2 change
 --------------------------------

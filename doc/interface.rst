@@ -429,19 +429,24 @@ generates with the expected chips and register reads. Its runs are listed below.
      - one path at 90 degrees, the despread error falling symbol after symbol,
        a code write burst that blocks a code memory across a word change, and
        code writes on every other cycle, in both phases, across four word
-       changes
+       changes; from release 1.2 also a carrier-1 burst across a word change
    * - pilot_lead
      - the code writer at its minimum lead, writing words just after they are
        prefetched
    * - smp_fast
      - clk_smp 1% fast over several symbols, ``BACKLOG`` clear, then a forced
-       two-chip backlog, ``BACKLOG`` set and cleared
+       two-chip backlog, ``BACKLOG`` set and cleared; from release 1.2 also a
+       carrier with zero tap energy, a symbol with ``ADAPT_EN`` 0 and the
+       reader stopped by a write of 0 to ``PILOT_EN``
    * - wacc
      - indirect weight writes and reads during a pass and right after
        ``rst_core_n``, and a low-energy carrier whose steps saturate, with all
-       256 weights read back
+       256 weights read back; from release 1.2 also a weight in the low half
+       of bank 0 written and read back
    * - backpressure
-     - output overflow, tag order and the dropped-frame count
+     - output overflow, tag order and the dropped-frame count; from release
+       1.2 also a ready pattern that leaves room for every frame, under which
+       no frame may be dropped
    * - clip_window
      - clipped samples with a weight at the clamp, window changes and reloads
    * - regs
@@ -462,7 +467,9 @@ generates with the expected chips and register reads. Its runs are listed below.
        ``+test=clip_saturate`` and is not one of the sign-off bench runs
    * - reset_core
      - ``rst_core_n`` alone in mid-traffic at its minimum length, an access in
-       the first cycle after it
+       the first cycle after it; from release 1.2 also windows set over ring
+       words from before a reset, a sample entry held through the reset, and
+       a sample FIFO overflow during the initialization
    * - reset_smp_cfg
      - ``rst_smp_n`` and ``rst_cfg_n`` alone, a partial chip, the reader
        re-armed, and a test-mode segment (macros left unwritten, reset

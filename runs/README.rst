@@ -177,6 +177,17 @@ record beside this file gives the paths, the diagnosis and the fix.
      - 2.597
      - r17_release_1_1_1
 
+   * - release 1.2 sources (CLIP_SEEN) and tests for surviving mutants
+     - bench, coverage and faults (6 of 6) of the 1.2 configuration; draws
+       with seeds 1 to 8; no layout
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - r18_release_1_2_sources
+
 runs/signoff.csv holds the main figures of run r12 (name linsang_ceq) and of
 run r17 (name linsang_ceq-1_1), written by the sign-off command (``make signoff
 SIGNOFF_ARGS=--record``); its record check compares later runs of each

@@ -10,7 +10,7 @@ import textwrap
 
 COLUMNS = ["number", "draw", "verdict", "run", "change"]
 VERDICTS = {"caught", "survived", "equivalent", "set aside"}
-CHANGE = re.compile(r"^(rtl/(\w+)\.sv):(\d+): (.+)$")
+CHANGE = re.compile(r"^(?:[\w./-]*/)?(rtl/(\w+)\.sv):(\d+): (.+)$")
 SURVIVOR_NOTE = re.compile(r"^survivor (\d+) \((all|control)\): (.+)$")
 START_LINE = re.compile(r"^BENCH START case (\w+):")
 RESULT_LINE = re.compile(r"^BENCH (PASS|FAIL)$")
