@@ -237,6 +237,142 @@ the first frame, which the ports cannot place; a weight access in test mode;
 and the acknowledge timing of a held-off access, which the specification
 leaves free.
 
+The table below gives the 41 survivors of run r16 that run r18 leaves alive,
+by seed and mutant number of run r16, with the cause read from the RTL and the specification and what
+would decide each. None of the proofs was attempted.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Seed, mutant
+     - Unit
+     - Why no case sees it
+     - What would decide it
+   * - 2, 0
+     - frame sequencer
+     - ``late_now`` is reachable only if a pass is late, which the schedule rules out
+     - invariant proof
+   * - 2, 8
+     - NLMS port
+     - ``access_read_done`` is 0 in every initialization branch
+     - proof at ceq_nlms_port
+   * - 2, 20
+     - correlator bank
+     - readout pulses after a reset are ignored while not filling
+     - proof at the array and NLMS engine
+   * - 2, 92
+     - output stage
+     - shows only if the reader stops between frames 254 and 255, which the model's margin rule refuses
+     - no test
+   * - 3, 5 and 6, 14
+     - CMAC
+     - the extra accumulation comes after the tile sum is read
+     - proof at ceq_filter_array
+   * - 3, 13 and 6, 3
+     - ring c1a1
+     - extra macro reads whose data is masked
+     - proof at ceq_ring
+   * - 3, 17
+     - frame sequencer
+     - the reload shift moves from cycle 33 to 35 with the same line input
+     - proof at sequencer, rings and array
+   * - 3, 20
+     - NLMS scaling
+     - ``out_tag`` loads 0 in reset and is used only with its valid
+     - proof at ceq_nlms
+   * - 3, 27
+     - NLMS port
+     - the write enable changes only while the request is low
+     - proof at NLMS and weight banks
+   * - 3, 33
+     - register file
+     - ``cfg_rdata`` changes only outside read acknowledges, which the specification leaves open
+     - proof under the sampling rule, as for mutant 7 of run r13
+   * - 3, 92
+     - pilot code buffer
+     - a fetch of word 0 at the reset's release returns the same data
+     - proof at ceq_code_buf
+   * - 3, 93
+     - NLMS port 3
+     - the high half is rewritten before use
+     - proof at ceq_nlms_port
+   * - 3, 97 and 5, 3
+     - NLMS engine
+     - carrier 1's reciprocal starts two cycles earlier, after the gain steps took the old value
+     - proof at ceq_nlms
+   * - 3, 99
+     - ring c0a1
+     - zero reads only come before the first read after a reset
+     - proof at ring and ring control
+   * - 3, 106, 4, 101 and 4, 110
+     - NLMS engine
+     - zero tap energy makes every step 0 whatever the gain (smp_fast now reaches it)
+     - proof at ceq_nlms
+   * - 4, 1 and 6, 10
+     - pilot code buffer
+     - used only with ``write_valid``, or loaded from a reset register
+     - proof at ceq_code_buf
+   * - 4, 3, 6, 110, 6, 11 and 8, 2
+     - array, ring control, correlator slice
+     - loaded from reset registers, so the first edge in reset clears it
+     - proof with reset held for an edge
+   * - 4, 7 and 8, 94
+     - register file, frame sequencer
+     - ``SWAP_LATE`` is unreachable under the schedule
+     - invariant proof
+   * - 4, 24
+     - synchronizer
+     - shows only with 15 entries and read pointer bit 3 set, while a flush restarts at 0
+     - invariant proof
+   * - 4, 98
+     - NLMS port 0
+     - entry 0 is refilled before use
+     - proof at ceq_nlms_port
+   * - 4, 103
+     - register file
+     - loaded from reset registers
+     - proof with reset held for an edge
+   * - 6, 1
+     - NLMS port
+     - ``access_write_done`` is 0 in the passing branch
+     - proof at ceq_nlms_port
+   * - 6, 26
+     - ring c0a1
+     - used only after ``read_load``
+     - proof at ceq_ring
+   * - 6, 106
+     - register file
+     - takes the same held request fields again
+     - proof under the handshake rules
+   * - 7, 1
+     - output stage
+     - loads the same frame's pilot flag a cycle earlier
+     - proof at ceq_out_stage
+   * - 7, 32
+     - filter array
+     - loads the same frame information again
+     - proof at ceq_filter_array
+   * - 7, 96
+     - register file
+     - needs a WINDOW write executed in the cycle of the first frame, which the ports cannot place
+     - no test
+   * - 7, 100
+     - NLMS engine
+     - loads an unchanged gain again
+     - proof at ceq_nlms
+   * - 5, 91
+     - NLMS engine
+     - the despread arrives about 100 cycles before gain step 4
+     - proof with the frame timing
+   * - 8, 19
+     - 64x64 SRAM wrapper
+     - shows only through a weight access in test mode, which the model refuses
+     - no test
+   * - 8, 27
+     - register file
+     - moves only the acknowledge of a held-off access, which the specification leaves free
+     - no test, not equivalent
+
 The new logic of release 1.2 drew one mutant in these eight draws: seed 6
 #29, ``cmd_wdata[8]`` stuck at 0 in the clear of ``CLIP_SEEN`` 0, caught by
 clip_count.
