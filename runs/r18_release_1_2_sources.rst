@@ -375,7 +375,14 @@ would decide each. None of the proofs was attempted.
 
 The new logic of release 1.2 drew one mutant in these eight draws: seed 6
 #29, ``cmd_wdata[8]`` stuck at 0 in the clear of ``CLIP_SEEN`` 0, caught by
-clip_count.
+clip_count. Six more draws (seeds 9 to 14, same settings, 471 to 695 s each)
+drew none into it, so the three that the change asks for are not reached; the
+four new registers and their few gates are a small share of the draw. Those
+draws caught 28, 29, 28, 30, 24 and 24 of 30 over all modules and 17, 17, 15,
+18, 18 and 19 of 20 in control logic, so seeds 13 and 14 miss the bar as
+well. Their survivors were not analysed. Seed 10 drew a mutant into the
+decode of the ``STATUS`` read (a constant bit of ``ADDR_STATUS``), which
+reset_all caught.
 
 What was not run
 ----------------
