@@ -561,9 +561,10 @@ the 1.1 RTL, so release 1.1.1 carries both as they stand.
        the 1.1 RTL and testbench of commit f6fdaa0) miss the 85% bar over all
        modules with seeds 3, 4, 6 and 8 (23 or 24 of 30). They leave 52
        mutants alive, all in 1.0 logic: 33 in the draws over all modules and
-       19 in the control draws (runs/mutant_survivors.rst, generated from the
-       draws' output; run r16 gave 35, a count that its own module figures
-       do not reproduce). The sign-off passes on its default draw only (27 of
+       19 in the control draws (run r16 gave 35, a count that its own module
+       figures do not reproduce). Made again on the 1.1.1 testbench, the
+       draws leave 51 (runs/mutant_survivors.rst, generated from their
+       output; run r18). The sign-off passes on its default draw only (27 of
        30, 19 of 20).
      - medium
      - None in 1.1.1. The testbench of release 1.2 reaches 11 of them and

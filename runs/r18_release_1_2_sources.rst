@@ -87,10 +87,17 @@ Surviving mutants
 
 The draws of run r16 (seeds 2 to 8, on the 1.1 RTL and testbench of commit
 f6fdaa0) left 52 mutants alive, 33 in the draws over all modules and 19 in the
-control draws (runs/mutant_survivors.rst, ``make mutant-survivors``). Run r16
-gave 35, which its own module figures do not reproduce. The draws were not
-made again on the 1.1.1 testbench, which differs from that of f6fdaa0 by the
-rule assertions and the clip_count and backpressure stimulus of run r16.
+control draws. Run r16 gave 35, which its own module figures do not
+reproduce. Because the 1.1.1 testbench adds the rule assertions and the
+clip_count and backpressure stimulus of run r16, the seven draws were made
+again on it, on the 1.1 configuration, each seed with its own ``--out``
+(``signoff run signoff/linsang_ceq_1_1.toml --only mutants --seed N -j 3``,
+three at a time, 596 to 1,255 s each beside other runs). They drew the same
+mutants but for one or two per seed and gave the same scores as run r16 but
+for seed 6 (24 of 30 over all modules), where the check's own proof now found
+one former survivor equivalent (``u_ring_c0a1.read_address`` never reset). They
+leave 51 survivors, listed in runs/mutant_survivors.rst (``make
+mutant-survivors DRAW_DIR=FOLDER``).
 
 For each survivor the cause was read from the RTL, the specification and the
 model. Eleven had a behaviour that no case reached or compared, and the cases
@@ -114,11 +121,11 @@ mutants as before except for a few (every one of the 52 was drawn again).
    :header-rows: 1
 
    * - Seed
-     - All modules, r16
-     - All modules, r18
-     - Control, r16
-     - Control, r18
-     - Draw time (s)
+     - All modules, 1.1.1 testbench
+     - All modules, 1.2 testbench
+     - Control, 1.1.1 testbench
+     - Control, 1.2 testbench
+     - Draw time on 1.2 (s)
    * - 1
      - not drawn
      - 27 of 30
@@ -150,7 +157,7 @@ mutants as before except for a few (every one of the 52 was drawn again).
      - 19 of 20
      - 431
    * - 6
-     - 23 of 30
+     - 24 of 30
      - **24 of 30**
      - 18 of 20
      - 18 of 20
@@ -168,8 +175,13 @@ mutants as before except for a few (every one of the 52 was drawn again).
      - 19 of 20
      - 542
 
-Seeds 3 and 6 still miss the 85% bar over all modules (80%). Of the 52 former
-survivors, 11 are now caught and 41 survive:
+Seeds 3 and 6 still miss the 85% bar over all modules (80%). Of the 52
+survivors of run r16, 11 are now caught and 41 survive; of the 51 of the 1.1.1
+testbench, the same 11 are caught, 39 survive and one (seed 2 #8, a constant
+bit in the NLMS port's initialization) was proved equivalent by the check's
+own proof in the 1.2 draw. The check's proof is bounded in time, so a mutant
+can be proved equivalent in one draw and left a survivor in another. The 11
+caught:
 
 .. list-table::
    :header-rows: 1
@@ -223,7 +235,7 @@ survivors, 11 are now caught and 41 survive:
      - ``u_ring_c0a0.read_negative`` stuck at 0
      - reset_core
 
-The 41 that survive are listed with their changes in
+The survivors of the 1.2 draws are listed with their changes in
 runs/mutant_survivors_1_2.rst, generated from these draws together with the 7
 survivors of seed 1. By reading, most change a value that is never used in the
 state in which it differs: a register loaded during reset and used only with a
@@ -388,5 +400,5 @@ What was not run
 ----------------
 
 No layout of release 1.2, and therefore no equivalence check, gate-level
-simulation, timing, frozen check or release run. The draws of run r16 were not
-repeated on the 1.1.1 testbench. No module-level proof of the 41 survivors.
+simulation, timing, frozen check or release run. No module-level proof of the
+survivors.
