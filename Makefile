@@ -62,8 +62,9 @@ ECO_HELPERS := flow/setup.tcl flow/scan_stitch.tcl flow/eco_fill.tcl flow/spares
 ECO_INPUTS := $(ECO_HELPERS) $(FUNC_SDC) $(SHIFT_SDC) $(SDC_HELPER) $(LIBERTY) $(LEF) tools/eco.mk
 
 # release 1.2, a change in the metal layers alone on the final 1.1.1 layout
-# Its files are the 1.1 copy with the patches of eco/release_1_2 on top, in a copy of their own. Its
-# layout is not made yet, so only its sources, model and bench are built here.
+# Its files are the 1.1 copy with the patches of eco/release_1_2 on top, in a copy of their own. The
+# change is built from the spare cells of the 1.1 layout, so no cell is added, removed, resized or
+# moved, and only metal and via shapes change.
 ECO12_PATCHES := $(ECO_PATCHES) $(addprefix eco/release_1_2/,design.patch rtl.patch tb.patch model.patch cases.patch)
 ECO12_DIR := $(BUILD)/eco12
 ECO12_SRC := $(ECO12_DIR)/src
@@ -72,6 +73,14 @@ eco12_design = $(shell $(PYTHON) -c "import json; design = json.load(open('$(ECO
 ECO12_RTL_FILES = $(call eco12_design,' '.join(design['files']))
 ECO12_BENCH_TOP = $(call eco12_design,design['bench']['top'])
 ECO12_BENCH_FILES = $(call eco12_design,' '.join(design['bench']['files']))
+ECO12_SYNTH_DIR := $(ECO12_DIR)/synth
+ECO12_SYNTH_REPORTS := $(ECO12_SYNTH_DIR)/reports
+ECO12_NETLIST := $(ECO12_SYNTH_DIR)/$(TOP).v
+ECO12_RESULTS := $(ECO12_DIR)/results
+ECO12_REPORTS := $(ECO12_DIR)/reports
+ECO12_PATCH := $(ECO12_RESULTS)/0_spares.txt
+ECO12_INPUTS := flow/setup.tcl flow/scan_stitch.tcl flow/picture.tcl $(FUNC_SDC) $(SHIFT_SDC) $(SDC_HELPER) $(LIBERTY) \
+  $(LEF) tools/eco12.mk
 
 # the layout that the checks and reports below judge: the latest release unless RELEASE=1.0
 RELEASE ?= 1.1
@@ -93,8 +102,17 @@ LAYOUT_DESIGN := $(ECO_DESIGN)
 LAYOUT_SOURCES := eco-src
 SIGNOFF_CONFIG := signoff/$(TOP)_1_1.toml
 SIGNOFF_NAME := $(TOP)-1_1
+else ifeq ($(RELEASE),1.2)
+LAYOUT_FINAL := eco12-final
+LAYOUT_RESULTS := $(ECO12_RESULTS)
+LAYOUT_REPORTS := $(ECO12_REPORTS)
+LAYOUT_NETLIST := $(ECO12_NETLIST)
+LAYOUT_DESIGN := $(ECO12_DESIGN)
+LAYOUT_SOURCES := eco12-src
+SIGNOFF_CONFIG := signoff/$(TOP)_1_2.toml
+SIGNOFF_NAME := $(TOP)-1_2
 else
-$(error RELEASE is 1.0 or 1.1, not $(RELEASE))
+$(error RELEASE is 1.0, 1.1 or 1.2, not $(RELEASE))
 endif
 
 BENCH_DIR := $(BUILD)/bench
@@ -108,13 +126,15 @@ VIEW_MODES := func shift
 
 include tools/flow.mk
 include tools/eco.mk
+include tools/eco12.mk
 include tools/equiv.mk
 include tools/checks.mk
 include tools/views.mk
 
 .PHONY: bench-env bench-saturate release views view-files views-check views-check-bad views-check-bad-shift pin-table \
   clock-report hold-report skew-schedule picture signoff signoff-1.0 layout-check synth floorplan place cts route eco \
-  final eco-src eco-src-bad eco-synth eco-patch eco-apply eco-repair eco-final early early-synth check-floorplan cases bench \
+  final eco-src eco-src-bad eco-synth eco-patch eco-apply eco-repair eco-final eco12-synth eco12-spares \
+  eco12-metal eco12-final early early-synth check-floorplan cases bench \
   bench-eco eco12-src bench-eco12 rule-events-eco12 model-test-eco12 mutant-survivors mutant-survivors-bad clean ci ci-function ci-layout rule-events rule-events-bad picture-eco model-test model-test-eco function mutant-proofs mutant-proofs-bad
 
 # synthesis
@@ -172,6 +192,37 @@ eco-src:
 # release 1.2 sources: the 1.1 copy's patches, then those of release 1.2
 eco12-src:
 	@$(PYTHON) scripts/eco_src.py --patches $(ECO12_PATCHES) --out $(ECO12_SRC)
+
+eco12-synth: eco12-src
+	@mkdir -p $(ECO12_SYNTH_REPORTS)
+	$(STAGE) eco12-synth --log $(ECO12_SYNTH_REPORTS)/synth.log \
+	  --in $(ECO12_RTL_FILES) $(FUNC_SDC) $(SDC_HELPER) $(LIBERTY) $(LEF) tools/synth.tcl tools/eco12.mk \
+	  --out $(ECO12_NETLIST) \
+	  -- $(ECO12_SYNTH_COMMAND)
+
+# the change mapped onto the spare cells of the final 1.1 layout
+eco12-spares: eco12-synth eco-final
+	@mkdir -p $(ECO12_RESULTS) $(ECO12_REPORTS)
+	$(STAGE) eco12-spares \
+	  --in $(ECO12_NETLIST) $(ECO_NETLIST) $(ECO_RESULTS)/6_final.v $(ECO_RESULTS)/6_final.def scripts/eco_spares.py \
+	  --out $(ECO12_PATCH) $(ECO12_REPORTS)/0_spares.rpt \
+	  -- $(PYTHON) scripts/eco_spares.py --new-synth $(ECO12_NETLIST) --old-synth $(ECO_NETLIST) \
+	  --layout $(ECO_RESULTS)/6_final.v --def $(ECO_RESULTS)/6_final.def --patch $(ECO12_PATCH) \
+	  --report $(ECO12_REPORTS)/0_spares.rpt
+
+# the spare cells joined, clocked, stitched and routed in metal on the final 1.1 database
+eco12-metal: eco12-spares
+	$(STAGE) eco12-metal \
+	  --in $(ECO12_PATCH) $(ECO_RESULTS)/5_final.odb $(ECO_REPORTS)/scan_chains.rpt flow/eco_metal.tcl $(ECO12_INPUTS) \
+	  --out $(ECO12_RESULTS)/1_metal.odb $(ECO12_RESULTS)/1_metal.def $(ECO12_RESULTS)/1_metal_nets.txt \
+	  -- $(ECO12_METAL_COMMAND)
+
+eco12-final: eco12-metal
+	$(STAGE) eco12-final \
+	  --in $(ECO12_RESULTS)/1_metal.odb flow/final.tcl flow/gds.py $(ECO12_INPUTS) \
+	  --out $(ECO12_RESULTS)/5_final.odb $(ECO12_RESULTS)/6_final.def $(ECO12_RESULTS)/6_final.v \
+	  $(ECO12_RESULTS)/6_final.gds \
+	  -- $(ECO12_FINAL_COMMAND)
 
 # the same with a copy of the RTL patch whose context no longer matches the 1.0 files; it must stop
 ECO_SRC_BAD := $(ECO_DIR)/src_bad

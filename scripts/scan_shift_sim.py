@@ -578,11 +578,13 @@ def main():
     on_chains = sum(len(traced[bit][0]) for bit in traced if traced[bit] is not None)
     scan_cells = {name for name, cell in cells.items() if cell["ff"] and "SCD" in cell["pins"]}
     all_flops = [name for name, (cell, _) in netlist.instances.items() if cells[cell]["ff"]]
-    # the spare groups' flip-flops are tied off and belong to no chain
-    spares = [name for name in all_flops if name.startswith("spare_")]
+    # spare flip-flops whose clock is still tied low belong to no chain; a spare put to use counts
+    # as any other flip-flop
+    spares = [name for name in all_flops if name.startswith("spare_")
+              and re.fullmatch(r"spare_\d+_\d+_low_\d+", netlist.canonical(netlist.instances[name][1].get("CLK", "")))]
     off_chain = len(all_flops) - len(spares) - on_chains
     if spares:
-        print(f"scan shift: {len(spares)} spare flip-flops (spare_*) are left off the chains")
+        print(f"scan shift: {len(spares)} spare flip-flops with a tied clock are left off the chains")
     if off_chain:
         plain = sum(1 for name in all_flops if netlist.instances[name][0] not in scan_cells)
         problems.append(f"{off_chain} flip-flops are on no traced chain ({plain} without scan)")
