@@ -104,9 +104,65 @@ modes = ["func"]
 reason = "asynchronous reset ports, each released through a two-stage reset synchronizer in every domain it resets"
 
 # faults for the project's own checks
-# Each is planted in the 1.2 copy of the RTL and breaks one same-edge rule of the register file,
-# which its simulation-only assertion reports. The layout's faults join these once the 1.2 layout
-# is made.
+# planted: the committed bad floorplan case in place of the placed 1.0 DEF and its netlist, which
+# both ECOs keep
+[[fault]]
+name = "floorplan_bad_case"
+build = "cp tests/cases/floorplan_bad/bad.def build/pnr/results/2_place.def && cp tests/cases/floorplan_bad/bad.v build/synth/linsang_ceq.v"
+command = "make -o place check-floorplan"
+needs = ["build/pnr/results/2_place.def", "build/synth/linsang_ceq.v"]
+says = "MISS: macros: u_code_c1 is FS, planned N"
+
+# planted: delay cells for the leaf clock buffers of the chip port registers, in the final database
+[[fault]]
+name = "slow_port_clock"
+build = "tools/faults/slow_port_clock.sh build/eco12/results"
+command = "make -o eco12-final clock-report RELEASE=1.2 THREADS=4"
+says = "not listed as open"
+needs = ["build/eco12/results/5_final.odb"]
+
+# planted: scan chains 5 and 6 crossed halfway in the final DEF
+[[fault]]
+name = "crossed_scan_chains"
+build = "python3 tests/faults/cross_scan_chains.py build/eco12/results/6_final.def"
+command = "make scan-shift RELEASE=1.2 THREADS=4"
+says = "scan_out[5] carries the pattern of scan_in[6]"
+needs = ["build/eco12/results/6_final.def"]
+
+# planted: a spare flip-flop put to use and left off its chain in the final DEF
+[[fault]]
+name = "spare_off_chain"
+build = "python3 tests/faults/unstitch_spare.py build/eco12/results/6_final.def"
+command = "make scan-shift RELEASE=1.2 THREADS=4"
+says = "flip-flops are on no traced chain"
+needs = ["build/eco12/results/6_final.def"]
+
+# planted: a CLIP_SEEN clear decoded from the CLIP_COUNT 0 write in place of the STATUS write, in the
+# final DEF
+[[fault]]
+name = "wrong_clear_decode"
+build = "python3 tests/faults/wrong_clear_decode.py build/eco12/results/6_final.def"
+command = "make equiv RELEASE=1.2 THREADS=4"
+says = "EQUIV FAIL"
+needs = ["build/eco12/results/6_final.def"]
+
+# planted: the chip FIFO count left out of the core reset, in the 1.0 file that both copies take
+[[fault]]
+name = "chip_count_no_reset"
+patch = "tests/faults/chip_count_no_reset.patch"
+command = "make four-state RELEASE=1.2"
+says = "chip_valid x"
+
+# planted: the chip clip bound one too high, in the 1.0 file that both copies take
+[[fault]]
+name = "chip_clip_off_by_one"
+patch = "tests/faults/chip_clip_off_by_one.patch"
+command = "make equiv RELEASE=1.2 THREADS=4"
+says = "EQUIV FAIL"
+needs = ["build/eco12/results/6_final.def"]
+
+# Each below is planted in the 1.2 copy of the RTL and breaks one same-edge rule of the register
+# file, which its simulation-only assertion reports.
 [[fault]]
 name = "seen_clear_loses_set"
 build = "make eco12-src && patch -p1 -d build/eco12/src < tests/faults/seen_clear_loses_set.patch"
