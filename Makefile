@@ -82,8 +82,8 @@ ECO12_PATCH := $(ECO12_RESULTS)/0_spares.txt
 ECO12_INPUTS := flow/setup.tcl flow/scan_stitch.tcl flow/picture.tcl $(FUNC_SDC) $(SHIFT_SDC) $(SDC_HELPER) $(LIBERTY) \
   $(LEF) tools/eco12.mk
 
-# the layout that the checks and reports below judge: the latest release unless RELEASE=1.0
-RELEASE ?= 1.1
+# the layout that the checks and reports below judge: the latest release unless RELEASE=1.0 or 1.1
+RELEASE ?= 1.2
 ifeq ($(RELEASE),1.0)
 LAYOUT_FINAL := final
 LAYOUT_RESULTS := $(RESULTS)
@@ -132,7 +132,7 @@ include tools/checks.mk
 include tools/views.mk
 
 .PHONY: bench-env bench-saturate release views view-files views-check views-check-bad views-check-bad-shift pin-table \
-  clock-report hold-report skew-schedule picture signoff signoff-1.0 layout-check synth floorplan place cts route eco \
+  clock-report hold-report skew-schedule picture picture-eco12 changed-layers signoff signoff-1.0 layout-check synth floorplan place cts route eco \
   final eco-src eco-src-bad eco-synth eco-patch eco-apply eco-repair eco-final eco12-synth eco12-spares \
   eco12-metal eco12-final early early-synth check-floorplan cases bench \
   bench-eco eco12-src bench-eco12 rule-events-eco12 model-test-eco12 mutant-survivors mutant-survivors-bad clean ci ci-function ci-layout rule-events rule-events-bad picture-eco model-test model-test-eco function mutant-proofs mutant-proofs-bad
@@ -302,6 +302,23 @@ picture-eco: $(BASE_DEF) $(ECO_DEF) scripts/eco_cells.py flow/picture_eco.tcl
 	  openroad -no_init -no_splash -threads $(THREADS) -exit -log $(PICTURE_ECO_DIR)/picture_eco.log flow/picture_eco.tcl
 	convert $(PICTURE_ECO_DIR)/layout_eco.png -resize 700x doc/layout_eco.png
 
+# the README's picture of the 1.2 change, the spare cells that it uses and the nets that it routed,
+# on the final 1.2 layout, whole and around the register file
+PICTURE_ECO12_DIR := $(BUILD)/picture_eco12
+picture-eco12: eco12-final flow/picture_eco12.tcl
+	@mkdir -p $(PICTURE_ECO12_DIR)
+	env QT_QPA_PLATFORM=offscreen DEF=$(ECO12_RESULTS)/6_final.def PATCH=$(ECO12_PATCH) \
+	  NETS=$(ECO12_RESULTS)/1_metal_nets.txt PICTURE=$(PICTURE_ECO12_DIR)/layout_eco12.png \
+	  CLOSE_PICTURE=$(PICTURE_ECO12_DIR)/layout_eco12_close.png \
+	  openroad -no_init -no_splash -threads $(THREADS) -exit -log $(PICTURE_ECO12_DIR)/picture_eco12.log flow/picture_eco12.tcl
+	convert $(PICTURE_ECO12_DIR)/layout_eco12.png -resize 700x doc/layout_eco12.png
+	convert $(PICTURE_ECO12_DIR)/layout_eco12_close.png -resize 900x doc/layout_eco12_close.png
+
+# the metal and via layers that the 1.2 change alters, against the final 1.1 DEF
+changed-layers: eco12-final
+	$(PYTHON) scripts/changed_layers.py --before $(ECO_RESULTS)/6_final.def --after $(ECO12_RESULTS)/6_final.def \
+	  --out $(ECO12_REPORTS)/changed_layers.rpt
+
 # insertion, skew, group offsets and hold-buffer share at the slow corner, read as sign-off reads
 # them, on an extraction of the final layout with sign-off's rules and slow-corner scaling
 clock-report: $(LAYOUT_FINAL)
@@ -324,11 +341,16 @@ HOLD_STAGES := \
   base_4_route:$(RESULTS)/4_route.odb:route \
   base_4_eco:$(RESULTS)/4_eco.odb:ECO_rounds_of_1.0 \
   base_5_final:$(RESULTS)/5_final.odb:final_1.0
-ifeq ($(RELEASE),1.1)
+ifneq ($(RELEASE),1.0)
 HOLD_STAGES += \
   eco_1_apply:$(ECO_RESULTS)/1_apply.odb:ECO_1.1_change \
   eco_2_repair:$(ECO_RESULTS)/2_repair.odb:ECO_1.1_repair \
   eco_5_final:$(ECO_RESULTS)/5_final.odb:final_1.1
+endif
+ifeq ($(RELEASE),1.2)
+HOLD_STAGES += \
+  eco12_1_metal:$(ECO12_RESULTS)/1_metal.odb:metal_change_1.2 \
+  eco12_5_final:$(ECO12_RESULTS)/5_final.odb:final_1.2
 endif
 hold_field = $(word $(2),$(subst :, ,$(1)))
 PLATFORM_LIB := $(FLOW_HOME)/platforms/ihp-sg13g2/lib
@@ -372,6 +394,9 @@ release: final $(LAYOUT_FINAL)
 	$(MAKE) views views-check THREADS=$(THREADS) RELEASE=$(RELEASE)
 	$(MAKE) hold-report skew-schedule pin-table HOLD_SIGNOFF=$(BUILD)/signoff/$(SIGNOFF_NAME) THREADS=$(THREADS) \
 	  RELEASE=$(RELEASE)
+ifeq ($(RELEASE),1.2)
+	$(MAKE) picture-eco12 changed-layers THREADS=$(THREADS)
+endif
 
 # the sign-off command's constraint, layout and slack checks on the final layout; a miss that
 # signoff/pending doesn't list fails
@@ -486,7 +511,7 @@ ci-function:
 	  model-test-eco12 bench-eco12 rule-events-eco12 THREADS=6
 
 ci-layout:
-	$(MAKE) -j1 final eco-final
+	$(MAKE) -j1 final eco-final eco12-final
 	$(MAKE) -j3 early check-floorplan layout-check scan-shift equiv THREADS=4
 
 model-test:

@@ -52,6 +52,7 @@ proc microns {dbu} {
 
 # nets whose pins change are routed anew
 set touched_nets [dict create]
+set lost_nets [dict create]
 proc touch {net} {
   global touched_nets
   $net setDoNotTouch 0
@@ -87,6 +88,7 @@ proc move_pin {iterm net} {
       return
     }
     touch $old
+    dict set ::lost_nets [$old getName] 1
     $iterm disconnect
   }
   touch $net
@@ -478,14 +480,23 @@ foreach inst $used_cells {
 }
 
 # routes of the new and touched nets
-# No cell is added, so there is no antenna diode: a route that breaks an antenna rule is reported
-# and stops the stage.
+# A net that lost a pin is routed again from scratch. One that only gains pins keeps its wires and
+# the router adds the branches, since rerouting the long increment nets whole would move wires in
+# the crowded output stage. No cell is added, so there is no antenna diode: a route that breaks an
+# antenna rule is reported and stops the stage.
+set kept_wires 0
 foreach net [dict values $touched_nets] {
   set wire [$net getWire]
-  if {$wire ne "NULL"} {
+  if {$wire eq "NULL"} {
+    continue
+  }
+  if {[dict exists $lost_nets [$net getName]]} {
     odb::dbWire_destroy $wire
+  } else {
+    incr kept_wires
   }
 }
+puts "metal ECO: [dict size $lost_nets] nets that lost a pin routed anew, $kept_wires nets that gained pins keep their wires"
 global_route -end_incremental -congestion_report_file $reports/1_metal_congestion.rpt
 detailed_route -output_drc $reports/1_metal_drc.rpt -verbose 1
 check_antennas -report_file $reports/1_metal_antenna.rpt

@@ -295,6 +295,8 @@ def allocate(layout, spares, gates, nets):
             spares[gate.cell]["free"] = False
             gate.place = spares[gate.cell]["place"]
             sets.append(gate)
+            # the group's tie-high cell drives the held input
+            spares[f"spare_{spares[gate.cell]['group']}_tiehi_0"]["free"] = False
         else:
             inverted = Gate(f"increment{stream}_n", "inv", {"A": ("gate", increment)},
                             f"u_regs.clip_increment{stream}_n")
@@ -486,6 +488,20 @@ def main():
     report.append("by type: " + ", ".join(f"{kind} {len(items)}" for kind, items in sorted(used.items())))
     groups = sorted({spares[gate.cell]["group"] for gate in gates})
     report.append("groups: " + ", ".join(groups))
+    report.append("")
+    report.append("by group (used, then left; tie-low cells not counted)")
+    for group in groups:
+        members = [spare for spare in spares.values() if spare["group"] == group and spare["kind"] != "tielo"]
+        used_here = defaultdict(int)
+        left_here = defaultdict(int)
+        for spare in members:
+            if spare["free"]:
+                left_here[spare["kind"]] += 1
+            else:
+                used_here[spare["kind"]] += 1
+        report.append(f"  {group}: used " + ", ".join(f"{kind} {count}" for kind, count in sorted(used_here.items()))
+                      + "; left " + ", ".join(f"{kind} {count}" for kind, count in sorted(left_here.items())))
+    report.append("")
     left = sum(1 for spare in spares.values() if spare["free"])
     report.append(f"free spare cells before {free_before}, after {left}")
     report.append("")

@@ -390,6 +390,8 @@ def write_document(args, report, signoff, cells, paths):
         "hold buffers. Release 1.1 is an ECO on the final 1.0 layout, whose repair stage repairs setup, "
         "hold, slew and load on the new and touched nets only, in func at the slow and fast corners and in "
         "shift at the fast corner, with 0.08 ns of hold margin, and leaves every 1.0 cell as it is. "
+        "Release 1.2 changes only metal and via shapes on the final 1.1 layout and adds no cell, so it "
+        "has no hold repair of its own; its new paths start at spare flip-flops on the base clock tree. "
         "Sign-off times the final layout with its own extraction, 5% OCV derates and the "
         "specified 0.05 ns hold uncertainty, without the extra 0.12 ns at the macros.",
         "",
