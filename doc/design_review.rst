@@ -698,3 +698,43 @@ corner, and their setup slack of 0.643 to 0.895 ns at the slow corner bounds
 the read multiplexers to about 130 um from ``read_hold``. No 1.1 overflow
 marker lies in the register file's area, and the new nets, all under 230 um,
 stay under the antenna limit before their driver is joined.
+
+Findings of the metal-only change
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The change was then mapped by scripts/eco_spares.py and routed by
+flow/eco_metal.tcl. Two faults showed up on the first layout and were fixed
+before the release run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E9
+     - The NOR2 form of the set above, ``D = inv(nor2(increment, hold_n))``,
+       gives ``increment | ~hold_n``, so a bit that is clear would set in
+       every cycle without a clearing write. The review's statement that each
+       bit equals the RTL was wrong for this form. The first mapping used it
+       for streams 1 and 3, and the equivalence checks of that layout left
+       both registers and ``read_hold[9]`` and ``read_hold[11]`` unmatched.
+     - high
+     - The set is a MUX2 whose held input is tied high, or
+       ``nand2(inv(increment), hold_n)``. The mapping script offers only these
+       two forms.
+     - equivalence check of the 1.2 layout (project's and sign-off's), and
+       the fault wrong_clear_decode, which moves one clear gate's input to the
+       write decode of ``CLIP_COUNT`` 0
+   * - E10
+     - Routing every net whose pins changed from scratch rerouted the five
+       long increment operand nets whole, and the router then moved 70 other
+       nets, among them count bits and output-stage nets in the crowded area
+       and a clock trunk net.
+     - medium
+     - Nets that only gain pins keep their wires and get new branches. Only
+       nets that lost a pin are routed again. Six other nets then moved.
+     - the changed-layer report and the frozen figures of the 1.2 layout

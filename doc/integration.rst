@@ -675,29 +675,44 @@ free. The flip-flop is held cleared, so its output is 0 and it is never
 clocked. Every spare cell and tie net is marked dont_touch, so that timing
 repair leaves them alone, and every spare cell is fixed in place.
 
-A metal-only change uses the spares as follows:
+A metal-only change uses the spares as follows. Release 1.2 was made this way
+(make eco12-final).
 
-1. Cells are taken from the groups nearest the logic that changes. Every point
-   of the core has 24 groups within 862 um of wire along x and y (specification,
-   section Release 1.1, Spare cells).
-2. The dont_touch mark is cleared on the cells that are used and on the tie nets
-   whose pins move. A flip-flop that is used has its reset taken off the tie-low
-   net first.
-3. Each input that the change uses is disconnected from its tie net and
-   connected to its new net. Inputs that stay unused remain tied, and the tie
-   cells stay in place. Each output that is used joins its new net.
-4. A flip-flop takes its clock from a leaf net of the base register tree nearby
-   that has fewer than 8 sinks, the Liberty fanout limit. Its reset is taken
-   from a nearby buffer of its domain's synchronized reset, and its scan enable
-   from the nearest buffer of ``scan_en``. To stay on a chain, it is stitched
-   between two neighbouring registers of the nearest chain of its clock.
-5. Only the changed nets are routed. Their old wires, and those of the tie nets
-   that lost pins, are removed, then they are routed incrementally and the rest
-   of the wiring is kept. No cell is added, moved, resized or removed and the
-   fill is not touched, so the base layers stay those of the release.
-
-The change then has its own sign-off, in which the base layers are frozen
-against the release it starts from.
+1. The change is mapped onto the spare types by scripts/eco_spares.py
+   (``make eco12-spares``). The registers that the new synthesis has and the
+   old one lacks are the new flip-flops. Their logic is built from spare
+   types and joins nets of the final layout whose drivers the script checks
+   by cell type. Cells come from the groups nearest the logic they join:
+   the flip-flops and read joins first, then the gates between them, placed
+   to keep each connection short, and then improved by moves and swaps of
+   like cells while the summed connection length falls. The script writes
+   the patch and a report of every spare cell used (group, type and place),
+   every net connected or disconnected, with its length, and every tie that
+   gives way.
+2. The patch is applied to the final database by flow/eco_metal.tcl
+   (``make eco12-metal``). Each used input leaves its tie-low net for its new
+   net, outputs join new nets, and an input held at 1 takes the group's
+   tie-high cell. The dont_touch mark is cleared on the used cells and touched
+   nets. Inputs that stay unused remain tied, and tie cells stay in place.
+3. A flip-flop takes its clock from the nearest leaf net of the ungated base
+   register tree with fewer than 8 sinks and no delay chain of the port
+   registers, its reset from the nearest net of the ``rst_core_n`` tree with
+   fewer than 8 loads, and its scan enable from the nearest net that already
+   drives scan-enable pins and has fewer than 8 loads (never a net of the
+   inverted ``scan_en`` tree, which would shift in the functional mode). It is
+   stitched ahead of the nearest register of the nearest base chain of its
+   clock that has room under the ceiling of 1,420, and the chain report is
+   written anew.
+4. The global route is made incremental. A net that lost a pin has its wires
+   removed and is routed again, while a net that only gains pins keeps its
+   wires and gets new branches. No antenna repair and no fill placement is
+   run, since a diode or filler would be a new cell. The stage stops if a
+   cell was added, removed, resized or moved, or if the route leaves a rule
+   violation.
+5. The final stage writes the DEF, netlist and GDS. The equivalence check
+   compares the layout with the RTL of the change, and the change has its own
+   sign-off, in which the base layers are frozen against the release it starts
+   from and the TopMetal layers and their vias are frozen too.
 
 What was not checked
 --------------------
@@ -717,5 +732,5 @@ What was not checked
   the one session at the slow corner described under Test).
 - The shift models at a load other than the 20 fF of the constraints.
 - Flat chip timing with the block's netlist under a chip's instance path.
-- A metal-only change through the spare cells. No such change has been made,
-  so the procedure under Spare cells has not been run end to end.
+- A metal-only change through groups of spare cells other than those that
+  release 1.2 used.

@@ -289,14 +289,19 @@ def allocate(layout, spares, gates, nets):
                         for n in free("nand2"))
         best_inv = min((distance(spares[n]["place"], spares[best_nand[1]]["place"]), n) for n in free("inv"))
         if best_mux[0] <= best_nand[0] + best_inv[0]:
-            gate = Gate(f"set{stream}", "mux2", {"S": ("gate", f"hold{stream}_n"), "A0": ("const", "1"),
+            # The held input takes a spare inverter whose input stays on its tie-low net. The
+            # group's tie-high cell would serve as well, but it has no pin joined in the 1.1 layout,
+            # and a cell that gains its first connection counts as added in the frozen comparison.
+            gate = Gate(f"set{stream}", "mux2", {"S": ("gate", f"hold{stream}_n"), "A0": ("gate", f"one{stream}"),
                                                   "A1": ("gate", increment)}, f"u_regs.clip_seen_next{stream}")
             gate.cell = best_mux[1]
             spares[gate.cell]["free"] = False
             gate.place = spares[gate.cell]["place"]
-            sets.append(gate)
-            # the group's tie-high cell drives the held input
-            spares[f"spare_{spares[gate.cell]['group']}_tiehi_0"]["free"] = False
+            one = Gate(f"one{stream}", "inv", {"A": ("const", "0")}, f"u_regs.clip_seen_one{stream}")
+            one.cell = min((distance(spares[n]["place"], gate.place), n) for n in free("inv"))[1]
+            spares[one.cell]["free"] = False
+            one.place = spares[one.cell]["place"]
+            sets += [gate, one]
         else:
             inverted = Gate(f"increment{stream}_n", "inv", {"A": ("gate", increment)},
                             f"u_regs.clip_increment{stream}_n")
@@ -444,9 +449,12 @@ def main():
                 source = by_key[name]
                 patch.append(f"pin\t{gate.cell}\t{pin}\tnew {source.output}")
                 connected.append((source.output, f"{gate.cell}/{pin}", distance(gate.place, source.place)))
-            else:
+            elif name == "1":
                 patch.append(f"pin\t{gate.cell}\t{pin}\tconst 1")
                 connected.append((f"spare_{spare['group']}_high", f"{gate.cell}/{pin}", 0.0))
+            else:
+                ties[old] -= 1
+                patch.append(f"pin\t{gate.cell}\t{pin}\tconst 0")
         out_pin = "Q" if gate.kind == "dff" else ("X" if gate.kind == "mux2" else "Y")
         patch.append(f"output\t{gate.cell}\t{out_pin}\t{gate.output}")
         if gate.kind == "dff":
@@ -517,6 +525,8 @@ def main():
     report.append("")
     report.append("ties that give way (tie-low nets and the spare input pins that leave them)")
     for net, count in sorted(ties.items()):
+        if count == 0:
+            continue
         report.append(f"  {net:<24} {count}")
     report.append("")
     report.append("clock, reset, scan enable and scan chain of the flip-flops: see the metal stage's change report")
