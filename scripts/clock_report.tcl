@@ -49,7 +49,9 @@ proc annotation_counts {file} {
     if {$pin eq "" || $section < 0} {
       continue
     }
-    if {[string match spare_* $pin] && [catch {get_full_name [get_nets -quiet -of_objects [get_pins $pin]]}]} {
+    # a spare output with no net, or on a tie net whose every load the change took, drives nothing
+    if {[string match spare_* $pin] && ([catch {set net [get_nets -quiet -of_objects [get_pins $pin]]}]
+        || [llength $net] == 0 || [llength [get_pins -quiet -of_objects $net -filter "direction==input"]] == 0)} {
       lset counts $section [expr {[lindex $counts $section] - 1}]
       incr open_outputs
     }
