@@ -980,6 +980,38 @@ platform's wire resistance and capacitance), which a register path of a few
 gates in the 6.51 ns cycle can take. The groups are listed in the integration
 notes with their places.
 
+Release 1.2
+-----------
+
+Release 1.2 adds ``CLIP_SEEN`` to ``STATUS`` bits [11:8] and raises the
+revision to 0x03 (interface specification, sections Registers and Requests
+that meet on one resource). It is made on the final 1.1 layout in the metal
+layers alone, from the spare cells of release 1.1: no cell is added, removed,
+resized or moved, and TopMetal1, TopMetal2 and their vias, which carry the
+power grid, do not change.
+
+Each bit is a spare flip-flop with the next state
+``increment | seen & ~(write_status & cmd_wdata[8 + cs])``. A NAND2 decodes
+the clear from the STATUS write and the data bit, a second NAND2 forms the
+held term from the flip-flop's output, and the set is a MUX2 that passes the
+increment unless the bit is held, whose held input comes from a spare inverter
+with its input tied low. The increments are rebuilt beside the register file
+from the saturation flag and the carrier-stream nets that already reach it
+(four NOR2, one NAND2 and an inverter), not taken from the output stage, whose
+nets lie 0.6 to 0.84 mm away on small drivers. Each read register input of
+bits 8 to 11 moves to a MUX2 that selects the bit when ``STATUS`` is read,
+and a NOR2 of the address decode and the weight state gives that select, as
+the 1.1 read join does for the counts. Bit 8 of the revision reads 1 at the
+ID address again because the 1.1 gate that cleared it has its clearing input
+tied low from a spare tie net. The change takes 31 spare cells of six groups
+(4 flip-flops, 9 NAND2, 5 NOR2, 8 MUX2 and 5 inverters).
+
+The flip-flops take their clock from leaves of the ungated base tree, their
+reset from the ``rst_core_n`` tree and their scan enable from nets that
+already drive scan-enable pins, and join scan chain 15, the one base chain with
+room beside the register file (1,408 flip-flops before, 1,412 after, under the
+ceiling of 1,420). The integration notes give the procedure and the cells used.
+
 RTL freeze
 ----------
 
@@ -998,4 +1030,4 @@ of the counts' same-edge rules, stands in eco/release_1_1/rtl.patch. Release
 1.2 adds ``CLIP_SEEN`` to ``STATUS`` on a change request of the same gain
 control, which wants one register to poll instead of four counts (commit
 7f39c81). Its change stands in eco/release_1_2/rtl.patch, applied after the 1.1
-patches, and is to be made in the metal layers alone.
+patches, and is made in the metal layers alone (section Release 1.2).
