@@ -50,8 +50,8 @@ proc annotation_counts {file} {
       continue
     }
     # a spare output with no net, or on a tie net whose every load the change took, drives nothing
-    if {[string match spare_* $pin] && ([catch {set net [get_nets -quiet -of_objects [get_pins $pin]]}]
-        || [llength $net] == 0 || [llength [get_pins -quiet -of_objects $net -filter "direction==input"]] == 0)} {
+    if {[string match spare_* $pin] && ([catch {get_full_name [get_nets -quiet -of_objects [get_pins $pin]]} net]
+        || [llength [get_pins -quiet -of_objects [get_nets $net] -filter "direction==input"]] == 0)} {
       lset counts $section [expr {[lindex $counts $section] - 1}]
       incr open_outputs
     }
