@@ -714,6 +714,41 @@ A metal-only change uses the spares as follows. Release 1.2 was made this way
    sign-off, in which the base layers are frozen against the release it starts
    from and the TopMetal layers and their vias are frozen too.
 
+Release 1.2 used 31 spare cells of six groups (spare report of the 1.2
+stage, build/eco12/reports/0_spares.rpt), and 5,494 spare cells stay free.
+Its four flip-flops joined chain 15, which now holds 1,412 of its ceiling of
+1,420.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Used
+     - Left (tie-low cells aside)
+   * - ``spare_21_14``
+     - inv 1, mux2 1, nand2 1
+     - buf 2, dff 1, inv 1, mux2 1, nand2 1, nor2 2, tiehi 1, xor2 1
+   * - ``spare_22_13``
+     - dff 1, inv 1, mux2 1, nand2 2, nor2 1
+     - buf 2, inv 1, mux2 1, nor2 1, tiehi 1, xor2 1
+   * - ``spare_22_14``
+     - dff 1, mux2 2, nand2 2, nor2 2
+     - buf 2, inv 2, tiehi 1, xor2 1
+   * - ``spare_23_13``
+     - dff 1, inv 1, mux2 1, nand2 2, nor2 1
+     - buf 2, inv 1, mux2 1, nor2 1, tiehi 1, xor2 1
+   * - ``spare_23_14``
+     - dff 1, inv 1, mux2 2, nand2 2, nor2 1
+     - buf 2, inv 1, nor2 1, tiehi 1, xor2 1
+   * - ``spare_24_14``
+     - inv 1, mux2 1
+     - buf 2, dff 1, inv 1, mux2 1, nand2 2, nor2 2, tiehi 1, xor2 1
+
+The other 319 groups are whole. Near the register file, group ``spare_22_14``
+has no NAND2, NOR2 or MUX2 left and ``spare_23_14`` no NAND2 or MUX2, so a
+later change at the read register takes those gates from the groups beside
+them, about 100 um further away.
+
 What was not checked
 --------------------
 
