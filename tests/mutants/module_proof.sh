@@ -1,20 +1,23 @@
 #!/usr/bin/env bash
 set -euo pipefail
 
-# usage: module_proof.sh [--work DIR] [--table FILE] [--jobs N] [PROOF...]
+# usage: module_proof.sh [--work DIR] [--table FILE] [--sources DIR] [--jobs N] [PROOF...]
 # runs the proofs named in the table (all of them without names) and
-# compares each verdict with the one that the table expects
+# compares each verdict with the one that the table expects; the sources are
+# the frozen RTL unless --sources names a copy with its own rtl/
 
 here=$(cd "$(dirname "$0")" && pwd)
 repo=$(cd "$here/../.." && pwd)
 work=$repo/build/mutant_proofs
 table=$here/proofs.txt
+sources=$repo
 jobs=1
 
 while [ $# -gt 0 ]; do
   case $1 in
     --work) work=$2; shift 2 ;;
     --table) table=$2; shift 2 ;;
+    --sources) sources=$2; shift 2 ;;
     --jobs) jobs=$2; shift 2 ;;
     -*) echo "module_proof: unknown option $1"; exit 2 ;;
     *) break ;;
@@ -25,29 +28,49 @@ for tool in yosys yosys-abc sby patch python3 timeout; do
   command -v $tool > /dev/null || { echo "module_proof: $tool is not installed"; exit 1; }
 done
 [ -f "$table" ] || { echo "module_proof: no table $table"; exit 1; }
+ls "$sources"/rtl/*.sv > /dev/null 2>&1 || { echo "module_proof: no RTL in $sources/rtl"; exit 1; }
+sources=$(cd "$sources" && pwd)
 
 mkdir -p "$work"
 work=$(cd "$work" && pwd)
-files=$(cd "$repo" && python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
+files=$(cd "$repo" && python3 -c "import json, os; print(' '.join('rtl/' + os.path.basename(name) for name in json.load(open('design.json'))['files']))")
 
 # one flat copy of MODULE from the sources in TREE, renamed to MODULE_SUFFIX;
 # PORTS is dff:PATTERN for registers that the miter's lemmas name, made into
-# outputs
+# outputs (dff:A-B for those named A but not B), macros cuts every SRAM macro
+# out at its pins and box:A+B cuts out every instance of modules A and B (any
+# of them may be given, with commas between); a module that
+# tests/mutants holds is a test wrapper around RTL modules
 flatten() {
-  local tree=$1 module=$2 suffix=$3 ports=$4 sources=()
-  local expose_command=""
-  case $ports in
-    dff:*) expose_command="expose -dff w:${ports#dff:}" ;;
-  esac
+  local tree=$1 module=$2 suffix=$3 ports=$4 parameters=$5 sources=()
+  local expose_command="" keep_command="" hierarchy_option="" boxes="" item
+  for item in ${ports//,/ }; do
+    case $item in
+      dff:*) expose_command+="expose -dff $(echo "${item#dff:}" | sed -e 's/^/w:/' -e 's/-/ w:/g' -e 's/\( w:[^ ]*\)/\1 %d/g')"$'\n' ;;
+      macros) expose_command+="expose -evert $module/t:RM_IHPSG13_*"$'\n' ;;
+      box:*) boxes+=" ${item#box:}" ;;
+    esac
+  done
+  boxes=${boxes//+/ }
+  if [ -n "$boxes" ]; then
+    hierarchy_option=--best-effort-hierarchy
+    keep_command="setattr -mod -set keep_hierarchy 1$(printf ' %s' $boxes)"
+    expose_command+="select -write $tree/boxes.txt$(printf " $module/t:%s" $boxes)"$'\n'
+    expose_command+="select -write $tree/box_registers.txt$(for box in $boxes; do printf " $box/t:%s" '$dff' '$dffe' '$sdff' '$sdffe' '$sdffce' '$dffsr' '$dffsre'; done)"$'\n'
+    expose_command+="expose -evert$(printf " $module/t:%s" $boxes)"$'\n'
+    expose_command+="hierarchy -top $module"$'\n'
+  fi
   for file in $files; do
     sources+=("$tree/$file")
   done
+  [ -f "$here/$module.sv" ] && sources+=("$here/$module.sv")
   cat > "$tree/$module.ys" <<YOSYS
 read_verilog -sv $here/cells.v
-read_slang --top $module --ignore-timing --ignore-assertions --compat vcs ${sources[*]}
+read_slang --top $module $parameters $hierarchy_option --ignore-timing --ignore-assertions --compat vcs ${sources[*]}
 hierarchy -top $module
 setattr -unset keep_hierarchy -unset keep
 setattr -mod -unset keep_hierarchy -unset keep
+$keep_command
 proc
 flatten
 hierarchy -top $module
@@ -78,11 +101,17 @@ count=$(echo "$rows" | grep -c . || true)
 # one proof in its own folder, ending in a result line
 prove_one() {
   local name=$1 mutant=$2 module=$3 ports=$4 miter=$5 define=$6 mode=$7 expect=$8 depth=$9 seconds=${10}
-  local folder=$work/$name
+  local folder=$work/$name parameters=""
+
+  # MODULE:NAME=VALUE,... sets the module's parameters
+  if [[ $module == *:* ]]; then
+    parameters=$(echo "${module#*:}" | tr ',' '\n' | sed 's/^/-G /' | tr '\n' ' ')
+    module=${module%%:*}
+  fi
   rm -rf "$folder"
   mkdir -p "$folder/gold/rtl" "$folder/gate/rtl"
-  cp "$repo"/rtl/*.sv "$folder/gold/rtl/"
-  cp "$repo"/rtl/*.sv "$folder/gate/rtl/"
+  cp "$sources"/rtl/*.sv "$folder/gold/rtl/"
+  cp "$sources"/rtl/*.sv "$folder/gate/rtl/"
 
   if [ "$mutant" != "-" ]; then
     if ! (cd "$folder/gate" && patch -s -p1 < "$here/$mutant.patch"); then
@@ -90,7 +119,7 @@ prove_one() {
       return
     fi
   fi
-  if ! (cd "$repo" && flatten "$folder/gold" "$module" gold "$ports" && flatten "$folder/gate" "$module" gate "$ports"); then
+  if ! (cd "$repo" && flatten "$folder/gold" "$module" gold "$ports" "$parameters" && flatten "$folder/gate" "$module" gate "$ports" "$parameters"); then
     echo "FAIL  $name: $module could not be read, see $folder/gold/$module.log and $folder/gate/$module.log" > "$folder/result"
     return
   fi
@@ -100,7 +129,23 @@ prove_one() {
   # for a trace up to the given depth (steps, two a clock cycle)
   defines=""
   [ "$define" = "-" ] || defines=$(echo "$define" | tr ',' '\n' | sed 's/^/-D/' | tr '\n' ' ')
-  top=${miter%.sv}
+  # an auto miter is written from the gold copy's ports, and both copies'
+  # reset registers start at their reset values
+  if [ "$miter" = "auto" ]; then
+    top=miter_$name
+    boxes=""
+    [ -f "$folder/gold/boxes.txt" ] && boxes="--boxes $folder/gold/boxes.txt --box-registers $folder/gold/box_registers.txt"
+    if ! python3 "$here/module_miter.py" --module "$module" --gold "$folder/gold/${module}_gold.il" \
+        --top "$top" $boxes --reset-init "$folder/gold/${module}_gold.il" "$folder/gate/${module}_gate.il" \
+        > "$folder/$top.sv" 2> "$folder/miter.log"; then
+      echo "FAIL  $name: no miter for $module, see $folder/miter.log" > "$folder/result"
+      return
+    fi
+    miter_file=$folder/$top.sv
+  else
+    top=${miter%.sv}
+    miter_file=$here/$miter
+  fi
   case $mode in
     prove) engine="abc &get -n; &scorr; &put; pdr" ;;
     induct) engine="smtbmc yices" ;;
@@ -121,13 +166,13 @@ $engine
 [script]
 read_rtlil ${module}_gold.il
 read_rtlil ${module}_gate.il
-read_verilog -formal -sv $defines $miter
+read_verilog -formal -sv $defines $(basename "$miter_file")
 prep -top $top
 
 [files]
 $folder/gold/${module}_gold.il
 $folder/gate/${module}_gate.il
-$here/$miter
+$miter_file
 SBY
 
   start=$(date +%s)

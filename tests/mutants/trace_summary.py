@@ -51,12 +51,15 @@ def main():
     if not ports or "smt_step" not in names:
         print("trace: no gold and gate ports or no step counter")
         return 1
+    if failing is None:
+        failing = max(number(values.get(names["smt_step"])) or 0 for values in steps)
     released = None
     for values in steps:
         step = number(values.get(names["smt_step"]))
-        if values.get(names.get("rst_n_in", names["rst_n"])) != "1" or (number(values.get(names["age"])) or 0) < 2:
+        in_reset = values.get(names.get("rst_n_in", names["rst_n"])) != "1" or (number(values.get(names["age"])) or 0) < 2
+        if in_reset and step != failing:
             continue
-        if released is None:
+        if released is None and not in_reset:
             released = step
         if failing is not None and step != failing:
             continue
@@ -68,7 +71,8 @@ def main():
             difference = gold ^ gate
             low = (difference & -difference).bit_length() - 1
             high = difference.bit_length() - 1
-            print(f"step {step}, clock cycle {(step - released) // 2} after reset: "
+            when = "in reset" if in_reset else f"clock cycle {(step - released) // 2} after reset"
+            print(f"step {step}, {when}: "
                   f"{port}[{high}:{low}] differs (gold {(gold >> low) & ((1 << (high - low + 1)) - 1):#x}, "
                   f"gate {(gate >> low) & ((1 << (high - low + 1)) - 1):#x})")
             return 0
