@@ -115,7 +115,7 @@ include tools/views.mk
 .PHONY: bench-env bench-saturate release views view-files views-check views-check-bad views-check-bad-shift pin-table \
   clock-report hold-report skew-schedule picture signoff signoff-1.0 layout-check synth floorplan place cts route eco \
   final eco-src eco-src-bad eco-synth eco-patch eco-apply eco-repair eco-final early early-synth check-floorplan cases bench \
-  bench-eco eco12-src bench-eco12 rule-events-eco12 model-test-eco12 mutant-survivors mutant-survivors-bad clean ci ci-function ci-layout rule-events rule-events-bad picture-eco model-test model-test-eco function mutant-proofs mutant-proofs-bad
+  bench-eco eco12-src bench-eco12 rule-events-eco12 model-test-eco12 mutant-survivors mutant-survivors-bad clean ci ci-function ci-layout rule-events rule-events-bad picture-eco model-test model-test-eco function mutant-proofs mutant-proofs-1-2 mutant-proofs-bad
 
 # synthesis
 synth:
@@ -571,6 +571,11 @@ mutant-survivors-bad:
 PROOF_JOBS ?= 4
 mutant-proofs:
 	tests/mutants/module_proof.sh --work $(BUILD)/mutant_proofs --jobs $(PROOF_JOBS)
+
+# the same on the release 1.2 copy, for the survivors of its mutation draws
+mutant-proofs-1-2: eco12-src
+	tests/mutants/module_proof.sh --work $(BUILD)/mutant_proofs_1_2 --sources $(ECO12_SRC) \
+	  --table tests/mutants/proofs_1_2.txt --jobs $(PROOF_JOBS)
 
 mutant-proofs-bad:
 	@if tests/mutants/module_proof.sh --work $(BUILD)/mutant_proofs_bad --table tests/mutants/bad_proofs.txt --jobs $(PROOF_JOBS); then \
