@@ -188,6 +188,17 @@ record beside this file gives the paths, the diagnosis and the fix.
      - n/a
      - r18_release_1_2_sources
 
+   * - module-level proofs of the release 1.2 survivors
+     - equivalence proofs alone: 11 equal, 4 undecided, 5 visible at a module
+       port with free inputs
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - r19_mutant_proofs_1_2
+
 runs/signoff.csv holds the main figures of run r12 (name linsang_ceq) and of
 run r17 (name linsang_ceq-1_1), written by the sign-off command (``make signoff
 SIGNOFF_ARGS=--record``); its record check compares later runs of each

@@ -251,7 +251,8 @@ leaves free.
 
 The table below gives the 41 survivors of run r16 that run r18 leaves alive,
 by seed and mutant number of run r16, with the cause read from the RTL and the specification and what
-would decide each. None of the proofs was attempted.
+would decide each. None of the proofs was attempted here; run r19 gives those
+tried since.
 
 .. list-table::
    :header-rows: 1
