@@ -190,8 +190,8 @@ One ``make mutant-proofs-1-2 PROOF_JOBS=3`` run on commit 7845cba took 7 min
 
 Eleven survivors are proved equal. The only input assumption is that of the
 code buffer rows (4, 1 and 6, 10), whose flush reset is low whenever its core
-reset is, as the clock and reset block makes it (rst_core_n clears both
-synchronizers). 3, 20 is proved on the multiplier and scaler together, and holds in ``ceq_nlms``
+reset is. That is read from ``ceq_clk_rst``, where rst_core_n clears both
+synchronizers, and is not proved. 3, 20 is proved on the multiplier and scaler together, and holds in ``ceq_nlms``
 because no register of ``ceq_nlms`` or its submodules lacks the reset (the only
 ``always_ff`` blocks without it hold the assertions), so the scaler's outputs
 during reset reach no state. The same mutant at ``ceq_nlms`` with the
