@@ -7,7 +7,10 @@ This guide gives what the chip needs to place, power, clock, reset, test and
 time it. The behaviour at the ports is in the interface specification, and the
 design in the specification.
 
-Every figure names the run that made it. Release 1.1 is an ECO on the 1.0
+Every figure names the run that made it. Release 1.2 changes only metal and
+via shapes on the 1.1 layout (section Spare cells). Run r20, its release run at
+commit f2e9f05, gives the clock figures and the views' readback below where it
+is named, and measured 95.88 mW of power. Release 1.1 is an ECO on the 1.0
 layout that leaves every 1.0 cell, pin and the outline as they were, so the
 outline, pins, grid and supply figures hold for both. Release 1.1.1 signs off
 the same 1.1 layout, rebuilt from the frozen 1.0 design and the patches of
@@ -186,17 +189,17 @@ way. In run r12 its figures lie within -0.6 to +1.1 ps of sign-off's at the
      - Slow corner
      - Source
    * - ``clk_core`` port registers (105)
-     - mean 2.791 ns, 2.652 to 2.948 ns
-     - ``make clock-report``, run r17
+     - mean 2.792 ns, 2.652 to 2.948 ns
+     - ``make clock-report``, run r20
    * - ``clk_core`` latest port register (``u_out_stage.read_ptr[3]``)
      - 2.948 ns
-     - ``make clock-report`` and sign-off's clocks check, run r17
-   * - ``clk_core`` every sink (22,648)
+     - ``make clock-report`` and sign-off's clocks check, run r20
+   * - ``clk_core`` every sink (22,652)
      - latest 2.948 ns, the port register above
-     - ``make clock-report``, run r17
+     - ``make clock-report``, run r20
    * - ``clk_smp`` registers (858)
      - mean 2.753 ns, skew 0.032 ns
-     - ``make clock-report``, run r17
+     - ``make clock-report``, run r20
 
 The mean arrival at all rising-edge registers of each clock, at each corner,
 from sign-off's clocks check in run r12:

@@ -75,9 +75,10 @@ Achieved
 .. the sentence below names the run whose final layout wrote the table, and
    changes with it
 
-The table below was written by the clock report on the final layout of run r17,
-the release run of 1.1.1, which is the 1.1 layout of run r15 rebuilt with the
-same final DEF.
+The table below was written by the clock report on the final layout of run r20,
+the release run of 1.2, the metal-only change on the 1.1 layout. Its four new
+flip-flops are base registers on ungated leaves and arrive at 2.476 to
+2.696 ns.
 
 On that layout the base registers have a mean insertion of 2.497 ns, and every
 offset lies within 150 ps of its plan. The SRAM clock pins sit at most 0.054 ns
