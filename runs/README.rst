@@ -199,7 +199,18 @@ record beside this file gives the paths, the diagnosis and the fix.
      - n/a
      - r19_mutant_proofs_1_2
 
+   * - release 1.2, metal-only change from the spare cells
+     - whole sign-off: SIGNOFF PASS (31 passed), project checks and views
+       read back; frozen 0 cells added, 86 nets rerouted
+     - +0.089
+     - 0.000
+     - +0.070
+     - as r15 (the 1.1 global route kept)
+     - 0 (DRC 0)
+     - 2.597
+     - r20_release_1_2
+
 runs/signoff.csv holds the main figures of run r12 (name linsang_ceq) and of
-run r17 (name linsang_ceq-1_1), written by the sign-off command (``make signoff
+run r17 (name linsang_ceq-1_1) and of run r20 (name linsang_ceq-1_2), written by the sign-off command (``make signoff
 SIGNOFF_ARGS=--record``); its record check compares later runs of each
 configuration with them.
