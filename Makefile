@@ -576,8 +576,13 @@ model-test-eco12: eco12-src
 # the logs are those of the function checks' bench runs
 RULE_LOGS ?= $(BUILD)/signoff/function/bench
 RULE_BAD_DIR := $(BUILD)/rule_events_bad
+# the function checks run the latest release's bench, whose rules 1.2 extends by CLIP_SEEN's
+RULE_FAMILIES := clip_clear clip_read drop_clear drop_read
+ifeq ($(RELEASE),1.2)
+RULE_FAMILIES += seen_clear seen_read
+endif
 rule-events:
-	$(PYTHON) scripts/rule_events.py --folder $(RULE_LOGS)
+	$(PYTHON) scripts/rule_events.py --folder $(RULE_LOGS) --rules $(RULE_FAMILIES)
 
 # the same count on a copy of the logs without the clip_read lines of carrier-stream 3; it must fail
 # and name them
@@ -589,7 +594,7 @@ rule-events-bad:
 	@for log in $(RULE_LOGS)/run*.log; do \
 	  grep -v 'RULE clip_read cs=3 ' "$$log" > "$(RULE_BAD_DIR)/logs/$$(basename "$$log")" || true; \
 	done
-	@if $(PYTHON) scripts/rule_events.py --folder $(RULE_BAD_DIR)/logs > $(RULE_BAD_DIR)/out.txt 2>&1; then \
+	@if $(PYTHON) scripts/rule_events.py --folder $(RULE_BAD_DIR)/logs --rules $(RULE_FAMILIES) > $(RULE_BAD_DIR)/out.txt 2>&1; then \
 	  echo "rule-events-bad: passed without the clip_read cs=3 lines ($(RULE_BAD_DIR)/out.txt)"; exit 1; \
 	fi
 	@grep -q '^MISS clip_read cs=3:' $(RULE_BAD_DIR)/out.txt \
