@@ -73,6 +73,17 @@ eco12_design = $(shell $(PYTHON) -c "import json; design = json.load(open('$(ECO
 ECO12_RTL_FILES = $(call eco12_design,' '.join(design['files']))
 ECO12_BENCH_TOP = $(call eco12_design,design['bench']['top'])
 ECO12_BENCH_FILES = $(call eco12_design,' '.join(design['bench']['files']))
+
+# the next release's testbench: the 1.2 copy with the patches of eco/release_1_3 on top
+# The RTL and the layout are those of release 1.2; the patches change the testbench and its stimulus.
+ECO13_PATCHES := $(ECO12_PATCHES) $(wildcard $(addprefix eco/release_1_3/,design.patch tb.patch model.patch cases.patch))
+ECO13_DIR := $(BUILD)/eco13
+ECO13_SRC := $(ECO13_DIR)/src
+ECO13_DESIGN := $(ECO13_SRC)/design.json
+eco13_design = $(shell $(PYTHON) -c "import json; design = json.load(open('$(ECO13_DESIGN)')); print($(1))")
+ECO13_RTL_FILES = $(call eco13_design,' '.join(design['files']))
+ECO13_BENCH_TOP = $(call eco13_design,design['bench']['top'])
+ECO13_BENCH_FILES = $(call eco13_design,' '.join(design['bench']['files']))
 ECO12_SYNTH_DIR := $(ECO12_DIR)/synth
 ECO12_SYNTH_REPORTS := $(ECO12_SYNTH_DIR)/reports
 ECO12_NETLIST := $(ECO12_SYNTH_DIR)/$(TOP).v
@@ -135,7 +146,7 @@ include tools/views.mk
   clock-report hold-report skew-schedule picture picture-eco12 changed-layers signoff signoff-1.0 layout-check synth floorplan place cts route eco \
   final eco-src eco-src-bad eco-synth eco-patch eco-apply eco-repair eco-final eco12-synth eco12-spares \
   eco12-metal eco12-final early early-synth check-floorplan cases bench \
-  bench-eco eco12-src bench-eco12 rule-events-eco12 model-test-eco12 mutant-survivors mutant-survivors-bad clean ci ci-function ci-layout rule-events rule-events-bad picture-eco model-test model-test-eco function mutant-proofs mutant-proofs-1-2 mutant-proofs-bad
+  bench-eco eco12-src bench-eco12 rule-events-eco12 model-test-eco12 eco13-src bench-eco13 rule-events-eco13 model-test-eco13 mutant-survivors mutant-survivors-bad clean ci ci-function ci-layout rule-events rule-events-bad picture-eco model-test model-test-eco function mutant-proofs mutant-proofs-1-2 mutant-proofs-bad
 
 # synthesis
 synth:
@@ -192,6 +203,10 @@ eco-src:
 # release 1.2 sources: the 1.1 copy's patches, then those of release 1.2
 eco12-src:
 	@$(PYTHON) scripts/eco_src.py --patches $(ECO12_PATCHES) --out $(ECO12_SRC)
+
+# next release sources: the 1.2 copy's patches, then those of eco/release_1_3
+eco13-src:
+	@$(PYTHON) scripts/eco_src.py --patches $(ECO13_PATCHES) --out $(ECO13_SRC)
 
 eco12-synth: eco12-src
 	@mkdir -p $(ECO12_SYNTH_REPORTS)
@@ -571,6 +586,19 @@ rule-events-eco12:
 
 model-test-eco12: eco12-src
 	cd $(ECO12_SRC) && $(PYTHON) -m pytest -q -p no:cacheprovider model/test_model.py
+
+# the next release's bench on the 1.2 RTL
+BENCH13_DIR := $(BUILD)/bench_eco13
+bench-eco13: eco13-src
+	$(MAKE) --no-print-directory bench BENCH_DIR=$(BENCH13_DIR) BENCH_DESIGN=$(ECO13_DESIGN) \
+	  "RTL_FILES=$(ECO13_RTL_FILES)" BENCH_TOP=$(ECO13_BENCH_TOP) "BENCH_FILES=$(ECO13_BENCH_FILES)"
+
+rule-events-eco13:
+	$(PYTHON) scripts/rule_events.py --folder $(BENCH13_DIR) --rules clip_clear clip_read drop_clear drop_read \
+	  seen_clear seen_read
+
+model-test-eco13: eco13-src
+	cd $(ECO13_SRC) && $(PYTHON) -m pytest -q -p no:cacheprovider model/test_model.py
 
 # same-edge rule events of the register file in the bench logs, by run, rule and carrier-stream;
 # the logs are those of the function checks' bench runs
