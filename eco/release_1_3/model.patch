@@ -1,0 +1,59 @@
+diff -ruN -x __pycache__ a/model/gen_cases.py b/model/gen_cases.py
+--- a/model/gen_cases.py
++++ b/model/gen_cases.py
+@@ -1173,7 +1173,10 @@
+              "the first accepted sample. The first run has non-default OUT_SCALE and windows and a pass after "
+              "symbol 1, so a missed reset shows in the chips. Before the last run the windows are set to 5, 3, "
+              "9 and 6, so its first frames read ring words that still hold samples from before the resets and "
+-             "must take them as zero. A fourth rst_core_n follows it with an entry held on the sample port "
++             "must take them as zero. In that run four bursts of eight chips at one or two entries a clk_smp "
++             "cycle, each followed by a gap in which the frames catch up, carry both FIFO pointers through "
++             "every value while the read pointer crosses back late, so no entry may be dropped and SMP_OVF "
++             "must read 0 after them. A fourth rst_core_n follows it with an entry held on the sample port "
+              "through the reset and up to the first clk_smp edge after the release, and a discarded entry at "
+              "the second edge, which must all be dropped. From the third edge four chips and two discarded "
+              "entries come at one entry a clk_smp cycle, while the default-set initialization holds the FIFO "
+@@ -1211,6 +1214,18 @@
+     case.link = Link(rng, 300, PilotPlan(code, [(0, 1, 0)]), random_paths(rng))
+     case.run_to(50)
+     case.write(cm.REG_CONTROL, control(out_scale=4))
++
++    # bursts of eight chips at one and two entries a clk_smp cycle carry both FIFO pointers
++    # through every value while the read pointer crosses back late, and the gaps let the
++    # frames catch up
++    for pace, gap in ((1, 100), (2, 101), (1, 102), (2, 103)):
++        case.run_to(case.chip + 12)
++        case.pace(pace)
++        case.chips(8)
++        case.pace(4)
++        case.gap(gap)
++    case.run_to(250)
++    case.read(cm.REG_STATUS)
+     case.run_to(300)
+ 
+     # entries through a reset and a FIFO overflow during the initialization
+@@ -1234,7 +1249,8 @@
+     about = ("rst_smp_n alone, 100 ns low, in mid-traffic: at chip 640 between the two carriers' odd entries "
+              "(three entries of a partial chip discarded) while the reader runs, and at chip 780 after two "
+              "entries. Chip numbering continues; PILOT_EN clears, the symbol in progress is not a pilot symbol "
+-             "and no pass follows it. Software re-arms in symbol 3 with START_SYMBOL 4 and a new START_WORD, and "
++             "and no pass follows it. After each of these resets the front end resumes with a carrier-1 entry, "
++             "which the write side must drop without setting SEQ_ERR. Software re-arms in symbol 3 with START_SYMBOL 4 and a new START_WORD, and "
+              "the reader restarts there. rst_cfg_n alone during a register write (WADDR rewritten with its own "
+              "value) and during a read of ID; accesses follow each reset at once. In a drained gap of symbol 3, "
+              "rst_cfg_n alone with its release timed to clk_cfg, then test_mode 1 and the same reset, whose first "
+@@ -1254,11 +1270,14 @@
+     case.run_to(100)
+     case.write(cm.REG_CONTROL, control(adapt=1, pilot=1))
+     symbol_reads(case, (1,))
++    # the front end resumes with a carrier-1 entry, which the write side drops without SEQ_ERR
++    restart = random.Random(1112)
+     for position, entries in ((640, 3), (780, 2)):
+         case.run_to(position)
+         case.partial(entries, rng)
+         case.gap(4)
+         case.reset(smp=True)
++        case.entry(1, restart.getrandbits(24), restart.getrandbits(24), discard=True)
+         case.read(cm.REG_CONTROL)
+         case.read(cm.REG_STATUS)
+     case.run_to(850)
