@@ -32,7 +32,7 @@ diff -ruN -x __pycache__ a/model/gen_cases.py b/model/gen_cases.py
      case.run_to(300)
  
      # entries through a reset and a FIFO overflow during the initialization
-@@ -1234,7 +1249,8 @@
+@@ -1234,14 +1249,18 @@
      about = ("rst_smp_n alone, 100 ns low, in mid-traffic: at chip 640 between the two carriers' odd entries "
               "(three entries of a partial chip discarded) while the reader runs, and at chip 780 after two "
               "entries. Chip numbering continues; PILOT_EN clears, the symbol in progress is not a pilot symbol "
@@ -42,7 +42,18 @@ diff -ruN -x __pycache__ a/model/gen_cases.py b/model/gen_cases.py
               "the reader restarts there. rst_cfg_n alone during a register write (WADDR rewritten with its own "
               "value) and during a read of ID; accesses follow each reset at once. In a drained gap of symbol 3, "
               "rst_cfg_n alone with its release timed to clk_cfg, then test_mode 1 and the same reset, whose first "
-@@ -1254,11 +1270,14 @@
+              "access must complete sooner because test_mode bypasses the synchronizer. In test mode every macro is "
+              "disabled: code words of the restarted reader are rewritten with other contents, and four chips are "
+              "offered, whose ring words must keep the samples of 256 chips earlier. Windows 24 to 27 place the "
+-             "frames that read those ring words after the unchecked frames of test mode.")
++             "frames that read those ring words after the unchecked frames of test mode. During the pass after "
++             "symbol 4 two WDATA reads, held off by the pass, are ended by rst_cfg_n, the second after the core "
++             "has taken it, and a third WDATA read must wait for the abandoned access and the swap and then "
++             "return the new active set.")
+     case = Case("reset_smp_cfg", about)
+     code = random_code(rng)
+     first_word, second_word = 0x20, 0x70
+@@ -1254,11 +1273,14 @@
      case.run_to(100)
      case.write(cm.REG_CONTROL, control(adapt=1, pilot=1))
      symbol_reads(case, (1,))
@@ -57,3 +68,21 @@ diff -ruN -x __pycache__ a/model/gen_cases.py b/model/gen_cases.py
          case.read(cm.REG_CONTROL)
          case.read(cm.REG_STATUS)
      case.run_to(850)
+@@ -1290,6 +1312,17 @@
+     case.read(cm.REG_STATUS)
+     case.run_to(1100)
+     case.read(cm.REG_STATUS)
++
++    # WDATA reads held off by the pass after symbol 4 and ended by rst_cfg_n. The fifth and sixth
++    # resets of the run land two and three clk_cfg edges after the request rises, and only the
++    # sixth comes after the core has taken the request. The read after them waits for the
++    # abandoned access and the swap.
++    for position in range(5 * cm.SYMBOL_CHIPS + 8, 5 * cm.SYMBOL_CHIPS + 12, 2):
++        case.run_to(position)
++        case.read(cm.REG_WDATA)
++        case.reset(cfg=True)
++    case.run_to(5 * cm.SYMBOL_CHIPS + 12)
++    case.read(cm.REG_WDATA)
+     symbol_reads(case, (4,))
+     case.run_to(chips)
+     case.end()
