@@ -48,8 +48,8 @@ diff -ruN -x __pycache__ a/model/gen_cases.py b/model/gen_cases.py
 -             "frames that read those ring words after the unchecked frames of test mode.")
 +             "frames that read those ring words after the unchecked frames of test mode. During the pass after "
 +             "symbol 4 two WDATA reads, held off by the pass, are ended by rst_cfg_n, the second after the core "
-+             "has taken it, and a third WDATA read must wait for the abandoned access and the swap and then "
-+             "return the new active set.")
++             "has taken it. An ID read then waits for the abandoned access and the swap and must return the ID, "
++             "and a WDATA read after it returns the new active set.")
      case = Case("reset_smp_cfg", about)
      code = random_code(rng)
      first_word, second_word = 0x20, 0x70
@@ -68,20 +68,21 @@ diff -ruN -x __pycache__ a/model/gen_cases.py b/model/gen_cases.py
          case.read(cm.REG_CONTROL)
          case.read(cm.REG_STATUS)
      case.run_to(850)
-@@ -1290,6 +1312,17 @@
+@@ -1290,6 +1312,18 @@
      case.read(cm.REG_STATUS)
      case.run_to(1100)
      case.read(cm.REG_STATUS)
 +
 +    # WDATA reads held off by the pass after symbol 4 and ended by rst_cfg_n. The fifth and sixth
 +    # resets of the run land two and three clk_cfg edges after the request rises, and only the
-+    # sixth comes after the core has taken the request. The read after them waits for the
-+    # abandoned access and the swap.
++    # sixth comes after the core has taken the request. The ID read after them waits for the
++    # abandoned access and the swap, and must not take its acknowledge.
 +    for position in range(5 * cm.SYMBOL_CHIPS + 8, 5 * cm.SYMBOL_CHIPS + 12, 2):
 +        case.run_to(position)
 +        case.read(cm.REG_WDATA)
 +        case.reset(cfg=True)
 +    case.run_to(5 * cm.SYMBOL_CHIPS + 12)
++    case.read(cm.REG_ID)
 +    case.read(cm.REG_WDATA)
      symbol_reads(case, (4,))
      case.run_to(chips)
