@@ -210,6 +210,17 @@ record beside this file gives the paths, the diagnosis and the fix.
      - 2.597
      - r20_release_1_2
 
+   * - testbench of the next release for the release 1.2 survivors
+     - function checks alone: design, bench and coverage pass; 2 of 48
+       survivors caught, mutation draws not run
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - r23_next_testbench
+
 runs/signoff.csv holds the main figures of run r12 (name linsang_ceq) and of
 run r17 (name linsang_ceq-1_1) and of run r20 (name linsang_ceq-1_2), written by the sign-off command (``make signoff
 SIGNOFF_ARGS=--record``); its record check compares later runs of each
