@@ -5,25 +5,25 @@ diff -ruN -x __pycache__ a/model/gen_cases.py b/model/gen_cases.py
      return ref, mus[0] | (mus[1] << 8) | (mus[2] << 16) | (mus[3] << 24)
  
  
-+WACC_SWEEP_STEPS = 96
++WACC_SWEEP_STEPS = 64
 +
 +
  def case_wacc(settings=None):
      if settings is None:
          placeholder = case_wacc((0x4000, 0x40404040)).build()
-@@ -598,7 +601,10 @@
-     ref, mu = settings
-     rng = random.Random(606)
-     about = ("Indirect weight access. Ring (1,1) carries zero samples, so weights on that line cannot change a "
--             "chip whenever they land. During the pass after symbol 1 a write and a read of a zero-line weight, "
-+             "chip whenever they land. In symbols 0 and 1, %d writes of zero-line weights, each after two chips "
-+             "and a gap of 0 to 15 clk_smp cycles, move across the cycles of a frame, so that the first half of "
-+             "some takes the last free bank slot and the second half waits for the array's reads. During the pass "
-+             "after symbol 1 a write and a read of a zero-line weight, "
+@@ -601,14 +604,18 @@
+              "chip whenever they land. During the pass after symbol 1 a write and a read of a zero-line weight, "
               "a write of -8192 - 8192j (clamped to -8191 - 8191j) and its read, and a write and a read of a "
               "zero-line weight in the low half of bank 0 (tap 1, index 161) are held off until the swap. "
-              "After each swap the pass result of a live weight and the zero-line weights are read back. Then "
-@@ -608,7 +614,7 @@
+-             "After each swap the pass result of a live weight and the zero-line weights are read back. Then "
++             "After each swap the pass result of a live weight and the zero-line weights are read back. After "
++             "the first swap, with set 1 active, %d writes of zero-line weights, each after two chips and a gap "
++             "of 0 to 18 clk_smp cycles and each read back at once, move across the cycles of a frame, so that "
++             "the first half of some takes the last free bank slot and the second half, which reaches the active "
++             "set, waits for the array's reads. Then "
+              "rst_core_n in mid-traffic, followed before the first sample by a write of tap 31 on line (0,0), "
+              "which first meets a nonzero sample in frame 16, and reads of it and of a default weight. After "
+              "the reset OUT_SCALE is 0 and ring (0,1) carries the pilot at 45 degrees, so the chips of "
               "carrier-stream 1 saturate. REF and MU are chosen so that in the pass after symbol 1 the imaginary "
               "gain of carrier-stream 1 rounds to exactly 131072 and saturates to 131071, while carrier 1, with a "
               "few samples of +/-1 and +/-j, takes unshifted weight steps from odd gains and odd correlations. "
@@ -32,26 +32,30 @@ diff -ruN -x __pycache__ a/model/gen_cases.py b/model/gen_cases.py
      case = Case("wacc", about)
      case.notes.append("REF 0x%04x, MU 0x%08x after the reset" % (ref, mu))
      code = random_code(rng)
-@@ -619,6 +625,18 @@
-     warm_start(case, code, 1, start_word, 3)
-     case.run_to(100)
-     case.write(cm.REG_CONTROL, control(adapt=1, pilot=1))
+@@ -640,6 +647,22 @@
+         for index in (live, zero_a, zero_b, zero_c):
+             case.write(cm.REG_WADDR, index)
+             case.read(cm.REG_WDATA)
 +
-+    # indirect writes to the zero line swept over the cycles of a frame, so that some first
-+    # halves take the last free slot and the second half waits for the array's reads
-+    sweep = random.Random(607)
-+    case.run_to(120)
-+    for step in range(WACC_SWEEP_STEPS):
-+        if step and step % 16 == 0:
-+            case.gap(1)
-+        case.chips(2)
-+        case.gap(step % 16)
-+        case.write(cm.REG_WADDR, cm.weight_index(2 + step % 2, 1, 5 * step % 32))
-+        case.write(cm.REG_WDATA, weight_word(sweep.randrange(-8191, 8192), sweep.randrange(-8191, 8192)))
-     zero_a = cm.weight_index(2, 1, 5)
-     zero_b = cm.weight_index(3, 1, 22)
-     zero_c = cm.weight_index(2, 1, 1)
-@@ -1173,7 +1191,10 @@
++        # After the first swap set 1 is active, and an indirect write reaches it with its second
++        # half. The writes move across the cycles of a frame, so that the first half of some takes
++        # the last free bank slot and the second half waits for the array's reads, and each is read
++        # back at once.
++        if symbol == 1:
++            sweep = random.Random(607)
++            case.run_to(case.chip + 8)
++            for step in range(WACC_SWEEP_STEPS):
++                if step and step % 16 == 0:
++                    case.gap(1)
++                case.chips(2)
++                case.gap(5 * step % 19)
++                case.write(cm.REG_WADDR, cm.weight_index(2 + step % 2, 1, 5 * step % 32))
++                case.write(cm.REG_WDATA, weight_word(sweep.randrange(-8191, 8192), sweep.randrange(-8191, 8192)))
++                case.read(cm.REG_WDATA)
+     case.run_to(first)
+     case.reset(core=True)
+     case.write(cm.REG_WADDR, cm.weight_index(0, 0, 31))
+@@ -1173,7 +1196,10 @@
               "the first accepted sample. The first run has non-default OUT_SCALE and windows and a pass after "
               "symbol 1, so a missed reset shows in the chips. Before the last run the windows are set to 5, 3, "
               "9 and 6, so its first frames read ring words that still hold samples from before the resets and "
@@ -63,7 +67,7 @@ diff -ruN -x __pycache__ a/model/gen_cases.py b/model/gen_cases.py
               "through the reset and up to the first clk_smp edge after the release, and a discarded entry at "
               "the second edge, which must all be dropped. From the third edge four chips and two discarded "
               "entries come at one entry a clk_smp cycle, while the default-set initialization holds the FIFO "
-@@ -1211,6 +1232,18 @@
+@@ -1211,6 +1237,18 @@
      case.link = Link(rng, 300, PilotPlan(code, [(0, 1, 0)]), random_paths(rng))
      case.run_to(50)
      case.write(cm.REG_CONTROL, control(out_scale=4))
@@ -82,7 +86,7 @@ diff -ruN -x __pycache__ a/model/gen_cases.py b/model/gen_cases.py
      case.run_to(300)
  
      # entries through a reset and a FIFO overflow during the initialization
-@@ -1234,14 +1267,18 @@
+@@ -1234,14 +1272,18 @@
      about = ("rst_smp_n alone, 100 ns low, in mid-traffic: at chip 640 between the two carriers' odd entries "
               "(three entries of a partial chip discarded) while the reader runs, and at chip 780 after two "
               "entries. Chip numbering continues; PILOT_EN clears, the symbol in progress is not a pilot symbol "
@@ -103,7 +107,7 @@ diff -ruN -x __pycache__ a/model/gen_cases.py b/model/gen_cases.py
      case = Case("reset_smp_cfg", about)
      code = random_code(rng)
      first_word, second_word = 0x20, 0x70
-@@ -1254,11 +1291,14 @@
+@@ -1254,11 +1296,14 @@
      case.run_to(100)
      case.write(cm.REG_CONTROL, control(adapt=1, pilot=1))
      symbol_reads(case, (1,))
@@ -118,7 +122,7 @@ diff -ruN -x __pycache__ a/model/gen_cases.py b/model/gen_cases.py
          case.read(cm.REG_CONTROL)
          case.read(cm.REG_STATUS)
      case.run_to(850)
-@@ -1290,6 +1330,18 @@
+@@ -1290,6 +1335,18 @@
      case.read(cm.REG_STATUS)
      case.run_to(1100)
      case.read(cm.REG_STATUS)
