@@ -86,14 +86,16 @@ diff -ruN -x __pycache__ a/model/gen_cases.py b/model/gen_cases.py
      case.run_to(300)
  
      # entries through a reset and a FIFO overflow during the initialization
-@@ -1234,14 +1272,18 @@
+@@ -1234,14 +1272,19 @@
      about = ("rst_smp_n alone, 100 ns low, in mid-traffic: at chip 640 between the two carriers' odd entries "
               "(three entries of a partial chip discarded) while the reader runs, and at chip 780 after two "
               "entries. Chip numbering continues; PILOT_EN clears, the symbol in progress is not a pilot symbol "
 -             "and no pass follows it. Software re-arms in symbol 3 with START_SYMBOL 4 and a new START_WORD, and "
+-             "the reader restarts there. rst_cfg_n alone during a register write (WADDR rewritten with its own "
 +             "and no pass follows it. After each of these resets the front end resumes with a carrier-1 entry, "
-+             "which the write side must drop without setting SEQ_ERR. Software re-arms in symbol 3 with START_SYMBOL 4 and a new START_WORD, and "
-              "the reader restarts there. rst_cfg_n alone during a register write (WADDR rewritten with its own "
++             "which the write side must drop without setting SEQ_ERR. Software re-arms in symbol 3 with "
++             "START_SYMBOL 4 and a new START_WORD, and the reader restarts there. rst_cfg_n alone during a "
++             "register write (WADDR rewritten with its own "
               "value) and during a read of ID; accesses follow each reset at once. In a drained gap of symbol 3, "
               "rst_cfg_n alone with its release timed to clk_cfg, then test_mode 1 and the same reset, whose first "
               "access must complete sooner because test_mode bypasses the synchronizer. In test mode every macro is "
@@ -107,7 +109,7 @@ diff -ruN -x __pycache__ a/model/gen_cases.py b/model/gen_cases.py
      case = Case("reset_smp_cfg", about)
      code = random_code(rng)
      first_word, second_word = 0x20, 0x70
-@@ -1254,11 +1296,14 @@
+@@ -1254,11 +1297,14 @@
      case.run_to(100)
      case.write(cm.REG_CONTROL, control(adapt=1, pilot=1))
      symbol_reads(case, (1,))
@@ -122,7 +124,7 @@ diff -ruN -x __pycache__ a/model/gen_cases.py b/model/gen_cases.py
          case.read(cm.REG_CONTROL)
          case.read(cm.REG_STATUS)
      case.run_to(850)
-@@ -1290,6 +1335,18 @@
+@@ -1290,6 +1336,18 @@
      case.read(cm.REG_STATUS)
      case.run_to(1100)
      case.read(cm.REG_STATUS)
