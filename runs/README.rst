@@ -210,6 +210,17 @@ record beside this file gives the paths, the diagnosis and the fix.
      - 2.597
      - r20_release_1_2
 
+   * - mutation draws into the release 1.2 logic, seeds 23 to 41
+     - mutants check alone on the 1.2 testbench: 3 mutants in the new logic
+       over 41 draws, all caught; 7 of the 19 new draws under the 85% bar
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - r21_release_1_2_new_logic_draws
+
    * - testbench of the next release for the release 1.2 survivors
      - function checks alone: design, bench and coverage pass; 2 of 48
        survivors caught, mutation draws not run
