@@ -523,7 +523,7 @@ ci: eco-src
 
 ci-function:
 	$(MAKE) -j1 model-test model-test-eco four-state function bench-saturate bench-env rule-events rule-events-bad eco-src-bad \
-	  model-test-eco12 bench-eco12 rule-events-eco12 THREADS=6
+	  model-test-eco12 bench-eco12 rule-events-eco12 model-test-eco13 bench-eco13 rule-events-eco13 THREADS=6
 
 ci-layout:
 	$(MAKE) -j1 final eco-final eco12-final
