@@ -442,7 +442,10 @@ generates with the expected chips and register reads. Its runs are listed below.
      - indirect weight writes and reads during a pass and right after
        ``rst_core_n``, and a low-energy carrier whose steps saturate, with all
        256 weights read back; from release 1.2 also a weight in the low half
-       of bank 0 written and read back
+       of bank 0 written and read back; in the next release's testbench also
+       64 writes after the first swap, moved across the cycles of a frame and
+       each read back at once, some of whose second halves wait for the
+       array's reads
    * - backpressure
      - output overflow, tag order and the dropped-frame count; from release
        1.2 also a ready pattern that leaves room for every frame, under which
@@ -469,11 +472,16 @@ generates with the expected chips and register reads. Its runs are listed below.
      - ``rst_core_n`` alone in mid-traffic at its minimum length, an access in
        the first cycle after it; from release 1.2 also windows set over ring
        words from before a reset, a sample entry held through the reset, and
-       a sample FIFO overflow during the initialization
+       a sample FIFO overflow during the initialization; in the next release's
+       testbench also four bursts at one and two entries a clk_smp cycle that
+       carry the FIFO pointers through every value with ``SMP_OVF`` read as 0
    * - reset_smp_cfg
      - ``rst_smp_n`` and ``rst_cfg_n`` alone, a partial chip, the reader
        re-armed, and a test-mode segment (macros left unwritten, reset
-       synchronizers bypassed)
+       synchronizers bypassed); in the next release's testbench also a
+       carrier-1 entry first after each ``rst_smp_n``, dropped without
+       ``SEQ_ERR``, and two ``WDATA`` reads held off by a pass and cut by
+       ``rst_cfg_n``, followed by reads that must not take their acknowledge
    * - reset_all
      - all resets together from a random start state
 
