@@ -3,6 +3,7 @@
 copy's RTLIL."""
 
 import argparse
+import fnmatch
 import re
 import sys
 
@@ -20,6 +21,7 @@ MODULES = {
     "ceq_nlms_port": {"clock": "clk", "reset": "rst_n", "tie": {"scan_en": "1'b0"}},
     "ceq_nlms": {"clock": "clk", "reset": "rst_n", "tie": {"scan_en": "1'b0"}},
     "scale_after_multiplier": {"clock": "clk", "reset": "rst_n", "tie": {"scan_en": "1'b0"}},
+    "port_with_bank": {"clock": "clk", "reset": "rst_n", "tie": {"scan_en": "1'b0", "test_mode": "1'b0"}},
 }
 
 MACRO_PIN = re.compile(r"^(.*)\.A_(MEN|WEN|REN|ADDR|DIN|BM|DOUT)$")
@@ -61,8 +63,13 @@ def reset_init(path, module, resets):
             load = cell.get("ALOAD", "")
             value = re.fullmatch(r"(\d+)'([01]+)", cell.get("AD", ""))
             target = re.fullmatch(r"\\(\S+)(?: \[(\d+)(?::(\d+))?\])?", cell.get("Q", ""))
-            if cell.get("ALOAD_POLARITY") == "0" and load.lstrip("\\") in resets and value and target:
+            bits = None
+            if value:
                 bits = value.group(2)[::-1]
+            elif re.fullmatch(r"\d+", cell.get("AD", "")):
+                # RTLIL writes a constant of 32 bits as a plain number
+                bits = format(int(cell["AD"]), "b").zfill(int(cell.get("WIDTH", "1")))[::-1]
+            if cell.get("ALOAD_POLARITY") == "0" and load.lstrip("\\") in resets and bits and target:
                 high = int(target.group(2)) if target.group(2) else len(bits) - 1
                 low = int(target.group(3)) if target.group(3) else (high if target.group(2) else 0)
                 for offset in range(high - low + 1):
@@ -103,6 +110,8 @@ def main():
     parser.add_argument("--boxes", help="instances cut out of both copies, one module/instance a line")
     parser.add_argument("--box-registers", help="registers of the cut modules that no reset clears")
     parser.add_argument("--reset-init", nargs="*", default=[], help="copies whose reset registers start at their reset value")
+    parser.add_argument("--lemmas", action="append", default=[], help="text added to the miter, with NAME_COPY for each copy")
+    parser.add_argument("--watch", action="append", default=[], help="outputs left out of the comparison")
     args = parser.parse_args()
 
     if args.module not in MODULES:
@@ -210,10 +219,22 @@ def main():
                 out(f"  logic [{width - 1}:0] macro{index}_{copy}_{pin.lower()};")
     out("")
 
+    # a watched register that the mutant removed from the gate copy is
+    # connected in the gold copy only
+    gate_names = set(names)
+    gate_paths = [path for path in args.reset_init if path != args.gold]
+    if gate_paths:
+        gate_names = {name for name, _, _ in read_ports(gate_paths[0], args.module + "_gate")}
+    for name, direction, _ in ports:
+        if name not in gate_names and not any(fnmatch.fnmatchcase(name, pattern) for pattern in args.watch):
+            sys.exit(f"module_miter: the gate copy has no port {name}")
+
     for copy in ["gold", "gate"]:
         connections = []
         for name, direction, width in ports:
             pin = MACRO_PIN.match(name)
+            if copy == "gate" and name not in gate_names:
+                continue
             if name == clock:
                 value = "clk"
             elif name == reset:
@@ -299,10 +320,19 @@ def main():
         out("  end")
         out("")
 
+    # lemmas and monitors in the miter's own terms; a line that names
+    # NAME_COPY is written once for each copy
+    for path in args.lemmas:
+        for line in open(path).read().rstrip("\n").split("\n"):
+            for copy in (["gold", "gate"] if "_COPY" in line else [""]):
+                out(("  " + line.replace("_COPY", "_" + copy)).rstrip())
+        out("")
+
     out("  // every output out of reset, as one property")
     out("  logic outputs_equal;")
     out("")
-    terms = [f"{local(name)}_gold == {local(name)}_gate" for name, _ in outputs]
+    terms = [f"{local(name)}_gold == {local(name)}_gate" for name, _ in outputs
+             if not any(fnmatch.fnmatchcase(name, pattern) for pattern in args.watch)]
     out("  assign outputs_equal = " + "\n    && ".join(terms) + ";")
     out("""
   always @* begin

@@ -37,18 +37,21 @@ files=$(cd "$repo" && python3 -c "import json, os; print(' '.join('rtl/' + os.pa
 
 # one flat copy of MODULE from the sources in TREE, renamed to MODULE_SUFFIX;
 # PORTS is dff:PATTERN for registers that the miter's lemmas name, made into
-# outputs (dff:A-B for those named A but not B), macros cuts every SRAM macro
-# out at its pins and box:A+B cuts out every instance of modules A and B (any
-# of them may be given, with commas between); a module that
-# tests/mutants holds is a test wrapper around RTL modules
+# outputs (dff:A-B for those named A but not B), watch:PATTERN for registers
+# made into outputs that are not compared, lemmas:FILE for text that the miter
+# adds, macros cuts every SRAM macro out at its pins and box:A+B cuts out every
+# instance of modules A and B (any of them may be given, with commas between);
+# a module that tests/mutants holds is a test wrapper around RTL modules
 flatten() {
   local tree=$1 module=$2 suffix=$3 ports=$4 parameters=$5 sources=()
   local expose_command="" keep_command="" hierarchy_option="" boxes="" item
   for item in ${ports//,/ }; do
     case $item in
-      dff:*) expose_command+="expose -dff $(echo "${item#dff:}" | sed -e 's/^/w:/' -e 's/-/ w:/g' -e 's/\( w:[^ ]*\)/\1 %d/g')"$'\n' ;;
+      dff:*) expose_command+="expose -dff $(echo "${item#dff:}" | sed -e "s/^/$module\/w:/" -e "s/-/ $module\/w:/g" -e 's/\( [^ ]*\/w:[^ ]*\)/\1 %d/g')"$'\n' ;;
       macros) expose_command+="expose -evert $module/t:RM_IHPSG13_*"$'\n' ;;
       box:*) boxes+=" ${item#box:}" ;;
+      watch:*) expose_command+="expose -dff $module/w:${item#watch:}"$'\n' ;;
+      lemmas:*) ;;
     esac
   done
   boxes=${boxes//+/ }
@@ -135,19 +138,30 @@ prove_one() {
     top=miter_$name
     boxes=""
     [ -f "$folder/gold/boxes.txt" ] && boxes="--boxes $folder/gold/boxes.txt --box-registers $folder/gold/box_registers.txt"
+    lemmas=()
+    for item in ${ports//,/ }; do
+      case $item in
+        lemmas:*) lemmas+=(--lemmas "$here/${item#lemmas:}") ;;
+        watch:*) lemmas+=(--watch "${item#watch:}") ;;
+      esac
+    done
     if ! python3 "$here/module_miter.py" --module "$module" --gold "$folder/gold/${module}_gold.il" \
-        --top "$top" $boxes --reset-init "$folder/gold/${module}_gold.il" "$folder/gate/${module}_gate.il" \
+        --top "$top" $boxes "${lemmas[@]}" --reset-init "$folder/gold/${module}_gold.il" "$folder/gate/${module}_gate.il" \
         > "$folder/$top.sv" 2> "$folder/miter.log"; then
       echo "FAIL  $name: no miter for $module, see $folder/miter.log" > "$folder/result"
       return
     fi
     miter_file=$folder/$top.sv
+    # the flip-flop that replaces a clock gate's latch starts at 0 in both
+    # copies; the clock is low in the first step, so that value is never seen
+    latch_init="peepopt -formalclk"$'\n'"setundef -init -zero t:\$dff c:\$auto\$peepopt* %i %co:+[Q] t:\$dff %d"
   else
     top=${miter%.sv}
     miter_file=$here/$miter
+    latch_init=""
   fi
   case $mode in
-    prove) engine="abc &get -n; &scorr; &put; pdr" ;;
+    prove) engine="abc &get -n; &scorr -c; &put; pdr -l" ;;
     induct) engine="smtbmc yices" ;;
     bmc) engine="abc bmc3" ;;
     *) echo "FAIL  $name: unknown mode $mode" > "$folder/result"; return ;;
@@ -168,6 +182,7 @@ read_rtlil ${module}_gold.il
 read_rtlil ${module}_gate.il
 read_verilog -formal -sv $defines $(basename "$miter_file")
 prep -top $top
+$latch_init
 
 [files]
 $folder/gold/${module}_gold.il
