@@ -129,7 +129,9 @@ prove_one() {
 
   # prove runs register correspondence ahead of reachability, induct is
   # k-induction over the given depth with the miter's lemmas, and bmc looks
-  # for a trace up to the given depth (steps, two a clock cycle)
+  # for a trace up to the given depth (steps, two a clock cycle). Register
+  # correspondence uses the plain SAT solver, because the default one gives up
+  # at its conflict limit and left two unchanged copies of ceq_nlms unmerged.
   defines=""
   [ "$define" = "-" ] || defines=$(echo "$define" | tr ',' '\n' | sed 's/^/-D/' | tr '\n' ' ')
   # an auto miter is written from the gold copy's ports, and both copies'
@@ -161,7 +163,7 @@ prove_one() {
     latch_init=""
   fi
   case $mode in
-    prove) engine="abc &get -n; &scorr -c; &put; pdr -l" ;;
+    prove) engine="abc &get -n; &scorr -c; &put; pdr" ;;
     induct) engine="smtbmc yices" ;;
     bmc) engine="abc bmc3" ;;
     *) echo "FAIL  $name: unknown mode $mode" > "$folder/result"; return ;;
