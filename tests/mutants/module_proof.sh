@@ -140,15 +140,15 @@ prove_one() {
     top=miter_$name
     boxes=""
     [ -f "$folder/gold/boxes.txt" ] && boxes="--boxes $folder/gold/boxes.txt --box-registers $folder/gold/box_registers.txt"
-    lemmas=()
+    miter_options=()
     for item in ${ports//,/ }; do
       case $item in
-        lemmas:*) lemmas+=(--lemmas "$here/${item#lemmas:}") ;;
-        watch:*) lemmas+=(--watch "${item#watch:}") ;;
+        lemmas:*) miter_options+=(--lemmas "$here/${item#lemmas:}") ;;
+        watch:*) miter_options+=(--watch "${item#watch:}") ;;
       esac
     done
     if ! python3 "$here/module_miter.py" --module "$module" --gold "$folder/gold/${module}_gold.il" \
-        --top "$top" $boxes "${lemmas[@]}" --reset-init "$folder/gold/${module}_gold.il" "$folder/gate/${module}_gate.il" \
+        --top "$top" $boxes "${miter_options[@]}" --reset-init "$folder/gold/${module}_gold.il" "$folder/gate/${module}_gate.il" \
         > "$folder/$top.sv" 2> "$folder/miter.log"; then
       echo "FAIL  $name: no miter for $module, see $folder/miter.log" > "$folder/result"
       return
