@@ -210,6 +210,17 @@ record beside this file gives the paths, the diagnosis and the fix.
      - 2.597
      - r20_release_1_2
 
+   * - more module-level proofs of the release 1.2 survivors
+     - equivalence proofs alone: 17 equal (one under two assumptions), 6
+       undecided, 6 visible at a module port with free inputs
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - r22_mutant_proofs_1_2_more
+
 runs/signoff.csv holds the main figures of run r12 (name linsang_ceq) and of
 run r17 (name linsang_ceq-1_1) and of run r20 (name linsang_ceq-1_2), written by the sign-off command (``make signoff
 SIGNOFF_ARGS=--record``); its record check compares later runs of each

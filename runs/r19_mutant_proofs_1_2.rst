@@ -293,6 +293,9 @@ Not tried
      - turns on the macro read during an NLMS write, and the macro's read data
        in that case is not modelled
 
+Run r22 decides the three undecided rows of ``ceq_nlms`` and the CMAC and
+tries nine of the survivors above.
+
 What was not checked
 --------------------
 

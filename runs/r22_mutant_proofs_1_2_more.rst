@@ -1,0 +1,394 @@
+More module-level proofs of the release 1.2 survivors
+=====================================================
+
+Run r22 continues the module-level proofs of run r19 on the survivors of the
+release 1.2 mutation draws (runs/mutant_survivors_1_2.rst). It decides the
+three rows that run r19 left undecided at 300 s, takes the CMAC change into
+tiles 5 and 7, and tries seven more survivors of the NLMS engine and its bank
+ports. Every mutant is a patch on the 1.2 copy in the form of run r19
+(tests/mutants/sNmM.patch), and every row is in tests/mutants/proofs_1_2.txt.
+The figures below come from one ``make mutant-proofs-1-2 PROOF_JOBS=3`` run and
+one ``make mutant-proofs-bad PROOF_JOBS=3`` run on branch proofs13, with three
+solver threads.
+
+Method changes
+--------------
+
+Register correspondence did not merge the two copies in the undecided rows,
+and reachability then worked on both copies whole. On the miter of 1, 27 the
+solver's default SAT engine stopped at its conflict limit on most candidate
+pairs: 7,998 flip-flops went down to 6,750. The same set-up with two
+unchanged copies of ``ceq_nlms`` kept 1,321, so the cause was not the mutant.
+With the plain SAT engine (``&scorr -c``) the unchanged pair merged completely,
+and every prove row now uses it. It does not decide 1, 27, 6, 1 or 3, 5 alone:
+with the r19 set-ups all three were still undecided at 300 s. They need
+invariants that are not equalities between the copies.
+
+Two initial values were also left free in both copies, which kept register
+correspondence from starting on equal states. The front end replaces each
+clock gate's latch by a flip-flop without an initial value. It now starts at
+0 in both copies, which the miter never shows, because the clock is low in the
+first step and the gate is open then. The reset values of 32-bit registers
+(``mu_held``) are written as plain numbers in the flattened netlist and were
+skipped, so they now start at their reset value like the others.
+
+The ports column takes two new entries:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports entry
+     - Effect
+   * - ``lemmas:FILE``
+     - SystemVerilog text from tests/mutants/FILE is added to the miter. A line
+       that names ``NAME_COPY`` is written once for each copy. Its assertions
+       are proved with the miter and are assumed in the earlier steps of
+       k-induction. Its assumptions restrict the inputs, and each one states
+       its source in the design.
+   * - ``watch:PATTERN``
+     - Registers named PATTERN become outputs that are not compared, so a
+       lemma can name a register that the mutant lets differ between
+       the copies. A watched register that the mutant removes from the gate
+       copy is connected in the gold copy only.
+
+``dff:`` patterns now select registers of the proof's own module only, not
+those inside cut instances. The wrapper tests/mutants/port_with_bank.sv holds
+one NLMS port and its weight bank, wired as in ``linsang_ceq``. The filter
+array takes the bank's data only two cycles after its own read, so the
+wrapper shows the data at that time only and the port's own use of it stays
+inside the port.
+
+Decided rows
+------------
+
+1, 27 (NLMS port 3 reports a read done while initializing) is proved at
+``ceq_nlms`` with the multiplier, reciprocal, snapshot, scaler and ports 0 to 2
+cut, every register compared and two lemmas on each copy: ``init_busy`` is
+high while port 3 initializes, and no indirect access runs while it does
+(tests/mutants/nlms_init_lemmas.txt). The initialization ends once, and
+``wacc_start`` waits for ``init_busy`` to fall, so the lemmas are inductive.
+
+6, 1 (NLMS port 3 reports a write done while passing) is proved in the same
+scope under two assumptions. Neither is proved here:
+
+* No symbol end with an update comes while a pass is busy. This is the NLMS
+  engine's own sequence check ``!pass_begin || !pass_busy``, which the checker
+  of run r13 tests in every bench run of ``make bench-env``.
+* Bank 3 refuses a request for at most 32 cycles in a row. The bank grants
+  the NLMS port in every cycle in which the array does not read it, and the
+  frame sequencer's array read lasts 32 cycles a frame, with at least six
+  free cycles before the next one.
+
+The lemmas (tests/mutants/nlms_pass_lemmas.txt) keep the pass phases in order
+inside ``pass_busy`` and bound the progress of a pass while an indirect access
+to bank 3 is in flight. The access starts only while no pass is busy, and each
+of its two bank requests waits at most 32 cycles. The port starts its pass only
+after 16 snapshot loads and 64 energy terms. The pass therefore cannot reach the
+port before the access ends.
+
+3, 5 (CMAC of tile 6 accumulates in every cycle) is proved in the r19 scope
+with the accumulators watched and lemmas from the frame cycle
+(tests/mutants/cmac6_lemmas.txt). A frame starts only after cycle 37 of the
+last one, the CMAC's stage flags follow the frame cycle of their product, the
+array reads the tile sums four cycles after the last product of a group, and
+the accumulators of both copies are equal from frame cycle 4 to 35. The extra
+terms arrive from cycle 36, after the last read, and the first term of the next
+frame clears them. 6, 14 and 1, 0 are the same change in tiles 5 and 7
+(1, 0 is written as the CMAC's gate enable tied high, which is what
+``enable | ~reset_n`` stuck at 1 does to that gate) and are proved the same
+way. Without the lemmas, the r19 set-up of 3, 5 with the new solver settings
+was still undecided at 300 s.
+
+7, 100 (the gain register of carrier-stream 1 is clocked whenever the scaler's
+tag says gain) is proved at ``ceq_nlms`` with the multiplier, snapshot, scaler,
+reciprocal and all four ports cut. The extra loads take the register's own
+value, and register correspondence alone proves it.
+
+Results
+-------
+
+``make mutant-proofs-1-2 PROOF_JOBS=3`` took 8 min 53 s for the 29 rows (run
+r19: 7 min 4 s for 20 rows). Each row has its own time limit in the table
+(120 to 300 s). Rows marked r19 keep their run r19 set-up.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Seed, mutant
+     - Change
+     - Scope (mode)
+     - Verdict
+     - Time (s)
+   * - 3, 13
+     - ring c1a1 reads the macro also for zero reads
+     - r19 (prove)
+     - equal
+     - 2
+   * - 6, 3
+     - the same change, written as ``read_zero`` stuck at 0
+     - r19 (prove)
+     - equal
+     - 2
+   * - 6, 26
+     - ring c0a1 ``read_address`` never reset
+     - r19 (prove)
+     - equal
+     - 2
+   * - 6, 11
+     - ring control ``read_load`` never reset
+     - r19 (induct, depth 6)
+     - equal
+     - 2
+   * - 4, 1
+     - code buffer ``write_data`` never reset
+     - r19 (prove)
+     - equal
+     - 17
+   * - 6, 10
+     - code buffer carrier 0 ``return_address`` never reset
+     - r19 (prove)
+     - equal
+     - 24
+   * - 2, 32
+     - NLMS port 3 ``read_return`` never reset
+     - r19 (induct, depth 6)
+     - equal
+     - 13
+   * - 8, 2
+     - correlator slice 0 ``sum_i`` never reset
+     - r19 (induct, depth 6)
+     - equal
+     - 18
+   * - 4, 3
+     - filter array ``sum_valid`` never reset
+     - r19 (prove)
+     - equal
+     - 6
+   * - 6, 110
+     - filter array ``save_ready`` never reset
+     - r19 (prove)
+     - equal
+     - 7
+   * - 3, 20
+     - NLMS scaler ``out_tag`` never reset
+     - r19 (prove)
+     - equal
+     - 22
+   * - 1, 27
+     - NLMS port 3 reports a read done while initializing
+     - ``ceq_nlms``, ports 0 to 2 and four units cut, lemmas (induct, depth 4)
+     - equal
+     - 39
+   * - 6, 1
+     - NLMS port 3 reports a write done while passing
+     - as 1, 27, two assumptions (induct, depth 4)
+     - equal under assumptions
+     - 59
+   * - 3, 5
+     - CMAC of tile 6 accumulates in every cycle
+     - ``array_with_sequencer``, other tiles and correlators cut, lemmas
+       (prove)
+     - equal
+     - 109
+   * - 6, 14
+     - CMAC of tile 5 accumulates in every cycle
+     - as 3, 5 for tile 5 (prove)
+     - equal
+     - 108
+   * - 1, 0
+     - CMAC of tile 7 accumulator gate held open
+     - as 3, 5 for tile 7 (prove)
+     - equal
+     - 116
+   * - 7, 100
+     - gain register 1 loaded whenever the scaler's tag says gain
+     - ``ceq_nlms``, ports and four units cut (prove)
+     - equal
+     - 6
+   * - 3, 97
+     - reciprocal may start during gain steps 0 and 1
+     - ``ceq_nlms``, ports and three units cut (prove)
+     - undecided (time limit)
+     - 121
+   * - 5, 3
+     - the same, written as ``gain_step < 0``
+     - as 3, 97 (prove)
+     - undecided (time limit)
+     - 121
+   * - 3, 27
+     - NLMS port 1 takes ``we`` from the access inputs while idle
+     - ``port_with_bank``, BANK 1, macros, port assumptions (prove)
+     - undecided (time limit)
+     - 121
+   * - 4, 98
+     - NLMS port 0 clears entry 0 while idle with ``access_write`` high
+     - as 3, 27 with BANK 0 (prove)
+     - undecided (time limit)
+     - 122
+   * - 3, 93
+     - NLMS port 3 writes a low half into the high half as well
+     - as 3, 27 with BANK 3 (prove)
+     - undecided (time limit)
+     - T3M93
+   * - 3, 99
+     - ring c0a1 never masks a zero read
+     - r19 ``ring_with_control`` (bmc, 20 cycles)
+     - visible at the wrapper
+     - 22
+   * - 3, 99
+     - the same
+     - r19 ``ring_with_sequencer`` (bmc, 30 cycles)
+     - undecided (no trace within the depth)
+     - 174
+   * - 3, 92
+     - code buffer carrier 0 ``flight_valid`` never reset
+     - r19 (bmc, 15 cycles)
+     - visible at the module
+     - 30
+   * - 1, 105
+     - code buffer carrier 1 ``current_valid`` inverted at a word change
+     - r19 (bmc, 15 cycles)
+     - visible at the module
+     - 38
+   * - 2, 20
+     - tap correlator ``readout`` never reset
+     - r19 (bmc, 10 cycles)
+     - visible at the module
+     - 3
+   * - 7, 32
+     - filter array frame information taken in every cycle but cycle 0
+     - r19 (bmc, 10 cycles)
+     - visible at the wrapper
+     - 6
+   * - 1, 100
+     - reciprocal cleared in every normalization step that leaves it short
+     - ``ceq_nlms``, ports and three units cut (prove)
+     - visible at the module
+     - 116
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Run r19
+     - Run r22
+   * - survivors proved equal
+     - 11
+     - 17, one of them (6, 1) under two assumptions
+   * - rows undecided
+     - 4 (1, 27, 6, 1, 3, 5 and 3, 99 with the sequencer)
+     - 6 (3, 97, 5, 3, 3, 27, 4, 98, 3, 93 and 3, 99 with the sequencer)
+   * - survivors visible at a module port
+     - 5
+     - 6 (1, 100 added)
+   * - survivors not tried
+     - 29
+     - 20
+
+The target fails on the six undecided rows, as run r19's did on its four.
+
+Visible rows
+------------
+
+The traces of the r19 rows name the same ports as in run r19, with other bits,
+because the macros and clock gates now start from equal values. The new one:
+
+.. code-block:: text
+
+   pass  s1m100_free: visible in T1M100 s, expected visible (step 45, clock cycle 21 after reset: u_cmul_y_rr[15:0] differs (gold 0xc30d, gate 0x0))
+
+1, 100 is a finding at ``ceq_nlms``. Carrier 0's reciprocal ends in a cycle in
+which carrier 1's is pending, so carrier 1's starts in that cycle, before
+``gain_pending`` is set, and the guard that keeps a start away from gain steps
+0 and 1 does not see it. The gain steps then read ``recip_value`` during
+carrier 1's normalization, where the mutant has already cleared it. By the
+RTL (not run), the unchanged design clears it when the normalization ends, so
+in the same case it also reads a cleared value when carrier 1's normalization
+takes fewer than two cycles. A chip-level test must bring carrier 1's last
+energy term before carrier 0's reciprocal is done. The engine issues carrier
+1's 32 energy terms after carrier 0's last, and a reciprocal takes at most
+about 31 cycles (up to 12 normalization steps and 17 division steps), so the
+case is ruled out by about one cycle if the energy terms are issued without a
+gap. That margin was read, not proved.
+
+The first run of the port rows, with only the fill assumptions, gave a trace
+for 3, 93 in 8 s:
+
+.. code-block:: text
+
+   FAIL  s3m93: visible in 8 s, expected equal (step 6, clock cycle 2 after reset: macro0_write[35:35] differs (gold 0x0, gate 0x1))
+
+It starts a pass during the port's initialization and fills slot 0 between two
+initialization writes, which the port's own sequence checks forbid. The port
+rows therefore also assume those checks (a pass or an access starts only on an
+idle port that has finished initializing).
+
+Planted mutants
+---------------
+
+``make mutant-proofs-bad PROOF_JOBS=3`` holds three more planted mutants, one
+for each new form, each expected equal: ``wacc_start`` without its wait for
+``init_busy`` together with the 1, 27 change (the 1, 27 set-up),
+``pass_busy`` set one cycle late (the 6, 1 set-up with its assumptions, depth
+8, which shows that the assumptions leave passes possible) and tile 6's
+accumulator starting a group at 1 instead of 0 (the 3, 5 set-up, searched by
+bmc to 12 cycles).
+
+.. code-block:: text
+
+   FAIL  bad_init: visible in 3 s, expected equal (step 2, clock cycle 0 after reset: g_port_1__u_port_access_start[0:0] differs (gold 0x0, gate 0x1))
+   FAIL  bad_pass: visible in 7 s, expected equal (step 3, clock cycle 0 after reset: pass_busy[0:0] differs (gold 0x1, gate 0x0))
+   FAIL  bad_cmac: visible in 17 s, expected equal (step 15, clock cycle 6 after reset: u_filter_array_g_tile_6__u_tile_u_cmac_acc_i[0:0] differs (gold 0x0, gate 0x1))
+
+The r19 planted mutants were shown visible again with the changed script. A
+first version of ``bad_cmac``, which never cleared the accumulator, shows only
+at the second group of a frame, and bmc had not reached it after 33 steps and
+300 s, so it was replaced. The port assumptions were not seen to fail on a
+planted mutant, because none of their rows decides equal.
+
+What stays open
+---------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Seed, mutant
+     - State and reason
+   * - 3, 97; 5, 3
+     - undecided at 120 s with the reciprocal in scope; the proof needs the
+       reciprocal's timing against the gain steps, and 1, 100 shows that the
+       guard alone does not give it at ``ceq_nlms`` with free inputs
+   * - 3, 27; 4, 98; 3, 93
+     - undecided at 120 s at ``port_with_bank`` under the port assumptions; a
+       k-induction trial of 3, 27 without assumptions ended on a pass that
+       receives more steps than it writes and leaves a read request up, which
+       the port assumptions still allow, so the port also needs the engine's
+       count of 32 steps per bank and pass
+   * - 3, 99 with the sequencer
+     - as in run r19, no trace within 30 cycles
+   * - 2, 92; 7, 96; 8, 19; 8, 27
+     - no test that the specification allows (run r18); 8, 27 is not
+       equivalent
+   * - 2, 0; 4, 7; 8, 94; 1, 108; 5, 91
+     - need the NLMS pass timing against the frame sequencer (a pass ends
+       before the swap chip), which no scope here holds
+   * - 3, 106; 4, 101; 4, 110
+     - zero tap energy gives zero steps only through the multiplier and the
+       snapshot, which every NLMS scope here cuts
+   * - 3, 17; 7, 1
+     - need the sequencer, rings, array and output stage together; not tried
+   * - 3, 33; 6, 106; 4, 103; 4, 24; 1, 91
+     - span two clocks, for which the miter has no form
+   * - 1, 22
+     - the macro's read data during an NLMS write is not modelled
+
+What was not checked
+--------------------
+
+The two assumptions of 6, 1 and the port assumptions are read from the RTL
+and from the NLMS engine's sequence checks, and are not proved. Shift mode is
+not checked, since every miter holds ``scan_en`` and ``test_mode`` at 0. The
+cut instances rest on their outputs depending only on their inputs, and the
+macro model on the assumptions of run r19. No RTL, testbench, model or draw
+setting was changed, and the interface specification's section on surviving
+mutants still covers the release 1.0 survivors only.
