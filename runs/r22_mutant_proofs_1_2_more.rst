@@ -107,7 +107,7 @@ value, and register correspondence alone proves it.
 Results
 -------
 
-``make mutant-proofs-1-2 PROOF_JOBS=3`` took 8 min 53 s for the 29 rows (run
+``make mutant-proofs-1-2 PROOF_JOBS=3`` took 8 min 23 s for the 29 rows (run
 r19: 7 min 4 s for 20 rows). Each row has its own time limit in the table
 (120 to 300 s). Rows marked r19 keep their run r19 set-up.
 
@@ -123,47 +123,47 @@ r19: 7 min 4 s for 20 rows). Each row has its own time limit in the table
      - ring c1a1 reads the macro also for zero reads
      - r19 (prove)
      - equal
-     - 2
+     - 1
    * - 6, 3
      - the same change, written as ``read_zero`` stuck at 0
      - r19 (prove)
      - equal
-     - 2
+     - 1
    * - 6, 26
      - ring c0a1 ``read_address`` never reset
      - r19 (prove)
      - equal
-     - 2
+     - 1
    * - 6, 11
      - ring control ``read_load`` never reset
      - r19 (induct, depth 6)
      - equal
-     - 2
+     - 1
    * - 4, 1
      - code buffer ``write_data`` never reset
      - r19 (prove)
      - equal
-     - 17
+     - 12
    * - 6, 10
      - code buffer carrier 0 ``return_address`` never reset
      - r19 (prove)
      - equal
-     - 24
+     - 17
    * - 2, 32
      - NLMS port 3 ``read_return`` never reset
      - r19 (induct, depth 6)
      - equal
-     - 13
+     - 12
    * - 8, 2
      - correlator slice 0 ``sum_i`` never reset
      - r19 (induct, depth 6)
      - equal
-     - 18
+     - 12
    * - 4, 3
      - filter array ``sum_valid`` never reset
      - r19 (prove)
      - equal
-     - 6
+     - 5
    * - 6, 110
      - filter array ``save_ready`` never reset
      - r19 (prove)
@@ -173,33 +173,33 @@ r19: 7 min 4 s for 20 rows). Each row has its own time limit in the table
      - NLMS scaler ``out_tag`` never reset
      - r19 (prove)
      - equal
-     - 22
+     - 19
    * - 1, 27
      - NLMS port 3 reports a read done while initializing
      - ``ceq_nlms``, ports 0 to 2 and four units cut, lemmas (induct, depth 4)
      - equal
-     - 39
+     - 31
    * - 6, 1
      - NLMS port 3 reports a write done while passing
      - as 1, 27, two assumptions (induct, depth 4)
      - equal under assumptions
-     - 59
+     - 51
    * - 3, 5
      - CMAC of tile 6 accumulates in every cycle
      - ``array_with_sequencer``, other tiles and correlators cut, lemmas
        (prove)
      - equal
-     - 109
+     - 94
    * - 6, 14
      - CMAC of tile 5 accumulates in every cycle
      - as 3, 5 for tile 5 (prove)
      - equal
-     - 108
+     - 101
    * - 1, 0
      - CMAC of tile 7 accumulator gate held open
      - as 3, 5 for tile 7 (prove)
      - equal
-     - 116
+     - 90
    * - 7, 100
      - gain register 1 loaded whenever the scaler's tag says gain
      - ``ceq_nlms``, ports and four units cut (prove)
@@ -209,47 +209,47 @@ r19: 7 min 4 s for 20 rows). Each row has its own time limit in the table
      - reciprocal may start during gain steps 0 and 1
      - ``ceq_nlms``, ports and three units cut (prove)
      - undecided (time limit)
-     - 121
+     - 122
    * - 5, 3
      - the same, written as ``gain_step < 0``
      - as 3, 97 (prove)
      - undecided (time limit)
-     - 121
+     - 122
    * - 3, 27
      - NLMS port 1 takes ``we`` from the access inputs while idle
      - ``port_with_bank``, BANK 1, macros, port assumptions (prove)
      - undecided (time limit)
-     - 121
+     - 122
    * - 4, 98
      - NLMS port 0 clears entry 0 while idle with ``access_write`` high
      - as 3, 27 with BANK 0 (prove)
      - undecided (time limit)
-     - 122
+     - 121
    * - 3, 93
      - NLMS port 3 writes a low half into the high half as well
      - as 3, 27 with BANK 3 (prove)
      - undecided (time limit)
-     - T3M93
+     - 122
    * - 3, 99
      - ring c0a1 never masks a zero read
      - r19 ``ring_with_control`` (bmc, 20 cycles)
      - visible at the wrapper
-     - 22
+     - 18
    * - 3, 99
      - the same
      - r19 ``ring_with_sequencer`` (bmc, 30 cycles)
      - undecided (no trace within the depth)
-     - 174
+     - 115
    * - 3, 92
      - code buffer carrier 0 ``flight_valid`` never reset
      - r19 (bmc, 15 cycles)
      - visible at the module
-     - 30
+     - 21
    * - 1, 105
      - code buffer carrier 1 ``current_valid`` inverted at a word change
      - r19 (bmc, 15 cycles)
      - visible at the module
-     - 38
+     - 28
    * - 2, 20
      - tap correlator ``readout`` never reset
      - r19 (bmc, 10 cycles)
@@ -259,12 +259,12 @@ r19: 7 min 4 s for 20 rows). Each row has its own time limit in the table
      - filter array frame information taken in every cycle but cycle 0
      - r19 (bmc, 10 cycles)
      - visible at the wrapper
-     - 6
+     - 5
    * - 1, 100
-     - reciprocal cleared in every normalization step that leaves it short
+     - reciprocal cleared while normalizing instead of when normalizing ends
      - ``ceq_nlms``, ports and three units cut (prove)
      - visible at the module
-     - 116
+     - 83
 
 .. list-table::
    :header-rows: 1
@@ -295,7 +295,7 @@ because the macros and clock gates now start from equal values. The new one:
 
 .. code-block:: text
 
-   pass  s1m100_free: visible in T1M100 s, expected visible (step 45, clock cycle 21 after reset: u_cmul_y_rr[15:0] differs (gold 0xc30d, gate 0x0))
+   pass  s1m100_free: visible in 83 s, expected visible (step 45, clock cycle 21 after reset: u_cmul_y_rr[15:0] differs (gold 0xe7d9, gate 0x0))
 
 1, 100 is a finding at ``ceq_nlms``. Carrier 0's reciprocal ends in a cycle in
 which carrier 1's is pending, so carrier 1's starts in that cycle, before
@@ -311,17 +311,45 @@ about 31 cycles (up to 12 normalization steps and 17 division steps), so the
 case is ruled out by about one cycle if the energy terms are issued without a
 gap. That margin was read, not proved.
 
-The first run of the port rows, with only the fill assumptions, gave a trace
-for 3, 93 in 8 s:
+Port rows
+---------
+
+3, 27, 4, 98 and 3, 93 change only the port's request registers or its
+entries while they are not used, which shows at ``ceq_nlms_port``'s own ports.
+They are therefore tried at ``port_with_bank``, with the bank's macro cut at
+its pins. With free inputs the port can be driven in ways that the NLMS engine
+never uses, and each trace of 3, 93 found one of them. The rows now assume
+(tests/mutants/port_fill_assumptions.txt), without proof:
+
+* the port's own sequence checks: a pass or an access starts only on an idle
+  port that has finished initializing, and a slot is allocated only while
+  there is space and filled only once allocated;
+* one pass at a time, since the engine's ports end their pass before the swap
+  that the next pass waits for;
+* no pass and access start in one cycle, since the engine starts an access
+  only while no pass is busy and a pass reaches its ports only in its energy
+  phase;
+* steps are allocated and filled only while the port passes, and each slot
+  takes its low half before its high half, since the engine issues a bank's
+  steps low half first and the multiplier and scaler keep their order.
+
+The traces that led to them, each at the macro's write port:
 
 .. code-block:: text
 
    FAIL  s3m93: visible in 8 s, expected equal (step 6, clock cycle 2 after reset: macro0_write[35:35] differs (gold 0x0, gate 0x1))
+   FAIL  s3m93: visible in 39 s, expected equal (step 136, clock cycle 67 after reset: macro0_write[52:52] differs (gold 0x1, gate 0x0))
+   FAIL  s3m93: visible in 52 s, expected equal (step 146, clock cycle 72 after reset: macro0_write[45:34] differs (gold 0x1, gate 0x802))
 
-It starts a pass during the port's initialization and fills slot 0 between two
-initialization writes, which the port's own sequence checks forbid. The port
-rows therefore also assume those checks (a pass or an access starts only on an
-idle port that has finished initializing).
+The first starts a pass during the initialization and fills slot 0 between two
+initialization writes. The second starts a pass and an indirect write in the
+cycle after the initialization, so the pass fills the entry that the write has
+loaded. The third fills slots that were never allocated and starts a second
+pass inside the first. With the sequence checks added, a trial run of the row
+had ended undecided at 121 s before the table run found the second trace, so
+an undecided port row is no sign that no trace exists. With all the
+assumptions above the three rows were undecided at 120 s in a trial run and
+in the table run.
 
 Planted mutants
 ---------------
@@ -332,13 +360,13 @@ for each new form, each expected equal: ``wacc_start`` without its wait for
 ``pass_busy`` set one cycle late (the 6, 1 set-up with its assumptions, depth
 8, which shows that the assumptions leave passes possible) and tile 6's
 accumulator starting a group at 1 instead of 0 (the 3, 5 set-up, searched by
-bmc to 12 cycles).
+bmc to 12 cycles). All nine were shown visible (1 min 18 s):
 
 .. code-block:: text
 
    FAIL  bad_init: visible in 3 s, expected equal (step 2, clock cycle 0 after reset: g_port_1__u_port_access_start[0:0] differs (gold 0x0, gate 0x1))
-   FAIL  bad_pass: visible in 7 s, expected equal (step 3, clock cycle 0 after reset: pass_busy[0:0] differs (gold 0x1, gate 0x0))
-   FAIL  bad_cmac: visible in 17 s, expected equal (step 15, clock cycle 6 after reset: u_filter_array_g_tile_6__u_tile_u_cmac_acc_i[0:0] differs (gold 0x0, gate 0x1))
+   FAIL  bad_pass: visible in 4 s, expected equal (step 3, clock cycle 0 after reset: pass_busy[0:0] differs (gold 0x1, gate 0x0))
+   FAIL  bad_cmac: visible in 16 s, expected equal (step 15, clock cycle 6 after reset: u_filter_array_g_tile_6__u_tile_u_cmac_acc_i[0:0] differs (gold 0x0, gate 0x1))
 
 The r19 planted mutants were shown visible again with the changed script. A
 first version of ``bad_cmac``, which never cleared the accumulator, shows only
@@ -371,7 +399,8 @@ What stays open
        equivalent
    * - 2, 0; 4, 7; 8, 94; 1, 108; 5, 91
      - need the NLMS pass timing against the frame sequencer (a pass ends
-       before the swap chip), which no scope here holds
+       before the swap chip) or the output stage's despread timing, which no
+       scope here holds
    * - 3, 106; 4, 101; 4, 110
      - zero tap energy gives zero steps only through the multiplier and the
        snapshot, which every NLMS scope here cuts
@@ -386,7 +415,9 @@ What was not checked
 --------------------
 
 The two assumptions of 6, 1 and the port assumptions are read from the RTL
-and from the NLMS engine's sequence checks, and are not proved. Shift mode is
+and from the NLMS engine's sequence checks, and are not proved. Of them only
+the symbol-end rule is checked by the testbench (``make bench-env``), and it
+was not run here. Shift mode is
 not checked, since every miter holds ``scan_en`` and ``test_mode`` at 0. The
 cut instances rest on their outputs depending only on their inputs, and the
 macro model on the assumptions of run r19. No RTL, testbench, model or draw
