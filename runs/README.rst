@@ -221,9 +221,20 @@ record beside this file gives the paths, the diagnosis and the fix.
      - n/a
      - r21_release_1_2_new_logic_draws
 
+   * - more module-level proofs of the release 1.2 survivors
+     - equivalence proofs alone: 17 equal (one under two assumptions), 6
+       undecided, 6 visible at a module port with free inputs
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - r22_mutant_proofs_1_2_more
+
    * - testbench of the next release for the release 1.2 survivors
-     - function checks alone: design, bench and coverage pass; 2 of 48
-       survivors caught, mutation draws not run
+     - function checks and seed 1 to 8 draws: 2 of 48 survivors caught,
+       seeds 3 and 6 at 24 of 30; whole sign-off of its configuration
      - n/a
      - n/a
      - n/a
