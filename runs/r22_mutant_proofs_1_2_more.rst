@@ -406,8 +406,10 @@ What stays open
        snapshot, which every NLMS scope here cuts
    * - 3, 17; 7, 1
      - need the sequencer, rings, array and output stage together; not tried
-   * - 3, 33; 6, 106; 4, 103; 4, 24; 1, 91
+   * - 3, 33; 6, 106; 4, 103
      - span two clocks, for which the miter has no form
+   * - 4, 24; 1, 91
+     - span two clocks; caught by the next release's testbench (run r23)
    * - 1, 22
      - the macro's read data during an NLMS write is not modelled
 
