@@ -512,7 +512,8 @@ Weaknesses found after release 1.1
 ----------------------------------
 
 Two weaknesses came out of run r16, after the review above. Neither changes
-the 1.1 RTL, so release 1.1.1 carries both as they stand.
+the 1.1 RTL, so release 1.1.1 carries both as they stand. A third came out of
+the module-level proofs of run r22 and is not changed in release 1.2 either.
 
 .. list-table::
    :header-rows: 1
@@ -569,10 +570,32 @@ the 1.1 RTL, so release 1.1.1 carries both as they stand.
      - medium
      - None in 1.1.1. The testbench of release 1.2 reaches 11 of them and
        the draws made again on it catch those 11; seeds 3 and 6 still miss
-       the bar (24 of 30) and 41 survive, most of them candidates for
-       module-level proofs (run r18). This row stays until a release's
-       testbench or proofs decide them.
-     - the further draws of runs r16 and r18, by seed
+       the bar (24 of 30) and 41 survive (run r18). The next release's
+       testbench catches two more of the 48 survivors of the 1.2 draws, and
+       module-level proofs show 17 equal, one of them under two assumptions
+       (runs r19 and r22). Seeds 3 and 6 stay at 24 of 30, and every
+       all-module survivor of seed 6 is among those proved equal (run r23).
+       Six proofs are undecided and 20 survivors were not tried. This row
+       stays until a release's testbench or proofs decide them.
+     - the further draws of runs r16, r18 and r23, by seed; proofs of runs
+       r19 and r22
+   * - W3
+     - In ``ceq_nlms``, carrier 1's reciprocal starts in the cycle in which
+       carrier 0's ends if carrier 1's energy is complete by then. That start
+       comes before ``gain_pending`` is set, so the guard that keeps a start
+       away from gain steps 0 and 1 does not see it, and when carrier 1's
+       normalization takes fewer than two cycles the gain steps read a
+       cleared ``recip_value``. The module-level proof of mutant 1, 100 found
+       the start with free inputs (run r22); the rest is read from the RTL and
+       was not run. In the engine carrier 1's 32 energy terms follow carrier
+       0's last, and a reciprocal takes at most about 31 cycles, so the case
+       is ruled out by about one cycle if the terms are issued without a gap.
+       That margin was read and is not proved.
+     - low
+     - None. The margin needs a proof at ``ceq_nlms`` with the energy
+       sequence in scope, or a guard that also covers a start in the cycle
+       in which the other carrier's reciprocal ends.
+     - no test or proof yet (run r22)
 
 Review of the release 1.2 change
 --------------------------------
