@@ -233,14 +233,15 @@ record beside this file gives the paths, the diagnosis and the fix.
      - r22_mutant_proofs_1_2_more
 
    * - testbench of the next release for the release 1.2 survivors
-     - function checks and seed 1 to 8 draws: 2 of 48 survivors caught,
-       seeds 3 and 6 at 24 of 30; whole sign-off of its configuration
-     - n/a
-     - n/a
-     - n/a
-     - n/a
-     - n/a
-     - n/a
+     - seed 1 to 8 draws: 2 of 48 survivors caught, seeds 3 and 6 at 24 of
+       30; whole sign-off of its configuration on the 1.2 layout: 31 passed,
+       record failed (no recorded row)
+     - +0.089
+     - 0.000
+     - +0.070
+     - as r20
+     - 0 (DRC 0)
+     - 2.597
      - r23_next_testbench
 
 runs/signoff.csv holds the main figures of run r12 (name linsang_ceq) and of
