@@ -17,6 +17,11 @@ module ceq_tb_nlms_env (
   input  logic [7:0]  wacc_index,
   input  logic [27:0] wacc_wdata,
   input  logic        wacc_done,
+  input  logic        recip_start,
+  input  logic        recip_done,
+  input  logic        recip_zero,
+  input  logic [3:0]  bank_req,
+  input  logic [3:0]  bank_grant,
   output int          failures
 );
 
@@ -27,6 +32,7 @@ module ceq_tb_nlms_env (
   logic        we_past;
   logic [7:0]  index_past;
   logic [27:0] wdata_past;
+  int          refused [4];
 
   initial begin
     failures = 0;
@@ -62,6 +68,17 @@ module ceq_tb_nlms_env (
     wdata_past <= wacc_wdata;
   end
 
+  // cycles in a row in which each bank refuses the NLMS engine
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      foreach (refused[bank])
+        refused[bank] <= 0;
+    end else begin
+      foreach (refused[bank])
+        refused[bank] <= (bank_req[bank] && !bank_grant[bank]) ? refused[bank] + 1 : 0;
+    end
+  end
+
   always @(posedge clk) begin
     if (armed && rst_n) begin
       if (snapshot_rotate && !snapshot_load && loads != 5'd16)
@@ -74,6 +91,11 @@ module ceq_tb_nlms_env (
         report("indirect access request dropped before done");
       if (req_past && wacc_req && (wacc_we != we_past || wacc_index != index_past || wacc_wdata != wdata_past))
         report("indirect access fields changed while the request was high");
+      if (recip_start && recip_done && !recip_zero)
+        report("a reciprocal starts in the cycle in which the other carrier's ends, ahead of its gain steps");
+      foreach (refused[bank])
+        if (refused[bank] > 32)
+          report($sformatf("bank %0d refused the NLMS engine for %0d cycles in a row", bank, refused[bank]));
     end
   end
 

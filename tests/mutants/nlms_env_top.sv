@@ -20,6 +20,11 @@ module nlms_env_top;
     .wacc_index      (tb.dut.wacc_index),
     .wacc_wdata      (tb.dut.wacc_wdata),
     .wacc_done       (tb.dut.wacc_done),
+    .recip_start     (tb.dut.u_nlms.recip_start),
+    .recip_done      (tb.dut.u_nlms.recip_done),
+    .recip_zero      (tb.dut.u_nlms.recip_zero),
+    .bank_req        (tb.dut.nlms_req),
+    .bank_grant      (tb.dut.nlms_grant),
     .failures        ()
   );
 
