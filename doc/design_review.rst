@@ -595,7 +595,13 @@ the module-level proofs of run r22 and is not changed in release 1.2 either.
      - None. The margin needs a proof at ``ceq_nlms`` with the energy
        sequence in scope, or a guard that also covers a start in the cycle
        in which the other carrier's reciprocal ends.
-     - no test or proof yet (run r22)
+     - not proved; ``make bench-env`` checks in every bench run that no
+       reciprocal starts in the cycle in which the other carrier's ends. It
+       never fires, and a reciprocal lengthened by six cycles makes it fire
+       in 2 of the 12 runs (by five, in none), so the bench's traffic leaves
+       at least five cycles. An energy small enough to need the longest
+       normalization, which the bench does not reach, leaves about one by
+       reading (run r22)
 
 Review of the release 1.2 change
 --------------------------------
