@@ -18,6 +18,7 @@ MODULES = {
     "ceq_tap_corr": {"clock": "clk", "reset": "rst_n", "tie": {"scan_en": "1'b0"}},
     "ceq_filter_array": {"clock": "clk", "reset": "rst_n", "tie": {"scan_en": "1'b0"}},
     "array_with_sequencer": {"clock": "clk", "reset": "rst_n", "tie": {"scan_en": "1'b0"}},
+    "array_with_out_stage": {"clock": "clk", "reset": "rst_n", "tie": {"scan_en": "1'b0"}},
     "ceq_nlms_port": {"clock": "clk", "reset": "rst_n", "tie": {"scan_en": "1'b0"}},
     "ceq_nlms": {"clock": "clk", "reset": "rst_n", "tie": {"scan_en": "1'b0"}},
     "scale_after_multiplier": {"clock": "clk", "reset": "rst_n", "tie": {"scan_en": "1'b0"}},
