@@ -9,7 +9,7 @@ ports. Every mutant is a patch on the 1.2 copy in the form of run r19
 (tests/mutants/sNmM.patch), and every row is in tests/mutants/proofs_1_2.txt.
 The figures below come from one ``make mutant-proofs-1-2 PROOF_JOBS=3`` run and
 one ``make mutant-proofs-bad PROOF_JOBS=3`` run on branch proofs13, with three
-solver threads.
+solver threads, except where they are marked as the second round's.
 
 Method changes
 --------------
@@ -109,7 +109,9 @@ Results
 
 ``make mutant-proofs-1-2 PROOF_JOBS=3`` took 8 min 23 s for the 29 rows (run
 r19: 7 min 4 s for 20 rows). Each row has its own time limit in the table
-(120 to 300 s). Rows marked r19 keep their run r19 set-up.
+(120 to 300 s). Rows marked r19 keep their run r19 set-up. In the second
+round the table holds 33 rows, and ``make mutant-proofs-1-2 PROOF_JOBS=4`` took
+6 min 7 s. The rows marked second round show the times of that run.
 
 .. list-table::
    :header-rows: 1
@@ -217,17 +219,33 @@ r19: 7 min 4 s for 20 rows). Each row has its own time limit in the table
      - 122
    * - 3, 27
      - NLMS port 1 takes ``we`` from the access inputs while idle
-     - ``port_with_bank``, BANK 1, macros, port assumptions (prove)
-     - undecided (time limit)
-     - 122
+     - ``port_with_bank``, BANK 1, macros, port assumptions, slot count,
+       lemmas (induct, depth 4), second round
+     - equal under assumptions
+     - 9
    * - 4, 98
      - NLMS port 0 clears entry 0 while idle with ``access_write`` high
-     - as 3, 27 with BANK 0 (prove)
-     - undecided (time limit)
-     - 121
+     - as 3, 27 with BANK 0, second round
+     - equal under assumptions
+     - 9
    * - 3, 93
      - NLMS port 3 writes a low half into the high half as well
-     - as 3, 27 with BANK 3 (prove)
+     - as 3, 27 with BANK 3, second round
+     - equal under assumptions
+     - 9
+   * - 3, 106
+     - gain of a carrier with zero tap energy not cleared
+     - ``ceq_nlms``, ports cut, sequence assumption (prove), second round
+     - undecided (time limit)
+     - 121
+   * - 4, 101
+     - the same change
+     - as 3, 106, second round
+     - undecided (time limit)
+     - 121
+   * - 4, 110
+     - the same for carrier-stream 3's gain register only
+     - as 3, 106, second round
      - undecided (time limit)
      - 122
    * - 3, 99
@@ -260,6 +278,12 @@ r19: 7 min 4 s for 20 rows). Each row has its own time limit in the table
      - r19 (bmc, 10 cycles)
      - visible at the wrapper
      - 5
+   * - 7, 32
+     - the same
+     - ``array_with_out_stage``, tiles and correlators cut, lemmas (induct,
+       depth 4), second round
+     - equal
+     - 21
    * - 1, 100
      - reciprocal cleared while normalizing instead of when normalizing ends
      - ``ceq_nlms``, ports and three units cut (prove)
@@ -272,20 +296,27 @@ r19: 7 min 4 s for 20 rows). Each row has its own time limit in the table
    * - Figure
      - Run r19
      - Run r22
+     - Second round
    * - survivors proved equal
      - 11
      - 17, one of them (6, 1) under two assumptions
+     - 21, four of them (6, 1 and the three port rows) under assumptions
    * - rows undecided
      - 4 (1, 27, 6, 1, 3, 5 and 3, 99 with the sequencer)
      - 6 (3, 97, 5, 3, 3, 27, 4, 98, 3, 93 and 3, 99 with the sequencer)
-   * - survivors visible at a module port
+     - 6 (3, 97, 5, 3, 3, 106, 4, 101, 4, 110 and 3, 99 with the
+       sequencer)
+   * - survivors visible at a module port and not proved equal
      - 5
      - 6 (1, 100 added)
+     - 5 (7, 32 proved equal with the output stage)
    * - survivors not tried
      - 29
      - 20
+     - 17
 
-The target fails on the six undecided rows, as run r19's did on its four.
+The target fails on the six undecided rows in both rounds, as run r19's did
+on its four.
 
 Visible rows
 ------------
@@ -349,7 +380,7 @@ pass inside the first. With the sequence checks added, a trial run of the row
 had ended undecided at 121 s before the table run found the second trace, so
 an undecided port row is no sign that no trace exists. With all the
 assumptions above the three rows were undecided at 120 s in a trial run and
-in the table run.
+in the table run. The second round decides them.
 
 Planted mutants
 ---------------
@@ -372,7 +403,111 @@ The r19 planted mutants were shown visible again with the changed script. A
 first version of ``bad_cmac``, which never cleared the accumulator, shows only
 at the second group of a frame, and bmc had not reached it after 33 steps and
 300 s, so it was replaced. The port assumptions were not seen to fail on a
-planted mutant, because none of their rows decides equal.
+planted mutant, because none of their rows decides equal. In the second round
+``bad_step`` shows the port set-up visible.
+
+Second round
+------------
+
+The second round decides the three port rows and 7, 32, and tries the three
+survivors that leave the gain of a zero-energy carrier in place. The figures
+come from one ``make mutant-proofs-1-2 PROOF_JOBS=4`` run and one
+``make mutant-proofs-bad PROOF_JOBS=3`` run on branch proofs13b.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Seed, mutant
+     - Scope (mode)
+     - Verdict
+     - Time (s)
+   * - 3, 27
+     - ``port_with_bank``, BANK 1, port assumptions, slot count, lemmas
+       (induct, depth 4)
+     - equal under assumptions
+     - 9
+   * - 4, 98
+     - as 3, 27 with BANK 0
+     - equal under assumptions
+     - 9
+   * - 3, 93
+     - as 3, 27 with BANK 3
+     - equal under assumptions
+     - 9
+   * - 7, 32
+     - ``array_with_out_stage``, tiles and correlators cut, lemmas
+       (induct, depth 4)
+     - equal
+     - 21
+   * - 3, 106
+     - ``ceq_nlms``, ports cut, sequence assumption (prove)
+     - undecided (time limit)
+     - 121
+   * - 4, 101
+     - as 3, 106
+     - undecided (time limit)
+     - 121
+   * - 4, 110
+     - as 3, 106
+     - undecided (time limit)
+     - 122
+
+The port rows need one more assumption, which is not proved. A pass allocates
+at most 32 slots in each bank (tests/mutants/port_step_count.txt), because the
+NLMS engine's ``step_count`` runs from 0 to 255 once a pass and allocates a
+slot in bank ``step_count[2:1]`` on each low half. With it added to the r22
+set-up, all three rows were still undecided at 300 s in a trial, so they are
+now proved by k-induction with every register compared but those named
+below. The lemmas
+(tests/mutants/port_pass_lemmas.txt) count the slots and steps of the pass in
+the miter and tie them to the port's counters. The slots allocated and the
+steps filled each equal the words written plus the port's own count, the reads
+in flight are those between ``merged_count`` and ``read_count``, and a write
+request always has a merged slot. The 32nd write therefore leaves no request
+up, and ``req`` is low whenever the port neither initializes, passes nor
+accesses the bank. The copies may then differ only where no request or write
+looks: ``we`` while ``req`` is low (3, 27), a slot not yet filled, and the high
+half of a slot that holds only its low half (4, 98 and 3, 93). These registers
+and the bank's read register are watched. The macro's output is free in each
+copy until its first access, so it and the read register are compared from
+then on.
+
+7, 32 is proved at a new wrapper, tests/mutants/array_with_out_stage.sv, which
+adds the output stage to the frame sequencer and the filter array, wired as in
+``linsang_ceq``. The frame information changes only as a frame starts, so the
+mutant's ``sum_info`` differs from the unchanged one only before the first
+frame and in frame cycle 1. The
+output stage takes ``sum_info`` only with ``sum_valid``, which comes in frame
+cycles 14 to 38. The lemmas (tests/mutants/info_lemmas.txt) state the frame
+cycle bounds of run r22, the schedule of the sum pipeline and the two copies'
+``sum_info`` from frame cycle 2 on. The r19 row at the array wrapper stays in
+the table and still shows the difference there.
+
+3, 106, 4, 101 and 4, 110 are tried at ``ceq_nlms`` with only the ports cut, so
+the multiplier, snapshot, scaler and reciprocal are in scope. They also assume
+the sequence check of 6, 1 (tests/mutants/nlms_sequence_assumption.txt),
+because a pass that begins while one is busy reloads the snapshot during the
+weight steps. The three were undecided at 120 s in a trial and in the table
+run. A proof must show that a carrier whose energy sum is zero has only zero
+words in the snapshot, which ties its 32 energy terms to the 128 steps that
+read the same words after the snapshot has turned once. No lemma for that was
+written, and the sequence assumption was not seen to fail on a planted mutant.
+
+Two planted mutants cover the new forms. With them the planted table holds 11
+rows, and all 11 were shown visible in under 4 min:
+
+.. code-block:: text
+
+   FAIL  bad_step: visible in 124 s, expected equal (step 145, clock cycle 71 after reset: u_port_addr[5:5] differs (gold 0x1, gate 0x0))
+   FAIL  bad_info: visible in 6 s, expected equal (step 11, clock cycle 4 after reset: u_filter_array_sum_info[25:25] differs (gold 0x1, gate 0x0))
+
+``bad_step`` writes the pass's words into the active set instead of the other
+one, in the set-up of 3, 27. By the RTL, the port raises that write request
+only once a slot has been filled, read and merged, so the port assumptions and
+the slot count leave a whole pass step reachable. ``bad_info`` takes the frame information in frame
+cycle 20 instead of cycle 0, in the set-up of 7, 32. Its lemma on ``sum_info``
+fails first, and without the lemmas the difference reached ``despread`` at
+step 41 in 35 s in a trial.
 
 What stays open
 ---------------
@@ -386,12 +521,6 @@ What stays open
      - undecided at 120 s with the reciprocal in scope; the proof needs the
        reciprocal's timing against the gain steps, and 1, 100 shows that the
        guard alone does not give it at ``ceq_nlms`` with free inputs
-   * - 3, 27; 4, 98; 3, 93
-     - undecided at 120 s at ``port_with_bank`` under the port assumptions; a
-       k-induction trial of 3, 27 without assumptions ended on a pass that
-       receives more steps than it writes and leaves a read request up, which
-       the port assumptions still allow, so the port also needs the engine's
-       count of 32 steps per bank and pass
    * - 3, 99 with the sequencer
      - as in run r19, no trace within 30 cycles
    * - 2, 92; 7, 96; 8, 19; 8, 27
@@ -402,8 +531,10 @@ What stays open
        before the swap chip) or the output stage's despread timing, which no
        scope here holds
    * - 3, 106; 4, 101; 4, 110
-     - zero tap energy gives zero steps only through the multiplier and the
-       snapshot, which every NLMS scope here cuts
+     - undecided at 120 s at ``ceq_nlms`` with the multiplier and the snapshot
+       in scope; zero tap energy gives zero steps only if a zero energy sum
+       means zero snapshot words for that carrier, for which no lemma is
+       written
    * - 3, 17; 7, 1
      - need the sequencer, rings, array and output stage together; not tried
    * - 3, 33; 6, 106; 4, 103
@@ -416,8 +547,9 @@ What stays open
 What was not checked
 --------------------
 
-The two assumptions of 6, 1 and the port assumptions are read from the RTL
-and from the NLMS engine's sequence checks, and are not proved. Of them only
+The two assumptions of 6, 1, the port assumptions, the slot count of the port
+rows and the sequence assumption of 3, 106, 4, 101 and 4, 110 are read from the
+RTL and from the NLMS engine's sequence checks, and are not proved. Of them only
 the symbol-end rule is checked by the testbench (``make bench-env``), and it
 was not run here. Shift mode is
 not checked, since every miter holds ``scan_en`` and ``test_mode`` at 0. The
