@@ -572,10 +572,11 @@ the module-level proofs of run r22 and is not changed in release 1.2 either.
        the draws made again on it catch those 11; seeds 3 and 6 still miss
        the bar (24 of 30) and 41 survive (run r18). The next release's
        testbench catches two more of the 48 survivors of the 1.2 draws, and
-       module-level proofs show 17 equal, one of them under two assumptions
-       (runs r19 and r22). Seeds 3 and 6 stay at 24 of 30, and every
-       all-module survivor of seed 6 is among those proved equal (run r23).
-       Six proofs are undecided and 20 survivors were not tried. This row
+       module-level proofs show 21 equal, four of them under assumptions
+       that are not proved (runs r19 and r22). Seeds 3 and 6 stay at 24 of
+       30, and every all-module survivor of seed 6 is among those proved
+       equal (run r23). Six proofs are undecided and 15 survivors were not
+       tried. This row
        stays until a release's testbench or proofs decide them.
      - the further draws of runs r16, r18 and r23, by seed; proofs of runs
        r19 and r22

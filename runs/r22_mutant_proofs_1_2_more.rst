@@ -549,9 +549,18 @@ What was not checked
 
 The two assumptions of 6, 1, the port assumptions, the slot count of the port
 rows and the sequence assumption of 3, 106, 4, 101 and 4, 110 are read from the
-RTL and from the NLMS engine's sequence checks, and are not proved. Of them only
-the symbol-end rule is checked by the testbench (``make bench-env``), and it
-was not run here. Shift mode is
+RTL and from the NLMS engine's sequence checks, and are not proved. Two of
+them are checked beside every bench run by the assumption checker (``make
+bench-env``, which CI runs): the symbol-end rule, and since this run the bound
+of 32 cycles on a bank's refusal of the NLMS engine. The checker now also
+flags a reciprocal that starts in the cycle in which the other carrier's ends
+(design review, W3). All 12 runs pass with both new checks, and each was seen
+to fail on a planted change in a scratch copy of the RTL: a reciprocal eight
+cycles longer, and the bank grant held off for one cycle after the array's
+read, which reports bank 0 refused for 33 cycles. With the reciprocal longer
+by three to five cycles no run reports a start, by six cycles 2 of the 12
+runs do, and by seven cycles 7. The port assumptions and the slot count are
+not checked by any test. Shift mode is
 not checked, since every miter holds ``scan_en`` and ``test_mode`` at 0. The
 cut instances rest on their outputs depending only on their inputs, and the
 macro model on the assumptions of run r19. No RTL, testbench, model or draw
