@@ -93,7 +93,8 @@ ECO12_PATCH := $(ECO12_RESULTS)/0_spares.txt
 ECO12_INPUTS := flow/setup.tcl flow/scan_stitch.tcl flow/picture.tcl $(FUNC_SDC) $(SHIFT_SDC) $(SDC_HELPER) $(LIBERTY) \
   $(LEF) tools/eco12.mk
 
-# the layout that the checks and reports below judge: the latest release unless RELEASE=1.0 or 1.1
+# the layout that the checks and reports below judge: the latest release unless RELEASE=1.0 or 1.1,
+# or RELEASE=1.3 for the next release's configuration on the same layout
 RELEASE ?= 1.2
 ifeq ($(RELEASE),1.0)
 LAYOUT_FINAL := final
@@ -122,8 +123,18 @@ LAYOUT_DESIGN := $(ECO12_DESIGN)
 LAYOUT_SOURCES := eco12-src
 SIGNOFF_CONFIG := signoff/$(TOP)_1_2.toml
 SIGNOFF_NAME := $(TOP)-1_2
+else ifeq ($(RELEASE),1.3)
+# the next release's testbench and configuration on the unchanged 1.2 layout
+LAYOUT_FINAL := eco12-final
+LAYOUT_RESULTS := $(ECO12_RESULTS)
+LAYOUT_REPORTS := $(ECO12_REPORTS)
+LAYOUT_NETLIST := $(ECO12_NETLIST)
+LAYOUT_DESIGN := $(ECO13_DESIGN)
+LAYOUT_SOURCES := eco13-src
+SIGNOFF_CONFIG := signoff/$(TOP)_1_3.toml
+SIGNOFF_NAME := $(TOP)-1_3
 else
-$(error RELEASE is 1.0, 1.1 or 1.2, not $(RELEASE))
+$(error RELEASE is 1.0, 1.1, 1.2 or 1.3, not $(RELEASE))
 endif
 
 BENCH_DIR := $(BUILD)/bench
@@ -362,7 +373,7 @@ HOLD_STAGES += \
   eco_2_repair:$(ECO_RESULTS)/2_repair.odb:ECO_1.1_repair \
   eco_5_final:$(ECO_RESULTS)/5_final.odb:final_1.1
 endif
-ifeq ($(RELEASE),1.2)
+ifneq ($(filter 1.2 1.3,$(RELEASE)),)
 HOLD_STAGES += \
   eco12_1_metal:$(ECO12_RESULTS)/1_metal.odb:metal_change_1.2 \
   eco12_5_final:$(ECO12_RESULTS)/5_final.odb:final_1.2
@@ -394,7 +405,7 @@ skew-schedule: clock-report
 # checks on it; `make signoff-1.0` signs off the frozen 1.0 layout with its own configuration
 # SIGNOFF_ARGS=--record writes the run's figures to runs/signoff.csv.
 SIGNOFF_ARGS ?=
-signoff: final $(LAYOUT_FINAL)
+signoff: final $(LAYOUT_FINAL) $(LAYOUT_SOURCES)
 	env RELEASE=$(RELEASE) signoff run $(SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_ARGS)
 	$(MAKE) check-floorplan clock-report scan-shift equiv THREADS=$(THREADS) RELEASE=$(RELEASE)
 
@@ -606,7 +617,7 @@ RULE_LOGS ?= $(BUILD)/signoff/function/bench
 RULE_BAD_DIR := $(BUILD)/rule_events_bad
 # the function checks run the latest release's bench, whose rules 1.2 extends by CLIP_SEEN's
 RULE_FAMILIES := clip_clear clip_read drop_clear drop_read
-ifeq ($(RELEASE),1.2)
+ifneq ($(filter 1.2 1.3,$(RELEASE)),)
 RULE_FAMILIES += seen_clear seen_read
 endif
 rule-events:
