@@ -204,6 +204,11 @@ The register port is a four-phase handshake on ``clk_cfg``.
 3. The master drops ``cfg_req``, and the block then drops ``cfg_ack``.
 4. The master starts the next transfer only after it has seen ``cfg_ack`` low.
 
+The master must hold ``cfg_addr``, ``cfg_wdata`` and ``cfg_write`` steady from
+the edge at which it raises ``cfg_req`` until it has seen ``cfg_ack`` high. It
+drops ``cfg_req`` only after it has seen ``cfg_ack`` high or while
+``rst_cfg_n`` is asserted.
+
 An access takes 6 clk_cfg edges from request to acknowledge, and 8 for a read
 of WDATA. It takes longer while it is held off. An indirect weight access waits for a free bank slot (at
 most one frame) and is held off during the default-set initialization and
