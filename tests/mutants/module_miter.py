@@ -23,6 +23,14 @@ MODULES = {
     "ceq_nlms": {"clock": "clk", "reset": "rst_n", "tie": {"scan_en": "1'b0"}},
     "scale_after_multiplier": {"clock": "clk", "reset": "rst_n", "tie": {"scan_en": "1'b0"}},
     "port_with_bank": {"clock": "clk", "reset": "rst_n", "tie": {"scan_en": "1'b0", "test_mode": "1'b0"}},
+    "ceq_regs": {"clocks": [{"clock": "clk_cfg", "reset": "rst_cfg_n", "ports": "cfg_*"},
+                            {"clock": "clk_core", "reset": "rst_core_n", "ports": "*"}],
+                 "tie": {"scan_en": "1'b0"}},
+    "regs_with_reset_sync": {"clocks": [{"clock": "clk_cfg", "reset": "rst_cfg_n", "ports": "cfg_*",
+                                         "compare_while": "rst_cfg_sync_n"},
+                                        {"clock": "clk_core", "reset": "rst_core_n", "ports": "*",
+                                         "compare_while": "rst_core_sync_n"}],
+                             "tie": {"scan_en": "1'b0", "test_mode": "1'b0"}},
 }
 
 MACRO_PIN = re.compile(r"^(.*)\.A_(MEN|WEN|REN|ADDR|DIN|BM|DOUT)$")
@@ -42,10 +50,29 @@ def read_ports(path, module):
     return [(name, direction, width) for _, name, direction, width in sorted(ports)]
 
 
-def reset_init(path, module, resets):
+def reset_init(path, module, resets, joined_names=False):
     """Gives every register that a reset port loads asynchronously with a
     constant the reset value as its initial value."""
     lines = open(path).read().split("\n")
+
+    # a flattened reset net goes by the names of every port that it passes, so
+    # with joined_names the names joined to a reset by a connection are resets too
+    names = set(resets)
+    inside = False
+    joined = []
+    for line in lines if joined_names else []:
+        if line.startswith("module "):
+            inside = line.split()[1] == "\\" + module
+        match = re.fullmatch(r"  connect \\(\S+) \\(\S+)", line)
+        if inside and match:
+            joined.append((match.group(1), match.group(2)))
+    while True:
+        added = {a for a, b in joined if b in names} | {b for a, b in joined if a in names}
+        if added <= names:
+            break
+        names |= added
+    resets = names
+
     inside = False
     cell = None
     init = {}
@@ -103,6 +130,162 @@ def local(name):
     return re.sub(r"[^A-Za-z0-9_]", "_", name)
 
 
+def two_clock_miter(args, settings):
+    """A miter for a module with two asynchronous clocks. Each clock may toggle
+    in any step, so the copies meet every order and ratio of the two clocks'
+    edges, and each clock's resets and outputs are handled by its own rules."""
+    clocks = settings["clocks"]
+    tie = settings.get("tie", {})
+    gates = [domain["compare_while"] for domain in clocks if "compare_while" in domain]
+    resets = [domain["reset"] for domain in clocks] + gates
+
+    for path in args.reset_init:
+        suffix = "_gold" if path == args.gold else "_gate"
+        reset_init(path, args.module + suffix, resets, joined_names=True)
+
+    ports = read_ports(args.gold, args.module + "_gold")
+    names = [name for name, _, _ in ports]
+    for name in [domain["clock"] for domain in clocks] + [domain["reset"] for domain in clocks] + list(tie) + gates:
+        if name not in names:
+            sys.exit(f"module_miter: {args.module} has no port {name}")
+    if args.boxes or any(MACRO_PIN.match(name) for name in names):
+        sys.exit("module_miter: the two-clock miter takes no macros and no cut instances")
+
+    # each free input and each output belongs to the first clock whose pattern
+    # names it
+    def domain_of(name):
+        return next(domain["clock"] for domain in clocks if fnmatch.fnmatchcase(name, domain["ports"]))
+
+    fixed = [domain["clock"] for domain in clocks] + [domain["reset"] for domain in clocks] + list(tie)
+    free = {domain["clock"]: [] for domain in clocks}
+    outputs = {domain["clock"]: [] for domain in clocks}
+    registers = []
+    for name, direction, width in ports:
+        if direction == "input" and name not in fixed:
+            free[domain_of(name)].append((name, width))
+        elif direction == "output" and name not in gates and "." in name:
+            registers.append((name, width))
+        elif direction == "output" and name not in gates:
+            outputs[domain_of(name)].append((name, width))
+    total = {clock: sum(width for _, width in inputs) or 1 for clock, inputs in free.items()}
+
+    text = []
+    out = text.append
+    header = [f"  input  logic {domain['reset']}" for domain in clocks]
+    header += [f"  input  logic tick_{domain['clock']}" for domain in clocks]
+    header += [f"  input  logic [{total[domain['clock']] - 1}:0] pins_{domain['clock']}" for domain in clocks]
+    out(f"module {args.top} (")
+    out(",\n".join(header))
+    out(");")
+    out("""
+  // a step is a slice of time in which each clock may toggle; both resets are
+  // low in the first two steps and asynchronous after them, and the inputs of
+  // each clock change only while it is low, so the copies see each input of a
+  // low step again at the rising step after it
+  logic [1:0] age = 2'd0;""")
+    for domain in clocks:
+        clock = domain["clock"]
+        out(f"  logic {clock} = 1'b0;")
+        out(f"  logic {domain['reset']}_in;")
+        out(f"  logic [{total[clock] - 1}:0] pins_{clock}_held;")
+        out(f"  logic [{total[clock] - 1}:0] pins_{clock}_in;")
+    out("""
+  always @($global_clock) begin
+    if (age != 2'd3)
+      age <= age + 2'd1;""")
+    for domain in clocks:
+        clock = domain["clock"]
+        out(f"    {clock} <= {clock} ^ tick_{clock};")
+        out(f"    if (!{clock})")
+        out(f"      pins_{clock}_held <= pins_{clock};")
+    out("  end")
+    out("")
+    for domain in clocks:
+        clock = domain["clock"]
+        out(f"  assign {domain['reset']}_in = age[1] & {domain['reset']};")
+        out(f"  assign pins_{clock}_in = {clock} ? pins_{clock}_held : pins_{clock};")
+    out("")
+
+    for domain in clocks:
+        clock = domain["clock"]
+        position = total[clock]
+        for name, width in free[clock]:
+            position -= width
+            out(f"  logic [{width - 1}:0] {local(name)}_in;")
+            out(f"  assign {local(name)}_in = pins_{clock}_in[{position + width - 1}:{position}];")
+    out("")
+    for copy in ["gold", "gate"]:
+        for name, direction, width in ports:
+            if direction == "output":
+                out(f"  logic [{width - 1}:0] {local(name)}_{copy};")
+    out("")
+
+    gate_names = set(names)
+    gate_paths = [path for path in args.reset_init if path != args.gold]
+    if gate_paths:
+        gate_names = {name for name, _, _ in read_ports(gate_paths[0], args.module + "_gate")}
+    for name in names:
+        if name not in gate_names and not any(fnmatch.fnmatchcase(name, pattern) for pattern in args.watch):
+            sys.exit(f"module_miter: the gate copy has no port {name}")
+
+    reset_of = {domain["reset"]: f"{domain['reset']}_in" for domain in clocks}
+    for copy in ["gold", "gate"]:
+        connections = []
+        for name, direction, width in ports:
+            if copy == "gate" and name not in gate_names:
+                continue
+            if name in [domain["clock"] for domain in clocks]:
+                value = name
+            elif name in reset_of:
+                value = reset_of[name]
+            elif name in tie:
+                value = tie[name]
+            elif direction == "input":
+                value = f"{local(name)}_in"
+            else:
+                value = f"{local(name)}_{copy}"
+            connections.append(f"    .{ident(name)}({value})")
+        out(f"  {args.module}_{copy} {copy} (")
+        out(",\n".join(connections))
+        out("  );\n")
+
+    for path in args.lemmas:
+        for line in open(path).read().rstrip("\n").split("\n"):
+            for copy in (["gold", "gate"] if "_COPY" in line else [""]):
+                out(("  " + line.replace("_COPY", "_" + copy)).rstrip())
+        out("")
+
+    # the synchronized resets and the registers made outputs in every step,
+    # and each clock's outputs while its own synchronized reset is released
+    out("  always @* begin")
+    for name in gates:
+        out(f"    assert ({local(name)}_gold == {local(name)}_gate);")
+    compared = [name for name, _ in registers if not any(fnmatch.fnmatchcase(name, pattern) for pattern in args.watch)]
+    if compared:
+        out("    if (age[1]) begin")
+        for name in compared:
+            out(f"      assert ({local(name)}_gold == {local(name)}_gate);")
+        out("    end")
+    out("  end")
+    for domain in clocks:
+        clock = domain["clock"]
+        terms = [f"{local(name)}_gold == {local(name)}_gate" for name, _ in outputs[clock]
+                 if not any(fnmatch.fnmatchcase(name, pattern) for pattern in args.watch)] or ["1'b1"]
+        released = f"{local(domain['compare_while'])}_gold" if "compare_while" in domain else f"{domain['reset']}_in"
+        out("")
+        out(f"  logic outputs_equal_{clock};")
+        out("")
+        out(f"  assign outputs_equal_{clock} = " + "\n    && ".join(terms) + ";")
+        out("")
+        out("  always @* begin")
+        out(f"    if (age[1] && {released})")
+        out(f"      assert (outputs_equal_{clock});")
+        out("  end")
+    out("")
+    out("endmodule")
+    return text
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--module", required=True)
@@ -118,6 +301,9 @@ def main():
     if args.module not in MODULES:
         sys.exit(f"module_miter: no port settings for {args.module}")
     settings = MODULES[args.module]
+    if "clocks" in settings:
+        print("\n".join(two_clock_miter(args, settings)))
+        return
     clock = settings["clock"]
     reset = settings["reset"]
     tie = settings.get("tie", {})

@@ -157,6 +157,13 @@ prove_one() {
     # the flip-flop that replaces a clock gate's latch starts at 0 in both
     # copies; the clock is low in the first step, so that value is never seen
     latch_init="peepopt -formalclk"$'\n'"setundef -init -zero t:\$dff c:\$auto\$peepopt* %i %co:+[Q] t:\$dff %d"
+    # with two clocks every flip-flop without a start value starts at 0: the
+    # registers without a reset, so that both copies start alike, and the
+    # flip-flops that sample each clocked register's inputs, whose start value
+    # no step reads because neither clock rises in the first step
+    if grep -q "input  logic tick_" "$miter_file"; then
+      latch_init+=$'\n'"clk2fflogic"$'\n'"setundef -init -zero t:\$ff"
+    fi
   else
     top=${miter%.sv}
     miter_file=$here/$miter
@@ -210,7 +217,9 @@ SBY
     trace=$(find "$folder/run" -name 'trace*.vcd' | head -n 1)
     [ -n "$trace" ] && cp "$trace" "$folder/trace.vcd"
     step=$(grep -oE "failed assertion .* step [0-9]+" "$folder/sby.log" | head -n 1 | grep -oE "[0-9]+$" || true)
-    detail=$(python3 "$here/trace_summary.py" "$folder/trace.vcd" $step 2>&1 | tail -n 1 || true)
+    line=$(grep -oE "failed assertion .* at [^ :]+:[0-9]+" "$folder/sby.log" | head -n 1 | grep -oE "[0-9]+$" || true)
+    assertion=$([ -n "$line" ] && [ -f "$miter_file" ] && sed -n "${line}p" "$miter_file" || true)
+    detail=$(python3 "$here/trace_summary.py" "$folder/trace.vcd" $step "$assertion" 2>&1 | tail -n 1 || true)
   elif [ "$verdict" = "undecided" ]; then
     detail="status ${result:-none}, exit $status"
   fi
