@@ -1,7 +1,7 @@
 `timescale 1ns/1ps
 
 // the input assumptions of the module-level proofs of the surviving mutants,
-// checked on the NLMS engine's own nets
+// checked on the NLMS engine's own nets and at the register port
 module ceq_tb_nlms_env (
   input  logic        clk,
   input  logic        rst_n,
@@ -22,6 +22,13 @@ module ceq_tb_nlms_env (
   input  logic        recip_zero,
   input  logic [3:0]  bank_req,
   input  logic [3:0]  bank_grant,
+  input  logic        clk_cfg,
+  input  logic        rst_cfg_n,
+  input  logic [15:0] cfg_addr,
+  input  logic [31:0] cfg_wdata,
+  input  logic        cfg_write,
+  input  logic        cfg_req,
+  input  logic        cfg_ack,
   output int          failures
 );
 
@@ -33,6 +40,9 @@ module ceq_tb_nlms_env (
   logic [7:0]  index_past;
   logic [27:0] wdata_past;
   int          refused [4];
+  logic        master_req_past = 1'b0;
+  logic [48:0] master_fields_past;
+  logic        master_reset_seen = 1'b0;
 
   initial begin
     failures = 0;
@@ -97,6 +107,25 @@ module ceq_tb_nlms_env (
         if (refused[bank] > 32)
           report($sformatf("bank %0d refused the NLMS engine for %0d cycles in a row", bank, refused[bank]));
     end
+  end
+
+  // the master's side of the register port's four-phase handshake, seen at
+  // each clk_cfg edge; cfg_ack is read before the edge updates it
+  always @(negedge rst_cfg_n)
+    master_reset_seen <= 1'b1;
+
+  always @(posedge clk_cfg) begin
+    if (armed) begin
+      if (master_req_past && cfg_req && {cfg_addr, cfg_wdata, cfg_write} != master_fields_past)
+        report("register request fields changed while cfg_req was high");
+      if (!master_req_past && cfg_req && cfg_ack)
+        report("cfg_req raised while cfg_ack was high");
+      if (master_req_past && !cfg_req && !cfg_ack && !master_reset_seen && rst_cfg_n)
+        report("cfg_req dropped before cfg_ack and without rst_cfg_n");
+    end
+    master_req_past <= cfg_req;
+    master_fields_past <= {cfg_addr, cfg_wdata, cfg_write};
+    master_reset_seen <= !rst_cfg_n;
   end
 
 endmodule

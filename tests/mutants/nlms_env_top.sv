@@ -25,6 +25,13 @@ module nlms_env_top;
     .recip_zero      (tb.dut.u_nlms.recip_zero),
     .bank_req        (tb.dut.nlms_req),
     .bank_grant      (tb.dut.nlms_grant),
+    .clk_cfg         (tb.clk_cfg),
+    .rst_cfg_n       (tb.rst_cfg_n),
+    .cfg_addr        (tb.cfg_addr),
+    .cfg_wdata       (tb.cfg_wdata),
+    .cfg_write       (tb.cfg_write),
+    .cfg_req         (tb.cfg_req),
+    .cfg_ack         (tb.cfg_ack),
     .failures        ()
   );
 
