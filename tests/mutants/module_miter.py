@@ -23,13 +23,13 @@ MODULES = {
     "ceq_nlms": {"clock": "clk", "reset": "rst_n", "tie": {"scan_en": "1'b0"}},
     "scale_after_multiplier": {"clock": "clk", "reset": "rst_n", "tie": {"scan_en": "1'b0"}},
     "port_with_bank": {"clock": "clk", "reset": "rst_n", "tie": {"scan_en": "1'b0", "test_mode": "1'b0"}},
-    "ceq_regs": {"clocks": [{"clock": "clk_cfg", "reset": "rst_cfg_n", "ports": "cfg_*"},
+    "ceq_regs": {"clocks": [{"clock": "clk_cfg", "reset": "rst_cfg_n", "ports": "cfg_*", "compare_always": True},
                             {"clock": "clk_core", "reset": "rst_core_n", "ports": "*"}],
                  "tie": {"scan_en": "1'b0"}},
     "regs_with_reset_sync": {"clocks": [{"clock": "clk_cfg", "reset": "rst_cfg_n", "ports": "cfg_*",
-                                         "compare_while": "rst_cfg_sync_n"},
+                                         "synchronized_reset": "rst_cfg_sync_n", "compare_always": True},
                                         {"clock": "clk_core", "reset": "rst_core_n", "ports": "*",
-                                         "compare_while": "rst_core_sync_n"}],
+                                         "synchronized_reset": "rst_core_sync_n"}],
                              "tie": {"scan_en": "1'b0", "test_mode": "1'b0"}},
 }
 
@@ -136,7 +136,7 @@ def two_clock_miter(args, settings):
     edges, and each clock's resets and outputs are handled by its own rules."""
     clocks = settings["clocks"]
     tie = settings.get("tie", {})
-    gates = [domain["compare_while"] for domain in clocks if "compare_while" in domain]
+    gates = [domain["synchronized_reset"] for domain in clocks if "synchronized_reset" in domain]
     resets = [domain["reset"] for domain in clocks] + gates
 
     for path in args.reset_init:
@@ -256,7 +256,8 @@ def two_clock_miter(args, settings):
         out("")
 
     # the synchronized resets and the registers made outputs in every step,
-    # and each clock's outputs while its own synchronized reset is released
+    # and each clock's outputs while its own synchronized reset is released,
+    # or in every step where they are the chip's own ports
     out("  always @* begin")
     for name in gates:
         out(f"    assert ({local(name)}_gold == {local(name)}_gate);")
@@ -271,7 +272,9 @@ def two_clock_miter(args, settings):
         clock = domain["clock"]
         terms = [f"{local(name)}_gold == {local(name)}_gate" for name, _ in outputs[clock]
                  if not any(fnmatch.fnmatchcase(name, pattern) for pattern in args.watch)] or ["1'b1"]
-        released = f"{local(domain['compare_while'])}_gold" if "compare_while" in domain else f"{domain['reset']}_in"
+        released = f"{local(domain['synchronized_reset'])}_gold" if "synchronized_reset" in domain else f"{domain['reset']}_in"
+        if domain.get("compare_always"):
+            released = "1'b1"
         out("")
         out(f"  logic outputs_equal_{clock};")
         out("")
