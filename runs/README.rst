@@ -244,6 +244,17 @@ record beside this file gives the paths, the diagnosis and the fix.
      - 2.597
      - r23_next_testbench
 
+   * - module-level proofs of the register file survivors across two clocks
+     - equivalence proofs alone: 4, 103 equal, 3, 33 and 6, 106 equal under an
+       assumption, 8, 27 visible (equal as transfers)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - r26_mutant_proofs_two_clocks
+
 runs/signoff.csv holds the main figures of run r12 (name linsang_ceq) and of
 run r17 (name linsang_ceq-1_1) and of run r20 (name linsang_ceq-1_2), written by the sign-off command (``make signoff
 SIGNOFF_ARGS=--record``); its record check compares later runs of each
