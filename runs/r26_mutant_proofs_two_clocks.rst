@@ -318,6 +318,10 @@ What was not checked
 Metastability is not modelled: a synchronizer stage takes the value present at
 its clock edge, and both copies see the same. The proofs cover the power-up
 state in which the registers without a reset hold 0. Shift mode is not
-checked, since every miter holds ``scan_en`` and ``test_mode`` at 0. The whole
-proof table was not run in this round, only the six rows above and the planted
-table. No RTL, testbench or draw setting was changed.
+checked, since every miter holds ``scan_en`` and ``test_mode`` at 0. One run of
+the whole table (``make mutant-proofs-1-2 PROOF_JOBS=3``, 8 min 30 s) served
+only as a check that the single-clock rows keep their verdicts with the changed
+scripts: 33 of 39 rows passed, and the six that failed are the rows that run
+r22 left undecided (3, 97, 5, 3, 3, 106, 4, 101, 4, 110 and 3, 99 with the
+sequencer). Its figures are not this run's results. No RTL, testbench or draw
+setting was changed.

@@ -7,7 +7,9 @@ import fnmatch
 import re
 import sys
 
-# clock, reset, held ports and resets that follow the module reset
+# clock, reset, held ports and resets that follow the module reset; a module
+# on two clocks lists each clock with its reset, the ports that belong to it
+# and the synchronized reset that its outputs wait for
 MODULES = {
     "ceq_ring": {"clock": "clk", "reset": "rst_n", "tie": {"scan_en": "1'b0", "test_mode": "1'b0"}},
     "ring_with_control": {"clock": "clk", "reset": "rst_n", "tie": {"scan_en": "1'b0", "test_mode": "1'b0"}},
