@@ -46,19 +46,22 @@ has settings of its own, under which the register port is compared in every
 step and the clk_core outputs while ``rst_core_n`` is high. The two-clock form
 takes no macros and no cut instances.
 
-In the two-clock form every flip-flop without a start value starts at 0 in both
-copies. The formal model of a clocked register keeps its value and its inputs
-in flip-flops that sample them in every step. With those starting free and
-different in the two copies, register correspondence merged 329 of 2,075
-flip-flops of the unchanged register file against itself, and that proof was
-undecided at 200 s. With them at 0 it merged all of them and proved equal in
-4 s. The sampling flip-flops' start values are never read, because no clock
-rises in the first step. The registers without a reset (``xfer_addr``,
-``xfer_wdata``, ``xfer_write``, ``read_hold``, and the mutant's ``pilot_arm`` in
-4, 103) also start at 0 in both copies, which is a narrowing: the proofs cover
-the power-up state in which they hold 0. A reset net of a flattened wrapper goes
-by the name of every port that it passes, so the reset start values of run r19
-now follow those names in the two-clock form.
+In the two-clock form every register without a reset loads a free start value
+in the first step (``xfer_addr``, ``xfer_wdata``, ``xfer_write`` and
+``read_hold``, and the mutant's ``pilot_arm`` in 4, 103). Both copies take one
+value where both have the register, and a copy takes one of its own where only
+it has one. The formal model of a clocked register keeps its value and its
+inputs in flip-flops that sample them in every step. Their own start values are
+never read, since the loads come first and no clock rises in the first step, so
+they start at 0 in both copies. In a trial in which those flip-flops started
+free in each copy and the registers without a reset were made equal only by an
+assumption on the first step, register correspondence merged 329 of 2,075
+flip-flops of the unchanged register file against itself, and the proof was
+undecided at 200 s. With the
+loads and the zero start it merges all 1,891 and the proof is equal in 3 s. A
+reset net of a flattened wrapper goes by the name of every port that it passes,
+so the reset start values of run r19 now follow those names in the two-clock
+form.
 
 The trace summary counts the rising edges of each clock up to the failing step
 and names first the ports of the failing assertion.
@@ -88,7 +91,7 @@ of this run. Each row's limit is 120 s.
      - the same
      - ``ceq_regs`` (bmc, 40 steps), row s4m103_free
      - visible at the module
-     - 3
+     - 2
    * - 3, 33
      - ``cfg_rdata`` also loaded at write acknowledges
      - ``regs_with_reset_sync``, master assumption, read data compared while a
@@ -105,24 +108,26 @@ of this run. Each row's limit is 120 s.
      - ``wacc_req`` toggles while a weight access waits
      - ``regs_with_reset_sync``, no assumptions (bmc, 40 steps)
      - visible at the module
-     - 3
+     - 5
    * - 8, 27
      - the same
      - ``regs_with_reset_sync``, ``wacc_req`` compared as a request (prove),
        row s8m27_transfers
      - equal as transfers
-     - 3
+     - 4
 
 .. code-block:: text
 
-   pass  s4m103_free: visible in 3 s, expected visible (step 15, after 4 clk_cfg edges and 5 clk_core edges: pilot_arm[0:0] differs (gold 0x0, gate 0x1))
-   pass  s8m27: visible in 3 s, expected visible (step 20, after 9 clk_cfg edges and 8 clk_core edges: wacc_req[0:0] differs (gold 0x1, gate 0x0))
+   pass  s4m103_free: visible in 2 s, expected visible (step 2, after 0 clk_cfg edges and 0 clk_core edges: pilot_arm[0:0] differs (gold 0x0, gate 0x1))
+   pass  s8m27: visible in 5 s, expected visible (step 20, after 6 clk_cfg edges and 9 clk_core edges: wacc_req[0:0] differs (gold 0x1, gate 0x0))
 
 4, 103 is equal at the wrapper without any assumption. At the bare register
-file the trace writes ``CONTROL`` with ``PILOT_EN``, so ``pilot_arm`` is set,
-and then pulses ``rst_core_n`` for one step between two clk_core edges. The
-unchanged register clears at once, the mutant's holds 1, and the reset ends
-before any clk_core edge has cleared it. In the chip ``rst_core_sync_n`` comes
+file the mutant's ``pilot_arm`` starts at 1 and the first reset ends before any
+clk_core edge, so the register is never cleared. A trial before the start
+values were loaded found the same mechanism later: a ``CONTROL`` write with
+``PILOT_EN`` sets ``pilot_arm``, and ``rst_core_n`` then falls for one step
+between two clk_core edges. The unchanged register clears at once, and the
+mutant's holds 1 after the reset. In the chip ``rst_core_sync_n`` comes
 from a synchronizer that releases it only at the second clk_core edge after
 ``rst_core_n`` rises, so at least one edge meets the reset, and ``state`` is
 held idle then, which loads 0. The scope was widened to the synchronizers
@@ -254,18 +259,22 @@ the frozen RTL:
      - ``wacc_req`` dropped after the first waiting cycle
 
 ``make mutant-proofs-bad PROOF_JOBS=3`` showed all 15 planted mutants visible
-in 4 min 3 s, before the register port's outputs were compared in every step.
-The four new ones were run again after that change and stayed visible:
+in 4 min 3 s, before the register port's outputs were compared in every step
+and the registers without a reset took their start values. The four new ones
+were run again after those changes, which touch the two-clock form only, and
+stayed visible:
 
 .. code-block:: text
 
-   FAIL  bad_arm: visible in 5 s, expected equal (step 29, after 6 clk_cfg edges and 9 clk_core edges: pilot_arm[0:0] differs (gold 0x0, gate 0x1))
-   FAIL  bad_read_ack: visible in 6 s, expected equal (step 50, after 22 clk_cfg edges and 13 clk_core edges: cfg_rdata[12:12] differs (gold 0x1, gate 0x0))
-   FAIL  bad_retake: visible in 3 s, expected equal (step 13, after 6 clk_cfg edges and 3 clk_core edges: u_regs_xfer_wdata[0:0] differs (gold 0x0, gate 0x1))
-   FAIL  bad_wacc_drop: visible in 4 s, expected equal (step 23, after 6 clk_cfg edges and 9 clk_core edges: wacc_req[0:0] differs (gold 0x1, gate 0x0))
+   FAIL  bad_arm: visible in 3 s, expected equal (step 5, after 0 clk_cfg edges and 2 clk_core edges: pilot_arm[0:0] differs (gold 0x0, gate 0x1))
+   FAIL  bad_read_ack: visible in 5 s, expected equal (step 31, after 13 clk_cfg edges and 6 clk_core edges: cfg_rdata[0:0] differs (gold 0x1, gate 0x0))
+   FAIL  bad_retake: visible in 3 s, expected equal (step 13, after 6 clk_cfg edges and 5 clk_core edges: u_regs_xfer_wdata[0:0] differs (gold 0x0, gate 0x1))
+   FAIL  bad_wacc_drop: visible in 4 s, expected equal (step 26, after 6 clk_cfg edges and 12 clk_core edges: wacc_req[0:0] differs (gold 0x1, gate 0x0))
 
-``bad_arm`` sets ``pilot_arm``, holds it through a core reset and shows it
-after the release, so the wrapper's reset handling can see a difference.
+``bad_arm`` starts ``pilot_arm`` at 1, keeps it through the first core reset
+and shows it after the synchronizer releases the reset, so the wrapper's reset
+handling can see a difference. Before the start values were loaded, it set
+``pilot_arm`` by a ``CONTROL`` write and held it through a later reset.
 ``bad_read_ack`` completes a read under the master assumption, and
 ``bad_retake`` reaches a second take of a pending request, so neither
 assumption set is empty. In ``bad_retake`` the lemma on the gate copy's held
@@ -316,8 +325,7 @@ What was not checked
 --------------------
 
 Metastability is not modelled: a synchronizer stage takes the value present at
-its clock edge, and both copies see the same. The proofs cover the power-up
-state in which the registers without a reset hold 0. Shift mode is not
+its clock edge, and both copies see the same. Shift mode is not
 checked, since every miter holds ``scan_en`` and ``test_mode`` at 0. One run of
 the whole table (``make mutant-proofs-1-2 PROOF_JOBS=3``, 8 min 30 s) served
 only as a check that the single-clock rows keep their verdicts with the changed

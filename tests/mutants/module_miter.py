@@ -124,6 +124,66 @@ def reset_init(path, module, resets, joined_names=False):
     open(path, "w").write("\n".join(result))
 
 
+def start_values(path, module):
+    """Gives every register without a reset or a start value a load from an
+    input of its own in the first step, so that the miter can start both
+    copies' registers of one name at one free value."""
+    lines = open(path).read().split("\n")
+    inside = False
+    with_init = set()
+    port_numbers = []
+    for line in lines:
+        if line.startswith("module "):
+            inside = line.split()[1] == "\\" + module
+        if not inside:
+            continue
+        match = re.match(r"\s*wire (?:width \d+ )?(?:input|output|inout) (\d+) ", line)
+        if match:
+            port_numbers.append(int(match.group(1)))
+
+    result = []
+    added = []
+    inside = False
+    cell = None
+    previous = ""
+    for line in lines:
+        if line.startswith("module "):
+            inside = line.split()[1] == "\\" + module
+        wire = re.match(r"\s*wire (?:width \d+ )?(?:(?:input|output|inout) \d+ )?\\(\S+)$", line)
+        if inside and wire and previous.strip().startswith("attribute \\init"):
+            with_init.add(wire.group(1))
+        previous = line
+        if inside and line.startswith("  cell $dff "):
+            cell = [line]
+            continue
+        if cell is not None:
+            cell.append(line)
+            if line.strip() != "end":
+                continue
+            fields = dict(re.match(r"\s*(?:parameter|connect) \\(\S+) (.*)$", entry).groups()
+                          for entry in cell[1:-1] if re.match(r"\s*(?:parameter|connect) ", entry))
+            target = re.fullmatch(r"\\(\S+)", fields.get("Q", ""))
+            if target and target.group(1) not in with_init:
+                name = "start_value_" + local(target.group(1))
+                added.append((name, int(fields.get("WIDTH", "1"))))
+                cell[0] = cell[0].replace("cell $dff ", "cell $aldff ")
+                cell[1:1] = ["    parameter \\ALOAD_POLARITY 1", f"    connect \\AD \\{name}", "    connect \\ALOAD \\start_load"]
+            result += cell
+            cell = None
+            continue
+        result.append(line)
+
+    # the new ports are declared ahead of the cells that use them
+    declared = []
+    number = max(port_numbers, default=0)
+    if added:
+        declared.append(f"  wire input {number + 1} \\start_load")
+    for offset, (name, width) in enumerate(added):
+        declared.append(f"  wire width {width} input {number + 2 + offset} \\{name}")
+    head = next(index for index, line in enumerate(result) if line == "module \\" + module)
+    open(path, "w").write("\n".join(result[:head + 1] + declared + result[head + 1:]))
+
+
 def ident(name):
     return name if re.fullmatch(r"[A-Za-z_][A-Za-z0-9_]*", name) else "\\" + name + " "
 
@@ -144,6 +204,7 @@ def two_clock_miter(args, settings):
     for path in args.reset_init:
         suffix = "_gold" if path == args.gold else "_gate"
         reset_init(path, args.module + suffix, resets, joined_names=True)
+        start_values(path, args.module + suffix)
 
     ports = read_ports(args.gold, args.module + "_gold")
     names = [name for name, _, _ in ports]
@@ -159,6 +220,7 @@ def two_clock_miter(args, settings):
         return next(domain["clock"] for domain in clocks if fnmatch.fnmatchcase(name, domain["ports"]))
 
     fixed = [domain["clock"] for domain in clocks] + [domain["reset"] for domain in clocks] + list(tie)
+    fixed += [name for name in names if name == "start_load" or name.startswith("start_value_")]
     free = {domain["clock"]: [] for domain in clocks}
     outputs = {domain["clock"]: [] for domain in clocks}
     registers = []
@@ -171,11 +233,27 @@ def two_clock_miter(args, settings):
             outputs[domain_of(name)].append((name, width))
     total = {clock: sum(width for _, width in inputs) or 1 for clock, inputs in free.items()}
 
+    gate_ports = ports
+    gate_paths = [path for path in args.reset_init if path != args.gold]
+    if gate_paths:
+        gate_ports = read_ports(gate_paths[0], args.module + "_gate")
+    gate_names = {name for name, _, _ in gate_ports}
+    for name in names:
+        if name not in gate_names and not name.startswith("start_value_") \
+                and not any(fnmatch.fnmatchcase(name, pattern) for pattern in args.watch):
+            sys.exit(f"module_miter: the gate copy has no port {name}")
+
+    # a register without a reset takes one free start value in both copies
+    # where both have it, and one of its own where only one copy has it
+    starts = {name: width for name, _, width in ports + gate_ports if name.startswith("start_value_")}
+
     text = []
     out = text.append
     header = [f"  input  logic {domain['reset']}" for domain in clocks]
     header += [f"  input  logic tick_{domain['clock']}" for domain in clocks]
     header += [f"  input  logic [{total[domain['clock']] - 1}:0] pins_{domain['clock']}" for domain in clocks]
+    if starts:
+        header.append(f"  input  logic [{sum(starts.values()) - 1}:0] starts")
     out(f"module {args.top} (")
     out(",\n".join(header))
     out(");")
@@ -222,21 +300,22 @@ def two_clock_miter(args, settings):
                 out(f"  logic [{width - 1}:0] {local(name)}_{copy};")
     out("")
 
-    gate_names = set(names)
-    gate_paths = [path for path in args.reset_init if path != args.gold]
-    if gate_paths:
-        gate_names = {name for name, _, _ in read_ports(gate_paths[0], args.module + "_gate")}
-    for name in names:
-        if name not in gate_names and not any(fnmatch.fnmatchcase(name, pattern) for pattern in args.watch):
-            sys.exit(f"module_miter: the gate copy has no port {name}")
+    position = sum(starts.values())
+    for name, width in sorted(starts.items()):
+        position -= width
+        out(f"  logic [{width - 1}:0] {local(name)};")
+        out(f"  assign {local(name)} = starts[{position + width - 1}:{position}];")
+    out("")
 
     reset_of = {domain["reset"]: f"{domain['reset']}_in" for domain in clocks}
     for copy in ["gold", "gate"]:
         connections = []
-        for name, direction, width in ports:
-            if copy == "gate" and name not in gate_names:
-                continue
-            if name in [domain["clock"] for domain in clocks]:
+        for name, direction, width in (ports if copy == "gold" else gate_ports):
+            if name == "start_load":
+                value = "age == 2'd0"
+            elif name in starts:
+                value = local(name)
+            elif name in [domain["clock"] for domain in clocks]:
                 value = name
             elif name in reset_of:
                 value = reset_of[name]

@@ -157,10 +157,10 @@ prove_one() {
     # the flip-flop that replaces a clock gate's latch starts at 0 in both
     # copies; the clock is low in the first step, so that value is never seen
     latch_init="peepopt -formalclk"$'\n'"setundef -init -zero t:\$dff c:\$auto\$peepopt* %i %co:+[Q] t:\$dff %d"
-    # with two clocks every flip-flop without a start value starts at 0: the
-    # registers without a reset, so that both copies start alike, and the
-    # flip-flops that sample each clocked register's inputs, whose start value
-    # no step reads because neither clock rises in the first step
+    # with two clocks the miter loads every register without a reset in the
+    # first step and no clock rises then, so no flip-flop's own start value is
+    # read; each starts at 0, so that register correspondence can merge the
+    # copies
     if grep -q "input  logic tick_" "$miter_file"; then
       latch_init+=$'\n'"clk2fflogic"$'\n'"setundef -init -zero t:\$ff"
     fi
