@@ -103,12 +103,12 @@ of this run. Each row's limit is 120 s.
      - ``regs_with_reset_sync``, master assumption, every register compared,
        lemmas (induct, depth 4)
      - equal under assumptions
-     - 4
+     - 3
    * - 8, 27
      - ``wacc_req`` toggles while a weight access waits
      - ``regs_with_reset_sync``, no assumptions (bmc, 40 steps)
      - visible at the module
-     - 5
+     - 4
    * - 8, 27
      - the same
      - ``regs_with_reset_sync``, ``wacc_req`` compared as a request (prove),
@@ -119,7 +119,7 @@ of this run. Each row's limit is 120 s.
 .. code-block:: text
 
    pass  s4m103_free: visible in 2 s, expected visible (step 2, after 0 clk_cfg edges and 0 clk_core edges: pilot_arm[0:0] differs (gold 0x0, gate 0x1))
-   pass  s8m27: visible in 5 s, expected visible (step 20, after 6 clk_cfg edges and 9 clk_core edges: wacc_req[0:0] differs (gold 0x1, gate 0x0))
+   pass  s8m27: visible in 4 s, expected visible (step 20, after 6 clk_cfg edges and 9 clk_core edges: wacc_req[0:0] differs (gold 0x1, gate 0x0))
 
 4, 103 is equal at the wrapper without any assumption. At the bare register
 file the mutant's ``pilot_arm`` starts at 1 and the first reset ends before any
@@ -136,13 +136,13 @@ rather than assuming this.
 3, 33 and 6, 106 hold only under the master's side of the handshake. Without
 it each was visible at the wrapper:
 
-* 3, 33 with the read data rule alone (6 s): the master raises a write, drops
+* 3, 33 with the read data rule alone (in a trial, 6 s): the master raises a write, drops
   ``cfg_req`` before the acknowledge and raises a read. The unchanged file
   acknowledges the read with the write's completion and keeps the old read
   data, the mutant loads ``read_hold``. With each part of the rule below left
   out in turn, a trace was found again (steps 45, 46 and 55), so the proof
   needs all three parts.
-* 6, 106 without the rule (3 s): the master moves ``cfg_addr`` from 0x0C to
+* 6, 106 without the rule (in a trial, 3 s): the master moves ``cfg_addr`` from 0x0C to
   0x05 and ``cfg_wdata`` to 0x40000 while ``cfg_req`` is high. The mutant takes
   the request again and writes ``PILOT_START``, and ``start_word`` differs.
 
@@ -193,7 +193,8 @@ handshake, and the section does not state it in those words.
 The checker (tests/mutants/ceq_tb_nlms_env.sv, wired in nlms_env_top.sv) checks
 the master's rule at each clk_cfg edge, reading ``cfg_ack`` before the edge
 updates it and counting a fall of ``rst_cfg_n`` since the last edge. ``make
-bench-env THREADS=3`` passed all 12 runs in 44 s. No change of the RTL can make
+bench-env THREADS=3`` passed all 12 runs in 44 s, and again on the last commit
+of this run. No change of the RTL can make
 the testbench's master break the rule, so each check was seen to fail on a
 planted change in a scratch copy of the testbench, in its regs run:
 
@@ -218,7 +219,7 @@ Acknowledge time of 8, 27
 with ``wacc_req`` high in both copies, and in the next clk_core cycle, with no
 ``wacc_done``, the mutant's request is low. Compared as a request, with every
 other output of the register file compared in every cycle, the mutant is equal
-in 3 s: it carries the same weight accesses with the same ``wacc_we``,
+in 4 s: it carries the same weight accesses with the same ``wacc_we``,
 ``wacc_index`` and ``wacc_wdata``, and its request is high at least in every
 second cycle of a wait. The NLMS engine starts an access in a cycle in which
 ``wacc_req`` is high, its access state is idle and neither ``init_busy`` nor
@@ -258,18 +259,15 @@ the frozen RTL:
      - 8, 27 as transfers
      - ``wacc_req`` dropped after the first waiting cycle
 
-``make mutant-proofs-bad PROOF_JOBS=3`` showed all 15 planted mutants visible
-in 4 min 3 s, before the register port's outputs were compared in every step
-and the registers without a reset took their start values. The four new ones
-were run again after those changes, which touch the two-clock form only, and
-stayed visible:
+``make mutant-proofs-bad PROOF_JOBS=3`` on the last commit of this run showed
+all 15 planted mutants visible in 4 min 1 s. The four new ones:
 
 .. code-block:: text
 
-   FAIL  bad_arm: visible in 3 s, expected equal (step 5, after 0 clk_cfg edges and 2 clk_core edges: pilot_arm[0:0] differs (gold 0x0, gate 0x1))
+   FAIL  bad_arm: visible in 4 s, expected equal (step 5, after 0 clk_cfg edges and 2 clk_core edges: pilot_arm[0:0] differs (gold 0x0, gate 0x1))
    FAIL  bad_read_ack: visible in 5 s, expected equal (step 31, after 13 clk_cfg edges and 6 clk_core edges: cfg_rdata[0:0] differs (gold 0x1, gate 0x0))
-   FAIL  bad_retake: visible in 3 s, expected equal (step 13, after 6 clk_cfg edges and 5 clk_core edges: u_regs_xfer_wdata[0:0] differs (gold 0x0, gate 0x1))
-   FAIL  bad_wacc_drop: visible in 4 s, expected equal (step 26, after 6 clk_cfg edges and 12 clk_core edges: wacc_req[0:0] differs (gold 0x1, gate 0x0))
+   FAIL  bad_retake: visible in 4 s, expected equal (step 13, after 6 clk_cfg edges and 5 clk_core edges: u_regs_xfer_wdata[0:0] differs (gold 0x0, gate 0x1))
+   FAIL  bad_wacc_drop: visible in 6 s, expected equal (step 26, after 6 clk_cfg edges and 12 clk_core edges: wacc_req[0:0] differs (gold 0x1, gate 0x0))
 
 ``bad_arm`` starts ``pilot_arm`` at 1, keeps it through the first core reset
 and shows it after the synchronizer releases the reset, so the wrapper's reset
@@ -278,7 +276,7 @@ handling can see a difference. Before the start values were loaded, it set
 ``bad_read_ack`` completes a read under the master assumption, and
 ``bad_retake`` reaches a second take of a pending request, so neither
 assumption set is empty. In ``bad_retake`` the lemma on the gate copy's held
-fields fails first.
+fields and the comparison of ``xfer_wdata`` fail in the same step.
 
 A clock ratio seen in a trial
 -----------------------------
@@ -327,9 +325,9 @@ What was not checked
 Metastability is not modelled: a synchronizer stage takes the value present at
 its clock edge, and both copies see the same. Shift mode is not
 checked, since every miter holds ``scan_en`` and ``test_mode`` at 0. One run of
-the whole table (``make mutant-proofs-1-2 PROOF_JOBS=3``, 8 min 30 s) served
-only as a check that the single-clock rows keep their verdicts with the changed
-scripts: 33 of 39 rows passed, and the six that failed are the rows that run
+the whole table (``make mutant-proofs-1-2 PROOF_JOBS=3``, 8 min 30 s, before
+the start values were loaded) served only as a check that the single-clock
+rows keep their verdicts with the changed scripts: 33 of 39 rows passed, and the six that failed are the rows that run
 r22 left undecided (3, 97, 5, 3, 3, 106, 4, 101, 4, 110 and 3, 99 with the
 sequencer). Its figures are not this run's results. No RTL, testbench or draw
 setting was changed.
