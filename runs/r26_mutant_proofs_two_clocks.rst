@@ -57,11 +57,10 @@ they start at 0 in both copies. In a trial in which those flip-flops started
 free in each copy and the registers without a reset were made equal only by an
 assumption on the first step, register correspondence merged 329 of 2,075
 flip-flops of the unchanged register file against itself, and the proof was
-undecided at 200 s. With the
-loads and the zero start it merges all 1,891 and the proof is equal in 3 s. A
-reset net of a flattened wrapper goes by the name of every port that it passes,
-so the reset start values of run r19 now follow those names in the two-clock
-form.
+undecided at 200 s. With the loads and the zero start it merges all 1,891 and
+the proof is equal in 3 s. A reset net of a flattened wrapper goes by the name
+of every port that it passes, so the reset start values of run r19 now follow
+those names in the two-clock form.
 
 The trace summary counts the rising edges of each clock up to the failing step
 and names first the ports of the failing assertion.
@@ -127,8 +126,8 @@ clk_core edge, so the register is never cleared. A trial before the start
 values were loaded found the same mechanism later: a ``CONTROL`` write with
 ``PILOT_EN`` sets ``pilot_arm``, and ``rst_core_n`` then falls for one step
 between two clk_core edges. The unchanged register clears at once, and the
-mutant's holds 1 after the reset. In the chip ``rst_core_sync_n`` comes
-from a synchronizer that releases it only at the second clk_core edge after
+mutant's holds 1 after the reset. In the chip ``rst_core_sync_n`` comes from a
+synchronizer that releases it only at the second clk_core edge after
 ``rst_core_n`` rises, so at least one edge meets the reset, and ``state`` is
 held idle then, which loads 0. The scope was widened to the synchronizers
 rather than assuming this.
@@ -136,15 +135,16 @@ rather than assuming this.
 3, 33 and 6, 106 hold only under the master's side of the handshake. Without
 it each was visible at the wrapper:
 
-* 3, 33 with the read data rule alone (in a trial, 6 s): the master raises a write, drops
-  ``cfg_req`` before the acknowledge and raises a read. The unchanged file
-  acknowledges the read with the write's completion and keeps the old read
-  data, the mutant loads ``read_hold``. With each part of the rule below left
-  out in turn, a trace was found again (steps 45, 46 and 55), so the proof
-  needs all three parts.
-* 6, 106 without the rule (in a trial, 3 s): the master moves ``cfg_addr`` from 0x0C to
-  0x05 and ``cfg_wdata`` to 0x40000 while ``cfg_req`` is high. The mutant takes
-  the request again and writes ``PILOT_START``, and ``start_word`` differs.
+* 3, 33 with the read data rule alone (in a trial, 6 s): the master raises a
+  write, drops ``cfg_req`` before the acknowledge and raises a read. Both
+  copies acknowledge the read with the write's completion. The unchanged file
+  keeps the old read data, while the mutant loads ``read_hold``. With each
+  part of the rule below left out in turn, a trace was found again (steps 45,
+  46 and 55), so the proof needs all three parts.
+* 6, 106 without the rule (in a trial, 3 s): the master moves ``cfg_addr`` from
+  0x0C to 0x05 and ``cfg_wdata`` to 0x40000 while ``cfg_req`` is high. The
+  mutant takes the request again and writes ``PILOT_START``, and
+  ``start_word`` differs.
 
 6, 106 is proved by k-induction with every register compared and four lemmas
 on each copy (tests/mutants/regs_take_lemmas.txt). While ``xfer_req`` is high,
@@ -152,8 +152,8 @@ on each copy (tests/mutants/regs_take_lemmas.txt). While ``xfer_req`` is high,
 registers hold the fields of the held request. While ``port_req`` is high,
 either ``cfg_req`` is high and the port registers hold the master's present
 fields, or ``cfg_ack`` is high. A take while a request is pending therefore
-loads the fields that the held request already has. The gate of the held request differs between the copies
-and is not compared.
+loads the fields that the held request already has. The clock gate of the
+held request differs between the copies and is not compared.
 
 Assumptions and comparison rules
 --------------------------------
@@ -194,9 +194,9 @@ The checker (tests/mutants/ceq_tb_nlms_env.sv, wired in nlms_env_top.sv) checks
 the master's rule at each clk_cfg edge, reading ``cfg_ack`` before the edge
 updates it and counting a fall of ``rst_cfg_n`` since the last edge. ``make
 bench-env THREADS=3`` passed all 12 runs in 44 s, and again on the last commit
-of this run. No change of the RTL can make
-the testbench's master break the rule, so each check was seen to fail on a
-planted change in a scratch copy of the testbench, in its regs run:
+of this run. No change of the RTL can make the testbench's master break the
+rule, so each check was seen to fail on a planted change in a scratch copy of
+the testbench, in its regs run:
 
 .. list-table::
    :header-rows: 1
@@ -291,13 +291,13 @@ still took it, and its acknowledge reached the clk_cfg side in the edge in
 which the next request, a read, was taken, so the read returned ``read_hold``
 as an earlier access had left it. At the specification's clocks, four clk_core
 edges to a clk_cfg period, the acknowledge of the cut write ends at the latest
-four clk_core edges after ``rst_cfg_n`` falls (at most 26 ns). The clk_cfg side's
-acknowledge synchronizer is held in reset until the second clk_cfg edge after
-the release and samples first at the third, at least 52 ns after the fall, so
-it cannot see that acknowledge. That margin was read from the RTL and not
-proved. With a correct count of two and of three clk_core edges a period, trace
-searches stopped after 37 and 46 steps at 300 s without a trace. The rows of
-this run assume no ratio and do not need one, because both copies take the
+four clk_core edges after ``rst_cfg_n`` falls (at most 26 ns). The clk_cfg
+side's acknowledge synchronizer is held in reset until the second clk_cfg edge
+after the release and samples first at the third, at least 52 ns after the
+fall, so it cannot see that acknowledge. That margin was read from the RTL and
+not proved. With a correct count of two and of three clk_core edges a period,
+trace searches stopped after 37 and 46 steps at 300 s without a trace. The rows
+of this run assume no ratio and do not need one, because both copies take the
 same acknowledge.
 
 What stays open
@@ -316,18 +316,18 @@ What stays open
      - equal under the master assumption, which the checker tests in every
        bench run and no proof covers
    * - 4, 24; 1, 91
-     - span clk_smp and clk_core; caught by the next release's testbench (run
-       r23), no proof tried
+     - span clk_smp and clk_core and are caught by the next release's
+       testbench (run r23), so no proof was tried
 
 What was not checked
 --------------------
 
-Metastability is not modelled: a synchronizer stage takes the value present at
-its clock edge, and both copies see the same. Shift mode is not
-checked, since every miter holds ``scan_en`` and ``test_mode`` at 0. One run of
-the whole table (``make mutant-proofs-1-2 PROOF_JOBS=3``, 8 min 30 s, before
-the start values were loaded) served only as a check that the single-clock
-rows keep their verdicts with the changed scripts: 33 of 39 rows passed, and the six that failed are the rows that run
-r22 left undecided (3, 97, 5, 3, 3, 106, 4, 101, 4, 110 and 3, 99 with the
-sequencer). Its figures are not this run's results. No RTL, testbench or draw
-setting was changed.
+Metastability is not modelled. A synchronizer stage takes the value present at
+its clock edge, and both copies see the same. Shift mode is not checked, since
+every miter holds ``scan_en`` and ``test_mode`` at 0. One run of the whole
+table (``make mutant-proofs-1-2 PROOF_JOBS=3``, 8 min 30 s, before the start
+values were loaded) served only as a check that the single-clock rows keep
+their verdicts with the changed scripts. 33 of 39 rows passed, and the six
+that failed are the rows that run r22 left undecided (3, 97, 5, 3, 3, 106,
+4, 101, 4, 110 and 3, 99 with the sequencer). Its figures are not this run's
+results. No RTL, testbench or draw setting was changed.
