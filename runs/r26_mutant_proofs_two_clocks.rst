@@ -294,11 +294,22 @@ edges to a clk_cfg period, the acknowledge of the cut write ends at the latest
 four clk_core edges after ``rst_cfg_n`` falls (at most 26 ns). The clk_cfg
 side's acknowledge synchronizer is held in reset until the second clk_cfg edge
 after the release and samples first at the third, at least 52 ns after the
-fall, so it cannot see that acknowledge. That margin was read from the RTL and
-not proved. With a correct count of two and of three clk_core edges a period,
-trace searches stopped after 37 and 46 steps at 300 s without a trace. The rows
-of this run assume no ratio and do not need one, because both copies take the
-same acknowledge.
+fall, so it cannot see that acknowledge.
+
+A later trial stated the rule on the unchanged register file alone, at the
+wrapper and under the master assumption: the clk_cfg side ends a transfer on
+an acknowledge only after the core has left its idle state since that side's
+latest take. With at least two clk_core edges in every clk_cfg period it was
+proved in 5 s, and also with four. An acknowledge is reachable under that
+bound, since a trace search for one found it in 52 s. With one clk_core edge a
+period it was visible in 6 s. The master holds a write request through a short
+``rst_cfg_n``, the core takes the cut request from its synchronizer and
+acknowledges it, and the clk_cfg side takes the request again in the edge in
+which that acknowledge arrives, so the second take is acknowledged without a
+capture of its own. The trial's lemma and ratio bound are not kept in the
+table, because they check the unchanged design and no mutant. The rows of this
+run assume no ratio and do not need one, because both copies take the same
+acknowledge.
 
 What stays open
 ---------------
