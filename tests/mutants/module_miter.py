@@ -7,7 +7,9 @@ import fnmatch
 import re
 import sys
 
-# clock, reset, held ports and resets that follow the module reset
+# clock, reset, held ports and resets that follow the module reset; a module
+# on two clocks lists each clock with its reset, the ports that belong to it
+# and the synchronized reset that its outputs wait for
 MODULES = {
     "ceq_ring": {"clock": "clk", "reset": "rst_n", "tie": {"scan_en": "1'b0", "test_mode": "1'b0"}},
     "ring_with_control": {"clock": "clk", "reset": "rst_n", "tie": {"scan_en": "1'b0", "test_mode": "1'b0"}},
@@ -23,6 +25,14 @@ MODULES = {
     "ceq_nlms": {"clock": "clk", "reset": "rst_n", "tie": {"scan_en": "1'b0"}},
     "scale_after_multiplier": {"clock": "clk", "reset": "rst_n", "tie": {"scan_en": "1'b0"}},
     "port_with_bank": {"clock": "clk", "reset": "rst_n", "tie": {"scan_en": "1'b0", "test_mode": "1'b0"}},
+    "ceq_regs": {"clocks": [{"clock": "clk_cfg", "reset": "rst_cfg_n", "ports": "cfg_*", "compare_always": True},
+                            {"clock": "clk_core", "reset": "rst_core_n", "ports": "*"}],
+                 "tie": {"scan_en": "1'b0"}},
+    "regs_with_reset_sync": {"clocks": [{"clock": "clk_cfg", "reset": "rst_cfg_n", "ports": "cfg_*",
+                                         "synchronized_reset": "rst_cfg_sync_n", "compare_always": True},
+                                        {"clock": "clk_core", "reset": "rst_core_n", "ports": "*",
+                                         "synchronized_reset": "rst_core_sync_n"}],
+                             "tie": {"scan_en": "1'b0", "test_mode": "1'b0"}},
 }
 
 MACRO_PIN = re.compile(r"^(.*)\.A_(MEN|WEN|REN|ADDR|DIN|BM|DOUT)$")
@@ -42,10 +52,29 @@ def read_ports(path, module):
     return [(name, direction, width) for _, name, direction, width in sorted(ports)]
 
 
-def reset_init(path, module, resets):
+def reset_init(path, module, resets, joined_names=False):
     """Gives every register that a reset port loads asynchronously with a
     constant the reset value as its initial value."""
     lines = open(path).read().split("\n")
+
+    # a flattened reset net goes by the names of every port that it passes, so
+    # with joined_names the names joined to a reset by a connection are resets too
+    names = set(resets)
+    inside = False
+    joined = []
+    for line in lines if joined_names else []:
+        if line.startswith("module "):
+            inside = line.split()[1] == "\\" + module
+        match = re.fullmatch(r"  connect \\(\S+) \\(\S+)", line)
+        if inside and match:
+            joined.append((match.group(1), match.group(2)))
+    while True:
+        added = {a for a, b in joined if b in names} | {b for a, b in joined if a in names}
+        if added <= names:
+            break
+        names |= added
+    resets = names
+
     inside = False
     cell = None
     init = {}
@@ -95,12 +124,250 @@ def reset_init(path, module, resets):
     open(path, "w").write("\n".join(result))
 
 
+def start_values(path, module):
+    """Gives every register without a reset or a start value a load from an
+    input of its own in the first step, so that the miter can start both
+    copies' registers of one name at one free value."""
+    lines = open(path).read().split("\n")
+    inside = False
+    with_init = set()
+    port_numbers = []
+    for line in lines:
+        if line.startswith("module "):
+            inside = line.split()[1] == "\\" + module
+        if not inside:
+            continue
+        match = re.match(r"\s*wire (?:width \d+ )?(?:input|output|inout) (\d+) ", line)
+        if match:
+            port_numbers.append(int(match.group(1)))
+
+    result = []
+    added = []
+    inside = False
+    cell = None
+    previous = ""
+    for line in lines:
+        if line.startswith("module "):
+            inside = line.split()[1] == "\\" + module
+        wire = re.match(r"\s*wire (?:width \d+ )?(?:(?:input|output|inout) \d+ )?\\(\S+)$", line)
+        if inside and wire and previous.strip().startswith("attribute \\init"):
+            with_init.add(wire.group(1))
+        previous = line
+        if inside and line.startswith("  cell $dff "):
+            cell = [line]
+            continue
+        if cell is not None:
+            cell.append(line)
+            if line.strip() != "end":
+                continue
+            fields = dict(re.match(r"\s*(?:parameter|connect) \\(\S+) (.*)$", entry).groups()
+                          for entry in cell[1:-1] if re.match(r"\s*(?:parameter|connect) ", entry))
+            target = re.fullmatch(r"\\(\S+)", fields.get("Q", ""))
+            if target and target.group(1) not in with_init:
+                name = "start_value_" + local(target.group(1))
+                added.append((name, int(fields.get("WIDTH", "1"))))
+                cell[0] = cell[0].replace("cell $dff ", "cell $aldff ")
+                cell[1:1] = ["    parameter \\ALOAD_POLARITY 1", f"    connect \\AD \\{name}", "    connect \\ALOAD \\start_load"]
+            result += cell
+            cell = None
+            continue
+        result.append(line)
+
+    # the new ports are declared ahead of the cells that use them
+    declared = []
+    number = max(port_numbers, default=0)
+    if added:
+        declared.append(f"  wire input {number + 1} \\start_load")
+    for offset, (name, width) in enumerate(added):
+        declared.append(f"  wire width {width} input {number + 2 + offset} \\{name}")
+    head = next(index for index, line in enumerate(result) if line == "module \\" + module)
+    open(path, "w").write("\n".join(result[:head + 1] + declared + result[head + 1:]))
+
+
 def ident(name):
     return name if re.fullmatch(r"[A-Za-z_][A-Za-z0-9_]*", name) else "\\" + name + " "
 
 
 def local(name):
     return re.sub(r"[^A-Za-z0-9_]", "_", name)
+
+
+def two_clock_miter(args, settings):
+    """A miter for a module with two asynchronous clocks. Each clock may toggle
+    in any step, so the copies meet every order and ratio of the two clocks'
+    edges, and each clock's resets and outputs are handled by its own rules."""
+    clocks = settings["clocks"]
+    tie = settings.get("tie", {})
+    gates = [domain["synchronized_reset"] for domain in clocks if "synchronized_reset" in domain]
+    resets = [domain["reset"] for domain in clocks] + gates
+
+    for path in args.reset_init:
+        suffix = "_gold" if path == args.gold else "_gate"
+        reset_init(path, args.module + suffix, resets, joined_names=True)
+        start_values(path, args.module + suffix)
+
+    ports = read_ports(args.gold, args.module + "_gold")
+    names = [name for name, _, _ in ports]
+    for name in [domain["clock"] for domain in clocks] + [domain["reset"] for domain in clocks] + list(tie) + gates:
+        if name not in names:
+            sys.exit(f"module_miter: {args.module} has no port {name}")
+    if args.boxes or any(MACRO_PIN.match(name) for name in names):
+        sys.exit("module_miter: the two-clock miter takes no macros and no cut instances")
+
+    # each free input and each output belongs to the first clock whose pattern
+    # names it
+    def domain_of(name):
+        return next(domain["clock"] for domain in clocks if fnmatch.fnmatchcase(name, domain["ports"]))
+
+    fixed = [domain["clock"] for domain in clocks] + [domain["reset"] for domain in clocks] + list(tie)
+    fixed += [name for name in names if name == "start_load" or name.startswith("start_value_")]
+    free = {domain["clock"]: [] for domain in clocks}
+    outputs = {domain["clock"]: [] for domain in clocks}
+    registers = []
+    for name, direction, width in ports:
+        if direction == "input" and name not in fixed:
+            free[domain_of(name)].append((name, width))
+        elif direction == "output" and name not in gates and "." in name:
+            registers.append((name, width))
+        elif direction == "output" and name not in gates:
+            outputs[domain_of(name)].append((name, width))
+    total = {clock: sum(width for _, width in inputs) or 1 for clock, inputs in free.items()}
+
+    gate_ports = ports
+    gate_paths = [path for path in args.reset_init if path != args.gold]
+    if gate_paths:
+        gate_ports = read_ports(gate_paths[0], args.module + "_gate")
+    gate_names = {name for name, _, _ in gate_ports}
+    for name in names:
+        if name not in gate_names and not name.startswith("start_value_") \
+                and not any(fnmatch.fnmatchcase(name, pattern) for pattern in args.watch):
+            sys.exit(f"module_miter: the gate copy has no port {name}")
+
+    # a register without a reset takes one free start value in both copies
+    # where both have it, and one of its own where only one copy has it
+    starts = {name: width for name, _, width in ports + gate_ports if name.startswith("start_value_")}
+
+    text = []
+    out = text.append
+    header = [f"  input  logic {domain['reset']}" for domain in clocks]
+    header += [f"  input  logic tick_{domain['clock']}" for domain in clocks]
+    header += [f"  input  logic [{total[domain['clock']] - 1}:0] pins_{domain['clock']}" for domain in clocks]
+    if starts:
+        header.append(f"  input  logic [{sum(starts.values()) - 1}:0] starts")
+    out(f"module {args.top} (")
+    out(",\n".join(header))
+    out(");")
+    out("""
+  // a step is a slice of time in which each clock may toggle; both resets are
+  // low in the first two steps and asynchronous after them, and the inputs of
+  // each clock change only while it is low, so the copies see each input of a
+  // low step again at the rising step after it
+  logic [1:0] age = 2'd0;""")
+    for domain in clocks:
+        clock = domain["clock"]
+        out(f"  logic {clock} = 1'b0;")
+        out(f"  logic {domain['reset']}_in;")
+        out(f"  logic [{total[clock] - 1}:0] pins_{clock}_held;")
+        out(f"  logic [{total[clock] - 1}:0] pins_{clock}_in;")
+    out("""
+  always @($global_clock) begin
+    if (age != 2'd3)
+      age <= age + 2'd1;""")
+    for domain in clocks:
+        clock = domain["clock"]
+        out(f"    {clock} <= {clock} ^ tick_{clock};")
+        out(f"    if (!{clock})")
+        out(f"      pins_{clock}_held <= pins_{clock};")
+    out("  end")
+    out("")
+    for domain in clocks:
+        clock = domain["clock"]
+        out(f"  assign {domain['reset']}_in = age[1] & {domain['reset']};")
+        out(f"  assign pins_{clock}_in = {clock} ? pins_{clock}_held : pins_{clock};")
+    out("")
+
+    for domain in clocks:
+        clock = domain["clock"]
+        position = total[clock]
+        for name, width in free[clock]:
+            position -= width
+            out(f"  logic [{width - 1}:0] {local(name)}_in;")
+            out(f"  assign {local(name)}_in = pins_{clock}_in[{position + width - 1}:{position}];")
+    out("")
+    for copy in ["gold", "gate"]:
+        for name, direction, width in ports:
+            if direction == "output":
+                out(f"  logic [{width - 1}:0] {local(name)}_{copy};")
+    out("")
+
+    position = sum(starts.values())
+    for name, width in sorted(starts.items()):
+        position -= width
+        out(f"  logic [{width - 1}:0] {local(name)};")
+        out(f"  assign {local(name)} = starts[{position + width - 1}:{position}];")
+    out("")
+
+    reset_of = {domain["reset"]: f"{domain['reset']}_in" for domain in clocks}
+    for copy in ["gold", "gate"]:
+        connections = []
+        for name, direction, width in (ports if copy == "gold" else gate_ports):
+            if name == "start_load":
+                value = "age == 2'd0"
+            elif name in starts:
+                value = local(name)
+            elif name in [domain["clock"] for domain in clocks]:
+                value = name
+            elif name in reset_of:
+                value = reset_of[name]
+            elif name in tie:
+                value = tie[name]
+            elif direction == "input":
+                value = f"{local(name)}_in"
+            else:
+                value = f"{local(name)}_{copy}"
+            connections.append(f"    .{ident(name)}({value})")
+        out(f"  {args.module}_{copy} {copy} (")
+        out(",\n".join(connections))
+        out("  );\n")
+
+    for path in args.lemmas:
+        for line in open(path).read().rstrip("\n").split("\n"):
+            for copy in (["gold", "gate"] if "_COPY" in line else [""]):
+                out(("  " + line.replace("_COPY", "_" + copy)).rstrip())
+        out("")
+
+    # the synchronized resets and the registers made outputs in every step,
+    # and each clock's outputs while its own synchronized reset is released,
+    # or in every step where they are the chip's own ports
+    out("  always @* begin")
+    for name in gates:
+        out(f"    assert ({local(name)}_gold == {local(name)}_gate);")
+    compared = [name for name, _ in registers if not any(fnmatch.fnmatchcase(name, pattern) for pattern in args.watch)]
+    if compared:
+        out("    if (age[1]) begin")
+        for name in compared:
+            out(f"      assert ({local(name)}_gold == {local(name)}_gate);")
+        out("    end")
+    out("  end")
+    for domain in clocks:
+        clock = domain["clock"]
+        terms = [f"{local(name)}_gold == {local(name)}_gate" for name, _ in outputs[clock]
+                 if not any(fnmatch.fnmatchcase(name, pattern) for pattern in args.watch)] or ["1'b1"]
+        released = f"{local(domain['synchronized_reset'])}_gold" if "synchronized_reset" in domain else f"{domain['reset']}_in"
+        if domain.get("compare_always"):
+            released = "1'b1"
+        out("")
+        out(f"  logic outputs_equal_{clock};")
+        out("")
+        out(f"  assign outputs_equal_{clock} = " + "\n    && ".join(terms) + ";")
+        out("")
+        out("  always @* begin")
+        out(f"    if (age[1] && {released})")
+        out(f"      assert (outputs_equal_{clock});")
+        out("  end")
+    out("")
+    out("endmodule")
+    return text
 
 
 def main():
@@ -118,6 +385,9 @@ def main():
     if args.module not in MODULES:
         sys.exit(f"module_miter: no port settings for {args.module}")
     settings = MODULES[args.module]
+    if "clocks" in settings:
+        print("\n".join(two_clock_miter(args, settings)))
+        return
     clock = settings["clock"]
     reset = settings["reset"]
     tie = settings.get("tie", {})
