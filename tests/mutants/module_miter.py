@@ -23,6 +23,9 @@ MODULES = {
     "ceq_nlms": {"clock": "clk", "reset": "rst_n", "tie": {"scan_en": "1'b0"}},
     "scale_after_multiplier": {"clock": "clk", "reset": "rst_n", "tie": {"scan_en": "1'b0"}},
     "port_with_bank": {"clock": "clk", "reset": "rst_n", "tie": {"scan_en": "1'b0", "test_mode": "1'b0"}},
+    "ceq_weight_bank": {"clock": "clk", "reset": "rst_n", "tie": {"test_mode": "1'b0"}},
+    "ceq_out_stage": {"clock": "clk", "reset": "rst_n", "tie": {"scan_en": "1'b0"}},
+    "lines_with_sequencer": {"clock": "clk", "reset": "rst_n", "tie": {"scan_en": "1'b0", "test_mode": "1'b0"}},
 }
 
 MACRO_PIN = re.compile(r"^(.*)\.A_(MEN|WEN|REN|ADDR|DIN|BM|DOUT)$")
