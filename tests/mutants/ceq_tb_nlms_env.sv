@@ -22,6 +22,12 @@ module ceq_tb_nlms_env (
   input  logic        recip_zero,
   input  logic [3:0]  bank_req,
   input  logic [3:0]  bank_grant,
+  input  logic        sym_latch,
+  input  logic [31:0] window,
+  input  logic        sum_valid,
+  input  logic [1:0]  sum_cs,
+  input  logic [7:0]  sum_chip,
+  input  logic        sum_pilot,
   output int          failures
 );
 
@@ -33,6 +39,11 @@ module ceq_tb_nlms_env (
   logic [7:0]  index_past;
   logic [27:0] wdata_past;
   int          refused [4];
+  logic        latch_past;
+  logic [31:0] window_past;
+  logic        sum3_seen;
+  logic [7:0]  sum3_chip;
+  logic        sum3_pilot;
 
   initial begin
     failures = 0;
@@ -79,6 +90,26 @@ module ceq_tb_nlms_env (
     end
   end
 
+  // the windows and sym_latch of the last cycle, and the chip and pilot flag
+  // of the last carrier-stream 3 sum since the reset
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      latch_past <= 1'b1;
+      window_past <= '0;
+      sum3_seen <= 1'b0;
+      sum3_chip <= 8'd0;
+      sum3_pilot <= 1'b0;
+    end else begin
+      latch_past <= sym_latch;
+      window_past <= window;
+      if (sum_valid && sum_cs == 2'd3) begin
+        sum3_seen <= 1'b1;
+        sum3_chip <= sum_chip;
+        sum3_pilot <= sum_pilot;
+      end
+    end
+  end
+
   always @(posedge clk) begin
     if (armed && rst_n) begin
       if (snapshot_rotate && !snapshot_load && loads != 5'd16)
@@ -93,6 +124,14 @@ module ceq_tb_nlms_env (
         report("indirect access fields changed while the request was high");
       if (recip_start && recip_done && !recip_zero)
         report("a reciprocal starts in the cycle in which the other carrier's ends, ahead of its gain steps");
+      if (window != window_past && !latch_past)
+        report("a window changed after a cycle without sym_latch");
+      if (sum_valid && sum_cs == 2'd3 && sum3_seen && sum_chip != sum3_chip + 8'd1)
+        report($sformatf("carrier-stream 3 sum of chip %0d after one of chip %0d", sum_chip, sum3_chip));
+      if (sum_valid && sum_cs == 2'd3 && !sum3_seen && sum_chip != 8'd0)
+        report($sformatf("first carrier-stream 3 sum after the reset of chip %0d", sum_chip));
+      if (sum_valid && sum_cs == 2'd3 && sum3_seen && !sum3_pilot && sum_pilot && sum_chip != 8'd0)
+        report($sformatf("pilot flag of the carrier-stream 3 sums rose at chip %0d", sum_chip));
       foreach (refused[bank])
         if (refused[bank] > 32)
           report($sformatf("bank %0d refused the NLMS engine for %0d cycles in a row", bank, refused[bank]));

@@ -25,6 +25,12 @@ module nlms_env_top;
     .recip_zero      (tb.dut.u_nlms.recip_zero),
     .bank_req        (tb.dut.nlms_req),
     .bank_grant      (tb.dut.nlms_grant),
+    .sym_latch       (tb.dut.sym_latch),
+    .window          (tb.dut.window),
+    .sum_valid       (tb.dut.sum_valid),
+    .sum_cs          (tb.dut.sum_cs),
+    .sum_chip        (tb.dut.sum_info[7:0]),
+    .sum_pilot       (tb.dut.sum_info[29]),
     .failures        ()
   );
 
