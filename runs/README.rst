@@ -244,6 +244,18 @@ record beside this file gives the paths, the diagnosis and the fix.
      - 2.597
      - r23_next_testbench
 
+   * - module-level proofs of the array, sequencer and register survivors
+     - equivalence proofs alone: 2 of the 9 survivors tried equal (8, 19 in
+       the functional mode), 3 equal under assumptions, 2 visible with traces
+       that the design produces, 2 rows undecided
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - r25_mutant_proofs_array
+
 runs/signoff.csv holds the main figures of run r12 (name linsang_ceq) and of
 run r17 (name linsang_ceq-1_1) and of run r20 (name linsang_ceq-1_2), written by the sign-off command (``make signoff
 SIGNOFF_ARGS=--record``); its record check compares later runs of each
