@@ -336,7 +336,12 @@ What stays open
        slices, because a cut instance's line inputs would be compared in those
        two cycles. The solver did not finish the first induction step at depth
        4 (table row) or 2 (trial) within 300 s, and register correspondence
-       did not finish within 300 s in a trial in prove mode
+       did not finish within 300 s in a trial in prove mode. Two more trials
+       cut the CMACs and correlators, comparing their line inputs outside
+       cycles 34 and 35 only (a change to the miter script that was not
+       kept), and then the rings too, with their line words assumed to hold
+       in those cycles. Both were undecided at 300 s at depth 4, and the second
+       also at depth 2
    * - 4, 7
      - undecided. With the pass assumptions and lemmas of 2, 0 in scope, the
        induction fails on a state in which the register port finishes a read
