@@ -219,8 +219,11 @@ design applies the window at once without a reload, as the specification
 states for settings written before the first frame (specification, Settings
 and symbol boundaries). The write must be executed in that one cycle, with
 the toggle's parity, so a test sweeps the write across the cycles before the
-first launch. The trace also pulses ``rst_cfg_n`` and ``init_busy``, which the
-difference does not need.
+first launch. The trace also pulses ``rst_cfg_n``, which the difference does
+not need (a trial with ``rst_cfg_n`` held high showed it at the same step). It
+drops ``init_busy`` right after the reset, where the design holds it for 64
+cycles, so in the design the write and the launch both come after the
+initialization.
 
 Assumptions
 -----------
@@ -288,9 +291,9 @@ The two pass assumptions belong to the NLMS engine's handshake with the
 sequencer. The first is the engine's own assertion in ``ceq_nlms``. With
 ``DEADLINE`` set to 100 in a scratch copy, the bench run adapt90 failed on
 that assertion in the project's simulator. Neither is in the assumption
-checker, and the second is checked by no test. The rule for a check of the second: ``swap_ready``
-falls only at the clk_core edge that ends a cycle in which ``swap_done`` is
-high.
+checker, and the second is checked by no test. A check of the second would
+flag ``swap_ready`` falling at any clk_core edge other than one that ends a
+cycle in which ``swap_done`` is high.
 
 Planted mutants
 ---------------
@@ -307,12 +310,12 @@ visible in 4 min 3 s:
    FAIL  bad_window: visible in 71 s, expected equal (step 71, clock cycle 34 after reset: u_ring_read_address[0:0] differs (gold 0x0, gate 0x1))
 
 ``bad_bank`` reads the bank's upper half with ``A_REN`` low, in the set-up of
-8, 19, and the macro output lemma fails first. ``bad_pilot`` clears the pilot flag
-of odd carrier-streams, in the set-up of 2, 92, and shows that the
+8, 19, and the macro output lemma fails first. ``bad_pilot`` clears the
+pilot flag of odd carrier-streams, in the set-up of 2, 92, and shows that the
 flag lemma and the sum order assumptions leave a last chip reachable.
 ``bad_swap`` takes the late branch at the first launch without a pass, in the
-set-up of 2, 0, so the pass assumptions leave ``swap_ready`` free outside a
-pass. ``bad_window`` reads the ring one word off, in the set-up of 3, 99, and
+set-up of 2, 0 searched by bmc, so the pass assumptions leave ``swap_ready``
+free outside a pass. ``bad_window`` reads the ring one word off, in the set-up of 3, 99, and
 shows at the first read.
 
 Not covered by a planted mutant: the pilot flag comparison in the set-up of
