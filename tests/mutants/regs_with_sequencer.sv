@@ -64,49 +64,12 @@ module regs_with_sequencer
   logic [3:0]  out_scale;
   logic        window_reload;
 
+  // the clip ports came with release 1.2, so the other ports connect by name
+  // and the wrapper reads the RTL of either release
   ceq_regs u_regs (
-    .clk_cfg       (clk_cfg),
-    .rst_cfg_n     (rst_cfg_n),
-    .cfg_addr      (cfg_addr),
-    .cfg_wdata     (cfg_wdata),
-    .cfg_write     (cfg_write),
-    .cfg_req       (cfg_req),
-    .cfg_rdata     (cfg_rdata),
-    .cfg_ack       (cfg_ack),
-    .clk_core      (clk),
-    .rst_core_n    (rst_n),
-    .scan_en       (scan_en),
-    .sym_latch     (sym_latch),
-    .chip_count    (chip_count),
-    .last_swap     (last_swap),
-    .backlog_set   (backlog_set),
-    .swap_late     (swap_late),
-    .smp_ovf       (smp_ovf),
-    .seq_err_set   (seq_err_set),
-    .drop_set      (drop_set),
-    .clip_set      (clip_set),
-    .clip_cs       (clip_cs),
-    .pilot_en      (pilot_en),
-    .pilot_on      (pilot_on),
-    .pilot_arm     (pilot_arm),
-    .pilot_disarm  (pilot_disarm),
-    .start_symbol  (start_symbol),
-    .start_word    (start_word),
-    .init_busy     (init_busy),
-    .pass_busy     (pass_busy),
-    .error         (error),
-    .wacc_req      (wacc_req),
-    .wacc_we       (wacc_we),
-    .wacc_index    (wacc_index),
-    .wacc_wdata    (wacc_wdata),
-    .wacc_done     (wacc_done),
-    .wacc_rdata    (wacc_rdata),
-    .adapt_en      (adapt_en),
-    .out_scale     (out_scale),
-    .mu            (mu),
-    .ref_level     (ref_level),
-    .window        (window),
-    .window_reload (window_reload)
+    .clk_core   (clk),
+    .rst_core_n (rst_n),
+    .*
   );
 
   ceq_frame_ctrl u_frame_ctrl (
