@@ -246,8 +246,8 @@ record beside this file gives the paths, the diagnosis and the fix.
 
    * - module-level proofs of the array, sequencer and register survivors
      - equivalence proofs alone: 2 of the 9 survivors tried equal (8, 19 in
-       the functional mode), 3 equal under assumptions, 2 visible with traces
-       that the design produces, 2 rows undecided
+       the functional mode), 4 equal under assumptions, 2 visible with traces
+       that the design produces, 1 undecided
      - n/a
      - n/a
      - n/a

@@ -118,14 +118,17 @@ Results
      - 302
    * - 4, 7
      - ``swap_late_seen`` stuck at 0
-     - ``regs_with_sequencer``, pass deadline assumptions, lemmas (induct,
-       depth 4)
-     - undecided (induction fails)
-     - 3
+     - ``regs_with_sequencer``, pass deadline assumptions, unreset registers
+       starting alike, lemmas (induct, depth 4)
+     - equal under assumptions
+     - 6
 
-The rows of this run took 5 min 14 s together with three jobs. The target
-``make mutant-proofs-1-2`` fails on 3, 17 and 4, 7, as on the undecided rows of
-run r22. With this run the table holds 42 rows.
+The rows of this run took 5 min 14 s together with three jobs. The row of 4, 7
+was then changed (see below) and run again with 7, 96 and two jobs, after the
+register file wrapper was changed to connect its ports by name, and the table
+shows the times of that run for these two. The target ``make
+mutant-proofs-1-2`` fails on 3, 17, as on the undecided rows of run r22. With
+this run the table holds 42 rows.
 
 Decided rows
 ------------
@@ -172,6 +175,19 @@ and ``swap_ready`` then holds until the swap. The lemmas
 frames, and state that the next chip number is ready from frame cycle 2, that
 no launch of chip 24 leaves a pass expected, and that ``swap_late`` and
 ``swap_overdue`` stay low.
+
+4, 7 keeps the SWAP_LATE status bit at 0, which differs only after
+``swap_late``. It is proved at the register file and sequencer with the pass
+assumptions and lemmas of 2, 0. The transfer and read data registers of the
+register port have no reset, and the latches of its clk_cfg clock gates are
+not started at 0 by the miter, so each copy first held its own values there.
+The first set-up compared these registers only from their first load, and the
+induction then failed on a read transfer that finished with a read register
+that no executed read had loaded, because no lemma ties the clk_cfg handshake
+to the core's access state. The row now assumes that these registers power up
+alike in both copies (tests/mutants/regs_start_equal.txt), which pairs the
+power-up states of two copies that the mutant leaves alike there, and compares
+them in reset too. It is equal under assumptions in 6 s.
 
 Rows with a trace
 -----------------
@@ -264,6 +280,13 @@ is proved.
      - 2, 0, 8, 94, 4, 7
      - the NLMS engine's ``swap_ready`` register
      - none
+   * - the register port's transfer and read data registers and the latches
+       of its clk_cfg clock gates start alike in both copies
+       (regs_start_equal.txt)
+     - 4, 7
+     - no reset loads them, and the mutant does not change them
+     - none (a pairing of the copies' power-up states, not a property of
+       the design's signals)
 
 The assumption checker (tests/mutants/ceq_tb_nlms_env.sv with
 nlms_env_top.sv) gains four checks: a window that changes after a cycle
@@ -298,25 +321,29 @@ cycle in which ``swap_done`` is high.
 Planted mutants
 ---------------
 
-Four planted mutants cover the new set-ups, each on the current RTL and
-expected equal. ``make mutant-proofs-bad PROOF_JOBS=3`` showed all 15 rows
-visible in 4 min 3 s:
+Five planted mutants cover the new set-ups, each on the current RTL and
+expected equal. ``make mutant-proofs-bad PROOF_JOBS=3`` showed all 16 rows
+visible in 3 min 54 s:
 
 .. code-block:: text
 
    FAIL  bad_bank: visible in 1 s, expected equal (trace: no port differs out of reset)
-   FAIL  bad_pilot: visible in 4 s, expected equal (step 9, clock cycle 3 after reset: despread_pilot[0:0] differs (gold 0x1, gate 0x0))
-   FAIL  bad_swap: visible in 3 s, expected equal (step 3, clock cycle 0 after reset: swap_late[0:0] differs (gold 0x0, gate 0x1))
-   FAIL  bad_window: visible in 71 s, expected equal (step 71, clock cycle 34 after reset: u_ring_read_address[0:0] differs (gold 0x0, gate 0x1))
+   FAIL  bad_pilot: visible in 3 s, expected equal (step 9, clock cycle 3 after reset: despread_pilot[0:0] differs (gold 0x1, gate 0x0))
+   FAIL  bad_swap: visible in 2 s, expected equal (step 3, clock cycle 0 after reset: swap_late[0:0] differs (gold 0x0, gate 0x1))
+   FAIL  bad_window: visible in 66 s, expected equal (step 71, clock cycle 34 after reset: u_ring_read_address[0:0] differs (gold 0x0, gate 0x1))
+   FAIL  bad_status: visible in 5 s, expected equal (step 7, clock cycle 2 after reset: u_regs_swap_late_seen[0:0] differs (gold 0x0, gate 0x1))
 
 ``bad_bank`` reads the bank's upper half with ``A_REN`` low, in the set-up of
-8, 19, and the macro output lemma fails first. ``bad_pilot`` clears the
-pilot flag of odd carrier-streams, in the set-up of 2, 92, and shows that the
-flag lemma and the sum order assumptions leave a last chip reachable.
-``bad_swap`` takes the late branch at the first launch without a pass, in the
-set-up of 2, 0 searched by bmc, so the pass assumptions leave ``swap_ready``
-free outside a pass. ``bad_window`` reads the ring one word off, in the set-up of 3, 99, and
-shows at the first read.
+8, 19, and the macro output lemma fails first. ``bad_pilot`` clears the pilot
+flag of odd carrier-streams, in the set-up of 2, 92, and shows that the flag
+lemma and the sum order assumptions leave a last chip reachable. ``bad_swap``
+takes the late branch at the first launch without a pass, in the set-up of 2, 0
+searched by bmc, so the pass assumptions leave ``swap_ready`` free outside a
+pass. ``bad_window`` reads the ring one word off, in the set-up of 3, 99, and
+shows at the first read. ``bad_status`` also sets the SWAP_LATE status on a
+chip backlog, in the set-up of 4, 7. The register file wrapper connects the
+register file by name, so that it reads the current RTL, which has no clip
+ports.
 
 Not covered by a planted mutant: the pilot flag comparison in the set-up of
 7, 1, since ``despread_valid`` first comes after 256 frames, beyond a bounded
@@ -345,26 +372,20 @@ What stays open
        kept), and then the rings too, with their line words assumed to hold
        in those cycles. Both were undecided at 300 s at depth 4, and the second
        also at depth 2
-   * - 4, 7
-     - undecided. With the pass assumptions and lemmas of 2, 0 in scope, the
-       induction fails on a state in which the register port finishes a read
-       transfer whose read the core never executed, so the unreset read
-       register reaches ``cfg_rdata``. No lemma ties the clk_cfg handshake
-       (``xfer_req``, the acknowledge synchronizer) to the core's access
-       state. ``swap_late`` itself is proved low in the set-up of 2, 0
-   * - 2, 92; 7, 96
+   * - 2, 92 and 7, 96
      - visible with traces that the design produces, for a testbench test
        (see Rows with a trace)
 
 What was not checked
 --------------------
 
-The pass assumptions of 2, 0 and 8, 94 are not proved, and the hold of
-``swap_ready`` is checked by no test. The relaxed first chip of the sum order
-assumption admits traces that begin at any chip but 255. By reading, the
-trace of 2, 92 is the end of one that starts at chip 0, since the pilot flag
-register that the mutant changes is loaded anew at every carrier-stream 3 sum
-and holds nothing from earlier chips. Shift mode is not checked in any row, and 8, 19 is proved
-for ``test_mode`` 0 only. The register file's scope does not cover a core reset
-without a clk_cfg reset, nor clk_cfg edges between the core's edges. No RTL,
-testbench, model or draw setting was changed.
+The pass assumptions of 2, 0, 8, 94 and 4, 7 and the power-up pairing of 4, 7
+are not proved, and the hold of ``swap_ready`` is checked by no test. The
+relaxed first chip of the sum order assumption admits traces that begin at any
+chip but 255. By reading, the trace of 2, 92 is the end of one that starts at
+chip 0, since the pilot flag register that the mutant changes is loaded anew at
+every carrier-stream 3 sum and holds nothing from earlier chips. Shift mode is
+not checked in any row, and 8, 19 is proved for ``test_mode`` 0 only. The
+register file's scope does not cover a core reset without a clk_cfg reset, nor
+clk_cfg edges between the core's edges. No RTL, testbench, model or draw
+setting was changed.
