@@ -371,7 +371,7 @@ What stays open
        cycles 34 and 35 only (a change to the miter script that was not
        kept), and then the rings too, with their line words assumed to hold
        in those cycles. Both were undecided at 300 s at depth 4, and the second
-       also at depth 2
+       also at depth 2 and in prove mode
    * - 2, 92 and 7, 96
      - visible with traces that the design produces, for a testbench test
        (see Rows with a trace)
