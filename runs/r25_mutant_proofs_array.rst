@@ -348,7 +348,8 @@ ports.
 Not covered by a planted mutant: the pilot flag comparison in the set-up of
 7, 1, since ``despread_valid`` first comes after 256 frames, beyond a bounded
 search, and the pass assumptions of 2, 0 during a pass, since the first
-update comes at chip 255.
+update comes at chip 255. The set-up of 3, 17 has no planted mutant, since its
+row is undecided.
 
 What stays open
 ---------------
