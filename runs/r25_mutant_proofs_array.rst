@@ -327,13 +327,13 @@ visible in 3 min 54 s:
 
 .. code-block:: text
 
-   FAIL  bad_bank: visible in 1 s, expected equal (trace: no port differs out of reset)
+   FAIL  bad_bank_half: visible in 1 s, expected equal (trace: no port differs out of reset)
    FAIL  bad_pilot: visible in 3 s, expected equal (step 9, clock cycle 3 after reset: despread_pilot[0:0] differs (gold 0x1, gate 0x0))
    FAIL  bad_swap: visible in 2 s, expected equal (step 3, clock cycle 0 after reset: swap_late[0:0] differs (gold 0x0, gate 0x1))
    FAIL  bad_window: visible in 66 s, expected equal (step 71, clock cycle 34 after reset: u_ring_read_address[0:0] differs (gold 0x0, gate 0x1))
    FAIL  bad_status: visible in 5 s, expected equal (step 7, clock cycle 2 after reset: u_regs_swap_late_seen[0:0] differs (gold 0x0, gate 0x1))
 
-``bad_bank`` reads the bank's upper half with ``A_REN`` low, in the set-up of
+``bad_bank_half`` reads the bank's upper half with ``A_REN`` low, in the set-up of
 8, 19, and the macro output lemma fails first. ``bad_pilot`` clears the pilot
 flag of odd carrier-streams, in the set-up of 2, 92, and shows that the flag
 lemma and the sum order assumptions leave a last chip reachable. ``bad_swap``
