@@ -244,6 +244,17 @@ record beside this file gives the paths, the diagnosis and the fix.
      - 2.597
      - r23_next_testbench
 
+   * - module-level proofs of the array, sequencer and register survivors
+     - equivalence proofs alone: 2 of the 9 survivors tried equal (8, 19 in
+       the functional mode), 4 equal under assumptions, 2 visible with traces
+       that the design produces, 1 undecided
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - r25_mutant_proofs_array
    * - module-level proofs of the register file survivors across two clocks
      - equivalence proofs alone: 4, 103 equal, 3, 33 and 6, 106 equal under an
        assumption, 8, 27 visible (equal as transfers)

@@ -32,6 +32,12 @@ module nlms_env_top;
     .cfg_write       (tb.cfg_write),
     .cfg_req         (tb.cfg_req),
     .cfg_ack         (tb.cfg_ack),
+    .sym_latch       (tb.dut.sym_latch),
+    .window          (tb.dut.window),
+    .sum_valid       (tb.dut.sum_valid),
+    .sum_cs          (tb.dut.sum_cs),
+    .sum_chip        (tb.dut.sum_info[7:0]),
+    .sum_pilot       (tb.dut.sum_info[29]),
     .failures        ()
   );
 
