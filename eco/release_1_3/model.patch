@@ -55,7 +55,63 @@ diff -ruN -x __pycache__ a/model/gen_cases.py b/model/gen_cases.py
      case.run_to(first)
      case.reset(core=True)
      case.write(cm.REG_WADDR, cm.weight_index(0, 0, 31))
-@@ -1173,7 +1196,10 @@
+@@ -1164,6 +1187,55 @@
+     return case
+ 
+ 
++WINDOW_SWEEP_GAPS = (0, 1)
++WINDOW_SWEEP_PHASES = 8
++WINDOW_SWEEP_LOWS = (100, 107)
++WINDOW_SWEEP_CHIPS = 8
++
++
++def first_frame_windows(case, rng):
++    # A WINDOW write before the first frame after rst_core_n applies at once and starts no reload.
++    # Each short run writes a weight on tap 0 of carrier-stream 0, so that its chips 1 and 2 are
++    # not zero, then offers a carrier-1 entry that the write side drops, and writes WINDOW0 with
++    # its reset value just ahead of chip 0, which comes at one entry a clk_smp cycle. A gap before
++    # the write moves it against the chips by half a clk_core cycle a step, through the clk_cfg
++    # edge at which it starts, and a gap after it by two and a half cycles. The longer reset moves
++    # the release by one cycle against both. The write lands in each cycle before the first
++    # launch, and some runs in the cycle just before it, for either count of cycles from the
++    # release. A write that lands after the launch starts a reload at chip 256, which no short run
++    # reaches, so every run has the same chips whatever the clock phases.
++    code = [[0] * 256 for _ in range(2)]
++    for low_ns in WINDOW_SWEEP_LOWS:
++        for gap in WINDOW_SWEEP_GAPS:
++            for phase in range(WINDOW_SWEEP_PHASES):
++                case.drain()
++                case.reset(core=True, low_ns=low_ns)
++                case.link = Link(rng, WINDOW_SWEEP_CHIPS, PilotPlan(code, [(0, 1, 0)]), random_paths(rng))
++                case.write(cm.REG_WADDR, cm.weight_index(0, 0, 0))
++                case.write(cm.REG_WDATA, weight_word(rng.randrange(4096, 8192), rng.randrange(-8191, 8192)))
++                case.entry(1, rng.getrandbits(24), rng.getrandbits(24), discard=True)
++                case.gap(phase)
++                case.write(cm.REG_WINDOW0, 0)
++                case.gap(gap)
++                case.pace(1)
++                case.chips(1)
++                case.pace(4)
++                case.run_to(WINDOW_SWEEP_CHIPS)
++    case.drain()
++
++
++def first_frame_chips(model, runs):
++    # chips 1 and 2 of carrier-stream 0 in each of the last short runs, which three reload frames
++    # would make zero
++    markers = [index for index, word in enumerate(model.expect) if word >> 28 == cm.EXPECT_RESET]
++    for begin in markers[-runs:]:
++        for frame in (1, 2):
++            word = model.expect[begin + 1 + 4 * frame]
++            if word & 0xFFFFF == 0:
++                raise cm.ModelError("reset_core: chip %d of carrier-stream 0 after the reset at expected word %d "
++                                    "is zero" % (frame, begin))
++
++
+ def case_reset_core():
+     rng = random.Random(1010)
+     about = ("rst_core_n alone, 100 ns low, in mid-traffic at three instants (after one, two and three entries "
+@@ -1173,11 +1245,19 @@
               "the first accepted sample. The first run has non-default OUT_SCALE and windows and a pass after "
               "symbol 1, so a missed reset shows in the chips. Before the last run the windows are set to 5, 3, "
               "9 and 6, so its first frames read ring words that still hold samples from before the resets and "
@@ -67,7 +123,17 @@ diff -ruN -x __pycache__ a/model/gen_cases.py b/model/gen_cases.py
               "through the reset and up to the first clk_smp edge after the release, and a discarded entry at "
               "the second edge, which must all be dropped. From the third edge four chips and two discarded "
               "entries come at one entry a clk_smp cycle, while the default-set initialization holds the FIFO "
-@@ -1211,6 +1237,18 @@
+-             "read side, so the FIFO fills with the four chips and drops the two entries, which sets SMP_OVF.")
++             "read side, so the FIFO fills with the four chips and drops the two entries, which sets SMP_OVF. "
++             "Then %d short runs of %d chips, each after rst_core_n (100 or 107 ns low), with a weight "
++             "on tap 0 of carrier-stream 0 and a WINDOW0 write of 0 moved across the clk_core cycles just "
++             "before the first frame; the window applies at once, so no run starts with reload frames "
++             "and chips 1 and 2 of carrier-stream 0 are not zero."
++             % (len(WINDOW_SWEEP_LOWS) * len(WINDOW_SWEEP_GAPS) * WINDOW_SWEEP_PHASES, WINDOW_SWEEP_CHIPS))
+     case = Case("reset_core", about)
+     code = random_code(rng)
+     start_word = 0x00
+@@ -1211,6 +1291,18 @@
      case.link = Link(rng, 300, PilotPlan(code, [(0, 1, 0)]), random_paths(rng))
      case.run_to(50)
      case.write(cm.REG_CONTROL, control(out_scale=4))
@@ -86,7 +152,15 @@ diff -ruN -x __pycache__ a/model/gen_cases.py b/model/gen_cases.py
      case.run_to(300)
  
      # entries through a reset and a FIFO overflow during the initialization
-@@ -1234,14 +1272,19 @@
+@@ -1225,6 +1317,7 @@
+     case.run_to(80)
+     case.drain()
+     case.read(cm.REG_STATUS, value=cm.STATUS_SMP_OVF, mask=cm.STATUS_SMP_OVF)
++    first_frame_windows(case, rng)
+     case.end()
+     return case
+ 
+@@ -1234,14 +1327,19 @@
      about = ("rst_smp_n alone, 100 ns low, in mid-traffic: at chip 640 between the two carriers' odd entries "
               "(three entries of a partial chip discarded) while the reader runs, and at chip 780 after two "
               "entries. Chip numbering continues; PILOT_EN clears, the symbol in progress is not a pilot symbol "
@@ -109,7 +183,7 @@ diff -ruN -x __pycache__ a/model/gen_cases.py b/model/gen_cases.py
      case = Case("reset_smp_cfg", about)
      code = random_code(rng)
      first_word, second_word = 0x20, 0x70
-@@ -1254,11 +1297,14 @@
+@@ -1254,11 +1352,14 @@
      case.run_to(100)
      case.write(cm.REG_CONTROL, control(adapt=1, pilot=1))
      symbol_reads(case, (1,))
@@ -124,7 +198,7 @@ diff -ruN -x __pycache__ a/model/gen_cases.py b/model/gen_cases.py
          case.read(cm.REG_CONTROL)
          case.read(cm.REG_STATUS)
      case.run_to(850)
-@@ -1290,6 +1336,18 @@
+@@ -1290,6 +1391,18 @@
      case.read(cm.REG_STATUS)
      case.run_to(1100)
      case.read(cm.REG_STATUS)
@@ -143,3 +217,12 @@ diff -ruN -x __pycache__ a/model/gen_cases.py b/model/gen_cases.py
      symbol_reads(case, (4,))
      case.run_to(chips)
      case.end()
+@@ -1348,6 +1461,8 @@
+             if changed == 0:
+                 raise cm.ModelError("pilot_lead: stale code leaves every chip unchanged")
+             case.notes.append("with the minimum-lead writes left out, %d expected chips differ" % changed)
++        if name == "reset_core":
++            first_frame_chips(case.build(), len(WINDOW_SWEEP_LOWS) * len(WINDOW_SWEEP_GAPS) * WINDOW_SWEEP_PHASES)
+         if name == "clip_count":
+             case.notes.append("saturated chips of carrier-streams 0 to 3 in the first %d chips at OUT_SCALE 3: %s"
+                               % (RATE_CHIPS, ", ".join(str(count) for count in rate_counts(case))))
