@@ -69,13 +69,13 @@ diff -ruN -x __pycache__ a/model/gen_cases.py b/model/gen_cases.py
 +    # A WINDOW write before the first frame after rst_core_n applies at once and starts no reload.
 +    # Each short run writes a weight on tap 0 of carrier-stream 0, so that its chips 1 and 2 are
 +    # not zero, then offers a carrier-1 entry that the write side drops, and writes WINDOW0 with
-+    # its reset value just ahead of chip 0, which comes at one entry a clk_smp cycle. A gap before
-+    # the write moves it against the chips by half a clk_core cycle a step, through the clk_cfg
-+    # edge at which it starts, and a gap after it by two and a half cycles. The longer reset moves
-+    # the release by one cycle against both. The write lands in each cycle before the first
-+    # launch, and some runs in the cycle just before it, for either count of cycles from the
-+    # release. A write that lands after the launch starts a reload at chip 256, which no short run
-+    # reaches, so every run has the same chips whatever the clock phases.
++    # its reset value just ahead of chip 0, which comes at one entry a clk_smp cycle. The eight
++    # gaps before the write start it at eight clk_cfg edges half a clk_core cycle apart against
++    # the chips, a gap after it moves the chips by two and a half cycles, and the longer reset
++    # moves the release by one cycle. Across the runs the write falls in each of the last cycles
++    # before the first launch, at either parity of the cycle count from the release. A write
++    # that lands after the launch starts a reload at chip 256, which no short run reaches, so
++    # every run has the same chips whatever the clock phases.
 +    code = [[0] * 256 for _ in range(2)]
 +    for low_ns in WINDOW_SWEEP_LOWS:
 +        for gap in WINDOW_SWEEP_GAPS:
