@@ -265,6 +265,17 @@ record beside this file gives the paths, the diagnosis and the fix.
      - n/a
      - n/a
      - r26_mutant_proofs_two_clocks
+   * - more testbench tests for the next release
+     - bench, design and coverage checks of its configuration: 7, 96 caught on
+       its patch by a reset_core phase, 2, 92 refused by the model, 8, 19 seen
+       only inside the design; coverage unchanged
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - r29_next_testbench_more
 
 runs/signoff.csv holds the main figures of run r12 (name linsang_ceq) and of
 run r17 (name linsang_ceq-1_1) and of run r20 (name linsang_ceq-1_2), written by the sign-off command (``make signoff
