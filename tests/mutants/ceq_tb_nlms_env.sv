@@ -35,6 +35,10 @@ module ceq_tb_nlms_env (
   input  logic [1:0]  sum_cs,
   input  logic [7:0]  sum_chip,
   input  logic        sum_pilot,
+  input  logic        swap_ready,
+  input  logic        swap_done,
+  input  logic        test_mode,
+  input  logic [9:0]  macro_enable,
   output int          failures
 );
 
@@ -54,6 +58,9 @@ module ceq_tb_nlms_env (
   logic        sum3_seen;
   logic [7:0]  sum3_chip;
   logic        sum3_pilot;
+  logic        ready_past = 1'b0;
+  logic        swap_done_past = 1'b0;
+  int          pass_age = 0;
 
   initial begin
     failures = 0;
@@ -142,10 +149,30 @@ module ceq_tb_nlms_env (
         report($sformatf("first carrier-stream 3 sum after the reset of chip %0d", sum_chip));
       if (sum_valid && sum_cs == 2'd3 && sum3_seen && !sum3_pilot && sum_pilot && sum_chip != 8'd0)
         report($sformatf("pilot flag of the carrier-stream 3 sums rose at chip %0d", sum_chip));
+      if (ready_past && !swap_ready && !swap_done_past)
+        report("swap_ready fell after a cycle without swap_done");
+      if (pass_age >= 965)
+        report($sformatf("an NLMS pass busy for %0d cycles without swap_ready", pass_age));
       foreach (refused[bank])
         if (refused[bank] > 32)
           report($sformatf("bank %0d refused the NLMS engine for %0d cycles in a row", bank, refused[bank]));
     end
+  end
+
+  // swap_ready and swap_done of the last cycle, and the cycles in a row in
+  // which a pass is busy without swap_ready
+  always @(posedge clk) begin
+    ready_past <= rst_n && swap_ready;
+    swap_done_past <= swap_done;
+    pass_age <= (rst_n && pass_busy && !swap_ready) ? pass_age + 1 : 0;
+  end
+
+  // test_mode must hold every macro's A_MEN low (specification, Memories);
+  // the sign-off bench cannot see a macro enable at the ports, so it is
+  // checked here on the wrappers' own nets
+  always @(posedge clk) begin
+    if (armed && test_mode && macro_enable != 10'd0)
+      report($sformatf("macro enables %b high in test mode", macro_enable));
   end
 
   // the master's side of the register port's four-phase handshake, seen at

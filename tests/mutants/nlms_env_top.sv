@@ -38,6 +38,14 @@ module nlms_env_top;
     .sum_cs          (tb.dut.sum_cs),
     .sum_chip        (tb.dut.sum_info[7:0]),
     .sum_pilot       (tb.dut.sum_info[29]),
+    .swap_ready      (tb.dut.swap_ready),
+    .swap_done       (tb.dut.swap_done),
+    .test_mode       (tb.test_mode),
+    .macro_enable    ({tb.dut.u_ring_c0a0.u_sram.enable, tb.dut.u_ring_c0a1.u_sram.enable,
+                       tb.dut.u_ring_c1a0.u_sram.enable, tb.dut.u_ring_c1a1.u_sram.enable,
+                       tb.dut.u_wbank0.u_sram.enable, tb.dut.u_wbank1.u_sram.enable,
+                       tb.dut.u_wbank2.u_sram.enable, tb.dut.u_wbank3.u_sram.enable,
+                       tb.dut.u_code_buf.u_code_c0.enable, tb.dut.u_code_buf.u_code_c1.enable}),
     .failures        ()
   );
 
