@@ -244,6 +244,17 @@ record beside this file gives the paths, the diagnosis and the fix.
      - 2.597
      - r23_next_testbench
 
+   * - module-level proofs of the default draw's NLMS survivors
+     - equivalence proofs alone: 7 and 101 equal under assumptions, all 9
+       rows of the release 1.0 proof table pass
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - r27_mutant_proofs_default_draw
+
 runs/signoff.csv holds the main figures of run r12 (name linsang_ceq) and of
 run r17 (name linsang_ceq-1_1) and of run r20 (name linsang_ceq-1_2), written by the sign-off command (``make signoff
 SIGNOFF_ARGS=--record``); its record check compares later runs of each
