@@ -11,7 +11,7 @@ multiplier that the proof of 101 takes from its cut instance. The rows are in
 tests/mutants/proofs.txt and replace the r13 rows ``m07_contract`` and
 ``m101_paced`` under the same names. The free rows ``m07_free`` and
 ``m101_free`` are unchanged. The figures come from one ``make mutant-proofs
-PROOF_JOBS=2`` run on commit 0a2a93e and one ``make mutant-proofs-bad
+PROOF_JOBS=2`` run on commit df1d7a6 and one ``make mutant-proofs-bad
 PROOF_JOBS=2`` run, both on branch p14d.
 
 Method changes
@@ -19,9 +19,9 @@ Method changes
 
 The r13 rows used the hand-written miter tests/mutants/nlms_miter.sv with all
 of ``ceq_nlms`` in scope, and reachability had not converged after register
-correspondence. The new rows use the written miter of run r19, so the
-assumptions, lemmas and the read-data rule of 7 are lemma files in
-tests/mutants. nlms_miter.sv stays for the free rows and for the
+correspondence. The new rows use the miter that the proof script writes (run
+r19), so the assumptions, lemmas and the read-data rule of 7 are lemma files
+in tests/mutants. nlms_miter.sv stays for the free rows and for the
 planted mutant ``bad_rdata``.
 
 The proof of 101 cuts the multiplier, whose eight multipliers kept the
@@ -47,7 +47,7 @@ while ``ceq_nlms`` waits for that bank, as a write or a read as the held write
 flag says, and that ``wacc_done`` rises only in the first hold cycle. A read
 that ends therefore always reloads all 28 bits, and a write ends only while
 the write flag is high. Register correspondence followed by reachability
-proves the row in 24 s. Without the lemmas the same row was undecided at
+proves the row in 26 s. Without the lemmas the same row was undecided at
 300 s, and k-induction with the lemmas took 115 to 181 s in three trials.
 
 101 (``step_shift`` loaded while ``recip_done`` is low instead of when it is
@@ -69,29 +69,32 @@ product behind the others. The pass phases keep their order, the weight
 steps of a carrier need its gains, and the shifts are equal once settled and
 while a weight step is in the multiplier. The last weight step reaches the
 scaler no later than the first cycle after the pass, and a symbol end moves
-the shift only two cycles later.
+the shift only two cycles later. The lemmas on the order of the gain products
+were added after an induction trace in which the multiplier held carrier 1's
+last gain product while carrier 1's gain steps were still running, so that its
+gains were marked ready while it had gains in flight.
 
-A trial of 101 with the multiplier in scope ended undecided at 300 s, as
-k-induction over one cycle, as k-induction over four cycles, and as register
-correspondence followed by reachability.
+With the multiplier in scope and the same lemmas, 101 was undecided at 300 s
+by k-induction over one and over four cycles and by register correspondence
+followed by reachability.
 
 Results
 -------
 
-``make mutant-proofs PROOF_JOBS=2`` passed all nine rows in 5 min 22 s, the
+``make mutant-proofs PROOF_JOBS=2`` passed all nine rows in 5 min 35 s, the
 first time the table passes (run r13: 2 of 8 failed, 1500 s limits):
 
 .. code-block:: text
 
-   pass  m04_free: visible in 9 s, expected visible (step 2, clock cycle 0 after reset: tail[42:42] differs (gold 0x0, gate 0x1))
-   pass  m04_loaded: equal in 174 s, expected equal
-   pass  m29_free: visible in 9 s, expected visible (step 2, clock cycle 0 after reset: tail[210:210] differs (gold 0x0, gate 0x1))
+   pass  m04_free: visible in 8 s, expected visible (step 2, clock cycle 0 after reset: tail[42:42] differs (gold 0x0, gate 0x1))
+   pass  m04_loaded: equal in 188 s, expected equal
+   pass  m29_free: visible in 8 s, expected visible (step 2, clock cycle 0 after reset: tail[210:210] differs (gold 0x0, gate 0x1))
    pass  m29_loaded: equal in 178 s, expected equal
-   pass  m07_free: visible in 86 s, expected visible (step 147, clock cycle 72 after reset: wacc_rdata[4:4] differs (gold 0x1, gate 0x0))
-   pass  m07_contract: equal in 24 s, expected equal
-   pass  m101_free: visible in 97 s, expected visible (step 185, clock cycle 91 after reset: nlms_wdata[21:0] differs (gold 0x3ffb24, gate 0x7ffb))
-   pass  m101_paced: equal in 30 s, expected equal
-   pass  cmul_pipeline: equal in 24 s, expected equal
+   pass  m07_free: visible in 93 s, expected visible (step 147, clock cycle 72 after reset: wacc_rdata[4:4] differs (gold 0x1, gate 0x0))
+   pass  m07_contract: equal in 26 s, expected equal
+   pass  m101_free: visible in 100 s, expected visible (step 185, clock cycle 91 after reset: nlms_wdata[21:0] differs (gold 0x3ffb24, gate 0x7ffb))
+   pass  m101_paced: equal in 27 s, expected equal
+   pass  cmul_pipeline: equal in 22 s, expected equal
    module proofs: 0 of 9 failed
 
 .. list-table::
@@ -106,17 +109,17 @@ first time the table passes (run r13: 2 of 8 failed, 1500 s limits):
        access lemmas, two assumptions (register correspondence, then
        reachability)
      - equal under assumptions
-     - 24
+     - 26
    * - m101_paced
      - ``ceq_nlms``, snapshot, ports and multiplier cut, carrier lemmas,
        symbol-end rule and the multiplier's pipeline (induct, depth 4)
      - equal under assumptions
-     - 30
+     - 27
    * - cmul_pipeline
      - ``scale_after_multiplier``, unchanged copies (register
        correspondence, then reachability)
      - equal
-     - 24
+     - 22
 
 .. list-table::
    :header-rows: 1
@@ -132,7 +135,7 @@ first time the table passes (run r13: 2 of 8 failed, 1500 s limits):
      - 0
    * - ``make mutant-proofs``
      - fails (2 of 8)
-     - passes (9 of 9, 5 min 22 s with two jobs)
+     - passes (9 of 9, 5 min 35 s with two jobs)
 
 Assumptions
 -----------
@@ -176,30 +179,31 @@ Planted mutants
 ---------------
 
 Three planted mutants cover the new set-ups, each expected equal:
-``pass_busy`` set one cycle late (``bad_pass``) in the set-up of 7, searched
-by bmc to 10 cycles; energy terms summed without the quadrature product
-(``bad_energy``) in the set-up of 101, searched by bmc to 30 cycles with lane
-words, despread data and bank space in every cycle and idle ports
-(tests/mutants/step_trace.txt, planted rows only); and the multiplier's
-output tag taken from its operand stage (``bad_pipe``) in the set-up of
-``cmul_pipeline``. ``make mutant-proofs-bad PROOF_JOBS=2`` showed all 14
-planted mutants visible in 4 min 47 s, the 11 earlier ones with their earlier
-traces:
+``pass_busy`` set one cycle late (row ``bad_pass_wacc``, with the patch of
+``bad_pass``) in the set-up of 7, searched by bmc to 10 cycles; energy terms
+summed without the quadrature product (``bad_energy``) in the set-up of 101,
+searched by bmc to 30 cycles with lane words, despread data and bank space in
+every cycle and idle ports (tests/mutants/step_trace.txt, planted rows only);
+and the multiplier's output tag taken from its operand stage (``bad_pipe``)
+in the set-up of ``cmul_pipeline``. ``make mutant-proofs-bad PROOF_JOBS=2`` showed all 14
+planted mutants visible in 5 min 11 s, the 11 earlier ones at the same ports
+as before:
 
 .. code-block:: text
 
-   FAIL  bad_pass_wacc: visible in 14 s, expected equal (step 3, clock cycle 0 after reset: pass_busy[0:0] differs (gold 0x1, gate 0x0))
-   FAIL  bad_energy: visible in 53 s, expected equal (step 43, clock cycle 20 after reset: energy_acc[45:45] differs (gold 0x0, gate 0x1))
-   FAIL  bad_pipe: visible in 12 s, expected equal (step 8, clock cycle 3 after reset: product_tag[6:6] differs (gold 0x1, gate 0x0))
+   FAIL  bad_pass_wacc: visible in 16 s, expected equal (step 3, clock cycle 0 after reset: pass_busy[0:0] differs (gold 0x1, gate 0x0))
+   FAIL  bad_energy: visible in 59 s, expected equal (step 43, clock cycle 20 after reset: energy_acc[45:45] differs (gold 0x0, gate 0x1))
+   FAIL  bad_pipe: visible in 13 s, expected equal (step 8, clock cycle 3 after reset: product_tag[6:6] differs (gold 0x0, gate 0x1))
    module proofs: 14 of 14 failed
    mutant-proofs-bad: all 14 planted mutants shown visible
 
 ``bad_energy`` shows that the set-up of 101 reaches a pass, its fill and its
 energy terms through the cut multiplier under both assumptions. Deeper planted
-mutants were tried and not kept, because bmc did not reach them within 300 s.
+mutants were tried and not kept, because neither bmc nor register
+correspondence followed by reachability decided them within 300 s.
 ``bad_rdata`` (bit 4 of a read flipped) in the set-up of 7 needs the ports'
 initialization and one read, about 141 steps, and bmc reached 104 steps with
-the banks granting every request. The scaler's shift taken by stream instead
+the banks granting every request and the data tied. The scaler's shift taken by stream instead
 of by carrier, in the set-up of 101, first shows when a weight step reaches
 the scaler, about 190 steps, and bmc reached 74. So no planted mutant shows
 that these set-ups compare the read data at a read's done or the scaler's
@@ -217,4 +221,5 @@ outputs depending only on their inputs, and the multiplier's products are
 free, so their values need no assumption. Shift mode is not checked, since
 every miter holds ``scan_en`` at 0. No RTL, testbench, checker or draw setting
 was changed. The interface specification's section on surviving mutants and
-the pending item ``mutant_proofs`` still give 7 and 101 as undecided.
+the pending item ``mutant_proofs`` are not updated here and still give 7 and
+101 as undecided.
