@@ -324,14 +324,6 @@ module nlms_miter (
   end
 `endif
 
-`ifdef SYMBOL_PACING
-  // a pass ends at its swap, well inside the symbol that follows its start
-  always @* begin
-    if (!clk && rst_n_in && pass_busy_gold)
-      assume (!sym_end_in);
-  end
-`endif
-
   // every port out of reset, read data only with the done of a read; one
   // property, so that reachability works on all of them at once
   logic ports_equal;
