@@ -22,7 +22,9 @@ of ``ceq_nlms`` in scope, and reachability had not converged after register
 correspondence. The new rows use the miter that the proof script writes (run
 r19), so the assumptions, lemmas and the read-data rule of 7 are lemma files
 in tests/mutants. nlms_miter.sv stays for the free rows and for the
-planted mutant ``bad_rdata``.
+planted mutant ``bad_rdata``, without its ``SYMBOL_PACING`` block, which no
+row uses now (removed after the table runs, m101_free still visible at step
+185 in a single run).
 
 The proof of 101 cuts the multiplier, whose eight multipliers kept the
 k-induction step undecided. Its products become free values shared by both
