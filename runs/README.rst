@@ -265,6 +265,16 @@ record beside this file gives the paths, the diagnosis and the fix.
      - n/a
      - n/a
      - r26_mutant_proofs_two_clocks
+   * - module-level proofs of the default draw's NLMS survivors
+     - equivalence proofs alone: 7 and 101 equal under assumptions, all 9
+       rows of the release 1.0 proof table pass
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - r27_mutant_proofs_default_draw
    * - more testbench tests for the next release
      - bench, design and coverage checks of its configuration: 7, 96 caught on
        its patch by a reset_core phase, 2, 92 refused by the model, 8, 19 seen
