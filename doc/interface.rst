@@ -525,8 +525,9 @@ copies of the module start from any state, spend their first clock cycle in
 reset and then take the same inputs, with ``scan_en`` held at 0. Without
 assumptions on its inputs every one of the four reaches a module port, so each
 is then compared under assumptions that the parent module meets. Mutants 4 and
-29 are proved equal that way. The proofs for 7 and 101 stop undecided at their
-limit, so those two rest on the written argument and stay open. Every bench run is
+29 are proved equal that way, and so are 7 and 101 since run r27, which cut
+the engine's arithmetic units out and added lemmas on the access in flight and
+on the pass order. Every bench run is
 repeated with a checker of these assumptions beside the testbench (``make
 bench-env``, tests/mutants/ceq_tb_nlms_env.sv), which reads the NLMS engine's
 own nets and so stays out of the sign-off bench. Note that
@@ -561,10 +562,11 @@ all four do show in the shift mode, where the clock gates are open.
        read returns a word with bit 4 set, and in the first waiting cycle of
        the next access (a write) ``wacc_rdata[4]`` falls (80 s, found with
        passes held off and every bank request granted). Under the assumptions
-       undecided at the 1500 s limit.
+       proved equal in 26 s (run r27; undecided at the 1500 s limit in run
+       r13).
      - ``wacc_req`` is held from its rise until the cycle after
-       ``wacc_done``, ``wacc_we``, ``wacc_index`` and ``wacc_wdata`` are held
-       while it is high, and ``wacc_rdata`` is compared only in a cycle with
+       ``wacc_done``, ``wacc_we`` is held while it is high, and ``wacc_rdata``
+       is compared only in a cycle with
        ``wacc_done`` high and ``wacc_we`` low. The trace shows that the bit
        also stays cleared after a write completes, until the next read. The
        register file is safe because it loads its read register from
@@ -579,8 +581,9 @@ all four do show in the shift mode, where the clock gates are open.
        the mutant keeps loading the shift of the carrier whose reciprocal
        finished last, and ``nlms_wdata`` of a weight step staged for its
        write differs (88 s, found with fixed data, one pass and every bank
-       request granted). Under the assumption undecided at the 1500 s
-       limit.
+       request granted). Under the assumption proved equal in 27 s (run
+       r27, with the multiplier's three-cycle pipeline, which a row of its
+       own proves; undecided at the 1500 s limit in run r13).
      - ``sym_end`` stays low while ``pass_busy`` is high. The mutant's shift
        follows the settings held at the last symbol end, so it matters only
        when a symbol end falls inside a pass. A pass ends at its swap about 15
