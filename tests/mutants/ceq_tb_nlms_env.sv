@@ -22,6 +22,20 @@ module ceq_tb_nlms_env (
   input  logic        recip_zero,
   input  logic [3:0]  bank_req,
   input  logic [3:0]  bank_grant,
+  input  logic        gain_run,
+  input  logic [2:0]  gain_step,
+  input  logic        error_ready,
+  input  logic [3:0]  port_pass_start,
+  input  logic [3:0]  port_access_start,
+  input  logic [3:0]  port_alloc,
+  input  logic [3:0]  port_space,
+  input  logic [3:0]  port_fill,
+  input  logic [3:0]  port_fill_high,
+  input  logic [3:0]  port_passing,
+  input  logic [3:0]  port_initializing,
+  input  logic [3:0]  port_access_idle,
+  input  logic [3:0][2:0] port_alloc_count,
+  input  logic [3:0][2:0] port_full_count,
   output int          failures
 );
 
@@ -33,6 +47,8 @@ module ceq_tb_nlms_env (
   logic [7:0]  index_past;
   logic [27:0] wdata_past;
   int          refused [4];
+  logic [3:0]  fill_low_seen;
+  int          allocated [4];
 
   initial begin
     failures = 0;
@@ -79,6 +95,28 @@ module ceq_tb_nlms_env (
     end
   end
 
+  // slots allocated in each bank since its pass began, and whether its last
+  // step was a low half
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      fill_low_seen <= '0;
+      foreach (allocated[bank])
+        allocated[bank] <= 0;
+    end else begin
+      foreach (allocated[bank]) begin
+        if (port_pass_start[bank]) begin
+          fill_low_seen[bank] <= 1'b0;
+          allocated[bank] <= 0;
+        end else begin
+          if (port_fill[bank])
+            fill_low_seen[bank] <= !port_fill_high[bank];
+          if (port_alloc[bank])
+            allocated[bank] <= allocated[bank] + 1;
+        end
+      end
+    end
+  end
+
   always @(posedge clk) begin
     if (armed && rst_n) begin
       if (snapshot_rotate && !snapshot_load && loads != 5'd16)
@@ -96,6 +134,24 @@ module ceq_tb_nlms_env (
       foreach (refused[bank])
         if (refused[bank] > 32)
           report($sformatf("bank %0d refused the NLMS engine for %0d cycles in a row", bank, refused[bank]));
+      if (gain_run && gain_step == 3'd4 && !error_ready)
+        report("gain step 4 waits for the despread error");
+      for (int bank = 0; bank < 4; bank++) begin
+        if (port_pass_start[bank] && (port_initializing[bank] || !port_access_idle[bank] || port_passing[bank]))
+          report($sformatf("port %0d starts a pass while it initializes, accesses or passes", bank));
+        if (port_access_start[bank] && (port_initializing[bank] || !port_access_idle[bank] || port_passing[bank]))
+          report($sformatf("port %0d starts an access while it initializes, accesses or passes", bank));
+        if (port_pass_start[bank] && port_access_start[bank])
+          report($sformatf("port %0d starts a pass and an access together", bank));
+        if (port_alloc[bank] && !(port_space[bank] && port_passing[bank]))
+          report($sformatf("port %0d allocates a slot without space or outside a pass", bank));
+        if (port_alloc[bank] && allocated[bank] >= 32)
+          report($sformatf("port %0d allocates a slot after 32 in one pass", bank));
+        if (port_fill[bank] && !(port_passing[bank] && !port_pass_start[bank] && port_full_count[bank] < port_alloc_count[bank]))
+          report($sformatf("port %0d fills a slot outside a pass or before allocating it", bank));
+        if (port_fill[bank] && port_fill_high[bank] != fill_low_seen[bank])
+          report($sformatf("port %0d takes a %s half out of order", bank, port_fill_high[bank] ? "high" : "low"));
+      end
     end
   end
 

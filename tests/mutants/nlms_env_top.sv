@@ -5,6 +5,33 @@ module nlms_env_top;
 
   linsang_ceq_tb tb ();
 
+  logic [3:0]      pass_start;
+  logic [3:0]      access_start;
+  logic [3:0]      alloc;
+  logic [3:0]      space;
+  logic [3:0]      fill;
+  logic [3:0]      fill_high;
+  logic [3:0]      passing;
+  logic [3:0]      initializing;
+  logic [3:0]      access_idle;
+  logic [3:0][2:0] alloc_count;
+  logic [3:0][2:0] full_count;
+
+  // each port's own inputs and state
+  for (genvar bank = 0; bank < 4; bank++) begin : g_port
+    assign pass_start[bank] = tb.dut.u_nlms.g_port[bank].u_port.pass_start;
+    assign access_start[bank] = tb.dut.u_nlms.g_port[bank].u_port.access_start;
+    assign alloc[bank] = tb.dut.u_nlms.g_port[bank].u_port.alloc;
+    assign space[bank] = tb.dut.u_nlms.g_port[bank].u_port.space;
+    assign fill[bank] = tb.dut.u_nlms.g_port[bank].u_port.fill_valid;
+    assign fill_high[bank] = tb.dut.u_nlms.g_port[bank].u_port.fill_high;
+    assign passing[bank] = tb.dut.u_nlms.g_port[bank].u_port.passing;
+    assign initializing[bank] = tb.dut.u_nlms.g_port[bank].u_port.initializing;
+    assign access_idle[bank] = tb.dut.u_nlms.g_port[bank].u_port.access_state == 3'd0;
+    assign alloc_count[bank] = tb.dut.u_nlms.g_port[bank].u_port.alloc_count;
+    assign full_count[bank] = tb.dut.u_nlms.g_port[bank].u_port.full_count;
+  end
+
   ceq_tb_nlms_env nlms_env (
     .clk             (tb.clk_core),
     .rst_n           (tb.dut.rst_core_sync_n),
@@ -25,6 +52,20 @@ module nlms_env_top;
     .recip_zero      (tb.dut.u_nlms.recip_zero),
     .bank_req        (tb.dut.nlms_req),
     .bank_grant      (tb.dut.nlms_grant),
+    .gain_run        (tb.dut.u_nlms.gain_run),
+    .gain_step       (tb.dut.u_nlms.gain_step),
+    .error_ready     (tb.dut.u_nlms.error_ready),
+    .port_pass_start (pass_start),
+    .port_access_start (access_start),
+    .port_alloc      (alloc),
+    .port_space      (space),
+    .port_fill       (fill),
+    .port_fill_high  (fill_high),
+    .port_passing    (passing),
+    .port_initializing (initializing),
+    .port_access_idle (access_idle),
+    .port_alloc_count (alloc_count),
+    .port_full_count (full_count),
     .failures        ()
   );
 
