@@ -309,7 +309,10 @@ def main():
         out("")
 
     # a cut module whose every register is cleared by the reset ignores its
-    # inputs during reset, so they are compared out of reset only
+    # inputs during reset, so they are compared out of reset only; a watched
+    # input is left to the lemmas, which must state when it may differ
+    box_inputs = [(name, width) for name, width in box_inputs
+                  if not any(fnmatch.fnmatchcase(name, pattern) for pattern in args.watch)]
     if box_inputs:
         cleared = args.box_registers and not [line for line in open(args.box_registers) if line.strip()]
         out("  // inputs of the cut instances" + (" out of reset" if cleared else " in every step"))
