@@ -20,6 +20,12 @@ module ceq_tb_nlms_env (
   input  logic        recip_start,
   input  logic        recip_done,
   input  logic        recip_zero,
+  input  logic        recip_carrier,
+  input  logic        gain_product,
+  input  logic [1:0]  product_cs,
+  input  logic        step_issue,
+  input  logic [1:0]  step_cs,
+  input  logic        step_word_zero,
   input  logic [3:0]  bank_req,
   input  logic [3:0]  bank_grant,
   input  logic        gain_run,
@@ -48,6 +54,7 @@ module ceq_tb_nlms_env (
   logic [27:0] wdata_past;
   int          refused [4];
   logic [3:0]  fill_low_seen;
+  logic [3:0]  zero_mark;
   int          allocated [4];
 
   initial begin
@@ -95,6 +102,19 @@ module ceq_tb_nlms_env (
     end
   end
 
+  // carrier-streams whose reciprocal reported a zero energy, until their next
+  // gain product
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      zero_mark <= '0;
+    end else begin
+      if (recip_done && recip_zero)
+        zero_mark <= zero_mark | (recip_carrier ? 4'b1100 : 4'b0011);
+      if (gain_product)
+        zero_mark[product_cs] <= 1'b0;
+    end
+  end
+
   // slots allocated in each bank since its pass began, and whether its last
   // step was a low half
   always @(posedge clk or negedge rst_n) begin
@@ -134,6 +154,8 @@ module ceq_tb_nlms_env (
       foreach (refused[bank])
         if (refused[bank] > 32)
           report($sformatf("bank %0d refused the NLMS engine for %0d cycles in a row", bank, refused[bank]));
+      if (step_issue && zero_mark[step_cs] && !step_word_zero)
+        report($sformatf("a weight step of carrier-stream %0d reads a nonzero word after a zero energy", step_cs));
       if (gain_run && gain_step == 3'd4 && !error_ready)
         report("gain step 4 waits for the despread error");
       for (int bank = 0; bank < 4; bank++) begin
