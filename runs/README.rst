@@ -244,6 +244,18 @@ record beside this file gives the paths, the diagnosis and the fix.
      - 2.597
      - r23_next_testbench
 
+   * - module-level proofs of the NLMS survivors
+     - equivalence proofs alone: 1, 108 and 1, 22 equal, 5, 91, 3, 106, 4, 101
+       and 4, 110 equal under assumptions, 3, 97 and 5, 3 visible at
+       ``ceq_nlms``; port and new assumptions tested in every bench run
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - r24_mutant_proofs_nlms
+
 runs/signoff.csv holds the main figures of run r12 (name linsang_ceq) and of
 run r17 (name linsang_ceq-1_1) and of run r20 (name linsang_ceq-1_2), written by the sign-off command (``make signoff
 SIGNOFF_ARGS=--record``); its record check compares later runs of each
