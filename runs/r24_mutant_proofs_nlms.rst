@@ -13,9 +13,11 @@ run in every bench run.
 
 The figures of the rows come from one run of these rows alone,
 ``tests/mutants/module_proof.sh --sources build/eco12/src --table
-tests/mutants/proofs_1_2.txt --jobs 3`` with the nine row names (2 min 1 s), and
-the planted mutants from one ``make mutant-proofs-bad PROOF_JOBS=3`` run. The
-whole table was not run.
+tests/mutants/proofs_1_2.txt --jobs 3`` with the nine row names (2 min 1 s),
+except the three zero-energy rows, whose times come from a run of those three
+after their last lemma change. The planted mutants come from one ``make
+mutant-proofs-bad PROOF_JOBS=3`` run (14 of 14 visible, 4 min 3 s). The whole
+table was not run.
 
 Method changes
 --------------
@@ -48,7 +50,10 @@ Lemma monitors that read the multiplier's pipeline and the reciprocal are
 checked out of reset only, because the registers reset at once while a
 monitor follows at the next step. A variable bit select in a lemma file is
 written as a shift and mask, since the bounded search refuses the undefined
-bits that a select can give.
+bits that a select can give. A name in a lemma file that the miter does not
+declare becomes a free wire, which weakens the lemma without an error, so
+every miter of this run was also read once with implicit nets forbidden, and
+none had one.
 
 Rows
 ----
@@ -86,17 +91,17 @@ Rows
      - ``ceq_nlms``, ports, snapshot and multiplier cut, sequence and zero
        assumptions, lemmas (induct, depth 4)
      - equal under assumptions
-     - 14
+     - 19
    * - 4, 101
      - the same change
      - as 3, 106
      - equal under assumptions
-     - 12
+     - 19
    * - 4, 110
      - the same for carrier-stream 3's gain register only
      - as 3, 106
      - equal under assumptions
-     - 11
+     - 18
    * - 3, 97
      - carrier 1's reciprocal may start during gain steps 0 and 1
      - ``ceq_nlms``, ports and three units cut, stimulus (bmc, 120 steps)
@@ -155,7 +160,9 @@ The lemmas (tests/mutants/nlms_zero_lemmas.txt) state:
 
 The multiplier's pipeline is followed by monitors in the miter
 (tests/mutants/nlms_multiplier_items.txt), which the cut multiplier's outputs
-follow by the first fact of ``cmul_items``.
+follow by the first fact of ``cmul_items``. The lemma on the gain words, which
+names both copies, is kept apart (tests/mutants/nlms_zero_gains.txt) from the
+sequence lemmas, which name the unchanged copy only.
 
 Assumptions
 -----------
@@ -224,10 +231,17 @@ The port checks read each port's own inputs, so they test the port
 assumptions as the rows state them. In the 12 bench runs 68 reciprocals end,
 and one of them (smp_fast) reports a zero energy, so the zero-energy check is
 exercised once. Its assumption is the fact that the proof would otherwise have
-to derive from the energy sum, which is not proved here. The sum of four
-squares of 21-bit values that a multiplier item forms is zero only for zero
-operands, and that step alone was proved in about a second in a trial, but no
-lemma ties the accumulated energy to the snapshot positions of the words.
+to derive from the energy sum, and a trial to prove it failed. The trial was an
+induction on the unchanged engine, with the other copy left uncompared, lemmas
+that follow each energy term's index and zero flag through the multiplier to
+the accumulator, and the words of each term found by their position after the
+snapshot's turns. Once its counterexamples to induction had been removed, its
+last step stopped at the time limit (300 s). Two checks alone show why. That a
+sum of squares of 21-bit operands is zero only for zero operands was proved in
+about a second, but that each such sum of two squares lies from 0 to 2^41,
+which the accumulator needs to rule out a wrap, was still open after two
+minutes, both alone and inside the multiplier (300 s). The trial's files are
+not kept.
 
 The multiplier facts of ``cmul_items`` were seen to fail once on a scratch copy
 of the RTL in which every product gets the +2 that only non-energy items need:
@@ -241,16 +255,19 @@ visible.
 
 .. code-block:: text
 
-   FAIL  bad_hold: visible in 9 s, expected equal (step 13, clock cycle 5 after reset: u_cmul_in_tag[7:7] differs (gold 0x0, gate 0x1))
+   FAIL  bad_hold: visible in 10 s, expected equal (step 13, clock cycle 5 after reset: u_cmul_in_tag[7:7] differs (gold 0x0, gate 0x1))
    FAIL  bad_bank: visible in 3 s, expected equal (trace: no port differs out of reset)
-   FAIL  bad_square: visible in 121 s, expected equal (step 36, clock cycle 17 after reset: u_cmul_y_rr[0:0] differs (gold 0x0, gate 0x1))
+   FAIL  bad_square: visible in 114 s, expected equal (step 36, clock cycle 17 after reset: u_cmul_y_rr[0:0] differs (gold 0x0, gate 0x1))
 
 ``bad_hold`` adds to the 5, 91 change a gain step 4 that waits while the error
 is ready, so the error assumption leaves gain step 4 reachable. ``bad_bank``
 adds to the 1, 22 change an array read one word off, and the read lemma on
 the macro output fails first (step 3). ``bad_square`` adds to the 3, 106
 change an energy term whose y operand is off by one, and the lemma on the cut
-multiplier's y operands fails.
+multiplier's y operands fails. After the gain-word lemma moved to its own
+file, ``bad_square`` alone was shown visible again (130 s, same step). The
+other 11 planted mutants of runs r19 and r22 were all visible in the same
+run.
 
 Reciprocal start
 ----------------
