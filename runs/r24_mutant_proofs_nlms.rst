@@ -17,7 +17,10 @@ tests/mutants/proofs_1_2.txt --jobs 3`` with the nine row names (2 min 1 s),
 except the three zero-energy rows, whose times come from a run of those three
 after their last lemma change. The planted mutants come from one ``make
 mutant-proofs-bad PROOF_JOBS=3`` run (14 of 14 visible, 4 min 3 s). The whole
-table was not run.
+table was run once as a check of the changed miter generator, not for its
+figures: ``make mutant-proofs-1-2 PROOF_JOBS=3`` took 8 min 55 s, and 36 of its
+37 rows ended as expected, the other being 3, 99 with the sequencer, undecided
+as in run r22.
 
 Method changes
 --------------
@@ -41,7 +44,10 @@ scaler cut, mode prove):
 The miter generator (tests/mutants/module_miter.py) no longer compares an
 input of a cut instance that the row watches, so that the row's lemmas can
 state when it may differ. Rows that watch no such input get the same miter as
-before. The zero-energy rows watch ``u_cmul.y_*`` and assert that the copies
+before. The miters of the whole-table run were written again with the
+generator of run r22 and compared, and all are the same but those of the three
+zero-energy rows, which differ only by the four comparisons of the
+multiplier's y operands. The zero-energy rows watch ``u_cmul.y_*`` and assert that the copies
 feed the multiplier the same y operands whenever it takes an item whose x
 operands are not all 0. These inputs are compared in the low step, when the
 multiplier samples them.
@@ -331,10 +337,8 @@ What stays open
 What was not checked
 --------------------
 
-The whole table was not run after these changes. The change to the miter
-generator alters only rows that watch an input of a cut instance, which no
-earlier row does, but their miters were not regenerated to confirm it. The cut
-multiplier rests on its outputs depending only on the items it takes, which
+The cut multiplier rests on its outputs depending only on the items it takes,
+which
 ``cmul_items`` supports by proving that its operand registers hold without an
 item, while the rest is read from the RTL. The stimulus of 3, 97 and 5, 3 and
 the simulation each cover one case. Shift mode is not checked, since every
