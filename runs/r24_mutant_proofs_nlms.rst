@@ -246,8 +246,11 @@ last step stopped at the time limit (300 s). Two checks alone show why. That a
 sum of squares of 21-bit operands is zero only for zero operands was proved in
 about a second, but that each such sum of two squares lies from 0 to 2^41,
 which the accumulator needs to rule out a wrap, was still open after two
-minutes, both alone and inside the multiplier (300 s). The trial's files are
-not kept.
+minutes with the SMT solver, both alone and inside the multiplier (300 s).
+Alone, one such sum was bounded by the AIG engine (``prove`` mode without
+register correspondence) in 99 s, so a next trial could prove the bounds at
+the multiplier with that engine and assume them at the engine. The trial's
+files are not kept.
 
 The multiplier facts of ``cmul_items`` were seen to fail once on a scratch copy
 of the RTL in which every product gets the +2 that only non-energy items need:
@@ -338,8 +341,8 @@ What was not checked
 --------------------
 
 The cut multiplier rests on its outputs depending only on the items it takes,
-which
-``cmul_items`` supports by proving that its operand registers hold without an
-item, while the rest is read from the RTL. The stimulus of 3, 97 and 5, 3 and
-the simulation each cover one case. Shift mode is not checked, since every
-miter holds ``scan_en`` at 0. No RTL, testbench or model was changed.
+which ``cmul_items`` supports by proving that its operand registers hold
+without an item, while the rest is read from the RTL. The stimulus of 3, 97
+and 5, 3 and the simulation each cover one case. Shift mode is not checked,
+since every miter holds ``scan_en`` at 0. No RTL, testbench or model was
+changed.
