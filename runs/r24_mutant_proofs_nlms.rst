@@ -248,10 +248,9 @@ about a second, but that each such sum of two squares lies from 0 to 2^41,
 which the accumulator needs to rule out a wrap, was still open after two
 minutes with the SMT solver, both alone and inside the multiplier (300 s).
 Alone, one such sum was bounded in 99 s by property-directed reachability on
-the AIG (the last engine of the prove mode), so a next trial could prove the
-bounds at the multiplier that way and assume them in the proof at
-``ceq_nlms``. The trial's
-files are not kept.
+the AIG (the last engine of the prove mode), but the same bounds at both
+stages of the multiplier, in prove mode at ``scale_after_multiplier``, stopped
+at 300 s. The trial's files are not kept.
 
 The multiplier facts of ``cmul_items`` were seen to fail once on a scratch copy
 of the RTL in which every product gets the +2 that only non-energy items need:
