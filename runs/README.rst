@@ -244,6 +244,17 @@ record beside this file gives the paths, the diagnosis and the fix.
      - 2.597
      - r23_next_testbench
 
+   * - module-level proofs of the NLMS survivors
+     - equivalence proofs alone: 1, 108 and 1, 22 equal, 5, 91, 3, 106, 4, 101
+       and 4, 110 equal under assumptions, 3, 97 and 5, 3 visible at
+       ``ceq_nlms``; port and new assumptions tested in every bench run
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - r24_mutant_proofs_nlms
    * - module-level proofs of the array, sequencer and register survivors
      - equivalence proofs alone: 2 of the 9 survivors tried equal (8, 19 in
        the functional mode), 4 equal under assumptions, 2 visible with traces
