@@ -44,3 +44,18 @@ linsang_ceq-1_2,setup_slack_ns,0.089409
 linsang_ceq-1_2,synth_cells,101213
 linsang_ceq-1_2,timed_endpoints,143241
 linsang_ceq-1_2,wire_length_um,9.3554e+06
+linsang_ceq-1_3,bench_chips_per_kcycle,100
+linsang_ceq-1_3,bench_weight_latency_chips,25
+linsang_ceq-1_3,cell_area_um2,2.59711e+06
+linsang_ceq-1_3,core_area_um2,4.02012e+06
+linsang_ceq-1_3,die_area_um2,4.27308e+06
+linsang_ceq-1_3,excepted_endpoints,48362
+linsang_ceq-1_3,exceptions,24
+linsang_ceq-1_3,hold_slack_ns,0.069854
+linsang_ceq-1_3,max_delays_ns,46.5104
+linsang_ceq-1_3,period_ns,6.5104
+linsang_ceq-1_3,power_mw,95.8767
+linsang_ceq-1_3,setup_slack_ns,0.089409
+linsang_ceq-1_3,synth_cells,101213
+linsang_ceq-1_3,timed_endpoints,143241
+linsang_ceq-1_3,wire_length_um,9.3554e+06
