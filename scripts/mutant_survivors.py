@@ -29,6 +29,10 @@ def read_text(path):
         return handle.read()
 
 
+def short_change(match):
+    return "%s:%s: %s" % (match.group(1), match.group(3), match.group(4))
+
+
 def read_rows(folder):
     path = os.path.join(folder, "mutants", "mutants.csv")
     text = read_text(path)
@@ -52,6 +56,9 @@ def read_rows(folder):
         if not match:
             raise DrawError("%s line %d: change not understood: %s" % (path, line, entry["change"]))
         entry["file"], entry["module"], entry["line"] = match.group(1), match.group(2), int(match.group(3))
+        # the check names the file by its path in the build folder of the draw, which differs
+        # between machines, so the table keeps the path from rtl/ on
+        entry["change"] = short_change(match)
         mutants.append(entry)
     if not mutants:
         raise DrawError("%s: no mutants" % path)
@@ -70,7 +77,10 @@ def read_report(folder):
     for note in notes:
         match = SURVIVOR_NOTE.match(note)
         if match:
-            survivors[int(match.group(1))] = (match.group(2), match.group(3))
+            change = CHANGE.match(match.group(3))
+            if not change:
+                raise DrawError("%s: change not understood: %s" % (path, match.group(3)))
+            survivors[int(match.group(1))] = (match.group(2), short_change(change))
     return check["status"], survivors
 
 
@@ -147,7 +157,7 @@ def write_table(draws, out):
     lines.append("")
     total = sum(len(draw["survivors"]) for draw in draws)
     lines += textwrap.wrap("The table lists every mutant that the mutation check left as a survivor in "
-                           "%d draws (%d survivors), with the change as the check prints it. The check counts a "
+                           "%d draws (%d survivors), with the change as the check prints it (the file from rtl/ on). The check counts a "
                            "mutant as a survivor when no run of the bench fails or hangs on it, and keeps the "
                            "log of its last run only, which the last column names with its result."
                            % (len(draws), total), 80)

@@ -189,7 +189,7 @@ $engine
 [script]
 read_rtlil ${module}_gold.il
 read_rtlil ${module}_gate.il
-read_verilog -formal -sv $defines $(basename "$miter_file")
+read_verilog -formal -sv -noautowire $defines $(basename "$miter_file")
 prep -top $top
 $latch_init
 
