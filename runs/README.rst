@@ -286,6 +286,16 @@ record beside this file gives the paths, the diagnosis and the fix.
      - n/a
      - n/a
      - r27_mutant_proofs_default_draw
+   * - recorded sign-off of the next release's configuration
+     - whole sign-off with --record on the unchanged 1.2 layout: SIGNOFF PASS,
+       31 passed, its figures written to runs/signoff.csv
+     - +0.089
+     - 0.000
+     - +0.070
+     - as r20
+     - 0 (DRC 0)
+     - 2.597
+     - r28_next_release_record
    * - more testbench tests for the next release
      - bench, design and coverage checks of its configuration: 7, 96 caught on
        its patch by a reset_core phase, 2, 92 refused by the model, 8, 19 seen
@@ -299,6 +309,7 @@ record beside this file gives the paths, the diagnosis and the fix.
      - r29_next_testbench_more
 
 runs/signoff.csv holds the main figures of run r12 (name linsang_ceq) and of
-run r17 (name linsang_ceq-1_1) and of run r20 (name linsang_ceq-1_2), written by the sign-off command (``make signoff
+run r17 (name linsang_ceq-1_1), of run r20 (name linsang_ceq-1_2) and of run r28
+(name linsang_ceq-1_3), written by the sign-off command (``make signoff
 SIGNOFF_ARGS=--record``); its record check compares later runs of each
 configuration with them.
