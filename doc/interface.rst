@@ -479,7 +479,10 @@ generates with the expected chips and register reads. Its runs are listed below.
        words from before a reset, a sample entry held through the reset, and
        a sample FIFO overflow during the initialization; in the next release's
        testbench also four bursts at one and two entries a clk_smp cycle that
-       carry the FIFO pointers through every value with ``SMP_OVF`` read as 0
+       carry the FIFO pointers through every value with ``SMP_OVF`` read as 0,
+       and 32 short runs after ``rst_core_n`` alone, each with a ``WINDOW0``
+       write of its reset value moved across the clk_core cycles before the
+       first frame, which must start no reload frame
    * - reset_smp_cfg
      - ``rst_smp_n`` and ``rst_cfg_n`` alone, a partial chip, the reader
        re-armed, and a test-mode segment (macros left unwritten, reset
