@@ -570,16 +570,19 @@ the module-level proofs of run r22 and is not changed in release 1.2 either.
      - medium
      - None in 1.1.1. The testbench of release 1.2 reaches 11 of them and
        the draws made again on it catch those 11; seeds 3 and 6 still miss
-       the bar (24 of 30) and 41 survive (run r18). The next release's
-       testbench catches two more of the 48 survivors of the 1.2 draws, and
-       module-level proofs show 21 equal, four of them under assumptions
-       that are not proved (runs r19 and r22). Seeds 3 and 6 stay at 24 of
-       30, and every all-module survivor of seed 6 is among those proved
-       equal (run r23). Six proofs are undecided and 15 survivors were not
-       tried. This row
-       stays until a release's testbench or proofs decide them.
-     - the further draws of runs r16, r18 and r23, by seed; proofs of runs
-       r19 and r22
+       the bar (24 of 30) and 41 survive (run r18). Of the 48 survivors of the
+       1.2 draws, the next release's testbench catches 3 (runs r23 and r30),
+       module-level proofs show 22 equal (8, 19 in the functional mode) and 14
+       equal under assumptions, which the bench's assumption checker tests
+       except the equal power-up state that 4, 7 also assumes, 8, 27 changes
+       only the acknowledge's time, 3, 17 is undecided, and 7 are
+       visible at a module port with no test found, 2, 92 among them with a
+       trace that the specification allows but the model refuses (runs r19,
+       r22 and r24 to r30). Seeds 3 and 6 stay at 24 of 30 on mutants that
+       are proved equal but 3, 17. This row stays until a release's
+       testbench or proofs decide the rest.
+     - the further draws of runs r16, r18, r23 and r30, by seed; proofs of
+       runs r19, r22 and r24 to r27
    * - W3
      - In ``ceq_nlms``, carrier 1's reciprocal starts in the cycle in which
        carrier 0's ends if carrier 1's energy is complete by then. That start
@@ -603,6 +606,21 @@ the module-level proofs of run r22 and is not changed in release 1.2 either.
        at least five cycles. An energy small enough to need the longest
        normalization, which the bench does not reach, leaves about one by
        reading (run r22)
+   * - W4
+     - The register port ends a transfer on an acknowledge only after the
+       core has taken that transfer, provided clk_core has at least two edges
+       in every clk_cfg period. With one edge a period, a write request held
+       through a short ``rst_cfg_n`` is taken by the core from its
+       synchronizer and acknowledged, and the clk_cfg side takes the request
+       again in the edge in which that acknowledge arrives, so the second take
+       is acknowledged without a capture of its own.
+     - low
+     - None. The requirements fix the clocks at 153.6 and 38.4 MHz, four
+       clk_core edges to a clk_cfg period; the integration must not run
+       clk_core below twice clk_cfg.
+     - two-clock proofs of the unchanged register file under the master's
+       handshake rule: the rule holds with two and with four edges a period,
+       and fails with one (trials of run r26, not kept in the proof table)
 
 Review of the release 1.2 change
 --------------------------------
