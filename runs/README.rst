@@ -307,6 +307,17 @@ record beside this file gives the paths, the diagnosis and the fix.
      - n/a
      - n/a
      - r29_next_testbench_more
+   * - draws of seeds 1 to 8 on the next release's final testbench
+     - mutation draws and function checks: 7, 96 caught, seeds 3 and 6 at 24
+       of 30 on mutants proved equal but 3, 17; 45 survivors, each with its
+       test or proof
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - r30_survivors_state
 
 runs/signoff.csv holds the main figures of run r12 (name linsang_ceq) and of
 run r17 (name linsang_ceq-1_1), of run r20 (name linsang_ceq-1_2) and of run r28
