@@ -11,6 +11,8 @@ module ceq_tb_nlms_env (
   input  logic        snapshot_rotate,
   input  logic        tail_read,
   input  logic        sym_end,
+  input  logic        sym_update,
+  input  logic        filling,
   input  logic        pass_busy,
   input  logic        wacc_req,
   input  logic        wacc_we,
@@ -84,6 +86,7 @@ module ceq_tb_nlms_env (
   logic        ready_past = 1'b0;
   logic        swap_done_past = 1'b0;
   int          pass_age = 0;
+  logic        pass_begun;
 
   initial begin
     failures = 0;
@@ -103,6 +106,14 @@ module ceq_tb_nlms_env (
       loads <= 5'd0;
     else if (snapshot_load && loads != 5'd16)
       loads <= loads + 5'd1;
+  end
+
+  // a pass begun since the last reset
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      pass_begun <= 1'b0;
+    else if (sym_end && sym_update)
+      pass_begun <= 1'b1;
   end
 
   // previous cycle of the indirect access port
@@ -193,6 +204,8 @@ module ceq_tb_nlms_env (
         report($sformatf("snapshot tail read after %0d loads since reset", loads));
       if (sym_end && pass_busy)
         report("symbol end while an NLMS pass is busy");
+      if (filling && !pass_begun)
+        report("the snapshot fills with no pass begun since the reset");
       if (req_past && !done_past && !wacc_req)
         report("indirect access request dropped before done");
       if (req_past && wacc_req && (wacc_we != we_past || wacc_index != index_past || wacc_wdata != wdata_past))

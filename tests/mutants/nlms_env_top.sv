@@ -41,6 +41,8 @@ module nlms_env_top;
     .snapshot_rotate (tb.dut.u_nlms.snapshot_rotate),
     .tail_read       (tb.dut.u_nlms.issue_energy | tb.dut.u_nlms.issue_step),
     .sym_end         (tb.dut.sym_end),
+    .sym_update      (tb.dut.sym_update),
+    .filling         (tb.dut.u_nlms.filling),
     .pass_busy       (tb.dut.pass_busy),
     .wacc_req        (tb.dut.wacc_req),
     .wacc_we         (tb.dut.wacc_we),
