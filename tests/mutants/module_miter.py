@@ -36,6 +36,7 @@ MODULES = {
     "ceq_weight_bank": {"clock": "clk", "reset": "rst_n", "tie": {"test_mode": "1'b0"}},
     "ceq_out_stage": {"clock": "clk", "reset": "rst_n", "tie": {"scan_en": "1'b0"}},
     "lines_with_sequencer": {"clock": "clk", "reset": "rst_n", "tie": {"scan_en": "1'b0", "test_mode": "1'b0"}},
+    "tile_with_sequencer": {"clock": "clk", "reset": "rst_n", "tie": {"scan_en": "1'b0"}},
     "corr_with_sequencer": {"clock": "clk", "reset": "rst_n", "tie": {"scan_en": "1'b0"}},
     "regs_with_sequencer": {"clock": "clk", "reset": "rst_n", "tie": {"scan_en": "1'b0"}, "follow": ["rst_cfg_n"]},
 }
