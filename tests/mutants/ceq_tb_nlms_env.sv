@@ -13,6 +13,7 @@ module ceq_tb_nlms_env (
   input  logic        sym_end,
   input  logic        sym_update,
   input  logic        filling,
+  input  logic        pilot_arm,
   input  logic        pass_busy,
   input  logic        wacc_req,
   input  logic        wacc_we,
@@ -87,6 +88,7 @@ module ceq_tb_nlms_env (
   logic        swap_done_past = 1'b0;
   int          pass_age = 0;
   logic        pass_begun;
+  int          released;
 
   initial begin
     failures = 0;
@@ -114,6 +116,14 @@ module ceq_tb_nlms_env (
       pass_begun <= 1'b0;
     else if (sym_end && sym_update)
       pass_begun <= 1'b1;
+  end
+
+  // cycles since the last reset, up to 64
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      released <= 0;
+    else if (released < 64)
+      released <= released + 1;
   end
 
   // previous cycle of the indirect access port
@@ -206,6 +216,8 @@ module ceq_tb_nlms_env (
         report("symbol end while an NLMS pass is busy");
       if (filling && !pass_begun)
         report("the snapshot fills with no pass begun since the reset");
+      if (pilot_arm && released < 64)
+        report($sformatf("pilot_arm high %0d cycles after the reset", released));
       if (req_past && !done_past && !wacc_req)
         report("indirect access request dropped before done");
       if (req_past && wacc_req && (wacc_we != we_past || wacc_index != index_past || wacc_wdata != wdata_past))

@@ -43,6 +43,7 @@ module nlms_env_top;
     .sym_end         (tb.dut.sym_end),
     .sym_update      (tb.dut.sym_update),
     .filling         (tb.dut.u_nlms.filling),
+    .pilot_arm       (tb.dut.pilot_arm),
     .pass_busy       (tb.dut.pass_busy),
     .wacc_req        (tb.dut.wacc_req),
     .wacc_we         (tb.dut.wacc_we),
