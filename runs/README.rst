@@ -318,6 +318,17 @@ record beside this file gives the paths, the diagnosis and the fix.
      - n/a
      - n/a
      - r30_survivors_state
+   * - module-level proofs of the last survivors without a decision
+     - equivalence proofs alone: 3, 17 equal by a proved split, 2, 20 equal
+       under an assumption, 3, 92 visible with a trace that the design
+       produces
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - r31_mutant_proofs_last
 
 runs/signoff.csv holds the main figures of run r12 (name linsang_ceq) and of
 run r17 (name linsang_ceq-1_1), of run r20 (name linsang_ceq-1_2) and of run r28
