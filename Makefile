@@ -153,7 +153,7 @@ include tools/equiv.mk
 include tools/checks.mk
 include tools/views.mk
 
-.PHONY: bench-env bench-saturate release views view-files views-check views-check-bad views-check-bad-shift pin-table \
+.PHONY: bench-env bench-saturate code-burst-probe release views view-files views-check views-check-bad views-check-bad-shift pin-table \
   clock-report hold-report skew-schedule picture picture-eco12 changed-layers signoff signoff-1.0 layout-check synth floorplan place cts route eco \
   final eco-src eco-src-bad eco-synth eco-patch eco-apply eco-repair eco-final eco12-synth eco12-spares \
   eco12-metal eco12-final early early-synth check-floorplan cases bench \
@@ -709,3 +709,18 @@ mutant-proofs-bad:
 clean:
 	rm -rf $(SYNTH_DIR) $(PNR_DIR) $(ECO_DIR) $(BENCH_DIR) $(BUILD)/clock $(BUILD)/stamps $(BUILD)/signoff/early \
 	  $(BUILD)/signoff/early_synth
+
+# code reader probe on the release 1.2 copy, outside CI
+# PROBE_ARGS passes the probe's plusargs (start_word, burst_start, burst_end, burst_gap, expect_word).
+PROBE_DIR := $(BUILD)/code_burst_probe
+PROBE_ARGS ?=
+code-burst-probe: BENCH_TOP = code_burst_probe
+code-burst-probe: RTL_FILES = $(ECO12_RTL_FILES)
+code-burst-probe: BENCH_FILES = tests/probes/code_burst_probe.sv
+code-burst-probe: THREADS = 3
+code-burst-probe: eco12-src
+	@mkdir -p $(PROBE_DIR)
+	@$(BENCH_COMMAND) $(PROBE_ARGS) > $(PROBE_DIR)/probe.log 2>&1; status=$$?; \
+	grep '^probe:\|^code-burst-probe:' $(PROBE_DIR)/probe.log; \
+	grep -q '^code-burst-probe: reader' $(PROBE_DIR)/probe.log || { echo "code-burst-probe: no verdict ($(PROBE_DIR)/probe.log)"; exit 2; }; \
+	exit $$status
