@@ -329,6 +329,16 @@ record beside this file gives the paths, the diagnosis and the fix.
      - n/a
      - n/a
      - r31_mutant_proofs_last
+   * - code write burst after a core reset at the top level
+     - directed probe alone: the reader starved by a carrier-0 burst of 119
+       cycles when ``START_WORD`` is not 0, never with ``START_WORD`` 0
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - r32_code_burst_probe
 
 runs/signoff.csv holds the main figures of run r12 (name linsang_ceq) and of
 run r17 (name linsang_ceq-1_1), of run r20 (name linsang_ceq-1_2) and of run r28
