@@ -572,17 +572,17 @@ the module-level proofs of run r22 and is not changed in release 1.2 either.
        the draws made again on it catch those 11; seeds 3 and 6 still miss
        the bar (24 of 30) and 41 survive (run r18). Of the 48 survivors of the
        1.2 draws, the next release's testbench catches 3 (runs r23 and r30),
-       module-level proofs show 22 equal (8, 19 in the functional mode) and 14
-       equal under assumptions, which the bench's assumption checker tests
-       except the equal power-up state that 4, 7 also assumes, 8, 27 changes
-       only the acknowledge's time, 3, 17 is undecided, and 7 are
-       visible at a module port with no test found, 2, 92 among them with a
-       trace that the specification allows but the model refuses (runs r19,
-       r22 and r24 to r30). Seeds 3 and 6 stay at 24 of 30 on mutants that
-       are proved equal but 3, 17. This row stays until a release's
-       testbench or proofs decide the rest.
+       module-level proofs show 22 equal (8, 19 in the functional mode), 3,
+       17 equal in three proved parts whose joint is argued, and 15 equal
+       under assumptions, which the bench's assumption checker tests except
+       the equal power-up state that 4, 7 also assumes, 8, 27 changes only
+       the acknowledge's time, and 6 are visible at a module port with no
+       test found, 2, 92 and 3, 92 among them with traces that the
+       specification allows (runs r19, r22 and r24 to r31). Seeds 3 and 6
+       stay at 24 of 30 on mutants that are proved equal. This row stays
+       until a release's testbench or proofs decide the rest.
      - the further draws of runs r16, r18, r23 and r30, by seed; proofs of
-       runs r19, r22 and r24 to r27
+       runs r19, r22, r24 to r27 and r31
    * - W3
      - In ``ceq_nlms``, carrier 1's reciprocal starts in the cycle in which
        carrier 0's ends if carrier 1's energy is complete by then. That start
@@ -621,6 +621,26 @@ the module-level proofs of run r22 and is not changed in release 1.2 either.
      - two-clock proofs of the unchanged register file under the master's
        handshake rule: the rule holds with two and with four edges a period,
        and fails with one (trials of run r26, not kept in the proof table)
+   * - W5
+     - After ``rst_core_n`` alone, ``PILOT_START`` written with a
+       ``START_WORD`` other than 0 and ``PILOT_EN`` set before the first
+       frame, a carrier-0 code write in every cycle from the reader's
+       retarget to the third cycle before the first pilot frame keeps the
+       reader from fetching its start word, since a write always wins the
+       macro. The first pilot frame then takes chip 0 of word 0. The shortest
+       such burst was 119 cycles, against the specification's statement that
+       a burst of up to 512 cycles never starves the reader. The other 15
+       chips of the start word are right, because the reader fetches it once
+       the burst stops. Found by the module proof of mutant 3, 92 (run r31).
+     - low
+     - None in release 1.2. A reader whose retarget fetch takes the macro
+       ahead of a write, or a specification rule that leaves one free
+       code-port cycle between the ``PILOT_START`` write and the first frame,
+       would close it; the 512-cycle statement holds for a reader that
+       already holds its two words.
+     - ``make code-burst-probe`` (run r32: starved with ``START_WORD`` 5 and
+       no free cycle from cycle 69 to 187, not starved with ``START_WORD`` 0
+       or one free cycle in that span); the bench has no test for it
 
 Review of the release 1.2 change
 --------------------------------

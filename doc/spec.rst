@@ -318,6 +318,14 @@ wins the macro. The reader prefetches two words, so a write burst of up to 512
 cycles never starves it. A write to a word that is held in the prefetch
 registers, or whose read is in flight, also replaces that data.
 
+The exception is the first start after ``rst_core_n``. A ``START_WORD`` other
+than 0 retargets the reader, which then holds no word until it gets a free
+cycle of the macro. If carrier c's code port writes in every cycle from the
+retarget to the third cycle before the first pilot frame, that frame takes
+chip 0 of word 0 instead of the start word's, and the rest of the start word
+is fetched in time. The code generator must therefore leave one cycle free
+between the ``PILOT_START`` write and the first frame (design review, W5).
+
 The reader starts when ``PILOT_EN`` is set at the boundary of symbol
 ``START_SYMBOL``, at code word ``START_WORD``. It tests ``PILOT_EN`` in cycle 33
 of the last frame of symbol ``START_SYMBOL - 1``, and frame ``256 START_SYMBOL``

@@ -5,7 +5,7 @@ Run r30 makes the mutation draws of seeds 1 to 8 again on the next release's
 testbench with the reset_core phase of run r29, and gives the state of each of
 the 48 survivors that the same draws left on the release 1.2 testbench
 (runs/mutant_survivors_1_2.rst), after the tests of runs r23 and r29 and the
-module-level proofs of runs r19, r22 and r24 to r27.
+module-level proofs of runs r19, r22, r24 to r27 and r31.
 
 Draws
 -----
@@ -100,9 +100,9 @@ remain. Seeds 3 and 6 miss the 85% bar over all modules with 24 of 30, and
 every seed meets the 70% bar in control logic. Their
 all-module survivors are 5, 13, 17, 20, 27 and 33 of seed 3 and 1, 3, 10, 11,
 14 and 26 of seed 6. All of them are proved equal at the module level, 3, 27,
-3, 33 and 6, 1 under assumptions, except 3, 17, whose proof is undecided. Seed
-3's control survivors 92, 97 and 99 are visible at a module port (99 is
-equal under the window rule), and 93 and 106 are equal under assumptions.
+3, 33 and 6, 1 under assumptions and 3, 17 in three proved parts (run r31).
+Of seed 3's control survivors, 93, 99 and 106 are equal under assumptions, and
+92 and 97 are visible at a module port.
 
 State of the survivors
 ----------------------
@@ -124,6 +124,13 @@ State of the survivors
        the reset synchronizers); 7, 1 (despread pilot flag); 7, 32 (frame
        information); 7, 100 (gain register)
      - runs r19, r22, r24, r25 and r26
+   * - equal in three proved parts
+     - 3, 17 (second line shift in cycle 35)
+     - run r31: the ring words hold from cycle 33 to 35 of the third reload
+       frame, one tile with its input held keeps its line equal outside cycles
+       34 and 35, and the correlators step only in cycles 1 to 16. That the
+       one-tile proof covers all eight tiles is argued from the wiring, and
+       the whole-line row stays undecided at 300 s
    * - equal in the functional mode
      - 8, 19 (bank 3 enabled in test mode)
      - run r25 with ``test_mode`` at 0; in the shift mode it enables the
@@ -134,8 +141,8 @@ State of the survivors
      - 2, 0; 8, 94 (``SWAP_LATE`` logic); 3, 27; 3, 93; 4, 98 (port requests
        and entries); 6, 1 (port 3 pass); 3, 99 (zero reads); 3, 106; 4, 101;
        4, 110 (zero-energy gain); 5, 91 (``error_ready``); 3, 33; 6, 106
-       (register port handshake)
-     - runs r22, r24, r25 and r26
+       (register port handshake); 2, 20 (correlator readout without reset)
+     - runs r22, r24, r25, r26 and r31
    * - equal under assumptions, one of them not testable
      - 4, 7 (``SWAP_LATE`` status)
      - run r25; the register file's registers without reset start alike in
@@ -144,17 +151,12 @@ State of the survivors
      - 8, 27 (``wacc_req`` toggles while an access waits)
      - run r26; the access starts at most one clk_core cycle later, so only
        the acknowledge moves, which the specification leaves free
-   * - undecided
-     - 3, 17 (second line shift in cycle 35)
-     - run r25, undecided at 300 s; by reading the tap lines differ in
-       cycles 34 and 35 only, where no one reads them
    * - visible at a module port, no test found
      - 2, 92 (despread pilot flag); 3, 97 and 5, 3 (reciprocal start); 1, 100
-       (reciprocal clear); 1, 105 and 3, 92 (code buffer prefetch); 2, 20
-       (correlator readout without reset)
+       (reciprocal clear); 1, 105 and 3, 92 (code buffer prefetch)
      - see below
 
-The seven visible survivors, with what is known of each:
+The six visible survivors, with what is known of each:
 
 * 2, 92: the module trace (run r25) stops the sample stream between the frame
   information of chips 254 and 255 of a pilot symbol. That stop can be placed
@@ -172,13 +174,14 @@ The seven visible survivors, with what is known of each:
 * 1, 105: differs only when the next code word is still unfetched at a word
   change, which takes carrier-1 code writes in every cycle for at least 624
   cycles, longer than the 512-cycle bursts that the specification guarantees.
-* 3, 92: loads code word 0 one cycle early after ``rst_core_n``, before
-  ``PILOT_EN`` can be set (run r23, read).
-* 2, 20: the correlator's readout pulses for 16 cycles after ``rst_core_n``,
-  when the snapshot does not take lanes (run r23, read).
+* 3, 92: loads code word 0 one cycle early after ``rst_core_n``. Run r31
+  shows it at the code buffer with a carrier-0 code write burst that starts in
+  the second cycle after the release and lasts to the first pilot frame. The
+  same burst keeps the unchanged reader from ever fetching its start word
+  (design review, W5).
 
-The last three were found visible at their module with free inputs in run
-r19 and were not tried at a larger scope.
+1, 105 was found visible at its module with free inputs in run r19 and was not
+tried at a larger scope.
 
 Proof tables
 ------------
@@ -247,7 +250,8 @@ configuration still fail their runs. Coverage stays at 99.73% of lines and
 What stays open
 ---------------
 
-3, 17 is undecided, and the seven visible survivors above have no test. The
+The six visible survivors above have no test, and the joint of 3, 17's three
+parts is argued, not proved. The
 assumptions are tested by the bench's traffic, which is not a proof that no
 other traffic within the specification breaks them. Shift mode is not
 compared in any proof.
