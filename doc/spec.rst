@@ -323,8 +323,9 @@ than 0 retargets the reader, which then holds no word until it gets a free
 cycle of the macro. If carrier c's code port writes in every cycle from the
 retarget to the third cycle before the first pilot frame, that frame takes
 chip 0 of word 0 instead of the start word's, and the rest of the start word
-is fetched in time. The code generator must therefore leave one cycle free
-between the ``PILOT_START`` write and the first frame (design review, W5).
+is fetched in time. One free cycle of that code port after the retarget and
+at least three cycles before the first pilot frame avoids it (design review,
+W5).
 
 The reader starts when ``PILOT_EN`` is set at the boundary of symbol
 ``START_SYMBOL``, at code word ``START_WORD``. It tests ``PILOT_EN`` in cycle 33
