@@ -188,7 +188,9 @@ Proof tables
 
 After the branches of runs r24 to r27 were joined, every table was run once on
 the same tree, with the miters read with implicit wires forbidden, so that a
-lemma naming an undeclared signal fails (four proof jobs):
+lemma naming an undeclared signal fails (four proof jobs). The 1.2 table and
+the planted mutants were run again after the rows of run r31 were added (last
+two rows of the table below):
 
 .. list-table::
    :header-rows: 1
@@ -210,6 +212,14 @@ lemma naming an undeclared signal fails (four proof jobs):
      - 26
      - 26 planted mutants shown visible
      - 4 min 28 s
+   * - ``make mutant-proofs-1-2`` with run r31's rows
+     - 57
+     - 56 as expected, the whole-line row of 3, 17 undecided at 302 s
+     - 10 min 38 s
+   * - ``make mutant-proofs-bad`` with run r31's planted mutants
+     - 30
+     - 30 planted mutants shown visible
+     - 4 min 3 s
 
 ``make bench-env`` passes all 12 runs with every assumption check of runs r13,
 r22 and r24 to r27 beside the bench, and with three more: ``swap_ready`` falls
