@@ -81,11 +81,11 @@
       "+test=adapt90",
       "+test=pilot_lead",
       "+test=smp_fast +smp_period_ns=16.114",
-      "+test=backlog",
       "+test=wacc",
       "+test=backpressure",
       "+test=clip_window",
       "+test=regs",
+      "+test=clip_count",
       "+test=reset_core",
       "+test=reset_smp_cfg",
       "+test=reset_all +verilator+rand+reset+2 +verilator+seed+2"

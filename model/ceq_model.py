@@ -7,7 +7,9 @@ SYMBOL_CHIPS = 256
 SWAP_CHIP = 24
 RELOAD_FRAMES = 3
 WEIGHT_MAX = 8191
-ID_VALUE = 0x0CE00100 + TAPS
+REVISION = 0x03
+ID_VALUE = 0x0CE00000 | (REVISION << 8) | TAPS
+COUNT_MAX = 0xFFFF
 
 REG_ID = 0x00
 REG_CONTROL = 0x01
@@ -22,6 +24,7 @@ REG_LAST_SWAP = 0x0C
 REG_WADDR = 0x0D
 REG_WDATA = 0x0E
 REG_ERROR0 = 0x10
+REG_CLIP_COUNT0 = 0x18
 
 STATUS_BACKLOG = 1 << 0
 STATUS_SMP_OVF = 1 << 1
@@ -31,6 +34,7 @@ STATUS_INIT_BUSY = 1 << 4
 STATUS_PASS_BUSY = 1 << 5
 STATUS_PILOT_ON = 1 << 6
 STATUS_SWAP_LATE = 1 << 7
+STATUS_CLIP_SEEN0 = 1 << 8
 
 # event word: kind [127:124], a [123:96], b [95:64], c [63:32], d [31:0]
 #   1 sample: a[0] carrier, a[1] discard, b smp_ant1, c smp_ant0
@@ -38,16 +42,19 @@ STATUS_SWAP_LATE = 1 << 7
 #   3 register read: a address, b expected value, c compare mask
 #   4 code write: a[7:0] word, a[8] carrier, a[27:12] delay in clk_core cycles, b data
 #   5 reset: a[0] rst_core_n, a[1] rst_smp_n, a[2] rst_cfg_n, b low time in ns,
-#     c[0] release timed to clk_cfg and first access after it measured (rst_cfg_n alone)
+#     c[0] release timed to clk_cfg and first access after it measured (rst_cfg_n alone),
+#     c[1] an entry offered through the reset and the next entries played from the release on
 #   6 pace: a clk_smp cycles per sample entry
 #   7 gap: a clk_smp cycles without entries
 #   8 drain
 #   9 figure window: a[0] open
-#   10 ready pattern: a cycles low, b cycles high
+#   10 ready pattern: a cycles low, b cycles high, c[0] strict (the pattern cannot fill the output FIFO)
 #   11 test levels: a[0] test_mode, a[1] scan_en, changed once the access queues are empty
+#   12 repeat: the b sample events before this one are played a more times
 #   15 end
-# expected word: [31:28] 1 chip, 5 core reset marker, 15 end; a chip holds [27] not checked,
-# [25:24] tag, [19:10] i, [9:0] q
+# expected word: [31:28] 1 chip, 2 repeat, 5 core reset marker, 15 end; a chip holds [27] not checked,
+# [26] saturated, [25:24] tag, [19:10] i, [9:0] q; a repeat word [23:0] gives how many more times the
+# frame before it follows
 
 KIND_SAMPLE = 1
 KIND_WRITE = 2
@@ -60,12 +67,15 @@ KIND_DRAIN = 8
 KIND_FIGURE = 9
 KIND_READY = 10
 KIND_TEST = 11
+KIND_REPEAT = 12
 KIND_END = 15
 
 EXPECT_CHIP = 1
+EXPECT_REPEAT = 2
 EXPECT_RESET = 5
 EXPECT_END = 15
 EXPECT_FREE = 1 << 27
+EXPECT_CLIPPED = 1 << 26
 
 FULL = 0xFFFFFFFF
 
@@ -132,6 +142,25 @@ def filter_sum(weight_r, weight_i, sample_r, sample_i):
 def output_chip(acc_r, acc_i, out_scale):
     shift = 8 + out_scale
     return sat(rshr(acc_r, shift), -512, 511), sat(rshr(acc_i, shift), -512, 511)
+
+
+def output_clipped(acc_r, acc_i, out_scale):
+    shift = 8 + out_scale
+    return any(not -512 <= rshr(value, shift) <= 511 for value in (acc_r, acc_i))
+
+
+def clip_count_next(count, clear, clipped):
+    # a clear and a saturated chip in one cycle leave the chip counted
+    if clear:
+        count = 0
+    if clipped:
+        count = min(count + 1, COUNT_MAX)
+    return count
+
+
+def clip_seen_next(seen, clear, clipped):
+    # a counted chip in the cycle of a clearing write leaves the bit set
+    return clipped or (seen and not clear)
 
 
 def wrap(value, bits):
@@ -218,8 +247,30 @@ def decode_event(word):
             (word >> 32) & FULL, word & FULL)
 
 
-def expect_chip(tag, chip_i, chip_q):
-    return (EXPECT_CHIP << 28) | (tag << 24) | ((chip_i & 0x3FF) << 10) | (chip_q & 0x3FF)
+def expect_chip(tag, chip_i, chip_q, clipped=False):
+    return (EXPECT_CHIP << 28) | (int(clipped) << 26) | (tag << 24) | ((chip_i & 0x3FF) << 10) | (chip_q & 0x3FF)
+
+
+def compress_expect(words, shortest=256):
+    # runs of one frame repeated at least `shortest` times become the frame and a repeat word
+    result = []
+    index = 0
+    while index < len(words):
+        frame = words[index:index + 4]
+        if len(frame) < 4 or any(word >> 28 != EXPECT_CHIP for word in frame):
+            result.append(words[index])
+            index += 1
+            continue
+        copies = 1
+        while words[index + 4 * copies:index + 4 * copies + 4] == frame and copies <= 0xFFFFFF:
+            copies += 1
+        if copies >= shortest:
+            result.extend(frame)
+            result.append((EXPECT_REPEAT << 28) | (copies - 1))
+        else:
+            result.extend(words[index:index + 4 * copies])
+        index += 4 * copies
+    return result
 
 
 class Settings:
@@ -267,6 +318,7 @@ class Model:
         self.test_mode = False
         self.test_chips = []
         self.free_until = -1
+        self.settled = True
         self._core_reset()
 
     def _core_reset(self):
@@ -295,6 +347,12 @@ class Model:
         self.symbol = None
         self.accepted = False
         self.pilot_start_chip = None
+        self.clip_counts = [0] * 4
+        self.clip_known = [True] * 4
+        self.clip_seen = [False] * 4
+        self.seen_known = [True] * 4
+        self.seen_chip = [None] * 4
+        self.settled = True
 
     # event loop
 
@@ -303,8 +361,11 @@ class Model:
             kind, a, b, c, d = decode_event(word)
             if kind == KIND_SAMPLE:
                 self.quiet = False
+                self.settled = False
                 if not (a >> 1) & 1:
                     self._sample(a & 1, b & 0xFFFFFF, c & 0xFFFFFF)
+            elif kind == KIND_REPEAT:
+                self._repeat(words, self.event_index, a, b)
             elif kind == KIND_WRITE:
                 self._check_access_clearance(words, self.event_index)
                 if self._next_is_cfg_reset(words, self.event_index):
@@ -326,6 +387,7 @@ class Model:
                     raise ModelError("event %d: a timed release is for rst_cfg_n alone" % self.event_index)
             elif kind == KIND_DRAIN:
                 self.quiet = True
+                self.settled = True
                 if not self.ready_active:
                     self.drops_possible = False
             elif kind == KIND_READY:
@@ -345,6 +407,17 @@ class Model:
         self._check_settled_reads()
         self.expect.append(EXPECT_END << 28)
         return self
+
+    def _repeat(self, words, index, times, length):
+        block = words[index - length:index]
+        if length == 0 or len(block) != length or length % 4:
+            raise ModelError("event %d: a repeat needs whole chips of sample events before it" % index)
+        decoded = [decode_event(word) for word in block]
+        if any(kind != KIND_SAMPLE or (a >> 1) & 1 for kind, a, _, _, _ in decoded):
+            raise ModelError("event %d: a repeated block holds only sample events" % index)
+        for _ in range(times):
+            for _, a, b, c, _ in decoded:
+                self._sample(a & 1, b & 0xFFFFFF, c & 0xFFFFFF)
 
     def _next_is_cfg_reset(self, words, index):
         if index + 1 >= len(words):
@@ -367,12 +440,16 @@ class Model:
         chips = 0
         slot = self.slot
         for later in words[index + 1:]:
-            kind, a, _, _, _ = decode_event(later)
+            kind, a, b, _, _ = decode_event(later)
             if kind == KIND_SAMPLE and not (a >> 1) & 1:
                 slot += 1
                 if slot == 4:
                     slot = 0
                     chips += 1
+                if chips >= ACCESS_CLEARANCE:
+                    return
+            elif kind == KIND_REPEAT:
+                chips += a * b // 4
                 if chips >= ACCESS_CLEARANCE:
                     return
             elif kind == KIND_RESET:
@@ -447,18 +524,27 @@ class Model:
         outputs = []
         free = chip <= self.free_until
         for cs in range(4):
+            clipped = False
             if reload:
                 chip_i, chip_q = 0, 0
             else:
                 sample_r, sample_i = lines[cs // 2]
                 weight_r, weight_i = self.weights[cs]
-                chip_i, chip_q = output_chip(*filter_sum(weight_r, weight_i, sample_r, sample_i),
-                                             settings.out_scale)
+                acc = filter_sum(weight_r, weight_i, sample_r, sample_i)
+                chip_i, chip_q = output_chip(*acc, settings.out_scale)
+                clipped = output_clipped(*acc, settings.out_scale)
             outputs.append((chip_i, chip_q))
+            self.clip_counts[cs] = clip_count_next(self.clip_counts[cs], False, clipped)
+            self.clip_seen[cs] = clip_seen_next(self.clip_seen[cs], False, clipped)
+            if clipped and self.seen_chip[cs] is None:
+                self.seen_chip[cs] = chip
             if free:
+                # test mode leaves these chips unpredicted, and with them the counts
+                self.clip_known[cs] = False
+                self.seen_known[cs] = False
                 self.expect.append(expect_chip(cs, 0, 0) | EXPECT_FREE)
             else:
-                self.expect.append(expect_chip(cs, chip_i, chip_q))
+                self.expect.append(expect_chip(cs, chip_i, chip_q, clipped))
 
         if swapped:
             for cs, index, value in self.queued_writes:
@@ -676,6 +762,12 @@ class Model:
                 self.seq_err = False
             if data & STATUS_OUT_DROP and not self.drops_possible:
                 self.out_drop_known = True
+            for cs in range(4):
+                if data & (STATUS_CLIP_SEEN0 << cs):
+                    # in traffic the clear lands among chips that the event order cannot place
+                    self.clip_seen[cs] = clip_seen_next(self.clip_seen[cs], True, False)
+                    self.seen_chip[cs] = None
+                    self.seen_known[cs] = self.settled
         elif address == REG_DROP_COUNT:
             if not self.drops_possible:
                 self.drop_known = True
@@ -694,6 +786,11 @@ class Model:
             self.window_written = True
         elif address == REG_WADDR:
             self.waddr = data & 0xFF
+        elif REG_CLIP_COUNT0 <= address < REG_CLIP_COUNT0 + 4:
+            # in traffic the clear lands among chips that the event order cannot place
+            cs = address - REG_CLIP_COUNT0
+            self.clip_counts[cs] = clip_count_next(self.clip_counts[cs], True, False)
+            self.clip_known[cs] = self.settled
         elif address == REG_WDATA:
             self._pass_window_check("weight write")
             value = (sat(signed(data >> 14, 14), -WEIGHT_MAX, WEIGHT_MAX),
@@ -730,6 +827,14 @@ class Model:
                 mask &= ~STATUS_PILOT_ON
         if self.pilot_start_chip is not None and 0 <= self.chip - self.pilot_start_chip < EDGE_MARGIN:
             mask &= ~STATUS_PILOT_ON
+        for cs in range(4):
+            bit = STATUS_CLIP_SEEN0 << cs
+            if self.clip_seen[cs]:
+                value |= bit
+            # in traffic a bit is known only once a chip that set it is well behind the read
+            behind = self.seen_chip[cs] is not None and self.chip - self.seen_chip[cs] >= EDGE_MARGIN
+            if not self.seen_known[cs] or not (self.settled or behind):
+                mask &= ~bit
         return value, mask
 
     def _read(self, address):
@@ -768,6 +873,11 @@ class Model:
                 weights = self.weights
             real, imag = weights[cs][0][index], weights[cs][1][index]
             return ((real & 0x3FFF) << 14) | (imag & 0x3FFF), FULL
+        if REG_CLIP_COUNT0 <= address < REG_CLIP_COUNT0 + 4:
+            cs = address - REG_CLIP_COUNT0
+            if self.settled and self.clip_known[cs]:
+                return self.clip_counts[cs], FULL
+            return self.clip_counts[cs], FULL & ~COUNT_MAX
         if REG_ERROR0 <= address < REG_ERROR0 + 8:
             self.read_log.append((self.epoch, self.chip, self.event_index))
             cs, part = (address - REG_ERROR0) // 2, (address - REG_ERROR0) % 2

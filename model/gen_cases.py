@@ -142,6 +142,16 @@ class Case:
             self.chip += 1
             self.total_chips += 1
 
+    def part_chip(self, start, stop):
+        # entries start to stop - 1 of the next chip, which is counted once its last entry is given
+        for index in range(start, stop):
+            half, carrier = divmod(index, 2)
+            ant1, ant0 = self.link.entry(self.chip, carrier, half)
+            self.entry(carrier, ant1, ant0)
+        if stop == 4:
+            self.chip += 1
+            self.total_chips += 1
+
     def run_to(self, chip):
         if chip < self.chip:
             raise ValueError("%s: position %d already passed (%d)" % (self.name, chip, self.chip))
@@ -171,8 +181,10 @@ class Case:
             for carrier in range(2):
                 self.code(carrier, address, code[carrier][address])
 
-    def reset(self, core=False, smp=False, cfg=False, low_ns=100, timed=False):
-        self.add(cm.KIND_RESET, int(core) | (int(smp) << 1) | (int(cfg) << 2), low_ns, int(timed))
+    def reset(self, core=False, smp=False, cfg=False, low_ns=100, timed=False, offer=False):
+        # with offer the bench holds an entry on the sample port through the reset, and the next
+        # entries follow the release without a pause
+        self.add(cm.KIND_RESET, int(core) | (int(smp) << 1) | (int(cfg) << 2), low_ns, int(timed) | (int(offer) << 1))
         if core:
             self.chip = 0
 
@@ -188,8 +200,23 @@ class Case:
     def figure(self, on):
         self.add(cm.KIND_FIGURE, int(on))
 
-    def ready(self, low, high):
-        self.add(cm.KIND_READY, low, high)
+    def ready(self, low, high, strict=False):
+        # a strict pattern never fills the output FIFO, so the bench allows no dropped frame
+        self.add(cm.KIND_READY, low, high, int(strict))
+
+    def repeat(self, chips, times):
+        # the last `chips` chips of entries are played `times` more times
+        self.add(cm.KIND_REPEAT, times, 4 * chips)
+        self.chip += chips * times
+        self.total_chips += chips * times
+
+    def clear_counts(self, carrier_streams=range(4), data=0):
+        for cs in carrier_streams:
+            self.write(cm.REG_CLIP_COUNT0 + cs, data)
+
+    def read_counts(self):
+        for cs in range(4):
+            self.read(cm.REG_CLIP_COUNT0 + cs)
 
     def test(self, test_mode, scan_en=False):
         self.add(cm.KIND_TEST, int(test_mode) | (int(scan_en) << 1))
@@ -244,13 +271,18 @@ def write_case(case):
             handle.write("%032x\n" % word)
     with open(os.path.join(folder, "expect.hex"), "w") as handle:
         handle.write("// %s\n" % HEADER)
-        for word in model.expect:
+        for word in cm.compress_expect(model.expect):
             handle.write("%08x\n" % word)
     chips = sum(1 for word in model.expect if word >> 28 == cm.EXPECT_CHIP)
     free = sum(1 for word in model.expect if word >> 28 == cm.EXPECT_CHIP and word & cm.EXPECT_FREE)
     if free:
         case.notes.append("%d expected chips are matched on the tag alone (test mode)" % free)
     resets = sum(1 for word in model.expect if word >> 28 == cm.EXPECT_RESET)
+    clipped = [sum(1 for word in model.expect if word >> 28 == cm.EXPECT_CHIP and word & cm.EXPECT_CLIPPED
+                   and (word >> 24) & 3 == cs) for cs in range(4)]
+    if any(clipped):
+        case.notes.append("saturated chips of carrier-streams 0 to 3: %s of %d each"
+                          % (", ".join(str(count) for count in clipped), chips // 4))
     with open(os.path.join(folder, "record.txt"), "w") as handle:
         handle.write("# %s\n" % HEADER)
         handle.write("case %s\n" % case.name)
@@ -342,7 +374,9 @@ def case_adapt90():
              "reader moves to words 49, 53, 65 and 69, 400 carrier-0 writes on every other clk_core cycle "
              "(starting one cycle later at words 53 and 69) rewrite the 80 words from three ahead with their own "
              "contents, so the reader finds the port free only in alternate cycles for 20 chips, across two word "
-             "changes.")
+             "changes. Two chips before the reader moves to word 88, a burst of 320 carrier-1 writes, one a "
+             "cycle, rewrites words 89 to 168 with their own contents, so the code memory port of carrier 1 is "
+             "taken across that word change.")
     case = Case("adapt90", about)
     code = random_code(rng)
     start_word = 0x00
@@ -367,12 +401,18 @@ def case_adapt90():
     actions = [(position, "read", None) for position in reads]
     actions += [(cm.SYMBOL_CHIPS + 16 * word - 2, "burst", (word, phase))
                 for word, phase in ((49, 0), (53, 1), (65, 0), (69, 1))]
+    actions.append((cm.SYMBOL_CHIPS + 16 * 88 - 2, "carrier 1 burst", 88))
     actions.sort()
     for position, action, detail in actions:
         case.run_to(position)
         if action == "read":
             case.read_errors()
             case.read(cm.REG_LAST_SWAP)
+            continue
+        if action == "carrier 1 burst":
+            for index in range(320):
+                address = detail + 1 + index % 80
+                case.code(1, address, code[1][address])
             continue
         word, phase = detail
         for index in range(400):
@@ -444,52 +484,53 @@ def case_smp_fast():
     rng = random.Random(404)
     about = ("Sample clock 1% fast (clk_smp period 16.114 ns against 16.276 ns), so the sample stream delivers a "
              "chip about every 39.6 clk_core cycles and the sequencer must start frames one cycle early. Four "
-             "symbols with adaptation on; BACKLOG (STATUS bit 0) must read 0 at the end.")
+             "symbols with adaptation on; BACKLOG (STATUS bit 0) must read 0 after them. Carrier 1 receives zero "
+             "samples through symbol 3, so the pass after it finds zero tap energy on carrier 1, leaves its weights "
+             "as they are and still swaps on time. ADAPT_EN is 0 for symbol 4, whose pilot reader still runs, so "
+             "no pass follows it and LAST_SWAP keeps the swap after symbol 3. Then, still 1% fast, a "
+             "burst of four chips offered back to back (pace 1) in symbol 5 puts three complete chips behind the "
+             "running frame; BACKLOG must read 1 afterwards, clear by W1C and read 0 while traffic runs at the "
+             "normal rate and at the end. A write of 0 to PILOT_EN in symbol 5 stops the reader, and CONTROL "
+             "and STATUS read it back as stopped. Every chip is checked.")
     case = Case("smp_fast", about)
     case.notes.append("run with +smp_period_ns=16.114")
     code = random_code(rng)
     start_word = 0x50
-    chips = 4 * cm.SYMBOL_CHIPS
+    chips = 6 * cm.SYMBOL_CHIPS
     plan = PilotPlan(code, [(0, 1, start_word)])
     case.link = Link(rng, chips, plan, random_paths(rng), align=(2, 2, 3, 3))
-    warm_start(case, code, 1, start_word, 3, windows=(2, 2, 3, 3))
+    for half in range(2 * (3 * cm.SYMBOL_CHIPS - 24), 2 * 4 * cm.SYMBOL_CHIPS):
+        for ring in (2, 3):
+            case.link.set_sample(ring, half, (0, 0))
+    warm_start(case, code, 1, start_word, 5, windows=(2, 2, 3, 3))
     case.run_to(100)
     case.write(cm.REG_CONTROL, control(adapt=1, pilot=1))
     symbol_reads(case, (1, 2))
-    case.run_to(chips)
+    case.run_to(3 * cm.SYMBOL_CHIPS + 120)
+    case.write(cm.REG_CONTROL, control(adapt=0, pilot=1))
+    case.run_to(4 * cm.SYMBOL_CHIPS)
     case.drain()
     case.read(cm.REG_STATUS, value=0, mask=cm.STATUS_BACKLOG)
-    case.end()
-    return case
 
-
-def case_backlog():
-    rng = random.Random(505)
-    about = ("A burst of four chips offered back to back (pace 1) in symbol 1 puts three complete chips behind "
-             "the running frame; BACKLOG must read 1 afterwards, clear by W1C and read 0 while traffic runs at "
-             "the normal rate. Every chip is still checked, with adaptation on.")
-    case = Case("backlog", about)
-    code = random_code(rng)
-    start_word = 0x08
-    chips = 3 * cm.SYMBOL_CHIPS
-    plan = PilotPlan(code, [(0, 1, start_word)])
-    case.link = Link(rng, chips, plan, random_paths(rng))
-    warm_start(case, code, 1, start_word, 2)
-    case.run_to(100)
-    case.write(cm.REG_CONTROL, control(adapt=1, pilot=1))
-    case.run_to(300)
+    # forced backlog
+    burst = 5 * cm.SYMBOL_CHIPS + 44
+    case.run_to(burst)
     case.gap(24)
     case.pace(1)
     case.chips(4)
     case.gap(100)
     case.pace(4)
-    case.run_to(320)
+    case.run_to(burst + 20)
     case.read(cm.REG_STATUS, value=cm.STATUS_BACKLOG, mask=cm.STATUS_BACKLOG)
-    case.run_to(330)
+    case.run_to(burst + 30)
     case.write(cm.REG_STATUS, cm.STATUS_BACKLOG)
-    case.run_to(340)
+    case.run_to(burst + 40)
     case.read(cm.REG_STATUS, value=0, mask=cm.STATUS_BACKLOG)
-    symbol_reads(case, (1,))
+    symbol_reads(case, (4,), offset=100)
+    case.write(cm.REG_CONTROL, control(adapt=0, pilot=0))
+    case.read(cm.REG_CONTROL)
+    case.run_to(5 * cm.SYMBOL_CHIPS + 140)
+    case.read(cm.REG_STATUS, value=0, mask=cm.STATUS_BACKLOG)
     case.run_to(chips)
     case.drain()
     case.read(cm.REG_STATUS, value=0, mask=cm.STATUS_BACKLOG)
@@ -549,6 +590,9 @@ def bound_settings(record):
     return ref, mus[0] | (mus[1] << 8) | (mus[2] << 16) | (mus[3] << 24)
 
 
+WACC_SWEEP_STEPS = 64
+
+
 def case_wacc(settings=None):
     if settings is None:
         placeholder = case_wacc((0x4000, 0x40404040)).build()
@@ -558,15 +602,20 @@ def case_wacc(settings=None):
     rng = random.Random(606)
     about = ("Indirect weight access. Ring (1,1) carries zero samples, so weights on that line cannot change a "
              "chip whenever they land. During the pass after symbol 1 a write and a read of a zero-line weight, "
-             "and a write of -8192 - 8192j (clamped to -8191 - 8191j) and its read, are held off until the swap. "
-             "After each swap the pass result of a live weight and the zero-line weights are read back. Then "
+             "a write of -8192 - 8192j (clamped to -8191 - 8191j) and its read, and a write and a read of a "
+             "zero-line weight in the low half of bank 0 (tap 1, index 161) are held off until the swap. "
+             "After each swap the pass result of a live weight and the zero-line weights are read back. After "
+             "the first swap, with set 1 active, %d writes of zero-line weights, each after two chips and a gap "
+             "of 0 to 18 clk_smp cycles and each read back at once, move across the cycles of a frame, so that "
+             "the first half of some takes the last free bank slot and the second half, which reaches the active "
+             "set, waits for the array's reads. Then "
              "rst_core_n in mid-traffic, followed before the first sample by a write of tap 31 on line (0,0), "
              "which first meets a nonzero sample in frame 16, and reads of it and of a default weight. After "
              "the reset OUT_SCALE is 0 and ring (0,1) carries the pilot at 45 degrees, so the chips of "
              "carrier-stream 1 saturate. REF and MU are chosen so that in the pass after symbol 1 the imaginary "
              "gain of carrier-stream 1 rounds to exactly 131072 and saturates to 131071, while carrier 1, with a "
              "few samples of +/-1 and +/-j, takes unshifted weight steps from odd gains and odd correlations. "
-             "Every weight is read back after the swap.")
+             "Every weight is read back after the swap." % WACC_SWEEP_STEPS)
     case = Case("wacc", about)
     case.notes.append("REF 0x%04x, MU 0x%08x after the reset" % (ref, mu))
     code = random_code(rng)
@@ -579,6 +628,7 @@ def case_wacc(settings=None):
     case.write(cm.REG_CONTROL, control(adapt=1, pilot=1))
     zero_a = cm.weight_index(2, 1, 5)
     zero_b = cm.weight_index(3, 1, 22)
+    zero_c = cm.weight_index(2, 1, 1)
     live = cm.weight_index(0, 0, 16)
     case.run_to(2 * cm.SYMBOL_CHIPS + 12)
     case.write(cm.REG_WADDR, zero_a)
@@ -587,13 +637,32 @@ def case_wacc(settings=None):
     case.write(cm.REG_WADDR, zero_b)
     case.write(cm.REG_WDATA, weight_word(-8192, -8192))
     case.read(cm.REG_WDATA)
+    case.write(cm.REG_WADDR, zero_c)
+    case.write(cm.REG_WDATA, weight_word(-1500, 700))
+    case.read(cm.REG_WDATA)
     for symbol in (1, 2):
         case.run_to(cm.SYMBOL_CHIPS * (symbol + 1) + 80)
         case.read_errors()
         case.read(cm.REG_LAST_SWAP)
-        for index in (live, zero_a, zero_b):
+        for index in (live, zero_a, zero_b, zero_c):
             case.write(cm.REG_WADDR, index)
             case.read(cm.REG_WDATA)
+
+        # After the first swap set 1 is active, and an indirect write reaches it with its second
+        # half. The writes move across the cycles of a frame, so that the first half of some takes
+        # the last free bank slot and the second half waits for the array's reads, and each is read
+        # back at once.
+        if symbol == 1:
+            sweep = random.Random(607)
+            case.run_to(case.chip + 8)
+            for step in range(WACC_SWEEP_STEPS):
+                if step and step % 16 == 0:
+                    case.gap(1)
+                case.chips(2)
+                case.gap(5 * step % 19)
+                case.write(cm.REG_WADDR, cm.weight_index(2 + step % 2, 1, 5 * step % 32))
+                case.write(cm.REG_WDATA, weight_word(sweep.randrange(-8191, 8192), sweep.randrange(-8191, 8192)))
+                case.read(cm.REG_WDATA)
     case.run_to(first)
     case.reset(core=True)
     case.write(cm.REG_WADDR, cm.weight_index(0, 0, 31))
@@ -620,19 +689,43 @@ def case_wacc(settings=None):
     return case
 
 
+def access_sweep(case, accesses, steps):
+    # each access finds the register port idle, after two chips and a gap of 0 to 15 clk_smp cycles,
+    # with one more clk_smp cycle before each full sweep, so that it lands on every cycle of a frame
+    for step in range(steps):
+        if step and step % (16 * len(accesses)) == 0:
+            case.gap(1)
+        case.chips(2)
+        case.gap(step // len(accesses) % 16)
+        kind, address = accesses[step % len(accesses)]
+        if kind == "clear":
+            case.write(address, step)
+        else:
+            case.read(address)
+
+
+DROP_SWEEP_STEPS = 384
+
+
 def case_backpressure():
     rng = random.Random(707)
     about = ("Output back-pressure: chip_ready low 250 and high 60 clk_core cycles, repeating, from chip 100 to "
              "chip 600, which overflows the 16-entry output FIFO. The bench checks whole-frame drops, tag order "
              "and DROP_COUNT. Adaptation stays on, since despreading uses every computed chip. After a drain "
-             "DROP_COUNT and OUT_DROP are cleared and read 0.")
+             "DROP_COUNT and OUT_DROP are cleared and read 0. From chip 710 to 820 chip_ready is low 90 and high "
+             "30 cycles, repeating, which keeps at most about 9 chips in the output FIFO when a frame arrives, so "
+             "every frame must be admitted and DROP_COUNT and OUT_DROP read 0 after it. From chip 848 chip_ready is low 1000 and high 40 "
+             "cycles, so nearly every frame is dropped, while %d reads and as many clears of DROP_COUNT, "
+             "alternating, each after two chips and a gap of 0 to 15 clk_smp cycles, repeated at %d phases of "
+             "the entries against clk_cfg, move across the cycles of a frame and meet dropped frames. A drain, "
+             "a read, a clear and a read of 0 end the run." % (DROP_SWEEP_STEPS // 2, DROP_SWEEP_STEPS // 32))
     case = Case("backpressure", about)
     code = random_code(rng)
     start_word = 0x60
-    chips = 3 * cm.SYMBOL_CHIPS + TRAILER_CHIPS
+    chips = 7 * cm.SYMBOL_CHIPS
     plan = PilotPlan(code, [(0, 1, start_word)])
     case.link = Link(rng, chips, plan, random_paths(rng))
-    warm_start(case, code, 1, start_word, 3)
+    warm_start(case, code, 1, start_word, 7)
     case.run_to(100)
     case.write(cm.REG_CONTROL, control(adapt=1, pilot=1))
     case.ready(250, 60)
@@ -649,7 +742,26 @@ def case_backpressure():
     case.write(cm.REG_STATUS, cm.STATUS_OUT_DROP)
     case.read(cm.REG_DROP_COUNT)
     case.read(cm.REG_STATUS)
+
+    # back-pressure that leaves room for every frame
+    case.run_to(710)
+    case.ready(90, 30, strict=True)
+    case.run_to(820)
+    case.ready(0, 0)
+    case.drain()
+    case.read(cm.REG_DROP_COUNT, value=0, mask=0xFFFF)
+    case.read(cm.REG_STATUS, value=0, mask=cm.STATUS_OUT_DROP)
     symbol_reads(case, (2,))
+
+    # clears and reads against dropped frames
+    case.ready(1000, 40)
+    access_sweep(case, [("read", cm.REG_DROP_COUNT), ("clear", cm.REG_DROP_COUNT)], DROP_SWEEP_STEPS)
+    case.ready(0, 0)
+    case.run_to(chips - 80)
+    case.drain()
+    case.read(cm.REG_DROP_COUNT)
+    case.write(cm.REG_DROP_COUNT, 0)
+    case.read(cm.REG_DROP_COUNT)
     case.run_to(chips)
     case.end()
     return case
@@ -713,14 +825,15 @@ def case_regs():
     chips = 3 * cm.SYMBOL_CHIPS + TRAILER_CHIPS
     plan = PilotPlan(code, [(0, 1, start_word)])
     case.link = Link(rng, chips, plan, random_paths(rng), align=(0, 3, 0, 2))
-    unknown = (0x0F, 0x18, 0x1F, 0x20, 0x7F, 0x100, 0x8000, 0xFFFF)
-    registers = list(range(0x00, 0x0F)) + list(range(0x10, 0x18)) + list(unknown)
+    unknown = (0x0F, 0x1C, 0x1F, 0x20, 0x7F, 0x100, 0x118, 0x8000, 0x8018, 0xFFFF)
+    registers = list(range(0x00, 0x0F)) + list(range(0x10, 0x1C)) + list(unknown)
     for address in registers:
         if address == cm.REG_STATUS:
             case.read(address, value=0, mask=cm.STATUS_BACKLOG)
         else:
             case.read(address)
-    for address in (cm.REG_ID, cm.REG_CHIP_COUNT, cm.REG_LAST_SWAP, cm.REG_ERROR0, cm.REG_ERROR0 + 7) + unknown:
+    for address in (cm.REG_ID, cm.REG_CHIP_COUNT, cm.REG_LAST_SWAP, cm.REG_ERROR0, cm.REG_ERROR0 + 7,
+                    cm.REG_CLIP_COUNT0, cm.REG_CLIP_COUNT0 + 3) + unknown:
         case.write(address, 0xFFFFFFFF)
         case.read(address)
     case.write(cm.REG_CONTROL, 0xFFFFFFFD)
@@ -769,8 +882,358 @@ def case_regs():
     case.drain()
     for address in (cm.REG_CHIP_COUNT, cm.REG_DROP_COUNT, cm.REG_STATUS, cm.REG_CONTROL):
         case.read(address)
+    case.read_counts()
     case.end()
     return case
+
+
+def rate_link(rng, chips, plan, magnitudes):
+    # ring (c, a) carries stream a of carrier c alone, so with the default weights carrier-stream
+    # 2c + s is the centre tap of ring (c, s) and its saturation rate follows the ring's gain
+    gains = [[[0j, 0j], [0j, 0j]] for _ in range(2)]
+    for ring, magnitude in enumerate(magnitudes):
+        gains[ring // 2][ring % 2][ring % 2] = magnitude * complex(math.cos(0.3 * ring + 0.2), math.sin(0.3 * ring + 0.2))
+    return Link(rng, chips, plan, [(0, gains)], data_amp=96, noise=30.0, pulse=((0, 1.0),))
+
+
+def set_centre(link, ring, chip, value):
+    # the odd sample of chip n is the centre tap of frame n + 9 + W
+    link.set_sample(ring, 2 * chip + 1, value)
+
+
+CLIP_BOUNDARY = (((1022, 0), False), ((1023, 0), True), ((0, 1023), True), ((-1025, 0), False),
+                 ((-1026, 0), True), ((0, -1026), True), ((1023, -1026), True), ((-1025, 1022), False))
+
+
+RATE_CHIPS = 430
+CLIP_SWEEP_STEPS = 512
+SEEN_SWEEP_STEPS = 320
+SEEN_SWEEP_GAPS = 20
+SEEN_READ_STEPS = 256
+SEEN_ALL = 0xF * cm.STATUS_CLIP_SEEN0
+SINGLE_CHIPS = 40
+
+
+def case_clip_count():
+    rng = random.Random(1313)
+    about = ("Saturation counts. Adaptation is off, so each carrier-stream 2c + s is the centre tap of ring (c, s) "
+             "under the default weights. Symbol 0 and 1: OUT_SCALE 3 and ring gains 1.45, 0.95, 0.8 and 0.6 give "
+             "each carrier-stream its own saturation rate; the four counts are read every 8 to 32 chips while they "
+             "run, across the carry from 0x00FF to 0x0100 of the fastest, then exactly after a drain, and after writes "
+             "and reads of the unlisted addresses 0x1C, 0x118 and 0x8018. Clears of one count with data 0 and with all ones. "
+             "chip_ready low 250 and high 60 cycles from chip 440 to 490 drops frames, whose chips still count. "
+             "Symbol 2: OUT_SCALE 5 and WINDOW0 2, and the reload frames fall on saturating samples of every ring, "
+             "so they must not count; then rounded values at the bound (1022 and 1023, -1025 and -1026 on I and Q "
+             "and both) in every ring. A sweep of 512 clears in traffic, one carrier-stream in turn, each after "
+             "two chips and a gap of 0 to 15 clk_smp cycles, repeated at eight phases of the entries against "
+             "clk_cfg, moves the clear across the cycles of a frame, so that clears meet saturated chips, which "
+             "every ring gives in every frame from then on; each clear is followed by a read of its count. A second "
+             "sweep of %d reads, one count in turn, each after two chips and a gap of 0 to 15 clk_smp cycles with "
+             "the register port idle, moves the reads across the cycles of a frame in the same way, so that reads "
+             "meet saturated chips of every carrier-stream. A sweep of %d clears of all four CLIP_SEEN bits (data "
+             "0xF00 or all ones), each followed by a STATUS read, after two chips and a gap of 0 to 19 clk_smp "
+             "cycles, repeated at eight phases against clk_cfg, moves the clears across the cycles of a "
+             "frame. A second sweep of %d such pairs, each issued before the last entry of a chip and followed "
+             "by a gap of 0 to 15 clk_smp cycles and that entry, moves the reads across the sets of that chip. "
+             "Both sweeps give an entry every 5 clk_smp cycles, so frames are 50 clk_core cycles apart and a "
+             "read that meets a set follows a clear made after the chip before it, which leaves the bit 0 "
+             "before that edge. After a drain, W1C of one bit, of two and of none, with clears of the counts between them, so "
+             "that STATUS and the counts are seen to leave each other alone. Then each carrier-stream alone "
+             "saturates for 24 frames while the other rings sit on the bound, with STATUS read in traffic, its "
+             "own bit cleared in traffic, and STATUS and the counts read after a drain. rst_core_n alone in "
+             "mid-count, with STATUS and the four counts read in the first cycle after it, and counting from 0 "
+             "afterwards." % (CLIP_SWEEP_STEPS, SEEN_SWEEP_STEPS, SEEN_READ_STEPS))
+    case = Case("clip_count", about)
+    code = random_code(rng)
+    plan = PilotPlan(code, [(0, 1, 0)])
+    chips = 2100 + 2 * CLIP_SWEEP_STEPS + 20
+    case.link = rate_link(rng, chips, plan, (1.45, 0.95, 0.8, 0.6))
+
+    # the chips after the count sweeps set every ring's centre sample, which alone reaches the
+    # output under the default weights, so the link is lengthened without drawing more
+    sweeps_end = 620 + 2 * (512 + CLIP_SWEEP_STEPS)
+    single_start = sweeps_end + 2 * SEEN_SWEEP_STEPS + 2 * SEEN_READ_STEPS + 24
+    end = single_start + 4 * SINGLE_CHIPS + 40
+    for ring in range(4):
+        case.link.rx[ring // 2][ring % 2].extend([(0, 0)] * 2 * (end - chips))
+
+    # reload and boundary samples
+    for chip in range(500, 530):
+        for ring in range(4):
+            set_centre(case.link, ring, chip, (1500, -1500))
+    for chip in range(530, 620):
+        for ring in range(4):
+            value, _ = CLIP_BOUNDARY[(chip + 3 * ring) % len(CLIP_BOUNDARY)]
+            set_centre(case.link, ring, chip, value)
+    saturating = ((-1400, 300), (200, 1300), (-1100, -1100), (1100, -30))
+    for chip in range(620, end):
+        for ring, value in enumerate(saturating):
+            set_centre(case.link, ring, chip, value)
+
+    # frames of one carrier-stream's saturation, placed by frame since ring 0 has window 2
+    windows = (2, 0, 0, 0)
+    for frame in range(single_start, single_start + 4 * SINGLE_CHIPS):
+        phase, offset = divmod(frame - single_start, SINGLE_CHIPS)
+        for ring in range(4):
+            value = (1022, -1025) if ring % 2 else (-1025, 1022)
+            if ring == phase and 9 <= offset < 33:
+                value = saturating[ring]
+            set_centre(case.link, ring, frame - 9 - windows[ring], value)
+
+    # rates, reads while counting
+    case.write(cm.REG_CONTROL, control(out_scale=3))
+    case.read_counts()
+    positions = list(range(32, 360, 32)) + list(range(360, 425, 8))
+    for position in positions:
+        case.run_to(position)
+        case.read_counts()
+    case.run_to(RATE_CHIPS)
+    case.drain()
+    case.read_counts()
+    for address in (0x1C, 0x118, 0x8018):
+        case.write(address, cm.FULL)
+        case.read(address)
+    case.read_counts()
+    case.clear_counts((1,), 0)
+    case.read_counts()
+    case.clear_counts((2,), cm.FULL)
+    case.read_counts()
+
+    # drops
+    case.write(cm.REG_CONTROL, control(out_scale=5))
+    case.write(cm.REG_WINDOW0, 2)
+    case.run_to(440)
+    case.ready(250, 60)
+    case.run_to(470)
+    case.read_counts()
+    case.run_to(490)
+    case.ready(0, 0)
+    case.run_to(500)
+    case.drain()
+    case.read_counts()
+
+    # reload frames and the bound
+    case.run_to(620)
+    case.drain()
+    case.read_counts()
+
+    # clears against saturated chips
+    for step in range(512):
+        # one more clk_smp cycle before each full sweep moves the entries against clk_cfg
+        if step and step % 64 == 0:
+            case.gap(1)
+        case.chips(2)
+        case.gap(step // 4 % 16)
+        cs = step % 4
+        case.clear_counts((cs,), step)
+        case.read(cm.REG_CLIP_COUNT0 + cs)
+    # reads against saturated chips
+    access_sweep(case, [("read", cm.REG_CLIP_COUNT0 + cs) for cs in range(4)], CLIP_SWEEP_STEPS)
+
+    # CLIP_SEEN clears and reads against saturated chips
+    # Entries every 5 clk_smp cycles give a frame every 50 clk_core cycles, longer than the 40 from
+    # one access to the next, so that a read meeting a set always follows a clear that came after
+    # the chip before it, and the read must return the bit as 0.
+    case.pace(5)
+    for step in range(SEEN_SWEEP_STEPS):
+        if step and step % SEEN_SWEEP_GAPS == 0:
+            case.gap(1)
+        case.chips(2)
+        case.gap(step % SEEN_SWEEP_GAPS)
+        case.write(cm.REG_STATUS, SEEN_ALL if step % 2 == 0 else cm.FULL)
+        case.read(cm.REG_STATUS)
+
+    # A chip's sets come within 50 clk_core cycles of its last entry, so the access pair above finds
+    # the next chip's entries not yet given when its read executes. Here the pair is issued before
+    # the last entry of a chip, which follows after a gap of 0 to 15 clk_smp cycles, so that the read
+    # moves across that chip's sets while the clear stays behind those of the chip before.
+    for step in range(SEEN_READ_STEPS):
+        if step and step % 16 == 0:
+            case.gap(1)
+        case.chips(1)
+        case.part_chip(0, 3)
+        case.write(cm.REG_STATUS, SEEN_ALL)
+        case.read(cm.REG_STATUS)
+        case.gap(step % 16)
+        case.part_chip(3, 4)
+    case.pace(4)
+    case.drain()
+    case.read(cm.REG_STATUS)
+    case.read_counts()
+
+    # W1C of single bits, kept apart from the counts
+    case.write(cm.REG_STATUS, SEEN_ALL)
+    case.clear_counts()
+    case.read(cm.REG_STATUS)
+    case.read_counts()
+    case.chips(24)
+    case.drain()
+    case.read(cm.REG_STATUS)
+    case.read_counts()
+    case.write(cm.REG_STATUS, cm.STATUS_CLIP_SEEN0)
+    case.read(cm.REG_STATUS)
+    case.read_counts()
+    case.write(cm.REG_STATUS, cm.FULL & ~SEEN_ALL)
+    case.read(cm.REG_STATUS)
+    case.write(cm.REG_STATUS, 0xA00)
+    case.read(cm.REG_STATUS)
+    case.clear_counts(data=SEEN_ALL)
+    case.read(cm.REG_STATUS)
+    case.read_counts()
+    case.write(cm.REG_STATUS, 0x400)
+    case.read(cm.REG_STATUS)
+
+    # one carrier-stream saturating at a time, the others on the bound
+    for ring in range(4):
+        start = case.chip
+        case.run_to(start + 12)
+        case.read(cm.REG_STATUS)
+        case.write(cm.REG_STATUS, cm.STATUS_CLIP_SEEN0 << ring)
+        case.run_to(start + 28)
+        case.read(cm.REG_STATUS)
+        case.run_to(start + SINGLE_CHIPS)
+        case.drain()
+        case.read(cm.REG_STATUS)
+        case.read_counts()
+        case.write(cm.REG_STATUS, SEEN_ALL)
+        case.read(cm.REG_STATUS)
+
+    # rst_core_n in mid-count
+    case.run_to(end - 20)
+    case.read(cm.REG_STATUS)
+    case.run_to(end)
+    case.partial(2, rng)
+    case.reset(core=True)
+    case.read(cm.REG_STATUS)
+    case.read_counts()
+    case.read(cm.REG_ID)
+    case.link = rate_link(rng, 300, plan, (1.2, 1.0, 0.9, 0.7))
+    case.write(cm.REG_CONTROL, control(out_scale=3))
+    case.run_to(150)
+    case.read_counts()
+    case.read(cm.REG_STATUS)
+    case.run_to(300)
+    case.drain()
+    case.read_counts()
+    case.read(cm.REG_STATUS)
+    case.end()
+    return case
+
+
+def rate_counts(case):
+    # the reads of the four counts after the drain that ends the rate segment
+    model = case.build()
+    reads = []
+    index = 0
+    drained = False
+    for word in case.events:
+        kind, address, _, _, _ = cm.decode_event(word)
+        drained = drained or kind == cm.KIND_DRAIN
+        if kind == cm.KIND_READ:
+            value, mask = model.reads[index]
+            index += 1
+            if drained and cm.REG_CLIP_COUNT0 <= address < cm.REG_CLIP_COUNT0 + 4:
+                if mask != cm.FULL:
+                    raise cm.ModelError("clip_count: a count read after the first drain is not exact")
+                reads.append(value)
+                if len(reads) == 4:
+                    return reads
+    raise cm.ModelError("clip_count: no four count reads after the first drain")
+
+
+def case_clip_saturate():
+    about = ("Counts held at 0xFFFF. OUT_SCALE 0 and the same entries for every chip, so carrier-streams 0, 1 and 2 "
+             "saturate in every frame from chip 9 on and carrier-stream 3 never does. The counts are read exactly at "
+             "0xFFFE, at 0xFFFF, one chip later and after 16 more, with reads while the counts stand at 0xFFFF in "
+             "traffic; a clear then gives 0 and one more chip 1. CLIP_SEEN is cleared while the counts stand at "
+             "0xFFFF, and the next chip sets it again for carrier-streams 0, 1 and 2. The long stretch is one chip of entries repeated, "
+             "and the run is left out of the sign-off bench for its length.")
+    case = Case("clip_saturate", about)
+    values = ((1200, -900), (-700, 1500), (40, -1900), (3, -4))
+
+    class Steady:
+        def entry(self, chip, carrier, half):
+            return sample_word(values[2 * carrier + 1]), sample_word(values[2 * carrier])
+
+    case.link = Steady()
+    case.write(cm.REG_CONTROL, control(out_scale=0))
+    case.run_to(20)
+    case.repeat(1, 65534 - (20 - 9))
+    case.drain()
+    case.read_counts()
+    case.chips(1)
+    case.drain()
+    case.read_counts()
+    case.write(cm.REG_STATUS, SEEN_ALL)
+    case.read(cm.REG_STATUS)
+    case.chips(1)
+    case.drain()
+    case.read_counts()
+    case.read(cm.REG_STATUS)
+    case.chips(16)
+    case.read_counts()
+    case.chips(1)
+    case.repeat(1, 100)
+    case.read_counts()
+    case.chips(20)
+    case.drain()
+    case.read_counts()
+    case.clear_counts()
+    case.read_counts()
+    case.chips(1)
+    case.drain()
+    case.read_counts()
+    case.end()
+    return case
+
+
+WINDOW_SWEEP_GAPS = (0, 1)
+WINDOW_SWEEP_PHASES = 8
+WINDOW_SWEEP_LOWS = (100, 107)
+WINDOW_SWEEP_CHIPS = 8
+
+
+def first_frame_windows(case, rng):
+    # A WINDOW write before the first frame after rst_core_n applies at once and starts no reload.
+    # Each short run writes a weight on tap 0 of carrier-stream 0, so that its chips 1 and 2 are
+    # not zero, then offers a carrier-1 entry that the write side drops, and writes WINDOW0 with
+    # its reset value just ahead of chip 0, which comes at one entry a clk_smp cycle. The eight
+    # gaps before the write start it at eight clk_cfg edges half a clk_core cycle apart against
+    # the chips, a gap after it moves the chips by two and a half cycles, and the longer reset
+    # moves the release by one cycle. Across the runs the write falls in each of the last cycles
+    # before the first launch, at either parity of the cycle count from the release. A write
+    # that lands after the launch starts a reload at chip 256, which no short run reaches, so
+    # every run has the same chips whatever the clock phases.
+    code = [[0] * 256 for _ in range(2)]
+    for low_ns in WINDOW_SWEEP_LOWS:
+        for gap in WINDOW_SWEEP_GAPS:
+            for phase in range(WINDOW_SWEEP_PHASES):
+                case.drain()
+                case.reset(core=True, low_ns=low_ns)
+                case.link = Link(rng, WINDOW_SWEEP_CHIPS, PilotPlan(code, [(0, 1, 0)]), random_paths(rng))
+                case.write(cm.REG_WADDR, cm.weight_index(0, 0, 0))
+                case.write(cm.REG_WDATA, weight_word(rng.randrange(4096, 8192), rng.randrange(-8191, 8192)))
+                case.entry(1, rng.getrandbits(24), rng.getrandbits(24), discard=True)
+                case.gap(phase)
+                case.write(cm.REG_WINDOW0, 0)
+                case.gap(gap)
+                case.pace(1)
+                case.chips(1)
+                case.pace(4)
+                case.run_to(WINDOW_SWEEP_CHIPS)
+    case.drain()
+
+
+def first_frame_chips(model, runs):
+    # chips 1 and 2 of carrier-stream 0 in each of the last short runs, which three reload frames
+    # would make zero
+    markers = [index for index, word in enumerate(model.expect) if word >> 28 == cm.EXPECT_RESET]
+    for begin in markers[-runs:]:
+        for frame in (1, 2):
+            word = model.expect[begin + 1 + 4 * frame]
+            if word & 0xFFFFF == 0:
+                raise cm.ModelError("reset_core: chip %d of carrier-stream 0 after the reset at expected word %d "
+                                    "is zero" % (frame, begin))
 
 
 def case_reset_core():
@@ -780,7 +1243,21 @@ def case_reset_core():
              "accesses (reset values of ID, CONTROL, WINDOW0, STATUS, CHIP_COUNT, and a PILOT_START write and "
              "read). The model restarts at chip 0 with the default weight set and reset register values from "
              "the first accepted sample. The first run has non-default OUT_SCALE and windows and a pass after "
-             "symbol 1, so a missed reset shows in the chips.")
+             "symbol 1, so a missed reset shows in the chips. Before the last run the windows are set to 5, 3, "
+             "9 and 6, so its first frames read ring words that still hold samples from before the resets and "
+             "must take them as zero. In that run four bursts of eight chips at one or two entries a clk_smp "
+             "cycle, each followed by a gap in which the frames catch up, carry both FIFO pointers through "
+             "every value while the read pointer crosses back late, so no entry may be dropped and SMP_OVF "
+             "must read 0 after them. A fourth rst_core_n follows it with an entry held on the sample port "
+             "through the reset and up to the first clk_smp edge after the release, and a discarded entry at "
+             "the second edge, which must all be dropped. From the third edge four chips and two discarded "
+             "entries come at one entry a clk_smp cycle, while the default-set initialization holds the FIFO "
+             "read side, so the FIFO fills with the four chips and drops the two entries, which sets SMP_OVF. "
+             "Then %d short runs of %d chips, each after rst_core_n (100 or 107 ns low), with a weight "
+             "on tap 0 of carrier-stream 0 and a WINDOW0 write of 0 moved across the clk_core cycles just "
+             "before the first frame; the window applies at once, so no run starts with reload frames "
+             "and chips 1 and 2 of carrier-stream 0 are not zero."
+             % (len(WINDOW_SWEEP_LOWS) * len(WINDOW_SWEEP_GAPS) * WINDOW_SWEEP_PHASES, WINDOW_SWEEP_CHIPS))
     case = Case("reset_core", about)
     code = random_code(rng)
     start_word = 0x00
@@ -809,10 +1286,38 @@ def case_reset_core():
         case.read(cm.REG_STATUS, value=0, mask=cm.STATUS_BACKLOG)
         case.read(cm.REG_CHIP_COUNT)
         case.read(cm.REG_CONTROL)
+    for ring, window in enumerate((5, 3, 9, 6)):
+        case.write(cm.REG_WINDOW0 + ring, window)
     case.link = Link(rng, 300, PilotPlan(code, [(0, 1, 0)]), random_paths(rng))
     case.run_to(50)
     case.write(cm.REG_CONTROL, control(out_scale=4))
+
+    # bursts of eight chips at one and two entries a clk_smp cycle carry both FIFO pointers
+    # through every value while the read pointer crosses back late, and the gaps let the
+    # frames catch up
+    for pace, gap in ((1, 100), (2, 101), (1, 102), (2, 103)):
+        case.run_to(case.chip + 12)
+        case.pace(pace)
+        case.chips(8)
+        case.pace(4)
+        case.gap(gap)
+    case.run_to(250)
+    case.read(cm.REG_STATUS)
     case.run_to(300)
+
+    # entries through a reset and a FIFO overflow during the initialization
+    case.reset(core=True, offer=True)
+    case.link = Link(rng, 80, PilotPlan(code, [(0, 1, 0)]), random_paths(rng))
+    case.pace(1)
+    case.partial(1, rng)
+    case.chips(4)
+    case.partial(2, rng)
+    case.pace(4)
+    case.gap(40)
+    case.run_to(80)
+    case.drain()
+    case.read(cm.REG_STATUS, value=cm.STATUS_SMP_OVF, mask=cm.STATUS_SMP_OVF)
+    first_frame_windows(case, rng)
     case.end()
     return case
 
@@ -822,14 +1327,19 @@ def case_reset_smp_cfg():
     about = ("rst_smp_n alone, 100 ns low, in mid-traffic: at chip 640 between the two carriers' odd entries "
              "(three entries of a partial chip discarded) while the reader runs, and at chip 780 after two "
              "entries. Chip numbering continues; PILOT_EN clears, the symbol in progress is not a pilot symbol "
-             "and no pass follows it. Software re-arms in symbol 3 with START_SYMBOL 4 and a new START_WORD, and "
-             "the reader restarts there. rst_cfg_n alone during a register write (WADDR rewritten with its own "
+             "and no pass follows it. After each of these resets the front end resumes with a carrier-1 entry, "
+             "which the write side must drop without setting SEQ_ERR. Software re-arms in symbol 3 with "
+             "START_SYMBOL 4 and a new START_WORD, and the reader restarts there. rst_cfg_n alone during a "
+             "register write (WADDR rewritten with its own "
              "value) and during a read of ID; accesses follow each reset at once. In a drained gap of symbol 3, "
              "rst_cfg_n alone with its release timed to clk_cfg, then test_mode 1 and the same reset, whose first "
              "access must complete sooner because test_mode bypasses the synchronizer. In test mode every macro is "
              "disabled: code words of the restarted reader are rewritten with other contents, and four chips are "
              "offered, whose ring words must keep the samples of 256 chips earlier. Windows 24 to 27 place the "
-             "frames that read those ring words after the unchecked frames of test mode.")
+             "frames that read those ring words after the unchecked frames of test mode. During the pass after "
+             "symbol 4 two WDATA reads, held off by the pass, are ended by rst_cfg_n, the second after the core "
+             "has taken it. An ID read then waits for the abandoned access and the swap and must return the ID, "
+             "and a WDATA read after it returns the new active set.")
     case = Case("reset_smp_cfg", about)
     code = random_code(rng)
     first_word, second_word = 0x20, 0x70
@@ -842,11 +1352,14 @@ def case_reset_smp_cfg():
     case.run_to(100)
     case.write(cm.REG_CONTROL, control(adapt=1, pilot=1))
     symbol_reads(case, (1,))
+    # the front end resumes with a carrier-1 entry, which the write side drops without SEQ_ERR
+    restart = random.Random(1112)
     for position, entries in ((640, 3), (780, 2)):
         case.run_to(position)
         case.partial(entries, rng)
         case.gap(4)
         case.reset(smp=True)
+        case.entry(1, restart.getrandbits(24), restart.getrandbits(24), discard=True)
         case.read(cm.REG_CONTROL)
         case.read(cm.REG_STATUS)
     case.run_to(850)
@@ -878,6 +1391,18 @@ def case_reset_smp_cfg():
     case.read(cm.REG_STATUS)
     case.run_to(1100)
     case.read(cm.REG_STATUS)
+
+    # WDATA reads held off by the pass after symbol 4 and ended by rst_cfg_n. The fifth and sixth
+    # resets of the run land two and three clk_cfg edges after the request rises, and only the
+    # sixth comes after the core has taken the request. The ID read after them waits for the
+    # abandoned access and the swap, and must not take its acknowledge.
+    for position in range(5 * cm.SYMBOL_CHIPS + 8, 5 * cm.SYMBOL_CHIPS + 12, 2):
+        case.run_to(position)
+        case.read(cm.REG_WDATA)
+        case.reset(cfg=True)
+    case.run_to(5 * cm.SYMBOL_CHIPS + 12)
+    case.read(cm.REG_ID)
+    case.read(cm.REG_WDATA)
     symbol_reads(case, (4,))
     case.run_to(chips)
     case.end()
@@ -914,8 +1439,9 @@ def case_reset_all():
     return case
 
 
-CASES = (case_workload, case_adapt90, case_pilot_lead, case_smp_fast, case_backlog, case_wacc,
-         case_backpressure, case_clip_window, case_regs, case_reset_core, case_reset_smp_cfg, case_reset_all)
+CASES = (case_workload, case_adapt90, case_pilot_lead, case_smp_fast, case_wacc, case_backpressure,
+         case_clip_window, case_regs, case_clip_count, case_reset_core, case_reset_smp_cfg, case_reset_all,
+         case_clip_saturate)
 
 
 def stale_code_difference():
@@ -935,6 +1461,11 @@ def main(names):
             if changed == 0:
                 raise cm.ModelError("pilot_lead: stale code leaves every chip unchanged")
             case.notes.append("with the minimum-lead writes left out, %d expected chips differ" % changed)
+        if name == "reset_core":
+            first_frame_chips(case.build(), len(WINDOW_SWEEP_LOWS) * len(WINDOW_SWEEP_GAPS) * WINDOW_SWEEP_PHASES)
+        if name == "clip_count":
+            case.notes.append("saturated chips of carrier-streams 0 to 3 in the first %d chips at OUT_SCALE 3: %s"
+                              % (RATE_CHIPS, ", ".join(str(count) for count in rate_counts(case))))
         model = write_case(case)
         print("%-14s %6d chips %5.2f symbols %6d output chips %4d reads"
               % (name, case.total_chips, case.total_chips / cm.SYMBOL_CHIPS,

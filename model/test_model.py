@@ -212,7 +212,7 @@ def test_register_reset_values():
 
     _, model = run_events(build)
     values = [value for value, _ in model.reads]
-    assert values == [0x0CE00120, 0x600, 0, 0xFFFFFF, 0, 0x4000, 0x40404040, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0]
+    assert values == [0x0CE00320, 0x600, 0, 0xFFFFFF, 0, 0x4000, 0x40404040, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0]
     assert all(mask == cm.FULL for _, mask in model.reads)
 
 
@@ -335,7 +335,7 @@ def test_generated_files_are_current(build):
     with open(os.path.join(folder, "expect.hex")) as handle:
         lines = handle.read().splitlines()
     assert lines[0] == "// " + gen.HEADER
-    assert lines[1:] == ["%08x" % word for word in model.expect]
+    assert lines[1:] == ["%08x" % word for word in cm.compress_expect(model.expect)]
 
 
 def test_correlation_wraps_at_21_bits():
@@ -472,3 +472,313 @@ def test_wacc_gain_lands_on_its_bound():
     assert (-(kk * record["errors"][1][1])) >> 23 == 262143
     assert cm.gain((mu >> 8) & 0xFF, recip, *record["errors"][1])[1] == 131071
     assert record["energy"][1][1] <= 8
+
+
+# saturation counts
+
+def ring_link(values):
+    # values[ring] is the (I, Q) of every sample of ring (c, a) = (ring // 2, ring % 2)
+    return ConstantLink(lambda chip, carrier, half: (values[2 * carrier], values[2 * carrier + 1]))
+
+
+def count_reads(model, first=0):
+    return [value for value, _ in model.reads[first:first + 4]]
+
+
+def test_id_holds_revision_3():
+    def build(case):
+        case.read(cm.REG_ID)
+        case.end()
+
+    _, model = run_events(build)
+    assert model.reads[0] == (0x0CE00320, cm.FULL)
+    assert (model.reads[0][0] >> 8) & 0xFF == 0x03
+
+
+def test_saturation_is_judged_after_rounding():
+    # OUT_SCALE 5 with a weight of 4096 halves the sample, rounding half up
+    for sample, clipped in ((1022, False), (1023, True), (-1025, False), (-1026, True)):
+        assert cm.output_clipped(4096 * sample, 0, 5) == clipped
+        assert cm.output_clipped(0, 4096 * sample, 5) == clipped
+    assert cm.output_chip(4096 * 1023, 4096 * -1026, 5) == (511, -512)
+    assert cm.output_chip(4096 * 1022, 4096 * -1025, 5) == (511, -512)
+
+
+def test_count_step_rules():
+    assert cm.clip_count_next(5, True, True) == 1
+    assert cm.clip_count_next(5, True, False) == 0
+    assert cm.clip_count_next(5, False, True) == 6
+    assert cm.clip_count_next(5, False, False) == 5
+    assert cm.clip_count_next(0xFFFE, False, True) == 0xFFFF
+    assert cm.clip_count_next(0xFFFF, False, True) == 0xFFFF
+    assert cm.clip_count_next(0xFFFF, True, True) == 1
+
+
+def test_chip_counts_once_for_i_and_q_on_its_own_stream():
+    # OUT_SCALE 4 passes the centre tap sample unscaled: I only, both, neither and Q only saturate
+    values = ((600, 10), (-700, 520), (511, -512), (3, -513))
+
+    def build(case):
+        case.link = ring_link(values)
+        case.write(cm.REG_CONTROL, gen.control(out_scale=4))
+        case.run_to(40)
+        case.drain()
+        case.read_counts()
+        case.end()
+
+    _, model = run_events(build)
+    assert count_reads(model) == [31, 31, 0, 31]
+    assert all(mask == cm.FULL for _, mask in model.reads)
+    flags = [bool(word & cm.EXPECT_CLIPPED) for word in model.expect if word >> 28 == cm.EXPECT_CHIP]
+    assert flags[:36] == [False] * 36
+    assert flags[36:] == [True, True, False, True] * 31
+
+
+def test_reload_frames_never_count_and_drops_do():
+    values = ((600, 0), (600, 0), (600, 0), (600, 0))
+
+    def build(case, ready):
+        case.link = ring_link(values)
+        case.write(cm.REG_CONTROL, gen.control(out_scale=4))
+        case.run_to(100)
+        case.write(cm.REG_WINDOW0 + 2, 5)
+        if ready:
+            case.ready(250, 60)
+        case.run_to(300)
+        case.ready(0, 0)
+        case.drain()
+        case.read_counts()
+        case.end()
+
+    _, model = run_events(lambda case: build(case, False))
+    assert count_reads(model) == [300 - 9 - 3] * 4
+    frames = chips_of(model)
+    assert frames[256] == [(0, 0)] * 4 and frames[259] == [(511, 0)] * 4
+    _, dropped = run_events(lambda case: build(case, True))
+    assert count_reads(dropped) == count_reads(model)
+    assert dropped.reads[-1][1] == cm.FULL
+
+
+def test_clear_by_any_data_and_reset():
+    values = ((600, 0), (600, 0), (600, 0), (600, 0))
+
+    def build(case):
+        case.link = ring_link(values)
+        case.write(cm.REG_CONTROL, gen.control(out_scale=4))
+        case.run_to(30)
+        case.drain()
+        case.write(cm.REG_CLIP_COUNT0 + 1, 0x12345678)
+        case.write(cm.REG_CLIP_COUNT0 + 2, 0)
+        case.read_counts()
+        case.read(cm.REG_CLIP_COUNT0 + 4)
+        case.run_to(60)
+        case.partial(1, gen.random.Random(1))
+        case.reset(core=True)
+        case.read_counts()
+        case.end()
+
+    _, model = run_events(build)
+    assert count_reads(model) == [21, 0, 0, 21]
+    assert model.reads[4] == (0, cm.FULL)
+    assert count_reads(model, 5) == [0, 0, 0, 0]
+    assert all(mask == cm.FULL for _, mask in model.reads)
+
+
+def test_count_in_traffic_is_left_to_the_bench():
+    values = ((600, 0), (600, 0), (600, 0), (600, 0))
+
+    def build(case):
+        case.link = ring_link(values)
+        case.write(cm.REG_CONTROL, gen.control(out_scale=4))
+        case.run_to(30)
+        case.read(cm.REG_CLIP_COUNT0)
+        case.write(cm.REG_CLIP_COUNT0 + 3, 0)
+        case.run_to(60)
+        case.drain()
+        case.read_counts()
+        case.write(cm.REG_CLIP_COUNT0 + 3, 0)
+        case.read(cm.REG_CLIP_COUNT0 + 3)
+        case.end()
+
+    _, model = run_events(build)
+    assert model.reads[0] == (21, cm.FULL & ~0xFFFF)
+    assert model.reads[1:4] == [(51, cm.FULL)] * 3
+    assert model.reads[4] == (30, cm.FULL & ~0xFFFF)
+    assert model.reads[5] == (0, cm.FULL)
+
+
+def test_counts_hold_at_ffff():
+    case = gen.case_clip_saturate()
+    model = case.build()
+    addresses = [address for kind, address, _, _, _ in map(cm.decode_event, case.events) if kind == cm.KIND_READ]
+    values = [value for address, (value, _) in zip(addresses, model.reads) if address != cm.REG_STATUS]
+    assert values[0:4] == [0xFFFE, 0xFFFE, 0xFFFE, 0]
+    assert values[4:24] == [0xFFFF, 0xFFFF, 0xFFFF, 0] * 5
+    assert values[24:] == [0, 0, 0, 0, 1, 1, 1, 0]
+    assert model.reads[0][1] == cm.FULL
+
+
+def test_repeat_word_stands_for_copies_of_a_frame():
+    frame = [cm.expect_chip(cs, cs, -cs) for cs in range(4)]
+    other = [cm.expect_chip(cs, 7, 7, True) for cs in range(4)]
+    words = frame * 300 + other + [cm.EXPECT_RESET << 28] + other * 255 + [cm.EXPECT_END << 28]
+    packed = cm.compress_expect(words)
+    assert packed[:5] == frame + [(cm.EXPECT_REPEAT << 28) | 299]
+    assert len(packed) == 5 + 4 + 1 + 4 * 255 + 1
+    expanded = []
+    for word in packed:
+        if word >> 28 == cm.EXPECT_REPEAT:
+            expanded.extend(expanded[-4:] * (word & 0xFFFFFF))
+        else:
+            expanded.append(word)
+    assert expanded == words
+
+
+def test_repeat_event_plays_the_block_again():
+    def build(case):
+        case.link = ring_link(((600, 0), (0, 0), (0, 0), (0, 0)))
+        case.write(cm.REG_CONTROL, gen.control(out_scale=4))
+        case.run_to(12)
+        case.repeat(2, 100)
+        case.drain()
+        case.read_counts()
+        case.end()
+
+    case, model = run_events(build)
+    assert case.total_chips == 212
+    assert len(chips_of(model)) == 212
+    assert count_reads(model) == [212 - 9, 0, 0, 0]
+
+
+# CLIP_SEEN
+
+SEEN_ALL = 0xF * cm.STATUS_CLIP_SEEN0
+
+
+def seen_reads(case, model):
+    # value and mask of bits [11:8] of every STATUS read
+    result = []
+    index = 0
+    for word in case.events:
+        kind, address, _, _, _ = cm.decode_event(word)
+        if kind != cm.KIND_READ:
+            continue
+        if address == cm.REG_STATUS:
+            value, mask = model.reads[index]
+            result.append((value & SEEN_ALL, mask & SEEN_ALL))
+        index += 1
+    return result
+
+
+def test_seen_step_rules():
+    assert cm.clip_seen_next(False, False, False) is False
+    assert cm.clip_seen_next(True, False, False) is True
+    assert cm.clip_seen_next(True, True, False) is False
+    assert cm.clip_seen_next(False, False, True) is True
+    assert cm.clip_seen_next(True, True, True) is True
+    assert cm.clip_seen_next(False, True, True) is True
+
+
+@pytest.mark.parametrize("ring", range(4))
+def test_seen_set_by_own_stream_only(ring):
+    # one ring saturates, the others sit exactly on the bound, which is not saturation
+    values = [(511, -512)] * 4
+    values[ring] = (600, -10)
+
+    def build(case):
+        case.link = ring_link(values)
+        case.write(cm.REG_CONTROL, gen.control(out_scale=4))
+        case.read(cm.REG_STATUS)
+        case.run_to(40)
+        case.drain()
+        case.read(cm.REG_STATUS)
+        case.read_counts()
+        case.end()
+
+    case, model = run_events(build)
+    assert seen_reads(case, model) == [(0, SEEN_ALL), (cm.STATUS_CLIP_SEEN0 << ring, SEEN_ALL)]
+    assert count_reads(model, 2) == [31 if cs == ring else 0 for cs in range(4)]
+
+
+def test_seen_w1c_leaves_counts_and_clears_on_reset():
+    values = ((600, 0), (600, 0), (600, 0), (600, 0))
+
+    def build(case):
+        case.link = ring_link(values)
+        case.write(cm.REG_CONTROL, gen.control(out_scale=4))
+        case.run_to(30)
+        case.drain()
+        case.read(cm.REG_STATUS)
+        case.write(cm.REG_STATUS, 0x500)
+        case.read(cm.REG_STATUS)
+        case.write(cm.REG_STATUS, cm.FULL & ~SEEN_ALL)
+        case.read(cm.REG_STATUS)
+        case.read_counts()
+        case.clear_counts()
+        case.read(cm.REG_STATUS)
+        case.run_to(60)
+        case.partial(1, gen.random.Random(1))
+        case.reset(core=True)
+        case.read(cm.REG_STATUS)
+        case.end()
+
+    case, model = run_events(build)
+    assert seen_reads(case, model) == [(SEEN_ALL, SEEN_ALL), (0xA00, SEEN_ALL), (0xA00, SEEN_ALL),
+                                       (0xA00, SEEN_ALL), (0, SEEN_ALL)]
+    assert count_reads(model, 3) == [21] * 4
+
+
+def test_seen_in_traffic_is_left_to_the_bench():
+    values = ((600, 0), (0, 0), (0, 0), (0, 0))
+
+    def build(case):
+        case.link = ring_link(values)
+        case.write(cm.REG_CONTROL, gen.control(out_scale=4))
+        case.run_to(10)
+        case.read(cm.REG_STATUS)
+        case.run_to(14)
+        case.read(cm.REG_STATUS)
+        case.run_to(30)
+        case.read(cm.REG_STATUS)
+        case.write(cm.REG_STATUS, SEEN_ALL)
+        case.run_to(50)
+        case.read(cm.REG_STATUS)
+        case.drain()
+        case.read(cm.REG_STATUS)
+        case.write(cm.REG_STATUS, SEEN_ALL)
+        case.read(cm.REG_STATUS)
+        case.end()
+
+    case, model = run_events(build)
+    bit = cm.STATUS_CLIP_SEEN0
+    # the first saturated chip is chip 9, so at chip 10 and 14 it may still be in flight, and the
+    # other three bits may already hold chips offered after the read; after the clear in traffic
+    # only a clear after a drain makes the bits known again
+    assert seen_reads(case, model) == [(bit, 0), (bit, 0), (bit, bit), (bit, 0), (bit, 0), (0, SEEN_ALL)]
+
+
+def test_seen_sets_while_the_count_holds_at_ffff():
+    values = ((600, 0), (0, 0), (600, 0), (0, 0))
+    case = gen.Case("unit", "")
+    case.link = ring_link(values)
+    case.write(cm.REG_CONTROL, gen.control(out_scale=4))
+    case.run_to(20)
+    case.drain()
+    case.write(cm.REG_STATUS, SEEN_ALL)
+    case.read(cm.REG_STATUS)
+    case.run_to(21)
+    case.drain()
+    case.read(cm.REG_STATUS)
+    case.read_counts()
+    case.end()
+    model = cm.Model()
+    model.clip_counts = [cm.COUNT_MAX] * 4
+    model.run(case.events)
+    assert seen_reads(case, model) == [(0, SEEN_ALL), (0x500, SEEN_ALL)]
+    assert count_reads(model, 2) == [cm.COUNT_MAX] * 4
+
+
+def test_saturate_case_sees_bits_at_ffff():
+    case = gen.case_clip_saturate()
+    model = case.build()
+    assert seen_reads(case, model) == [(0, SEEN_ALL), (0x700, SEEN_ALL)]

@@ -13,6 +13,8 @@ module ceq_out_stage (
   output logic [1:0]                           chip_tag,
   input  logic                                 chip_ready,
   output logic                                 drop_set,
+  output logic                                 clip_set,
+  output logic [1:0]                           clip_cs,
   output logic                                 despread_valid,
   output logic                                 despread_pilot,
   output logic [3:0][2*ceq_pkg::ERROR_W-1:0]   despread
@@ -64,6 +66,7 @@ module ceq_out_stage (
   logic [ERROR_W-1:0]   acc_i;
   logic                 unused_info;
   logic [1:0][CHIP_W-1:0] round_part;
+  logic [1:0]           saturated;
   logic [1:0]           unused_round;
 
   // input stage
@@ -116,6 +119,7 @@ module ceq_out_stage (
       end
     end
 
+    assign saturated[part] = (shifted > 1022) | (shifted < -1025);
     assign rounded = bounded + 12'sd1;
     assign round_part[part] = rounded[CHIP_W:1];
     assign unused_round[part] = rounded[11] ^ rounded[0];
@@ -161,6 +165,18 @@ module ceq_out_stage (
       scaled_valid <= shifted_valid;
     end
   end
+
+  // saturation flag
+  // set for the chip now entering the scaled registers; zero reload chips never count
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      clip_set <= 1'b0;
+    end else begin
+      clip_set <= shifted_valid & ~shifted_info[2] & (|saturated);
+    end
+  end
+
+  assign clip_cs = scaled_cs;
 
   // frame admission
   assign occupancy = {1'b0, fifo_count} + {4'd0, chip_valid};

@@ -22,6 +22,8 @@ module ceq_regs
   input  logic            smp_ovf,
   input  logic            seq_err_set,
   input  logic            drop_set,
+  input  logic            clip_set,
+  input  logic [1:0]      clip_cs,
 
   input  logic            pilot_en,
   input  logic            pilot_on,
@@ -61,8 +63,9 @@ module ceq_regs
   localparam logic [15:0] ADDR_WADDR = 16'h000D;
   localparam logic [15:0] ADDR_WDATA = 16'h000E;
   localparam logic [15:0] ADDR_ERROR = 16'h0010;
+  localparam logic [15:0] ADDR_CLIP_COUNT = 16'h0018;
 
-  localparam logic [31:0] ID_VALUE = 32'h0CE00100 + 32'(TAPS);
+  localparam logic [31:0] ID_VALUE = 32'h0CE00300 + 32'(TAPS);
   localparam logic [3:0] OUT_SCALE_DEFAULT = 4'd6;
   localparam logic [15:0] REF_DEFAULT = 16'h4000;
   localparam logic [31:0] MU_DEFAULT = 32'h40404040;
@@ -581,21 +584,131 @@ module ceq_regs
     end
   end
 
+  // same-edge rules, checked in simulation only, as the counts' rules are
+  int unsigned drop_clear_events;
+  int unsigned drop_read_events;
+
+  always_ff @(posedge clk_core) begin
+    drop_clear_rule: assert (~rst_core_n | ~$past(rst_core_n) | ~$past(write_drop_count & drop_set) | (drop_count == 16'd1)) begin
+      if (rst_core_n & $past(rst_core_n) & $past(write_drop_count & drop_set)) begin
+        drop_clear_events++;
+        $info("RULE drop_clear event %0d", drop_clear_events);
+      end
+    end else begin
+      $error("DROP_COUNT: a clear meeting a dropped frame does not leave 1");
+    end
+    if (rst_core_n & execute & ~cmd_write & (cmd_addr == ADDR_DROP_COUNT) & drop_set) begin
+      drop_read_rule: assert (read_load & (read_next == {16'd0, drop_count})) begin
+        drop_read_events++;
+        $info("RULE drop_read event %0d", drop_read_events);
+      end else begin
+        $error("DROP_COUNT: a read meeting a dropped frame does not return the count before it");
+      end
+    end
+  end
+
+  // saturation counts
+  // no clock gate: the counts were added to a routed layout, where a gate would need
+  // a branch of the clock tree of its own
+  logic [3:0]       write_clip_count;
+  logic [3:0][15:0] clip_count;
+  logic [3:0]       clip_seen;
+
+  for (genvar cs = 0; cs < 4; cs++) begin : g_clip_count
+    logic       increment;
+    logic [15:0] count;
+    logic       seen;
+
+    assign write_clip_count[cs] = execute & cmd_write & (cmd_addr == ADDR_CLIP_COUNT + 16'(cs));
+    assign increment = clip_set & (clip_cs == 2'(cs));
+
+    // a chip in the cycle of a clearing write is counted after the clear
+    always_ff @(posedge clk_core or negedge rst_core_n) begin
+      if (!rst_core_n) begin
+        count <= '0;
+      end else if (write_clip_count[cs]) begin
+        count <= {15'd0, increment};
+      end else if (increment & ~&count) begin
+        count <= count + 16'd1;
+      end
+    end
+
+    assign clip_count[cs] = count;
+
+    // CLIP_SEEN, set also while the count holds at 0xFFFF
+    always_ff @(posedge clk_core or negedge rst_core_n) begin
+      if (!rst_core_n) begin
+        seen <= 1'b0;
+      end else if (increment) begin
+        seen <= 1'b1;
+      end else if (write_status & cmd_wdata[8 + cs]) begin
+        seen <= 1'b0;
+      end
+    end
+
+    assign clip_seen[cs] = seen;
+
+    // same-edge rules, checked in simulation only
+    // The clear is checked one edge later, with every operand evaluated in every cycle so that each
+    // $past samples each edge. The read is checked at its own edge on the value that the read
+    // register loads: the simulators differ on which side of the count's update a register on a
+    // gated clock samples, while in the layout that is the read register's hold check.
+    int unsigned clear_events;
+    int unsigned read_events;
+    int unsigned seen_clear_events;
+    int unsigned seen_read_events;
+
+    always_ff @(posedge clk_core) begin
+      clip_clear_rule: assert (~rst_core_n | ~$past(rst_core_n) | ~$past(write_clip_count[cs] & increment) | (count == 16'd1)) begin
+        if (rst_core_n & $past(rst_core_n) & $past(write_clip_count[cs] & increment)) begin
+          clear_events++;
+          $info("RULE clip_clear cs=%0d event %0d", cs, clear_events);
+        end
+      end else begin
+        $error("CLIP_COUNT %0d: a clear meeting a counted chip does not leave 1", cs);
+      end
+      if (rst_core_n & execute & ~cmd_write & (cmd_addr == ADDR_CLIP_COUNT + 16'(cs)) & increment) begin
+        clip_read_rule: assert (read_load & (read_next == {16'd0, count})) begin
+          read_events++;
+          $info("RULE clip_read cs=%0d event %0d", cs, read_events);
+        end else begin
+          $error("CLIP_COUNT %0d: a read meeting a counted chip does not return the count before it", cs);
+        end
+      end
+      seen_clear_rule: assert (~rst_core_n | ~$past(rst_core_n) | ~$past(write_status & cmd_wdata[8 + cs] & increment) | seen) begin
+        if (rst_core_n & $past(rst_core_n) & $past(write_status & cmd_wdata[8 + cs] & increment)) begin
+          seen_clear_events++;
+          $info("RULE seen_clear cs=%0d event %0d", cs, seen_clear_events);
+        end
+      end else begin
+        $error("STATUS: a clear of CLIP_SEEN meeting a counted chip does not leave 1");
+      end
+      if (rst_core_n & execute & ~cmd_write & (cmd_addr == ADDR_STATUS) & increment) begin
+        seen_read_rule: assert (read_load & (read_next[8 + cs] == seen)) begin
+          seen_read_events++;
+          $info("RULE seen_read cs=%0d event %0d", cs, seen_read_events);
+        end else begin
+          $error("STATUS: a read meeting a counted chip does not return CLIP_SEEN before it");
+        end
+      end
+    end
+  end
+
   // read data
   logic [31:0] read_value;
   logic [31:0] read_next;
   logic        read_load;
   logic        read_clk;
-  logic [7:0]  status;
+  logic [11:0] status;
 
-  assign status = {swap_late_seen, pilot_on, pass_busy, init_busy, out_drop, seq_err, smp_ovf, backlog};
+  assign status = {clip_seen, swap_late_seen, pilot_on, pass_busy, init_busy, out_drop, seq_err, smp_ovf, backlog};
 
   always_comb begin
     read_value = '0;
     case (cmd_addr)
       ADDR_ID:          read_value = ID_VALUE;
       ADDR_CONTROL:     read_value = {20'd0, out_scale_shadow, 6'd0, pilot_en, adapt_en_shadow};
-      ADDR_STATUS:      read_value = {24'd0, status};
+      ADDR_STATUS:      read_value = {20'd0, status};
       ADDR_DROP_COUNT:  read_value = {16'd0, drop_count};
       ADDR_CHIP_COUNT:  read_value = {8'd0, chip_count};
       ADDR_PILOT_START: read_value = {8'd0, start_word, start_symbol};
@@ -615,6 +728,10 @@ module ceq_regs
       ADDR_ERROR + 5:   read_value = {{12{error[2][19]}}, error[2][19:0]};
       ADDR_ERROR + 6:   read_value = {{12{error[3][39]}}, error[3][39:20]};
       ADDR_ERROR + 7:   read_value = {{12{error[3][19]}}, error[3][19:0]};
+      ADDR_CLIP_COUNT:     read_value = {16'd0, clip_count[0]};
+      ADDR_CLIP_COUNT + 1: read_value = {16'd0, clip_count[1]};
+      ADDR_CLIP_COUNT + 2: read_value = {16'd0, clip_count[2]};
+      ADDR_CLIP_COUNT + 3: read_value = {16'd0, clip_count[3]};
       default:          read_value = '0;
     endcase
   end

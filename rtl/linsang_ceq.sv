@@ -387,6 +387,8 @@ module linsang_ceq (
 
   // output stage
   logic                       drop_set;
+  logic                       clip_set;
+  logic [1:0]                 clip_cs;
   logic                       despread_valid;
   logic                       despread_pilot;
   logic [3:0][2*ERROR_W-1:0]  despread;
@@ -406,6 +408,8 @@ module linsang_ceq (
     .chip_tag       (chip_tag),
     .chip_ready     (chip_ready),
     .drop_set       (drop_set),
+    .clip_set       (clip_set),
+    .clip_cs        (clip_cs),
     .despread_valid (despread_valid),
     .despread_pilot (despread_pilot),
     .despread       (despread)
@@ -482,6 +486,8 @@ module linsang_ceq (
     .smp_ovf       (smp_ovf),
     .seq_err_set   (seq_err_set),
     .drop_set      (drop_set),
+    .clip_set      (clip_set),
+    .clip_cs       (clip_cs),
     .pilot_en      (pilot_en),
     .pilot_on      (pilot_on),
     .pilot_arm     (pilot_arm),

@@ -3,7 +3,8 @@
 module linsang_ceq_tb;
 
   localparam int STIM_DEPTH = 1 << 18;
-  localparam int EXPECT_DEPTH = 1 << 18;
+  localparam int EXPECT_DEPTH = 1 << 19;
+  localparam int EXPECT_FILE_DEPTH = 1 << 18;
   localparam real DRIVE_NS = 1.0;
   localparam real POWER_ON_RESET_NS = 100.0;
   localparam real RESET_FALL_NS = 0.1;
@@ -17,6 +18,7 @@ module linsang_ceq_tb;
   localparam int LOST_LIMIT = 48;
   localparam int FAILURE_LIMIT = 50;
   localparam int TEST_SETTLE = 8;
+  localparam int COUNT_MAX = 65535;
 
   // ports
   logic        clk_core = 1'b0;
@@ -106,7 +108,9 @@ module linsang_ceq_tb;
 
   // case files
   logic [127:0] stim [0:STIM_DEPTH-1];
+  logic [31:0]  expect_file [0:EXPECT_FILE_DEPTH-1];
   logic [31:0]  expect_words [0:EXPECT_DEPTH-1];
+  int           clip_prefix [5][EXPECT_DEPTH+1];
   string case_name = "";
   int    stim_length = 0;
   int    epoch_begin [$];
@@ -174,10 +178,29 @@ module linsang_ceq_tb;
   int          pending_word [$];
   int          lost_at_reset = 0;
 
+  // saturation counts
+  // expected chips below clip_clear_low were counted before the last clear and those from
+  // clip_clear_high on after it, because the bench cannot see the cycle of the clear
+  int          clip_clear_low [4];
+  int          clip_clear_high [4];
+  int          clip_last [4];
+  logic        clip_unknown [4];
+  int          clip_reads = 0;
+  int          repeat_left = -1;
+
+  // CLIP_SEEN bits, bounded by the same chips as the counts, since their last W1C clear
+  int          seen_clear_low [4];
+  int          seen_clear_high [4];
+  logic        seen_last [4];
+  logic        seen_unknown [4];
+  int          seen_reads = 0;
+
   // ready pattern
+  // a strict pattern cannot fill the output FIFO, so every frame must come out
   longint ready_low = 0;
   longint ready_high = 0;
   longint ready_count = 0;
+  logic   ready_strict = 1'b0;
 
   // figures
   logic   window_open = 1'b0;
@@ -229,8 +252,8 @@ module linsang_ceq_tb;
       fail("no access acknowledged after the last timed rst_cfg_n release");
     finished = 1'b1;
 
-    $display("BENCH SUMMARY case %s: %0d chips accepted, %0d frames matched, %0d frames dropped, %0d chips lost at core resets, %0d register reads checked, %0d writes, %0d transfers ended by rst_cfg_n",
-             case_name, accepted_chips, matched_frames, drops, lost_at_reset, reads_checked, writes_done, transfers_aborted);
+    $display("BENCH SUMMARY case %s: %0d chips accepted, %0d frames matched, %0d frames dropped, %0d chips lost at core resets, %0d register reads checked (%0d CLIP_COUNT and %0d CLIP_SEEN bits against the chips), %0d writes, %0d transfers ended by rst_cfg_n",
+             case_name, accepted_chips, matched_frames, drops, lost_at_reset, reads_checked, clip_reads, seen_reads, writes_done, transfers_aborted);
     total = failures + protocol_failures;
     if (total == 0) begin
       $display("BENCH PASS");
@@ -269,12 +292,15 @@ module linsang_ceq_tb;
 
     foreach (stim[k])
       stim[k] = '0;
+    foreach (expect_file[k])
+      expect_file[k] = '0;
     foreach (expect_words[k])
       expect_words[k] = '0;
     path = {"tests/cases/", case_name, "/stim.hex"};
     $readmemh(path, stim);
     path = {"tests/cases/", case_name, "/expect.hex"};
-    $readmemh(path, expect_words);
+    $readmemh(path, expect_file);
+    expand_expect();
 
     if (stim[0] == '0) begin
       fail($sformatf("tests/cases/%s/stim.hex is missing or empty", case_name));
@@ -292,7 +318,7 @@ module linsang_ceq_tb;
         stim_length = i + 1;
         break;
       end
-      if (!(kind inside {[4'd1:4'd11]})) begin
+      if (!(kind inside {[4'd1:4'd12]})) begin
         fail($sformatf("stimulus word %0d of tests/cases/%s/stim.hex is not an event (%h)", i, case_name, stim[i]));
         finish_run();
       end
@@ -329,6 +355,53 @@ module linsang_ceq_tb;
         finish_run();
       end
     end
+
+    // saturated chips of each carrier-stream, and chips matched on the tag alone, before each index
+    for (int c = 0; c < 5; c++)
+      clip_prefix[c][0] = 0;
+    for (i = 0; i <= epoch_end[epoch_end.size() - 1]; i++) begin
+      for (int c = 0; c < 5; c++)
+        clip_prefix[c][i + 1] = clip_prefix[c][i];
+      if (expect_words[i][31:28] == 4'd1) begin
+        if (expect_words[i][27])
+          clip_prefix[4][i + 1]++;
+        else if (expect_words[i][26])
+          clip_prefix[expect_words[i][25:24]][i + 1]++;
+      end
+    end
+    clip_restart();
+  endtask
+
+  // a repeat word stands for more copies of the frame before it
+  task automatic expand_expect();
+    int n;
+    logic [31:0] word;
+    n = 0;
+    for (int i = 0; i < EXPECT_FILE_DEPTH; i++) begin
+      word = expect_file[i];
+      if (word[31:28] == 4'd2) begin
+        if (n < 4 || expect_words[n - 1][31:28] != 4'd1 || expect_words[n - 4][31:28] != 4'd1
+            || n + 4 * longint'(word[23:0]) > EXPECT_DEPTH) begin
+          fail($sformatf("repeat word %0d of tests/cases/%s/expect.hex follows no frame or overflows %0d words",
+                         i, case_name, EXPECT_DEPTH));
+          finish_run();
+        end
+        for (int k = 0; k < word[23:0]; k++) begin
+          for (int c = 0; c < 4; c++)
+            expect_words[n + c] = expect_words[n + c - 4];
+          n += 4;
+        end
+        continue;
+      end
+      if (n >= EXPECT_DEPTH) begin
+        fail($sformatf("tests/cases/%s/expect.hex expands past %0d words", case_name, EXPECT_DEPTH));
+        finish_run();
+      end
+      expect_words[n] = word;
+      n++;
+      if (word[31:28] == 4'd15)
+        break;
+    end
   endtask
 
   // watchdog from the case length
@@ -346,6 +419,7 @@ module linsang_ceq_tb;
         4'd5: estimate += word[95:64] + RELEASE_HOLDOFF * smp_period + 1000.0;
         4'd6: step = word[123:96];
         4'd7: estimate += word[123:96] * smp_period;
+        4'd12: estimate += real'(word[123:96]) * word[95:64] * step * smp_period;
         4'd8, 4'd15: estimate += 5000.0 + QUIET_CYCLES * core_period;
         4'd11: estimate += 1000.0;
         default: ;
@@ -396,7 +470,7 @@ module linsang_ceq_tb;
   // output monitor
   always @(posedge clk_core) begin
     core_cycles++;
-    if (!chip_ready)
+    if (!chip_ready && !ready_strict)
       last_ready_low = core_cycles;
     if (armed && rst_core_n && chip_valid && chip_ready)
       take_chip({chip_tag, chip_i, chip_q});
@@ -494,6 +568,85 @@ module linsang_ceq_tb;
     epoch_drops = 0;
     clear_base = 0;
     clear_exact = 1'b1;
+    clip_restart();
+  endtask
+
+  // rst_core_n sets every count and CLIP_SEEN bit to 0
+  function automatic void clip_restart();
+    for (int c = 0; c < 4; c++) begin
+      clip_clear_low[c] = epoch_begin[epoch];
+      clip_clear_high[c] = epoch_begin[epoch];
+      clip_last[c] = 0;
+      clip_unknown[c] = 1'b0;
+      seen_clear_low[c] = epoch_begin[epoch];
+      seen_clear_high[c] = epoch_begin[epoch];
+      seen_last[c] = 1'b0;
+      seen_unknown[c] = 1'b0;
+    end
+  endfunction
+
+  function automatic int clip_between(input int cs, input int from, input int to);
+    int count;
+    count = clip_prefix[cs][to] - clip_prefix[cs][from];
+    if (count < 0)
+      return 0;
+    return count > COUNT_MAX ? COUNT_MAX : count;
+  endfunction
+
+  // a read returns the count at one core edge between cfg_req and cfg_ack: at least the saturated
+  // chips already seen at the port or skipped as dropped, at most those of every chip whose entries
+  // were offered by cfg_ack, less the chips that may have come before the last clear
+  task automatic check_clip_read(input int cs, input int value, input int seen, input int offered, input int index);
+    int low;
+    int high;
+    if (clip_unknown[cs]) begin
+      note($sformatf("CLIP_COUNT %0d not compared, its last clear was ended by rst_cfg_n", cs));
+      return;
+    end
+    if (clip_prefix[4][offered] != clip_prefix[4][clip_clear_low[cs]]) begin
+      note($sformatf("CLIP_COUNT %0d not compared, chips since its last clear are matched on the tag alone", cs));
+      return;
+    end
+    low = clip_between(cs, clip_clear_high[cs], seen);
+    high = clip_between(cs, clip_clear_low[cs], offered);
+    clip_reads++;
+    if (value < low || value > high)
+      fail($sformatf("CLIP_COUNT %0d read (stimulus word %0d) gave %0d, the chips allow %0d to %0d",
+                     cs, index, value, low, high));
+    if (value < clip_last[cs])
+      fail($sformatf("CLIP_COUNT %0d read (stimulus word %0d) gave %0d, below the %0d read before it without a clear",
+                     cs, index, value, clip_last[cs]));
+    clip_last[cs] = value;
+  endtask
+
+  // a CLIP_SEEN bit read 1 needs a saturated chip of its own carrier-stream offered since its last
+  // clear was requested, and must read 1 once such a chip offered after that clear was acknowledged
+  // has come out; once read 1 it stays 1 until the next clear
+  task automatic check_seen_read(input logic [3:0] bits, input int seen, input int offered, input int index);
+    logic must;
+    logic may;
+    for (int cs = 0; cs < 4; cs++) begin
+      if (seen_unknown[cs]) begin
+        note($sformatf("CLIP_SEEN %0d not compared, its last clear was ended by rst_cfg_n", cs));
+        continue;
+      end
+      if (clip_prefix[4][offered] != clip_prefix[4][seen_clear_low[cs]]) begin
+        note($sformatf("CLIP_SEEN %0d not compared, chips since its last clear are matched on the tag alone", cs));
+        continue;
+      end
+      must = clip_prefix[cs][seen] > clip_prefix[cs][seen_clear_high[cs]];
+      may = clip_prefix[cs][offered] > clip_prefix[cs][seen_clear_low[cs]];
+      seen_reads++;
+      if (bits[cs] && !may)
+        fail($sformatf("STATUS read (stimulus word %0d) gave CLIP_SEEN %0d set, with no saturated chip of carrier-stream %0d offered since its last clear",
+                       index, cs, cs));
+      if (!bits[cs] && must)
+        fail($sformatf("STATUS read (stimulus word %0d) gave CLIP_SEEN %0d clear, after %0d saturated chips of carrier-stream %0d came out following its last clear",
+                       index, cs, clip_prefix[cs][seen] - clip_prefix[cs][seen_clear_high[cs]], cs));
+      if (!bits[cs] && seen_last[cs])
+        fail($sformatf("STATUS read (stimulus word %0d) gave CLIP_SEEN %0d clear, after a read of 1 without a clear", index, cs));
+      seen_last[cs] = bits[cs];
+    end
   endtask
 
   // DROP_COUNT against the frames seen missing: a read counts the drops of every frame before it,
@@ -586,6 +739,10 @@ module linsang_ceq_tb;
     logic         started;
     int           cycles;
     string        access;
+    int           req_epoch;
+    int           req_seen;
+    int           offered;
+    int           cs;
 
     word = stim[index];
     write = (word[127:124] == 4'd2);
@@ -614,6 +771,9 @@ module linsang_ceq_tb;
         started = 1'b1;
       end
     end
+    req_epoch = epoch;
+    req_seen = expect_index;
+    cs = int'(addr[1:0]);
 
     cycles = 0;
     forever begin
@@ -636,9 +796,23 @@ module linsang_ceq_tb;
       transfers_aborted++;
       note($sformatf("%s of address 0x%02h ended by rst_cfg_n", access, addr));
       cfg_abort = 1'b0;
+      if (write && addr >= 16'h0018 && addr <= 16'h001B)
+        clip_unknown[cs] = 1'b1;
+      if (write && addr == 16'h0002) begin
+        for (int c = 0; c < 4; c++)
+          if (data[8 + c])
+            seen_unknown[c] = 1'b1;
+      end
       return;
     end
     rdata = cfg_rdata;
+
+    // an access held across rst_core_n is made after it
+    if (req_epoch != epoch)
+      req_seen = epoch_begin[epoch];
+    offered = epoch_begin[epoch] + 4 * (good_entries / 4);
+    if (offered > epoch_end[epoch])
+      offered = epoch_end[epoch];
 
     #(DRIVE_NS);
     cfg_req = 1'b0;
@@ -661,6 +835,22 @@ module linsang_ceq_tb;
         clear_base = epoch_drops;
         clear_exact = !drops_allowed();
       end
+      if (addr >= 16'h0018 && addr <= 16'h001B) begin
+        clip_clear_low[cs] = req_seen;
+        clip_clear_high[cs] = offered;
+        clip_last[cs] = 0;
+        clip_unknown[cs] = 1'b0;
+      end
+      if (addr == 16'h0002) begin
+        for (int c = 0; c < 4; c++) begin
+          if (data[8 + c]) begin
+            seen_clear_low[c] = req_seen;
+            seen_clear_high[c] = offered;
+            seen_last[c] = 1'b0;
+            seen_unknown[c] = 1'b0;
+          end
+        end
+      end
       return;
     end
 
@@ -679,6 +869,10 @@ module linsang_ceq_tb;
         note("DROP_COUNT not compared, it was cleared while frames could be dropped");
       end
     end
+    if (addr >= 16'h0018 && addr <= 16'h001B)
+      check_clip_read(cs, int'(rdata[15:0]), req_seen, offered, index);
+    if (addr == 16'h0002)
+      check_seen_read(rdata[11:8], req_seen, offered, index);
     if (addr == 16'h000C && rdata[23:0] != 24'd0) begin
       if (rdata[7:0] + 1 > latency_max)
         latency_max = rdata[7:0] + 1;
@@ -762,7 +956,8 @@ module linsang_ceq_tb;
       smp_step();
   endtask
 
-  task automatic apply_reset(input logic core, input logic smp, input logic cfg, input real low_ns, input logic timed);
+  task automatic apply_reset(input logic core, input logic smp, input logic cfg, input real low_ns, input logic timed,
+                             input logic offer);
     if (low_ns < 100.0)
       fail($sformatf("reset event with %0.1f ns low time, below the 100 ns minimum", low_ns));
 
@@ -795,6 +990,16 @@ module linsang_ceq_tb;
       entry_slot = 0;
     if (core)
       core_reset_resync();
+
+    // an offered entry is held on the sample port while the reset is low and up to the first
+    // clk_smp edge after the release, and the case's next entries follow at once; the
+    // specification drops every entry up to the second edge after the release
+    if (offer) begin
+      smp_carrier = 1'b0;
+      smp_ant1 = 24'($urandom);
+      smp_ant0 = 24'($urandom);
+      smp_valid = 1'b1;
+    end
     #(low_ns);
 
     // a timed release lands DRIVE_NS after a clk_cfg edge, so that the first access after it
@@ -809,10 +1014,10 @@ module linsang_ceq_tb;
     rst_core_n = 1'b1;
     rst_smp_n = 1'b1;
     rst_cfg_n = 1'b1;
-    holdoff_until = smp_edges + RELEASE_HOLDOFF;
+    holdoff_until = offer ? smp_edges : smp_edges + RELEASE_HOLDOFF;
     if (core)
       core_release = core_cycles;
-    need_barrier = 1'b1;
+    need_barrier = !offer;
     aligned = 1'b0;
   endtask
 
@@ -876,7 +1081,7 @@ module linsang_ceq_tb;
           code_target.push_back(core_cycles + word[123:108]);
         end
         4'd5:
-          apply_reset(word[96], word[97], word[98], real'(word[95:64]), word[32]);
+          apply_reset(word[96], word[97], word[98], real'(word[95:64]), word[32], word[33]);
         4'd6:
           pace = word[123:96] == 0 ? 1 : int'(word[123:96]);
         4'd7:
@@ -893,11 +1098,22 @@ module linsang_ceq_tb;
           ready_low = word[123:96];
           ready_high = word[95:64];
           ready_count = 0;
+          ready_strict = word[32];
         end
         4'd11: begin
           test_levels(word[96], word[97]);
           need_barrier = 1'b1;
           aligned = 1'b0;
+        end
+        4'd12: begin
+          if (repeat_left < 0)
+            repeat_left = int'(word[123:96]);
+          if (repeat_left > 0) begin
+            repeat_left--;
+            stim_index -= int'(word[95:64]) + 1;
+          end else begin
+            repeat_left = -1;
+          end
         end
         4'd15: begin
           drain(1'b1);
