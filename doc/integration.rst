@@ -173,6 +173,9 @@ Clocks
      - 139
      - plain tree
 
+The register port needs at least two clk_core edges in every clk_cfg period,
+which the specified clocks give (design review, W4).
+
 The chip's clock tree must allow for the block's insertion delay. The
 specification requires the clk_core registers on port paths to be reached
 2.5 to 3.0 ns after the clock port at the slow corner. The insertion of a

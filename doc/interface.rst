@@ -133,7 +133,8 @@ carrier 1.
    * - FIFO not full, write side running
      - the entry is accepted
    * - FIFO full (16 entries)
-     - the entry is dropped and ``SMP_OVF`` is set; it clears only on a reset
+     - the entry is dropped and ``SMP_OVF`` is set; it clears only on ``rst_smp_n``
+       or ``rst_core_n``
    * - First entries after a reset
      - entries at the first two rising edges after the later of ``rst_smp_n``
        and ``rst_core_n`` rises are dropped; from the third edge on the write
@@ -152,8 +153,8 @@ Chip port
 ---------
 
 A transfer takes place at a rising edge of ``clk_core`` with ``chip_valid`` and
-``chip_ready`` both high. ``chip_i``, ``chip_q`` and ``chip_tag`` are stable
-while ``chip_valid`` is high and ``chip_ready`` is low. Chips leave in the order
+``chip_ready`` both high. Once ``chip_valid`` is high it stays high until the
+transfer, and ``chip_i``, ``chip_q`` and ``chip_tag`` are stable meanwhile. Chips leave in the order
 cs = 0, 1, 2, 3 for each frame, tagged ``{carrier, stream}``.
 
 .. list-table::
@@ -189,8 +190,8 @@ The writer must stay 1 to 254 words ahead of the word in use, and a word must be
 written at least two cycles before the frame of the first chip that uses it
 starts. Because the chip port does not show where frames start, writing the
 word in use, or the next word within a frame of its first use, affects an
-unspecified part of its chips. Writes while ``rst_core_n`` is low
-are ignored.
+unspecified part of its chips. Writes while ``rst_core_n`` is low, and at the
+first two clk_core edges after it rises, are ignored.
 
 Register port
 -------------
@@ -209,8 +210,11 @@ the edge at which it raises ``cfg_req`` until it has seen ``cfg_ack`` high. It
 drops ``cfg_req`` only after it has seen ``cfg_ack`` high or while
 ``rst_cfg_n`` is asserted.
 
-An access takes 6 clk_cfg edges from request to acknowledge, and 8 for a read
-of WDATA. It takes longer while it is held off. An indirect weight access waits for a free bank slot (at
+An access takes 6 clk_cfg edges, and a read of WDATA 8, counted from the edge
+at which the master raises ``cfg_req`` to the first edge at which it samples
+``cfg_ack`` high. The count holds at the specified clocks, and may be one edge
+more or fewer where a clk_cfg edge nearly meets a clk_core edge, so a master
+waits for ``cfg_ack``. An access takes longer while it is held off. An indirect weight access waits for a free bank slot (at
 most one frame) and is held off during the default-set initialization and
 during an NLMS pass, which can add up to 24 chips. Addresses that are not listed
 read 0 and ignore writes.
@@ -222,7 +226,8 @@ read 0 and ignore writes.
      - Outcome
    * - ``rst_cfg_n`` during a transfer
      - the transfer ends and ``cfg_ack`` is low; a write that the core had
-       already taken stays done; the next request is taken once the core side
+       already taken stays done (a WDATA write held off by a pass is made after
+       the swap); the next request is taken once the core side
        is idle again
    * - ``rst_core_n`` during a transfer
      - the access is made after the core leaves reset and the default set has
@@ -239,7 +244,8 @@ read 0 and ignore writes.
 Registers
 ~~~~~~~~~
 
-Addresses are word addresses. Unlisted bits read 0.
+Addresses are word addresses. Unlisted bits read 0. A shadowed register reads
+back the value last written, not the one applied.
 
 .. list-table::
    :header-rows: 1
@@ -257,7 +263,8 @@ Addresses are word addresses. Unlisted bits read 0.
    * - 0x01
      - CONTROL
      - RW
-     - [0] ADAPT_EN (shadowed), [1] PILOT_EN (arms the reader), [11:8]
+     - [0] ADAPT_EN (shadowed), [1] PILOT_EN (arms the reader; a write of 1
+       while the reader is armed or running changes nothing), [11:8]
        OUT_SCALE (shadowed)
      - 0x00000600
    * - 0x02
@@ -285,7 +292,7 @@ Addresses are word addresses. Unlisted bits read 0.
    * - 0x06
      - REF
      - RW, shadowed
-     - [15:0] pilot reference amplitude
+     - [15:0] pilot reference amplitude, unsigned
      - 0x4000
    * - 0x07
      - MU
@@ -315,7 +322,8 @@ Addresses are word addresses. Unlisted bits read 0.
    * - 0x10 + 2cs
      - ERROR_I
      - RO
-     - error I of carrier-stream cs after the last pilot symbol, sign-extended
+     - error I of carrier-stream cs after the last symbol whose last frame was a
+       pilot frame, whether or not a pass followed, sign-extended
      - 0
    * - 0x11 + 2cs
      - ERROR_Q

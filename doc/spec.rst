@@ -328,8 +328,9 @@ at least three cycles before the first pilot frame avoids it (design review,
 W5).
 
 The reader starts when ``PILOT_EN`` is set at the boundary of symbol
-``START_SYMBOL``, at code word ``START_WORD``. It tests ``PILOT_EN`` in cycle 33
-of the last frame of symbol ``START_SYMBOL - 1``, and frame ``256 START_SYMBOL``
+``START_SYMBOL``, at code word ``START_WORD``. It tests ``PILOT_EN`` and ``PILOT_START``
+in cycle 33 of the last frame of symbol ``START_SYMBOL - 1``, so ``PILOT_START``
+may be rewritten while the reader is armed, and frame ``256 START_SYMBOL``
 is then the first pilot frame, with chip 0 of ``START_WORD``, which the idle
 reader keeps fetched. Before the first frame after ``rst_core_n`` the reader
 starts at once for ``START_SYMBOL`` 0. When ``PILOT_EN`` is set later, the
@@ -573,7 +574,7 @@ the pass decision in cycle 1 uses the symbol's own ``ADAPT_EN``, every frame
 takes ``OUT_SCALE`` with its frame information, and the NLMS engine holds
 ``MU``, ``REF`` and ``OUT_SCALE`` for the pass from cycle 1. Before the first
 frame after ``rst_core_n`` the copy is continuous and the settings apply at
-once. A window write between two copies starts a reload at the next boundary.
+once, and a window write then starts no reload. A window write between two copies starts a reload at the next boundary.
 
 Resets
 ------
