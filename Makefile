@@ -26,7 +26,7 @@ LEF := $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef $(FLOW_HOME)/platfo
   $(foreach macro,$(MACROS),$(KIT)/sg13g2_sram/lef/$(macro).lef)
 SDC_HELPER := /opt/signoff/sdc.tcl
 
-# release 1.0, the frozen design, built from rtl/ by the stages below
+# synthesis and layout of release 1.3, built from rtl/ by the stages below
 SYNTH_DIR := $(BUILD)/synth
 SYNTH_REPORTS := $(SYNTH_DIR)/reports
 NETLIST := $(SYNTH_DIR)/$(TOP).v
@@ -35,68 +35,16 @@ PNR_DIR := $(BUILD)/pnr
 RESULTS := $(PNR_DIR)/results
 REPORTS := $(PNR_DIR)/reports
 STAGE_SCRIPTS := flow/floorplan.tcl flow/place.tcl flow/cts.tcl flow/route.tcl flow/eco.tcl flow/final.tcl
-# the helpers that the 1.0 stages source; the ECO's scripts are no input of theirs
-FLOW_HELPERS := flow/clock_tree.tcl flow/pdn.tcl flow/picture.tcl flow/scan_stitch.tcl flow/scan_swap.tcl flow/setup.tcl
+# the helpers that the stages source
+FLOW_HELPERS := flow/clock_tree.tcl flow/pdn.tcl flow/picture.tcl flow/scan_stitch.tcl flow/scan_swap.tcl flow/setup.tcl \
+  flow/spares.tcl
 LAYOUT_INPUTS := $(FLOW_HELPERS) $(FUNC_SDC) $(SHIFT_SDC) $(SDC_HELPER) $(LIBERTY) $(LEF) tools/flow.mk
 
-# release 1.1, the ECO on the final 1.0 database
-# Its RTL, testbench, model and cases are the 1.0 files with the patches of eco/release_1_1 applied,
-# in a copy in the build folder; its design description lists the files of that copy.
-ECO_NAME := release_1_1
-ECO_PATCHES := $(addprefix eco/$(ECO_NAME)/,design.patch rtl.patch tb.patch model.patch cases.patch)
-ECO_DIR := $(BUILD)/eco
-ECO_SRC := $(ECO_DIR)/src
-ECO_DESIGN := $(ECO_SRC)/design.json
-eco_design = $(shell $(PYTHON) -c "import json; design = json.load(open('$(ECO_DESIGN)')); print($(1))")
-ECO_RTL_FILES = $(call eco_design,' '.join(design['files']))
-ECO_BENCH_TOP = $(call eco_design,design['bench']['top'])
-ECO_BENCH_FILES = $(call eco_design,' '.join(design['bench']['files']))
-ECO_SYNTH_DIR := $(ECO_DIR)/synth
-ECO_SYNTH_REPORTS := $(ECO_SYNTH_DIR)/reports
-ECO_NETLIST := $(ECO_SYNTH_DIR)/$(TOP).v
-ECO_RESULTS := $(ECO_DIR)/results
-ECO_REPORTS := $(ECO_DIR)/reports
-ECO_PATCH := $(ECO_RESULTS)/0_patch.txt
-STDCELL_LIBERTY := $(firstword $(LIBERTY))
-ECO_HELPERS := flow/setup.tcl flow/scan_stitch.tcl flow/eco_fill.tcl flow/spares.tcl flow/picture.tcl
-ECO_INPUTS := $(ECO_HELPERS) $(FUNC_SDC) $(SHIFT_SDC) $(SDC_HELPER) $(LIBERTY) $(LEF) tools/eco.mk
-
-# release 1.2, a change in the metal layers alone on the final 1.1.1 layout
-# Its files are the 1.1 copy with the patches of eco/release_1_2 on top, in a copy of their own. The
-# change is built from the spare cells of the 1.1 layout, so no cell is added, removed, resized or
-# moved, and only metal and via shapes change.
-ECO12_PATCHES := $(ECO_PATCHES) $(addprefix eco/release_1_2/,design.patch rtl.patch tb.patch model.patch cases.patch)
-ECO12_DIR := $(BUILD)/eco12
-ECO12_SRC := $(ECO12_DIR)/src
-ECO12_DESIGN := $(ECO12_SRC)/design.json
-eco12_design = $(shell $(PYTHON) -c "import json; design = json.load(open('$(ECO12_DESIGN)')); print($(1))")
-ECO12_RTL_FILES = $(call eco12_design,' '.join(design['files']))
-ECO12_BENCH_TOP = $(call eco12_design,design['bench']['top'])
-ECO12_BENCH_FILES = $(call eco12_design,' '.join(design['bench']['files']))
-
-# the next release's testbench: the 1.2 copy with the patches of eco/release_1_3 on top
-# The RTL and the layout are those of release 1.2; the patches change the testbench and its stimulus.
-ECO13_PATCHES := $(ECO12_PATCHES) $(wildcard $(addprefix eco/release_1_3/,design.patch tb.patch model.patch cases.patch))
-ECO13_DIR := $(BUILD)/eco13
-ECO13_SRC := $(ECO13_DIR)/src
-ECO13_DESIGN := $(ECO13_SRC)/design.json
-eco13_design = $(shell $(PYTHON) -c "import json; design = json.load(open('$(ECO13_DESIGN)')); print($(1))")
-ECO13_RTL_FILES = $(call eco13_design,' '.join(design['files']))
-ECO13_BENCH_TOP = $(call eco13_design,design['bench']['top'])
-ECO13_BENCH_FILES = $(call eco13_design,' '.join(design['bench']['files']))
-ECO12_SYNTH_DIR := $(ECO12_DIR)/synth
-ECO12_SYNTH_REPORTS := $(ECO12_SYNTH_DIR)/reports
-ECO12_NETLIST := $(ECO12_SYNTH_DIR)/$(TOP).v
-ECO12_RESULTS := $(ECO12_DIR)/results
-ECO12_REPORTS := $(ECO12_DIR)/reports
-ECO12_PATCH := $(ECO12_RESULTS)/0_spares.txt
-ECO12_INPUTS := flow/setup.tcl flow/scan_stitch.tcl flow/picture.tcl $(FUNC_SDC) $(SHIFT_SDC) $(SDC_HELPER) $(LIBERTY) \
-  $(LEF) tools/eco12.mk
-
-# the layout that the checks and reports below judge: the latest release unless RELEASE=1.0 or 1.1,
-# or RELEASE=1.3 for the next release's configuration on the same layout
-RELEASE ?= 1.2
-ifeq ($(RELEASE),1.0)
+# the layout that the checks and reports below judge
+# Releases 1.1 and 1.2 were changes on the 1.0 layout; their scripts, patches and configurations
+# stay in eco/, flow/eco*.tcl, scripts/eco_*.py, tools/eco*.mk and signoff/, and run at the commit
+# that the README names.
+RELEASE := 1.3
 LAYOUT_FINAL := final
 LAYOUT_RESULTS := $(RESULTS)
 LAYOUT_REPORTS := $(REPORTS)
@@ -105,37 +53,6 @@ LAYOUT_DESIGN := design.json
 LAYOUT_SOURCES :=
 SIGNOFF_CONFIG := signoff/$(TOP).toml
 SIGNOFF_NAME := $(TOP)
-else ifeq ($(RELEASE),1.1)
-LAYOUT_FINAL := eco-final
-LAYOUT_RESULTS := $(ECO_RESULTS)
-LAYOUT_REPORTS := $(ECO_REPORTS)
-LAYOUT_NETLIST := $(ECO_NETLIST)
-LAYOUT_DESIGN := $(ECO_DESIGN)
-LAYOUT_SOURCES := eco-src
-SIGNOFF_CONFIG := signoff/$(TOP)_1_1.toml
-SIGNOFF_NAME := $(TOP)-1_1
-else ifeq ($(RELEASE),1.2)
-LAYOUT_FINAL := eco12-final
-LAYOUT_RESULTS := $(ECO12_RESULTS)
-LAYOUT_REPORTS := $(ECO12_REPORTS)
-LAYOUT_NETLIST := $(ECO12_NETLIST)
-LAYOUT_DESIGN := $(ECO12_DESIGN)
-LAYOUT_SOURCES := eco12-src
-SIGNOFF_CONFIG := signoff/$(TOP)_1_2.toml
-SIGNOFF_NAME := $(TOP)-1_2
-else ifeq ($(RELEASE),1.3)
-# the next release's testbench and configuration on the unchanged 1.2 layout
-LAYOUT_FINAL := eco12-final
-LAYOUT_RESULTS := $(ECO12_RESULTS)
-LAYOUT_REPORTS := $(ECO12_REPORTS)
-LAYOUT_NETLIST := $(ECO12_NETLIST)
-LAYOUT_DESIGN := $(ECO13_DESIGN)
-LAYOUT_SOURCES := eco13-src
-SIGNOFF_CONFIG := signoff/$(TOP)_1_3.toml
-SIGNOFF_NAME := $(TOP)-1_3
-else
-$(error RELEASE is 1.0, 1.1, 1.2 or 1.3, not $(RELEASE))
-endif
 
 BENCH_DIR := $(BUILD)/bench
 
@@ -147,17 +64,14 @@ VIEW_CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
 VIEW_MODES := func shift
 
 include tools/flow.mk
-include tools/eco.mk
-include tools/eco12.mk
 include tools/equiv.mk
 include tools/checks.mk
 include tools/views.mk
 
-.PHONY: bench-env bench-saturate code-burst-probe release views view-files views-check views-check-bad views-check-bad-shift pin-table \
-  clock-report hold-report skew-schedule picture picture-eco12 changed-layers signoff signoff-1.0 layout-check synth floorplan place cts route eco \
-  final eco-src eco-src-bad eco-synth eco-patch eco-apply eco-repair eco-final eco12-synth eco12-spares \
-  eco12-metal eco12-final early early-synth check-floorplan cases bench \
-  bench-eco eco12-src bench-eco12 rule-events-eco12 model-test-eco12 eco13-src bench-eco13 rule-events-eco13 model-test-eco13 mutant-survivors mutant-survivors-bad clean ci ci-function ci-layout rule-events rule-events-bad picture-eco model-test model-test-eco function mutant-proofs mutant-proofs-1-2 mutant-proofs-bad
+.PHONY: bench-saturate release views view-files views-check views-check-bad views-check-bad-shift pin-table \
+  clock-report hold-report skew-schedule picture signoff layout-check synth floorplan place cts route eco final early \
+  early-synth check-floorplan cases bench mutant-survivors mutant-survivors-bad clean ci ci-function ci-layout \
+  rule-events rule-events-bad model-test function
 
 # synthesis
 synth:
@@ -205,145 +119,22 @@ final: eco
 	  --out $(RESULTS)/5_final.odb $(RESULTS)/6_final.def $(RESULTS)/6_final.v $(RESULTS)/6_final.gds \
 	  -- $(FINAL_COMMAND)
 
-# release 1.1 sources
-# a copy of the 1.0 files with the ECO's patches applied; a patch that does not apply exactly stops
-# the build
-eco-src:
-	@$(PYTHON) scripts/eco_src.py --patches $(ECO_PATCHES) --out $(ECO_SRC)
-
-# release 1.2 sources: the 1.1 copy's patches, then those of release 1.2
-eco12-src:
-	@$(PYTHON) scripts/eco_src.py --patches $(ECO12_PATCHES) --out $(ECO12_SRC)
-
-# next release sources: the 1.2 copy's patches, then those of eco/release_1_3
-eco13-src:
-	@$(PYTHON) scripts/eco_src.py --patches $(ECO13_PATCHES) --out $(ECO13_SRC)
-
-eco12-synth: eco12-src
-	@mkdir -p $(ECO12_SYNTH_REPORTS)
-	$(STAGE) eco12-synth --log $(ECO12_SYNTH_REPORTS)/synth.log \
-	  --in $(ECO12_RTL_FILES) $(FUNC_SDC) $(SDC_HELPER) $(LIBERTY) $(LEF) tools/synth.tcl tools/eco12.mk \
-	  --out $(ECO12_NETLIST) \
-	  -- $(ECO12_SYNTH_COMMAND)
-
-# the change mapped onto the spare cells of the final 1.1 layout
-eco12-spares: eco12-synth eco-final
-	@mkdir -p $(ECO12_RESULTS) $(ECO12_REPORTS)
-	$(STAGE) eco12-spares \
-	  --in $(ECO12_NETLIST) $(ECO_NETLIST) $(ECO_RESULTS)/6_final.v $(ECO_RESULTS)/6_final.def scripts/eco_spares.py \
-	  --out $(ECO12_PATCH) $(ECO12_REPORTS)/0_spares.rpt \
-	  -- $(PYTHON) scripts/eco_spares.py --new-synth $(ECO12_NETLIST) --old-synth $(ECO_NETLIST) \
-	  --layout $(ECO_RESULTS)/6_final.v --def $(ECO_RESULTS)/6_final.def --patch $(ECO12_PATCH) \
-	  --report $(ECO12_REPORTS)/0_spares.rpt
-
-# the spare cells joined, clocked, stitched and routed in metal on the final 1.1 database
-eco12-metal: eco12-spares
-	$(STAGE) eco12-metal \
-	  --in $(ECO12_PATCH) $(ECO_RESULTS)/5_final.odb $(ECO_REPORTS)/scan_chains.rpt flow/eco_metal.tcl $(ECO12_INPUTS) \
-	  --out $(ECO12_RESULTS)/1_metal.odb $(ECO12_RESULTS)/1_metal.def $(ECO12_RESULTS)/1_metal_nets.txt \
-	  -- $(ECO12_METAL_COMMAND)
-
-eco12-final: eco12-metal
-	$(STAGE) eco12-final \
-	  --in $(ECO12_RESULTS)/1_metal.odb flow/final.tcl flow/gds.py $(ECO12_INPUTS) \
-	  --out $(ECO12_RESULTS)/5_final.odb $(ECO12_RESULTS)/6_final.def $(ECO12_RESULTS)/6_final.v \
-	  $(ECO12_RESULTS)/6_final.gds \
-	  -- $(ECO12_FINAL_COMMAND)
-
-# the same with a copy of the RTL patch whose context no longer matches the 1.0 files; it must stop
-ECO_SRC_BAD := $(ECO_DIR)/src_bad
-eco-src-bad:
-	@mkdir -p $(ECO_DIR)
-	sed '0,/^ /s/^\( .*\)$$/\1 changed/' eco/$(ECO_NAME)/rtl.patch > $(ECO_DIR)/rtl_bad.patch
-	! cmp -s eco/$(ECO_NAME)/rtl.patch $(ECO_DIR)/rtl_bad.patch
-	@if $(PYTHON) scripts/eco_src.py --patches $(ECO_DIR)/rtl_bad.patch --out $(ECO_SRC_BAD) > $(ECO_DIR)/src_bad.log 2>&1; then \
-	  echo "eco-src-bad: a patch that does not apply was taken"; exit 1; fi
-	grep 'does not apply' $(ECO_DIR)/src_bad.log
-
-eco-synth: eco-src
-	@mkdir -p $(ECO_SYNTH_REPORTS)
-	$(STAGE) eco-synth --log $(ECO_SYNTH_REPORTS)/synth.log \
-	  --in $(ECO_RTL_FILES) $(FUNC_SDC) $(SDC_HELPER) $(LIBERTY) $(LEF) tools/synth.tcl tools/eco.mk \
-	  --out $(ECO_NETLIST) \
-	  -- $(ECO_SYNTH_COMMAND)
-
-# the patch: the registers new in 1.1, their fan-in from the 1.1 synthesis and the read join
-eco-patch: eco-synth final
-	@mkdir -p $(ECO_RESULTS) $(ECO_REPORTS)
-	$(STAGE) eco-patch \
-	  --in $(ECO_NETLIST) $(NETLIST) $(RESULTS)/6_final.v $(STDCELL_LIBERTY) scripts/eco_patch.py \
-	  --out $(ECO_PATCH) $(ECO_REPORTS)/0_patch.rpt \
-	  -- $(PYTHON) scripts/eco_patch.py --new-synth $(ECO_NETLIST) --old-synth $(NETLIST) \
-	  --layout $(RESULTS)/6_final.v --liberty $(STDCELL_LIBERTY) --patch $(ECO_PATCH) --report $(ECO_REPORTS)/0_patch.rpt
-
-# the patch placed, stitched, clocked and routed on the final 1.0 database
-eco-apply: eco-patch
-	$(STAGE) eco-apply \
-	  --in $(ECO_PATCH) $(RESULTS)/5_final.odb flow/eco_apply.tcl $(ECO_INPUTS) \
-	  --out $(ECO_RESULTS)/1_apply.odb $(ECO_RESULTS)/1_apply.def $(ECO_RESULTS)/1_apply_nets.txt \
-	  $(ECO_RESULTS)/1_apply_cells.txt \
-	  -- $(ECO_APPLY_COMMAND)
-
-# setup, hold, slew and load on the new and touched nets
-eco-repair: eco-apply
-	$(STAGE) eco-repair \
-	  --in $(ECO_RESULTS)/1_apply.odb $(ECO_RESULTS)/1_apply_nets.txt $(ECO_RESULTS)/1_apply_cells.txt \
-	  flow/eco_repair.tcl tools/eco_repair_hook.tcl $(ECO_INPUTS) \
-	  --out $(ECO_RESULTS)/2_repair.odb $(ECO_RESULTS)/2_repair.def \
-	  -- $(ECO_REPAIR_COMMAND)
-
-eco-final: eco-repair
-	$(STAGE) eco-final \
-	  --in $(ECO_RESULTS)/2_repair.odb flow/final.tcl flow/gds.py $(ECO_INPUTS) \
-	  --out $(ECO_RESULTS)/5_final.odb $(ECO_RESULTS)/6_final.def $(ECO_RESULTS)/6_final.v $(ECO_RESULTS)/6_final.gds \
-	  -- $(ECO_FINAL_COMMAND)
-
 # checks before routing
-# the early sign-off judges both modes' constraints on the placed 1.0 design, the second target on
+# the early sign-off judges both modes' constraints on the placed design, the second target on
 # the synthesized netlist alone
-early: place $(LAYOUT_SOURCES)
-	env RELEASE=$(RELEASE) signoff run $(SIGNOFF_CONFIG) --early $(RESULTS)/2_place.def --out $(BUILD)/signoff/early
+early: place
+	signoff run $(SIGNOFF_CONFIG) --early $(RESULTS)/2_place.def --out $(BUILD)/signoff/early
 
 early-synth: synth
 	signoff run signoff/$(TOP).toml --early $(NETLIST) --out $(BUILD)/signoff/early_synth
 
-# the ECO keeps the 1.0 placement, so both releases are held to the floorplan on it
+# the floorplan and scan targets on the placed design
 check-floorplan: place
 	$(PYTHON) scripts/check_floorplan.py --def $(RESULTS)/2_place.def --netlist $(NETLIST)
 
 # the README's layout picture, a reduced copy of the final stage's picture
 picture: $(LAYOUT_FINAL)
 	convert $(LAYOUT_REPORTS)/6_final.png -resize 700x doc/layout.png
-
-# the README's ECO picture, the cells that the final 1.1 layout adds to the final 1.0 layout
-# It takes the two DEF files as they stand and rebuilds neither.
-BASE_DEF ?= $(RESULTS)/6_final.def
-ECO_DEF ?= $(ECO_RESULTS)/6_final.def
-PICTURE_ECO_DIR := $(BUILD)/picture_eco
-
-picture-eco: $(BASE_DEF) $(ECO_DEF) scripts/eco_cells.py flow/picture_eco.tcl
-	@mkdir -p $(PICTURE_ECO_DIR)
-	$(PYTHON) scripts/eco_cells.py --base $(BASE_DEF) --eco $(ECO_DEF) --out $(PICTURE_ECO_DIR)/cells.txt
-	env QT_QPA_PLATFORM=offscreen DEF=$(ECO_DEF) CELLS=$(PICTURE_ECO_DIR)/cells.txt PICTURE=$(PICTURE_ECO_DIR)/layout_eco.png \
-	  openroad -no_init -no_splash -threads $(THREADS) -exit -log $(PICTURE_ECO_DIR)/picture_eco.log flow/picture_eco.tcl
-	convert $(PICTURE_ECO_DIR)/layout_eco.png -resize 700x doc/layout_eco.png
-
-# the README's picture of the 1.2 change, the spare cells that it uses and the nets that it routed,
-# on the final 1.2 layout, whole and around the register file
-PICTURE_ECO12_DIR := $(BUILD)/picture_eco12
-picture-eco12: eco12-final flow/picture_eco12.tcl
-	@mkdir -p $(PICTURE_ECO12_DIR)
-	env QT_QPA_PLATFORM=offscreen DEF=$(ECO12_RESULTS)/6_final.def PATCH=$(ECO12_PATCH) \
-	  NETS=$(ECO12_RESULTS)/1_metal_nets.txt PICTURE=$(PICTURE_ECO12_DIR)/layout_eco12.png \
-	  CLOSE_PICTURE=$(PICTURE_ECO12_DIR)/layout_eco12_close.png \
-	  openroad -no_init -no_splash -threads $(THREADS) -exit -log $(PICTURE_ECO12_DIR)/picture_eco12.log flow/picture_eco12.tcl
-	convert $(PICTURE_ECO12_DIR)/layout_eco12.png -resize 700x doc/layout_eco12.png
-	convert $(PICTURE_ECO12_DIR)/layout_eco12_close.png -resize 900x doc/layout_eco12_close.png
-
-# the metal and via layers that the 1.2 change alters, against the final 1.1 DEF
-changed-layers: eco12-final
-	$(PYTHON) scripts/changed_layers.py --before $(ECO_RESULTS)/6_final.def --after $(ECO12_RESULTS)/6_final.def \
-	  --out $(ECO12_REPORTS)/changed_layers.rpt
 
 # insertion, skew, group offsets and hold-buffer share at the slow corner, read as sign-off reads
 # them, on an extraction of the final layout with sign-off's rules and slow-corner scaling
@@ -359,25 +150,14 @@ HOLD_SIGNOFF ?= $(BUILD)/signoff/slack
 HOLD_RUN ?= $(RUN)
 HOLD_THREADS ?= 4
 HOLD_DIR := $(BUILD)/hold_report/$(RELEASE)
-# the stages of the 1.0 flow, then those of the 1.1 ECO, each as list:database:name in the report
+# the stages of the flow, each as list:database:name in the report
 HOLD_STAGES := \
   base_1_floorplan:$(RESULTS)/1_floorplan.odb:floorplan \
   base_2_place:$(RESULTS)/2_place.odb:placement_with_setup_repair \
   base_3_cts:$(RESULTS)/3_cts.odb:clock_tree \
   base_4_route:$(RESULTS)/4_route.odb:route \
-  base_4_eco:$(RESULTS)/4_eco.odb:ECO_rounds_of_1.0 \
-  base_5_final:$(RESULTS)/5_final.odb:final_1.0
-ifneq ($(RELEASE),1.0)
-HOLD_STAGES += \
-  eco_1_apply:$(ECO_RESULTS)/1_apply.odb:ECO_1.1_change \
-  eco_2_repair:$(ECO_RESULTS)/2_repair.odb:ECO_1.1_repair \
-  eco_5_final:$(ECO_RESULTS)/5_final.odb:final_1.1
-endif
-ifneq ($(filter 1.2 1.3,$(RELEASE)),)
-HOLD_STAGES += \
-  eco12_1_metal:$(ECO12_RESULTS)/1_metal.odb:metal_change_1.2 \
-  eco12_5_final:$(ECO12_RESULTS)/5_final.odb:final_1.2
-endif
+  base_4_eco:$(RESULTS)/4_eco.odb:ECO_rounds \
+  base_5_final:$(RESULTS)/5_final.odb:final
 hold_field = $(word $(2),$(subst :, ,$(1)))
 PLATFORM_LIB := $(FLOW_HOME)/platforms/ihp-sg13g2/lib
 HOLD_FAST_LIBERTY := $(PLATFORM_LIB)/sg13g2_stdcell_fast_1p32V_m40C.lib \
@@ -401,34 +181,26 @@ $(CLOCK_SPEF): $(LAYOUT_RESULTS)/6_final.def $(LEF) scripts/clock_extract.tcl
 skew-schedule: clock-report
 	cp $(SKEW_SCHEDULE) doc/skew_schedule_table.rst
 
-# whole sign-off of the latest release, after both layouts are built, then the project's own
-# checks on it; `make signoff-1.0` signs off the frozen 1.0 layout with its own configuration
+# whole sign-off of the layout, then the project's own checks on it
 # SIGNOFF_ARGS=--record writes the run's figures to runs/signoff.csv.
 SIGNOFF_ARGS ?=
-signoff: final $(LAYOUT_FINAL) $(LAYOUT_SOURCES)
-	env RELEASE=$(RELEASE) signoff run $(SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_ARGS)
-	$(MAKE) check-floorplan clock-report scan-shift equiv THREADS=$(THREADS) RELEASE=$(RELEASE)
-
-signoff-1.0:
-	$(MAKE) signoff RELEASE=1.0 THREADS=$(THREADS)
+signoff: final
+	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_ARGS)
+	$(MAKE) check-floorplan clock-report scan-shift equiv THREADS=$(THREADS)
 
 # release run: the whole sign-off, the hand-off views read back against it, and the generated
 # documents (hold report, skew schedule table, pin table) from the same layout, named RUN
 RUN ?= r05
-release: final $(LAYOUT_FINAL)
-	$(MAKE) signoff THREADS=$(THREADS) RELEASE=$(RELEASE)
-	$(MAKE) views views-check THREADS=$(THREADS) RELEASE=$(RELEASE)
-	$(MAKE) hold-report skew-schedule pin-table HOLD_SIGNOFF=$(BUILD)/signoff/$(SIGNOFF_NAME) THREADS=$(THREADS) \
-	  RELEASE=$(RELEASE)
-ifeq ($(RELEASE),1.2)
-	$(MAKE) picture-eco12 changed-layers THREADS=$(THREADS)
-endif
+release: final
+	$(MAKE) signoff THREADS=$(THREADS)
+	$(MAKE) views views-check THREADS=$(THREADS)
+	$(MAKE) hold-report skew-schedule pin-table picture HOLD_SIGNOFF=$(BUILD)/signoff/$(SIGNOFF_NAME) THREADS=$(THREADS)
 
 # the sign-off command's constraint, layout and slack checks on the final layout; a miss that
 # signoff/pending doesn't list fails
 LAYOUT_CHECKS := constrained,sdc,exceptions,placement,macros,grid,routing,antenna,parasitics,slack
-layout-check: $(LAYOUT_FINAL)
-	env RELEASE=$(RELEASE) signoff run $(SIGNOFF_CONFIG) --only $(LAYOUT_CHECKS) -j $(THREADS) --out $(BUILD)/signoff/layout
+layout-check: final
+	signoff run $(SIGNOFF_CONFIG) --only $(LAYOUT_CHECKS) -j $(THREADS) --out $(BUILD)/signoff/layout
 
 # hard-macro views
 # the final GDS, abstract, netlist, parasitics at each corner, the constraints of each mode and the
@@ -525,30 +297,25 @@ PIN_TABLE_RUN ?= $(RUN)
 pin-table: $(LAYOUT_FINAL)
 	$(PYTHON) scripts/pin_table.py --def $(LAYOUT_RESULTS)/6_final.def --run $(PIN_TABLE_RUN) --out doc/integration_pins.rst
 
-# continuous integration, on the latest release
-# Two lines run side by side: the model and function checks, and both layouts through detailed
-# routing with the checks of the latest (early sign-off on the placed design, floorplan, layout
-# checks, scan flush and the equivalence proof of the final netlist).
-ci: eco-src
+# continuous integration
+# Two lines run side by side: the model and function checks, and the layout through detailed
+# routing with its checks (early sign-off on the placed design, floorplan, layout checks, scan flush
+# and the equivalence proof of the final netlist).
+ci:
 	$(MAKE) -j2 --output-sync=target ci-function ci-layout
 
 ci-function:
-	$(MAKE) -j1 model-test model-test-eco four-state function bench-saturate bench-env rule-events rule-events-bad eco-src-bad \
-	  model-test-eco12 bench-eco12 rule-events-eco12 model-test-eco13 bench-eco13 rule-events-eco13 THREADS=6
+	$(MAKE) -j1 model-test four-state function bench-saturate rule-events rule-events-bad THREADS=6
 
 ci-layout:
-	$(MAKE) -j1 final eco-final eco12-final
+	$(MAKE) -j1 final
 	$(MAKE) -j3 early check-floorplan layout-check scan-shift equiv THREADS=4
 
 model-test:
 	$(PYTHON) -m pytest -q -p no:cacheprovider model/test_model.py
 
-# the ECO's model tests, run in its copy, whose cases they read
-model-test-eco: eco-src
-	cd $(ECO_SRC) && $(PYTHON) -m pytest -q -p no:cacheprovider model/test_model.py
-
-function: $(LAYOUT_SOURCES)
-	env RELEASE=$(RELEASE) signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(BUILD)/signoff/function
+function:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(BUILD)/signoff/function
 
 # cases and bench
 cases:
@@ -580,46 +347,11 @@ bench:
 	echo "bench: $$failed of $$run runs failed"; \
 	[ $$failed -eq 0 ]
 
-# the same on the ECO's copy
-bench-eco: eco-src
-	$(MAKE) --no-print-directory bench BENCH_DIR=$(BUILD)/bench_eco BENCH_DESIGN=$(ECO_DESIGN) \
-	  "RTL_FILES=$(ECO_RTL_FILES)" BENCH_TOP=$(ECO_BENCH_TOP) "BENCH_FILES=$(ECO_BENCH_FILES)"
-
-# the release 1.2 bench, and its same-edge rule events, which add those of CLIP_SEEN
-BENCH12_DIR := $(BUILD)/bench_eco12
-bench-eco12: eco12-src
-	$(MAKE) --no-print-directory bench BENCH_DIR=$(BENCH12_DIR) BENCH_DESIGN=$(ECO12_DESIGN) \
-	  "RTL_FILES=$(ECO12_RTL_FILES)" BENCH_TOP=$(ECO12_BENCH_TOP) "BENCH_FILES=$(ECO12_BENCH_FILES)"
-
-rule-events-eco12:
-	$(PYTHON) scripts/rule_events.py --folder $(BENCH12_DIR) --rules clip_clear clip_read drop_clear drop_read \
-	  seen_clear seen_read
-
-model-test-eco12: eco12-src
-	cd $(ECO12_SRC) && $(PYTHON) -m pytest -q -p no:cacheprovider model/test_model.py
-
-# the next release's bench on the 1.2 RTL
-BENCH13_DIR := $(BUILD)/bench_eco13
-bench-eco13: eco13-src
-	$(MAKE) --no-print-directory bench BENCH_DIR=$(BENCH13_DIR) BENCH_DESIGN=$(ECO13_DESIGN) \
-	  "RTL_FILES=$(ECO13_RTL_FILES)" BENCH_TOP=$(ECO13_BENCH_TOP) "BENCH_FILES=$(ECO13_BENCH_FILES)"
-
-rule-events-eco13:
-	$(PYTHON) scripts/rule_events.py --folder $(BENCH13_DIR) --rules clip_clear clip_read drop_clear drop_read \
-	  seen_clear seen_read
-
-model-test-eco13: eco13-src
-	cd $(ECO13_SRC) && $(PYTHON) -m pytest -q -p no:cacheprovider model/test_model.py
-
 # same-edge rule events of the register file in the bench logs, by run, rule and carrier-stream;
 # the logs are those of the function checks' bench runs
 RULE_LOGS ?= $(BUILD)/signoff/function/bench
 RULE_BAD_DIR := $(BUILD)/rule_events_bad
-# the function checks run the latest release's bench, whose rules 1.2 extends by CLIP_SEEN's
-RULE_FAMILIES := clip_clear clip_read drop_clear drop_read
-ifneq ($(filter 1.2 1.3,$(RELEASE)),)
-RULE_FAMILIES += seen_clear seen_read
-endif
+RULE_FAMILIES := clip_clear clip_read drop_clear drop_read seen_clear seen_read
 rule-events:
 	$(PYTHON) scripts/rule_events.py --folder $(RULE_LOGS) --rules $(RULE_FAMILIES)
 
@@ -643,24 +375,13 @@ rule-events-bad:
 # the saturation counts held at 0xFFFF, which takes 2.6 million clk_core cycles and is too long for
 # the sign-off bench runs
 SATURATE_DIR := $(BUILD)/bench_saturate
-bench-saturate: eco-src
+bench-saturate:
 	@rm -rf $(SATURATE_DIR)
 	@mkdir -p $(SATURATE_DIR)
 	$(BENCH_COMMAND) +test=clip_saturate +period_ns=$(FIRST_PERIOD) > $(SATURATE_DIR)/run.log 2>&1 \
 	  && grep -q '^BENCH PASS' $(SATURATE_DIR)/run.log && ! grep -q 'BENCH FAIL' $(SATURATE_DIR)/run.log \
 	  || { echo "bench-saturate: FAIL ($(SATURATE_DIR)/run.log)"; exit 1; }
 	@echo "bench-saturate: pass"
-bench-saturate: RTL_FILES = $(ECO_RTL_FILES)
-bench-saturate: BENCH_TOP = $(ECO_BENCH_TOP)
-bench-saturate: BENCH_FILES = $(ECO_BENCH_FILES)
-
-# every bench run of the latest release again with the checker of the module proofs' input
-# assumptions beside the bench
-bench-env: $(LAYOUT_SOURCES)
-	$(MAKE) --no-print-directory bench BENCH_DIR=$(BUILD)/bench_env BENCH_TOP=nlms_env_top BENCH_DESIGN=$(LAYOUT_DESIGN) \
-	  "RTL_FILES=$(call layout_design,' '.join(design['files']))" \
-	  "BENCH_FILES=$(call layout_design,' '.join(design['bench']['files'])) tests/mutants/ceq_tb_nlms_env.sv tests/mutants/nlms_env_top.sv"
-layout_design = $(shell $(PYTHON) -c "import json; design = json.load(open('$(LAYOUT_DESIGN)')); print($(1))")
 
 # the table of surviving mutants of mutation draws, each made with its own --out in DRAW_DIR/sSEED
 DRAW_DIR ?= $(BUILD)/draws
@@ -686,41 +407,6 @@ mutant-survivors-bad:
 	  || { echo "mutant-survivors-bad: failed without naming the cut file ($(SURVIVORS_BAD_DIR)/out.txt)"; exit 1; }
 	@echo "mutant-survivors-bad: fails on a cut mutants.csv and names it"
 
-# module-level proofs of the surviving mutants, each with the verdict that the table expects;
-# the planted mutants change a compared port, so every one of them must fail
-PROOF_JOBS ?= 4
-mutant-proofs:
-	tests/mutants/module_proof.sh --work $(BUILD)/mutant_proofs --jobs $(PROOF_JOBS)
-
-# the same on the release 1.2 copy, for the survivors of its mutation draws
-mutant-proofs-1-2: eco12-src
-	tests/mutants/module_proof.sh --work $(BUILD)/mutant_proofs_1_2 --sources $(ECO12_SRC) \
-	  --table tests/mutants/proofs_1_2.txt --jobs $(PROOF_JOBS)
-
-mutant-proofs-bad:
-	@if tests/mutants/module_proof.sh --work $(BUILD)/mutant_proofs_bad --table tests/mutants/bad_proofs.txt --jobs $(PROOF_JOBS); then \
-	  echo "mutant-proofs-bad: the planted mutants passed"; exit 1; \
-	fi; \
-	rows=$$(grep -v '^#' tests/mutants/bad_proofs.txt | grep -c .); \
-	seen=$$(grep -c '^FAIL .*: visible in' $(BUILD)/mutant_proofs_bad/summary.txt || true); \
-	if [ "$$seen" -ne "$$rows" ]; then echo "mutant-proofs-bad: $$seen of $$rows planted mutants shown visible"; exit 1; fi; \
-	echo "mutant-proofs-bad: all $$rows planted mutants shown visible"
-
 clean:
-	rm -rf $(SYNTH_DIR) $(PNR_DIR) $(ECO_DIR) $(BENCH_DIR) $(BUILD)/clock $(BUILD)/stamps $(BUILD)/signoff/early \
+	rm -rf $(SYNTH_DIR) $(PNR_DIR) $(BENCH_DIR) $(BUILD)/clock $(BUILD)/stamps $(BUILD)/signoff/early \
 	  $(BUILD)/signoff/early_synth
-
-# code reader probe on the release 1.2 copy, outside CI
-# PROBE_ARGS passes the probe's plusargs (start_word, burst_start, burst_end, burst_gap, expect_word).
-PROBE_DIR := $(BUILD)/code_burst_probe
-PROBE_ARGS ?=
-code-burst-probe: BENCH_TOP = code_burst_probe
-code-burst-probe: RTL_FILES = $(ECO12_RTL_FILES)
-code-burst-probe: BENCH_FILES = tests/probes/code_burst_probe.sv
-code-burst-probe: THREADS = 3
-code-burst-probe: eco12-src
-	@mkdir -p $(PROBE_DIR)
-	@$(BENCH_COMMAND) $(PROBE_ARGS) > $(PROBE_DIR)/probe.log 2>&1; status=$$?; \
-	grep '^probe:\|^code-burst-probe:' $(PROBE_DIR)/probe.log; \
-	grep -q '^code-burst-probe: reader' $(PROBE_DIR)/probe.log || { echo "code-burst-probe: no verdict ($(PROBE_DIR)/probe.log)"; exit 2; }; \
-	exit $$status

@@ -59,6 +59,11 @@ report_tns -digits 3
 repair_timing -setup -setup_margin 0.05
 repair_timing -hold -hold_margin 0.03
 detailed_placement
+
+# spare cell groups
+# They go in after the tree and its repair, so that the tree builder never meets their tied
+# clock pins, and are fixed and dont_touch from here on.
+source $flow_dir/spares.tcl
 check_placement -verbose
 
 write_db $::env(RESULTS)/3_cts.odb

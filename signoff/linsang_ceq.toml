@@ -82,12 +82,13 @@ reason = "asynchronous reset ports, each released through a two-stage reset sync
 name = "floorplan_bad_case"
 build = "cp tests/cases/floorplan_bad/bad.def build/pnr/results/2_place.def && cp tests/cases/floorplan_bad/bad.v build/synth/linsang_ceq.v"
 command = "make -o place check-floorplan"
+needs = ["build/pnr/results/2_place.def", "build/synth/linsang_ceq.v"]
 says = "MISS: macros: u_code_c1 is FS, planned N"
 
 # planted: delay cells for the leaf clock buffers of the chip port registers, in the final database
 [[fault]]
 name = "slow_port_clock"
-build = "tools/faults/slow_port_clock.sh"
+build = "tools/faults/slow_port_clock.sh build/pnr/results"
 command = "make -o final clock-report THREADS=4"
 says = "not listed as open"
 needs = ["build/pnr/results/5_final.odb"]
@@ -95,9 +96,17 @@ needs = ["build/pnr/results/5_final.odb"]
 # planted: scan chains 5 and 6 crossed halfway in the final DEF
 [[fault]]
 name = "crossed_scan_chains"
-build = "python3 tests/faults/cross_scan_chains.py"
+build = "python3 tests/faults/cross_scan_chains.py build/pnr/results/6_final.def"
 command = "make scan-shift THREADS=4"
 says = "scan_out[5] carries the pattern of scan_in[6]"
+needs = ["build/pnr/results/6_final.def"]
+
+# planted: a spare flip-flop put to use and left off its chain in the final DEF
+[[fault]]
+name = "spare_off_chain"
+build = "python3 tests/faults/unstitch_spare.py build/pnr/results/6_final.def"
+command = "make scan-shift THREADS=4"
+says = "flip-flops are on no traced chain"
 needs = ["build/pnr/results/6_final.def"]
 
 # planted: the chip FIFO count left out of the core reset
@@ -112,5 +121,43 @@ says = "chip_valid x"
 name = "chip_clip_off_by_one"
 patch = "tests/faults/chip_clip_off_by_one.patch"
 command = "make equiv THREADS=4"
-says = "equiv: not equivalent"
+says = "EQUIV FAIL"
 needs = ["build/pnr/results/6_final.def"]
+
+# Each below breaks one same-edge rule of the register file, which its simulation-only assertion
+# reports.
+[[fault]]
+name = "seen_clear_loses_set"
+patch = "tests/faults/seen_clear_loses_set.patch"
+command = "make bench BENCH_ONLY=+test=clip_count THREADS=4"
+says = "STATUS: a clear of CLIP_SEEN meeting a counted chip does not leave 1"
+
+[[fault]]
+name = "seen_read_takes_set"
+patch = "tests/faults/seen_read_takes_set.patch"
+command = "make bench BENCH_ONLY=+test=clip_count THREADS=4"
+says = "STATUS: a read meeting a counted chip does not return CLIP_SEEN before it"
+
+[[fault]]
+name = "clip_clear_loses_chip"
+patch = "tests/faults/clip_clear_loses_chip.patch"
+command = "make bench BENCH_ONLY=+test=clip_count THREADS=4"
+says = "a clear meeting a counted chip does not leave 1"
+
+[[fault]]
+name = "clip_read_counts_chip"
+patch = "tests/faults/clip_read_counts_chip.patch"
+command = "make bench BENCH_ONLY=+test=clip_count THREADS=4"
+says = "a read meeting a counted chip does not return the count before it"
+
+[[fault]]
+name = "drop_clear_loses_frame"
+patch = "tests/faults/drop_clear_loses_frame.patch"
+command = "make bench BENCH_ONLY=+test=backpressure THREADS=4"
+says = "DROP_COUNT: a clear meeting a dropped frame does not leave 1"
+
+[[fault]]
+name = "drop_read_counts_frame"
+patch = "tests/faults/drop_read_counts_frame_1_2.patch"
+command = "make bench BENCH_ONLY=+test=backpressure THREADS=4"
+says = "DROP_COUNT: a read meeting a dropped frame does not return the count before it"
