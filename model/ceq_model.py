@@ -2,6 +2,7 @@ import math
 from operator import mul
 
 TAPS = 32
+SIZES = (16, 20, 24, 28, 32)
 WEIGHTS_PER_CS = 2 * TAPS
 SYMBOL_CHIPS = 256
 SWAP_CHIP = 24
@@ -78,6 +79,21 @@ EXPECT_FREE = 1 << 27
 EXPECT_CLIPPED = 1 << 26
 
 FULL = 0xFFFFFFFF
+
+
+# every size-dependent constant follows TAPS, so the model is sized here and nowhere else
+def set_taps(taps):
+    global TAPS, WEIGHTS_PER_CS, ID_VALUE
+    if taps not in SIZES:
+        raise ValueError("TAPS must be one of %s, not %s" % (", ".join(str(size) for size in SIZES), taps))
+    TAPS = taps
+    WEIGHTS_PER_CS = 2 * TAPS
+    ID_VALUE = 0x0CE00000 | (REVISION << 8) | TAPS
+
+
+def centre_lead():
+    # the centre tap (j = TAPS/2) of frame n holds the odd sample of chip n - centre_lead() - W
+    return 1 + TAPS // 4
 
 # margins in chips around instants the bench cannot place exactly
 EDGE_MARGIN = 8
@@ -795,11 +811,17 @@ class Model:
             self._pass_window_check("weight write")
             value = (sat(signed(data >> 14, 14), -WEIGHT_MAX, WEIGHT_MAX),
                      sat(signed(data, 14), -WEIGHT_MAX, WEIGHT_MAX))
-            cs, index = self.waddr // WEIGHTS_PER_CS, self.waddr % WEIGHTS_PER_CS
+            cs, index = self._weight_address()
             if self.pass_pending is not None:
                 self.queued_writes.append((cs, index, value))
             else:
                 self.weights[cs][0][index], self.weights[cs][1][index] = value
+
+    def _weight_address(self):
+        if self.waddr >= 4 * WEIGHTS_PER_CS:
+            raise ModelError("event %d: WADDR %d is beyond the %d weights of %d taps"
+                             % (self.event_index, self.waddr, 4 * WEIGHTS_PER_CS, TAPS))
+        return self.waddr // WEIGHTS_PER_CS, self.waddr % WEIGHTS_PER_CS
 
     def _status(self):
         value = 0
@@ -864,7 +886,7 @@ class Model:
             return self.waddr, FULL
         if address == REG_WDATA:
             self._pass_window_check("weight read")
-            cs, index = self.waddr // WEIGHTS_PER_CS, self.waddr % WEIGHTS_PER_CS
+            cs, index = self._weight_address()
             if self.pass_pending is not None:
                 weights = copy_weights(self.pass_pending[1])
                 for queued_cs, queued_index, value in self.queued_writes:

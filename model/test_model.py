@@ -782,3 +782,83 @@ def test_saturate_case_sees_bits_at_ffff():
     case = gen.case_clip_saturate()
     model = case.build()
     assert seen_reads(case, model) == [(0, SEEN_ALL), (0x700, SEEN_ALL)]
+
+
+# sizes below 32 taps
+
+@pytest.fixture(params=[16, 20, 24, 28])
+def taps(request):
+    cm.set_taps(request.param)
+    yield request.param
+    cm.set_taps(32)
+
+
+def test_size_is_refused_off_the_steps():
+    for size in (12, 30, 36):
+        with pytest.raises(ValueError):
+            cm.set_taps(size)
+    assert cm.TAPS == 32
+
+
+def test_size_sets_index_centre_and_id(taps):
+    assert cm.weight_index(1, 0, 0) == 2 * taps
+    assert cm.weight_index(3, 1, taps - 1) == 8 * taps - 1
+    for cs, (real, imag) in enumerate(cm.default_weights()):
+        assert len(real) == len(imag) == 2 * taps
+        assert [index for index, value in enumerate(real) if value] == [(cs % 2) * taps + taps // 2]
+
+    def build(case):
+        case.read(cm.REG_ID)
+        case.end()
+
+    _, model = run_events(build)
+    assert model.reads[0] == (0x0CE00300 | taps, cm.FULL)
+
+
+def test_size_moves_centre_tap_delay(taps):
+    def values(chip, carrier, half):
+        if chip == 0 and carrier == 0 and half == 1:
+            return (400, -800), (0, 0)
+        return (0, 0), (0, 0)
+
+    def build(case):
+        case.link = ConstantLink(values)
+        case.chips(12)
+        case.end()
+
+    _, model = run_events(build)
+    frames = chips_of(model)
+    assert cm.centre_lead() == 1 + taps // 4
+    assert frames[cm.centre_lead()][0] == (100, -200)
+    assert all(frame == [(0, 0)] * 4 for index, frame in enumerate(frames) if index != cm.centre_lead())
+
+
+def test_size_weight_index_reaches_carrier_stream_1(taps):
+    # a unit weight at index 2 TAPS (cs 1, antenna 0, tap 0) with both default centre taps of carrier 0
+    # cleared gives carrier-stream 1 the odd antenna-0 sample of the chip before and carrier-stream 0 nothing
+    def values(chip, carrier, half):
+        return ((64 * (chip + 1), -32 * half), (500, 500)) if carrier == 0 else ((0, 0), (0, 0))
+
+    def build(case):
+        case.link = ConstantLink(values)
+        for index, value in ((cm.weight_index(0, 0, taps // 2), 0), (cm.weight_index(1, 1, taps // 2), 0),
+                             (2 * taps, 4096)):
+            case.write(cm.REG_WADDR, index)
+            case.write(cm.REG_WDATA, gen.weight_word(value, 0))
+        case.chips(4)
+        case.end()
+
+    _, model = run_events(build)
+    frames = chips_of(model)
+    assert [frame[0] for frame in frames] == [(0, 0)] * 4
+    assert [frame[1] for frame in frames] == [(0, 0)] + [(16 * chip, -8) for chip in range(1, 4)]
+
+
+def test_size_refuses_index_beyond_the_weights(taps):
+    def build(case):
+        case.write(cm.REG_WADDR, 8 * taps)
+        case.read(cm.REG_WDATA)
+        case.end()
+
+    with pytest.raises(cm.ModelError):
+        run_events(build)
