@@ -112,6 +112,7 @@ module linsang_ceq_tb;
   logic [31:0]  expect_words [0:EXPECT_DEPTH-1];
   int           clip_prefix [5][EXPECT_DEPTH+1];
   string case_name = "";
+  string cases_dir;
   int    stim_length = 0;
   int    epoch_begin [$];
   int    epoch_end [$];
@@ -296,18 +297,20 @@ module linsang_ceq_tb;
       expect_file[k] = '0;
     foreach (expect_words[k])
       expect_words[k] = '0;
-    path = {"tests/cases/", case_name, "/stim.hex"};
+    if (!$value$plusargs("cases=%s", cases_dir))
+      cases_dir = "tests/cases";
+    path = {cases_dir, "/", case_name, "/stim.hex"};
     $readmemh(path, stim);
-    path = {"tests/cases/", case_name, "/expect.hex"};
+    path = {cases_dir, "/", case_name, "/expect.hex"};
     $readmemh(path, expect_file);
     expand_expect();
 
     if (stim[0] == '0) begin
-      fail($sformatf("tests/cases/%s/stim.hex is missing or empty", case_name));
+      fail($sformatf("%s/%s/stim.hex is missing or empty", cases_dir, case_name));
       finish_run();
     end
     if (expect_words[0] == '0) begin
-      fail($sformatf("tests/cases/%s/expect.hex is missing or empty", case_name));
+      fail($sformatf("%s/%s/expect.hex is missing or empty", cases_dir, case_name));
       finish_run();
     end
 
