@@ -580,6 +580,55 @@ bench:
 	echo "bench: $$failed of $$run runs failed"; \
 	[ $$failed -eq 0 ]
 
+# the bench at the sizes below 32 taps: for each size a copy of the RTL with ceq_pkg's TAPS set to it,
+# the cases generated at that size and the runs of TAPS_RUNS on them; TAPS_RTL takes the RTL from
+# another folder
+TAPS_SIZES ?= 16 20 24 28
+TAPS_RUNS ?= workload adapt90 wacc clip_window regs
+TAPS_RTL ?= rtl
+TAPS_DIR := $(BUILD)/taps
+.PHONY: bench-taps bench-taps-size
+bench-taps:
+	@failed=0; \
+	for size in $(TAPS_SIZES); do \
+	  $(MAKE) --no-print-directory bench-taps-size TAPS_SIZE=$$size || failed=$$((failed + 1)); \
+	done; \
+	echo "bench-taps: $$failed of $(words $(TAPS_SIZES)) sizes failed"; \
+	[ $$failed -eq 0 ]
+
+TAPS_SIZE_DIR = $(TAPS_DIR)/$(TAPS_SIZE)
+bench-taps-size: RTL_FILES := $(patsubst rtl/%,$(TAPS_DIR)/$(TAPS_SIZE)/rtl/%,$(RTL_FILES))
+bench-taps-size:
+	@[ -n "$(TAPS_SIZE)" ] || { echo "bench-taps-size: no TAPS_SIZE given"; exit 1; }
+	@rm -rf $(TAPS_SIZE_DIR)
+	@mkdir -p $(TAPS_SIZE_DIR)/rtl
+	@cp $(TAPS_RTL)/*.sv $(TAPS_SIZE_DIR)/rtl/
+	@sed -i 's/^\( *localparam int TAPS = \)[0-9]*;/\1$(TAPS_SIZE);/' $(TAPS_SIZE_DIR)/rtl/ceq_pkg.sv
+	@grep -q '^ *localparam int TAPS = $(TAPS_SIZE);' $(TAPS_SIZE_DIR)/rtl/ceq_pkg.sv \
+	  || { echo "FAIL  TAPS $(TAPS_SIZE): TAPS not set in $(TAPS_SIZE_DIR)/rtl/ceq_pkg.sv"; exit 1; }
+	@$(PYTHON) model/gen_cases.py --taps $(TAPS_SIZE) --out $(TAPS_SIZE_DIR)/cases $(TAPS_RUNS) \
+	  > $(TAPS_SIZE_DIR)/cases.log 2>&1 \
+	  || { echo "FAIL  TAPS $(TAPS_SIZE): case generation ($(TAPS_SIZE_DIR)/cases.log)"; exit 1; }
+	@failed=0; start=$$SECONDS; \
+	for name in $(TAPS_RUNS); do \
+	  words=$$($(PYTHON) -c 'import json, sys; runs = json.load(open("design.json"))["bench"]["plusargs"]; \
+	    print("\n".join(run for run in runs if run.split()[0] == "+test=" + sys.argv[1]))' $$name); \
+	  log=$(TAPS_SIZE_DIR)/$$name.log; \
+	  if [ -z "$$words" ]; then \
+	    echo "FAIL  TAPS $(TAPS_SIZE) $$name: no such bench run"; \
+	    failed=$$((failed + 1)); \
+	  elif $(BENCH_COMMAND) $$words +cases=$(TAPS_SIZE_DIR)/cases +period_ns=$(FIRST_PERIOD) > $$log 2>&1 \
+	    && grep -q '^BENCH PASS' $$log && ! grep -q 'BENCH FAIL\|BENCH ERROR' $$log; then \
+	    echo "pass  TAPS $(TAPS_SIZE) $$words"; \
+	  else \
+	    echo "FAIL  TAPS $(TAPS_SIZE) $$words  ($$log)"; \
+	    grep -m3 -i 'error' $$log || true; \
+	    failed=$$((failed + 1)); \
+	  fi; \
+	done; \
+	echo "TAPS $(TAPS_SIZE): $$failed of $(words $(TAPS_RUNS)) runs failed, $$((SECONDS - start)) s"; \
+	[ $$failed -eq 0 ]
+
 # the same on the ECO's copy
 bench-eco: eco-src
 	$(MAKE) --no-print-directory bench BENCH_DIR=$(BUILD)/bench_eco BENCH_DESIGN=$(ECO_DESIGN) \
