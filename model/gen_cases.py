@@ -132,6 +132,7 @@ class Case:
         self.total_chips = 0
         self.notes = []
         self.link = None
+        self.checks = []
 
     def add(self, kind, a=0, b=0, c=0, d=0):
         self.events.append(cm.encode_event(kind, a, b, c, d))
@@ -270,6 +271,8 @@ def format_records(model):
 
 def write_case(case):
     model = case.build()
+    for check in case.checks:
+        check(model)
     folder = os.path.join(CASES_DIR, case.name)
     os.makedirs(folder, exist_ok=True)
     with open(os.path.join(folder, "stim.hex"), "w") as handle:
@@ -332,6 +335,90 @@ def symbol_reads(case, symbols, swap=True, offset=80):
             case.read(cm.REG_LAST_SWAP)
 
 
+def weight_writes(case, writes):
+    for index, (real, imag) in writes:
+        case.write(cm.REG_WADDR, index)
+        case.write(cm.REG_WDATA, weight_word(real, imag))
+        case.read(cm.REG_WDATA)
+
+
+def frame_chips(model, first, count):
+    # the expected chips of frames first to first + count - 1, by carrier-stream, before any core reset
+    words = [word for word in model.expect if word >> 28 in (cm.EXPECT_CHIP, cm.EXPECT_RESET)]
+    frames = []
+    for frame in range(first, first + count):
+        frame_words = words[4 * frame:4 * frame + 4]
+        if any(word >> 28 != cm.EXPECT_CHIP for word in frame_words):
+            raise cm.ModelError("frame %d is not a plain frame" % frame)
+        frames.append([(cm.signed(word >> 10, 10), cm.signed(word, 10)) for word in frame_words])
+    return frames
+
+
+INDEX_FRAMES = 24
+
+
+def index_phase(case):
+    # Weight index 2 TAPS is carrier-stream 1, antenna 0, tap 0 at every size. With the default
+    # centre taps of carrier 0 cleared it alone gives a chip, on carrier-stream 1 and never on 0;
+    # the default set is then written back.
+    centre0 = cm.weight_index(0, 0, cm.TAPS // 2)
+    centre1 = cm.weight_index(1, 1, cm.TAPS // 2)
+    first = cm.weight_index(1, 0, 0)
+    case.drain()
+    weight_writes(case, ((centre0, (0, 0)), (centre1, (0, 0)), (first, (4096, 0))))
+    start = case.chip
+    case.chips(INDEX_FRAMES)
+    case.drain()
+    weight_writes(case, ((first, (0, 0)), (centre0, (4096, 0)), (centre1, (4096, 0))))
+
+    def check(model):
+        frames = frame_chips(model, start + 1, INDEX_FRAMES - 1)
+        if any(frame[0] != (0, 0) for frame in frames) or sum(frame[1] != (0, 0) for frame in frames) < 16:
+            raise cm.ModelError("%s: index %d does not show on carrier-stream 1 alone" % (case.name, first))
+        case.notes.append("index %d (carrier-stream 1, antenna 0, tap 0) alone from chip %d to %d"
+                          % (first, start, start + INDEX_FRAMES - 1))
+
+    case.checks.append(check)
+
+
+def pass_reads(case, before):
+    # the weights of carrier-stream 0, antenna 0 read back after a pass, which must have moved most
+    # of them from the default set
+    reads = case.reads
+    for tap in range(cm.TAPS):
+        case.write(cm.REG_WADDR, cm.weight_index(0, 0, tap))
+        case.read(cm.REG_WDATA)
+
+    def check(model):
+        default = cm.default_weights()[0]
+        moved = sum(model.reads[reads + tap][0] != weight_word(default[0][tap], default[1][tap])
+                    for tap in range(cm.TAPS))
+        if moved < cm.TAPS // 2:
+            raise cm.ModelError("%s: the pass moved %d of the %d weights read back" % (case.name, moved, cm.TAPS))
+        case.notes.append("%d of the %d weights of carrier-stream 0, antenna 0 read after the swap of chip %d "
+                          "differ from the default set" % (moved, cm.TAPS, before))
+
+    case.checks.append(check)
+
+
+TILE_FRAMES = 16
+
+
+def last_tile_phase(case, rng, keep=True):
+    # random weights in the last tile of carrier-stream 0, antenna 0 beside the default centre tap;
+    # their products must reach the sum, also where the tile count is odd
+    tile = [cm.weight_index(0, 0, tap) for tap in range(cm.TAPS - 4, cm.TAPS)]
+    weights = [(rng.randrange(-6000, 6001), rng.randrange(-6000, 6001)) for _ in tile]
+    case.drain()
+    if keep:
+        weight_writes(case, zip(tile, weights))
+    case.tile_start = case.chip
+    case.chips(TILE_FRAMES)
+    case.drain()
+    if keep:
+        weight_writes(case, ((index, (0, 0)) for index in tile))
+
+
 def case_workload():
     rng = random.Random(101)
     about = ("Sustained traffic at the stated rates (one sample entry every 4 clk_smp cycles, one chip every "
@@ -385,7 +472,8 @@ def case_adapt90():
              "contents, so the reader finds the port free only in alternate cycles for 20 chips, across two word "
              "changes. Two chips before the reader moves to word 88, a burst of 320 carrier-1 writes, one a "
              "cycle, rewrites words 89 to 168 with their own contents, so the code memory port of carrier 1 is "
-             "taken across that word change.")
+             "taken across that word change. After the first swap the weights of carrier-stream 0, antenna 0 are "
+             "read back, most of them moved by the pass.")
     case = Case("adapt90", about)
     code = random_code(rng)
     start_word = 0x00
@@ -399,7 +487,9 @@ def case_adapt90():
     warm_start(case, code, 1, start_word, pilot_symbols + 1, mu=0x40000040)
     case.run_to(100)
     case.write(cm.REG_CONTROL, control(adapt=1, pilot=1))
-    symbol_reads(case, range(1, 3))
+    symbol_reads(case, (1,))
+    pass_reads(case, 2 * cm.SYMBOL_CHIPS + cm.SWAP_CHIP)
+    symbol_reads(case, (2,))
     case.run_to(cm.SYMBOL_CHIPS + 16 * 40 - 2)
     for index in range(320):
         address = 41 + index % 80
@@ -624,7 +714,9 @@ def case_wacc(settings=None):
              "carrier-stream 1 saturate. REF and MU are chosen so that in the pass after symbol 1 the imaginary "
              "gain of carrier-stream 1 rounds to exactly 131072 and saturates to 131071, while carrier 1, with a "
              "few samples of +/-1 and +/-j, takes unshifted weight steps from odd gains and odd correlations. "
-             "Every weight is read back after the swap." % WACC_SWEEP_STEPS)
+             "Every weight is read back after the swap. Before the first pilot symbol, with the centre taps of "
+             "carrier 0 cleared, a unit weight at index 2 TAPS (carrier-stream 1, antenna 0, tap 0) shows on "
+             "carrier-stream 1 alone for %d frames, and the default set is written back." % (WACC_SWEEP_STEPS, INDEX_FRAMES))
     case = Case("wacc", about)
     case.notes.append("REF 0x%04x, MU 0x%08x after the reset" % (ref, mu))
     code = random_code(rng)
@@ -635,6 +727,7 @@ def case_wacc(settings=None):
     warm_start(case, code, 1, start_word, 3)
     case.run_to(100)
     case.write(cm.REG_CONTROL, control(adapt=1, pilot=1))
+    index_phase(case)
     zero_a = cm.weight_index(2, 1, tap(5))
     zero_b = cm.weight_index(3, 1, tap(22))
     zero_c = cm.weight_index(2, 1, tap(1))
@@ -776,13 +869,15 @@ def case_backpressure():
     return case
 
 
-def case_clip_window():
+def case_clip_window(last_tile=True):
     rng = random.Random(808)
     about = ("Full-scale stimulus: runs of clipped samples (-2048 and +2047 on I and Q, all four combinations) on "
              "every ring, weights at the clamp (+/-8191 on both components, one of them -8191 - 8191j against "
              "-2048 - 2048j samples) written in a traffic gap, and saturating outputs. Window changes on rings "
              "0 and 3 (to 40 and 224) in symbol 1 and on rings 0, 1 and 2 (to 3, 17 and 100) in symbol 2; each "
-             "is followed by three zero reload frames and no pass after the reload symbol.")
+             "is followed by three zero reload frames and no pass after the reload symbol. Before the clamps, "
+             "random weights in the last tile of carrier-stream 0, antenna 0 beside the default centre tap for "
+             "%d frames, then cleared." % TILE_FRAMES)
     case = Case("clip_window", about)
     code = random_code(rng)
     start_word = 0x10
@@ -798,7 +893,7 @@ def case_clip_window():
     case.run_to(100)
     case.write(cm.REG_CONTROL, control(adapt=1, pilot=1))
     case.run_to(120)
-    case.drain()
+    last_tile_phase(case, random.Random(809), last_tile)
     clamps = ((0, 0, 16, 8191, -8191), (1, 1, 16, -8191, 8191), (2, 0, 15, -8191, -8191), (3, 1, 17, 8191, 8191),
               (2, 0, 14, -8191, -8191))
     for cs, antenna, position, real, imag in clamps:
@@ -1462,6 +1557,13 @@ def stale_code_difference():
     return sum(1 for a, b in zip(fresh.expect, stale.expect) if a != b)
 
 
+def last_tile_difference():
+    with_tile = case_clip_window()
+    without = case_clip_window(last_tile=False)
+    frames = [frame_chips(case.build(), case.tile_start + 1, TILE_FRAMES - 1) for case in (with_tile, without)]
+    return sum(a[0] != b[0] for a, b in zip(*frames))
+
+
 def main(arguments):
     global CASES_DIR
     parser = argparse.ArgumentParser()
@@ -1482,6 +1584,12 @@ def main(arguments):
             if changed == 0:
                 raise cm.ModelError("pilot_lead: stale code leaves every chip unchanged")
             case.notes.append("with the minimum-lead writes left out, %d expected chips differ" % changed)
+        if name == "clip_window":
+            changed = last_tile_difference()
+            if changed < TILE_FRAMES // 2:
+                raise cm.ModelError("clip_window: the last tile changes %d chips of carrier-stream 0" % changed)
+            case.notes.append("with the last tile's weights left at 0, %d of %d chips of carrier-stream 0 differ"
+                              % (changed, TILE_FRAMES - 1))
         if name == "reset_core":
             first_frame_chips(case.build(), len(WINDOW_SWEEP_LOWS) * len(WINDOW_SWEEP_GAPS) * WINDOW_SWEEP_PHASES)
         if name == "clip_count":
