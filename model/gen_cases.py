@@ -383,7 +383,8 @@ def index_phase(case):
 
 def pass_reads(case, before):
     # the weights of carrier-stream 0, antenna 0 read back after a pass, which must have moved most
-    # of them from the default set
+    # of them from the default set; they are read in a traffic gap right after the swap, so that a
+    # wrong weight shows in a read before the chips that it spoils fill the bench's error limit
     reads = case.reads
     for tap in range(cm.TAPS):
         case.write(cm.REG_WADDR, cm.weight_index(0, 0, tap))
@@ -472,8 +473,8 @@ def case_adapt90():
              "contents, so the reader finds the port free only in alternate cycles for 20 chips, across two word "
              "changes. Two chips before the reader moves to word 88, a burst of 320 carrier-1 writes, one a "
              "cycle, rewrites words 89 to 168 with their own contents, so the code memory port of carrier 1 is "
-             "taken across that word change. After the first swap the weights of carrier-stream 0, antenna 0 are "
-             "read back, most of them moved by the pass.")
+             "taken across that word change. Right after the first swap, in a traffic gap, the weights of "
+             "carrier-stream 0, antenna 0 are read back, most of them moved by the pass.")
     case = Case("adapt90", about)
     code = random_code(rng)
     start_word = 0x00
@@ -487,9 +488,11 @@ def case_adapt90():
     warm_start(case, code, 1, start_word, pilot_symbols + 1, mu=0x40000040)
     case.run_to(100)
     case.write(cm.REG_CONTROL, control(adapt=1, pilot=1))
-    symbol_reads(case, (1,))
-    pass_reads(case, 2 * cm.SYMBOL_CHIPS + cm.SWAP_CHIP)
-    symbol_reads(case, (2,))
+    swap = 2 * cm.SYMBOL_CHIPS + cm.SWAP_CHIP
+    case.run_to(swap + cm.EDGE_MARGIN)
+    case.drain()
+    pass_reads(case, swap)
+    symbol_reads(case, (1, 2))
     case.run_to(cm.SYMBOL_CHIPS + 16 * 40 - 2)
     for index in range(320):
         address = 41 + index % 80
