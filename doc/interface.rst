@@ -434,7 +434,10 @@ generates with the expected chips and register reads. Its runs are listed below.
      - one path at 90 degrees, the despread error falling symbol after symbol,
        a code write burst that blocks a code memory across a word change, and
        code writes on every other cycle, in both phases, across four word
-       changes; from release 1.2 also a carrier-1 burst across a word change
+       changes; from release 1.2 also a carrier-1 burst across a word change;
+       in the next release's testbench also the ``TAPS`` weights of
+       carrier-stream 0, antenna 0 read back in a traffic gap right after the
+       first swap, most of them moved by the pass
    * - pilot_lead
      - the code writer at its minimum lead, writing words just after they are
        prefetched
@@ -450,13 +453,17 @@ generates with the expected chips and register reads. Its runs are listed below.
        of bank 0 written and read back; in the next release's testbench also
        64 writes after the first swap, moved across the cycles of a frame and
        each read back at once, some of whose second halves wait for the
-       array's reads
+       array's reads, and before the first pilot symbol a unit weight at index
+       ``2 TAPS`` (carrier-stream 1, antenna 0, tap 0) that must show on
+       carrier-stream 1 alone while the centre taps of carrier 0 are cleared
    * - backpressure
      - output overflow, tag order and the dropped-frame count; from release
        1.2 also a ready pattern that leaves room for every frame, under which
        no frame may be dropped
    * - clip_window
-     - clipped samples with a weight at the clamp, window changes and reloads
+     - clipped samples with a weight at the clamp, window changes and reloads;
+       in the next release's testbench also random weights in the last tile
+       of carrier-stream 0, antenna 0, whose products must reach the sum
    * - regs
      - every register, W1C bits, unknown addresses and a carrier tag error
    * - clip_count
@@ -492,6 +499,13 @@ generates with the expected chips and register reads. Its runs are listed below.
        ``rst_cfg_n``, followed by reads that must not take their acknowledge
    * - reset_all
      - all resets together from a random start state
+
+The generator writes the cases for any accepted size (``model/gen_cases.py
+--taps N --out FOLDER``), and the testbench reads them from the folder that
+``+cases=FOLDER`` names. ``make bench-taps`` plays the workload, adapt90, wacc,
+clip_window, regs, reset_core and reset_all runs at 16, 20, 24 and 28 taps on a
+copy of the RTL with ``TAPS`` set to the size, so the three phases above are
+also run with five and seven tiles.
 
 The same-edge rules cannot be seen at the ports, because the latency from
 samples to chips is not fixed, so the register file checks them with
