@@ -386,14 +386,13 @@ def pass_reads(case, before):
     # of them from the default set; they are read in a traffic gap right after the swap, so that a
     # wrong weight shows in a read before the chips that it spoils fill the bench's error limit
     reads = case.reads
-    for tap in range(cm.TAPS):
-        case.write(cm.REG_WADDR, cm.weight_index(0, 0, tap))
+    for j in range(cm.TAPS):
+        case.write(cm.REG_WADDR, cm.weight_index(0, 0, j))
         case.read(cm.REG_WDATA)
 
     def check(model):
         default = cm.default_weights()[0]
-        moved = sum(model.reads[reads + tap][0] != weight_word(default[0][tap], default[1][tap])
-                    for tap in range(cm.TAPS))
+        moved = sum(model.reads[reads + j][0] != weight_word(default[0][j], default[1][j]) for j in range(cm.TAPS))
         if moved < cm.TAPS // 2:
             raise cm.ModelError("%s: the pass moved %d of the %d weights read back" % (case.name, moved, cm.TAPS))
         case.notes.append("%d of the %d weights of carrier-stream 0, antenna 0 read after the swap of chip %d "
@@ -408,7 +407,7 @@ TILE_FRAMES = 16
 def last_tile_phase(case, rng, keep=True):
     # random weights in the last tile of carrier-stream 0, antenna 0 beside the default centre tap;
     # their products must reach the sum, also where the tile count is odd
-    tile = [cm.weight_index(0, 0, tap) for tap in range(cm.TAPS - 4, cm.TAPS)]
+    tile = [cm.weight_index(0, 0, j) for j in range(cm.TAPS - 4, cm.TAPS)]
     weights = [(rng.randrange(-6000, 6001), rng.randrange(-6000, 6001)) for _ in tile]
     case.drain()
     if keep:
@@ -719,7 +718,8 @@ def case_wacc(settings=None):
              "few samples of +/-1 and +/-j, takes unshifted weight steps from odd gains and odd correlations. "
              "Every weight is read back after the swap. Before the first pilot symbol, with the centre taps of "
              "carrier 0 cleared, a unit weight at index 2 TAPS (carrier-stream 1, antenna 0, tap 0) shows on "
-             "carrier-stream 1 alone for %d frames, and the default set is written back." % (WACC_SWEEP_STEPS, INDEX_FRAMES))
+             "carrier-stream 1 alone for %d frames, and the default set is written back."
+             % (WACC_SWEEP_STEPS, INDEX_FRAMES))
     case = Case("wacc", about)
     case.notes.append("REF 0x%04x, MU 0x%08x after the reset" % (ref, mu))
     code = random_code(rng)
