@@ -862,3 +862,18 @@ def test_size_refuses_index_beyond_the_weights(taps):
 
     with pytest.raises(cm.ModelError):
         run_events(build)
+
+
+def test_size_cases_are_written_with_their_phases(tmp_path):
+    # the generator's own checks of the index, pass and last-tile phases run at 20 taps (five tiles)
+    try:
+        gen.main(["--taps", "20", "--out", str(tmp_path), "adapt90", "wacc", "clip_window"])
+    finally:
+        cm.set_taps(32)
+        gen.CASES_DIR = gen.CASES_DIR_DEFAULT
+    for name, note in (("wacc", "note index 40 "), ("adapt90", "note 18 of the 20 weights"),
+                       ("clip_window", "note with the last tile's weights left at 0")):
+        with open(os.path.join(tmp_path, name, "record.txt")) as handle:
+            lines = handle.read().splitlines()
+        assert lines[2] == "taps 20"
+        assert any(line.startswith(note) for line in lines)
