@@ -81,6 +81,100 @@ def wrapper_kind(cell_type):
     return base if base in WRAPPERS else None
 
 
+class Wrapper:
+    """Structure of one kept wrapper module, resolved through buffers."""
+
+    def __init__(self, name, module):
+        self.name = name
+        self.ports = {port: item["bits"] for port, item in module["ports"].items()}
+        self.cells = module["cells"]
+        self.driver = {}
+        for cell_name, cell in self.cells.items():
+            for port, bits in cell["connections"].items():
+                if cell["port_directions"].get(port) != "output":
+                    continue
+                for index, bit in enumerate(bits):
+                    if isinstance(bit, int):
+                        self.driver[bit] = (cell, port, index)
+
+    def fail(self, what):
+        raise CheckError(f"wrapper {self.name} does not have the expected structure ({what})")
+
+    def port(self, name):
+        bits = self.ports.get(name)
+        if bits is None:
+            self.fail(f"no port {name}")
+        return bits
+
+    def source(self, bit):
+        while isinstance(bit, int) and bit in self.driver:
+            cell, port, index = self.driver[bit]
+            if cell["type"] not in ("$buf", "$pos"):
+                return cell, port, index
+            bit = cell["connections"]["A"][index]
+        return None, bit, None
+
+    def register(self, bit, clock, clear):
+        cell, port, index = self.source(bit)
+        if cell is None or cell["type"] != "$aldff" or port != "Q":
+            self.fail("a synchronizer stage is not a register")
+        connections = cell["connections"]
+        if connections["CLK"] != clock or connections["ALOAD"] != clear:
+            self.fail("a stage has another clock or clear")
+        if int(cell["parameters"]["ALOAD_POLARITY"], 2) or set(connections["AD"]) != {"0"}:
+            self.fail("a stage is not cleared to 0 by a low clear")
+        return connections["D"][index]
+
+    def verify(self, kind):
+        if kind == "ceq_sync":
+            clock = self.port("clk")
+            clear = self.port("rst_n")
+            for index, bit in enumerate(self.port("q")):
+                first = self.register(bit, clock, clear)
+                if self.register(first, clock, clear) != self.port("d")[index]:
+                    self.fail("the first stage does not take d")
+        elif kind == "ceq_reset_sync":
+            clock = self.port("clk")
+            clear = self.port("rst_in_n")
+            cell, port, _ = self.source(self.port("rst_out_n")[0])
+            if cell is None or cell["type"] != "$mux" or cell["connections"]["S"] != self.port("test_mode") \
+                    or cell["connections"]["B"] != clear:
+                self.fail("the output is not the test-mode bypass")
+            first = self.register(cell["connections"]["A"][0], clock, clear)
+            if self.register(first, clock, clear) != "1":
+                self.fail("the first stage does not take 1")
+        elif kind == "ceq_clock_gate":
+            cell, port, _ = self.source(self.port("gclk")[0])
+            if cell is None or cell["type"] != "sg13g2_slgcp_1" or port != "GCLK":
+                self.fail("the gated clock does not come from the kit's clock gate")
+            connections = cell["connections"]
+            if connections["CLK"] != self.port("clk") or connections["SCE"] != self.port("test_enable"):
+                self.fail("the cell's clock or test enable is not the wrapper's")
+            gate, _, _ = self.source(connections["GATE"][0])
+            if gate is None or gate["type"] != "$or":
+                self.fail("the enable is not held open by the reset")
+            terms = [self.source(gate["connections"][name][0]) for name in ("A", "B")]
+            direct = [bit for item, bit, _ in terms if item is None]
+            inverted = [item for item, _, _ in terms if item is not None and item["type"] == "$not"]
+            if direct != self.port("enable") or len(inverted) != 1 \
+                    or inverted[0]["connections"]["A"] != self.port("reset_n"):
+                self.fail("the enable is not enable or not reset_n")
+
+
+def verify_wrappers(design):
+    checked = defaultdict(int)
+    for name, module in design["modules"].items():
+        kind = wrapper_kind(name)
+        if kind is None:
+            continue
+        Wrapper(name, module).verify(kind)
+        checked[kind] += 1
+    for kind in WRAPPERS:
+        if not checked[kind]:
+            raise CheckError(f"no {kind} module in the elaborated design")
+    return checked
+
+
 class Netlist:
     def __init__(self, design, top):
         if top not in design["modules"]:
@@ -496,8 +590,9 @@ def main():
         for path in files + args.liberty:
             if not os.path.isfile(os.path.join(args.root, path)):
                 raise CheckError(f"missing file {path}")
-        netlist = Netlist(elaborate(files, design["top"], args.liberty, os.path.abspath(args.work),
-                                    args.root), design["top"])
+        elaborated = elaborate(files, design["top"], args.liberty, os.path.abspath(args.work), args.root)
+        verify_wrappers(elaborated)
+        netlist = Netlist(elaborated, design["top"])
         check = Check(netlist)
         violations = check.run()
     except (CheckError, OSError, KeyError, ValueError) as error:
