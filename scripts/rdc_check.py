@@ -70,7 +70,9 @@ def register_name(cell_name, q_names):
     match = re.match(r"^(?:\$flatten\\(.*)\.)?\$driver\$(.+)$", cell_name)
     if match:
         scope, variable = match.groups()
-        return f"{scope}.{variable}" if scope else variable
+        if not scope:
+            return variable
+        return scope.replace(".\\", ".").lstrip("\\") + "." + variable
     if q_names:
         return q_names[0]
     return cell_name
@@ -577,7 +579,6 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--design", default="design.json")
     parser.add_argument("--root", default=".")
-    parser.add_argument("--files", nargs="*")
     parser.add_argument("--liberty", nargs="+", required=True)
     parser.add_argument("--work", required=True)
     args = parser.parse_args()
@@ -586,7 +587,7 @@ def main():
     try:
         with open(os.path.join(args.root, args.design)) as handle:
             design = json.load(handle)
-        files = args.files or design["files"]
+        files = design["files"]
         for path in files + args.liberty:
             if not os.path.isfile(os.path.join(args.root, path)):
                 raise CheckError(f"missing file {path}")
