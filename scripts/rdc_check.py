@@ -52,6 +52,8 @@ def elaborate(files, top, liberty, work, root):
         f"hierarchy -top {top}",
         "setattr -mod -set keep_hierarchy 1 " + " ".join(f"{name}$*" for name in WRAPPERS),
         "proc",
+        "memory_collect",
+        "memory_map",
         "flatten",
         f"write_json {netlist}",
     ]
