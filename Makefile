@@ -713,9 +713,10 @@ RDC_DIR := $(BUILD)/rdc
 rdc-check:
 	$(PYTHON) scripts/rdc_check.py --root $(RDC_ROOT) --work $(abspath $(RDC_DIR))/check --liberty $(LIBERTY)
 
-# the same on a copy of the RTL with a register of rst_core_n alone loaded from one that the flush of
-# rst_smp_n clears; it must fail and name the pair
+# the same on a copy of the RTL with a register of rst_core_n alone loaded from one that rst_smp_n
+# clears as well; it must find violations, not stop, and name the pair
 RDC_BAD := $(BUILD)/rdc_bad
+RDC_PLANT := \n  logic crossing_clear_n;\n  logic crossing_source;\n  logic crossing_load;\n\n  assign crossing_clear_n = rst_core_n & rst_smp_n;\n\n  always_ff \@(posedge clk_core or negedge crossing_clear_n) begin\n    if (!crossing_clear_n) begin\n      crossing_source <= 1\x27b0;\n    end else begin\n      crossing_source <= smp_valid;\n    end\n  end\n\n  always_ff \@(posedge clk_core or negedge rst_core_n) begin\n    if (!rst_core_n) begin\n      crossing_load <= 1\x27b0;\n    end else begin\n      crossing_load <= crossing_source;\n    end\n  end\n
 rdc-check-bad:
 	@rm -rf $(RDC_BAD)
 	@mkdir -p $(RDC_BAD)
@@ -723,14 +724,14 @@ rdc-check-bad:
 	@cp -r rtl $(RDC_BAD)/
 	@perl -0pi -e 's/\nendmodule\s*\z/\n$(RDC_PLANT)\nendmodule\n/' $(RDC_BAD)/rtl/$(TOP).sv
 	@grep -q crossing_load $(RDC_BAD)/rtl/$(TOP).sv || { echo "rdc-check-bad: the crossing was not planted"; exit 1; }
-	@if $(PYTHON) scripts/rdc_check.py --root $(RDC_BAD) --work $(abspath $(RDC_BAD))/check --liberty $(LIBERTY) \
-	    > $(RDC_BAD)/check.log 2>&1; then \
-	  echo "rdc-check-bad: the check passed a planted crossing ($(RDC_BAD)/check.log)"; exit 1; \
+	@status=0; $(PYTHON) scripts/rdc_check.py --root $(RDC_BAD) --work $(abspath $(RDC_BAD))/check --liberty $(LIBERTY) \
+	    > $(RDC_BAD)/check.log 2>&1 || status=$$?; \
+	if [ $$status -ne 1 ]; then \
+	  echo "rdc-check-bad: exit status $$status where 1 was expected ($(RDC_BAD)/check.log)"; exit 1; \
 	fi
 	@grep -q '^VIOLATION  crossing_source {rst_core_n, rst_smp_n} -> crossing_load {rst_core_n} in clk_core$$' $(RDC_BAD)/check.log \
 	  || { echo "rdc-check-bad: failed without naming the planted crossing ($(RDC_BAD)/check.log)"; exit 1; }
 	@echo "rdc-check-bad: fails and names crossing_source -> crossing_load"
-RDC_PLANT := \n  logic crossing_clear_n;\n  logic crossing_source;\n  logic crossing_load;\n\n  assign crossing_clear_n = rst_core_n & rst_smp_n;\n\n  always_ff \@(posedge clk_core or negedge crossing_clear_n) begin\n    if (!crossing_clear_n) begin\n      crossing_source <= 1\x27b0;\n    end else begin\n      crossing_source <= smp_valid;\n    end\n  end\n\n  always_ff \@(posedge clk_core or negedge rst_core_n) begin\n    if (!rst_core_n) begin\n      crossing_load <= 1\x27b0;\n    end else begin\n      crossing_load <= crossing_source;\n    end\n  end\n
 
 clean:
 	rm -rf $(SYNTH_DIR) $(PNR_DIR) $(ECO_DIR) $(BENCH_DIR) $(BUILD)/clock $(BUILD)/stamps $(BUILD)/signoff/early \
