@@ -404,6 +404,8 @@ class Check:
             if kind in REGISTERS:
                 q_names = sorted({self.net.bit_name(bit) for bit in connections["Q"] if isinstance(bit, int)})
                 register = register_name(name, q_names)
+                if register in self.registers:
+                    register = f"{register} ({name})"
                 polarity = parameters.get("CLK_POLARITY", "1")
                 if not int(polarity, 2):
                     raise CheckError(f"register {register} is clocked on the falling edge")
