@@ -495,11 +495,12 @@ generates with the expected chips and register reads. Its runs are listed below.
    * - rdc-check
      - not a bench run but a structural check of the RTL (``make rdc-check``),
        because a reset that falls inside a setup window shows in no
-       zero-delay simulation. Within one clock, no register or clock-gate
-       enable may be loaded through logic from a register that a reset clears
-       which does not clear the load too. A register without a clear counts as
-       cleared by the resets of its clock (``rst_core_n`` and ``rst_smp_n`` for
-       clk_smp), and paths into a synchronizer from another clock are exempt
+       zero-delay simulation. Within one clock, no register, clock-gate
+       enable or SRAM input may be loaded through logic from a register that a
+       reset clears which does not clear the load too. A register or SRAM
+       without a clear counts as cleared by the resets of its clock
+       (``rst_core_n`` and ``rst_smp_n`` for clk_smp), and paths into a
+       synchronizer from another clock are exempt
 
 The same-edge rules cannot be seen at the ports, because the latency from
 samples to chips is not fixed, so the register file checks them with
