@@ -173,9 +173,6 @@ def verify_wrappers(design):
             continue
         Wrapper(name, module).verify(kind)
         checked[kind] += 1
-    for kind in WRAPPERS:
-        if not checked[kind]:
-            raise CheckError(f"no {kind} module in the elaborated design")
     return checked
 
 
@@ -462,6 +459,9 @@ class Check:
                 raise CheckError(f"unknown cell {name} of type {kind}")
         if self.register_count == 0:
             raise CheckError("no register found")
+        # the wrappers must have been kept as cells, or their stages would pass as plain registers
+        if self.gate_count == 0 or self.sync_count == 0:
+            raise CheckError("no clock gate or synchronizer wrapper found")
 
     def check_ports(self, name, cell, wrapper):
         ports = set(cell["connections"])
