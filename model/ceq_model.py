@@ -40,10 +40,17 @@ STATUS_CLIP_SEEN0 = 1 << 8
 #   1 sample: a[0] carrier, a[1] discard, b smp_ant1, c smp_ant0
 #   2 register write: a address, b data
 #   3 register read: a address, b expected value, c compare mask
-#   4 code write: a[7:0] word, a[8] carrier, a[27:12] delay in clk_core cycles, b data
+#   4 code write: a[7:0] word, a[8] carrier, a[27:12] delay in clk_core cycles, b data, c[1:0] the
+#     clk_core edge after the release of the reset before it at which the strobe is sampled (0: any)
 #   5 reset: a[0] rst_core_n, a[1] rst_smp_n, a[2] rst_cfg_n, b low time in ns,
 #     c[0] release timed to clk_cfg and first access after it measured (rst_cfg_n alone),
-#     c[1] an entry offered through the reset and the next entries played from the release on
+#     c[1] an entry offered through the reset and the next entries played from the release on,
+#     c[2] the register access after this event is requested d ps before rst_core_n falls,
+#     c[3] the register access after this event is requested d ps (signed) before the release,
+#     c[4] the code write after this event is sampled at the last clk_core edge before the fall,
+#     which comes d[15:0] ps after that edge,
+#     c[5] the code writes after this event are sampled at the clk_core edges after the release
+#     that their c[1:0] give, and the release comes d[31:16] ps after a clk_core edge
 #   6 pace: a clk_smp cycles per sample entry
 #   7 gap: a clk_smp cycles without entries
 #   8 drain
@@ -69,6 +76,18 @@ KIND_READY = 10
 KIND_TEST = 11
 KIND_REPEAT = 12
 KIND_END = 15
+
+PLACE_ACCESS_FALL = 1 << 2
+PLACE_ACCESS_RELEASE = 1 << 3
+PLACE_CODE_FALL = 1 << 4
+PLACE_CODE_RELEASE = 1 << 5
+
+# a read with this address bit compares with its d word instead when the last access placed
+# before a fall of rst_core_n was acknowledged before the fall
+READ_ALTERNATIVE = 1 << 16
+
+# code writes at the first two clk_core edges after rst_core_n rises are ignored
+CODE_IGNORED_EDGES = (1, 2)
 
 EXPECT_CHIP = 1
 EXPECT_REPEAT = 2
@@ -380,8 +399,11 @@ class Model:
                 self.reads.append((value & FULL, mask & FULL))
             elif kind == KIND_CODE:
                 self._check_access_clearance(words, self.event_index)
-                self._code_write((a >> 8) & 1, a & 0xFF, b, (a >> 12) & 0xFFFF)
+                if c & 3:
+                    self._check_release_edge(words, self.event_index)
+                self._code_write((a >> 8) & 1, a & 0xFF, b, (a >> 12) & 0xFFFF, c & 3)
             elif kind == KIND_RESET:
+                self._check_placement(words, self.event_index, a, c)
                 self._reset(a & 1, (a >> 1) & 1, (a >> 2) & 1, b)
                 if c & 1 and (a & 7) != 4:
                     raise ModelError("event %d: a timed release is for rst_cfg_n alone" % self.event_index)
@@ -635,7 +657,9 @@ class Model:
 
     # pilot code
 
-    def _code_write(self, carrier, address, data, delay):
+    def _code_write(self, carrier, address, data, delay, edge=0):
+        if edge in CODE_IGNORED_EDGES:
+            return
         if self.test_mode:
             # A_MEN is held low, so the word is not written; the prefetch registers still take a
             # write to the start words, so those stay out of test mode
@@ -718,6 +742,43 @@ class Model:
         elif smp:
             self.slot = 0
             self._stop_reader()
+
+    def _check_placement(self, words, index, a, c):
+        # the events that a placed reset takes with it follow it at once
+        following = [decode_event(word) for word in words[index + 1:index + 5]]
+        kinds = [item[0] for item in following]
+        if c & (PLACE_ACCESS_FALL | PLACE_ACCESS_RELEASE):
+            if c & (PLACE_CODE_FALL | PLACE_CODE_RELEASE) or not kinds or kinds[0] not in (KIND_WRITE, KIND_READ):
+                raise ModelError("event %d: a reset placed against an access needs the access after it" % index)
+            if c & PLACE_ACCESS_FALL and (a & 7) != 1:
+                raise ModelError("event %d: an access placed before the fall is for rst_core_n alone" % index)
+            if c & PLACE_ACCESS_RELEASE and (a & 7) != 2:
+                raise ModelError("event %d: an access placed before the release is for rst_smp_n alone" % index)
+        if c & (PLACE_CODE_FALL | PLACE_CODE_RELEASE) and (a & 7) != 1:
+            raise ModelError("event %d: code writes placed against a reset are for rst_core_n alone" % index)
+        position = 0
+        if c & PLACE_CODE_FALL:
+            if not kinds or kinds[0] != KIND_CODE or following[0][3] & 3:
+                raise ModelError("event %d: a code write placed before the fall must follow the reset" % index)
+            position = 1
+        if c & PLACE_CODE_RELEASE:
+            edges = []
+            for kind, _, _, edge, _ in following[position:]:
+                if kind != KIND_CODE or not edge & 3:
+                    break
+                edges.append(edge & 3)
+            if not edges or edges != sorted(set(edges)):
+                raise ModelError("event %d: code writes placed after the release need rising edge numbers" % index)
+
+    def _check_release_edge(self, words, index):
+        for earlier in range(index - 1, -1, -1):
+            kind, _, _, c, _ = decode_event(words[earlier])
+            if kind == KIND_CODE:
+                continue
+            if kind == KIND_RESET and c & PLACE_CODE_RELEASE:
+                return
+            break
+        raise ModelError("event %d: a code write with an edge number follows no reset placed for it" % index)
 
     # register port
 

@@ -167,14 +167,17 @@ class Case:
     def write(self, address, data):
         self.add(cm.KIND_WRITE, address, data)
 
-    def read(self, address, value=None, mask=None):
+    def read(self, address, value=None, mask=None, alternative=None):
         if mask is not None:
             self.overrides[self.reads] = (value, mask)
         self.reads += 1
-        self.add(cm.KIND_READ, address)
+        if alternative is None:
+            self.add(cm.KIND_READ, address)
+        else:
+            self.add(cm.KIND_READ, address | cm.READ_ALTERNATIVE, 0, 0, alternative)
 
-    def code(self, carrier, address, data, delay=0):
-        self.add(cm.KIND_CODE, (carrier << 8) | address | (delay << 12), data)
+    def code(self, carrier, address, data, delay=0, edge=0):
+        self.add(cm.KIND_CODE, (carrier << 8) | address | (delay << 12), data, edge)
 
     def code_words(self, code, addresses):
         for address in addresses:
@@ -187,6 +190,32 @@ class Case:
         self.add(cm.KIND_RESET, int(core) | (int(smp) << 1) | (int(cfg) << 2), low_ns, int(timed) | (int(offer) << 1))
         if core:
             self.chip = 0
+
+    def access_before_fall(self, lead_ns, low_ns, address, data=None, alternative=None):
+        # rst_core_n falls lead_ns after the request rises; the model makes the access after the
+        # reset, and the bench takes the alternative when the block acknowledged it before the fall
+        self.add(cm.KIND_RESET, 1, low_ns, cm.PLACE_ACCESS_FALL, round(1000 * lead_ns))
+        self.chip = 0
+        if data is None:
+            self.read(address, alternative=alternative)
+        else:
+            self.write(address, data)
+
+    def access_before_release(self, lead_ns, low_ns, address, data):
+        # rst_smp_n rises lead_ns after the request (before it for a negative lead)
+        self.add(cm.KIND_RESET, 2, low_ns, cm.PLACE_ACCESS_RELEASE, round(1000 * lead_ns) & cm.FULL)
+        self.write(address, data)
+
+    def code_across_reset(self, low_ns, fall_ps, release_ps, before=None, after=()):
+        # before is sampled at the last clk_core edge ahead of the fall, which comes fall_ps after
+        # it; after holds writes by edge after the release, which comes release_ps after an edge
+        place = (cm.PLACE_CODE_FALL if before else 0) | (cm.PLACE_CODE_RELEASE if after else 0)
+        self.add(cm.KIND_RESET, 1, low_ns, place, fall_ps | (release_ps << 16))
+        self.chip = 0
+        if before:
+            self.code(*before)
+        for edge, (carrier, address, data) in after:
+            self.code(carrier, address, data, edge=edge)
 
     def pace(self, cycles):
         self.add(cm.KIND_PACE, cycles)
@@ -1224,16 +1253,91 @@ def first_frame_windows(case, rng):
     case.drain()
 
 
-def first_frame_chips(model, runs):
-    # chips 1 and 2 of carrier-stream 0 in each of the last short runs, which three reload frames
-    # would make zero
+def first_frame_chips(model, runs, later=0):
+    # chips 1 and 2 of carrier-stream 0 in each of the short runs, which three reload frames
+    # would make zero; later core resets follow them
     markers = [index for index, word in enumerate(model.expect) if word >> 28 == cm.EXPECT_RESET]
-    for begin in markers[-runs:]:
+    for begin in markers[len(markers) - later - runs:len(markers) - later]:
         for frame in (1, 2):
             word = model.expect[begin + 1 + 4 * frame]
             if word & 0xFFFFF == 0:
                 raise cm.ModelError("reset_core: chip %d of carrier-stream 0 after the reset at expected word %d "
                                     "is zero" % (frame, begin))
+
+
+class Sparse:
+    # zero samples but for the odd samples given by (carrier, antenna, chip)
+    def __init__(self, samples):
+        self.samples = samples
+
+    def entry(self, chip, carrier, half):
+        values = [(0, 0), (0, 0)]
+        if half:
+            for antenna in range(2):
+                values[antenna] = self.samples.get((carrier, antenna, chip), (0, 0))
+        return sample_word(values[1]), sample_word(values[0])
+
+
+CODE_START_WORD = 0xA0
+CODE_FALL_PHASES_PS = (400, 1900, 3300, 4700, 6200)
+CODE_RELEASE_PHASES_PS = (1000, 4800)
+ARMING_LEADS_NS = tuple(80 - 2.5 * step for step in range(41))
+ARMING_CASE = (46, 150)
+
+
+def code_and_arming_resets(case):
+    # Code writes against rst_core_n. Every word of the pilot symbol below first holds chips 1+j,
+    # and each write gives its word chips -1-j. Each reset has a carrier-0 write sampled at the
+    # last clk_core edge before the fall, at five phases of the fall, and the first two also have
+    # carrier-1 writes at the first, second and third edges after the release, of which only the
+    # third is made.
+    start = CODE_START_WORD
+    case.drain()
+    for address in range(start, start + 20):
+        for carrier in range(2):
+            case.code(carrier, address, 0)
+    case.drain()
+    for trial, fall_ps in enumerate(CODE_FALL_PHASES_PS):
+        after = []
+        release_ps = 0
+        if trial < len(CODE_RELEASE_PHASES_PS):
+            after = [(edge, (1, start + 3 * trial + edge - 1, cm.FULL)) for edge in (1, 2, 3)]
+            release_ps = CODE_RELEASE_PHASES_PS[trial]
+        case.code_across_reset(100 + 7 * trial, fall_ps, release_ps, before=(0, start + trial, cm.FULL), after=after)
+        case.drain()
+
+    # Arming writes against rst_smp_n. No frame has run since the last core reset, so an armed
+    # reader with START_SYMBOL 0 starts at once and PILOT_ON reads 1. Each rst_smp_n stops it,
+    # and the arming write requested during the reset must start it again.
+    case.write(cm.REG_PILOT_START, pilot_start(0, start))
+    case.drain()
+    trials = [(lead, 100) for lead in ARMING_LEADS_NS] + [ARMING_CASE]
+    for lead, low in trials:
+        case.access_before_release(lead, low, cm.REG_CONTROL, control(pilot=1))
+        case.read(cm.REG_CONTROL)
+        case.read(cm.REG_STATUS, value=cm.STATUS_PILOT_ON, mask=cm.STATUS_PILOT_ON)
+        case.drain()
+
+    # One pilot symbol with one nonzero frame in each written word, at chip 12 of the word. The
+    # frames of a carrier differ by powers of two, so the despread error shows which words
+    # carried the new chips.
+    samples = {}
+    for trial in range(len(CODE_FALL_PHASES_PS)):
+        samples[(0, 0, 16 * trial + 3)] = (32 << trial, 0)
+    for word in range(3 * len(CODE_RELEASE_PHASES_PS)):
+        samples[(1, 0, 16 * word + 3)] = (32 << word, 0)
+    case.link = Sparse(samples)
+    case.run_to(cm.SYMBOL_CHIPS + 64)
+    case.read_errors()
+    case.about += (" Then %d resets of rst_core_n alone, each with a pilot code write sampled at the last clk_core "
+                   "edge before the fall, which comes 0.4 to 6.2 ns after that edge; the first two also have code "
+                   "writes at the first, second and third edges after the release, of which only the third may be "
+                   "made. Then %d arming writes (CONTROL with PILOT_EN 1) requested from 80 ns before to 20 ns "
+                   "after the release of rst_smp_n alone, and once 46 ns before it after 150 ns low, each followed "
+                   "by reads of CONTROL and of PILOT_ON, which must both be 1 because the reader starts at once "
+                   "before the first frame. A pilot symbol from START_WORD 0x%02X with one nonzero frame in each "
+                   "written word then shows in ERROR which words hold the new chips."
+                   % (len(CODE_FALL_PHASES_PS), len(trials), start))
 
 
 def case_reset_core():
@@ -1318,6 +1422,7 @@ def case_reset_core():
     case.drain()
     case.read(cm.REG_STATUS, value=cm.STATUS_SMP_OVF, mask=cm.STATUS_SMP_OVF)
     first_frame_windows(case, rng)
+    code_and_arming_resets(case)
     case.end()
     return case
 
@@ -1409,6 +1514,46 @@ def case_reset_smp_cfg():
     return case
 
 
+REGISTER_RESET_TRIALS = 48
+REGISTER_RESET_STEP_NS = 6.6
+REGISTER_RESET_CASE = (52, 119, 0xF27B562D)
+
+
+def register_port_resets(case):
+    # Register accesses requested 0 to 12 clk_cfg periods before rst_core_n falls, writes and
+    # reads in turn, to MU and to REF. One that the block acknowledges after the fall is made after
+    # the reset and the initialization, so a write reads back and a read returns the reset value.
+    # One acknowledged before the fall was made before it, so the bench then compares with the
+    # alternative: the reset value after a write, the value written before for a read.
+    rng = random.Random(1213)
+    defaults = {cm.REG_MU: 0x40404040, cm.REG_REF: 0x4000}
+    case.drain()
+    lead, low, value = REGISTER_RESET_CASE
+    case.access_before_fall(lead, low, cm.REG_MU, data=value)
+    case.read(cm.REG_MU, alternative=defaults[cm.REG_MU])
+    case.drain()
+    for step in range(REGISTER_RESET_TRIALS):
+        lead = round(step * REGISTER_RESET_STEP_NS, 3)
+        low = (100, 119)[step // 2 % 2]
+        address = (cm.REG_MU, cm.REG_REF)[step // 4 % 2]
+        value = rng.getrandbits(32 if address == cm.REG_MU else 16)
+        if step % 2 == 0:
+            case.access_before_fall(lead, low, address, data=value)
+            case.read(address, alternative=defaults[address])
+        else:
+            case.write(address, value)
+            case.drain()
+            case.access_before_fall(lead, low, address, alternative=value)
+        case.drain()
+    case.about += (" Then rst_core_n alone %d times, 100 or 119 ns low, each falling 0 to %.1f ns after the request "
+                   "of a write or a read of MU or REF, and once 52 ns after a write of 0x%08X to MU with 119 ns low. "
+                   "cfg_ack must not rise while rst_core_n is low; an access not acknowledged before the fall must "
+                   "be acknowledged only after the initialization, a write then reads back and a read returns the "
+                   "reset value."
+                   % (REGISTER_RESET_TRIALS, (REGISTER_RESET_TRIALS - 1) * REGISTER_RESET_STEP_NS,
+                      REGISTER_RESET_CASE[2]))
+
+
 def case_reset_all():
     rng = random.Random(1212)
     about = ("All three resets together, 100 ns low: first from whatever state the bench starts in, then three "
@@ -1435,6 +1580,7 @@ def case_reset_all():
         case.read(cm.REG_CONTROL)
         case.read(cm.REG_STATUS, value=0, mask=cm.STATUS_BACKLOG)
         case.read(cm.REG_WINDOW0 + 1)
+    register_port_resets(case)
     case.end()
     return case
 
@@ -1462,7 +1608,8 @@ def main(names):
                 raise cm.ModelError("pilot_lead: stale code leaves every chip unchanged")
             case.notes.append("with the minimum-lead writes left out, %d expected chips differ" % changed)
         if name == "reset_core":
-            first_frame_chips(case.build(), len(WINDOW_SWEEP_LOWS) * len(WINDOW_SWEEP_GAPS) * WINDOW_SWEEP_PHASES)
+            first_frame_chips(case.build(), len(WINDOW_SWEEP_LOWS) * len(WINDOW_SWEEP_GAPS) * WINDOW_SWEEP_PHASES,
+                              len(CODE_FALL_PHASES_PS))
         if name == "clip_count":
             case.notes.append("saturated chips of carrier-streams 0 to 3 in the first %d chips at OUT_SCALE 3: %s"
                               % (RATE_CHIPS, ", ".join(str(count) for count in rate_counts(case))))

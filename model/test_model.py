@@ -782,3 +782,80 @@ def test_saturate_case_sees_bits_at_ffff():
     case = gen.case_clip_saturate()
     model = case.build()
     assert seen_reads(case, model) == [(0, SEEN_ALL), (0x700, SEEN_ALL)]
+
+
+# code writes and register accesses placed against resets
+
+def pilot_errors_after_placed_writes(after):
+    def build(case):
+        case.code_words([[0] * 256, [0] * 256], range(16))
+        case.drain()
+        case.code_across_reset(100, 3000, 1000, before=(0, 1, cm.FULL), after=after)
+        case.drain()
+        case.write(cm.REG_PILOT_START, gen.pilot_start(0, 0))
+        case.write(cm.REG_CONTROL, gen.control(pilot=1))
+        case.link = gen.Sparse({(0, 0, 3): (400, 0), (0, 0, 19): (800, 0), (1, 0, 19): (400, 0)})
+        case.run_to(cm.SYMBOL_CHIPS)
+        case.end()
+
+    _, model = run_events(build)
+    return model.records[-1]["errors"]
+
+
+def test_code_write_before_the_fall_is_made():
+    errors = pilot_errors_after_placed_writes([])
+    # word 0 keeps chips 1+j and word 1 takes -1-j
+    assert errors[0] == (0x4000 - 100 + 200, 0x4000 + 100 - 200)
+
+
+@pytest.mark.parametrize("edge,made", [(1, False), (2, False), (3, True)])
+def test_code_writes_after_the_release(edge, made):
+    errors = pilot_errors_after_placed_writes([(edge, (1, 1, cm.FULL))])
+    sign = -1 if made else 1
+    assert errors[2] == (0x4000 - sign * 100, 0x4000 + sign * 100)
+
+
+def test_code_write_with_edge_needs_placed_reset():
+    def build(case):
+        case.code(0, 1, 0, edge=3)
+        case.end()
+
+    with pytest.raises(cm.ModelError):
+        run_events(build)
+
+
+def test_placed_reset_needs_its_access():
+    def build(case):
+        case.add(cm.KIND_RESET, 1, 100, cm.PLACE_ACCESS_FALL, 52000)
+        case.drain()
+        case.end()
+
+    with pytest.raises(cm.ModelError):
+        run_events(build)
+
+
+def test_access_before_the_fall_is_made_after_the_reset():
+    def build(case):
+        case.write(cm.REG_MU, 0x12345678)
+        case.drain()
+        case.access_before_fall(52, 119, cm.REG_MU, data=0xF27B562D)
+        case.read(cm.REG_MU, alternative=0x40404040)
+        case.drain()
+        case.access_before_fall(20, 100, cm.REG_MU, alternative=0xF27B562D)
+        case.end()
+
+    case, model = run_events(build)
+    assert [value for value, _ in model.reads] == [0xF27B562D, 0x40404040]
+    reads = [cm.decode_event(word) for word in case.words if word >> 124 == cm.KIND_READ]
+    assert [(a & cm.READ_ALTERNATIVE, d) for _, a, _, _, d in reads] == [(cm.READ_ALTERNATIVE, 0x40404040),
+                                                                        (cm.READ_ALTERNATIVE, 0xF27B562D)]
+
+
+def test_arming_during_rst_smp_n_arms_the_reader():
+    def build(case):
+        case.access_before_release(46, 150, cm.REG_CONTROL, gen.control(pilot=1))
+        case.read(cm.REG_CONTROL)
+        case.end()
+
+    _, model = run_events(build)
+    assert model.reads[0][0] & 2

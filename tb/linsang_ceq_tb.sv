@@ -150,6 +150,19 @@ module linsang_ceq_tb;
   int     transfers_aborted = 0;
   int     cfg_resets = 0;
 
+  // accesses and code writes placed against a reset
+  localparam int INIT_CYCLES = 64;
+  logic   code_hold = 1'b0;
+  int     cross_index = -1;
+  logic   cross_early = 1'b0;
+  logic   cross_fallen = 1'b0;
+  logic   cross_core = 1'b0;
+  real    cross_fall_ns = 0.0;
+  real    cross_request_ns = -1.0;
+  real    cross_release_ns = -1.0;
+  real    request_rise_ns = 0.0;
+  real    ack_rise_ns = 0.0;
+
   // first access after a timed rst_cfg_n release, in clk_cfg cycles, per test_mode level
   longint cfg_edges = 0;
   longint cfg_release_edge = 0;
@@ -806,6 +819,8 @@ module linsang_ceq_tb;
       return;
     end
     rdata = cfg_rdata;
+    if (index == cross_index)
+      check_cross_ack(addr);
 
     // an access held across rst_core_n is made after it
     if (req_epoch != epoch)
@@ -855,6 +870,8 @@ module linsang_ceq_tb;
     end
 
     reads_checked++;
+    if (word[112] && cross_early)
+      data = word[31:0];
     if (((rdata ^ data) & mask) != 32'd0)
       fail($sformatf("read of address 0x%02h (stimulus word %0d): expected 0x%08h under mask 0x%08h, got 0x%08h",
                      addr, index, data, mask, rdata));
@@ -910,6 +927,8 @@ module linsang_ceq_tb;
     forever begin
       @(posedge clk_core);
       #(DRIVE_NS);
+      if (code_hold)
+        continue;
       pc_strobe = 1'b0;
       if (!rst_core_n || core_cycles < core_release + CORE_RELEASE_EDGES)
         continue;
@@ -957,7 +976,7 @@ module linsang_ceq_tb;
   endtask
 
   task automatic apply_reset(input logic core, input logic smp, input logic cfg, input real low_ns, input logic timed,
-                             input logic offer);
+                             input logic offer, input logic [3:0] place, input logic [31:0] place_word);
     if (low_ns < 100.0)
       fail($sformatf("reset event with %0.1f ns low time, below the 100 ns minimum", low_ns));
 
@@ -979,6 +998,7 @@ module linsang_ceq_tb;
     end
     if (cfg)
       cfg_resets++;
+    place_before_fall(place, place_word);
 
     if (core)
       rst_core_n = 1'b0;
@@ -1000,7 +1020,15 @@ module linsang_ceq_tb;
       smp_ant0 = 24'($urandom);
       smp_valid = 1'b1;
     end
-    #(low_ns);
+    if (place[1])
+      place_release(low_ns, place_word);
+    else
+      #(low_ns);
+    if (place[3]) begin
+      code_hold = 1'b1;
+      @(posedge clk_core);
+      #(real'(place_word[31:16]) / 1000.0);
+    end
 
     // a timed release lands DRIVE_NS after a clk_cfg edge, so that the first access after it
     // can be compared in clk_cfg cycles between test_mode levels
@@ -1017,8 +1045,147 @@ module linsang_ceq_tb;
     holdoff_until = offer ? smp_edges : smp_edges + RELEASE_HOLDOFF;
     if (core)
       core_release = core_cycles;
+    if (place[0] || place[1])
+      cross_release_ns = $realtime;
     need_barrier = !offer;
     aligned = 1'b0;
+    if (place[3])
+      code_after_release();
+  endtask
+
+  // accesses and code writes placed against a reset
+  always @(posedge cfg_req)
+    request_rise_ns = $realtime;
+
+  always @(posedge cfg_ack) begin
+    ack_rise_ns = $realtime;
+    if (armed && !rst_core_n)
+      fail("cfg_ack rose while rst_core_n is low");
+  end
+
+  task automatic drive_code(input logic [127:0] word);
+    pc_addr = word[104:96];
+    pc_data = word[95:64];
+    pc_strobe = 1'b1;
+  endtask
+
+  // the access or code write that follows the reset event is taken here, with the register
+  // port or the code port idle
+  task automatic place_before_fall(input logic [3:0] place, input logic [31:0] word);
+    real phase;
+    if (place[0] || place[1]) begin
+      while (reg_queue.size() != 0 || reg_busy)
+        @(posedge clk_cfg);
+      stim_index++;
+      cross_index = stim_index;
+      cross_early = 1'b0;
+      cross_fallen = 1'b0;
+      cross_core = place[0];
+      cross_request_ns = -1.0;
+      cross_release_ns = -1.0;
+    end
+
+    // rst_core_n falls the given time after the request rises
+    if (place[0]) begin
+      @(posedge clk_cfg);
+      #(DRIVE_NS);
+      reg_queue.push_back(stim_index);
+      @(posedge cfg_req);
+      #(real'(word) / 1000.0);
+      cross_fallen = 1'b1;
+      cross_fall_ns = $realtime;
+    end
+
+    // the strobe is sampled at the last edge before the fall
+    if (place[2]) begin
+      stim_index++;
+      while (code_queue.size() != 0 || pc_strobe)
+        @(posedge clk_core);
+      code_hold = 1'b1;
+      @(posedge clk_core);
+      #(DRIVE_NS);
+      drive_code(stim[stim_index]);
+      @(posedge clk_core);
+      phase = real'(word[15:0]) / 1000.0;
+      if (phase > core_period)
+        fail($sformatf("code write placed %.3f ns after its edge, beyond the next edge", phase));
+      if (phase > DRIVE_NS) begin
+        #(DRIVE_NS);
+        pc_strobe = 1'b0;
+        #(phase - DRIVE_NS);
+      end else begin
+        #(phase);
+        pc_strobe = 1'b0;
+      end
+      code_hold = 1'b0;
+    end
+  endtask
+
+  // The request of the access rises the given time before the release (after it for a negative
+  // time), and the release comes no sooner than low_ns after the fall. The register thread raises
+  // a request two and a half clk_cfg periods after the edge before it is queued.
+  task automatic place_release(input real low_ns, input logic [31:0] word);
+    real lead;
+    real fall_ns;
+    lead = real'($signed(word)) / 1000.0;
+    fall_ns = $realtime;
+    forever begin
+      @(posedge clk_cfg);
+      if ($realtime + 2.5 * cfg_period + lead >= fall_ns + low_ns)
+        break;
+    end
+    #(DRIVE_NS);
+    cross_request_ns = $realtime - DRIVE_NS + 2.5 * cfg_period;
+    reg_queue.push_back(cross_index);
+    #(cross_request_ns + lead - $realtime);
+  endtask
+
+  // code writes sampled at the clk_core edges after the release that their events give
+  task automatic code_after_release();
+    int edge_number;
+    edge_number = 1;
+    while (stim[stim_index + 1][127:124] == 4'd4 && stim[stim_index + 1][33:32] != 2'd0) begin
+      stim_index++;
+      while (edge_number < int'(stim[stim_index][33:32])) begin
+        pc_strobe = 1'b0;
+        @(posedge clk_core);
+        #(DRIVE_NS);
+        edge_number++;
+      end
+      drive_code(stim[stim_index]);
+      @(posedge clk_core);
+      #(DRIVE_NS);
+      if (core_cycles != core_release + edge_number)
+        fail($sformatf("code write meant for edge %0d after the release sampled at edge %0d",
+                       edge_number, core_cycles - core_release));
+      edge_number++;
+    end
+    pc_strobe = 1'b0;
+    code_hold = 1'b0;
+  endtask
+
+  // an access not acknowledged when rst_core_n fell is made after the initialization
+  task automatic check_cross_ack(input logic [15:0] addr);
+    if (cross_core)
+      cross_early = !cross_fallen || ack_rise_ns < cross_fall_ns;
+    if (!cross_core)
+      note($sformatf("access of address 0x%02h requested %.3f ns before the release of rst_smp_n, acknowledged %.3f ns after the release",
+                     addr, cross_release_ns - request_rise_ns, ack_rise_ns - cross_release_ns));
+    else if (cross_early)
+      note($sformatf("access of address 0x%02h acknowledged %.3f ns after its request, before rst_core_n fell",
+                     addr, ack_rise_ns - request_rise_ns));
+    else if (cross_release_ns < 0.0)
+      note($sformatf("access of address 0x%02h requested %.3f ns before rst_core_n fell, acknowledged %.3f ns after the fall",
+                     addr, cross_fall_ns - request_rise_ns, ack_rise_ns - cross_fall_ns));
+    else
+      note($sformatf("access of address 0x%02h requested %.3f ns before rst_core_n fell, acknowledged %.3f ns after the release",
+                     addr, cross_fall_ns - request_rise_ns, ack_rise_ns - cross_release_ns));
+    if (cross_request_ns >= 0.0 && (request_rise_ns - cross_request_ns > 0.01 || cross_request_ns - request_rise_ns > 0.01))
+      fail($sformatf("request of address 0x%02h rose at %.3f ns, planned for %.3f ns",
+                     addr, request_rise_ns, cross_request_ns));
+    if (cross_core && !cross_early && cross_release_ns >= 0.0 && ack_rise_ns < cross_release_ns + INIT_CYCLES * core_period)
+      fail($sformatf("access of address 0x%02h requested before rst_core_n fell acknowledged %.1f ns after the release, before the initialization",
+                     addr, ack_rise_ns - cross_release_ns));
   endtask
 
   // test_mode and scan_en change on clk_core once every queued access is done
@@ -1081,7 +1248,7 @@ module linsang_ceq_tb;
           code_target.push_back(core_cycles + word[123:108]);
         end
         4'd5:
-          apply_reset(word[96], word[97], word[98], real'(word[95:64]), word[32], word[33]);
+          apply_reset(word[96], word[97], word[98], real'(word[95:64]), word[32], word[33], word[37:34], word[31:0]);
         4'd6:
           pace = word[123:96] == 0 ? 1 : int'(word[123:96]);
         4'd7:
