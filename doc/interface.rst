@@ -482,7 +482,16 @@ generates with the expected chips and register reads. Its runs are listed below.
        carry the FIFO pointers through every value with ``SMP_OVF`` read as 0,
        and 32 short runs after ``rst_core_n`` alone, each with a ``WINDOW0``
        write of its reset value moved across the clk_core cycles before the
-       first frame, which must start no reload frame
+       first frame, which must start no reload frame. From release 1.3 also
+       pilot code writes sampled at the last clk_core edge before
+       ``rst_core_n`` falls, at five phases of the fall, which must be made,
+       and writes at the first three edges after the release, of which only
+       the third may be made, with one nonzero frame in each written word of
+       a pilot symbol, so that ``ERROR`` shows which words were written.
+       Also 42 arming writes (``PILOT_EN`` 1) requested from 80 ns before to
+       20 ns after ``rst_smp_n`` rises, each followed by ``PILOT_EN`` and
+       ``PILOT_ON`` read as 1, and the reader started by the last of them
+       using the code in that pilot symbol
    * - reset_smp_cfg
      - ``rst_smp_n`` and ``rst_cfg_n`` alone, a partial chip, the reader
        re-armed, and a test-mode segment (macros left unwritten, reset
@@ -491,7 +500,12 @@ generates with the expected chips and register reads. Its runs are listed below.
        ``SEQ_ERR``, and two ``WDATA`` reads held off by a pass and cut by
        ``rst_cfg_n``, followed by reads that must not take their acknowledge
    * - reset_all
-     - all resets together from a random start state
+     - all resets together from a random start state. From release 1.3 also
+       writes and reads of ``MU`` and ``REF`` requested 0 to 12 clk_cfg
+       periods before ``rst_core_n`` alone falls, 100 or 119 ns low, during
+       which ``cfg_ack`` must not rise. An access not acknowledged before the
+       fall must be acknowledged after the initialization and made as after
+       the reset, so a write reads back and a read returns the reset value
 
 The same-edge rules cannot be seen at the ports, because the latency from
 samples to chips is not fixed, so the register file checks them with
