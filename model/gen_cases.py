@@ -1524,7 +1524,8 @@ def register_port_resets(case):
     # reads in turn, to MU and to REF. One that the block acknowledges after the fall is made after
     # the reset and the initialization, so a write reads back and a read returns the reset value.
     # One acknowledged before the fall was made before it, so the bench then compares with the
-    # alternative: the reset value after a write, the value written before for a read.
+    # alternative: the reset value after a write, the value written before for a read. A second
+    # read after each read gives the reset value in either case.
     rng = random.Random(1213)
     defaults = {cm.REG_MU: 0x40404040, cm.REG_REF: 0x4000}
     case.drain()
@@ -1544,12 +1545,13 @@ def register_port_resets(case):
             case.write(address, value)
             case.drain()
             case.access_before_fall(lead, low, address, alternative=value)
+            case.read(address)
         case.drain()
     case.about += (" Then rst_core_n alone %d times, 100 or 119 ns low, each falling 0 to %.1f ns after the request "
                    "of a write or a read of MU or REF, and once 52 ns after a write of 0x%08X to MU with 119 ns low. "
                    "cfg_ack must not rise while rst_core_n is low; an access not acknowledged before the fall must "
                    "be acknowledged only after the initialization, a write then reads back and a read returns the "
-                   "reset value."
+                   "reset value, and a second read after each read gives the reset value."
                    % (REGISTER_RESET_TRIALS, (REGISTER_RESET_TRIALS - 1) * REGISTER_RESET_STEP_NS,
                       REGISTER_RESET_CASE[2]))
 

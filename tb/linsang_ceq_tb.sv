@@ -1085,8 +1085,11 @@ module linsang_ceq_tb;
       cross_release_ns = -1.0;
     end
 
-    // rst_core_n falls the given time after the request rises
+    // rst_core_n falls the given time after the request rises, which comes after the
+    // initialization that follows the last core reset
     if (place[0]) begin
+      while (core_cycles < core_release + CORE_RELEASE_EDGES + INIT_CYCLES)
+        @(posedge clk_core);
       @(posedge clk_cfg);
       #(DRIVE_NS);
       reg_queue.push_back(stim_index);
@@ -1096,10 +1099,11 @@ module linsang_ceq_tb;
       cross_fall_ns = $realtime;
     end
 
-    // the strobe is sampled at the last edge before the fall
+    // the strobe is sampled at the last edge before the fall, which comes after the edges that
+    // the port ignores after the last core reset
     if (place[2]) begin
       stim_index++;
-      while (code_queue.size() != 0 || pc_strobe)
+      while (code_queue.size() != 0 || pc_strobe || core_cycles < core_release + CORE_RELEASE_EDGES)
         @(posedge clk_core);
       code_hold = 1'b1;
       @(posedge clk_core);
