@@ -38,8 +38,8 @@ STATUS_CLIP_SEEN0 = 1 << 8
 
 # event word: kind [127:124], a [123:96], b [95:64], c [63:32], d [31:0]
 #   1 sample: a[0] carrier, a[1] discard, b smp_ant1, c smp_ant0
-#   2 register write: a address, b data
-#   3 register read: a address, b expected value, c compare mask
+#   2 register write: a address, b data, d acknowledge bound in clk_core cycles (0: none)
+#   3 register read: a address, b expected value, c compare mask, d acknowledge bound as for a write
 #   4 code write: a[7:0] word, a[8] carrier, a[27:12] delay in clk_core cycles, b data
 #   5 reset: a[0] rst_core_n, a[1] rst_smp_n, a[2] rst_cfg_n, b low time in ns,
 #     c[0] release timed to clk_cfg and first access after it measured (rst_cfg_n alone),
@@ -83,6 +83,10 @@ FULL = 0xFFFFFFFF
 EDGE_MARGIN = 8
 SETTLE_CHIPS = 64
 ACCESS_CLEARANCE = 16
+
+# an arming or retargeting write may come this many chips before the boundary at which it is tested,
+# because it completes within a chip and the frames run less than a chip behind the entries
+ARM_CLEARANCE = 6
 
 # frames after the last test-mode frame whose tap lines may still hold words read in test mode
 TEST_FLUSH_FRAMES = 17
@@ -329,7 +333,6 @@ class Model:
         self.samples = [[([], []), ([], [])] for _ in range(2)]
         self.weights = default_weights()
         self.pass_pending = None
-        self.queued_writes = []
         self.shadow = Settings()
         self.applied = Settings()
         self.window_written = False
@@ -505,13 +508,11 @@ class Model:
             self._symbol_start(chip)
         self._apply_code_writes(chip)
 
-        swapped = False
         if self.pass_pending is not None and chip == self.pass_pending[0]:
             self.weights = self.pass_pending[1]
             self.pass_pending = None
             self.last_swap = chip & 0xFFFFFF
             self.last_swap_chip = chip
-            swapped = True
 
         settings = self.applied
         reload = self.reload_start is not None and self.reload_start <= chip < self.reload_start + RELOAD_FRAMES
@@ -545,11 +546,6 @@ class Model:
                 self.expect.append(expect_chip(cs, 0, 0) | EXPECT_FREE)
             else:
                 self.expect.append(expect_chip(cs, chip_i, chip_q, clipped))
-
-        if swapped:
-            for cs, index, value in self.queued_writes:
-                self.weights[cs][0][index], self.weights[cs][1][index] = value
-            self.queued_writes = []
 
         if self.reader is not None:
             if free:
@@ -645,6 +641,9 @@ class Model:
                                  % (self.event_index, address))
             return
         effective = self.chip + 2 + (delay + 39) // 40
+        if self.settled:
+            # the bench plays no sample until the code queue is empty, so the word is in place first
+            effective = self.chip
         self.code_pending.append((self.chip, effective, carrier, address, data & FULL))
 
     def _apply_code_writes(self, chip):
@@ -721,15 +720,18 @@ class Model:
 
     # register port
 
-    def _shadow_write_allowed(self, name):
+    def _shadow_write_allowed(self, name, latest=SYMBOL_CHIPS - 16):
         if not self.accepted:
             return
         offset = self.chip % SYMBOL_CHIPS
-        if not EDGE_MARGIN <= offset <= SYMBOL_CHIPS - 16:
+        if not EDGE_MARGIN <= offset <= latest:
             raise ModelError("event %d: %s written at chip %d, too near a symbol boundary"
                              % (self.event_index, name, self.chip))
 
     def _pass_window_check(self, what):
+        # with the stream stopped no frame runs, so the access meets the pass and the swap in a known order
+        if self.settled:
+            return
         chip = self.chip
         if self.pass_pending is not None:
             swap, _, start = self.pass_pending
@@ -750,7 +752,7 @@ class Model:
     def _write(self, address, data):
         self._test_access(address)
         if address == REG_CONTROL:
-            self._shadow_write_allowed("CONTROL")
+            self._shadow_write_allowed("CONTROL", SYMBOL_CHIPS - ARM_CLEARANCE)
             self.shadow.adapt_en = data & 1
             self.shadow.out_scale = (data >> 8) & 0xF
             if (data >> 1) & 1:
@@ -772,7 +774,7 @@ class Model:
             if not self.drops_possible:
                 self.drop_known = True
         elif address == REG_PILOT_START:
-            self._shadow_write_allowed("PILOT_START")
+            self._shadow_write_allowed("PILOT_START", SYMBOL_CHIPS - ARM_CLEARANCE)
             self.pilot_start = data & 0xFFFFFF
         elif address == REG_REF:
             self._shadow_write_allowed("REF")
@@ -796,10 +798,10 @@ class Model:
             value = (sat(signed(data >> 14, 14), -WEIGHT_MAX, WEIGHT_MAX),
                      sat(signed(data, 14), -WEIGHT_MAX, WEIGHT_MAX))
             cs, index = self.waddr // WEIGHTS_PER_CS, self.waddr % WEIGHTS_PER_CS
+            self.weights[cs][0][index], self.weights[cs][1][index] = value
             if self.pass_pending is not None:
-                self.queued_writes.append((cs, index, value))
-            else:
-                self.weights[cs][0][index], self.weights[cs][1][index] = value
+                new_weights = self.pass_pending[1]
+                new_weights[cs][0][index], new_weights[cs][1][index] = value
 
     def _status(self):
         value = 0
@@ -813,7 +815,7 @@ class Model:
         if self.pass_pending is not None:
             value |= STATUS_PASS_BUSY
             swap, _, start = self.pass_pending
-            if self.chip - start < EDGE_MARGIN or swap - self.chip < EDGE_MARGIN:
+            if not self.settled and (self.chip - start < EDGE_MARGIN or swap - self.chip < EDGE_MARGIN):
                 mask &= ~STATUS_PASS_BUSY
         elif self.last_swap_chip is not None and self.chip - self.last_swap_chip < EDGE_MARGIN:
             mask &= ~STATUS_PASS_BUSY
@@ -865,13 +867,7 @@ class Model:
         if address == REG_WDATA:
             self._pass_window_check("weight read")
             cs, index = self.waddr // WEIGHTS_PER_CS, self.waddr % WEIGHTS_PER_CS
-            if self.pass_pending is not None:
-                weights = copy_weights(self.pass_pending[1])
-                for queued_cs, queued_index, value in self.queued_writes:
-                    weights[queued_cs][0][queued_index], weights[queued_cs][1][queued_index] = value
-            else:
-                weights = self.weights
-            real, imag = weights[cs][0][index], weights[cs][1][index]
+            real, imag = self.weights[cs][0][index], self.weights[cs][1][index]
             return ((real & 0x3FFF) << 14) | (imag & 0x3FFF), FULL
         if REG_CLIP_COUNT0 <= address < REG_CLIP_COUNT0 + 4:
             cs = address - REG_CLIP_COUNT0

@@ -743,12 +743,15 @@ module linsang_ceq_tb;
     int           req_seen;
     int           offered;
     int           cs;
+    int           ack_bound;
+    longint       req_cycle;
 
     word = stim[index];
     write = (word[127:124] == 4'd2);
     addr = word[111:96];
     data = word[95:64];
     mask = word[63:32];
+    ack_bound = int'(word[31:0]);
     if (write)
       access = "write";
     else
@@ -773,6 +776,7 @@ module linsang_ceq_tb;
     end
     req_epoch = epoch;
     req_seen = expect_index;
+    req_cycle = core_cycles;
     cs = int'(addr[1:0]);
 
     cycles = 0;
@@ -784,6 +788,11 @@ module linsang_ceq_tb;
         if (release_timed)
           first_access_done();
         break;
+      end
+      if (ack_bound > 0 && core_cycles - req_cycle > ack_bound) begin
+        fail($sformatf("no cfg_ack within %0d clk_core cycles for %s of address 0x%02h (stimulus word %0d)",
+                       ack_bound, access, addr, index));
+        finish_run();
       end
       cycles++;
       if (cycles >= ACK_LIMIT) begin
