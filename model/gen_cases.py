@@ -534,8 +534,32 @@ def case_smp_fast():
     case.run_to(chips)
     case.drain()
     case.read(cm.REG_STATUS, value=0, mask=cm.STATUS_BACKLOG)
+    backlog_burst(case)
     case.end()
     return case
+
+
+BURST_CHIPS = 22
+
+
+def backlog_burst(case):
+    rng = random.Random(405)
+    case.about += (" After a drain, 32 chips at the normal rate and then a burst of %d chips with entries on "
+                   "consecutive clk_smp edges, so that about 17 complete chips wait for a frame, then 8 chips at "
+                   "the normal rate and no more samples. Every chip must get its frame without later samples: "
+                   "every output chip is checked, CHIP_COUNT must count every chip, and STATUS must show BACKLOG "
+                   "set and SMP_OVF clear." % BURST_CHIPS)
+    start = case.chip
+    plan = PilotPlan(random_code(rng), [(0, 1, 0)])
+    case.link = Link(rng, start + 64, plan, random_paths(rng), align=(2, 2, 3, 3))
+    case.run_to(start + 32)
+    case.pace(1)
+    case.chips(BURST_CHIPS)
+    case.pace(4)
+    case.chips(8)
+    case.drain()
+    case.read(cm.REG_CHIP_COUNT)
+    case.read(cm.REG_STATUS, value=cm.STATUS_BACKLOG, mask=cm.STATUS_BACKLOG | cm.STATUS_SMP_OVF)
 
 
 GAIN_BOUND = 262143 << 23
