@@ -709,8 +709,53 @@ def case_wacc(settings=None):
         case.write(cm.REG_WADDR, index)
         case.read(cm.REG_WDATA)
     case.run_to(2 * cm.SYMBOL_CHIPS + TRAILER_CHIPS)
+    stopped_pass_access(case)
     case.end()
     return case
+
+
+STOPPED_GAP = 40
+STOPPED_ACK_BOUND = 2000
+
+
+def bounded_access(case, address, bound, data=None):
+    # the bench fails the access unless cfg_ack comes within `bound` clk_core cycles of cfg_req
+    if data is None:
+        case.reads += 1
+        case.add(cm.KIND_READ, address, 0, 0, bound)
+    else:
+        case.add(cm.KIND_WRITE, address, data, 0, bound)
+
+
+def stopped_pass_access(case):
+    rng = random.Random(616)
+    case.about += (" Then rst_core_n, code written, START_SYMBOL 0, CONTROL with ADAPT_EN, PILOT_EN and "
+                   "OUT_SCALE 6, exactly one symbol of chips and no more samples. About %d clk_smp cycles "
+                   "after the last chip, while STATUS shows PASS_BUSY, a WADDR write and a WDATA read of a weight "
+                   "that the pass changes must each be acknowledged within %d clk_core cycles, and the read must "
+                   "return the active set, which is still the default set. Samples then resume, and the swap, "
+                   "the chips and the weight read back after it follow the new set."
+                   % (STOPPED_GAP, STOPPED_ACK_BOUND))
+    case.reset(core=True)
+    code = random_code(rng)
+    chips = cm.SYMBOL_CHIPS + TRAILER_CHIPS
+    plan = PilotPlan(code, [(0, 0, 0)])
+    case.link = Link(rng, chips, plan, random_paths(rng))
+    case.code_words(code, range(32))
+    case.write(cm.REG_PILOT_START, pilot_start(0, 0))
+    case.write(cm.REG_CONTROL, control(adapt=1, pilot=1, out_scale=6))
+    case.run_to(cm.SYMBOL_CHIPS)
+    case.drain()
+    case.gap(STOPPED_GAP)
+    case.read(cm.REG_STATUS)
+    live = cm.weight_index(0, 0, cm.TAPS // 2)
+    bounded_access(case, cm.REG_WADDR, STOPPED_ACK_BOUND, live)
+    bounded_access(case, cm.REG_WDATA, STOPPED_ACK_BOUND)
+    case.read(cm.REG_STATUS)
+    case.run_to(cm.SYMBOL_CHIPS + 80)
+    case.read(cm.REG_LAST_SWAP)
+    case.read(cm.REG_WDATA)
+    case.run_to(chips)
 
 
 def access_sweep(case, accesses, steps):
