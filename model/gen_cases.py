@@ -476,8 +476,48 @@ def case_pilot_lead(stale=False):
             case.code(0, address, code[0][address], delay0)
             case.code(1, address, code[1][address], delay1)
     case.run_to(chips)
+    retarget_bursts(case)
     case.end()
     return case
+
+
+# START_WORD, START_SYMBOL and burst length of each arming, and the I and Q bits of chip 0 of its word
+RETARGETS = ((0x40, 1, 480, 3), (0x90, 3, 480, 0), (0xC8, 5, 150, 3))
+RETARGET_LEAD = 6
+
+
+def retarget_bursts(case):
+    rng = random.Random(313)
+    case.about += (" Then rst_core_n, all code written, with every chip of carrier 0's word 0 1+j, and three "
+                   "armings, each written %d chips before its START_SYMBOL together with a retarget, while "
+                   "carrier 0's code port writes in every clk_core cycle from the next edge on. The first, "
+                   "after the reset, and the second, after the reader was stopped, take bursts of 480 cycles, "
+                   "which last past the first pilot frame; the third takes a burst of 150 cycles, which ends "
+                   "before it. The burst rewrites words 60 to 109 past START_WORD with their own contents. Chip 0 "
+                   "of each start word differs from the chip that the reader held before, so ERROR after the "
+                   "first pilot symbol of each start shows whether the first pilot frame used the start word."
+                   % RETARGET_LEAD)
+    case.reset(core=True)
+    code = random_code(rng)
+    code[0][0] = 0
+    for word, _, _, bits in RETARGETS:
+        code[0][word] = (code[0][word] & ~3) | bits
+    last_symbol = RETARGETS[-1][1]
+    chips = (last_symbol + 1) * cm.SYMBOL_CHIPS + TRAILER_CHIPS
+    plan = PilotPlan(code, [(symbol * cm.SYMBOL_CHIPS, symbol, word) for word, symbol, _, _ in RETARGETS])
+    case.link = Link(rng, chips, plan, random_paths(rng), data_amp=80, noise=6.0)
+    case.code_words(code, range(256))
+    for word, symbol, burst, _ in RETARGETS:
+        case.run_to(symbol * cm.SYMBOL_CHIPS - RETARGET_LEAD)
+        case.write(cm.REG_PILOT_START, pilot_start(symbol, word))
+        case.write(cm.REG_CONTROL, control(pilot=1))
+        for index in range(burst):
+            address = (word + 60 + index % 50) % 256
+            case.code(0, address, code[0][address])
+        case.run_to((symbol + 1) * cm.SYMBOL_CHIPS + 80)
+        case.read_errors()
+        case.write(cm.REG_CONTROL, control(pilot=0))
+    case.run_to(chips)
 
 
 def case_smp_fast():
