@@ -755,7 +755,11 @@ def case_wacc(settings=None):
 
 
 STOPPED_GAP = 40
-STOPPED_ACK_BOUND = 2000
+
+# with no frame after the pass's first frame, the hold-off ends within 450 clk_core cycles of that
+# frame's cycle 0, which comes before the request; the access then takes up to 9 clk_cfg edges, and
+# 10 clk_cfg periods are 40 clk_core cycles
+STOPPED_ACK_BOUND = 450 + 40
 
 
 def bounded_access(case, address, bound, data=None):
