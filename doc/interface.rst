@@ -445,12 +445,19 @@ generates with the expected chips and register reads. Its runs are listed below.
        changes; from release 1.2 also a carrier-1 burst across a word change
    * - pilot_lead
      - the code writer at its minimum lead, writing words just after they are
-       prefetched
+       prefetched; in the next release's testbench also, after ``rst_core_n``,
+       three armings with a new ``START_WORD`` 6 chips before their symbol while
+       carrier 0's code port writes in every cycle, for 480 cycles past the
+       first pilot frame (after the reset and after the reader was stopped) and
+       for 150 cycles, each checked by the ``ERROR`` registers
    * - smp_fast
      - clk_smp 1% fast over several symbols, ``BACKLOG`` clear, then a forced
        two-chip backlog, ``BACKLOG`` set and cleared; from release 1.2 also a
        carrier with zero tap energy, a symbol with ``ADAPT_EN`` 0 and the
-       reader stopped by a write of 0 to ``PILOT_EN``
+       reader stopped by a write of 0 to ``PILOT_EN``; in the next release's
+       testbench also a burst of 22 chips on consecutive clk_smp edges that
+       leaves about 17 chips waiting, then no samples, with every chip's frame,
+       ``CHIP_COUNT``, ``BACKLOG`` set and ``SMP_OVF`` clear
    * - wacc
      - indirect weight writes and reads during a pass and right after
        ``rst_core_n``, and a low-energy carrier whose steps saturate, with all
@@ -458,7 +465,10 @@ generates with the expected chips and register reads. Its runs are listed below.
        of bank 0 written and read back; in the next release's testbench also
        64 writes after the first swap, moved across the cycles of a frame and
        each read back at once, some of whose second halves wait for the
-       array's reads
+       array's reads, and, after a further ``rst_core_n``, a ``WADDR`` write and
+       a ``WDATA`` read during a pass with the sample stream stopped, each
+       acknowledged within the hold-off bound, the read returning the active
+       set
    * - backpressure
      - output overflow, tag order and the dropped-frame count; from release
        1.2 also a ready pattern that leaves room for every frame, under which
