@@ -782,3 +782,82 @@ def test_saturate_case_sees_bits_at_ffff():
     case = gen.case_clip_saturate()
     model = case.build()
     assert seen_reads(case, model) == [(0, SEEN_ALL), (0x700, SEEN_ALL)]
+
+
+# backlog, stopped-stream weight access and retargets
+
+def test_weight_access_with_the_stream_stopped_sees_the_active_set():
+    rng = gen.random.Random(5)
+    code = gen.random_code(rng)
+    plan = gen.PilotPlan(code, [(0, 0, 0)])
+
+    def build(case):
+        case.link = gen.Link(rng, 300, plan, gen.random_paths(rng))
+        case.code_words(code, range(32))
+        case.write(cm.REG_PILOT_START, gen.pilot_start(0, 0))
+        case.write(cm.REG_CONTROL, gen.control(adapt=1, pilot=1))
+        case.run_to(cm.SYMBOL_CHIPS)
+        case.drain()
+        case.read(cm.REG_STATUS)
+        case.write(cm.REG_WADDR, cm.weight_index(0, 0, 16))
+        case.read(cm.REG_WDATA)
+        case.write(cm.REG_WDATA, gen.weight_word(100, -200))
+        case.write(cm.REG_WADDR, cm.weight_index(1, 0, 16))
+        case.read(cm.REG_WDATA)
+        case.run_to(300)
+        case.read(cm.REG_WDATA)
+        case.write(cm.REG_WADDR, cm.weight_index(0, 0, 16))
+        case.read(cm.REG_WDATA)
+        case.end()
+
+    case, model = run_events(build)
+    status, before, other, other_after, written = model.reads
+    assert status[0] & cm.STATUS_PASS_BUSY and status[1] & cm.STATUS_PASS_BUSY
+    assert before == (4096 << 14, cm.FULL)
+    assert other[0] == 0 and other_after[0] != 0
+    assert written[0] == gen.weight_word(100, -200)
+
+
+def test_stopped_pass_access_reads_the_default_set_before_the_swap():
+    case = gen.Case("unit", "")
+    case.link = None
+    gen.stopped_pass_access(case)
+    case.end()
+    model = case.build()
+    reads = [cm.decode_event(word) for word in case.words if cm.decode_event(word)[0] == cm.KIND_READ]
+    bounded = [read for read in reads if read[4]]
+    assert [read[1] for read in bounded] == [cm.REG_WDATA]
+    assert bounded[0][2] == 4096 << 14 and bounded[0][3] == cm.FULL
+    assert reads[-1][1] == cm.REG_WDATA and reads[-1][2] != 4096 << 14
+    assert model.records[-1]["swap"] == cm.SYMBOL_CHIPS + cm.SWAP_CHIP
+
+
+def test_backlog_burst_expects_every_chip_and_smp_ovf_clear():
+    case = gen.case_smp_fast()
+    case.build()
+    reads = [cm.decode_event(word) for word in case.words if cm.decode_event(word)[0] == cm.KIND_READ]
+    count, status = reads[-2:]
+    assert (count[1], count[2], count[3]) == (cm.REG_CHIP_COUNT, case.chip - 1, cm.FULL)
+    assert status[3] & cm.STATUS_SMP_OVF and not status[2] & cm.STATUS_SMP_OVF
+    assert status[3] & status[2] & cm.STATUS_BACKLOG
+
+
+def retarget_errors(model):
+    return [record["errors"][0] for record in model.records if record["epoch"] == 2]
+
+
+def test_each_retarget_shows_a_stale_first_chip_in_error(monkeypatch):
+    # chip 0 of each start word made equal to the chip the reader held before must change ERROR of
+    # that start alone, so a first pilot frame that keeps the old chip cannot pass
+    retargets = gen.RETARGETS
+    fresh = retarget_errors(gen.case_pilot_lead().build())
+    assert len(fresh) == len(retargets)
+    held = 0
+    for index, (word, symbol, burst, bits) in enumerate(retargets):
+        assert bits != held
+        stale = list(retargets)
+        stale[index] = (word, symbol, burst, held)
+        monkeypatch.setattr(gen, "RETARGETS", tuple(stale))
+        errors = retarget_errors(gen.case_pilot_lead().build())
+        assert [errors[k] != fresh[k] for k in range(len(fresh))] == [k == index for k in range(len(fresh))]
+        held = bits
