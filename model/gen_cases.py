@@ -503,7 +503,7 @@ def retarget_bursts(case):
     for word, _, _, bits in RETARGETS:
         code[0][word] = (code[0][word] & ~3) | bits
     last_symbol = RETARGETS[-1][1]
-    chips = (last_symbol + 1) * cm.SYMBOL_CHIPS + TRAILER_CHIPS
+    chips = (last_symbol + 1) * cm.SYMBOL_CHIPS + cm.SETTLE_CHIPS + 8
     plan = PilotPlan(code, [(symbol * cm.SYMBOL_CHIPS, symbol, word) for word, symbol, _, _ in RETARGETS])
     case.link = Link(rng, chips, plan, random_paths(rng), data_amp=80, noise=6.0)
     case.code_words(code, range(256))
@@ -514,7 +514,7 @@ def retarget_bursts(case):
         for index in range(burst):
             address = (word + 60 + index % 50) % 256
             case.code(0, address, code[0][address])
-        case.run_to((symbol + 1) * cm.SYMBOL_CHIPS + 80)
+        case.run_to((symbol + 1) * cm.SYMBOL_CHIPS + cm.SETTLE_CHIPS)
         case.read_errors()
         case.write(cm.REG_CONTROL, control(pilot=0))
     case.run_to(chips)
@@ -782,7 +782,7 @@ def stopped_pass_access(case):
                    % (STOPPED_GAP, STOPPED_ACK_BOUND))
     case.reset(core=True)
     code = random_code(rng)
-    chips = cm.SYMBOL_CHIPS + TRAILER_CHIPS
+    chips = cm.SYMBOL_CHIPS + cm.SETTLE_CHIPS + 8
     plan = PilotPlan(code, [(0, 0, 0)])
     case.link = Link(rng, chips, plan, random_paths(rng))
     case.code_words(code, range(32))
@@ -796,7 +796,7 @@ def stopped_pass_access(case):
     bounded_access(case, cm.REG_WADDR, STOPPED_ACK_BOUND, live)
     bounded_access(case, cm.REG_WDATA, STOPPED_ACK_BOUND)
     case.read(cm.REG_STATUS)
-    case.run_to(cm.SYMBOL_CHIPS + 80)
+    case.run_to(cm.SYMBOL_CHIPS + cm.SETTLE_CHIPS)
     case.read(cm.REG_LAST_SWAP)
     case.read(cm.REG_WDATA)
     case.run_to(chips)
