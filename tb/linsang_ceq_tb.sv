@@ -787,6 +787,9 @@ module linsang_ceq_tb;
       if (cfg_ack) begin
         if (release_timed)
           first_access_done();
+        if (ack_bound > 0)
+          note($sformatf("%s of address 0x%02h acknowledged %0d clk_core cycles after cfg_req (bound %0d)",
+                         access, addr, core_cycles - req_cycle, ack_bound));
         break;
       end
       if (ack_bound > 0 && core_cycles - req_cycle > ack_bound) begin
