@@ -490,7 +490,8 @@ def retarget_bursts(case):
     rng = random.Random(313)
     case.about += (" Then rst_core_n, all code written, with every chip of carrier 0's word 0 1+j, and three "
                    "armings, each written %d chips before its START_SYMBOL together with a retarget, while "
-                   "carrier 0's code port writes in every clk_core cycle from the next edge on. The first, "
+                   "carrier 0's code port writes in every clk_core cycle from the edge after the writes are "
+                   "queued, so that the retarget falls early in the burst. The first, "
                    "after the reset, and the second, after the reader was stopped, take bursts of 480 cycles, "
                    "which last past the first pilot frame; the third takes a burst of 150 cycles, which ends "
                    "before it. The burst rewrites words 60 to 109 past START_WORD with their own contents. Chip 0 "
@@ -756,9 +757,9 @@ def case_wacc(settings=None):
 
 STOPPED_GAP = 40
 
-# with no frame after the pass's first frame, the hold-off ends within 450 clk_core cycles of that
-# frame's cycle 0, which comes before the request; the access then takes up to 9 clk_cfg edges, and
-# 10 clk_cfg periods are 40 clk_core cycles
+# with no frame after the one in which the pass begins, the hold-off ends within 450 clk_core cycles
+# of that frame's cycle 0, which comes before cfg_req rises; the access then needs up to 9 clk_cfg
+# edges, and 10 clk_cfg periods are 40 clk_core cycles
 STOPPED_ACK_BOUND = 450 + 40
 
 
