@@ -607,8 +607,49 @@ def case_pilot_lead(stale=False):
             case.code(0, address, code[0][address], delay0)
             case.code(1, address, code[1][address], delay1)
     case.run_to(chips)
+    retarget_bursts(case)
     case.end()
     return case
+
+
+# START_WORD, START_SYMBOL and burst length of each arming, and the I and Q bits of chip 0 of its word
+RETARGETS = ((0x40, 1, 480, 3), (0x90, 3, 480, 0), (0xC8, 5, 150, 3))
+RETARGET_LEAD = 6
+
+
+def retarget_bursts(case):
+    rng = random.Random(313)
+    case.about += (" Then rst_core_n, all code written, with every chip of carrier 0's word 0 1+j, and three "
+                   "armings, each written %d chips before its START_SYMBOL together with a retarget, while "
+                   "carrier 0's code port writes in every clk_core cycle from the edge after the writes are "
+                   "queued, so that the retarget falls early in the burst. The first, "
+                   "after the reset, and the second, after the reader was stopped, take bursts of 480 cycles, "
+                   "which last past the first pilot frame; the third takes a burst of 150 cycles, which ends "
+                   "before it. The burst rewrites words 60 to 109 past START_WORD with their own contents. Chip 0 "
+                   "of each start word differs from the chip that the reader held before, so ERROR after the "
+                   "first pilot symbol of each start shows whether the first pilot frame used the start word."
+                   % RETARGET_LEAD)
+    case.reset(core=True)
+    code = random_code(rng)
+    code[0][0] = 0
+    for word, _, _, bits in RETARGETS:
+        code[0][word] = (code[0][word] & ~3) | bits
+    last_symbol = RETARGETS[-1][1]
+    chips = (last_symbol + 1) * cm.SYMBOL_CHIPS + cm.SETTLE_CHIPS + 8
+    plan = PilotPlan(code, [(symbol * cm.SYMBOL_CHIPS, symbol, word) for word, symbol, _, _ in RETARGETS])
+    case.link = Link(rng, chips, plan, random_paths(rng), data_amp=80, noise=6.0)
+    case.code_words(code, range(256))
+    for word, symbol, burst, _ in RETARGETS:
+        case.run_to(symbol * cm.SYMBOL_CHIPS - RETARGET_LEAD)
+        case.write(cm.REG_PILOT_START, pilot_start(symbol, word))
+        case.write(cm.REG_CONTROL, control(pilot=1))
+        for index in range(burst):
+            address = (word + 60 + index % 50) % 256
+            case.code(0, address, code[0][address])
+        case.run_to((symbol + 1) * cm.SYMBOL_CHIPS + cm.SETTLE_CHIPS)
+        case.read_errors()
+        case.write(cm.REG_CONTROL, control(pilot=0))
+    case.run_to(chips)
 
 
 def case_smp_fast():
@@ -665,8 +706,32 @@ def case_smp_fast():
     case.run_to(chips)
     case.drain()
     case.read(cm.REG_STATUS, value=0, mask=cm.STATUS_BACKLOG)
+    backlog_burst(case)
     case.end()
     return case
+
+
+BURST_CHIPS = 22
+
+
+def backlog_burst(case):
+    rng = random.Random(405)
+    case.about += (" After a drain, 32 chips at the normal rate and then a burst of %d chips with entries on "
+                   "consecutive clk_smp edges, so that about 17 complete chips wait for a frame, then 8 chips at "
+                   "the normal rate and no more samples. Every chip must get its frame without later samples: "
+                   "every output chip is checked, CHIP_COUNT must count every chip, and STATUS must show BACKLOG "
+                   "set and SMP_OVF clear." % BURST_CHIPS)
+    start = case.chip
+    plan = PilotPlan(random_code(rng), [(0, 1, 0)])
+    case.link = Link(rng, start + 64, plan, random_paths(rng), align=(2, 2, 3, 3))
+    case.run_to(start + 32)
+    case.pace(1)
+    case.chips(BURST_CHIPS)
+    case.pace(4)
+    case.chips(8)
+    case.drain()
+    case.read(cm.REG_CHIP_COUNT)
+    case.read(cm.REG_STATUS, value=cm.STATUS_BACKLOG, mask=cm.STATUS_BACKLOG | cm.STATUS_SMP_OVF)
 
 
 GAIN_BOUND = 262143 << 23
@@ -820,8 +885,57 @@ def case_wacc(settings=None):
         case.write(cm.REG_WADDR, index)
         case.read(cm.REG_WDATA)
     case.run_to(2 * cm.SYMBOL_CHIPS + TRAILER_CHIPS)
+    stopped_pass_access(case)
     case.end()
     return case
+
+
+STOPPED_GAP = 40
+
+# with no frame after the one in which the pass begins, the hold-off ends within 450 clk_core cycles
+# of that frame's cycle 0, which comes before cfg_req rises; the access then needs up to 9 clk_cfg
+# edges, and 10 clk_cfg periods are 40 clk_core cycles
+STOPPED_ACK_BOUND = 450 + 40
+
+
+def bounded_access(case, address, bound, data=None):
+    # the bench fails the access unless cfg_ack comes within `bound` clk_core cycles of cfg_req
+    if data is None:
+        case.reads += 1
+        case.add(cm.KIND_READ, address, 0, 0, bound)
+    else:
+        case.add(cm.KIND_WRITE, address, data, 0, bound)
+
+
+def stopped_pass_access(case):
+    rng = random.Random(616)
+    case.about += (" Then rst_core_n, code written, START_SYMBOL 0, CONTROL with ADAPT_EN, PILOT_EN and "
+                   "OUT_SCALE 6, exactly one symbol of chips and no more samples. About %d clk_smp cycles "
+                   "after the last chip, while STATUS shows PASS_BUSY, a WADDR write and a WDATA read of a weight "
+                   "that the pass changes must each be acknowledged within %d clk_core cycles, and the read must "
+                   "return the active set, which is still the default set. Samples then resume, and the swap, "
+                   "the chips and the weight read back after it follow the new set."
+                   % (STOPPED_GAP, STOPPED_ACK_BOUND))
+    case.reset(core=True)
+    code = random_code(rng)
+    chips = cm.SYMBOL_CHIPS + cm.SETTLE_CHIPS + 8
+    plan = PilotPlan(code, [(0, 0, 0)])
+    case.link = Link(rng, chips, plan, random_paths(rng))
+    case.code_words(code, range(32))
+    case.write(cm.REG_PILOT_START, pilot_start(0, 0))
+    case.write(cm.REG_CONTROL, control(adapt=1, pilot=1, out_scale=6))
+    case.run_to(cm.SYMBOL_CHIPS)
+    case.drain()
+    case.gap(STOPPED_GAP)
+    case.read(cm.REG_STATUS)
+    live = cm.weight_index(0, 0, cm.TAPS // 2)
+    bounded_access(case, cm.REG_WADDR, STOPPED_ACK_BOUND, live)
+    bounded_access(case, cm.REG_WDATA, STOPPED_ACK_BOUND)
+    case.read(cm.REG_STATUS)
+    case.run_to(cm.SYMBOL_CHIPS + cm.SETTLE_CHIPS)
+    case.read(cm.REG_LAST_SWAP)
+    case.read(cm.REG_WDATA)
+    case.run_to(chips)
 
 
 def access_sweep(case, accesses, steps):
