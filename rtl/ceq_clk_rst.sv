@@ -9,7 +9,8 @@ module ceq_clk_rst (
   output logic rst_core_sync_n,
   output logic rst_core_flush_n,
   output logic rst_smp_flush_n,
-  output logic rst_cfg_sync_n
+  output logic rst_cfg_sync_n,
+  output logic smp_released
 );
 
   // either port reset flushes both sides of the sample fifo
@@ -36,6 +37,16 @@ module ceq_clk_rst (
     .rst_in_n  (rst_either_n),
     .test_mode (test_mode),
     .rst_out_n (rst_smp_flush_n)
+  );
+
+  // rst_smp_n as a level in clk_core, for the registers that it clears at an edge
+  ceq_sync #(
+    .WIDTH (1)
+  ) u_smp_level_sync (
+    .clk   (clk_core),
+    .rst_n (rst_core_sync_n),
+    .d     (rst_smp_n),
+    .q     (smp_released)
   );
 
   ceq_reset_sync u_cfg_sync (

@@ -9,7 +9,8 @@ module ceq_smp_fifo
   input  logic [2*SAMPLE_W-1:0]   smp_ant1,
 
   input  logic                    clk_core,
-  input  logic                    rst_core_flush_n,
+  input  logic                    rst_core_n,
+  input  logic                    smp_released,
   input  logic                    scan_en,
   input  logic                    init_busy,
   input  logic                    ring_ready,
@@ -88,6 +89,8 @@ module ceq_smp_fifo
   end
 
   // entry storage
+  // The entries have no reset and their gates stay shut in reset, so that the read side, which
+  // stops only at a clk_core edge, still finds the entries accepted before rst_smp_n fell.
   logic [DEPTH-1:0][WORD_W-1:0] entry_word;
 
   for (genvar i = 0; i < DEPTH; i++) begin : g_entry
@@ -99,18 +102,14 @@ module ceq_smp_fifo
 
     ceq_clock_gate u_gate (
       .clk         (clk_smp),
-      .reset_n     (rst_smp_flush_n),
+      .reset_n     (1'b1),
       .enable      (entry_enable),
       .test_enable (scan_en),
       .gclk        (entry_clk)
     );
 
-    always_ff @(posedge entry_clk or negedge rst_smp_flush_n) begin
-      if (!rst_smp_flush_n) begin
-        stored <= '0;
-      end else begin
-        stored <= {port_carrier, port_data};
-      end
+    always_ff @(posedge entry_clk) begin
+      stored <= {port_carrier, port_data};
     end
 
     assign entry_word[i] = stored;
@@ -119,6 +118,7 @@ module ceq_smp_fifo
   // read pointer and empty
   logic [POINTER_W-1:0]  read_binary;
   logic [POINTER_W-1:0]  read_binary_next;
+  logic [POINTER_W-1:0]  write_gray_sync;
   logic [POINTER_W-1:0]  write_gray_core;
   logic [WORD_W-1:0]     head;
   logic                  empty;
@@ -132,23 +132,35 @@ module ceq_smp_fifo
     .WIDTH (POINTER_W)
   ) u_sync_write_pointer (
     .clk   (clk_core),
-    .rst_n (rst_core_flush_n),
+    .rst_n (rst_core_n),
     .d     (write_gray),
-    .q     (write_gray_core)
+    .q     (write_gray_sync)
   );
+
+  // rst_smp_n clears the write pointer at once, a jump of several bits. The third stage makes that
+  // jump reach the read side no sooner than the two-stage smp_released, which stops it first.
+  always_ff @(posedge clk_core or negedge rst_core_n) begin
+    if (!rst_core_n) begin
+      write_gray_core <= '0;
+    end else begin
+      write_gray_core <= write_gray_sync;
+    end
+  end
 
   assign empty = read_gray == write_gray_core;
   assign head = entry_word[read_binary[INDEX_W-1:0]];
   assign head_match = head[WORD_W-1] == position[0];
 
   // the third entry of a chip loads the carrier-0 write buffers, so it waits for the ring write
-  assign pop = ~empty & ~init_busy & (~head_match | (position != 2'd2) | ring_ready);
+  assign pop = smp_released & ~empty & ~init_busy & (~head_match | (position != 2'd2) | ring_ready);
   assign deliver = pop & head_match;
   assign drop = pop & ~head_match;
   assign read_binary_next = read_binary + 1'b1;
 
-  always_ff @(posedge clk_core or negedge rst_core_flush_n) begin
-    if (!rst_core_flush_n) begin
+  // rst_smp_n empties the read side at a clk_core edge, so that every register loaded from an entry
+  // sees a whole delivery or none
+  always_ff @(posedge clk_core or negedge rst_core_n) begin
+    if (!rst_core_n) begin
       read_binary <= '0;
       read_gray <= '0;
       position <= 2'd0;
@@ -156,7 +168,11 @@ module ceq_smp_fifo
       entry_pos <= 2'd0;
       seq_err_set <= 1'b0;
     end else begin
-      if (pop) begin
+      if (!smp_released) begin
+        read_binary <= '0;
+        read_gray <= '0;
+        position <= 2'd0;
+      end else if (pop) begin
         read_binary <= read_binary_next;
         read_gray <= read_binary_next ^ (read_binary_next >> 1);
       end
@@ -174,14 +190,14 @@ module ceq_smp_fifo
 
   ceq_clock_gate u_entry_gate (
     .clk         (clk_core),
-    .reset_n     (rst_core_flush_n),
+    .reset_n     (rst_core_n),
     .enable      (deliver),
     .test_enable (scan_en),
     .gclk        (entry_clk)
   );
 
-  always_ff @(posedge entry_clk or negedge rst_core_flush_n) begin
-    if (!rst_core_flush_n) begin
+  always_ff @(posedge entry_clk or negedge rst_core_n) begin
+    if (!rst_core_n) begin
       entry_data <= '0;
     end else begin
       entry_data <= head[DATA_W-1:0];
@@ -193,7 +209,7 @@ module ceq_smp_fifo
     .WIDTH (1)
   ) u_sync_overflow (
     .clk   (clk_core),
-    .rst_n (rst_core_flush_n),
+    .rst_n (rst_core_n),
     .d     (overflow),
     .q     (smp_ovf)
   );

@@ -41,6 +41,7 @@ module linsang_ceq (
   logic rst_core_flush_n;
   logic rst_smp_flush_n;
   logic rst_cfg_sync_n;
+  logic smp_released;
 
   ceq_clk_rst u_clk_rst (
     .clk_core         (clk_core),
@@ -53,7 +54,8 @@ module linsang_ceq (
     .rst_core_sync_n  (rst_core_sync_n),
     .rst_core_flush_n (rst_core_flush_n),
     .rst_smp_flush_n  (rst_smp_flush_n),
-    .rst_cfg_sync_n   (rst_cfg_sync_n)
+    .rst_cfg_sync_n   (rst_cfg_sync_n),
+    .smp_released     (smp_released)
   );
 
   // sample fifo
@@ -73,7 +75,8 @@ module linsang_ceq (
     .smp_ant0         (smp_ant0),
     .smp_ant1         (smp_ant1),
     .clk_core         (clk_core),
-    .rst_core_flush_n (rst_core_flush_n),
+    .rst_core_n       (rst_core_sync_n),
+    .smp_released     (smp_released),
     .scan_en          (scan_en),
     .init_busy        (init_busy),
     .ring_ready       (ring_ready),
