@@ -5,6 +5,7 @@ module ceq_frame_ctrl
   input  logic              rst_n,
   input  logic              scan_en,
   input  logic              chip_done,
+  input  logic              write_now,
   input  logic              init_busy,
   input  logic              swap_ready,
   input  logic [3:0]        out_scale,
@@ -29,6 +30,7 @@ module ceq_frame_ctrl
   output logic [23:0]       last_swap,
   output logic              active_set,
   output logic              backlog_set,
+  output logic              rings_full,
   output logic              swap_late,
   output logic [23:0]       chip_count
 );
@@ -40,14 +42,23 @@ module ceq_frame_ctrl
   localparam logic [7:0] SYMBOL_LAST = 8'd255;
   localparam logic [7:0] SWAP_BEFORE = 8'(SWAP_CHIP - 1);
 
+  // The first reload frame of chip n reads back to chip n - W - 13 in its cycle 30, well after its
+  // launch, and chip m overwrites chip m - 256. Beyond a launched frame at most 255 - 224 - 13 chips
+  // may therefore wait at the largest window.
+  localparam int RING_CHIPS = 256;
+  localparam int WINDOW_MAX = 224;
+  localparam int RELOAD_BACK = 13;
+  localparam int WAIT_LIMIT = RING_CHIPS - 1 - WINDOW_MAX - RELOAD_BACK;
+
   // frame cycle counter
   logic       launch;
   logic       pre_start;
   logic [5:0] cycle_next;
-  logic [3:0] waiting;
+  logic [4:0] waiting;
   logic [4:0] available;
   logic       launch_next;
   logic [4:0] waiting_next;
+  logic [5:0] written_next;
   logic       started;
 
   always_comb begin
@@ -61,9 +72,13 @@ module ceq_frame_ctrl
   end
 
   // a launch cycle drives the weight read for cycle 0, so it comes two cycles before the frame
-  assign available = {1'b0, waiting} + {4'd0, chip_done};
+  assign available = waiting + {4'd0, chip_done};
   assign launch_next = ~launch & ~pre_start & ~init_busy & (available != 5'd0) & (cycle_next >= LAUNCH_CYCLE);
   assign waiting_next = available - {4'd0, launch_next};
+
+  // chips that will wait in the next cycle, the one in the write port included, so that the next
+  // chip's first odd entry is held before the limit is passed
+  assign written_next = {1'b0, waiting_next} + {5'd0, write_now};
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -71,19 +86,28 @@ module ceq_frame_ctrl
       frame_run <= 1'b0;
       launch <= 1'b0;
       pre_start <= 1'b0;
-      waiting <= 4'd0;
+      waiting <= 5'd0;
       started <= 1'b0;
       backlog_set <= 1'b0;
+      rings_full <= 1'b0;
     end else begin
       frame_cycle <= cycle_next;
       frame_run <= cycle_next < IDLE_CYCLE;
       launch <= launch_next;
       pre_start <= launch;
-      waiting <= waiting_next[4] ? 4'd15 : waiting_next[3:0];
+      waiting <= waiting_next;
       if (launch_next) begin
         started <= 1'b1;
       end
       backlog_set <= chip_done & (waiting_next >= 5'd2);
+      rings_full <= written_next >= 6'(WAIT_LIMIT);
+    end
+  end
+
+  // backlog bound
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      assert (waiting <= 5'(WAIT_LIMIT));
     end
   end
 

@@ -9,6 +9,7 @@ module ceq_ring_ctrl
   input  logic [5:0]  frame_cycle,
   input  logic [8:0]  frame_chip,
   input  logic [1:0]  reload_frame,
+  input  logic        rings_full,
   output logic [1:0]  load_even,
   output logic [1:0]  load_odd,
   output logic        ring_ready,
@@ -32,7 +33,8 @@ module ceq_ring_ctrl
   // chip commit and write buffer
   logic pending;
 
-  assign ring_ready = ~pending;
+  // the third entry of a chip waits while the buffer holds a chip or the rings can take no more
+  assign ring_ready = ~pending & ~rings_full;
   assign write_now = pending & ~read_drive;
 
   always_ff @(posedge clk or negedge rst_n) begin

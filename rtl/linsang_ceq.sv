@@ -89,6 +89,8 @@ module linsang_ceq (
 
   // frame sequencer
   logic              chip_done;
+  logic              write_now;
+  logic              rings_full;
   logic              swap_ready;
   logic              adapt_en;
   logic [3:0]        out_scale;
@@ -120,6 +122,7 @@ module linsang_ceq (
     .rst_n           (rst_core_sync_n),
     .scan_en         (scan_en),
     .chip_done       (chip_done),
+    .write_now       (write_now),
     .init_busy       (init_busy),
     .swap_ready      (swap_ready),
     .out_scale       (out_scale),
@@ -144,6 +147,7 @@ module linsang_ceq (
     .last_swap       (last_swap),
     .active_set      (active_set),
     .backlog_set     (backlog_set),
+    .rings_full      (rings_full),
     .swap_late       (swap_late),
     .chip_count      (chip_count)
   );
@@ -151,7 +155,6 @@ module linsang_ceq (
   // sample rings
   logic [1:0]      load_even;
   logic [1:0]      load_odd;
-  logic            write_now;
   logic [7:0]      write_address;
   logic            read_load;
   logic [9:0]      read_base;
@@ -169,6 +172,7 @@ module linsang_ceq (
     .frame_cycle   (frame_cycle),
     .frame_chip    (frame_chip[8:0]),
     .reload_frame  (reload_frame),
+    .rings_full    (rings_full),
     .load_even     (load_even),
     .load_odd      (load_odd),
     .ring_ready    (ring_ready),
