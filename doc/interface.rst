@@ -135,6 +135,10 @@ carrier 1.
    * - FIFO full (16 entries)
      - the entry is dropped and ``SMP_OVF`` is set; it clears only on ``rst_smp_n``
        or ``rst_core_n``
+   * - 18 complete chips waiting for a frame (the limit at every window)
+     - the FIFO delivers no further chip into the rings and holds its entries
+       from the next chip's first odd entry on; once it is full, entries are
+       dropped as above
    * - First entries after a reset
      - entries at the first two rising edges after the later of ``rst_smp_n``
        and ``rst_core_n`` rises are dropped; from the third edge on the write

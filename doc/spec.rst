@@ -77,7 +77,8 @@ is needed and the clocks stay asynchronous in ``shift``.
 
 Every crossing between clock domains uses one of two structures. Single-bit
 levels and Gray-coded FIFO pointers pass through ``ceq_sync``, a two-stage
-synchronizer. Multi-bit data crosses as held data, qualified by a synchronized
+synchronizer. The sample FIFO's write pointer takes a third clk_core stage
+(see Resets). Multi-bit data crosses as held data, qualified by a synchronized
 request or by the FIFO pointers. Resets are described under Resets.
 
 Data path
@@ -225,6 +226,19 @@ sample clock up to 2.5% fast. Every slot that the NLMS engine relies on (edges
 31 to 37) exists in every frame length, so its work is counted in slots and not
 in frames. A backlog of two complete chips sets the
 sticky ``BACKLOG`` status bit. The array never stalls.
+
+At most 18 complete chips wait for a frame. A ring holds 256 chips, so chip m
+is written over chip m - 256. The oldest word that a frame reads belongs to the
+first frame of a reload, whose 16 words come in three frames (7, 7 and 2), so
+the frame of chip n reads back to chip n - W - 13. That read comes in cycle 30
+of the frame, after the frame has been launched, and while it is outstanding
+every waiting chip m must satisfy m - 256 < n - W - 13. The chips that wait
+beyond the launched frame are therefore at most 255 - W - 13, which is 18 at
+the largest window of 224. The reload reads 16 words at every size, so the
+limit holds for every ``TAPS``. The sequencer counts the waiting chips, the
+chip in the ring write buffer included, and while 18 wait the FIFO holds the
+next chip's first odd entry, as it does while the write buffer is full. The
+FIFO then fills and further entries are dropped with ``SMP_OVF``.
 
 Filter pipeline
 ~~~~~~~~~~~~~~~
@@ -581,8 +595,7 @@ Resets
 
 Each domain has an active-low reset port. Each is asserted asynchronously and
 released by a two-stage reset synchronizer in its domain, which ``test_mode``
-bypasses. The effects of ``rst_smp_n`` in clk_core (the FIFO's core side with
-the half-chip pairing, ``PILOT_EN`` and the reader) come through a clk_core
+bypasses. ``PILOT_EN`` and the reader see ``rst_smp_n`` through a clk_core
 synchronizer of their own on the AND of ``rst_smp_n`` and ``rst_core_n``,
 asserted asynchronously and released at the second clk_core edge. The reader
 therefore stops at the instant of assertion and not at an edge. A frame whose
@@ -591,6 +604,18 @@ chips, and its symbol is not a pilot symbol in any case. Only a reset at the
 edge that ends cycle 0 of a symbol's last frame leaves the pass decision open,
 and then either outcome is consistent. The sample FIFO is reset from both sides,
 so a reset of either domain empties it.
+
+The FIFO's core side and the half-chip pairing see ``rst_smp_n`` as a level
+through a two-stage clk_core synchronizer that only ``rst_core_n`` resets.
+While that level is low the read side delivers no entry, and its read pointer
+and pairing return to zero at a clk_core edge. The registers loaded from an
+entry therefore see a whole delivery or none, and a chip is written whole or
+discarded. Entries that the read side takes in the two or three clk_core cycles
+before the level falls are delivered, so a chip whose four entries were
+accepted before the reset may still be written. The write side clears its
+pointer at once, and the entries keep their contents through the reset. The
+write pointer takes a third clk_core stage, so that this jump of several bits
+reaches the read side only after the level has stopped it.
 
 .. list-table::
    :header-rows: 1
