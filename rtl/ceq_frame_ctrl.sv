@@ -76,9 +76,9 @@ module ceq_frame_ctrl
   assign launch_next = ~launch & ~pre_start & ~init_busy & (available != 5'd0) & (cycle_next >= LAUNCH_CYCLE);
   assign waiting_next = available - {4'd0, launch_next};
 
-  // chips that will wait in the next cycle, the one in the write port included, so that the next
-  // chip's first odd entry is held before the limit is passed
-  assign written_next = {1'b0, waiting_next} + {5'd0, write_now};
+  // the chip in the write port counts at once, so that the next chip's first odd entry is held
+  // before the limit is passed; a launch in this cycle is left out to keep the path short
+  assign written_next = {1'b0, available} + {5'd0, write_now};
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
