@@ -13,7 +13,7 @@ module ceq_clk_rst (
   output logic smp_released
 );
 
-  // either port reset flushes both sides of the sample fifo
+  // either port reset flushes the sample fifo write side and the pilot reader
   logic rst_either_n;
 
   assign rst_either_n = rst_core_n & rst_smp_n;
