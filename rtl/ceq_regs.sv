@@ -12,6 +12,7 @@ module ceq_regs
 
   input  logic            clk_core,
   input  logic            rst_core_n,
+  input  logic            test_mode,
   input  logic            scan_en,
 
   input  logic            sym_latch,
@@ -105,17 +106,32 @@ module ceq_regs
   logic        cfg_rdata_load;
   logic        cfg_rdata_clk;
 
+  // A core reset also clears the acknowledge on its way to clk_cfg, so that an access
+  // that the reset undoes is not acknowledged. The request stays pending and the core
+  // makes it again after its initialization.
+  logic rst_core_cfg_n;
+  logic rst_ack_n;
+
+  ceq_reset_sync u_core_cfg_sync (
+    .clk       (clk_cfg),
+    .rst_in_n  (rst_core_n),
+    .test_mode (test_mode),
+    .rst_out_n (rst_core_cfg_n)
+  );
+
+  assign rst_ack_n = rst_cfg_n & rst_core_cfg_n;
+
   ceq_sync u_ack_sync (
     .clk   (clk_cfg),
-    .rst_n (rst_cfg_n),
+    .rst_n (rst_ack_n),
     .d     (core_ack),
     .q     (core_ack_sync)
   );
 
   // the synchronized ack reads low for two edges after reset whatever the core holds,
   // so no request is taken until it shows the core's real level
-  always_ff @(posedge clk_cfg or negedge rst_cfg_n) begin
-    if (!rst_cfg_n) begin
+  always_ff @(posedge clk_cfg or negedge rst_ack_n) begin
+    if (!rst_ack_n) begin
       ack_settle <= 2'b00;
     end else begin
       ack_settle <= {ack_settle[0], 1'b1};

@@ -477,6 +477,7 @@ module linsang_ceq (
     .cfg_ack       (cfg_ack),
     .clk_core      (clk_core),
     .rst_core_n    (rst_core_sync_n),
+    .test_mode     (test_mode),
     .scan_en       (scan_en),
     .sym_latch     (sym_latch),
     .chip_count    (chip_count),
