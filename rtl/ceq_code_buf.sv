@@ -24,23 +24,19 @@ module ceq_code_buf
 );
 
   // code write port registers
+  // No reset, so that a write sampled before rst_core_n falls is still made at the next
+  // edge and a reset inside the macro's setup window cannot change its address or data.
+  // The strobe is taken only while the core is out of reset.
   logic        write_valid;
   logic        write_carrier;
   logic [7:0]  write_address;
   logic [31:0] write_data;
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      write_valid <= 1'b0;
-      write_carrier <= 1'b0;
-      write_address <= 8'd0;
-      write_data <= 32'd0;
-    end else begin
-      write_valid <= pc_strobe;
-      write_carrier <= pc_addr[8];
-      write_address <= pc_addr[7:0];
-      write_data <= pc_data;
-    end
+  always_ff @(posedge clk) begin
+    write_valid <= pc_strobe & rst_n;
+    write_carrier <= pc_addr[8];
+    write_address <= pc_addr[7:0];
+    write_data <= pc_data;
   end
 
   // reader arm and run
