@@ -42,6 +42,8 @@ module ceq_code_buf
   // reader arm and run
   logic start_match;
   logic start;
+  logic armed;
+  logic arm_pending;
   logic running;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -52,19 +54,33 @@ module ceq_code_buf
     end
   end
 
-  assign start = sym_latch & pilot_en & ~running & start_match;
+  assign start = sym_latch & armed & ~running & start_match;
+
+  // An arming write can be acknowledged while the flush reset holds the reader. The arm
+  // waits here, outside that reset, until the reader takes it.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      arm_pending <= 1'b0;
+    end else if (pilot_disarm) begin
+      arm_pending <= 1'b0;
+    end else if (pilot_arm) begin
+      arm_pending <= 1'b1;
+    end else if (armed) begin
+      arm_pending <= 1'b0;
+    end
+  end
 
   always_ff @(posedge clk or negedge rst_flush_n) begin
     if (!rst_flush_n) begin
-      pilot_en <= 1'b0;
+      armed <= 1'b0;
       running <= 1'b0;
     end else begin
       if (pilot_disarm) begin
-        pilot_en <= 1'b0;
+        armed <= 1'b0;
         running <= 1'b0;
       end else begin
-        if (pilot_arm) begin
-          pilot_en <= 1'b1;
+        if (pilot_arm | arm_pending) begin
+          armed <= 1'b1;
         end
         if (start) begin
           running <= 1'b1;
@@ -73,6 +89,7 @@ module ceq_code_buf
     end
   end
 
+  assign pilot_en = armed | arm_pending;
   assign pilot_on = running;
 
   // word addresses
