@@ -128,6 +128,7 @@ module ceq_code_buf
   logic [1:0]        memory_write;
   logic [1:0]        memory_read;
   logic [1:0][7:0]   memory_address;
+  logic [1:0][31:0]  memory_wdata;
   logic [1:0][31:0]  memory_data;
   logic [3:0]        chip_index;
 
@@ -139,14 +140,27 @@ module ceq_code_buf
     end
   end
 
+  // running as seen at the last edge, because the flush clears running asynchronously and
+  // the choice between a read and a write of the macro must not change within a cycle
+  logic reader_busy;
+
+  always_ff @(posedge clk) begin
+    reader_busy <= running & rst_n;
+  end
+
   for (genvar c = 0; c < 2; c++) begin : g_carrier
     logic        port_hit;
+    logic        held_valid;
+    logic [7:0]  held_address;
+    logic [31:0] held_data;
+    logic        park;
     logic        hit_current;
     logic        hit_next;
     logic        fetch;
     logic [7:0]  fetch_address;
     logic        flight_valid;
     logic [7:0]  flight_address;
+    logic        flight_stale;
     logic        return_valid;
     logic [7:0]  return_address;
     logic        pin_clk;
@@ -168,30 +182,50 @@ module ceq_code_buf
     assign hit_current = port_hit & (write_address == current_address);
     assign hit_next = port_hit & (write_address == next_address);
 
-    // writes always win the macro
-    assign fetch = ~(current_valid & next_valid) & ~port_hit & ~flight_valid & ~return_valid;
+    // macro arbitration
+    // A missing current word, or a missing next word while the reader runs, takes the macro
+    // whenever no write is held, and the port write of that cycle is held and written in the
+    // next cycle, ahead of any other access. A held write therefore waits exactly one cycle,
+    // and no read is issued while one is held. An idle reader fetches its next word only in
+    // a cycle without a port write, so that a retarget finds the holding register free.
+    assign fetch = (~current_valid | (~next_valid & (reader_busy | ~port_hit)))
+                 & ~held_valid & ~flight_valid & ~return_valid;
     assign fetch_address = current_valid ? next_address : current_address;
+    assign park = port_hit & (fetch | held_valid);
 
-    assign memory_enable[c] = port_hit | fetch;
-    assign memory_write[c] = port_hit;
+    assign memory_enable[c] = fetch | held_valid | port_hit;
+    assign memory_write[c] = ~fetch & (held_valid | port_hit);
     assign memory_read[c] = fetch;
-    assign memory_address[c] = port_hit ? write_address : fetch_address;
+    assign memory_address[c] = held_valid ? held_address : (fetch ? fetch_address : write_address);
+    assign memory_wdata[c] = held_valid ? held_data : write_data;
 
-    // a write to the word under read makes the macro return old data, so the read is dropped and retried
-    always_ff @(posedge clk or negedge rst_n) begin
+    // no reset, so that a held write is made through rst_core_n
+    always_ff @(posedge clk) begin
+      held_valid <= park;
+      if (park) begin
+        held_address <= write_address;
+        held_data <= write_data;
+      end
+    end
+
+    // A write to the word under read makes the macro return old data, so the read is dropped
+    // and retried. The valid flags and the read in flight are cleared at an edge, not
+    // asynchronously, because they select between a read and a write of the macro.
+    assign flight_stale = (port_hit & (write_address == flight_address))
+                        | (held_valid & (held_address == flight_address));
+
+    always_ff @(posedge clk) begin
       if (!rst_n) begin
         flight_valid <= 1'b0;
-        flight_address <= 8'd0;
         return_valid <= 1'b0;
-        return_address <= 8'd0;
       end else begin
         flight_valid <= fetch;
-        if (fetch) begin
-          flight_address <= fetch_address;
-        end
-        return_valid <= flight_valid & ~(port_hit & (write_address == flight_address));
-        return_address <= flight_address;
+        return_valid <= flight_valid & ~flight_stale;
       end
+      if (fetch) begin
+        flight_address <= fetch_address;
+      end
+      return_address <= flight_address;
     end
 
     ceq_clock_gate u_pin_gate (
@@ -231,7 +265,8 @@ module ceq_code_buf
       end
     end
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    // a port write replaces the whole word, so it also makes the word valid
+    always_ff @(posedge clk) begin
       if (!rst_n) begin
         current_valid <= 1'b0;
         next_valid <= 1'b0;
@@ -239,11 +274,11 @@ module ceq_code_buf
         current_valid <= 1'b0;
         next_valid <= 1'b0;
       end else if (shift) begin
-        current_valid <= next_valid | load_next;
+        current_valid <= next_valid | load_next | hit_next;
         next_valid <= 1'b0;
       end else begin
-        current_valid <= current_valid | load_current;
-        next_valid <= next_valid | load_next;
+        current_valid <= current_valid | load_current | hit_current;
+        next_valid <= next_valid | load_next | hit_next;
       end
     end
 
@@ -296,7 +331,7 @@ module ceq_code_buf
     .wen       (memory_write[0]),
     .ren       (memory_read[0]),
     .addr      (memory_address[0]),
-    .din       (write_data),
+    .din       (memory_wdata[0]),
     .bmask     (32'hffff_ffff),
     .dout      (memory_data[0])
   );
@@ -308,7 +343,7 @@ module ceq_code_buf
     .wen       (memory_write[1]),
     .ren       (memory_read[1]),
     .addr      (memory_address[1]),
-    .din       (write_data),
+    .din       (memory_wdata[1]),
     .bmask     (32'hffff_ffff),
     .dout      (memory_data[1])
   );
