@@ -179,7 +179,9 @@ Pilot code port
 At a rising edge of ``clk_core`` with ``pc_strobe`` high, word ``pc_addr[7:0]``
 of the code memory of carrier ``pc_addr[8]`` becomes ``pc_data``. A write is
 never lost or delayed, because it also replaces the word in the reader's
-prefetch registers and the data of a read in flight. A write with ``pc_strobe``
+prefetch registers and the data of a read in flight. When the reader takes the
+macro, the write is held for one cycle and made in the next, and the reader
+issues no read while it is held. A write with ``pc_strobe``
 high in clk_core cycle c takes effect for every chip whose frame has its cycle
 0 in cycle c + 2 or later, and a frame that starts sooner uses the word's
 earlier contents. This holds at a word change too, so a write of word W + 1 at
@@ -368,7 +370,8 @@ edge shows in the next read, as for the counts.
 ``BACKLOG`` is set when two complete chips wait for a frame. ``SWAP_LATE`` is
 set if a pass has not finished by the swap chip, which the schedule rules out.
 ``PILOT_EN`` reads back the reader's armed state, so it reads 0 after a reset or
-after the reader was stopped.
+after the reader was stopped. An arming write made while ``rst_smp_n`` holds the
+reader in reset reads 1 and arms the reader once that reset has ended.
 
 Requests that meet on one resource
 ----------------------------------
@@ -379,8 +382,11 @@ Requests that meet on one resource
    * - Requests
      - Outcome
    * - Pilot code write against the reader's prefetch of the same word
-     - the write wins the macro; the prefetch register or the data in flight is
-       replaced, so the chip sees the written word
+     - the prefetch register or the data in flight is replaced, so the chip
+       sees the written word
+   * - Pilot code write against a read of a missing word
+     - with no write held, the read wins the macro and the write is held and
+       made in the next cycle; otherwise the write wins
    * - Array weight read against an NLMS access or an indirect access
      - the array always wins; the others wait for a free slot (at least 7 a frame)
    * - NLMS pass against an indirect weight access

@@ -313,19 +313,30 @@ Pilot code and correlators
 Two 256 x 32 macros hold the primary pilot's scrambling code, one per carrier,
 16 chips a word. Bit 2i of a word is the I bit and bit 2i+1 the Q bit of chip i,
 and the pilot chip is ``p = (1 - 2 bI) + j (1 - 2 bQ)``. The code generator
-writes words through the ``pc_*`` port one slot ahead of use. A write always
-wins the macro. The reader prefetches two words, so a write burst of up to 512
-cycles never starves it. A write to a word that is held in the prefetch
-registers, or whose read is in flight, also replaces that data.
+writes words through the ``pc_*`` port one slot ahead of use.
 
-The exception is the first start after ``rst_core_n``. A ``START_WORD`` other
-than 0 retargets the reader, which then holds no word until it gets a free
-cycle of the macro. If carrier c's code port writes in every cycle from the
-retarget to the third cycle before the first pilot frame, that frame takes
-chip 0 of word 0 instead of the start word's, and the rest of the start word
-is fetched in time. One free cycle of that code port after the retarget and
-at least three cycles before the first pilot frame avoids it (design review,
-W5).
+The reader prefetches two words, the current and the next. A missing current
+word, or a missing next word while the reader runs, takes the macro in any
+cycle in which no port write is held. The port write of that cycle is then held
+in a register of its own carrier and written in the next cycle, ahead of any
+other access, so a write waits at most one cycle, and no read is issued while a
+write is held. A write replaces the word in the prefetch registers in its own
+cycle, and a read in flight when the port or the holding register writes its
+word is dropped, so no read puts a word's old contents in its place. An idle
+reader fetches its next word only in a cycle without a port write.
+
+Within one unbroken run of writes to a carrier the reader takes that macro at
+most once, so a write burst of up to 512 cycles never starves it. A retarget (a
+new ``START_WORD`` while the reader is idle) loads the start word within six
+cycles, and after ``rst_core_n`` word 0 is read before the port takes its first
+write. The next word is read at the latest just after the run that holds the
+start ends, within 514 cycles of the first pilot frame, and the first word
+change comes 585 cycles or more after that frame starts. Word changes are more
+than 512 cycles apart, so the next word after each of them is read at once. A
+``PILOT_START`` write acknowledged before cycle 33 of the last frame ahead of
+the start therefore gives the first pilot frame its start word. A second
+retarget within one run, or a retarget within a run in which the running reader
+has already read, gets its word only after the run.
 
 The reader starts when ``PILOT_EN`` is set at the boundary of symbol
 ``START_SYMBOL``, at code word ``START_WORD``. It tests ``PILOT_EN`` in cycle 33
@@ -342,6 +353,8 @@ which software can read. Symbols from the start are pilot symbols ``k' = 0, 1, 2
 and a write of 0 stop the reader and clear ``PILOT_EN``, and the symbol in
 progress is then not a pilot symbol. Software re-arms the reader with a new
 start, so a sample-side reset never leaves the code misaligned with the samples.
+An arming write made while ``rst_smp_n`` holds the reader in reset is kept and
+reads back as 1, and it arms the reader once that reset has ended.
 
 Tap correlators
 ~~~~~~~~~~~~~~~
@@ -591,6 +604,11 @@ edge that ends cycle 0 of a symbol's last frame leaves the pass decision open,
 and then either outcome is consistent. The sample FIFO is reset from both sides,
 so a reset of either domain empties it.
 
+``rst_core_n`` also clears the register port's acknowledge synchronizer in
+clk_cfg, asserted asynchronously and released through a clk_cfg reset
+synchronizer of its own, so an access that the core reset undoes is not
+acknowledged and is made again after the initialization.
+
 .. list-table::
    :header-rows: 1
 
@@ -599,8 +617,9 @@ so a reset of either domain empties it.
      - What the other domains see
      - Minimum low time
    * - ``rst_core_n``
-     - all clk_core logic, the register file, the chip count, the saturation
-       counts and the active set;
+     - all clk_core logic but a code write already sampled, which completes,
+       the register file, the chip count, the saturation counts and the active
+       set;
        the output FIFO empties; the default weight set is rewritten; ``PILOT_EN``
        clears
      - the FIFO write side is flushed and drops samples; a register request waits
@@ -608,7 +627,8 @@ so a reset of either domain empties it.
      - 100 ns
    * - ``rst_smp_n``
      - the clk_smp side; the FIFO's core side, the half-chip pairing and any
-       partial chip; ``PILOT_EN`` clears and the reader stops
+       partial chip; ``PILOT_EN`` clears and the reader stops, but an arming
+       write made during the reset takes effect when it ends
      - weights, chip count and settings are kept, and the chip numbering
        continues when samples return
      - 100 ns
