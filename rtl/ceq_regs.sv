@@ -106,9 +106,10 @@ module ceq_regs
   logic        cfg_rdata_load;
   logic        cfg_rdata_clk;
 
-  // A core reset also clears the acknowledge on its way to clk_cfg, so that an access
-  // that the reset undoes is not acknowledged. The request stays pending and the core
-  // makes it again after its initialization.
+  // A core reset also clears the acknowledge on its way to clk_cfg and the held request,
+  // so that an access that the reset undoes is not acknowledged. The master still holds
+  // its request, which is taken again and made after the initialization. cfg_ack keeps
+  // the clk_cfg reset alone, because it must not fall while cfg_req is high.
   logic rst_core_cfg_n;
   logic rst_ack_n;
 
@@ -141,8 +142,8 @@ module ceq_regs
   assign xfer_take = port_req & ~cfg_ack & ~xfer_req & ~core_ack_sync & ack_settle[1];
   assign xfer_done = xfer_req & core_ack_sync;
 
-  always_ff @(posedge clk_cfg or negedge rst_cfg_n) begin
-    if (!rst_cfg_n) begin
+  always_ff @(posedge clk_cfg or negedge rst_ack_n) begin
+    if (!rst_ack_n) begin
       xfer_req <= 1'b0;
     end else if (xfer_take) begin
       xfer_req <= 1'b1;
