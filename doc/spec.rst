@@ -604,10 +604,11 @@ edge that ends cycle 0 of a symbol's last frame leaves the pass decision open,
 and then either outcome is consistent. The sample FIFO is reset from both sides,
 so a reset of either domain empties it.
 
-``rst_core_n`` also clears the register port's acknowledge synchronizer in
-clk_cfg, asserted asynchronously and released through a clk_cfg reset
-synchronizer of its own, so an access that the core reset undoes is not
-acknowledged and is made again after the initialization.
+``rst_core_n`` also clears the register port's acknowledge synchronizer and
+held request in clk_cfg, asserted asynchronously and released through a
+clk_cfg reset synchronizer of its own. An access that the core reset undoes is
+therefore not acknowledged, and the master's request, still raised, is taken
+again and made after the initialization.
 
 .. list-table::
    :header-rows: 1
