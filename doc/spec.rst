@@ -593,13 +593,16 @@ Resets
 
 Each domain has an active-low reset port. Each is asserted asynchronously and
 released by a two-stage reset synchronizer in its domain, which ``test_mode``
-bypasses. The effects of ``rst_smp_n`` in clk_core (the FIFO's core side with
-the half-chip pairing, ``PILOT_EN`` and the reader) come through a clk_core
-synchronizer of their own on the AND of ``rst_smp_n`` and ``rst_core_n``,
-asserted asynchronously and released at the second clk_core edge. The reader
-therefore stops at the instant of assertion and not at an edge. A frame whose
-frame information is loaded at that instant takes either pilot flag and either
-chips, and its symbol is not a pilot symbol in any case. Only a reset at the
+bypasses. The effects of ``rst_smp_n`` on the FIFO's core side and the
+half-chip pairing come through a clk_core synchronizer of their own on the AND
+of ``rst_smp_n`` and ``rst_core_n``, asserted asynchronously and released at
+the second clk_core edge. ``PILOT_EN`` and the reader see ``rst_smp_n`` as a
+level through a two-stage clk_core synchronizer that only ``rst_core_n``
+resets, so the reader stops at the second or third clk_core edge after
+``rst_smp_n`` falls and no register loaded from it sees the stop between
+edges. A frame whose frame information is loaded at that edge keeps the
+reader's pilot flag and chips, and its symbol is not a pilot symbol in any
+case. Only a reset at the
 edge that ends cycle 0 of a symbol's last frame leaves the pass decision open,
 and then either outcome is consistent. The sample FIFO is reset from both sides,
 so a reset of either domain empties it.

@@ -3,7 +3,7 @@ module ceq_code_buf
 (
   input  logic            clk,
   input  logic            rst_n,
-  input  logic            rst_flush_n,
+  input  logic            rst_smp_n,
   input  logic            test_mode,
   input  logic            scan_en,
   input  logic            pc_strobe,
@@ -56,8 +56,19 @@ module ceq_code_buf
 
   assign start = sym_latch & armed & ~running & start_match;
 
-  // An arming write can be acknowledged while the flush reset holds the reader. The arm
-  // waits here, outside that reset, until the reader takes it.
+  // rst_smp_n stops the reader at a clk_core edge, through a synchronizer of its own, so
+  // that no register loaded from the reader sees it change between edges
+  logic smp_running;
+
+  ceq_sync u_smp_sync (
+    .clk   (clk),
+    .rst_n (rst_n),
+    .d     (rst_smp_n),
+    .q     (smp_running)
+  );
+
+  // An arming write can be acknowledged while rst_smp_n holds the reader. The arm waits
+  // here until the reader takes it.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       arm_pending <= 1'b0;
@@ -70,21 +81,19 @@ module ceq_code_buf
     end
   end
 
-  always_ff @(posedge clk or negedge rst_flush_n) begin
-    if (!rst_flush_n) begin
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      armed <= 1'b0;
+      running <= 1'b0;
+    end else if (!smp_running | pilot_disarm) begin
       armed <= 1'b0;
       running <= 1'b0;
     end else begin
-      if (pilot_disarm) begin
-        armed <= 1'b0;
-        running <= 1'b0;
-      end else begin
-        if (pilot_arm | arm_pending) begin
-          armed <= 1'b1;
-        end
-        if (start) begin
-          running <= 1'b1;
-        end
+      if (pilot_arm | arm_pending) begin
+        armed <= 1'b1;
+      end
+      if (start) begin
+        running <= 1'b1;
       end
     end
   end
@@ -140,14 +149,6 @@ module ceq_code_buf
     end
   end
 
-  // running as seen at the last edge, because the flush clears running asynchronously and
-  // the choice between a read and a write of the macro must not change within a cycle
-  logic reader_busy;
-
-  always_ff @(posedge clk) begin
-    reader_busy <= running & rst_n;
-  end
-
   for (genvar c = 0; c < 2; c++) begin : g_carrier
     logic        port_hit;
     logic        held_valid;
@@ -188,7 +189,7 @@ module ceq_code_buf
     // next cycle, ahead of any other access. A held write therefore waits exactly one cycle,
     // and no read is issued while one is held. An idle reader fetches its next word only in
     // a cycle without a port write, so that a retarget finds the holding register free.
-    assign fetch = (~current_valid | (~next_valid & (reader_busy | ~port_hit)))
+    assign fetch = (~current_valid | (~next_valid & (running | ~port_hit)))
                  & ~held_valid & ~flight_valid & ~return_valid;
     assign fetch_address = current_valid ? next_address : current_address;
     assign park = port_hit & (fetch | held_valid);

@@ -365,7 +365,7 @@ module linsang_ceq (
   ceq_code_buf u_code_buf (
     .clk          (clk_core),
     .rst_n        (rst_core_sync_n),
-    .rst_flush_n  (rst_core_flush_n),
+    .rst_smp_n    (rst_smp_n),
     .test_mode    (test_mode),
     .scan_en      (scan_en),
     .pc_strobe    (pc_strobe),
