@@ -372,7 +372,7 @@ module linsang_ceq (
   ceq_code_buf u_code_buf (
     .clk          (clk_core),
     .rst_n        (rst_core_sync_n),
-    .rst_flush_n  (rst_core_flush_n),
+    .rst_smp_n    (rst_smp_n),
     .test_mode    (test_mode),
     .scan_en      (scan_en),
     .pc_strobe    (pc_strobe),
@@ -484,6 +484,7 @@ module linsang_ceq (
     .cfg_ack       (cfg_ack),
     .clk_core      (clk_core),
     .rst_core_n    (rst_core_sync_n),
+    .test_mode     (test_mode),
     .scan_en       (scan_en),
     .sym_latch     (sym_latch),
     .chip_count    (chip_count),
