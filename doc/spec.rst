@@ -253,7 +253,8 @@ of carrier-stream cs, from cycles 8 cs to 8 cs + 7, then pass these stages.
      - tile accumulator, loading instead of adding when t mod 8 = 0
      - 2 x 29 bits
    * - 8 cs + 11
-     - sum and carry words of each row (tiles 0 to 3 and tiles 4 to 7)
+     - sum and carry words of each row (tiles 0 to 3 and tiles 4 to 7, and
+       with an odd tile count the second row has the extra tile)
      - 2 x 2 x 31 bits a row
    * - 8 cs + 12
      - row sums
@@ -263,7 +264,7 @@ of carrier-stream cs, from cycles 8 cs to 8 cs + 7, then pass these stages.
      - 2 x 32 bits
 
 A tile accumulator holds the sum of cs in cycle 8 cs + 11 only, the cycle in
-which full adders reduce the four tile sums of each row to a sum and a carry
+which full adders reduce the tile sums of each row to a sum and a carry
 word. The array sum is valid, with its valid flag, in cycle 8 cs + 14, that is
 in cycles 14, 22, 30 and 38. The array keeps a copy of its own of the
 sequencer's frame information (see Tap correlators), loaded in cycle 0 and held

@@ -21,6 +21,7 @@ module ceq_filter_array (
 
   localparam int TILES = ceq_pkg::TILES;
   localparam int HALF_TILES = TILES / 2;
+  localparam int SECOND_HALF_TILES = TILES - HALF_TILES;
 
   logic                                      active;
   logic                                      group_first;
@@ -110,7 +111,7 @@ module ceq_filter_array (
   end
 
   // The tile sums are valid for one cycle only, four cycles after the last
-  // product of their carrier-stream. Each half of the array takes its four tile
+  // product of their carrier-stream. Each half of the array takes its tile
   // sums into a carry-save pair of words, so the wires from the tiles end at a
   // few gates and the carry runs in the next stage.
   always_ff @(posedge clk or negedge rst_n) begin
@@ -130,13 +131,14 @@ module ceq_filter_array (
   end
 
   // carry-save half sums
+  // With an odd tile count the second half takes the extra tile.
   always_comb begin
     for (int h = 0; h < 2; h++) begin
       save_next_i[h][0] = 31'(signed'(tile_sum_i[h * HALF_TILES]));
       save_next_q[h][0] = 31'(signed'(tile_sum_q[h * HALF_TILES]));
       save_next_i[h][1] = 31'(signed'(tile_sum_i[h * HALF_TILES + 1]));
       save_next_q[h][1] = 31'(signed'(tile_sum_q[h * HALF_TILES + 1]));
-      for (int k = 2; k < HALF_TILES; k++) begin
+      for (int k = 2; k < ((h == 0) ? HALF_TILES : SECOND_HALF_TILES); k++) begin
         save_next_i[h] = full_add(save_next_i[h], 31'(signed'(tile_sum_i[h * HALF_TILES + k])));
         save_next_q[h] = full_add(save_next_q[h], 31'(signed'(tile_sum_q[h * HALF_TILES + k])));
       end
