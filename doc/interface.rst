@@ -305,7 +305,9 @@ Addresses are word addresses. Unlisted bits read 0.
    * - 0x0D
      - WADDR
      - RW
-     - [7:0] weight index ``cs * 2 TAPS + a * TAPS + j``
+     - [7:0] weight index ``cs * 2 TAPS + a * TAPS + j``; below 32 taps an
+       index of ``8 TAPS`` or more selects no weight, so a ``WDATA`` write is
+       ignored and a read returns 0
      - 0
    * - 0x0E
      - WDATA

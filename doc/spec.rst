@@ -306,7 +306,10 @@ of the pair as the banks are placed.
      - lower spine, west, R0
 
 Weight ``(cs, a, j)`` lies in tile ``k = j / 4``, at ``t = 8 cs + 4 a + j mod 4``.
-Its indirect index is ``cs * 2 TAPS + a * TAPS + j``.
+Its indirect index is ``cs * 2 TAPS + a * TAPS + j``. Tile k is served by bank
+``k / 2`` in the half that the table gives at every size. Below 32 taps the
+banks from ``(TILES + 1) / 2`` on serve no tile, and with 20 or 28 taps the
+last bank in use serves one tile, in its high half.
 
 Pilot code and correlators
 --------------------------
@@ -537,10 +540,14 @@ despread output moves by ``mu e`` each symbol and ``Y - d`` shrinks by
 The pass begins with the decision in cycle 1 of the last frame of symbol k, and
 its phases follow one another, counted in cycles from that frame's cycle 0. The
 snapshot and the despread outputs are loaded by cycle 50. The engine then forms
-the 64 energy terms a carrier in cycles 51 to about 118, and the 256 steps start
-at about cycle 122, once the reciprocals and gains are ready. Each bank reads 32
-words of the active set and writes 32 of the next, 64 bank slots per bank, which
-at 7 slots a frame take about 9 frames. The bank reads start with the steps, so
+the 2 TAPS energy terms a carrier, two a cycle, in cycles 51 to about 118, and
+the steps start at about cycle 122, once the reciprocals and gains are ready.
+There is one step for each half of each word in the banks that serve tiles,
+``64 (TILES + 1) / 2`` in all (256 at 32 taps). With an odd tile count the half
+that no tile reads takes a zero step and is written back unchanged. Each bank in
+use reads 32 words of the active set and writes 32 of the next, 64 bank slots
+per bank, which at 7 slots a frame take about 9 frames, and the other banks are
+left as they are. The cycle figures here are for 32 taps. The bank reads start with the steps, so
 the phases overlap only there, and the pass is done between about cycles 480 and
 512, in frame 12 of the next symbol with 39-cycle frames throughout. The new set
 becomes active for the frame of chip ``256(k+1) + 24``, so the pass has about 11

@@ -36,6 +36,7 @@ module ceq_nlms (
   input  logic [ceq_pkg::BANKS-1:0]                       nlms_rvalid
 );
 
+  import ceq_pkg::TAPS;
   import ceq_pkg::TILES;
   import ceq_pkg::BANKS;
   import ceq_pkg::CORR_W;
@@ -48,6 +49,9 @@ module ceq_nlms (
   localparam logic [1:0] KIND_GAIN = 2'd2;
   localparam logic [1:0] KIND_STEP = 2'd3;
   localparam int DEADLINE = 24 * 39 + 29;
+  localparam int PAIRS = (TILES + 1) / 2;
+  localparam int PASS_BANKS = (TILES + 1) / 2;
+  localparam int WEIGHTS = 8 * TAPS;
 
   typedef enum logic [1:0] {
     WACC_IDLE,
@@ -84,6 +88,13 @@ module ceq_nlms (
   logic                     snapshot_load;
   logic                     snapshot_rotate;
   logic [TILES-1:0][ZW-1:0] tail;
+  logic [7:0][ZW-1:0]       lane_z;
+  logic                     energy_pair_last;
+  logic                     energy_last;
+  logic [5:0]               energy_count_next;
+  logic                     step_bank_last;
+  logic                     step_last;
+  logic [8:0]               step_count_next;
 
   // operation issue
   logic                     issue_gain;
@@ -165,6 +176,13 @@ module ceq_nlms (
 
   // indirect access
   wacc_t                    wacc_state;
+  logic [7:0]               wacc_cs;
+  logic [7:0]               wacc_antenna;
+  logic [7:0]               wacc_tap;
+  logic                     wacc_inside;
+  logic [1:0]               wacc_bank_next;
+  logic                     wacc_high_next;
+  logic [4:0]               wacc_word;
   logic [1:0]               wacc_bank;
   logic                     wacc_high;
   logic [13:0]              wacc_i;
@@ -263,16 +281,16 @@ module ceq_nlms (
         end
       end
       if (issue_energy) begin
-        energy_count <= energy_count + 6'd1;
-        if (energy_count == 6'd63) begin
+        energy_count <= energy_count_next;
+        if (energy_last) begin
           energy_run <= 1'b0;
           step_run <= 1'b1;
           step_count <= '0;
         end
       end
       if (issue_step) begin
-        step_count <= step_count + 9'd1;
-        if (step_count == 9'd255) begin
+        step_count <= step_count_next;
+        if (step_last) begin
           step_run <= 1'b0;
           draining <= 1'b1;
         end
@@ -297,6 +315,27 @@ module ceq_nlms (
     .tail    (tail)
   );
 
+  // Lanes beyond the last tile read as zero. With an odd tile count the last
+  // bank holds its one tile in the high half, and its low half takes a zero step
+  // so that the word is written back unchanged there.
+  for (genvar k = 0; k < 8; k++) begin : g_lane
+    if (k < TILES) begin : g_tile
+      assign lane_z[k] = tail[k];
+    end else begin : g_none
+      assign lane_z[k] = '0;
+    end
+  end
+
+  // energy count {index, pair}, pairs of lanes per index
+  assign energy_pair_last = energy_count[1:0] == 2'(PAIRS - 1);
+  assign energy_last = (energy_count[5:2] == 4'd15) & energy_pair_last;
+  assign energy_count_next = ((PAIRS == 4) | ~energy_pair_last) ? energy_count + 6'd1 : {energy_count[5:2] + 4'd1, 2'd0};
+
+  // step count {index, stream, bank, half}, over the banks that hold tiles
+  assign step_bank_last = step_bank == 2'(PASS_BANKS - 1);
+  assign step_last = (step_count[8:3] == 6'd31) & step_bank_last & step_high;
+  assign step_count_next = ((PASS_BANKS == BANKS) | ~(step_bank_last & step_high)) ? step_count + 9'd1 : {step_count[8:3] + 6'd1, 3'd0};
+
   // energy takes lanes 2p and 2p+1 together with one square in each multiplier,
   // and a weight step takes one lane (banks 2 and 3 hold the odd tile low)
   assign step_cs = {step_count[7], step_count[3]};
@@ -305,15 +344,15 @@ module ceq_nlms (
   assign step_carrier_ready = gains_ready[step_count[7]];
   assign lane_a = issue_energy ? {energy_count[1:0], 1'b0} : {step_bank, step_high ^ step_bank[1]};
   assign lane_b = energy_count[1:0];
-  assign z_a = tail[lane_a];
-  assign z_b = tail[{lane_b, 1'b1}];
+  assign z_a = lane_z[lane_a];
+  assign z_b = lane_z[{lane_b, 1'b1}];
 
   assign gain_cs = {gain_carrier, gain_step[0]};
   assign issue_gain = gain_run & ~gain_hold & ((gain_step == 3'd0) | (gain_step == 3'd1) | (gain_step == 3'd4) | (gain_step == 3'd5));
   assign issue_energy = energy_run & ~issue_gain;
   assign issue_step = step_run & ~issue_gain & step_carrier_ready & (step_high | port_space[step_bank]);
   assign issue_valid = issue_gain | issue_energy | issue_step;
-  assign snapshot_rotate = (issue_energy & (energy_count[1:0] == 2'd3)) | (issue_step & (step_count[3:0] == 4'd15));
+  assign snapshot_rotate = (issue_energy & energy_pair_last) | (issue_step & step_count[3] & step_bank_last & step_high);
 
   assign gain_mu = mu_held[8*gain_cs +: 8];
   assign gain_error_r = 21'(signed'(error_r[gain_cs]));
@@ -345,7 +384,7 @@ module ceq_nlms (
         y_rr = 26'(recip_value);
       end
     end else if (issue_energy) begin
-      issue_tag = {KIND_ENERGY, energy_count[5], 1'b0, 3'd0, energy_count[4:0] == 5'd0, energy_count[4:0] == 5'd31};
+      issue_tag = {KIND_ENERGY, energy_count[5], 1'b0, 3'd0, energy_count[4:0] == 5'd0, (energy_count[4:2] == 3'd7) & energy_pair_last};
       x_rr = z_a[ZW-1:CORR_W];
       y_rr = 26'($signed(z_a[ZW-1:CORR_W]));
       x_ii = z_a[CORR_W-1:0];
@@ -564,7 +603,7 @@ module ceq_nlms (
   for (genvar b = 0; b < BANKS; b++) begin : g_port
     assign port_alloc[b] = issue_step & ~step_high & (step_bank == 2'(b));
     assign port_fill[b] = scaled_valid & (scaled_kind == KIND_STEP) & (scaled_bank == 2'(b));
-    assign port_access_start[b] = wacc_start & (wacc_index[4:3] == 2'(b));
+    assign port_access_start[b] = wacc_start & wacc_inside & (wacc_bank_next == 2'(b));
 
     ceq_nlms_port #(
       .BANK (b)
@@ -573,7 +612,7 @@ module ceq_nlms (
       .rst_n             (rst_n),
       .scan_en           (scan_en),
       .active_set        (active_set),
-      .pass_start        (issue_energy & (energy_count == 6'd63)),
+      .pass_start        (issue_energy & energy_last & (b < PASS_BANKS)),
       .alloc             (port_alloc[b]),
       .space             (port_space[b]),
       .fill_valid        (port_fill[b]),
@@ -583,8 +622,8 @@ module ceq_nlms (
       .initializing      (port_initializing[b]),
       .access_start      (port_access_start[b]),
       .access_write      (wacc_we),
-      .access_word       ({wacc_index[7:5], wacc_index[1:0]}),
-      .access_high       (wacc_index[2] ^ wacc_index[4]),
+      .access_word       (wacc_word),
+      .access_high       (wacc_high_next),
       .access_data       ({wacc_i, wacc_q}),
       .access_write_done (port_write_done[b]),
       .access_read_done  (port_read_done[b]),
@@ -607,6 +646,17 @@ module ceq_nlms (
     end
   end
 
+  // The weight index is cs * 2 TAPS + a * TAPS + j. Tile j / 4 reads it from
+  // bank j / 8 in word 8 cs + 4 a + j mod 4, and banks 2 and 3 hold the odd
+  // tile low. An index beyond the last weight reaches no bank.
+  assign wacc_cs = wacc_index / 8'(2 * TAPS);
+  assign wacc_antenna = (wacc_index / 8'(TAPS)) % 8'd2;
+  assign wacc_tap = wacc_index % 8'(TAPS);
+  assign wacc_inside = {1'b0, wacc_index} < 9'(WEIGHTS);
+  assign wacc_bank_next = wacc_tap[4:3];
+  assign wacc_high_next = wacc_tap[2] ^ wacc_tap[4];
+  assign wacc_word = {wacc_cs[1:0], wacc_antenna[0], wacc_tap[1:0]};
+
   // indirect weight access, held off during initialization and passes
   assign wacc_i = (wacc_wdata[27:14] == 14'h2000) ? 14'h2001 : wacc_wdata[27:14];
   assign wacc_q = (wacc_wdata[13:0] == 14'h2000) ? 14'h2001 : wacc_wdata[13:0];
@@ -624,9 +674,15 @@ module ceq_nlms (
       wacc_done <= 1'b0;
       case (wacc_state)
         WACC_IDLE: begin
-          if (wacc_start) begin
-            wacc_bank <= wacc_index[4:3];
-            wacc_high <= wacc_index[2] ^ wacc_index[4];
+          if (wacc_start & ~wacc_inside) begin
+            wacc_done <= 1'b1;
+            if (!wacc_we) begin
+              wacc_rdata <= '0;
+            end
+            wacc_state <= WACC_HOLD;
+          end else if (wacc_start) begin
+            wacc_bank <= wacc_bank_next;
+            wacc_high <= wacc_high_next;
             wacc_state <= WACC_BUSY;
           end
         end
@@ -649,7 +705,7 @@ module ceq_nlms (
     end
   end
 
-  assign unused_bits = ^{wacc_source[63:60], wacc_source[31:28], scaled_tag[1:0]};
+  assign unused_bits = ^{wacc_source[63:60], wacc_source[31:28], scaled_tag[1:0], wacc_cs[7:2], wacc_antenna[7:1], wacc_tap[7:5]};
 
   // sequence checks
   always_ff @(posedge clk) begin
