@@ -60,7 +60,8 @@ reading of the plan and the requirements.
        request held across ``rst_core_n`` is overwritten by the initialization.
      - medium
      - Indirect writes go to both sets and reads return the active set; both
-       wait while the initialization or a pass runs.
+       wait while the initialization runs or a pass reads and writes the
+       weights.
      - bench run wacc
    * - R7
      - A nearly full output FIFO admits some carrier-streams of a frame and

@@ -209,11 +209,14 @@ the edge at which it raises ``cfg_req`` until it has seen ``cfg_ack`` high. It
 drops ``cfg_req`` only after it has seen ``cfg_ack`` high or while
 ``rst_cfg_n`` is asserted.
 
-An access takes 6 clk_cfg edges from request to acknowledge, and 8 for a read
-of WDATA. It takes longer while it is held off. An indirect weight access waits for a free bank slot (at
-most one frame) and is held off during the default-set initialization and
-during an NLMS pass, which can add up to 24 chips. Addresses that are not listed
-read 0 and ignore writes.
+An access takes 6 clk_cfg edges from request to acknowledge, and 8 for a read of
+WDATA. It takes longer while it is held off. An indirect weight access waits for
+a free bank slot (at most one frame) and is held off during the default-set
+initialization and while an NLMS pass reads and writes the weights. That
+hold-off ends before the swap. The pass runs in idle cycles and needs no further
+samples, so when no frame starts after the one in which the pass begins, the
+hold-off ends at most 450 clk_core cycles after cycle 0 of that frame. Addresses
+that are not listed read 0 and ignore writes.
 
 .. list-table::
    :header-rows: 1
@@ -233,8 +236,9 @@ read 0 and ignore writes.
      - applies from the next symbol boundary; a write that completes in the
        last frame of a symbol may apply at that boundary or the next
    * - Indirect weight access during a pass
-     - held off until the swap, then made in both sets (write) or from the new
-       active set (read)
+     - held off until the pass has written the next set, then made in both
+       sets (write) or from the active set (read), which is the old set until
+       the swap; a write made before the swap is in both sets after it
 
 Registers
 ~~~~~~~~~

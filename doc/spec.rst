@@ -547,15 +547,18 @@ There is one step for each half of each word in the banks that serve tiles,
 that no tile reads takes a zero step and is written back unchanged. Each bank in
 use reads 32 words of the active set and writes 32 of the next, 64 bank slots
 per bank, which at 7 slots a frame take about 9 frames, and the other banks are
-left as they are. The cycle figures here are for 32 taps. The bank reads start with the steps, so
-the phases overlap only there, and the pass is done between about cycles 480 and
-512, in frame 12 of the next symbol with 39-cycle frames throughout. The new set
-becomes active for the frame of chip ``256(k+1) + 24``, so the pass has about 11
-frames of margin. This point is fixed, so the bit-exact model agrees with the
-hardware at every clock phase. The loop delay is 25 chips, within the 64-chip
-bound. The despread output of the symbol that contains the swap mixes the two
-sets for its first 24 chips, in the model too. ``LAST_SWAP`` records the chip of
-each swap.
+left as they are. The bank reads start with the steps, so the phases overlap
+only there, and the pass is done between about cycles 480 and 512, in frame 12
+of the next symbol with 39-cycle frames throughout. When no frame follows the
+symbol's last frame, every later cycle is idle and the steps issue one a cycle,
+apart from the four gain issues of carrier 1 among them, so the last word of the
+next set is written by about cycle 395. These cycle figures are for 32 taps. The
+new set becomes active for the frame of chip ``256(k+1) + 24``, so the pass has
+about 11 frames of margin. This point is fixed, so the bit-exact model agrees
+with the hardware at every clock phase. The loop delay is 25 chips, within the
+64-chip bound. The despread output of the symbol that contains the swap mixes
+the two sets for its first 24 chips, in the model too. ``LAST_SWAP`` records the
+chip of each swap.
 
 After ``rst_core_n`` the engine writes the default set into both sets before the
 first frame: a unit weight (4096) on the centre tap (j = TAPS/2) of each
@@ -567,9 +570,13 @@ Indirect weight access
 ``WADDR`` selects a weight by its index. Writing ``WDATA`` writes that weight
 into both sets, clamped to +/-8191. Reading ``WDATA`` returns the active set's
 weight. Both are held off, with the acknowledge waiting, while the default-set
-initialization runs and while a pass runs (from the end of its symbol to the
-swap), so an indirect access never meets the pass or the initialization on one
-word.
+initialization runs and while a pass reads and writes the weights (from the
+decision in cycle 1 of its symbol's last frame to its last write of the next
+set), so an indirect access never meets the pass or the initialization on one
+word. An access between that write and the swap is made at once. A write there
+reaches both sets and so survives the swap, and a read returns the old set's
+word, which is active until the swap. A read returns the set that is active
+when the engine takes the access.
 
 Settings and symbol boundaries
 ------------------------------

@@ -657,10 +657,11 @@ module ceq_nlms (
   assign wacc_high_next = wacc_tap[2] ^ wacc_tap[4];
   assign wacc_word = {wacc_cs[1:0], wacc_antenna[0], wacc_tap[1:0]};
 
-  // indirect weight access, held off during initialization and passes
+  // indirect weight access, held off during initialization and while a pass
+  // reads and writes the weights
   assign wacc_i = (wacc_wdata[27:14] == 14'h2000) ? 14'h2001 : wacc_wdata[27:14];
   assign wacc_q = (wacc_wdata[13:0] == 14'h2000) ? 14'h2001 : wacc_wdata[13:0];
-  assign wacc_start = (wacc_state == WACC_IDLE) & wacc_req & ~init_busy & ~pass_busy;
+  assign wacc_start = (wacc_state == WACC_IDLE) & wacc_req & ~init_busy & ~(pass_busy & ~swap_ready);
   assign wacc_source = nlms_rdata[wacc_bank];
 
   always_ff @(posedge clk or negedge rst_n) begin
