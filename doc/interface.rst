@@ -390,7 +390,8 @@ Requests that meet on one resource
    * - Array weight read against an NLMS access or an indirect access
      - the array always wins; the others wait for a free slot (at least 7 a frame)
    * - NLMS pass against an indirect weight access
-     - the indirect access waits until the swap
+     - the indirect access waits until the pass has written the next set
+       (see Register port)
    * - Default-set initialization against any weight access or a frame
      - frames and indirect accesses wait until the initialization is done
    * - Clearing write to ``CLIP_COUNT`` against a saturated chip of the same
