@@ -179,7 +179,8 @@ module ceq_nlms (
   logic [7:0]               wacc_cs;
   logic [7:0]               wacc_antenna;
   logic [7:0]               wacc_tap;
-  logic                     wacc_inside;
+  logic                     wacc_beyond;
+  logic                     wacc_outside;
   logic [1:0]               wacc_bank_next;
   logic                     wacc_high_next;
   logic [4:0]               wacc_word;
@@ -329,12 +330,22 @@ module ceq_nlms (
   // energy count {index, pair}, pairs of lanes per index
   assign energy_pair_last = energy_count[1:0] == 2'(PAIRS - 1);
   assign energy_last = (energy_count[5:2] == 4'd15) & energy_pair_last;
-  assign energy_count_next = ((PAIRS == 4) | ~energy_pair_last) ? energy_count + 6'd1 : {energy_count[5:2] + 4'd1, 2'd0};
+
+  if (PAIRS == 4) begin : g_energy_all
+    assign energy_count_next = energy_count + 6'd1;
+  end else begin : g_energy_part
+    assign energy_count_next = energy_pair_last ? {energy_count[5:2] + 4'd1, 2'd0} : energy_count + 6'd1;
+  end
 
   // step count {index, stream, bank, half}, over the banks that hold tiles
   assign step_bank_last = step_bank == 2'(PASS_BANKS - 1);
   assign step_last = (step_count[8:3] == 6'd31) & step_bank_last & step_high;
-  assign step_count_next = ((PASS_BANKS == BANKS) | ~(step_bank_last & step_high)) ? step_count + 9'd1 : {step_count[8:3] + 6'd1, 3'd0};
+
+  if (PASS_BANKS == BANKS) begin : g_step_all
+    assign step_count_next = step_count + 9'd1;
+  end else begin : g_step_part
+    assign step_count_next = (step_bank_last & step_high) ? {step_count[8:3] + 6'd1, 3'd0} : step_count + 9'd1;
+  end
 
   // energy takes lanes 2p and 2p+1 together with one square in each multiplier,
   // and a weight step takes one lane (banks 2 and 3 hold the odd tile low)
@@ -603,7 +614,7 @@ module ceq_nlms (
   for (genvar b = 0; b < BANKS; b++) begin : g_port
     assign port_alloc[b] = issue_step & ~step_high & (step_bank == 2'(b));
     assign port_fill[b] = scaled_valid & (scaled_kind == KIND_STEP) & (scaled_bank == 2'(b));
-    assign port_access_start[b] = wacc_start & wacc_inside & (wacc_bank_next == 2'(b));
+    assign port_access_start[b] = wacc_start & ~wacc_beyond & (wacc_bank_next == 2'(b));
 
     ceq_nlms_port #(
       .BANK (b)
@@ -648,14 +659,34 @@ module ceq_nlms (
 
   // The weight index is cs * 2 TAPS + a * TAPS + j. Tile j / 4 reads it from
   // bank j / 8 in word 8 cs + 4 a + j mod 4, and banks 2 and 3 hold the odd
-  // tile low. An index beyond the last weight reaches no bank.
+  // tile low.
   assign wacc_cs = wacc_index / 8'(2 * TAPS);
   assign wacc_antenna = (wacc_index / 8'(TAPS)) % 8'd2;
   assign wacc_tap = wacc_index % 8'(TAPS);
-  assign wacc_inside = {1'b0, wacc_index} < 9'(WEIGHTS);
   assign wacc_bank_next = wacc_tap[4:3];
   assign wacc_high_next = wacc_tap[2] ^ wacc_tap[4];
   assign wacc_word = {wacc_cs[1:0], wacc_antenna[0], wacc_tap[1:0]};
+
+  // Below 32 taps an index beyond the last weight reaches no bank, and its
+  // access ends without one: a write is dropped and a read returns 0.
+  if (WEIGHTS < 256) begin : g_beyond
+    logic outside;
+
+    assign wacc_beyond = wacc_index >= 8'(WEIGHTS);
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        outside <= 1'b0;
+      end else if (wacc_start) begin
+        outside <= wacc_beyond;
+      end
+    end
+
+    assign wacc_outside = outside;
+  end else begin : g_within
+    assign wacc_beyond = 1'b0;
+    assign wacc_outside = 1'b0;
+  end
 
   // indirect weight access, held off during initialization and while a pass
   // reads and writes the weights
@@ -675,25 +706,19 @@ module ceq_nlms (
       wacc_done <= 1'b0;
       case (wacc_state)
         WACC_IDLE: begin
-          if (wacc_start & ~wacc_inside) begin
-            wacc_done <= 1'b1;
-            if (!wacc_we) begin
-              wacc_rdata <= '0;
-            end
-            wacc_state <= WACC_HOLD;
-          end else if (wacc_start) begin
+          if (wacc_start) begin
             wacc_bank <= wacc_bank_next;
             wacc_high <= wacc_high_next;
             wacc_state <= WACC_BUSY;
           end
         end
         WACC_BUSY: begin
-          if (port_write_done[wacc_bank]) begin
+          if (port_write_done[wacc_bank] | (wacc_outside & wacc_we)) begin
             wacc_done <= 1'b1;
             wacc_state <= WACC_HOLD;
-          end else if (port_read_done[wacc_bank]) begin
+          end else if (port_read_done[wacc_bank] | wacc_outside) begin
             wacc_done <= 1'b1;
-            wacc_rdata <= wacc_high ? wacc_source[59:32] : wacc_source[27:0];
+            wacc_rdata <= (wacc_high ? wacc_source[59:32] : wacc_source[27:0]) & {28{~wacc_outside}};
             wacc_state <= WACC_HOLD;
           end
         end
