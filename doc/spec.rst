@@ -573,10 +573,10 @@ weight. Both are held off, with the acknowledge waiting, while the default-set
 initialization runs and while a pass reads and writes the weights (from the
 decision in cycle 1 of its symbol's last frame to its last write of the next
 set), so an indirect access never meets the pass or the initialization on one
-word. An access between that write and the swap is made at once. A write there
-reaches both sets and so survives the swap, and a read returns the old set's
-word, which is active until the swap. A read returns the set that is active
-when the engine takes the access.
+word. An access between that write and the swap is not held off. A write there
+reaches both sets and so survives the swap. A read returns the word of the set
+that is active when the engine takes the access, so a read there returns the
+old set's word.
 
 Settings and symbol boundaries
 ------------------------------
