@@ -220,10 +220,13 @@ An access takes 6 clk_cfg edges, and a read of WDATA 8, counted from the edge
 at which the master raises ``cfg_req`` to the first edge at which it samples
 ``cfg_ack`` high. The count holds at the specified clocks, and may be one edge
 more or fewer where a clk_cfg edge nearly meets a clk_core edge, so a master
-waits for ``cfg_ack``. An access takes longer while it is held off. An indirect weight access waits for a free bank slot (at
-most one frame) and is held off during the default-set initialization and
-during an NLMS pass, which can add up to 24 chips. Addresses that are not listed
-read 0 and ignore writes.
+waits for ``cfg_ack``. An access takes longer while it is held off. An indirect
+weight access waits for a free bank slot (at most one frame) and is held off
+during the default-set initialization and while an NLMS pass reads and writes
+the weights. That hold-off ends before the swap. The pass runs in idle cycles
+and needs no further samples, so when no frame starts after the one in which
+the pass begins, the hold-off ends at most 450 clk_core cycles after cycle 0 of
+that frame. Addresses that are not listed read 0 and ignore writes.
 
 .. list-table::
    :header-rows: 1
@@ -232,8 +235,8 @@ read 0 and ignore writes.
      - Outcome
    * - ``rst_cfg_n`` during a transfer
      - the transfer ends and ``cfg_ack`` is low; a write that the core had
-       already taken stays done (a WDATA write held off by a pass is made after
-       the swap); the next request is taken once the core side
+       already taken stays done (a WDATA write held off by a pass is made once
+       the pass has written the weights); the next request is taken once the core side
        is idle again
    * - ``rst_core_n`` during a transfer
      - the access is made after the core leaves reset and the default set has
@@ -244,8 +247,9 @@ read 0 and ignore writes.
      - applies from the next symbol boundary; a write that completes in the
        last frame of a symbol may apply at that boundary or the next
    * - Indirect weight access during a pass
-     - held off until the swap, then made in both sets (write) or from the new
-       active set (read)
+     - held off until the pass has written the next set, then made in both
+       sets (write) or from the active set (read), which is the old set until
+       the swap; a write made before the swap is in both sets after it
 
 Registers
 ~~~~~~~~~
@@ -318,7 +322,9 @@ back the value last written, not the one applied.
    * - 0x0D
      - WADDR
      - RW
-     - [7:0] weight index ``cs * 2 TAPS + a * TAPS + j``
+     - [7:0] weight index ``cs * 2 TAPS + a * TAPS + j``; below 32 taps an
+       index of ``8 TAPS`` or more selects no weight, so a ``WDATA`` write is
+       ignored and a read returns 0
      - 0
    * - 0x0E
      - WDATA
@@ -402,7 +408,8 @@ Requests that meet on one resource
    * - Array weight read against an NLMS access or an indirect access
      - the array always wins; the others wait for a free slot (at least 7 a frame)
    * - NLMS pass against an indirect weight access
-     - the indirect access waits until the swap
+     - the indirect access waits until the pass has written the next set
+       (see Register port)
    * - Default-set initialization against any weight access or a frame
      - frames and indirect accesses wait until the initialization is done
    * - Clearing write to ``CLIP_COUNT`` against a saturated chip of the same

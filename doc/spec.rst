@@ -267,7 +267,8 @@ of carrier-stream cs, from cycles 8 cs to 8 cs + 7, then pass these stages.
      - tile accumulator, loading instead of adding when t mod 8 = 0
      - 2 x 29 bits
    * - 8 cs + 11
-     - sum and carry words of each row (tiles 0 to 3 and tiles 4 to 7)
+     - sum and carry words of each row (tiles 0 to 3 and tiles 4 to 7, and
+       with an odd tile count the second row has the extra tile)
      - 2 x 2 x 31 bits a row
    * - 8 cs + 12
      - row sums
@@ -277,7 +278,7 @@ of carrier-stream cs, from cycles 8 cs to 8 cs + 7, then pass these stages.
      - 2 x 32 bits
 
 A tile accumulator holds the sum of cs in cycle 8 cs + 11 only, the cycle in
-which full adders reduce the four tile sums of each row to a sum and a carry
+which full adders reduce the tile sums of each row to a sum and a carry
 word. The array sum is valid, with its valid flag, in cycle 8 cs + 14, that is
 in cycles 14, 22, 30 and 38. The array keeps a copy of its own of the
 sequencer's frame information (see Tap correlators), loaded in cycle 0 and held
@@ -319,7 +320,10 @@ of the pair as the banks are placed.
      - lower spine, west, R0
 
 Weight ``(cs, a, j)`` lies in tile ``k = j / 4``, at ``t = 8 cs + 4 a + j mod 4``.
-Its indirect index is ``cs * 2 TAPS + a * TAPS + j``.
+Its indirect index is ``cs * 2 TAPS + a * TAPS + j``. Tile k is served by bank
+``k / 2`` in the half that the table gives at every size. Below 32 taps the
+banks from ``(TILES + 1) / 2`` on serve no tile, and with 20 or 28 taps the
+last bank in use serves one tile, in its high half.
 
 Pilot code and correlators
 --------------------------
@@ -564,18 +568,25 @@ despread output moves by ``mu e`` each symbol and ``Y - d`` shrinks by
 The pass begins with the decision in cycle 1 of the last frame of symbol k, and
 its phases follow one another, counted in cycles from that frame's cycle 0. The
 snapshot and the despread outputs are loaded by cycle 50. The engine then forms
-the 64 energy terms a carrier in cycles 51 to about 118, and the 256 steps start
-at about cycle 122, once the reciprocals and gains are ready. Each bank reads 32
-words of the active set and writes 32 of the next, 64 bank slots per bank, which
-at 7 slots a frame take about 9 frames. The bank reads start with the steps, so
-the phases overlap only there, and the pass is done between about cycles 480 and
-512, in frame 12 of the next symbol with 39-cycle frames throughout. The new set
-becomes active for the frame of chip ``256(k+1) + 24``, so the pass has about 11
-frames of margin. This point is fixed, so the bit-exact model agrees with the
-hardware at every clock phase. The loop delay is 25 chips, within the 64-chip
-bound. The despread output of the symbol that contains the swap mixes the two
-sets for its first 24 chips, in the model too. ``LAST_SWAP`` records the chip of
-each swap.
+the 2 TAPS energy terms a carrier, two a cycle, in cycles 51 to about 118, and
+the steps start at about cycle 122, once the reciprocals and gains are ready.
+There is one step for each half of each word in the banks that serve tiles,
+``64 (TILES + 1) / 2`` in all (256 at 32 taps). With an odd tile count the half
+that no tile reads takes a zero step and is written back unchanged. Each bank in
+use reads 32 words of the active set and writes 32 of the next, 64 bank slots
+per bank, which at 7 slots a frame take about 9 frames, and the other banks are
+left as they are. The bank reads start with the steps, so the phases overlap
+only there, and the pass is done between about cycles 480 and 512, in frame 12
+of the next symbol with 39-cycle frames throughout. When no frame follows the
+symbol's last frame, every later cycle is idle and the steps issue one a cycle,
+apart from the four gain issues of carrier 1 among them, so the last word of the
+next set is written by about cycle 395. These cycle figures are for 32 taps. The
+new set becomes active for the frame of chip ``256(k+1) + 24``, so the pass has
+about 11 frames of margin. This point is fixed, so the bit-exact model agrees
+with the hardware at every clock phase. The loop delay is 25 chips, within the
+64-chip bound. The despread output of the symbol that contains the swap mixes
+the two sets for its first 24 chips, in the model too. ``LAST_SWAP`` records the
+chip of each swap.
 
 After ``rst_core_n`` the engine writes the default set into both sets before the
 first frame: a unit weight (4096) on the centre tap (j = TAPS/2) of each
@@ -587,9 +598,13 @@ Indirect weight access
 ``WADDR`` selects a weight by its index. Writing ``WDATA`` writes that weight
 into both sets, clamped to +/-8191. Reading ``WDATA`` returns the active set's
 weight. Both are held off, with the acknowledge waiting, while the default-set
-initialization runs and while a pass runs (from the end of its symbol to the
-swap), so an indirect access never meets the pass or the initialization on one
-word.
+initialization runs and while a pass reads and writes the weights (from the
+decision in cycle 1 of its symbol's last frame to its last write of the next
+set), so an indirect access never meets the pass or the initialization on one
+word. An access between that write and the swap is not held off. A write there
+reaches both sets and so survives the swap. A read returns the word of the set
+that is active when the engine takes the access, so a read there returns the
+old set's word.
 
 Settings and symbol boundaries
 ------------------------------
