@@ -461,7 +461,8 @@ RDC_ROOT ?= .
 RDC_DIR := $(BUILD)/rdc
 .PHONY: rdc-check rdc-check-bad
 rdc-check:
-	$(PYTHON) scripts/rdc_check.py --root $(RDC_ROOT) --work $(abspath $(RDC_DIR))/check --liberty $(LIBERTY)
+	$(PYTHON) scripts/rdc_check.py --root $(RDC_ROOT) --work $(abspath $(RDC_DIR))/check --liberty $(LIBERTY) \
+	  --accepted scripts/rdc_accepted.txt
 
 # the same on a copy of the RTL with a register of rst_core_n alone loaded from one that rst_smp_n
 # clears as well; it must find violations, not stop, and name the pair
@@ -475,6 +476,7 @@ rdc-check-bad:
 	@perl -0pi -e 's/\nendmodule\s*\z/\n$(RDC_PLANT)\nendmodule\n/' $(RDC_BAD)/rtl/$(TOP).sv
 	@grep -q crossing_load $(RDC_BAD)/rtl/$(TOP).sv || { echo "rdc-check-bad: the crossing was not planted"; exit 1; }
 	@status=0; $(PYTHON) scripts/rdc_check.py --root $(RDC_BAD) --work $(abspath $(RDC_BAD))/check --liberty $(LIBERTY) \
+	    --accepted scripts/rdc_accepted.txt \
 	    > $(RDC_BAD)/check.log 2>&1 || status=$$?; \
 	if [ $$status -ne 1 ]; then \
 	  echo "rdc-check-bad: exit status $$status where 1 was expected ($(RDC_BAD)/check.log)"; exit 1; \

@@ -98,6 +98,7 @@ module ceq_regs
   logic        xfer_req;
   logic        xfer_take;
   logic        xfer_done;
+  logic        ack_pending;
   logic        xfer_clk;
   logic [15:0] xfer_addr;
   logic [31:0] xfer_wdata;
@@ -106,10 +107,11 @@ module ceq_regs
   logic        cfg_rdata_load;
   logic        cfg_rdata_clk;
 
-  // A core reset also clears the acknowledge on its way to clk_cfg and the held request,
-  // so that an access that the reset undoes is not acknowledged. The master still holds
-  // its request, which is taken again and made after the initialization. cfg_ack keeps
-  // the clk_cfg reset alone, because it must not fall while cfg_req is high.
+  // A core reset also clears the acknowledge on its way to clk_cfg, the held request and
+  // the pending acknowledge, so that an access that the reset undoes is not acknowledged.
+  // The master still holds its request, which is taken again and made after the
+  // initialization. cfg_ack keeps the clk_cfg reset alone, because it must not fall while
+  // cfg_req is high.
   logic rst_core_cfg_n;
   logic rst_ack_n;
 
@@ -139,7 +141,7 @@ module ceq_regs
     end
   end
 
-  assign xfer_take = port_req & ~cfg_ack & ~xfer_req & ~core_ack_sync & ack_settle[1];
+  assign xfer_take = port_req & ~cfg_ack & ~ack_pending & ~xfer_req & ~core_ack_sync & ack_settle[1];
   assign xfer_done = xfer_req & core_ack_sync;
 
   always_ff @(posedge clk_cfg or negedge rst_ack_n) begin
@@ -152,10 +154,22 @@ module ceq_regs
     end
   end
 
+  // The read data load and the acknowledge are one edge apart. A core reset that falls at
+  // the load edge clears ack_pending before the next edge, so no acknowledge follows a load
+  // that the reset may have cut; one that falls at the acknowledge edge finds the data
+  // loaded, and cfg_ack then rises or the request is taken again, either as specified.
+  always_ff @(posedge clk_cfg or negedge rst_ack_n) begin
+    if (!rst_ack_n) begin
+      ack_pending <= 1'b0;
+    end else begin
+      ack_pending <= xfer_done;
+    end
+  end
+
   always_ff @(posedge clk_cfg or negedge rst_cfg_n) begin
     if (!rst_cfg_n) begin
       cfg_ack <= 1'b0;
-    end else if (xfer_done) begin
+    end else if (ack_pending) begin
       cfg_ack <= 1'b1;
     end else if (!port_req) begin
       cfg_ack <= 1'b0;
@@ -601,6 +615,9 @@ module ceq_regs
     end
   end
 
+  logic [31:0] read_next;
+  logic        read_load;
+
   // same-edge rules, checked in simulation only, as the counts' rules are
   int unsigned drop_clear_events;
   int unsigned drop_read_events;
@@ -713,8 +730,6 @@ module ceq_regs
 
   // read data
   logic [31:0] read_value;
-  logic [31:0] read_next;
-  logic        read_load;
   logic        read_clk;
   logic [11:0] status;
 

@@ -579,12 +579,27 @@ def format_set(resets):
     return "{" + ", ".join(sorted(resets)) + "}"
 
 
+def read_accepted(path):
+    accepted = {}
+    with open(path) as handle:
+        for number, line in enumerate(handle, 1):
+            if not line.strip() or line.startswith("#"):
+                continue
+            fields = line.split(None, 2)
+            if len(fields) < 3 or not fields[2].strip():
+                raise CheckError(f"{path}:{number}: an accepted crossing needs a source, a destination and a reason")
+            accepted[(fields[0], fields[1])] = fields[2].strip()
+    return accepted
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--design", default="design.json")
     parser.add_argument("--root", default=".")
     parser.add_argument("--liberty", nargs="+", required=True)
     parser.add_argument("--work", required=True)
+    parser.add_argument("--accepted", help="crossings accepted with a written reason, one per line: "
+                        "SOURCE DESTINATION REASON")
     args = parser.parse_args()
 
     start = time.monotonic()
@@ -600,11 +615,20 @@ def main():
         netlist = Netlist(elaborated, design["top"])
         check = Check(netlist)
         violations = check.run()
+        accepted = read_accepted(args.accepted) if args.accepted else {}
+        unused = set(accepted) - {(item[0], item[2]) for item in violations}
+        if unused:
+            raise CheckError("accepted crossing matches none found: " + ", ".join(f"{a} -> {b}" for a, b in sorted(unused)))
     except (CheckError, OSError, KeyError, ValueError) as error:
         print(f"RDC ERROR  {error}")
         print("RDC FAIL   the check could not run")
         return 2
 
+    for source, source_clears, destination, reached, clears, domain in violations:
+        if (source, destination) in accepted:
+            print(f"ACCEPTED   {source} {format_set(source_clears)} -> {destination}{reached} {format_set(clears)} "
+                  f"in {domain}: {accepted[(source, destination)]}")
+    violations = [item for item in violations if (item[0], item[2]) not in accepted]
     for source, source_clears, destination, reached, clears, domain in violations:
         print(f"VIOLATION  {source} {format_set(source_clears)} -> {destination}{reached} {format_set(clears)} "
               f"in {domain}")
@@ -612,6 +636,7 @@ def main():
           f"macros {check.macro_count}")
     pairs = len(violations)
     destinations = len({item[2] for item in violations})
+    print(f"accepted {len(accepted)} with reasons in {args.accepted}")
     print(f"violations {pairs} (source-destination pairs), {destinations} destinations, "
           f"{time.monotonic() - start:.1f} s")
     if violations:
