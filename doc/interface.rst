@@ -269,7 +269,7 @@ back the value last written, not the one applied.
      - ID
      - RO
      - [31:16] 0x0CE0, [15:8] REVISION, [7:0] TAPS
-     - 0x0CE00320 (0x0CE00220 before release 1.2)
+     - 0x0CE00420 with 32 taps
    * - 0x01
      - CONTROL
      - RW
@@ -348,9 +348,9 @@ back the value last written, not the one applied.
      - [15:0] saturated chips of carrier-stream cs, saturating
      - 0
 
-``REVISION`` is 0x03 in release 1.2, 0x02 in releases 1.1 and 1.1.1 and 0x01
-in release 1.0, so the ID reads 0x0CE00320, 0x0CE00220 and 0x0CE00120 with
-32 taps.
+``REVISION`` is 0x04 in release 1.3, 0x03 in release 1.2, 0x02 in releases 1.1
+and 1.1.1 and 0x01 in release 1.0, so the ID reads 0x0CE00420, 0x0CE00320,
+0x0CE00220 and 0x0CE00120 with 32 taps.
 
 ``CLIP_COUNT`` at 0x18 + cs counts the chips of carrier-stream cs whose I or Q
 was changed by the saturation, that is, whose rounded value lay outside

@@ -212,7 +212,7 @@ def test_register_reset_values():
 
     _, model = run_events(build)
     values = [value for value, _ in model.reads]
-    assert values == [0x0CE00320, 0x600, 0, 0xFFFFFF, 0, 0x4000, 0x40404040, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0]
+    assert values == [0x0CE00420, 0x600, 0, 0xFFFFFF, 0, 0x4000, 0x40404040, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0]
     assert all(mask == cm.FULL for _, mask in model.reads)
 
 
@@ -485,14 +485,14 @@ def count_reads(model, first=0):
     return [value for value, _ in model.reads[first:first + 4]]
 
 
-def test_id_holds_revision_3():
+def test_id_holds_revision_4():
     def build(case):
         case.read(cm.REG_ID)
         case.end()
 
     _, model = run_events(build)
-    assert model.reads[0] == (0x0CE00320, cm.FULL)
-    assert (model.reads[0][0] >> 8) & 0xFF == 0x03
+    assert model.reads[0] == (0x0CE00420, cm.FULL)
+    assert (model.reads[0][0] >> 8) & 0xFF == 0x04
 
 
 def test_saturation_is_judged_after_rounding():
@@ -812,7 +812,7 @@ def test_size_sets_index_centre_and_id(taps):
         case.end()
 
     _, model = run_events(build)
-    assert model.reads[0] == (0x0CE00300 | taps, cm.FULL)
+    assert model.reads[0] == (0x0CE00400 | taps, cm.FULL)
 
 
 def test_size_moves_centre_tap_delay(taps):

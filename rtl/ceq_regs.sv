@@ -66,7 +66,7 @@ module ceq_regs
   localparam logic [15:0] ADDR_ERROR = 16'h0010;
   localparam logic [15:0] ADDR_CLIP_COUNT = 16'h0018;
 
-  localparam logic [31:0] ID_VALUE = 32'h0CE00300 + 32'(TAPS);
+  localparam logic [31:0] ID_VALUE = 32'h0CE00400 + 32'(TAPS);
   localparam logic [3:0] OUT_SCALE_DEFAULT = 4'd6;
   localparam logic [15:0] REF_DEFAULT = 16'h4000;
   localparam logic [31:0] MU_DEFAULT = 32'h40404040;
