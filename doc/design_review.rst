@@ -634,14 +634,12 @@ the module-level proofs of run r22 and is not changed in release 1.2 either.
        chips of the start word are right, because the reader fetches it once
        the burst stops. Found by the module proof of mutant 3, 92 (run r31).
      - low
-     - None in release 1.2. A reader whose retarget fetch takes the macro
-       ahead of a write, or a specification rule that leaves one free
-       code-port cycle between the ``PILOT_START`` write and the first frame,
-       would close it; the 512-cycle statement holds for a reader that
-       already holds its two words.
-     - ``make code-burst-probe`` (run r32: starved with ``START_WORD`` 5 and
-       no free cycle from cycle 69 to 187, not starved with ``START_WORD`` 0
-       or one free cycle in that span); the bench has no test for it
+     - Release 1.3: a missing word takes the macro from a write burst, whose
+       write waits one cycle in a holding register of its carrier
+       (specification, Pilot code and correlators). Release 1.2 has no fix.
+     - bench run pilot_lead (three armings with 480- and 150-cycle bursts
+       over the retarget); ``make code-burst-probe`` at commit e35c8c3 (run
+       r32) on the 1.2 RTL
 
 Review of the release 1.2 change
 --------------------------------

@@ -196,8 +196,9 @@ The writer must stay 1 to 254 words ahead of the word in use, and a word must be
 written at least two cycles before the frame of the first chip that uses it
 starts. Because the chip port does not show where frames start, writing the
 word in use, or the next word within a frame of its first use, affects an
-unspecified part of its chips. Writes while ``rst_core_n`` is low, and at the
-first two clk_core edges after it rises, are ignored.
+unspecified part of its chips. An unbroken run of writes to one carrier may last at most 512 cycles, so that
+the reader gets the macro in time. Writes while ``rst_core_n`` is low, and at
+the first two clk_core edges after it rises, are ignored.
 
 Register port
 -------------
@@ -216,7 +217,7 @@ the edge at which it raises ``cfg_req`` until it has seen ``cfg_ack`` high. It
 drops ``cfg_req`` only after it has seen ``cfg_ack`` high or while
 ``rst_cfg_n`` is asserted.
 
-An access takes 6 clk_cfg edges, and a read of WDATA 8, counted from the edge
+An access takes 7 clk_cfg edges, and a read of WDATA 9, counted from the edge
 at which the master raises ``cfg_req`` to the first edge at which it samples
 ``cfg_ack`` high. The count holds at the specified clocks, and may be one edge
 more or fewer where a clk_cfg edge nearly meets a clk_core edge, so a master
@@ -403,8 +404,10 @@ Requests that meet on one resource
      - the prefetch register or the data in flight is replaced, so the chip
        sees the written word
    * - Pilot code write against a read of a missing word
-     - with no write held, the read wins the macro and the write is held and
-       made in the next cycle; otherwise the write wins
+     - a missing current word, or a missing next word while the reader runs,
+       wins the macro when no write is held, and the write is held and made in
+       the next cycle; otherwise, and for an idle reader's next word, the
+       write wins
    * - Array weight read against an NLMS access or an indirect access
      - the array always wins; the others wait for a free slot (at least 7 a frame)
    * - NLMS pass against an indirect weight access
@@ -459,30 +462,29 @@ generates with the expected chips and register reads. Its runs are listed below.
      - one path at 90 degrees, the despread error falling symbol after symbol,
        a code write burst that blocks a code memory across a word change, and
        code writes on every other cycle, in both phases, across four word
-       changes; from release 1.2 also a carrier-1 burst across a word change;
-       in the next release's testbench also the ``TAPS`` weights of
+       changes; also a carrier-1 burst across a word change;
+       and the ``TAPS`` weights of
        carrier-stream 0, antenna 0 read back in a traffic gap right after the
        first swap, most of them moved by the pass
    * - pilot_lead
      - the code writer at its minimum lead, writing words just after they are
-       prefetched; in the next release's testbench also, after ``rst_core_n``,
+       prefetched; and, after ``rst_core_n``,
        three armings with a new ``START_WORD`` 6 chips before their symbol while
        carrier 0's code port writes in every cycle, for 480 cycles past the
        first pilot frame (after the reset and after the reader was stopped) and
        for 150 cycles, each checked by the ``ERROR`` registers
    * - smp_fast
      - clk_smp 1% fast over several symbols, ``BACKLOG`` clear, then a forced
-       two-chip backlog, ``BACKLOG`` set and cleared; from release 1.2 also a
+       two-chip backlog, ``BACKLOG`` set and cleared; also a
        carrier with zero tap energy, a symbol with ``ADAPT_EN`` 0 and the
-       reader stopped by a write of 0 to ``PILOT_EN``; in the next release's
-       testbench also a burst of 22 chips on consecutive clk_smp edges that
+       reader stopped by a write of 0 to ``PILOT_EN``; and a burst of 22 chips on consecutive clk_smp edges that
        leaves about 17 chips waiting, then no samples, with every chip's frame,
        ``CHIP_COUNT``, ``BACKLOG`` set and ``SMP_OVF`` clear
    * - wacc
      - indirect weight writes and reads during a pass and right after
        ``rst_core_n``, and a low-energy carrier whose steps saturate, with all
-       256 weights read back; from release 1.2 also a weight in the low half
-       of bank 0 written and read back; in the next release's testbench also
+       256 weights read back; also a weight in the low half
+       of bank 0 written and read back; and
        64 writes after the first swap, moved across the cycles of a frame and
        each read back at once, some of whose second halves wait for the
        array's reads, and before the first pilot symbol a unit weight at index
@@ -493,12 +495,11 @@ generates with the expected chips and register reads. Its runs are listed below.
        acknowledged within the hold-off bound, the read returning the active
        set
    * - backpressure
-     - output overflow, tag order and the dropped-frame count; from release
-       1.2 also a ready pattern that leaves room for every frame, under which
+     - output overflow, tag order and the dropped-frame count; also a ready pattern that leaves room for every frame, under which
        no frame may be dropped
    * - clip_window
      - clipped samples with a weight at the clamp, window changes and reloads;
-       in the next release's testbench also random weights in the last tile
+       and random weights in the last tile
        of carrier-stream 0, antenna 0, whose products must reach the sum
    * - regs
      - every register, W1C bits, unknown addresses and a carrier tag error
@@ -518,14 +519,13 @@ generates with the expected chips and register reads. Its runs are listed below.
        ``+test=clip_saturate`` and is not one of the sign-off bench runs
    * - reset_core
      - ``rst_core_n`` alone in mid-traffic at its minimum length, an access in
-       the first cycle after it; from release 1.2 also windows set over ring
+       the first cycle after it; also windows set over ring
        words from before a reset, a sample entry held through the reset, and
-       a sample FIFO overflow during the initialization; in the next release's
-       testbench also four bursts at one and two entries a clk_smp cycle that
+       a sample FIFO overflow during the initialization; and four bursts at one and two entries a clk_smp cycle that
        carry the FIFO pointers through every value with ``SMP_OVF`` read as 0,
        and 32 short runs after ``rst_core_n`` alone, each with a ``WINDOW0``
        write of its reset value moved across the clk_core cycles before the
-       first frame, which must start no reload frame. From release 1.3 also
+       first frame, which must start no reload frame. Also
        pilot code writes sampled at the last clk_core edge before
        ``rst_core_n`` falls, at five phases of the fall, which must be made,
        and writes at the first three edges after the release, of which only
@@ -538,12 +538,12 @@ generates with the expected chips and register reads. Its runs are listed below.
    * - reset_smp_cfg
      - ``rst_smp_n`` and ``rst_cfg_n`` alone, a partial chip, the reader
        re-armed, and a test-mode segment (macros left unwritten, reset
-       synchronizers bypassed); in the next release's testbench also a
+       synchronizers bypassed); and a
        carrier-1 entry first after each ``rst_smp_n``, dropped without
        ``SEQ_ERR``, and two ``WDATA`` reads held off by a pass and cut by
        ``rst_cfg_n``, followed by reads that must not take their acknowledge
    * - reset_all
-     - all resets together from a random start state. From release 1.3 also
+     - all resets together from a random start state. Also
        writes and reads of ``MU`` and ``REF`` requested 0 to 12 clk_cfg
        periods before ``rst_core_n`` alone falls, 100 or 119 ns low, during
        which ``cfg_ack`` must not rise. An access not acknowledged before the
@@ -578,11 +578,11 @@ carrier-stream and a running event number, and ``make rule-events`` tables
 these lines from the bench logs and fails on a rule without an event. The
 clip_count run sweeps reads and clears across the cycles of a frame and meets
 the ``CLIP_COUNT`` rules of every carrier-stream, and backpressure meets both
-``DROP_COUNT`` rules (run r16). From release 1.2 two more rules are checked
+``DROP_COUNT`` rules (run r16). Two more rules are checked
 for each carrier-stream in the same way: a write of 1 to a ``CLIP_SEEN`` bit
 that meets a counted chip of its carrier-stream must leave the bit 1, and a
 ``STATUS`` read that meets one must load the bit as it was before
-(``make rule-events-eco12``). On the gate netlists nothing checks these reads,
+(``make rule-events``). On the gate netlists nothing checks these reads,
 and on the layout the hold check of the read register's inputs does. A fault entry of the sign-off configuration
 breaks each rule once in the RTL and sees its assertion fail. The assertions
 are part of the RTL modules, so they are absent when the bench runs on a

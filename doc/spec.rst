@@ -684,7 +684,7 @@ again and made after the initialization.
 The minimum of 100 ns covers the two-stage release in the slowest clock
 (26.04 ns a cycle) with margin and the cross-domain flush of the FIFO, with all
 three clocks running. No port accepts a transfer while the logic behind it is in
-reset: samples are dropped, ``pc_strobe`` is ignored, ``cfg_ack`` stays low and
+reset: samples are dropped, ``pc_strobe`` is ignored, ``cfg_ack`` does not rise and
 ``chip_valid`` is 0. The FIFO write side resumes at a carrier-0 entry, and the
 half-chip phase after a reset is that of the first accepted entry.
 
@@ -1084,6 +1084,28 @@ already drive scan-enable pins, and join scan chain 15, the one base chain with
 room beside the register file (1,408 flip-flops before, 1,412 after, under the
 ceiling of 1,420). The integration notes give the procedure and the cells used.
 
+Release 1.3
+-----------
+
+Release 1.3 repairs faults found at the ports of release 1.2 and raises the
+revision to 0x04. Sizes other than 32 taps decode ``WADDR``, step the NLMS pass
+and sum the filter over every tile (sections Sizing, Weight banks and
+Adaptation). A register access in flight when ``rst_core_n`` falls, a pilot
+code write sampled at the last edge before it and an arming write during
+``rst_smp_n`` are no longer lost (section Resets). ``rst_smp_n`` reaches the
+sample FIFO's clk_core side through a synchronizer (section Resets). The
+waiting-chip count no longer saturates, and at 18 waiting chips the FIFO holds
+further entries (section Frame schedule). An indirect weight access during a
+pass waits only for the pass's weight writes (section Indirect weight access).
+The code reader takes the macro from a write burst when a word is missing
+(section Pilot code and correlators).
+
+The changes reach the datapath, the reset structure and the register port, so
+release 1.3 is a new layout, synthesized and laid out from rtl/ by the flow,
+and not a change on the 1.2 layout. The spare cell groups of release 1.1 are
+placed by the clock tree stage, after the tree and its repair, with the rules
+of section Spare cells.
+
 RTL freeze
 ----------
 
@@ -1095,11 +1117,10 @@ specification describes them as built.
 The sign-off runs on the routed layout called for no RTL change: the remaining
 misses were closed or are open in the layout (signoff/pending). After freeze an
 RTL change needs a reason from a report, a review or a failing test, and the
-commit that makes it names that reason. The saturation counts of release 1.1 are
-such a change, made for the modem's gain control (commit cd87dc8). rtl/ holds
-the 1.0 RTL as frozen, and the 1.1 change, with its simulation-only assertions
-of the counts' same-edge rules, stands in eco/release_1_1/rtl.patch. Release
-1.2 adds ``CLIP_SEEN`` to ``STATUS`` on a change request of the same gain
-control, which wants one register to poll instead of four counts (commit
-7f39c81). Its change stands in eco/release_1_2/rtl.patch, applied after the 1.1
-patches, and is made in the metal layers alone (section Release 1.2).
+commit that makes it names that reason. The saturation counts of release 1.1
+(commit cd87dc8) and ``CLIP_SEEN`` of release 1.2 (commit 7f39c81) were made
+for the modem's gain control, as patches on the frozen RTL (eco/release_1_1 and
+eco/release_1_2) applied to the 1.0 and 1.1 layouts. Release 1.3 folds those
+changes into rtl/ and adds the repairs of section Release 1.3, each with the
+failing test that it answers. The patches and the ECO scripts of releases 1.1
+and 1.2 stay in the tree and run at the commit that the README names.

@@ -7,13 +7,12 @@ module ceq_clk_rst (
   input  logic rst_cfg_n,
   input  logic test_mode,
   output logic rst_core_sync_n,
-  output logic rst_core_flush_n,
   output logic rst_smp_flush_n,
   output logic rst_cfg_sync_n,
   output logic smp_released
 );
 
-  // either port reset flushes the sample fifo write side and the pilot reader
+  // either port reset flushes the sample fifo write side
   logic rst_either_n;
 
   assign rst_either_n = rst_core_n & rst_smp_n;
@@ -23,13 +22,6 @@ module ceq_clk_rst (
     .rst_in_n  (rst_core_n),
     .test_mode (test_mode),
     .rst_out_n (rst_core_sync_n)
-  );
-
-  ceq_reset_sync u_core_flush_sync (
-    .clk       (clk_core),
-    .rst_in_n  (rst_either_n),
-    .test_mode (test_mode),
-    .rst_out_n (rst_core_flush_n)
   );
 
   ceq_reset_sync u_smp_flush_sync (

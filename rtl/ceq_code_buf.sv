@@ -84,17 +84,20 @@ module ceq_code_buf
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       armed <= 1'b0;
-      running <= 1'b0;
     end else if (!smp_running | pilot_disarm) begin
       armed <= 1'b0;
+    end else if (pilot_arm | arm_pending) begin
+      armed <= 1'b1;
+    end
+  end
+
+  // running and the word addresses choose the macro's address and access, so rst_core_n
+  // clears them at an edge, and a held write is made with the address it was held with
+  always_ff @(posedge clk) begin
+    if (!rst_n | !smp_running | pilot_disarm) begin
       running <= 1'b0;
-    end else begin
-      if (pilot_arm | arm_pending) begin
-        armed <= 1'b1;
-      end
-      if (start) begin
-        running <= 1'b1;
-      end
+    end else if (start) begin
+      running <= 1'b1;
     end
   end
 
@@ -119,7 +122,7 @@ module ceq_code_buf
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge clk) begin
     if (!rst_n) begin
       current_address <= 8'd0;
       next_address <= 8'd1;

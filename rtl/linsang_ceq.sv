@@ -38,7 +38,6 @@ module linsang_ceq (
 
   // resets
   logic rst_core_sync_n;
-  logic rst_core_flush_n;
   logic rst_smp_flush_n;
   logic rst_cfg_sync_n;
   logic smp_released;
@@ -52,7 +51,6 @@ module linsang_ceq (
     .rst_cfg_n        (rst_cfg_n),
     .test_mode        (test_mode),
     .rst_core_sync_n  (rst_core_sync_n),
-    .rst_core_flush_n (rst_core_flush_n),
     .rst_smp_flush_n  (rst_smp_flush_n),
     .rst_cfg_sync_n   (rst_cfg_sync_n),
     .smp_released     (smp_released)
