@@ -805,3 +805,248 @@ before the release run.
      - Nets that only gain pins keep their wires and get new branches. Only
        nets that lost a pin are routed again. Six other nets then moved.
      - the changed-layer report and the frozen figures of the 1.2 layout
+
+Review of the release 1.3 repairs
+---------------------------------
+
+Release 1.3 repairs eight faults found at the ports of release 1.2, listed
+below as F1 to F8 with the test that fails on the 1.2 RTL and passes on 1.3.
+The repaired RTL and the two specifications were then reviewed against the
+requirements and the plan by working cases through the changed logic cycle by
+cycle, three of them also in scratch simulations with behavioural stand-ins
+for the macros (not part of the project). That review read the RTL at commit
+458e313, before the fixes of its findings P1 to P6. No testbench run,
+synthesis or timing was part of it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 8 30 18
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - F1
+     - At 16 to 28 taps ``WADDR`` was decoded by 32-tap bit fields, the NLMS
+       pass stepped the words of eight tiles, and with five or seven tiles the
+       last tile's products never reached the sum. At 16 taps a weight
+       written at index 32 landed on carrier-stream 0, antenna 1, and the
+       weights that the tiles use never adapted.
+     - high
+     - The index decode, the pass's steps and lanes and the second half's
+       tile count follow ``TAPS`` (specification, Sizing, Weight banks,
+       Adaptation).
+     - ``make bench-taps`` at 16, 20, 24 and 28 taps (phases of wacc, adapt90
+       and clip_window)
+   * - F2
+     - A register write in flight when ``rst_core_n`` fell was acknowledged
+       during the reset and lost, and a read returned the value from before
+       it, because the acknowledge synchronizer in clk_cfg took only
+       ``rst_cfg_n``.
+     - medium
+     - ``rst_core_n`` also clears the acknowledge synchronizer, the held
+       request and the pending acknowledge, through a clk_cfg reset
+       synchronizer. The read data load and the acknowledge are an edge apart.
+     - bench run reset_all (MU and REF accesses before ``rst_core_n``)
+   * - F3
+     - A pilot code write sampled at the last clk_core edge before
+       ``rst_core_n`` fell was lost, since the reset cleared the port registers
+       before the macro took the write.
+     - medium
+     - The port registers have no reset and the strobe is qualified by the
+       core reset; the reader's registers that choose the macro access change
+       only at edges (P1).
+     - bench run reset_core (five phases of the fall)
+   * - F4
+     - ``rst_smp_n`` cleared the FIFO's clk_core delivery registers
+       asynchronously while the ring registers loaded from them kept
+       ``rst_core_n`` alone, so a fall in a setup window could write part of a
+       chip into a ring.
+     - medium
+     - The FIFO's core side sees ``rst_smp_n`` through a level synchronizer
+       and stops at an edge; its registers take ``rst_core_n`` alone.
+     - ``make rdc-check`` (fails on the 1.2 RTL with 43 crossings)
+   * - F5
+     - The waiting-chip count saturated at 15, so a burst of 22 chips on
+       consecutive clk_smp edges lost two frames without ``SMP_OVF``.
+     - high
+     - The count does not saturate, and at 18 waiting chips, the most that the
+       rings hold at a window of 224, the FIFO holds further entries.
+     - bench run smp_fast (22-chip burst)
+   * - F6
+     - An indirect weight access during a pass waited for the swap, which
+       needs the frame of chip 256(k+1) + 24, so with the sample stream
+       stopped it was never answered.
+     - medium
+     - The hold-off ends at the pass's last weight write, at most 450
+       clk_core cycles after the frame with no further frames.
+     - bench run wacc (access with the stream stopped)
+   * - F7
+     - An arming write acknowledged while ``rst_smp_n`` held the reader was
+       lost.
+     - medium
+     - The arm waits in a register of its own until the reader leaves that
+       reset.
+     - bench run reset_core (42 arming writes around the release)
+   * - F8
+     - A code write burst of 480 cycles over a retarget starved the reader,
+       and the first pilot frame took chip 0 of a word held from before (W5).
+     - medium
+     - A missing word takes the macro from a write burst, and the write waits
+       one cycle in a holding register.
+     - bench run pilot_lead (three armings with bursts)
+   * - P1
+     - The reader runs and changes word in frame cycle 1, so in cycle 2 its
+       next word is missing. A carrier-0 code write of word 7 is sampled at the
+       edge that ends cycle 1. In cycle 2 the macro is set to read word 2 and
+       the write is parked (``park`` 1). ``rst_core_n`` falls 0.3 ns before
+       the edge that ends cycle 2. ``running``, ``current_address`` and
+       ``next_address`` clear at once (ceq_code_buf.sv lines 84 to 99 and 122
+       to 133), so ``fetch`` falls, and ``A_WEN`` goes 0 to 1, ``A_ADDR`` 2 to
+       7 and ``park`` 1 to 0 at that instant (lines 192 to 201; seen in
+       simulation at 159.195 ns against the edge at 159.495 ns). A fall
+       inside the macro's setup time leaves the macro to read, with
+       ``held_valid`` already 0, so the sampled write is lost, or to write
+       into a word whose address mixes 2 and 7. The Resets table of the
+       specification says that a code write already sampled completes, and
+       the comment at lines 27 to 29 says that a reset in the setup window
+       cannot change the macro's address. The reset-domain check does not
+       report this, because it counts a register without a clear and every
+       macro input as cleared by ``rst_core_n`` (scripts/rdc_check.py,
+       ``DOMAIN_RESETS`` and the macro loads), so ``running`` to ``A_WEN`` is
+       not a crossing for it. It passed on c4da3f3 (RDC PASS, 0 violations).
+       The new Release 1.3 section of the specification also says that such a
+       write is no longer lost.
+     - medium
+     - ``running``, ``current_address`` and ``next_address`` are cleared at an
+       edge, as ``current_valid`` and ``flight_valid`` are, so every input of
+       ``fetch``, ``park`` and the macro controls changes only at a clock edge
+       (commit 2105ca8). The check was not changed.
+     - none; no zero-delay simulation shows it, and the reset check counts
+       macro inputs as cleared by ``rst_core_n``, so it would not report the
+       path either (a weakness of the check)
+   * - P2
+     - Interface specification, Register port: "An access takes 6 clk_cfg
+       edges, and a read of WDATA 8". Commit 458e313 put ``ack_pending``
+       between the read data load and ``cfg_ack`` (ceq_regs.sv lines 157 to
+       177), which its message says adds one edge, and the text was not
+       changed. Counted as edges after the raising edge up to the first edge
+       that samples ``cfg_ack`` high, an ID read, a CONTROL write and a WDATA
+       read took 5, 5 and 7 at 0ddeee5 and 6, 6 and 8 at 458e313, at each of
+       26 clk_core phases. The figures of 1.2 matched its RTL, so at 1.3 they
+       are 7 and 9. No bench run checks the count.
+     - low
+     - 7 and 9 written in the interface specification. No bench run checks
+       the count.
+     - none
+   * - P3
+     - The interface specification, Pilot code port, bounds the writer's lead
+       (1 to 254 words) but not the length of a run of writes. The
+       specification's guarantee holds only for runs of up to 512 cycles. Case:
+       the reader runs, a run of carrier-0 writes to words 10 to 209 in turn
+       (every one within the lead) starts with a word change, so the reader
+       reads word 2 at once and parks the first write, and every later write
+       of the run is held one cycle (ceq_code_buf.sv line 195). The next word
+       change, 640 cycles later, leaves word 3 missing, and no read is issued
+       while a write is held. At the word change after that, 1,280 cycles in,
+       ``current_word`` keeps word 2's contents while word 3 is in use. In
+       simulation with a 1,400-cycle run it stayed stale for 125 cycles, until
+       the run ended, so the pilot chips of up to three frames came from word 2.
+       Release 1.2 starved the reader in the same way, for a shorter run.
+     - low
+     - The interface specification states the bound at the port: an unbroken
+       run of writes to one carrier lasts at most 512 cycles.
+     - none; the bench already plays runs within the bound (adapt90,
+       pilot_lead)
+   * - P4
+     - Interface specification, Requests that meet on one resource: "Pilot
+       code write against a read of a missing word: with no write held, the
+       read wins the macro". For an idle reader whose current word is valid
+       and whose next word is missing, the RTL lets the write win
+       (ceq_code_buf.sv line 192, ``running | ~port_hit``), as the
+       specification says ("An idle reader fetches its next word only in a
+       cycle without a port write"). Case: ``PILOT_EN`` 0, a new
+       ``START_WORD``, its word returned and the next word not yet read, and a
+       code write to that carrier with no write held. The write is made at
+       once and the read waits. The two documents disagree, although the
+       order is not visible at the ports.
+     - low
+     - Row reworded as the specification states the rule.
+     - none (documents only)
+   * - P5
+     - Specification, Resets: "No port accepts a transfer while the logic
+       behind it is in reset: ... ``cfg_ack`` stays low". ``cfg_ack`` is
+       cleared by ``rst_cfg_n`` alone and must not fall while ``cfg_req`` is
+       high (ceq_regs.sv lines 110 to 114 and 169 to 177). Case: an access is
+       acknowledged at a clk_cfg edge, and ``rst_core_n`` falls 1 ns later
+       for 100 ns. The master drops ``cfg_req`` at the next edge, and
+       ``cfg_ack`` falls one edge after ``port_req`` follows, so it is high
+       during the first two clk_cfg periods of the core reset. The case
+       generator's rule (``cfg_ack`` must not rise while ``rst_core_n`` is
+       low) is the one that holds.
+     - low
+     - The specification says that ``cfg_ack`` does not rise.
+     - bench runs reset_core and reset_all already check the rule as it
+       holds
+   * - P6
+     - ceq_clk_rst.sv keeps ``u_core_flush_sync``, whose output
+       ``rst_core_flush_n`` nothing has read since the FIFO's core side and the
+       reader moved to ``rst_core_sync_n`` (linsang_ceq.sv lines 41 and 55).
+       Its comment (line 16) says that either reset flushes the pilot reader,
+       but the reader takes ``rst_smp_n`` through a synchronizer of its own
+       (ceq_code_buf.sv lines 61 to 68) and ``rst_core_sync_n``. The dead
+       synchronizer is removed in synthesis, but it is dead code in the RTL.
+     - low
+     - Synchronizer, output and comment removed (commit 2105ca8). The reader
+       keeps its own synchronizer of ``rst_smp_n``.
+     - none (lint)
+
+The review also worked these cases through and found them sound. The limit of
+18 waiting chips follows from chip m overwriting chip m - 256 while the first
+reload frame of chip n reads chip n - W - 13 in its cycle 30, which gives
+255 - 224 - 13 at the largest window. ``rings_full`` counts the chip in its
+ring write cycle, and ``pending`` covers the cycle before it. With the
+sequence of entries in order, the third entry of the next chip is held in the
+cycle in which the 18th chip is written or the one after, so ``waiting``
+never passes 18 (``waiting`` and ``written_next`` are wide enough, and a launch
+left out of the count only holds earlier). A burst of chips at a window of
+224, a reload after it, and frames of 39 cycles all keep within it. After
+``rst_smp_n`` falls, ``smp_released`` falls at the second or third clk_core
+edge. Where its first stage resolves late and the pointer's first stage
+early, the third pointer stage brings the cleared write pointer to the read
+side at the same edge as the stop, and ``pop`` is then 0. The read pointer's
+jump reaches the write side while that side is held in reset, which lasts
+100 ns against at most three clk_core cycles. At release the core side runs
+again before the write side accepts its first entry. Register accesses with
+``rst_core_n`` falling before the take, during the execution, at the
+``xfer_done`` edge, in the ``ack_pending`` cycle and at the acknowledge edge
+either end acknowledged before the fall or are taken again after the
+initialization, as the interface specification states. The clk_cfg side's
+release takes 4 clk_cfg edges, against 64 clk_core cycles of initialization.
+An arming write made during ``rst_smp_n`` reads 1 and arms the reader at the
+first edge after the stop ends. A write of 0 in that time clears it, and
+back-to-back arming writes leave the reader armed. An arming write executed
+at the edge before the stop is cleared by the stop, which the specification
+allows because the stop takes effect at that edge. For the prefetch, a write
+to the word in flight, through the port or the holding register, drops the
+read and replaces the register in the write's own cycle. A retarget within a
+run reads its start word within six cycles, and after ``rst_core_n`` word 0 is
+read before the first write is taken. At 20 and 28 taps the last bank in use
+holds its one tile in its high half. The unit weight is in bank 1 low (tile 2)
+at 20 taps and bank 1 high (tile 3) at 28. The energy takes 3 or 4 pairs of
+lanes with a zero lane, and the step count covers 3 or 4 banks, with a zero
+step written back unchanged in the empty half. The indirect index decode gives
+bank ``j / 8``, half ``j[2] ^ j[4]`` and word ``8 cs + 4 a + j mod 4``, and
+indices from ``8 TAPS`` on end without a bank. The carry-save halves take 2
+and 3 tiles, or 3 and 4. An indirect access is taken only once
+``swap_ready`` is set, which is one edge after the last port's last write, so
+the port's assertion against a pass holds. A read takes its set at the take,
+so it returns the old set up to the swap, and a write to both sets survives
+the swap, as both specifications now say.
+
+The reset-domain check passed on commit c4da3f3. Not done in the review: the
+project's testbench and the size bench were not run, no glitch analysis was made of the FIFO entry gates, whose
+enable is decoded from asynchronously cleared registers, and no timing or
+gate-level run was made. The scratch benches use behavioural macro and
+clock-gate models, so they show zero-delay ordering only.
