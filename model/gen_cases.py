@@ -820,7 +820,7 @@ def case_wacc(settings=None):
     code = random_code(rng)
     start_word = 0x30
     plan = PilotPlan(code, [(0, 1, start_word)])
-    first = 3 * cm.SYMBOL_CHIPS + 112
+    first = 3 * cm.SYMBOL_CHIPS + 192
     case.link = Link(rng, first + 8, plan, random_paths(rng), live=(0, 1, 2))
     warm_start(case, code, 1, start_word, 3)
     case.run_to(100)
@@ -893,9 +893,9 @@ def case_wacc(settings=None):
 STOPPED_GAP = 40
 
 # with no frame after the one in which the pass begins, the hold-off ends within 450 clk_core cycles
-# of that frame's cycle 0, which comes before cfg_req rises; the access then needs up to 9 clk_cfg
-# edges, and 10 clk_cfg periods are 40 clk_core cycles
-STOPPED_ACK_BOUND = 450 + 40
+# of that frame's cycle 0, which comes before cfg_req rises; the access then needs up to 10 clk_cfg
+# edges, and 11 clk_cfg periods are 44 clk_core cycles
+STOPPED_ACK_BOUND = 450 + 44
 
 
 def bounded_access(case, address, bound, data=None):
@@ -1285,7 +1285,7 @@ def case_clip_count():
     access_sweep(case, [("read", cm.REG_CLIP_COUNT0 + cs) for cs in range(4)], CLIP_SWEEP_STEPS)
 
     # CLIP_SEEN clears and reads against saturated chips
-    # Entries every 5 clk_smp cycles give a frame every 50 clk_core cycles, longer than the 40 from
+    # Entries every 5 clk_smp cycles give a frame every 50 clk_core cycles, longer than the 44 from
     # one access to the next, so that a read meeting a set always follows a clear that came after
     # the chip before it, and the read must return the bit as 0.
     case.pace(5)
