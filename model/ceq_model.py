@@ -119,6 +119,14 @@ EDGE_MARGIN = 8
 SETTLE_CHIPS = 64
 ACCESS_CLEARANCE = 16
 
+# the bench's register master at the specified clocks, from one request to the next: the
+# acknowledge at the seventh clk_cfg edge (ninth for a WDATA read, up to the 17th for a WDATA
+# access that waits for the array's reads), then four more edges for the handshake's return
+CFG_PERIOD_NS = 26.0417
+SMP_PERIOD_NS = 16.276
+ACCESS_PERIODS = 11
+WEIGHT_ACCESS_PERIODS = 21
+
 # an arming or retargeting write may come this many chips before the boundary at which it is tested,
 # because it completes within a chip and the frames run less than a chip behind the entries
 ARM_CLEARANCE = 6
@@ -358,6 +366,10 @@ class Model:
         self.test_chips = []
         self.free_until = -1
         self.settled = True
+        self.pace = 4
+        self.stimulus_ns = 0.0
+        self.port_end_ns = None
+        self.port_barrier = True
         self._core_reset()
 
     def _core_reset(self):
@@ -397,6 +409,7 @@ class Model:
     def run(self, words):
         for self.event_index, word in enumerate(words):
             kind, a, b, c, d = decode_event(word)
+            self._advance_port(kind, a, b, c)
             if kind == KIND_SAMPLE:
                 self.quiet = False
                 self.settled = False
@@ -423,6 +436,7 @@ class Model:
                 self._code_write((a >> 8) & 1, a & 0xFF, b, (a >> 12) & 0xFFFF, c & 3)
             elif kind == KIND_RESET:
                 self._check_placement(words, self.event_index, a, c)
+                self._check_port_drained(a, c)
                 self._reset(a & 1, (a >> 1) & 1, (a >> 2) & 1, b)
                 if c & 1 and (a & 7) != 4:
                     raise ModelError("event %d: a timed release is for rst_cfg_n alone" % self.event_index)
@@ -475,6 +489,45 @@ class Model:
         self._write(address, data)
         if self._read(address)[0] != before or (self.pilot_en, self.reader) != pilot:
             raise ModelError("event %d: write cut by rst_cfg_n changes register 0x%x" % (self.event_index, address))
+
+    # register port queue
+
+    def _advance_port(self, kind, a, b, c):
+        # the bench plays entries while its register master works through the queued accesses,
+        # so a run of accesses can end well after the entries that follow it; port_end_ns is
+        # None where the bench has waited for the queue to empty
+        if kind == KIND_SAMPLE:
+            if self.port_barrier and self.port_end_ns is not None:
+                self.stimulus_ns = max(self.stimulus_ns, self.port_end_ns)
+            self.port_barrier = False
+            self.stimulus_ns += self.pace * SMP_PERIOD_NS
+        elif kind == KIND_REPEAT:
+            self.stimulus_ns += a * b * self.pace * SMP_PERIOD_NS
+        elif kind == KIND_GAP:
+            self.stimulus_ns += a * SMP_PERIOD_NS
+        elif kind == KIND_PACE:
+            self.pace = a if a else 1
+        elif kind in (KIND_WRITE, KIND_READ):
+            periods = WEIGHT_ACCESS_PERIODS if (a & 0xFFFF) == REG_WDATA else ACCESS_PERIODS
+            start = self.stimulus_ns if self.port_end_ns is None else max(self.stimulus_ns, self.port_end_ns)
+            self.port_end_ns = start + periods * CFG_PERIOD_NS
+        elif kind in (KIND_DRAIN, KIND_TEST, KIND_END):
+            self.port_end_ns = None
+            self.port_barrier = True
+        elif kind == KIND_RESET and not c & 2:
+            self.port_barrier = True
+
+    def _check_port_drained(self, a, c):
+        # an unplaced core or sample reset must find the queue done with room to spare, and a
+        # placed one waits for it
+        if not a & 3:
+            return
+        if self.port_end_ns is not None and not c & (PLACE_ACCESS_FALL | PLACE_ACCESS_RELEASE):
+            spare = (self.stimulus_ns - self.port_end_ns) / (4 * self.pace * SMP_PERIOD_NS)
+            if spare < EDGE_MARGIN:
+                raise ModelError("event %d: the queued register accesses end %.1f chips before a core or sample "
+                                 "reset, less than %d" % (self.event_index, spare, EDGE_MARGIN))
+        self.port_end_ns = None
 
     def _check_access_clearance(self, words, index):
         # an access still queued when rst_core_n or rst_smp_n falls has no defined outcome

@@ -1029,3 +1029,29 @@ def test_each_retarget_shows_a_stale_first_chip_in_error(monkeypatch):
         errors = retarget_errors(gen.case_pilot_lead().build())
         assert [errors[k] != fresh[k] for k in range(len(fresh))] == [k == index for k in range(len(fresh))]
         held = bits
+
+
+def queued_reads_before_reset(chips_after, drain=False):
+    def build(case):
+        case.link = ConstantLink(lambda chip, carrier, half: ((0, 0), (0, 0)))
+        case.chips(20)
+        for _ in range(20):
+            case.read(cm.REG_WDATA)
+        case.chips(chips_after)
+        if drain:
+            case.drain()
+        case.reset(core=True)
+        case.chips(4)
+        case.end()
+
+    return build
+
+
+def test_reset_behind_a_queue_of_accesses_is_refused():
+    # twenty WDATA reads keep the bench's master busy for about 42 chips at pace 4, so the
+    # reset 50 chips after them passes the per-access clearance but not the queue's end
+    assert 50 >= cm.ACCESS_CLEARANCE
+    with pytest.raises(cm.ModelError, match="queued register accesses"):
+        run_events(queued_reads_before_reset(50))
+    run_events(queued_reads_before_reset(100))
+    run_events(queued_reads_before_reset(50, drain=True))
