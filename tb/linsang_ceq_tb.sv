@@ -1002,6 +1002,11 @@ module linsang_ceq_tb;
         smp_step();
     end
 
+    // an access still queued here would cross the reset, which only a placed reset may do
+    if ((core || smp) && !place[0] && !place[1] && (reg_queue.size() != 0 || reg_busy))
+      fail($sformatf("%0d register accesses from stimulus word %0d on still queued at a core or sample reset",
+                     reg_queue.size(), reg_queue.size() != 0 ? reg_queue[0] : -1));
+
     // let a register transfer queued just ahead of rst_cfg_n start first, so that the reset
     // lands inside it, at the first, second or third clk_cfg edge after cfg_req rises in turn
     if (cfg && reg_queue.size() != 0) begin
