@@ -305,7 +305,8 @@ ci:
 	$(MAKE) -j2 --output-sync=target ci-function ci-layout
 
 ci-function:
-	$(MAKE) -j1 model-test four-state function bench-saturate rule-events rule-events-bad THREADS=6
+	$(MAKE) -j1 model-test four-state rdc-check rdc-check-bad function bench-saturate rule-events rule-events-bad \
+	  bench-taps THREADS=6
 
 ci-layout:
 	$(MAKE) -j1 final
