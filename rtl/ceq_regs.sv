@@ -12,6 +12,7 @@ module ceq_regs
 
   input  logic            clk_core,
   input  logic            rst_core_n,
+  input  logic            rst_core_port_n,
   input  logic            test_mode,
   input  logic            scan_en,
 
@@ -115,9 +116,10 @@ module ceq_regs
   logic rst_core_cfg_n;
   logic rst_ack_n;
 
+  // taken from the port, so that this reset crosses into clk_cfg through its own synchronizer
   ceq_reset_sync u_core_cfg_sync (
     .clk       (clk_cfg),
-    .rst_in_n  (rst_core_n),
+    .rst_in_n  (rst_core_port_n),
     .test_mode (test_mode),
     .rst_out_n (rst_core_cfg_n)
   );

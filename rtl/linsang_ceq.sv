@@ -482,6 +482,7 @@ module linsang_ceq (
     .cfg_ack       (cfg_ack),
     .clk_core      (clk_core),
     .rst_core_n    (rst_core_sync_n),
+    .rst_core_port_n (rst_core_n),
     .test_mode     (test_mode),
     .scan_en       (scan_en),
     .sym_latch     (sym_latch),
