@@ -17,13 +17,13 @@ SCAN_SHIFT_COMMAND = $(PYTHON) scripts/scan_shift_sim.py --def $(LAYOUT_RESULTS)
 
 .PHONY: equiv four-state four-state-netlist scan-shift
 
-equiv: $(LAYOUT_SOURCES)
+equiv:
 	$(EQUIV_COMMAND)
 
-four-state: $(LAYOUT_SOURCES)
+four-state:
 	$(FOUR_STATE_COMMAND)
 
-four-state-netlist: $(LAYOUT_SOURCES)
+four-state-netlist:
 	$(FOUR_STATE_NETLIST_COMMAND)
 
 scan-shift:
