@@ -339,6 +339,26 @@ record beside this file gives the paths, the diagnosis and the fix.
      - n/a
      - n/a
      - r32_code_burst_probe
+   * - release 1.3 layout of the 1.2 design, spares placed after the tree
+     - GDS; early, floorplan, layout and slack checks, scan shift and
+       equivalence pass
+     - +0.390 (flow)
+     - 0.000 (flow)
+     - +0.203 (flow)
+     - 3,140 tracks on 2,188 edges over the adjusted capacity, all with free
+       tracks
+     - 0
+     - n/a
+     - r33_release_1_3_layout
+   * - release 1.3 layout of the repaired RTL (2105ca8)
+     - GDS; size, structure, electrical, corners pass, crossings 6 of 7
+     - +0.394 (flow)
+     - 0.000 (flow)
+     - +0.240 (flow)
+     - not read
+     - 0
+     - 2.591
+     - r33_release_1_3_layout
 
 runs/signoff.csv holds the main figures of run r12 (name linsang_ceq) and of
 run r17 (name linsang_ceq-1_1), of run r20 (name linsang_ceq-1_2) and of run r28
