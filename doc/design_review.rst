@@ -514,7 +514,11 @@ Weaknesses found after release 1.1
 
 Two weaknesses came out of run r16, after the review above. Neither changes
 the 1.1 RTL, so release 1.1.1 carries both as they stand. A third came out of
-the module-level proofs of run r22 and is not changed in release 1.2 either.
+the module-level proofs of run r22 and is not changed in release 1.2 either. Two more
+came later. Release 1.3 repairs W5 (F8 below) and leaves W1 to W4 as they
+stand. The checks named here that the Makefile no longer holds (``make
+bench-env``, ``make code-burst-probe``, the mutant proofs) run at commit
+e35c8c3.
 
 .. list-table::
    :header-rows: 1
