@@ -27,6 +27,9 @@ foreach lib $fast_libs {
 define_scene slow -mode func -liberty $slow_libs
 define_scene fast -mode func -liberty $fast_libs
 define_scene shift_fast -mode shift -liberty $fast_libs
+# scan_en is held by case analysis in func, so only a shift scene at the slow corner lets the
+# repair see the slow slew of its tree, which sign-off checks in both modes
+define_scene shift_slow -mode shift -liberty $slow_libs
 set_mode func
 
 set macro_clock_pins {}
@@ -79,11 +82,11 @@ eco_round 1 1
 extract_parasitics -ext_model_file $platform_dir/IHP_rcx_patterns.rules -for_timing
 eco_round 2 0
 
-# Nets routed anew. The router joined net39406's segments at a point where the sign-off
-# extraction splits the net into two pieces, which it then reads as partly unextracted,
-# although the metal is connected (the sign-off routing check passes on it). Its new route
-# extracts whole. A listed net that is missing stops the stage.
-set reroute_nets {net39406}
+# Nets routed anew. The router left a patch of 5 nm on spare_10_4_low_0, where the sign-off
+# extraction splits the net and reads it as partly unextracted, although the metal is
+# connected (the sign-off routing check passes on it). Its new route extracts whole. A listed
+# net that is missing stops the stage.
+set reroute_nets {spare_10_4_low_0}
 remove_fillers
 global_route -start_incremental
 foreach name $reroute_nets {

@@ -69,14 +69,6 @@ scheme = "qualified"
 from = ["u_smp_fifo.g_entry[*].stored"]
 reason = "FIFO words, written before the write pointer that covers them crosses and read only behind the synchronized pointer"
 
-# rst_core_n also clears the register port's acknowledge path in clk_cfg; the timer traces that
-# clear from the clk_core reset synchronizer, which takes the same port
-[[crossing]]
-scheme = "reset"
-from = ["u_clk_rst.u_core_sync.stage2"]
-modes = ["func"]
-reason = "rst_core_n reaches clk_cfg through the register port's own two-stage reset synchronizer u_regs.u_core_cfg_sync, asserted asynchronously and released in clk_cfg"
-
 [[crossing]]
 scheme = "reset"
 from = ["rst_core_n", "rst_smp_n", "rst_cfg_n"]
