@@ -56,10 +56,11 @@ port's repair made::
 
 The register port's clk_cfg reset synchronizer, which clears the acknowledge
 path on a core reset, took the clk_core synchronizer's output. It now takes
-``rst_core_n`` from the port, and the configuration lists the crossing with
-its reason, since the check traces the clear from the clk_core synchronizer
-that takes the same port. Crossings then passed 8 of 8 on the synthesized
-netlist (commit 724f8fb), which release run r34 lays out and signs off.
+``rst_core_n`` from the port, and the configuration listed the crossing with
+its reason. Crossings then passed 8 of 8, but on a mixed build: the new
+synthesized netlist beside the layout of commit 2105ca8, which still carried
+the crossing. On the layout of the port change the entry matched nothing and
+failed (run r34), and it was removed.
 
 +-------------------------------+-------------+-----------+-----------+
 | Layout                        | Setup (ns)  | Hold (ns) | Cells     |
