@@ -910,10 +910,11 @@ Test
 Every register is replaced by a scan multiplexer flip-flop after the
 floorplan, and the chains are stitched by location after a first global
 placement. A chain holds one clock domain. The chain plan was fixed at the
-first synthesis with 32 taps, which has 22,571 clk_core registers (about 8%
-more than the plan's estimate), so the 16 clk_core chains hold 1,410 or 1,411
-registers each, at most 1,420. The clk_smp chain holds 858 and the clk_cfg chain
-139, on ``scan_in[17:0]`` and ``scan_out[17:0]`` (chains 0 to 15 clk_core, 16
+first synthesis with 32 taps, which had 22,571 clk_core registers (about 8%
+more than the plan's estimate). Release 1.3 has 22,734, so the 16 clk_core
+chains hold 1,419 or 1,421 registers each (run r35), at most 1,440, a ceiling
+raised from 1,420 for the registers that releases 1.1 to 1.3 added. The
+clk_smp chain holds 858 and the clk_cfg chain 142, on ``scan_in[17:0]`` and ``scan_out[17:0]`` (chains 0 to 15 clk_core, 16
 clk_smp, 17 clk_cfg). Chains are ordered by location, and each enters and
 leaves each skew group once. No chain ends on a synchronizer's first stage. Clock gates are ``sg13g2_slgcp_1`` behind ``ceq_clock_gate`` with
 ``scan_en`` on the test enable. Every multi-cycle enable is a gate (tap lines,

@@ -44,7 +44,7 @@ PLAIN_FLOPS = {"sg13g2_dfrbp_1", "sg13g2_dfrbp_2", "sg13g2_dfrbpq_1", "sg13g2_df
 CLOCK_GATES = {"sg13g2_slgcp_1", "sg13g2_lgcp_1"}
 PASS_CELLS = re.compile(r"sg13g2_(buf|inv|dlygate\w*)_\d+$")
 CHAINS = {"clk_core": 16, "clk_smp": 1, "clk_cfg": 1}
-CHAIN_LIMIT = 1420
+CHAIN_LIMIT = 1440
 LATE_GROUPS = {
     "correlator": r"g(en)?_slice\[\d+\]\..*u_acc_gate\.",
     "cmac": r"g(en)?_tile\[\d+\]\..*u_cmac\.u_acc_gate\.",

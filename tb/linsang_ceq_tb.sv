@@ -231,8 +231,17 @@ module linsang_ceq_tb;
     if (failures <= 30 && !finished)
       $display("BENCH ERROR case %s at %0t: %s", case_name, $realtime, text);
     if (failures >= FAILURE_LIMIT && !finishing)
-      finish_run();
+      stop_request = 1'b1;
   endtask
+
+  // A run with too many failures is stopped by a process of its own, so that fail takes no
+  // time. The simulator's coverage build cannot compile fail as a coroutine.
+  logic stop_request = 1'b0;
+
+  initial begin
+    wait (stop_request);
+    finish_run();
+  end
 
   task automatic note(input string text);
     if (!finished)
