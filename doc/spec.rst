@@ -1013,8 +1013,10 @@ a new cell's pins is rerouted by the router and counts as touched.
 Spare cells
 ~~~~~~~~~~~
 
-The same ECO places groups of spare cells, so that a later fix can be made in
-the metal layers alone. A group holds two inverters, two buffers, two two-input
+Release 1.1 added groups of spare cells, so that a later fix can be made in the
+metal layers alone. From release 1.3 the clock tree stage places them, after
+the tree and its timing repair, so that the tree builder never meets their tied
+clock pins. A group holds two inverters, two buffers, two two-input
 NAND gates, two two-input NOR gates, one XOR gate, two two-input multiplexers
 and one scan flip-flop with reset, with four tie-low cells and one tie-high
 cell (``sg13g2_inv_1``, ``sg13g2_buf_1``, ``sg13g2_nand2_1``,
@@ -1033,10 +1035,11 @@ does one in a channel narrower than half the pitch between two macros' halos,
 because its group would be split across the macros. The core holds 25 by 15
 grid points. Of these, 49 lie over the macros and their halos and one, the
 core's centre, in the channel between the weight banks, so the core takes 325
-groups of 17 cells (5,525 cells, 66,634 um2). On the final layout of release
-1.0 that is 9.1% of the 733,896 um2 of row sites left free by its cells. Free
-sites lie in small gaps, so a group spreads around its point, and every cell
-ended within 156 um (x plus y) of its grid point.
+groups of 17 cells. The spare report of run r34 counts 5,525 cells of
+66,634 um2, 9.0% of the 741,469 um2 of row sites that the block's own cells
+leave free on its final layout (fill and decap cells aside). Free sites lie in
+small gaps, so a group spreads around its point, and every cell ended within
+151.3 um (x plus y) of its grid point (run r34).
 
 The sizing case is a change the size of the saturation counts' read path: a
 16-bit four-to-one selection, gated by the address decode and joined into a
@@ -1044,13 +1047,14 @@ register's input. It takes three multiplexers, two NAND gates and an inverter
 for each bit, 48 multiplexers, 32 NAND gates and 16 inverters in all, and a few
 gates of decode. With two multiplexers a group, that needs 24 groups. The
 register file's read register lies in the north-east corner below the north
-pins, where 18 groups lie within 400 um and the 24th at 462 um (623 um of wire
-along x and y). Every point of the core has 24 groups within 651 um, or 862 um
-of wire. A wire of that length loads a spare multiplexer with about 0.15 pF and
-adds about 0.8 ns at the slow corner (the cell's Liberty table and the
-platform's wire resistance and capacitance), which a register path of a few
-gates in the 6.51 ns cycle can take. The groups are listed in the integration
-notes with their places.
+pins. In run r34, 16 groups lie within 400 um of its centre and the 24th at
+510 um, and the nearest 24 along x and y lie within 596 um of wire. Every point
+of the core has 24 groups within 653 um, or 866 um of wire. A wire of that
+length loads a spare multiplexer with about 0.15 pF and adds about 0.8 ns at
+the slow corner (the cell's Liberty table and the platform's wire resistance
+and capacitance), which a register path of a few gates in the 6.51 ns cycle can
+take. The integration guide gives the grid and the rows that hold groups
+(section Spare cells).
 
 Release 1.2
 -----------
