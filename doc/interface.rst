@@ -592,77 +592,41 @@ and not by the sign-off bench runs.
 Surviving mutants
 ~~~~~~~~~~~~~~~~~
 
-The sign-off mutation check (``signoff run signoff/linsang_ceq.toml --only
-mutants``, default draw) left five mutants alive on commit cfb23e1, three of
-the 30 drawn over all modules and two of the 20 in control logic. One is now
-killed by the testbench. Each of the other four is compared with the RTL at the
-level of the module that it changes (``make mutant-proofs``, run r13). Both
-copies of the module start from any state, spend their first clock cycle in
-reset and then take the same inputs, with ``scan_en`` held at 0. Without
-assumptions on its inputs every one of the four reaches a module port, so each
-is then compared under assumptions that the parent module meets. Mutants 4 and
-29 are proved equal that way, and so are 7 and 101 since run r27, which cut
-the engine's arithmetic units out and added lemmas on the access in flight and
-on the pass order. Every bench run is
-repeated with a checker of these assumptions beside the testbench (``make
-bench-env``, tests/mutants/ceq_tb_nlms_env.sv), which reads the NLMS engine's
-own nets and so stays out of the sign-off bench. Note that
-all four do show in the shift mode, where the clock gates are open.
+The mutation check of the release 1.3 sign-off (run r34, default draw) caught
+28 of the 30 mutants drawn over all modules and 18 of the 20 drawn in control
+logic, and passed. Four mutants survived:
 
 .. list-table::
    :header-rows: 1
 
    * - Mutant
-     - Module-level result (run r13)
-     - Assumptions and what stands on argument
-   * - 99: ``rtl/ceq_code_buf.sv`` line 233, carrier 0 ``next_valid`` inverted
-       in ``next_valid | load_next`` (control)
-     - killed by adapt90 (run r06). The inverted flag toggles while the port is
-       busy, so with writes on alternate cycles the reader never fetches the
-       next word and takes the stale one at the word change.
-     - none
-   * - 4 and 29: ``rtl/ceq_nlms_snapshot.sv`` line 28, lane 1 (4) or lane 5
-       (29) of the snapshot without reset (all)
-     - ``ceq_nlms_snapshot``. Without assumptions visible in the first cycle
-       after reset, where ``tail`` bits 83:42 (lane 1) or 251:210 (lane 5)
-       still hold a word from before the reset (8 s each). Under the
-       assumptions proved equal by 4-step induction (155 s and 151 s).
-     - ``rotate`` stays low after a reset until ``load`` has been high in 16
-       cycles, and ``tail`` is compared from the 16th load on. The NLMS engine
-       rotates the lanes and reads their tails only in energy and weight-step
-       issues, which begin after the 16th load of a pass. The argument rests on
-       that ordering inside ``ceq_nlms``, which the testbench checks.
-   * - 7: ``rtl/ceq_nlms.sv`` line 637, ``wacc_rdata[4]`` cleared while an
-       indirect access waits (all)
-     - ``ceq_nlms``. Without assumptions visible in cycle 72 after reset: a
-       read returns a word with bit 4 set, and in the first waiting cycle of
-       the next access (a write) ``wacc_rdata[4]`` falls (80 s, found with
-       passes held off and every bank request granted). Under the assumptions
-       proved equal in 26 s (run r27; undecided at the 1500 s limit in run
-       r13).
-     - ``wacc_req`` is held from its rise until the cycle after
-       ``wacc_done``, ``wacc_we`` is held while it is high, and ``wacc_rdata``
-       is compared only in a cycle with
-       ``wacc_done`` high and ``wacc_we`` low. The trace shows that the bit
-       also stays cleared after a write completes, until the next read. The
-       register file is safe because it loads its read register from
-       ``wacc_rdata`` only with ``wacc_done`` of a read (``read_load`` in
-       ``ceq_regs``), and that edge reloads all 28 bits. The sampling rule is
-       argued from the register file, the request rules are checked by the
-       testbench.
-   * - 101: ``rtl/ceq_nlms.sv`` line 467, ``step_shift`` loaded while
-       ``recip_done`` is low instead of when it is high (control)
-     - ``ceq_nlms``. Without assumptions visible in cycle 91 after reset:
-       further symbol ends in the middle of a pass take a new ``OUT_SCALE``,
-       the mutant keeps loading the shift of the carrier whose reciprocal
-       finished last, and ``nlms_wdata`` of a weight step staged for its
-       write differs (88 s, found with fixed data, one pass and every bank
-       request granted). Under the assumption proved equal in 27 s (run
-       r27, with the multiplier's three-cycle pipeline, which a row of its
-       own proves; undecided at the 1500 s limit in run r13).
-     - ``sym_end`` stays low while ``pass_busy`` is high. The mutant's shift
-       follows the settings held at the last symbol end, so it matters only
-       when a symbol end falls inside a pass. A pass ends at its swap about 15
-       chips after the symbol end that starts it and never later than 24
-       chips, which the engine's own assertion on the pass age checks, while
-       symbol ends are 256 chips apart. The testbench checks the assumption.
+     - Draw
+     - Module
+     - Line
+     - Change
+   * - 4
+     - all modules
+     - ``ceq_nlms_snapshot``
+     - 28
+     - lane 1 of the snapshot (``u_nlms.u_snapshot.g_lane[1].word``) is never
+       reset
+   * - 29
+     - all modules
+     - ``ceq_nlms_snapshot``
+     - 28
+     - lane 5 of the snapshot (``u_nlms.u_snapshot.g_lane[5].word``) is never
+       reset
+   * - 99
+     - control logic
+     - ``ceq_code_buf``
+     - 285
+     - carrier 0 ``next_valid`` inverted in ``next_valid | load_next``
+   * - 101
+     - control logic
+     - ``ceq_nlms``
+     - 517
+     - ``recip_done`` inverted as the condition of the ``step_shift`` load
+
+No module-level proof was made for these survivors in release 1.3, so whether
+any of them can reach a port is not known. The module-level proofs of the
+survivors of earlier draws (``make mutant-proofs``) run at commit e35c8c3.
