@@ -15,8 +15,8 @@ workload. Releases 1.1 and 1.2 were changes on the 1.0 layout. Their flows,
 records and figures, the metal-only change of release 1.2 among them, are kept
 at commit e35c8c3, and release 1.2 itself at tag v1.2.
 
-Release 1.3 is not signed off. The sign-off of run r34 ended SIGNOFF FAIL on
-four checks:
+Release 1.3 is not signed off. The sign-off of run r34 fails (SIGNOFF FAIL) on
+these four checks:
 
 - The coverage check could not build its simulation, on a compile error in
   the testbench.
