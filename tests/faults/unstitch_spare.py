@@ -1,11 +1,13 @@
 #!/usr/bin/env python3
-# deliberate test bug: the first spare flip-flop put to use is taken off its scan chain in the final
-# DEF, its successor's scan input going back to the net that fed the spare, as a stitch that was
-# forgotten would leave it
+# deliberate test bug: a spare flip-flop is put to use without a stitch in the final DEF. Its
+# clock pin leaves its group's tie-low net for the clock net of a functional flip-flop, and its
+# scan input and output stay on the tie net and open, as a change that forgot the chain would
+# leave it. Where a spare flip-flop is already in use, the first one is taken off its chain
+# instead, its successor's scan input going back to the net that fed the spare.
 import re
 import sys
 
-DEF = sys.argv[1] if len(sys.argv) > 1 else "build/eco12/results/6_final.def"
+DEF = sys.argv[1] if len(sys.argv) > 1 else "build/pnr/results/6_final.def"
 CONNECTION = re.compile(r"\(\s*(\S+)\s+(\S+)\s*\)")
 
 lines = open(DEF).read().split("\n")
@@ -37,7 +39,28 @@ used = sorted(inst for (inst, pin), net in net_of.items()
               if re.fullmatch(r"spare_\d+_\d+_dff_\d+", inst) and pin == "CLK"
               and not re.fullmatch(r"spare_\d+_\d+_low_\d+", net))
 if not used:
-    sys.exit(f"unstitch_spare: no spare flip-flop of {DEF} is in use")
+    spares = sorted(inst for (inst, pin), net in net_of.items()
+                    if re.fullmatch(r"spare_\d+_\d+_dff_\d+", inst) and pin == "CLK")
+    clocked = sorted((inst, net) for (inst, pin), net in net_of.items()
+                     if pin == "CLK" and not inst.startswith("spare_") and "_DFF_" in inst)
+    if not spares or not clocked:
+        sys.exit(f"unstitch_spare: no spare flip-flop or no clocked flip-flop in {DEF}")
+    spare = spares[0]
+    tie = net_of[(spare, "CLK")]
+    clock = clocked[0][1]
+    pattern = re.compile(r"\s*\(\s*" + re.escape(spare) + r"\s+CLK\s*\)")
+    for cursor in spans[tie]:
+        lines[cursor], count = pattern.subn("", lines[cursor], count=1)
+        if count:
+            break
+    else:
+        sys.exit(f"unstitch_spare: ( {spare} CLK ) not found on {tie}")
+    first = spans[clock][0]
+    head = "    - " + clock
+    lines[first] = head + f" ( {spare} CLK )" + lines[first][len(head):]
+    open(DEF, "w").write("\n".join(lines))
+    print(f"unstitch_spare: {spare} CLK moved from {tie} to {clock}, left off every chain")
+    sys.exit(0)
 spare = used[0]
 scan_in = net_of[(spare, "SCD")]
 scan_out = net_of[(spare, "Q")]
