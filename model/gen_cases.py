@@ -1161,6 +1161,8 @@ CLIP_BOUNDARY = (((1022, 0), False), ((1023, 0), True), ((0, 1023), True), ((-10
 
 RATE_CHIPS = 430
 CLIP_SWEEP_STEPS = 512
+CLIP_CLEAR_LEAD = 2
+CLIP_CLEAR_SPACE = 10
 SEEN_SWEEP_STEPS = 320
 SEEN_SWEEP_GAPS = 20
 SEEN_READ_STEPS = 256
@@ -1178,9 +1180,10 @@ def case_clip_count():
              "chip_ready low 250 and high 60 cycles from chip 440 to 490 drops frames, whose chips still count. "
              "Symbol 2: OUT_SCALE 5 and WINDOW0 2, and the reload frames fall on saturating samples of every ring, "
              "so they must not count; then rounded values at the bound (1022 and 1023, -1025 and -1026 on I and Q "
-             "and both) in every ring. A sweep of 512 clears in traffic, one carrier-stream in turn, each after "
-             "two chips and a gap of 0 to 15 clk_smp cycles, repeated at eight phases of the entries against "
-             "clk_cfg, moves the clear across the cycles of a frame, so that clears meet saturated chips, which "
+             "and both) in every ring. A sweep of 512 clears in traffic, one carrier-stream in turn, each issued "
+             "2 clk_smp cycles and a gap of 0 to 15 more after the last entry of two chips, with 10 idle "
+             "cycles after it so that the register port is idle at every clear, repeated at eight phases of "
+             "the entries against clk_cfg, moves the clear across the cycles of a frame, so that clears meet saturated chips, which "
              "every ring gives in every frame from then on; each clear is followed by a read of its count. A second "
              "sweep of %d reads, one count in turn, each after two chips and a gap of 0 to 15 clk_smp cycles with "
              "the register port idle, moves the reads across the cycles of a frame in the same way, so that reads "
@@ -1272,15 +1275,24 @@ def case_clip_count():
     case.read_counts()
 
     # clears against saturated chips
+    # A clear executes 7 clk_cfg edges after its request, so it is queued CLIP_CLEAR_LEAD clk_smp
+    # cycles after the last entry of a chip, not a whole entry period after it, to reach the sets
+    # of carrier-stream 0 early in that chip's frame. The clear and its read take about 88 clk_core
+    # cycles, so CLIP_CLEAR_SPACE keeps each step longer than that and every clear finds the port idle.
     for step in range(512):
         # one more clk_smp cycle before each full sweep moves the entries against clk_cfg
         if step and step % 64 == 0:
             case.gap(1)
-        case.chips(2)
+        case.chips(1)
+        case.part_chip(0, 3)
+        case.pace(CLIP_CLEAR_LEAD)
+        case.part_chip(3, 4)
+        case.pace(4)
         case.gap(step // 4 % 16)
         cs = step % 4
         case.clear_counts((cs,), step)
         case.read(cm.REG_CLIP_COUNT0 + cs)
+        case.gap(CLIP_CLEAR_SPACE)
     # reads against saturated chips
     access_sweep(case, [("read", cm.REG_CLIP_COUNT0 + cs) for cs in range(4)], CLIP_SWEEP_STEPS)
 
