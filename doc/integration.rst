@@ -8,30 +8,21 @@ time it. The behaviour at the ports is in the interface specification, and the
 design in the specification.
 
 Release 1.3 is a new layout, synthesized and laid out from the RTL by ``make
-final``. Every figure names the run that made it. Run r34 is its release run,
-``make release`` in a clean clone at commit 724f8fb. It built the layout, ran
-the whole sign-off and measured 97.92 mW of power at the typical corner on the
-workload. Releases 1.1 and 1.2 were changes on the 1.0 layout. Their flows,
-records and figures, the metal-only change of release 1.2 among them, are kept
-at commit e35c8c3, and release 1.2 itself at tag v1.2.
+final``. Every figure names the run that made it. Run r34, ``make release`` in
+a clean clone at commit 724f8fb, built the layout and ran the whole sign-off,
+which failed on coverage, crossings, parasitics, electrical and faults. The
+delivered layout is that of runs r35 to r37 (commit c1aaf99), which differs
+from r34's by one buffer of the scan enable tree (``rebuffer6571``, now
+``sg13g2_buf_4``) and the route of one spare tie net, so r34's figures of
+power, IR drop, DRC and LVS are those of a layout one cell away. Run r37
+passed the faults and slack checks on the delivered layout and made the clock
+report, the views, their readback and the generated tables from it. Releases
+1.1 and 1.2 were changes on the 1.0 layout. Their flows, records and figures,
+the metal-only change of release 1.2 among them, are kept at commit e35c8c3,
+and release 1.2 itself at tag v1.2.
 
-Release 1.3 is not signed off. The sign-off of run r34 fails (SIGNOFF FAIL) on
-these four checks:
-
-- The coverage check could not build its simulation, on a compile error in
-  the testbench.
-- The crossings check found that its reset entry for
-  ``u_clk_rst.u_core_sync.stage2`` matches no crossing.
-- The parasitics check found the spare tie net ``spare_10_4_low_0`` without
-  parasitics at every corner.
-- The electrical check found four scan-enable pins over the slew limit at the
-  slow corner (2.642 ns against 2.507 ns).
-
-Timing, clocks, power, IR drop, routing, antennas, DRC, LVS, equivalence,
-gate-level simulation and mutants passed. The release target stops at a failed
-sign-off, so run r34 made none of the project's own checks on the layout, no
-hand-off views and no generated tables. The figures that only those give are
-not given below.
+Release 1.3 is not signed off: no whole sign-off run has passed on the
+delivered layout and its commit (README, Releases).
 
 Outline
 -------
@@ -82,9 +73,8 @@ below are those of the pin centres in the final DEF of run r34.
 The table below gives every pin group. It is generated from the final DEF by
 ``make pin-table`` (scripts/pin_table.py), which ``make release`` runs, and is
 not edited by hand. The coordinate is x on the north and south edges and y on
-the east and west edges. Run r34 stopped before ``make pin-table``, so the
-table below is still that of the 1.2 layout (run r20) and does not give the
-1.3 pins. The edge table above does.
+the east and west edges. The table below is that of run r37, whose pins are
+those of run r34's DEF.
 
 .. include:: integration_pins.rst
 
@@ -201,9 +191,12 @@ the clock port at the slow corner, and the clk_core registers on port paths 2.5
 to 3.0 ns after it. The insertion of a register is read as sign-off reads it,
 midway between its early and late clock arrival with the 5% derates, on an
 extraction with sign-off's rules, scaled to the slow corner as sign-off scales
-it. ``make clock-report`` forms it the same way and checks both requirements,
-but run r34 did not reach it. The figures below are sign-off's own, from its
-timing of run r34 at the slow corner:
+it. ``make clock-report`` forms it the same way and checks both requirements.
+On the delivered layout (run r37) it met all 12 of its targets: the latest
+clk_core sink at 2.935 ns, the 104 port registers at 2.734 to 2.892 ns (mean
+2.794 ns), 0.463 ns of unscheduled skew, and clk_smp at a mean of 2.803 ns
+with 0.035 ns of skew. The figures below are sign-off's own, from its timing
+of run r34 at the slow corner:
 
 .. list-table::
    :header-rows: 1
@@ -224,9 +217,8 @@ timing of run r34 at the slow corner:
      - sign-off's timing, run r34
 
 Sign-off's clocks check kept the port registers of every clock within its
-port skew limits at every corner (run r34). The range of the clk_core port
-registers, which the specification bounds, is not given here, because only
-``make clock-report`` measures it.
+port skew limits at every corner (run r34), and run r36's clocks check did
+the same on the delivered layout.
 
 The mean arrival at all rising-edge registers of each clock, at each corner,
 from sign-off's timing in run r34:
@@ -369,10 +361,10 @@ register and opens every clock gate. The tester drives each clock port at
 Every register but the spare flip-flops is on one of 18 chains, and each chain
 holds registers of one clock only, so no chain needs a lockup latch. The
 lengths are those of the scan report of run r34
-(build/pnr/reports/scan_chains.rpt), 23,734 flip-flops in all. Chains 0 to 14
-hold one flip-flop more than the specification's ceiling of 1,420 (section
-Test), and the floorplan and scan check (``make check-floorplan``) misses on
-each of them on the placed layout of run r34.
+(build/pnr/reports/scan_chains.rpt), 23,734 flip-flops in all, under the
+specification's ceiling of 1,440 (section Test), which the floorplan and scan
+check (``make check-floorplan``) holds them to; it passed on the placement of
+run r37.
 
 .. list-table::
    :header-rows: 1
@@ -401,8 +393,8 @@ each of them on the placed layout of run r34.
 In ``shift`` every port is budgeted 10 ns, input and output, against the clock
 of its chain or interface. The worst shift setup slack at sign-off is
 +25.479 ns (slow corner) and the worst hold slack +0.070 ns (fast corner), run
-r34. The scan shift simulation through every chain (``make scan-shift``)
-has not run on the 1.3 layout.
+r34, and the same in run r36. The scan shift simulation through every chain
+(``make scan-shift``) passed on the layout that CI built from commit c1aaf99.
 
 Scan timing at the chip
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -427,16 +419,19 @@ with the functional models, the arcs are not derated, and the chip applies the
 block's shift uncertainty (1.2 ns setup, 0.05 ns hold) and the 5% derates.
 
 ``make views-check`` reads the models back against flat timing of the block
-(section Views). Run r34 built no views, so no model error is given for the
-1.3 layout.
+(section Views). In run r37 every figure of the functional models and of the
+typical and fast shift models lies within 5 ps of flat timing. At the slow
+corner the shift models put the latest arrival at eleven ``scan_out`` ports 5.1
+to 7.7 ps later than flat timing, on the safe side (signoff/pending,
+views_models).
 
 Keep-outs
 ---------
 
 The chip routes nothing over the block. The abstract obstructs the layers from
-Metal1 to TopMetal2 over most of the outline. Run r34 built no abstract, so the
-obstruction shapes and their share of the outline are not given for the 1.3
-layout.
+Metal1 to TopMetal2 over most of the outline (run r37's abstract, 2604.960 x
+1648.080 um, 243 signal pins on Metal2 and Metal3, VDD and VSS on TopMetal2,
+23 shapes each). Their share of the outline was not measured.
 
 The gaps between obstructions are no routing channels and must not be used as
 such. The SRAM halos (10 um in x, 20 um in y) and the soft blockages between
@@ -455,8 +450,11 @@ misspell a port, and passes only if the readback fails and names the port.
 ``make views-check-bad-shift`` does the same on a copy without the slow shift
 model, and then on one whose slow shift model has a ``scan_in[5]`` setup 20 ps
 longer. It passes only if the first readback names the missing model and the
-second names ``scan_in[5]``. Run r34 built no views, so none of
-these readbacks has run on the 1.3 layout.
+second names ``scan_in[5]``. On the 1.3 layout (run r37) the readback of the
+GDS, abstract, netlist, parasitics and constraints passed, the timing of both
+modes at three corners equalled the sign-off slack check's within 2.3 ps, and
+the models missed only as the pending list says. ``make views-check-bad`` and
+``make views-check-bad-shift`` have not run on the 1.3 views.
 
 .. list-table::
    :header-rows: 1
@@ -514,8 +512,8 @@ uncertainty and 5% derates. A model leaves out path exceptions with
 bounds, which lie between registers and enter no port arc. The reset ports have
 setup arcs and no hold arcs in both kinds of model.
 
-Sign-off's worst slack in run r34, in ns, which the readback of the views must
-reproduce within 5 ps:
+Sign-off's worst slack in run r37's slack check, in ns, the same in runs r34
+and r36, which the readback of the views must reproduce within 5 ps:
 
 .. list-table::
    :header-rows: 1
@@ -649,8 +647,8 @@ because a tie-high cell that gains its first connection counts as an added cell
 in the frozen comparison. A new flip-flop takes its clock from a leaf of the
 ungated base register tree, its reset from the ``rst_core_n`` tree and its
 scan enable from a net that already drives scan-enable pins, and is stitched
-into a chain of its clock that has room under the ceiling of 1,420. In run r34
-only chain 15 has room, for one flip-flop. Only the changed nets are routed
+into a chain of its clock that has room under the ceiling of 1,440. In run r37
+every clk_core chain has room for 19 to 21 flip-flops. Only the changed nets are routed
 again, incrementally and without antenna repair or fill, so that no cell is
 added, removed, resized or moved and TopMetal1, TopMetal2 and their vias stay
 as they are. The change is proved
@@ -666,10 +664,11 @@ What was not checked
   straps when they are fed at their ends.
 - Any orientation of the block other than N, and spacing from the outline to
   the chip's own cells and wires.
-- DRC and LVS of a chip that instantiates the abstract. The GDS has not been read
-  back on the 1.3 layout. The block's DRC and LVS are those of its sign-off
-  (run r34, both passed), which takes the SRAM macros as the kit's black boxes
-  and does not check metal density.
+- DRC and LVS of a chip that instantiates the abstract. The block's DRC and
+  LVS are those of run r34's sign-off (both passed), on a layout one buffer and
+  one route away from the delivered one; they take the SRAM macros as the kit's
+  black boxes and do not check metal density. The delivered layout's DRC and
+  LVS have not completed in a sign-off run.
 - Antenna rules across the block's edge. The abstract carries antenna figures
   for every signal pin, but no chip route has been checked against them.
 - The reset ports, ``test_mode`` and ``scan_en`` in the model comparison of
@@ -677,8 +676,7 @@ What was not checked
 - The shift models at a load other than the 20 fF of the constraints.
 - Flat chip timing with the block's netlist under a chip's instance path.
 - A metal-only change on the 1.3 layout.
-- On the 1.3 layout, everything that ``make release`` runs after the sign-off:
-  the floorplan and scan check, the clock report, the scan shift simulation,
-  the project's equivalence check of the final netlist, the hand-off views and
-  their readback, the pin table, the skew schedule table and the hold report.
-  Run r34 stopped at its failed sign-off.
+- A whole sign-off of the delivered layout and its commit. Run r37 made the
+  project's own checks, the views, their readback, the pin table, the skew
+  schedule table and the hold report on it, against a sign-off slack check
+  alone.

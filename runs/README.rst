@@ -359,9 +359,48 @@ record beside this file gives the paths, the diagnosis and the fix.
      - 0
      - 2.591
      - r33_release_1_3_layout
+   * - release run of 1.3, clean clone of 724f8fb
+     - whole sign-off: SIGNOFF FAIL, 25 passed; crossings, parasitics,
+       electrical, coverage and faults failed
+     - +0.073 (sign-off)
+     - 0.000 (sign-off)
+     - +0.070 (sign-off)
+     - as r33
+     - 0
+     - 2.600
+     - r34_release_1_3_first
+   * - release run of 1.3, clean clone of 89002d6
+     - stopped after 20 checks when CI beside it failed on the coverage
+       build and the chain ceiling
+     - +0.073 (sign-off)
+     - n/a
+     - n/a
+     - as r33
+     - 0
+     - 2.600
+     - r35_release_1_3_second
+   * - release run of 1.3, clean clone of c073fd7
+     - killed by the machine's memory after 20 checks passed
+     - +0.073 (sign-off)
+     - 0.000 (sign-off)
+     - +0.070 (sign-off)
+     - as r33
+     - 0
+     - 2.600
+     - r36_release_1_3_stopped
+   * - checks of the delivered 1.3 layout, commit c1aaf99
+     - faults 12 of 12, slack 39 of 39, clock report, views read back
+     - +0.073 (sign-off slack check)
+     - 0.000
+     - +0.070
+     - as r33
+     - 0
+     - 2.600
+     - r37_release_1_3_checks
 
-runs/signoff.csv holds the main figures of run r12 (name linsang_ceq) and of
-run r17 (name linsang_ceq-1_1), of run r20 (name linsang_ceq-1_2) and of run r28
-(name linsang_ceq-1_3), written by the sign-off command (``make signoff
+runs/signoff.csv holds the main figures of run r12 (name linsang_ceq, release
+1.0, until a whole run of release 1.3 records its own), of run r17 (name
+linsang_ceq-1_1), of run r20 (name linsang_ceq-1_2) and of run r28 (name
+linsang_ceq-1_3, the 1.2 layout with the next release's testbench), written by the sign-off command (``make signoff
 SIGNOFF_ARGS=--record``); its record check compares later runs of each
 configuration with them.
