@@ -21,8 +21,9 @@ report, the views, their readback and the generated tables from it. Releases
 the metal-only change of release 1.2 among them, are kept at commit e35c8c3,
 and release 1.2 itself at tag v1.2.
 
-Release 1.3 is not signed off: no whole sign-off run has passed on the
-delivered layout and its commit (README, Releases).
+Release 1.3 is signed off: run r38, ``make release`` in a clean clone at commit
+c1aaf99 on the delivered layout, ended SIGNOFF PASS with 30 checks passed,
+DRC and LVS among them (VDD drop 0.185%, VSS 0.171%, 97.92 mW).
 
 Outline
 -------
@@ -665,10 +666,8 @@ What was not checked
 - Any orientation of the block other than N, and spacing from the outline to
   the chip's own cells and wires.
 - DRC and LVS of a chip that instantiates the abstract. The block's DRC and
-  LVS are those of run r34's sign-off (both passed), on a layout one buffer and
-  one route away from the delivered one; they take the SRAM macros as the kit's
-  black boxes and do not check metal density. The delivered layout's DRC and
-  LVS have not completed in a sign-off run.
+  LVS are those of run r38's sign-off (both passed), which takes the SRAM
+  macros as the kit's black boxes and does not check metal density.
 - Antenna rules across the block's edge. The abstract carries antenna figures
   for every signal pin, but no chip route has been checked against them.
 - The reset ports, ``test_mode`` and ``scan_en`` in the model comparison of
@@ -676,7 +675,7 @@ What was not checked
 - The shift models at a load other than the 20 fF of the constraints.
 - Flat chip timing with the block's netlist under a chip's instance path.
 - A metal-only change on the 1.3 layout.
-- A whole sign-off of the delivered layout and its commit. Run r37 made the
-  project's own checks, the views, their readback, the pin table, the skew
-  schedule table and the hold report on it, against a sign-off slack check
-  alone.
+- The views' readback against run r38's whole sign-off. Run r37 made the
+  views, their readback, the pin table, the skew schedule table and the hold
+  report on the same layout and commit, against a sign-off slack check whose
+  worst slacks equal run r38's.

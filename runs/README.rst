@@ -397,9 +397,18 @@ record beside this file gives the paths, the diagnosis and the fix.
      - 0
      - 2.600
      - r37_release_1_3_checks
+   * - release run of 1.3, clean clone of c1aaf99
+     - whole sign-off: SIGNOFF PASS (30 passed)
+     - +0.073 (sign-off)
+     - 0.000 (sign-off)
+     - +0.070 (sign-off)
+     - as r33
+     - 0
+     - 2.600
+     - r38_release_1_3
 
-runs/signoff.csv holds the main figures of run r12 (name linsang_ceq, release
-1.0, until a whole run of release 1.3 records its own), of run r17 (name
+runs/signoff.csv holds the main figures of run r38 (name linsang_ceq, release
+1.3, in place of release 1.0's of run r12), of run r17 (name
 linsang_ceq-1_1), of run r20 (name linsang_ceq-1_2) and of run r28 (name
 linsang_ceq-1_3, the 1.2 layout with the next release's testbench), written by the sign-off command (``make signoff
 SIGNOFF_ARGS=--record``); its record check compares later runs of each
