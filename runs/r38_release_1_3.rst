@@ -38,7 +38,14 @@ the DRC deck's single-threaded rules::
 +----------------------------------+---------------------------------------------+
 
 The record check wrote the run's figures to runs/signoff.csv under the name
-linsang_ceq, in place of release 1.0's. The project's own checks, the views and
-the generated tables of ``make release`` ran after the sign-off on the same
-layout; the documents take those of run r37, made on the same layout and
-commit, since r38's came after they were written.
+linsang_ceq, in place of release 1.0's. The project's own checks that ``make
+signoff`` runs after the sign-off then passed::
+
+    PASS: 25016 checks passed, 0 missed        (floorplan and scan check)
+    clock report: all 12 requirements pass
+    SCAN SHIFT PASS                            (18 chains)
+    EQUIV PASS
+
+The views and the generated tables that ``make release`` writes next were
+still being built when these records were written; the documents take those of
+run r37, made on the same layout and commit.
