@@ -74,7 +74,7 @@ below are those of the pin centres in the final DEF of run r34.
 The table below gives every pin group. It is generated from the final DEF by
 ``make pin-table`` (scripts/pin_table.py), which ``make release`` runs, and is
 not edited by hand. The coordinate is x on the north and south edges and y on
-the east and west edges. The table below is that of run r37, whose pins are
+the east and west edges. The table below is that of run r38, whose pins are
 those of run r34's DEF.
 
 .. include:: integration_pins.rst

@@ -46,6 +46,11 @@ signoff`` runs after the sign-off then passed::
     SCAN SHIFT PASS                            (18 chains)
     EQUIV PASS
 
-The views and the generated tables that ``make release`` writes next were
-still being built when these records were written; the documents take those of
-run r37, made on the same layout and commit.
+The views were built next, and their readback failed on nine slow shift-model
+scan outputs, because commit c1aaf99's pending list named only the two of the
+1.2 layout. With the pending list of the next commit, which names all eleven
+(run r37), the readback against this run's sign-off passed with 11 open
+differences, and the hold report (3,365 hold cells, 1.22% of cell area), the
+clock report (12 of 12), the skew schedule table, the pin table and the
+picture were written from this run. The skew schedule table equals run r37's;
+the hold report and the pin table differ from r37's only in the run named.
