@@ -217,9 +217,9 @@ the edge at which it raises ``cfg_req`` until it has seen ``cfg_ack`` high. It
 drops ``cfg_req`` only after it has seen ``cfg_ack`` high or while
 ``rst_cfg_n`` is asserted.
 
-An access takes 7 clk_cfg edges, and a read of WDATA 9, counted from the edge
-at which the master raises ``cfg_req`` to the first edge at which it samples
-``cfg_ack`` high. The count holds at the specified clocks, and may be one edge
+An access takes 7 clk_cfg edges, and a read of WDATA 9, or 8 where WADDR selects
+no weight, counted from the edge at which the master raises ``cfg_req`` to the
+first edge at which it samples ``cfg_ack`` high. The count holds at the specified clocks, and may be one edge
 more or fewer where a clk_cfg edge nearly meets a clk_core edge, so a master
 waits for ``cfg_ack``. An access takes longer while it is held off. An indirect
 weight access waits for a free bank slot (at most one frame) and is held off
