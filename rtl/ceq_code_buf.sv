@@ -39,6 +39,13 @@ module ceq_code_buf
     write_data <= pc_data;
   end
 
+  // reads stop at the first edge in rst_core_n
+  logic reader_hold;
+
+  always_ff @(posedge clk) begin
+    reader_hold <= ~rst_n;
+  end
+
   // reader arm and run
   logic start_match;
   logic start;
@@ -154,10 +161,13 @@ module ceq_code_buf
 
   for (genvar c = 0; c < 2; c++) begin : g_carrier
     logic        port_hit;
-    logic        held_valid;
-    logic [7:0]  held_address;
-    logic [31:0] held_data;
-    logic        park;
+    logic [1:0]  held_valid;
+    logic [1:0]  held_match;
+    logic [1:0][7:0]  held_address;
+    logic [1:0][31:0] held_data;
+    logic        enqueue;
+    logic        urgent;
+    logic        free;
     logic        hit_current;
     logic        hit_next;
     logic        fetch;
@@ -187,28 +197,59 @@ module ceq_code_buf
     assign hit_next = port_hit & (write_address == next_address);
 
     // macro arbitration
-    // A missing current word, or a missing next word while the reader runs, takes the macro
-    // whenever no write is held, and the port write of that cycle is held and written in the
-    // next cycle, ahead of any other access. A held write therefore waits exactly one cycle,
-    // and no read is issued while one is held. An idle reader fetches its next word only in
-    // a cycle without a port write, so that a retarget finds the holding register free.
-    assign fetch = (~current_valid | (~next_valid & (running | ~port_hit)))
-                 & ~held_valid & ~flight_valid & ~return_valid;
+    // A running reader that misses its current word takes the macro in any cycle, unless
+    // two writes are held and the port writes as well. Every other read waits for a cycle
+    // with no port write and no held write, so only those reads add to the held writes, and
+    // the words that can wait are read after the run. A port write that meets a read or a
+    // held write joins the two-entry queue, and held writes are made in order in the
+    // cycles without a read. No read is issued while rst_core_n is low, so the queue
+    // empties in reset.
+    assign urgent = running & ~current_valid;
+    assign free = ~port_hit & ~held_valid[0];
     assign fetch_address = current_valid ? next_address : current_address;
-    assign park = port_hit & (fetch | held_valid);
 
-    assign memory_enable[c] = fetch | held_valid | port_hit;
-    assign memory_write[c] = ~fetch & (held_valid | port_hit);
+    for (genvar e = 0; e < 2; e++) begin : g_match
+      assign held_match[e] = held_valid[e] & (held_address[e] == fetch_address);
+    end
+
+    assign fetch = ((urgent & ~(port_hit & held_valid[1])) | ((~current_valid | ~next_valid) & free))
+                 & ~|held_match & ~flight_valid & ~return_valid & ~reader_hold;
+    assign enqueue = port_hit & (fetch | held_valid[0]);
+
+    assign memory_enable[c] = fetch | held_valid[0] | port_hit;
+    assign memory_write[c] = ~fetch & (held_valid[0] | port_hit);
     assign memory_read[c] = fetch;
-    assign memory_address[c] = held_valid ? held_address : (fetch ? fetch_address : write_address);
-    assign memory_wdata[c] = held_valid ? held_data : write_data;
+    assign memory_address[c] = fetch ? fetch_address : (held_valid[0] ? held_address[0] : write_address);
+    assign memory_wdata[c] = held_valid[0] ? held_data[0] : write_data;
 
-    // no reset, so that a held write is made through rst_core_n
+    // write queue, head first
+    // No reset, so that held writes are made through rst_core_n.
     always_ff @(posedge clk) begin
-      held_valid <= park;
-      if (park) begin
-        held_address <= write_address;
-        held_data <= write_data;
+      if (!fetch) begin
+        held_valid[0] <= held_valid[1] | enqueue;
+        held_valid[1] <= held_valid[1] & enqueue;
+        if (held_valid[1]) begin
+          held_address[0] <= held_address[1];
+          held_data[0] <= held_data[1];
+        end else if (enqueue) begin
+          held_address[0] <= write_address;
+          held_data[0] <= write_data;
+        end
+        if (held_valid[1] & enqueue) begin
+          held_address[1] <= write_address;
+          held_data[1] <= write_data;
+        end
+      end else begin
+        held_valid[0] <= held_valid[0] | enqueue;
+        held_valid[1] <= held_valid[1] | (held_valid[0] & enqueue);
+        if (!held_valid[0] & enqueue) begin
+          held_address[0] <= write_address;
+          held_data[0] <= write_data;
+        end
+        if (held_valid[0] & !held_valid[1] & enqueue) begin
+          held_address[1] <= write_address;
+          held_data[1] <= write_data;
+        end
       end
     end
 
@@ -216,7 +257,8 @@ module ceq_code_buf
     // and retried. The valid flags and the read in flight are cleared at an edge, not
     // asynchronously, because they select between a read and a write of the macro.
     assign flight_stale = (port_hit & (write_address == flight_address))
-                        | (held_valid & (held_address == flight_address));
+                        | (held_valid[0] & (held_address[0] == flight_address))
+                        | (held_valid[1] & (held_address[1] == flight_address));
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
