@@ -612,43 +612,65 @@ def case_pilot_lead(stale=False):
     return case
 
 
-# START_WORD, START_SYMBOL and burst length of each arming, and the I and Q bits of chip 0 of its word
-RETARGETS = ((0x40, 1, 480, 3), (0x90, 3, 480, 0), (0xC8, 5, 150, 3))
+# each arming's PILOT_START writes as START_WORD and the I and Q bits of that word's chip 0, its
+# START_SYMBOL, OUT_SCALE and the lengths of its carrier-0 code bursts, one idle cycle apart
+RETARGETS = ((((0x40, 3),), 1, 6, (480,)),
+             (((0x90, 0),), 3, 6, (480,)),
+             (((0xC8, 3),), 5, 6, (150,)),
+             (((0x12, 0), (0x66, 3)), 7, 5, (480, 480)))
 RETARGET_LEAD = 6
+RETARGET_BURST_WORDS = (60, 50)
 
 
 def retarget_bursts(case):
     rng = random.Random(313)
-    case.about += (" Then rst_core_n, all code written, with every chip of carrier 0's word 0 1+j, and three "
+    first, count = RETARGET_BURST_WORDS
+    case.about += (" Then rst_core_n, all code written, with every chip of carrier 0's word 0 1+j, and four "
                    "armings, each written %d chips before its START_SYMBOL together with a retarget, while "
                    "carrier 0's code port writes in every clk_core cycle from the edge after the writes are "
                    "queued, so that the retarget falls early in the burst. The first, "
                    "after the reset, and the second, after the reader was stopped, take bursts of 480 cycles, "
                    "which last past the first pilot frame; the third takes a burst of 150 cycles, which ends "
-                   "before it. The burst rewrites words 60 to 109 past START_WORD with their own contents. Chip 0 "
-                   "of each start word differs from the chip that the reader held before, so ERROR after the "
-                   "first pilot symbol of each start shows whether the first pilot frame used the start word."
-                   % RETARGET_LEAD)
+                   "before it. The fourth, at OUT_SCALE 5 with the reader stopped, writes PILOT_START twice, "
+                   "START_WORD 0x12 and then 0x66, ahead of PILOT_EN, so that the second retarget comes after "
+                   "the reader has taken the macro once in the same 480-cycle burst. After one idle cycle a "
+                   "second burst of 480 cycles covers the first word change of that start. Each burst "
+                   "rewrites words %d to %d past the last START_WORD with their own contents. Chip 0 of each "
+                   "start word differs from the chip that the reader held before it, so ERROR after the first "
+                   "pilot symbol of each start shows whether the first pilot frame used the start word."
+                   % (RETARGET_LEAD, first, first + count - 1))
     case.reset(core=True)
     code = random_code(rng)
     code[0][0] = 0
-    for word, _, _, bits in RETARGETS:
-        code[0][word] = (code[0][word] & ~3) | bits
+    for starts, *_ in RETARGETS:
+        for word, bits in starts:
+            code[0][word] = (code[0][word] & ~3) | bits
     last_symbol = RETARGETS[-1][1]
     chips = (last_symbol + 1) * cm.SYMBOL_CHIPS + cm.SETTLE_CHIPS + 8
-    plan = PilotPlan(code, [(symbol * cm.SYMBOL_CHIPS, symbol, word) for word, symbol, _, _ in RETARGETS])
+    plan = PilotPlan(code, [(symbol * cm.SYMBOL_CHIPS, symbol, starts[-1][0])
+                            for starts, symbol, *_ in RETARGETS])
     case.link = Link(rng, chips, plan, random_paths(rng), data_amp=80, noise=6.0)
     case.code_words(code, range(256))
-    for word, symbol, burst, _ in RETARGETS:
+    for index, (starts, symbol, out_scale, bursts) in enumerate(RETARGETS):
+        if index:
+            case.write(cm.REG_CONTROL, control(pilot=0, out_scale=out_scale))
         case.run_to(symbol * cm.SYMBOL_CHIPS - RETARGET_LEAD)
-        case.write(cm.REG_PILOT_START, pilot_start(symbol, word))
-        case.write(cm.REG_CONTROL, control(pilot=1))
-        for index in range(burst):
-            address = (word + 60 + index % 50) % 256
-            case.code(0, address, code[0][address])
+        for word, _ in starts:
+            case.write(cm.REG_PILOT_START, pilot_start(symbol, word))
+        case.write(cm.REG_CONTROL, control(pilot=1, out_scale=out_scale))
+
+        # A write queued with a delay of d is sampled at edge max(1, d) after the queueing, so each
+        # later burst is delayed to leave exactly one idle cycle after the one before.
+        word = starts[-1][0]
+        delay = 0
+        for burst in bursts:
+            for offset in range(burst):
+                address = (word + first + offset % count) % 256
+                case.code(0, address, code[0][address], delay)
+            delay = max(delay, 1) + burst + 1
         case.run_to((symbol + 1) * cm.SYMBOL_CHIPS + cm.SETTLE_CHIPS)
         case.read_errors()
-        case.write(cm.REG_CONTROL, control(pilot=0))
+    case.write(cm.REG_CONTROL, control(pilot=0, out_scale=RETARGETS[-1][2]))
     case.run_to(chips)
 
 

@@ -1021,14 +1021,15 @@ def test_each_retarget_shows_a_stale_first_chip_in_error(monkeypatch):
     fresh = retarget_errors(gen.case_pilot_lead().build())
     assert len(fresh) == len(retargets)
     held = 0
-    for index, (word, symbol, burst, bits) in enumerate(retargets):
-        assert bits != held
+    for index, (starts, *rest) in enumerate(retargets):
+        for _, bits in starts:
+            assert bits != held
+            before, held = held, bits
         stale = list(retargets)
-        stale[index] = (word, symbol, burst, held)
+        stale[index] = (starts[:-1] + ((starts[-1][0], before),), *rest)
         monkeypatch.setattr(gen, "RETARGETS", tuple(stale))
         errors = retarget_errors(gen.case_pilot_lead().build())
         assert [errors[k] != fresh[k] for k in range(len(fresh))] == [k == index for k in range(len(fresh))]
-        held = bits
 
 
 def queued_reads_before_reset(chips_after, drain=False):
