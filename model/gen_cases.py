@@ -613,11 +613,13 @@ def case_pilot_lead(stale=False):
 
 
 # each arming's PILOT_START writes as START_WORD and the I and Q bits of that word's chip 0, its
-# START_SYMBOL, OUT_SCALE and the lengths of its carrier-0 code bursts, one idle cycle apart
-RETARGETS = ((((0x40, 3),), 1, 6, (480,)),
-             (((0x90, 0),), 3, 6, (480,)),
-             (((0xC8, 3),), 5, 6, (150,)),
-             (((0x12, 0), (0x66, 3)), 7, 5, (480, 480)))
+# START_SYMBOL, OUT_SCALE, the lengths of its carrier-0 code bursts, one idle cycle apart, and
+# whether the stop of the reader before it is queued with its own writes
+RETARGETS = ((((0x40, 3),), 1, 6, (480,), False),
+             (((0x90, 0),), 3, 6, (480,), False),
+             (((0xC8, 3),), 5, 6, (150,), False),
+             (((0x12, 0), (0x66, 3)), 7, 5, (480, 480), False),
+             (((0xB0, 0),), 9, 5, (480,), True))
 RETARGET_LEAD = 6
 RETARGET_BURST_WORDS = (60, 50)
 
@@ -625,7 +627,7 @@ RETARGET_BURST_WORDS = (60, 50)
 def retarget_bursts(case):
     rng = random.Random(313)
     first, count = RETARGET_BURST_WORDS
-    case.about += (" Then rst_core_n, all code written, with every chip of carrier 0's word 0 1+j, and four "
+    case.about += (" Then rst_core_n, all code written, with every chip of carrier 0's word 0 1+j, and five "
                    "armings, each written %d chips before its START_SYMBOL together with a retarget, while "
                    "carrier 0's code port writes in every clk_core cycle from the edge after the writes are "
                    "queued, so that the retarget falls early in the burst. The first, "
@@ -634,10 +636,13 @@ def retarget_bursts(case):
                    "before it. The fourth, at OUT_SCALE 5 with the reader stopped, writes PILOT_START twice, "
                    "START_WORD 0x12 and then 0x66, ahead of PILOT_EN, so that the second retarget comes after "
                    "the reader has taken the macro once in the same 480-cycle burst. After one idle cycle a "
-                   "second burst of 480 cycles covers the first word change of that start. Each burst "
-                   "rewrites words %d to %d past the last START_WORD with their own contents. Chip 0 of each "
-                   "start word differs from the chip that the reader held before it, so ERROR after the first "
-                   "pilot symbol of each start shows whether the first pilot frame used the start word."
+                   "second burst of 480 cycles covers the first word change of that start. The fifth finds "
+                   "the reader still running from the fourth and queues the stop, PILOT_START with START_WORD "
+                   "0xB0 and PILOT_EN together, so that the stop's retarget back to word 0x66 takes the macro "
+                   "ahead of the retarget to 0xB0 in one 480-cycle burst. Each burst rewrites words %d to %d "
+                   "past the last START_WORD with their own contents. Chip 0 of each start word differs from "
+                   "the chip that the reader held before it, so ERROR after the first pilot symbol of each "
+                   "start shows whether the first pilot frame used the start word."
                    % (RETARGET_LEAD, first, first + count - 1))
     case.reset(core=True)
     code = random_code(rng)
@@ -651,10 +656,12 @@ def retarget_bursts(case):
                             for starts, symbol, *_ in RETARGETS])
     case.link = Link(rng, chips, plan, random_paths(rng), data_amp=80, noise=6.0)
     case.code_words(code, range(256))
-    for index, (starts, symbol, out_scale, bursts) in enumerate(RETARGETS):
-        if index:
+    for index, (starts, symbol, out_scale, bursts, queued_stop) in enumerate(RETARGETS):
+        if index and not queued_stop:
             case.write(cm.REG_CONTROL, control(pilot=0, out_scale=out_scale))
         case.run_to(symbol * cm.SYMBOL_CHIPS - RETARGET_LEAD)
+        if queued_stop:
+            case.write(cm.REG_CONTROL, control(pilot=0, out_scale=out_scale))
         for word, _ in starts:
             case.write(cm.REG_PILOT_START, pilot_start(symbol, word))
         case.write(cm.REG_CONTROL, control(pilot=1, out_scale=out_scale))
