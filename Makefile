@@ -351,7 +351,7 @@ bench:
 # the cases generated at that size and the runs of TAPS_RUNS on them; TAPS_RTL takes the RTL from
 # another folder
 TAPS_SIZES ?= 16 20 24 28
-TAPS_RUNS ?= workload adapt90 wacc clip_window regs reset_core reset_all
+TAPS_RUNS ?= workload adapt90 pilot_lead wacc clip_window regs reset_core reset_all
 TAPS_RTL ?= rtl
 TAPS_DIR := $(BUILD)/taps
 .PHONY: bench-taps bench-taps-size
