@@ -641,7 +641,7 @@ e35c8c3.
      - Release 1.3: a missing word takes the macro from a write burst, whose
        write waits one cycle in a holding register of its carrier
        (specification, Pilot code and correlators). Release 1.2 has no fix.
-     - bench run pilot_lead (three armings with 480- and 150-cycle bursts
+     - bench run pilot_lead (five armings with 480- and 150-cycle bursts
        over the retarget); ``make code-burst-probe`` at commit e35c8c3 (run
        r32) on the 1.2 RTL
 
@@ -899,7 +899,7 @@ synthesis or timing was part of it.
      - medium
      - A missing word takes the macro from a write burst, and the write waits
        one cycle in a holding register.
-     - bench run pilot_lead (three armings with bursts)
+     - bench run pilot_lead (five armings with bursts)
    * - P1
      - The reader runs and changes word in frame cycle 1, so in cycle 2 its
        next word is missing. A carrier-0 code write of word 7 is sampled at the

@@ -469,10 +469,14 @@ generates with the expected chips and register reads. Its runs are listed below.
    * - pilot_lead
      - the code writer at its minimum lead, writing words just after they are
        prefetched; and, after ``rst_core_n``,
-       three armings with a new ``START_WORD`` 6 chips before their symbol while
-       carrier 0's code port writes in every cycle, for 480 cycles past the
-       first pilot frame (after the reset and after the reader was stopped) and
-       for 150 cycles, each checked by the ``ERROR`` registers
+       five armings with a new ``START_WORD`` 6 chips before their symbol while
+       carrier 0's code port writes in every cycle, each checked by the
+       ``ERROR`` registers: for 480 cycles past the first pilot frame (after
+       the reset and after the reader was stopped), for 150 cycles, with two
+       ``PILOT_START`` writes in one 480-cycle burst that is followed after one
+       idle cycle by a second burst over the first word change, and with the
+       running reader's stop queued ahead of its ``PILOT_START`` write in a
+       480-cycle burst
    * - smp_fast
      - clk_smp 1% fast over several symbols, ``BACKLOG`` clear, then a forced
        two-chip backlog, ``BACKLOG`` set and cleared; also a
