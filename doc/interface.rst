@@ -184,9 +184,9 @@ Pilot code port
 At a rising edge of ``clk_core`` with ``pc_strobe`` high, word ``pc_addr[7:0]``
 of the code memory of carrier ``pc_addr[8]`` becomes ``pc_data``. A write is
 never lost or delayed, because it also replaces the word in the reader's
-prefetch registers and the data of a read in flight. When the reader takes the
-macro, the write is held for one cycle and made in the next, and the reader
-issues no read while it is held. A write with ``pc_strobe``
+prefetch registers and the data of a read in flight. When the reader or an
+earlier write takes the macro, the write waits in a queue of two writes and is
+made in order in a later cycle. A write with ``pc_strobe``
 high in clk_core cycle c takes effect for every chip whose frame has its cycle
 0 in cycle c + 2 or later, and a frame that starts sooner uses the word's
 earlier contents. This holds at a word change too, so a write of word W + 1 at
@@ -404,10 +404,10 @@ Requests that meet on one resource
      - the prefetch register or the data in flight is replaced, so the chip
        sees the written word
    * - Pilot code write against a read of a missing word
-     - a missing current word, or a missing next word while the reader runs,
-       wins the macro when no write is held, and the write is held and made in
-       the next cycle; otherwise, and for an idle reader's next word, the
-       write wins
+     - a running reader's missing current word wins the macro unless two
+       writes are queued, and the write is queued and made in order in a later
+       cycle; every other read waits for a cycle with neither a port write nor
+       a queued write
    * - Array weight read against an NLMS access or an indirect access
      - the array always wins; the others wait for a free slot (at least 7 a frame)
    * - NLMS pass against an indirect weight access

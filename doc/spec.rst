@@ -333,35 +333,47 @@ Two 256 x 32 macros hold the primary pilot's scrambling code, one per carrier,
 and the pilot chip is ``p = (1 - 2 bI) + j (1 - 2 bQ)``. The code generator
 writes words through the ``pc_*`` port one slot ahead of use.
 
-The reader prefetches two words, the current and the next. A missing current
-word, or a missing next word while the reader runs, takes the macro in any
-cycle in which no port write is held. The port write of that cycle is then held
-in a register of its own carrier and written in the next cycle, ahead of any
-other access, so a write waits at most one cycle, and no read is issued while a
-write is held. A write replaces the word in the prefetch registers in its own
-cycle, and a read in flight when the port or the holding register writes its
-word is dropped, so no read puts a word's old contents in its place. An idle
-reader fetches its next word only in a cycle without a port write.
+The reader prefetches two words, the current and the next. A port write goes to
+the macro in its own cycle unless a read or an earlier write takes the macro.
+It then joins a two-entry write queue of its carrier, and queued writes are
+made in order in the cycles without a read. A write replaces the word in the
+prefetch registers in its own cycle. No read is issued for a word with a
+queued write, and a read in flight when the port or the queue writes its word
+is dropped, so no read puts a word's old contents in its place.
 
-Within one unbroken run of writes to a carrier the reader takes that macro at
-most once, so a write burst of up to 512 cycles never starves it. A retarget (a
-new ``START_WORD`` while the reader is idle) loads the start word within six
-cycles, and after ``rst_core_n`` word 0 is read before the port takes its first
-write. The next word is read at the latest just after the run that holds the
-start ends, within 514 cycles of the first pilot frame, and the first word
-change comes 585 cycles or more after that frame starts. Word changes are more
-than 512 cycles apart, so the next word after each of them is read at once. A
-``PILOT_START`` write acknowledged before cycle 33 of the last frame ahead of
-the start therefore gives the first pilot frame its start word. A second
-retarget within one run, or a retarget within a run in which the running reader
-has already read, gets its word only after the run.
+A running reader that misses its current word takes the macro in any cycle,
+unless two writes are queued and the port writes as well. Every other read (an
+idle reader's start word, and the next word) waits for a cycle with neither a
+port write nor a queued write. Only the running reader's reads of its current
+word therefore join writes to the queue, and each cycle without a port write
+takes one off. Such a read is needed at a start, when a run of writes has kept
+the idle reader from its start word, and at a word change, when a run has kept
+it from its next word. A retarget (a new ``START_WORD`` while the reader is
+idle) takes no macro cycle from a run, however often it is repeated, and the
+start reads the last start word. The read is issued within three cycles of the
+need, after any read in flight, and loads its word two cycles later, so at a
+start the word is in the prefetch registers before the first pilot frame
+starts. A ``PILOT_START`` write acknowledged before cycle 33 of the last frame
+ahead of the start therefore gives the first pilot frame its start word, for
+any run of writes of up to 512 cycles.
+
+The queue never holds more than two writes. Word changes are at least 624
+cycles apart and the first comes 585 cycles or more after the first pilot frame
+starts, so at least one cycle without a port write lies between two of them,
+and a start comes a symbol or more after the last. One run can therefore need
+two such reads only for a word change followed by a start of the re-armed
+reader, and the queue is empty before that run begins, since the cycles without
+a port write during the symbol before the start outnumber its word changes.
+Before the first frame after ``rst_core_n`` the reader starts at once, so one
+run can hold several starts. Two of them with a new ``START_WORD`` get their
+word at once, and a third waits for a cycle without a port write.
 
 The reader starts when ``PILOT_EN`` is set at the boundary of symbol
 ``START_SYMBOL``, at code word ``START_WORD``. It tests ``PILOT_EN`` and ``PILOT_START``
 in cycle 33 of the last frame of symbol ``START_SYMBOL - 1``, so ``PILOT_START``
 may be rewritten while the reader is armed, and frame ``256 START_SYMBOL``
 is then the first pilot frame, with chip 0 of ``START_WORD``, which the idle
-reader keeps fetched. Before the first frame after ``rst_core_n`` the reader
+reader fetches in a free cycle or else reads at the start. Before the first frame after ``rst_core_n`` the reader
 starts at once for ``START_SYMBOL`` 0. When ``PILOT_EN`` is set later, the
 reader waits until the 16-bit symbol count next reaches ``START_SYMBOL``, 2^16
 symbols on, and ``PILOT_EN`` reads 1 while ``PILOT_ON`` reads 0, so software
@@ -1111,6 +1123,19 @@ and not a change on the 1.2 layout. The spare cell groups of release 1.1 are
 placed by the clock tree stage, after the tree and its repair, with the rules
 of section Spare cells.
 
+Release 1.4
+-----------
+
+Release 1.4 mends the pilot code reader's arbitration for the macro. In
+release 1.3 a held code write blocked every read and every later write of a run
+was held in turn, so within one run of writes the reader took the macro only
+once, and a second retarget, or a retarget after the running reader had read,
+left the first pilot frames with the previous word's chips. A two-entry write
+queue per carrier now takes the writes that meet a read, and only a running
+reader's missing current word takes the macro during a run (section Pilot code
+and correlators). The change is inside one unit, and release 1.4 is a new
+layout, synthesized and laid out from rtl/ by the flow as release 1.3 was.
+
 RTL freeze
 ----------
 
@@ -1127,5 +1152,7 @@ commit that makes it names that reason. The saturation counts of release 1.1
 for the modem's gain control, as patches on the frozen RTL (eco/release_1_1 and
 eco/release_1_2) applied to the 1.0 and 1.1 layouts. Release 1.3 folds those
 changes into rtl/ and adds the repairs of section Release 1.3, each with the
-failing test that it answers. The patches and the ECO scripts of releases 1.1
-and 1.2 stay in the tree and run at the commit that the README names.
+failing test that it answers. Release 1.4 changes the code reader's
+arbitration, with the failing test that it answers. The patches and the ECO
+scripts of releases 1.1 and 1.2 stay in the tree and run at the commit that the
+README names.
