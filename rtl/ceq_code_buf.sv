@@ -20,7 +20,8 @@ module ceq_code_buf
   input  logic            sym_latch,
   output logic [1:0][1:0] pilot_chip,
   output logic            pilot_on,
-  output logic            pilot_en
+  output logic            pilot_en,
+  output logic            pilot_wait
 );
 
   // code write port registers
@@ -143,6 +144,7 @@ module ceq_code_buf
   end
 
   // prefetch per carrier
+  logic [1:0]        word_missing;
   logic [1:0]        memory_enable;
   logic [1:0]        memory_write;
   logic [1:0]        memory_read;
@@ -167,6 +169,7 @@ module ceq_code_buf
     logic [1:0][31:0] held_data;
     logic        enqueue;
     logic        urgent;
+    logic        eager;
     logic        free;
     logic        hit_current;
     logic        hit_next;
@@ -198,13 +201,14 @@ module ceq_code_buf
 
     // macro arbitration
     // A running reader that misses its current word takes the macro in any cycle, unless
-    // two writes are held and the port writes as well. Every other read waits for a cycle
-    // with no port write and no held write, so only those reads add to the held writes, and
-    // the words that can wait are read after the run. A port write that meets a read or a
-    // held write joins the two-entry queue, and held writes are made in order in the
-    // cycles without a read. No read is issued while rst_core_n is low, so the queue
-    // empties in reset.
+    // two writes are held and the port writes as well. An idle reader's start word takes
+    // it while no write is held, and every other read waits for a cycle with no port write
+    // and no held write, so the words that can wait are read after a run of writes. A port
+    // write that meets a read or a held write joins the two-entry queue, and held writes
+    // are made in order in the cycles without a read. No read is issued while rst_core_n
+    // is low, so the queue empties in reset.
     assign urgent = running & ~current_valid;
+    assign eager = ~running & ~current_valid & ~held_valid[0];
     assign free = ~port_hit & ~held_valid[0];
     assign fetch_address = current_valid ? next_address : current_address;
 
@@ -212,7 +216,7 @@ module ceq_code_buf
       assign held_match[e] = held_valid[e] & (held_address[e] == fetch_address);
     end
 
-    assign fetch = ((urgent & ~(port_hit & held_valid[1])) | ((~current_valid | ~next_valid) & free))
+    assign fetch = ((urgent & ~(port_hit & held_valid[1])) | eager | ((~current_valid | ~next_valid) & free))
                  & ~|held_match & ~flight_valid & ~return_valid & ~reader_hold;
     assign enqueue = port_hit & (fetch | held_valid[0]);
 
@@ -311,6 +315,8 @@ module ceq_code_buf
       end
     end
 
+    assign word_missing[c] = ~current_valid & ~load_current & ~hit_current;
+
     // a port write replaces the whole word, so it also makes the word valid
     always_ff @(posedge clk) begin
       if (!rst_n) begin
@@ -368,6 +374,10 @@ module ceq_code_buf
     // pilot chip of the next frame
     assign pilot_chip[c] = running ? current_view[2*chip_index +: 2] : 2'b00;
   end
+
+  // No frame starts while the reader lacks the word of its next pilot chip, so a frame never
+  // takes the chips of a word from before.
+  assign pilot_wait = (start | running) & (retarget | |word_missing);
 
   // code memories
   ceq_sram_256x32 u_code_c0 (

@@ -11,6 +11,7 @@ module ceq_frame_ctrl
   input  logic [3:0]        out_scale,
   input  logic [1:0][1:0]   pilot_chip,
   input  logic              pilot_on,
+  input  logic              pilot_wait,
   input  logic              window_reload,
   input  logic              adapt_en,
   output logic              frame_run,
@@ -73,7 +74,8 @@ module ceq_frame_ctrl
 
   // a launch cycle drives the weight read for cycle 0, so it comes two cycles before the frame
   assign available = waiting + {4'd0, chip_done};
-  assign launch_next = ~launch & ~pre_start & ~init_busy & (available != 5'd0) & (cycle_next >= LAUNCH_CYCLE);
+  assign launch_next = ~launch & ~pre_start & ~init_busy & ~pilot_wait & (available != 5'd0)
+                     & (cycle_next >= LAUNCH_CYCLE);
   assign waiting_next = available - {4'd0, launch_next};
 
   // the chip in the write port counts at once, so that the next chip's first odd entry is held

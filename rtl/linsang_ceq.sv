@@ -94,6 +94,7 @@ module linsang_ceq (
   logic [3:0]        out_scale;
   logic [1:0][1:0]   pilot_chip;
   logic              pilot_on;
+  logic              pilot_wait;
   logic              window_reload;
   logic              frame_run;
   logic [5:0]        frame_cycle;
@@ -126,6 +127,7 @@ module linsang_ceq (
     .out_scale       (out_scale),
     .pilot_chip      (pilot_chip),
     .pilot_on        (pilot_on),
+    .pilot_wait      (pilot_wait),
     .window_reload   (window_reload),
     .adapt_en        (adapt_en),
     .frame_run       (frame_run),
@@ -387,7 +389,8 @@ module linsang_ceq (
     .sym_latch    (sym_latch),
     .pilot_chip   (pilot_chip),
     .pilot_on     (pilot_on),
-    .pilot_en     (pilot_en)
+    .pilot_en     (pilot_en),
+    .pilot_wait   (pilot_wait)
   );
 
   // output stage
