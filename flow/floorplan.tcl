@@ -91,15 +91,16 @@ set macro_halo_x 10.0
 set macro_halo_y 20.0
 set spine_gap [expr {2 * $row_height}]
 
-proc place_row {names x y orientation} {
+proc place_row {names x y orientation {gap 0.0}} {
   global macro_gap site_width
+  set gap [expr {max($gap, $macro_gap)}]
   foreach name $names {
     set inst [find_macro $name]
     place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation -exact
     $inst setPlacementStatus FIRM
-    set x [snap_up [expr {$x + [macro_width $inst] + $macro_gap}] $site_width]
+    set x [snap_up [expr {$x + [macro_width $inst] + $gap}] $site_width]
   }
-  return [expr {$x - $macro_gap}]
+  return [expr {$x - $gap}]
 }
 
 # row N along the north edge, pins down
@@ -118,13 +119,17 @@ set south_end [expr {[ord::dbu_to_microns [[[find_macro u_ring_c0a1] getBBox] xM
 # spine, banks 0 and 1 face the upper tile row, 3 and 2 the lower
 set bank_width [macro_width [find_macro u_wbank0]]
 set bank_height [macro_height [find_macro u_wbank0]]
-set spine_width [expr {2 * $bank_width + $macro_gap}]
+# Every wire that crosses the spine away from its ends, the macro branch of the clock tree
+# among them, goes through the channel between its halves, so that channel is twice the gap
+# of the other rows.
+set spine_channel [expr {2 * $macro_gap}]
+set spine_width [expr {2 * $bank_width + $spine_channel}]
 set spine_x [expr {$core_x0 + [snap [expr {($core_width - $spine_width) / 2}] $site_width]}]
 set spine_mid [expr {$core_y0 + [snap [expr {$core_height / 2}] $row_height]}]
 set upper_bank_y [expr {$spine_mid + $spine_gap / 2}]
 set lower_bank_y [snap [expr {$spine_mid - $spine_gap / 2 - $bank_height}] $track_y]
-place_row {u_wbank0 u_wbank1} $spine_x $upper_bank_y MX
-place_row {u_wbank3 u_wbank2} $spine_x $lower_bank_y R0
+place_row {u_wbank0 u_wbank1} $spine_x $upper_bank_y MX $spine_channel
+place_row {u_wbank3 u_wbank2} $spine_x $lower_bank_y R0 $spine_channel
 set spine_end [ord::dbu_to_microns [[[find_macro u_wbank1] getBBox] xMax]]
 
 foreach inst [$block getInsts] {
@@ -222,11 +227,13 @@ for {set k 0} {$k < 8} {incr k} {
 
 # Synthesis keeps the hierarchy only in register and kept-cell names, so every cell with a
 # made-up name takes the module of the nearest named cell, searched over nets of small fanout.
+# A made-up name can still carry a unit's path (u_filter_array._123_ in a flattened tile), so
+# the leaf name decides.
 set module_of [dict create]
 set queue {}
 foreach inst [$block getInsts] {
   set name [string map {\\ {}} [$inst getName]]
-  if {[[$inst getMaster] isBlock] || [string first . $name] < 0} {
+  if {[[$inst getMaster] isBlock] || [string first . $name] < 0 || [regexp {\._[0-9]+_$} $name]} {
     continue
   }
   set label other
