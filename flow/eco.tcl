@@ -29,6 +29,44 @@ define_scene fast -mode func -liberty $fast_libs
 define_scene shift_fast -mode shift -liberty $fast_libs
 set_mode func
 
+# Sign-off extracts with the kit's per-cut via resistances and times the slow corner at 1.12 and
+# the fast one at 0.88 times the extracted capacitance. This stage times the routed wires the same
+# way, so that the setup margin below is kept for what repair changes, not for a model difference.
+foreach {layer ohms} {Cont 22.0 Via1 20.0 Via2 20.0 Via3 20.0 Via4 20.0 TopVia1 4.0 TopVia2 2.2} {
+  [[ord::get_db_tech] findLayer $layer] setResistance $ohms
+}
+define_process_corner -ext_model_index 0 X
+set spef_dir $::env(RESULTS)/eco_spef
+file mkdir $spef_dir
+
+proc read_signoff_parasitics {} {
+  global platform_dir spef_dir
+  extract_parasitics -ext_model_file $platform_dir/IHP_rcx_patterns.rules
+  write_spef $spef_dir/nominal.spef
+  foreach {scenes scale} {{slow} 1.12 {fast shift_fast} 0.88} {
+    set in [open $spef_dir/nominal.spef]
+    set file $spef_dir/[lindex $scenes 0].spef
+    set out [open $file w]
+    set scaled 0
+    while {!$scaled && [gets $in line] >= 0} {
+      if {$line eq "*C_UNIT 1 PF"} {
+        set line "*C_UNIT $scale PF"
+        set scaled 1
+      }
+      puts $out $line
+    }
+    if {!$scaled} {
+      error "ECO: no '*C_UNIT 1 PF' line in $spef_dir/nominal.spef"
+    }
+    fcopy $in $out
+    close $in
+    close $out
+    foreach scene $scenes {
+      read_spef -corner $scene $file
+    }
+  }
+}
+
 set macro_clock_pins {}
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} {
@@ -43,23 +81,26 @@ foreach inst [$block getInsts] {
 set_clock_uncertainty -hold 0.12 $macro_clock_pins
 
 # timing on the routed wires
-extract_parasitics -ext_model_file $platform_dir/IHP_rcx_patterns.rules -for_timing
+read_signoff_parasitics
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
 
 # repair on the routed database
 # The placer's legalization is incremental, so only new and resized cells move, and the
 # incremental route redoes only the nets that they touch.
-# Sign-off times the slow corner with maximum RC, 1.12 times the capacitance of these wires,
-# and read the last layout's worst path 0.3 ns later than this session did. The rounds keep a
-# fifth of each slew limit and 15% of each load limit in hand, and 0.40 ns of setup margin.
+# The rounds keep a fifth of each slew limit and 15% of each load limit in hand, and 0.15 ns of
+# setup margin for the wires that the incremental route gives the repaired nets.
+# func holds scan_en at 0 by case analysis, and repair passes over a constant net, but sign-off
+# checks the slew of the scan enable tree in both modes. The tree is repaired with the case lifted.
 proc eco_round {round timing} {
   global reports
   remove_fillers
   global_route -start_incremental
+  unset_case_analysis [get_ports scan_en]
   repair_design -slew_margin 20 -cap_margin 15
+  set_case_analysis 0 [get_ports scan_en]
   if {$timing} {
-    repair_timing -setup -setup_margin 0.40
+    repair_timing -setup -setup_margin 0.15
     repair_timing -hold -hold_margin 0.03
     # timing repair can leave a new buffer over its load limit
     repair_design -slew_margin 20 -cap_margin 15
@@ -76,7 +117,7 @@ eco_round 1 1
 
 # The first round's new nets were repaired on estimates; a second round repairs slew and load
 # on their extracted wires.
-extract_parasitics -ext_model_file $platform_dir/IHP_rcx_patterns.rules -for_timing
+read_signoff_parasitics
 eco_round 2 0
 
 # Nets routed anew. The router left a patch of 5 nm on spare_10_4_low_0, where the sign-off
@@ -85,19 +126,32 @@ eco_round 2 0
 # net that is missing stops the stage.
 set reroute_nets {spare_10_4_low_0}
 
-# Drivers of the scan enable tree that sign-off reads over the slew limit at the slow corner.
-# The repair does not see that tree's slow slew, since func holds scan_en by case analysis and
-# shift is repaired at the fast corner only, so each listed buffer is given a stronger cell.
-# A listed instance that is missing stops the stage.
-set upsize_cells {rebuffer6571 sg13g2_buf_4}
-
 remove_fillers
 global_route -start_incremental
-foreach {name master} $upsize_cells {
-  if {[$block findInst $name] eq "NULL"} {
-    error "ECO upsize: instance $name not found"
+
+# A macro's read data leaves it about 5.5 ns after the clock at the slow corner, so a repair
+# buffer between a macro output and its register gets a strong cell.
+set macro_output_buffers {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
   }
-  replace_cell $name $master
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    foreach load [[$iterm getNet] getITerms] {
+      set buffer [$load getInst]
+      if {[$load isInputSignal] && [regexp {^sg13g2_buf_[12]$} [[$buffer getMaster] getName]]} {
+        lappend macro_output_buffers [$buffer getName]
+      }
+    }
+  }
+}
+puts "macro output buffers made stronger: [llength $macro_output_buffers]"
+
+foreach name $macro_output_buffers {
+  replace_cell $name sg13g2_buf_4
 }
 detailed_placement
 foreach name $reroute_nets {
@@ -117,7 +171,7 @@ check_antennas -report_file $reports/4_eco_antenna.rpt
 write_db $::env(RESULTS)/4_eco.odb
 write_def $::env(RESULTS)/4_eco.def
 
-extract_parasitics -ext_model_file $platform_dir/IHP_rcx_patterns.rules -for_timing
+read_signoff_parasitics
 set timing $reports/4_eco_timing.rpt
 report_worst_slack -max -digits 3 > $timing
 report_worst_slack -min -digits 3 >> $timing
