@@ -898,7 +898,8 @@ synthesis or timing was part of it.
        and the first pilot frame took chip 0 of a word held from before (W5).
      - medium
      - A missing word takes the macro from a write burst, and the write waits
-       one cycle in a holding register.
+       one cycle in a holding register. Release 1.4 replaces the holding
+       register with a write queue (F9).
      - bench run pilot_lead (five armings with bursts)
    * - P1
      - The reader runs and changes word in frame cycle 1, so in cycle 2 its
@@ -1054,3 +1055,94 @@ project's testbench and the size bench were not run, no glitch analysis was made
 enable is decoded from asynchronously cleared registers, and no timing or
 gate-level run was made. The scratch benches use behavioural macro and
 clock-gate models, so they show zero-delay ordering only.
+
+Review of the release 1.4 repair
+--------------------------------
+
+Release 1.4 mends one fault found at the ports of release 1.3, F9 below, with a
+bench case that fails on the 1.3 RTL and passes on 1.4. The mend changes the
+arbitration that the review of release 1.3 read. It was reviewed twice by
+working cases through the code buffer and the frame sequencer cycle by cycle,
+in scratch simulations with the kit's SRAM model and in bounded formal checks
+with an abstract macro (neither part of the project). The first review read
+commit ec35ebd and found P7 and P8, and the second read commit fe27caf, which
+mends them, and found P9.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 8 30 18
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - F9
+     - A retarget while a carrier-0 code write ran in every cycle took the
+       macro and held that cycle's write, and every later write of the run
+       was held behind the one before, so no second read was issued until the
+       run ended. With ``PILOT_START`` written twice and ``PILOT_EN`` set
+       within one 480-cycle run ahead of symbol 1, the first pilot frames took
+       the chips of the first start word (``ERROR_I`` 0xFFFFE713 for
+       0xFFFFEDF1), and a word change within a long run after the reader had
+       read took a word from before in the same way.
+     - medium
+     - A two-entry write queue per carrier. During a run only the running
+       reader's missing current word, and an idle reader's start word while
+       no write is queued, take the macro, and no frame starts without the
+       word of its pilot chip (specification, Pilot code and correlators).
+     - bench run pilot_lead (fourth and fifth armings: two retargets within
+       one run, a run across the first word change, a stop and a retarget
+       within one run) at 32 taps and at 16 to 28 (``make bench-taps``); it
+       fails on the 1.3 RTL at every size
+   * - P7
+     - Before the first frame after ``rst_core_n``, during a code write run,
+       ``START_WORD`` was written, and the arming write came in the cycle
+       before the first frame's launch. The reader started in the launch
+       cycle, its read came two cycles too late, and the first frame took
+       chip 0 of word 0. Release 1.3 had read the start word at the retarget.
+       Seen on ec35ebd.
+     - medium
+     - An idle reader's start word takes the macro while no write is queued,
+       and the frame sequencer holds a launch while the started reader lacks
+       its word.
+     - none in the bench; the second review's scratch simulation of arming
+       offsets -6 to 3 showed no wrong chip on fe27caf
+   * - P8
+     - Three starts with a new ``START_WORD`` within one run before the first
+       frame: the third start's read waited for the run's end and the first
+       five frames took the second word's chips. The free cycle after the run
+       served that read, so two writes stayed queued into the next run, and
+       the first word change waited about 110 cycles for its read. Seen on
+       ec35ebd.
+     - low
+     - The frame sequencer holds a launch while the started reader lacks its
+       word, so no frame takes a word from before.
+     - none in the bench; scratch simulation, no wrong chip on fe27caf
+   * - P9
+     - With three to six such starts within one run before the first frame,
+       the hold of P8's fix kept the first frame back 195 to 435 cycles, up to
+       12 chips waited, and ``BACKLOG`` was set. With chips 2.5% fast the
+       backlog of 8 chips did not drain. The specification stated no delay.
+       Seen on fe27caf.
+     - low
+     - None in the design: a start before the first frame whose word a run has
+       kept from the reader needs the macro, which the queue cannot give while
+       the port writes. The specification states the wait, which ends at the
+       first cycle without a port write, so within 512 cycles and under the
+       limit of 18 waiting chips.
+     - none in the bench; scratch simulation
+
+The second review also found that at a normal start the hold delayed the first
+pilot frame's launch by one or two cycles in 16 of 546 swept cases, where a
+read of the previous start word was in flight at the start, which the
+specification now states. It found sound the queue's bound and write order,
+in a bounded check to 30 clk_core cycles with every input free, and two checks
+that a launch never meets a missing or stale word and that a missing word
+loads within six cycles when no write is made. In 16 random runs with write
+runs of up to 512 cycles and one to three free cycles between them, no launch
+of 633,900 was delayed and no chip was wrong. A write sampled before
+``rst_core_n`` fell was made at each of six phases with two writes queued.
+Not done in the reviews: the unbounded proof (undecided after 30 minutes, so
+not a pass), gate-level simulation, and the timing of the path from the code
+buffer's address compares to the frame launch, which the layout run times.

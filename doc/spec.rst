@@ -342,38 +342,41 @@ queued write, and a read in flight when the port or the queue writes its word
 is dropped, so no read puts a word's old contents in its place.
 
 A running reader that misses its current word takes the macro in any cycle,
-unless two writes are queued and the port writes as well. Every other read (an
-idle reader's start word, and the next word) waits for a cycle with neither a
-port write nor a queued write. Only the running reader's reads of its current
-word therefore join writes to the queue, and each cycle without a port write
-takes one off. Such a read is needed at a start, when a run of writes has kept
-the idle reader from its start word, and at a word change, when a run has kept
-it from its next word. A retarget (a new ``START_WORD`` while the reader is
-idle) takes no macro cycle from a run, however often it is repeated, and the
-start reads the last start word. The read is issued within three cycles of the
-need, after any read in flight, and loads its word two cycles later, so at a
-start the word is in the prefetch registers before the first pilot frame
-starts. A ``PILOT_START`` write acknowledged before cycle 33 of the last frame
-ahead of the start therefore gives the first pilot frame its start word, for
-any run of writes of up to 512 cycles.
+unless two writes are queued and the port writes as well. An idle reader's
+missing start word takes it in any cycle in which no write is queued. Every
+other read (a later start word of an idle reader, and the next word) waits for
+a cycle with neither a port write nor a queued write. A retarget (a new
+``START_WORD`` while the reader is idle) therefore reads its word at once
+unless a write is already queued, and a retarget after that within the same run
+takes no macro cycle, however often it is repeated. The running reader needs
+the macro only at a start whose word a run has kept from the idle reader, and
+at a word change whose next word a run has kept from it. Its read is issued
+within three cycles of the need, after any read in flight, and loads the word
+two cycles later. At a start in cycle 33 of the last frame ahead of the start,
+the word is therefore in the prefetch registers before the next frame
+starts, and a ``PILOT_START`` write acknowledged before that cycle gives the
+first pilot frame its start word, for any run of writes of up to 512 cycles.
 
-The queue never holds more than two writes. Word changes are at least 624
-cycles apart and the first comes 585 cycles or more after the first pilot frame
-starts, so at least one cycle without a port write lies between two of them,
-and a start comes a symbol or more after the last. One run can therefore need
-two such reads only for a word change followed by a start of the re-armed
-reader, and the queue is empty before that run begins, since the cycles without
-a port write during the symbol before the start outnumber its word changes.
-Before the first frame after ``rst_core_n`` the reader starts at once, so one
-run can hold several starts. Two of them with a new ``START_WORD`` get their
-word at once, and a third waits for a cycle without a port write.
+No frame starts while the started reader lacks the word of its next pilot
+chip: the frame sequencer holds the frame's launch until the word is loaded,
+so no frame takes the chips of a word from before. Word changes are at least
+624 cycles apart and the first comes 585 cycles or more after the first pilot
+frame starts, so a cycle without a port write lies between any two reads that
+queue a write, and with runs of up to 512 cycles the queue holds at most two
+writes and the hold delays a frame by at most two cycles after a start. Before
+the first frame after ``rst_core_n`` the reader starts at once when it is
+armed, so when a run of writes has kept the idle reader from its start word,
+the first frame waits until that word is read, at the latest in the first cycle
+without a port write, so within 512 cycles. Samples that arrive meanwhile wait
+as chips, at most 13 against the limit of 18 (section Frame schedule), and two
+waiting chips set ``BACKLOG``.
 
 The reader starts when ``PILOT_EN`` is set at the boundary of symbol
 ``START_SYMBOL``, at code word ``START_WORD``. It tests ``PILOT_EN`` and ``PILOT_START``
 in cycle 33 of the last frame of symbol ``START_SYMBOL - 1``, so ``PILOT_START``
 may be rewritten while the reader is armed, and frame ``256 START_SYMBOL``
-is then the first pilot frame, with chip 0 of ``START_WORD``, which the idle
-reader fetches in a free cycle or else reads at the start. Before the first frame after ``rst_core_n`` the reader
+is then the first pilot frame, with chip 0 of ``START_WORD``. Before the first
+frame after ``rst_core_n`` the reader
 starts at once for ``START_SYMBOL`` 0. When ``PILOT_EN`` is set later, the
 reader waits until the 16-bit symbol count next reaches ``START_SYMBOL``, 2^16
 symbols on, and ``PILOT_EN`` reads 1 while ``PILOT_ON`` reads 0, so software
@@ -760,32 +763,32 @@ placed in R0 or MX only, with the pin edge facing the logic that uses it.
 Row N holds 2,146 um of macros and 40 um gaps from the west corner, so the 127
 north pins start 40 um east of code c1 and spread to the east end of the core,
 at most seven Metal2 tracks (3.36 um) and at least four (1.92 um) apart. The
-weight banks form a back-to-back spine, centred in the core, 1,609 um long, so
+weight banks form a back-to-back spine, centred in the core, 1,649 um long, so
 each of the 256 read bits travels only to the tile row beside its bank. The tap
 lines run from the rings near tile 0 along the upper row and back along the
 lower row, and the partial sums run east in both rows to the output stage.
-The tile and slice regions are sized from the first synthesis's area per
-module at 70% density and centred on the spine where the NLMS column leaves
-room, which makes the tile rows 1,009 um long, shorter than the spine. Gaps
-between macros in a row are at least 40 um and carry soft placement blockages.
+Synthesis flattens the tiles and slices, so a cell without a name of its own
+joins the module of the nearest named cell, found over nets of up to 32 pins,
+and each tile's region holds its multipliers and adders with its registers.
+The regions are sized from the first synthesis's area per module at 70%
+density, which makes the upper tile row 1,623 um and the lower 1,503 um long
+(run r39). Gaps between macros in a row are at least 40 um and carry soft
+placement blockages.
 
 The banks block Metal1 to Metal4 over their whole length, so every signal
 between the two halves of the die crosses the spine on Metal2 or Metal4, in the
 channel between its banks or past one of its ends. Global route leaves 35% of
 the Metal2 tracks and 85% of the Metal4 tracks, 2.5 vertical tracks per um.
-The routed layout of run r05 had 632 nets crossing the spine's middle line
-west of it, 139 in the channel and 1,158 east of it, where the two halves of
-the NLMS engine and the output stage lie and the line between tiles 3 and 4
-turns. The channel's 139 crossings would need 56 um at full use of those
-tracks and 70 um at 80%, but a channel of 69.6 um drew the macro clock branch
-and more of the line between tiles 3 and 4 and carried 251 nets, and the ends
-moved to share the free width by their crossings changed the east end's load
-little and moved the north-east registers up to 0.5 ns later on the clock
-tree (run r11). The channel therefore keeps 40 um, the back-to-back gap keeps
-two rows (7.56 um, inside the macros' 20 um halo, with no crossing and no
-overflow), and the spine stays centred. Global route ends over its adjusted
-capacity in the channel and east of the spine, an item that stays open in
-the sign-off with its figure; detailed routing is clean.
+The channel is 80 um wide, twice the gap of the other rows. At 40 um both its
+mouths overflowed in the global route of the release 1.4 layout, and the macro
+branch of the clock tree, which crosses the spine to reach the macros of both
+halves, took 2.5 mm of wire round the spine's west end for a span of 1 mm and
+put the macro clock pins 0.37 ns after their plan. At 80 um it runs straight
+through, and the ten macro clock pins lie within 15 ps of their mean (run
+r39). The back-to-back gap keeps two rows (7.56 um, inside the macros' 20 um
+halo, with no crossing and no overflow), and the spine stays centred. Global
+route ends over its adjusted capacity near the channel and east of the spine,
+an item that stays open with its figure; detailed routing is clean.
 
 The power grid is Metal1 rails, Metal5 straps over the macros for their Metal4
 supply pins, TopMetal1 vertical and TopMetal2 horizontal straps over the whole
@@ -923,9 +926,9 @@ Every register is replaced by a scan multiplexer flip-flop after the
 floorplan, and the chains are stitched by location after a first global
 placement. A chain holds one clock domain. The chain plan was fixed at the
 first synthesis with 32 taps, which had 22,571 clk_core registers (about 8%
-more than the plan's estimate). Release 1.3 has 22,734, so the 16 clk_core
-chains hold 1,419 or 1,421 registers each (run r35), at most 1,440, a ceiling
-raised from 1,420 for the registers that releases 1.1 to 1.3 added. The
+more than the plan's estimate). Release 1.4 has 22,817, so the 16 clk_core
+chains hold 1,412 to 1,427 registers each (run r39), at most 1,440, a ceiling
+raised from 1,420 for the registers that releases 1.1 to 1.4 added. The
 clk_smp chain holds 858 and the clk_cfg chain 142, on ``scan_in[17:0]`` and ``scan_out[17:0]`` (chains 0 to 15 clk_core, 16
 clk_smp, 17 clk_cfg). Chains are ordered by location, and each enters and
 leaves each skew group once. No chain ends on a synchronizer's first stage. Clock gates are ``sg13g2_slgcp_1`` behind ``ceq_clock_gate`` with
@@ -1131,10 +1134,13 @@ release 1.3 a held code write blocked every read and every later write of a run
 was held in turn, so within one run of writes the reader took the macro only
 once, and a second retarget, or a retarget after the running reader had read,
 left the first pilot frames with the previous word's chips. A two-entry write
-queue per carrier now takes the writes that meet a read, and only a running
-reader's missing current word takes the macro during a run (section Pilot code
-and correlators). The change is inside one unit, and release 1.4 is a new
-layout, synthesized and laid out from rtl/ by the flow as release 1.3 was.
+queue per carrier now takes the writes that meet a read, and during a run only
+the running reader's missing current word and, with no write queued, an idle
+reader's start word take the macro. No frame starts while the started reader
+lacks the word of its next pilot chip (section Pilot code and correlators).
+Release 1.4 is a new layout, synthesized and laid out from rtl/ by the flow as
+release 1.3 was. Its floorplan gives each tile its flattened logic and doubles
+the channel through the spine (section Floorplan).
 
 RTL freeze
 ----------
