@@ -349,7 +349,7 @@ back the value last written, not the one applied.
      - [15:0] saturated chips of carrier-stream cs, saturating
      - 0
 
-``REVISION`` is 0x04 in release 1.3, 0x03 in release 1.2, 0x02 in releases 1.1
+``REVISION`` is 0x04 in releases 1.3 and 1.4, 0x03 in release 1.2, 0x02 in releases 1.1
 and 1.1.1 and 0x01 in release 1.0, so the ID reads 0x0CE00420, 0x0CE00320,
 0x0CE00220 and 0x0CE00120 with 32 taps.
 

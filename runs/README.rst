@@ -406,6 +406,26 @@ record beside this file gives the paths, the diagnosis and the fix.
      - 0
      - 2.600
      - r38_release_1_3
+   * - release 1.4 layout of ec35ebd with the 1.3 flow (r39 a)
+     - GDS; sign-off slack and electrical fail, clock report 4 of 12 fail
+     - -0.229 (sign-off)
+     - n/a
+     - n/a
+     - not read
+     - 0
+     - n/a
+     - r39_release_1_4_layout
+   * - release 1.4 layout of fe27caf with the repaired flow (r39 h)
+     - GDS; sign-off slack, electrical and layout checks, clock report,
+       floorplan, scan shift and equivalence pass
+     - +0.220 (sign-off)
+     - 0.000 (sign-off)
+     - +0.083 (sign-off)
+     - 5,844 tracks on 3,367 edges over the adjusted capacity, all with free
+       tracks
+     - 0
+     - n/a
+     - r39_release_1_4_layout
 
 runs/signoff.csv holds the main figures of run r38 (name linsang_ceq, release
 1.3, in place of release 1.0's of run r12), of run r17 (name
