@@ -501,8 +501,11 @@ def case_adapt90():
              "(starting one cycle later at words 53 and 69) rewrite the 80 words from three ahead with their own "
              "contents, so the reader finds the port free only in alternate cycles for 20 chips, across two word "
              "changes. Two chips before the reader moves to word 88, a burst of 320 carrier-1 writes, one a "
-             "cycle, rewrites words 89 to 168 with their own contents, so the code memory port of carrier 1 is "
-             "taken across that word change. Right after the first swap, in a traffic gap, the weights of "
+             "cycle, writes words 89 to 168 four times, inverted in the first three rounds and with their own "
+             "contents in the last, so the code memory port of carrier 1 is taken across that word change. A "
+             "write of the last round lost in the port's queue would leave an inverted word, and words 90 to "
+             "95, which the reader takes from the macro in pilot symbol 5, set carrier 1's ERROR for that "
+             "symbol and the pass after it. Right after the first swap, in a traffic gap, the weights of "
              "carrier-stream 0, antenna 0 are read back, most of them moved by the pass.")
     case = Case("adapt90", about)
     code = random_code(rng)
@@ -543,7 +546,8 @@ def case_adapt90():
         if action == "carrier 1 burst":
             for index in range(320):
                 address = detail + 1 + index % 80
-                case.code(1, address, code[1][address])
+                invert = 0xFFFFFFFF if index < 240 else 0
+                case.code(1, address, code[1][address] ^ invert)
             continue
         word, phase = detail
         for index in range(400):
