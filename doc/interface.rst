@@ -462,7 +462,8 @@ generates with the expected chips and register reads. Its runs are listed below.
      - one path at 90 degrees, the despread error falling symbol after symbol,
        a code write burst that blocks a code memory across a word change, and
        code writes on every other cycle, in both phases, across four word
-       changes; also a carrier-1 burst across a word change;
+       changes; also a carrier-1 burst across a word change that rewrites
+       inverted words with their own contents, so a lost queued write shows;
        and the ``TAPS`` weights of
        carrier-stream 0, antenna 0 read back in a traffic gap right after the
        first swap, most of them moved by the pass
