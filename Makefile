@@ -44,7 +44,7 @@ LAYOUT_INPUTS := $(FLOW_HELPERS) $(FUNC_SDC) $(SHIFT_SDC) $(SDC_HELPER) $(LIBERT
 # Releases 1.1 and 1.2 were changes on the 1.0 layout; their scripts, patches and configurations
 # stay in eco/, flow/eco*.tcl, scripts/eco_*.py, tools/eco*.mk and signoff/, and run at the commit
 # that the README names.
-RELEASE := 1.3
+RELEASE := 1.4
 LAYOUT_FINAL := final
 LAYOUT_RESULTS := $(RESULTS)
 LAYOUT_REPORTS := $(REPORTS)

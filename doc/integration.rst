@@ -443,7 +443,7 @@ spacing has been checked.
 Views
 -----
 
-``make views`` builds every view from the final layout into build/views/1.3/,
+``make views`` builds every view from the final layout into build/views/1.4/,
 and ``make views-check`` reads each back once. Neither is committed: they are
 built from the layout of the run being handed over. ``make views-check-bad``
 repeats the readback on a copy of the views whose functional constraints
