@@ -597,9 +597,9 @@ and not by the sign-off bench runs.
 Surviving mutants
 ~~~~~~~~~~~~~~~~~
 
-The mutation check of the release 1.3 sign-off (run r34, default draw) caught
-28 of the 30 mutants drawn over all modules and 18 of the 20 drawn in control
-logic, and passed. Four mutants survived:
+The mutation check of the release 1.4 function run r41 (default draw) caught 28
+of the 30 mutants drawn over all modules and 19 of the 20 drawn in control
+logic, and passed. Three mutants survived:
 
 .. list-table::
    :header-rows: 1
@@ -621,17 +621,18 @@ logic, and passed. Four mutants survived:
      - 28
      - lane 5 of the snapshot (``u_nlms.u_snapshot.g_lane[5].word``) is never
        reset
-   * - 99
-     - control logic
-     - ``ceq_code_buf``
-     - 285
-     - carrier 0 ``next_valid`` inverted in ``next_valid | load_next``
-   * - 101
+   * - 103
      - control logic
      - ``ceq_nlms``
      - 517
      - ``recip_done`` inverted as the condition of the ``step_shift`` load
 
-No module-level proof was made for these survivors in release 1.3, so whether
+In the release run r40, on the bench before the adapt90 run's carrier-1 burst
+rewrote inverted words, mutant 97 of the control draw survived too: carrier
+1's code memory is read in every cycle without a read in flight, whatever the
+reader needs, which loses queued writes in a long run of carrier-1 writes. The
+adapt90 run now catches it.
+
+No module-level proof was made for these survivors in releases 1.3 and 1.4, so whether
 any of them can reach a port is not known. The module-level proofs of the
 survivors of earlier draws (``make mutant-proofs``) run at commit e35c8c3.
