@@ -36,9 +36,15 @@ set row_height 3.78
 # the margin is a whole number of sites and of Metal3 tracks, so the core starts on both grids
 set core_margin 30.24
 
-set core_area [expr {($cell_area + $macro_area) / $target_utilization}]
-set core_width [snap [expr {sqrt($core_area * $aspect_ratio)}] $site_width]
-set core_height [snap [expr {$core_width / $aspect_ratio}] $row_height]
+# The chip's floorplan holds the block's outline, so from release 1.4 on the core keeps the size
+# that release 1.3 took at this target, as long as the synthesized cells fill it within a point
+# of the target.
+set core_width 2544.48
+set core_height 1587.60
+set utilization [expr {($cell_area + $macro_area) / ($core_width * $core_height)}]
+if {abs($utilization - $target_utilization) > 0.01 || abs($core_width / $core_height - $aspect_ratio) > 0.01} {
+  error [format "floorplan: the core would start at %.4f utilization" $utilization]
+}
 set die_width [expr {$core_width + 2 * $core_margin}]
 set die_height [expr {$core_height + 2 * $core_margin}]
 
