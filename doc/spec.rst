@@ -743,7 +743,10 @@ Floorplan
 
 The core is a rectangle near 1.6:1, sized at the first synthesis so that the
 standard cells and the macros fill 62% of it, with a 30 um margin to the die.
-With the plan's 2.1 mm2 of cells that is about 2.65 x 1.65 mm. Macros are
+With the plan's 2.1 mm2 of cells that is about 2.65 x 1.65 mm. The chip's
+floorplan holds the block's outline, so from release 1.4 on the core keeps
+release 1.3's 2544.48 x 1587.60 um (die 2604.96 x 1648.08 um), which release
+1.4's synthesized cells and the macros fill to 62.5%. Macros are
 placed in R0 or MX only, with the pin edge facing the logic that uses it.
 
 .. code-block:: text
@@ -771,8 +774,8 @@ Synthesis flattens the tiles and slices, so a cell without a name of its own
 joins the module of the nearest named cell, found over nets of up to 32 pins,
 and each tile's region holds its multipliers and adders with its registers.
 The regions are sized from the first synthesis's area per module at 70%
-density, which makes the upper tile row 1,623 um and the lower 1,503 um long
-(run r39). Gaps between macros in a row are at least 40 um and carry soft
+density, which makes the upper tile row 1,634 um and the lower 1,485 um long
+(run r42). Gaps between macros in a row are at least 40 um and carry soft
 placement blockages.
 
 The banks block Metal1 to Metal4 over their whole length, so every signal
@@ -784,8 +787,8 @@ mouths overflowed in the global route of the release 1.4 layout, and the macro
 branch of the clock tree, which crosses the spine to reach the macros of both
 halves, took 2.5 mm of wire round the spine's west end for a span of 1 mm and
 put the macro clock pins 0.37 ns after their plan. At 80 um it runs straight
-through, and the ten macro clock pins lie within 15 ps of their mean (run
-r39). The back-to-back gap keeps two rows (7.56 um, inside the macros' 20 um
+through, and the ten macro clock pins lie within 24 ps of their mean (run
+r42). The back-to-back gap keeps two rows (7.56 um, inside the macros' 20 um
 halo, with no crossing and no overflow), and the spine stays centred. Global
 route ends over its adjusted capacity near the channel and east of the spine,
 an item that stays open with its figure; detailed routing is clean.
