@@ -4,11 +4,12 @@ Release 1.4 laid out from the RTL
 Release 1.4 changes the pilot code reader's arbitration and adds the frame
 hold (design review, F9 and P7 to P9), so it is a new layout of rtl/, like
 release 1.3. The first layout, of commit ec35ebd with the flow of release 1.3,
-failed where release 1.3 had passed, and eight layouts in one build folder
-(a to h below, ``make final`` with the stages on 8 threads, then ``signoff run
+failed where release 1.3 had passed, and nine layouts in one build folder
+(a to i below, ``make final`` with the stages on 8 threads, then ``signoff run
 --only slack,electrical`` and ``make clock-report`` on each) found four causes
-in the flow. Layouts a to d are of the first RTL (ec35ebd), e to h of the
-delivered RTL (fe27caf).
+in the flow, and layout i answers the outline goal that run r40 failed.
+Layouts a to d are of the first RTL
+(ec35ebd), e to i of the delivered RTL (fe27caf).
 
 Layout a: the release 1.3 flow
 ------------------------------
@@ -82,6 +83,8 @@ Results
 +--------+-----------+-----------------+-------------+--------------------------------------------+
 | h      | fe27caf   | +0.220 ns       | pass        | all 12 pass                                |
 +--------+-----------+-----------------+-------------+--------------------------------------------+
+| i      | fe27caf   | +0.226 ns       | pass        | all 12 pass                                |
++--------+-----------+-----------------+-------------+--------------------------------------------+
 
 On layout h sign-off read hold +0.083 ns at the worst corner, and the clock
 report read the latest sink at 2.922 ns, port registers 2.668 to 2.836 ns,
@@ -98,4 +101,13 @@ and detailed routing left no violation. These passed on it::
     EQUIV PASS
     PASS  design, bench, coverage               (signoff --only, commit fe27caf)
 
-Not run on these layouts: the whole sign-off, which run r40 makes.
+Run r40 then failed layout h on the outline goal (die 4.3264 mm2 against at
+most 4.30), and layout i keeps release 1.3's core of 2544.48 x 1587.60 um
+(commit 2813a18), which the synthesized cells and macros fill to 62.5%. On it
+sign-off read setup +0.226 ns and hold +0.085 ns, electrical passed, the clock
+report met all 12 targets (latest sink 2.924 ns, port registers 2.645 to 2.827
+ns, unscheduled skew 0.496 ns, macro pins -0.752 ns and each within 24 ps of
+their mean, 3,978 hold buffers or 1.24% of cell area), and the floorplan check
+passed 25,099 checks. Global route ended 6,352 tracks over the adjusted
+capacity on 3,633 edges, every one with free tracks. Layout i is the delivered
+one, and run r42 makes the whole sign-off on it.
