@@ -14,29 +14,29 @@ correlators and Release 1.4). In the flow, the floorplan gives each filter
 tile's region the logic that synthesis flattened out of the tile, and the
 channel through the weight bank spine is 80 um wide. The ECO stage times the
 routed wires with sign-off's parasitic model, repairs the scan enable tree and
-gives the repair buffers after the macro outputs a stronger cell (run r39).
+gives the repair buffers after the macro outputs a stronger cell (run r39). The
+core keeps release 1.3's size, because the chip's floorplan holds the block's
+outline, and release 1.4's cells and macros fill it to 62.5% at the floorplan
+(specification, section Floorplan).
 
-Every figure names the run that made it. Run r39 laid out the delivered RTL
-(commit fe27caf) with the repaired flow as its layout h, and ran sign-off's
-slack and electrical checks, the layout checks, the clock report, the floorplan
-and scan check, the scan shift simulation and the equivalence proof on it. The
-outline, pins, supply pins, clock report, scan chains, spare cells and slack
-below are read from that run's reports. Run r40, ``make release`` in a clean
-clone at commit 4aad51f, built the same layout again and ran the whole
-sign-off. Its final database, DEF and netlist are identical to layout h's, and
-its GDS differs only in the date stamps. Power, IR drop, DRC, LVS, antennas,
-the clocks check and port skew are run r40's.
+Every figure names the run that made it. Run r42, ``make release`` in a clean
+clone at commit 2813a18, synthesized the delivered RTL and laid it out from an
+empty build folder. Its final database, DEF and netlist are identical to those
+of the same layout built before it (final DEF sha256 1fe94108), and its GDS
+differs only in the date stamps. The outline, pins, supply pins, scan chains
+and spare cells below are read from run r42's final DEF and flow reports. The
+clock report, the floorplan and scan check, the slack and the clock arrivals
+were read on the earlier build of the identical layout, and are given as run
+r42's. Run r42's own reports of them are not yet read.
 
-Release 1.4 is not signed off. Run r40 ended SIGNOFF FAIL with 29 checks
-passed, DRC, LVS, power and IR drop among them (95.51 mW, VDD drop 0.144%, VSS
-0.126%). The one that failed is the goals check, which holds the die to at most
-4,300,000 um2 (the outline fixed at RTL freeze), against 4,326,386 um2 for
-release 1.4. The floorplan sizes the core so that cells and macros fill 62% of
-it, and release 1.4 synthesizes to 1,941,076 um2 of standard cells against
-release 1.3's 1,925,144 um2 (floorplan logs of runs r39 and r38). Because
-``make release`` stops at a failed sign-off, run r40 built no views, read none
-back and wrote none of the generated tables and pictures. Those of release 1.3
-are the latest, and where this guide gives them it says so.
+Release 1.4 is not yet signed off. Run r42 runs the whole sign-off and then the
+project's own checks, the views and their readback, the hold report, the skew
+schedule table, the pin table and the picture. None of these is read yet, so
+this guide gives no power, IR drop, DRC, LVS, antenna or port skew figure for
+release 1.4. An earlier release run, r40, ended SIGNOFF FAIL on a layout whose
+core was sized to 62% of release 1.4's cells, because its die of 4,326,386 um2
+was over the outline goal's 4,300,000 um2. That layout is not delivered, and
+none of its figures stands in this guide.
 
 Release 1.3's layout, its figures and this guide as it stood for it are kept at
 tag v1.3. Releases 1.1 and 1.2 were changes on the 1.0 layout. Their flows,
@@ -46,16 +46,17 @@ at commit e35c8c3, and release 1.2 itself at tag v1.2.
 Outline
 -------
 
-The block is a rectangle of 2613.12 x 1655.64 um (4,326,386 um2, run r39), with
+The block is a rectangle of 2604.96 x 1648.08 um (4,293,182 um2, run r42), with
 its origin at the lower left corner of the outline. The abstract declares it as
 ``CLASS BLOCK`` with ``FOREIGN linsang_ceq 0 0``, so the GDS and the abstract
 share that origin. The standard-cell core lies 30.24 um inside the outline on
-every side, from (30.24, 30.24) to (2582.88, 1625.40) um (floorplan log, run
-r39). The supply ring lies between 13.74 and 30.24 um from the outline.
+every side, from (30.24, 30.24) to (2574.72, 1617.84) um (floorplan log, run
+r42). The supply ring lies between 13.74 and 25.74 um from the outline. Release
+1.3 had the same outline and core.
 
 The readback of the 1.3 views (run r37) placed the block in orientation N only.
-The 1.4 views have not been read back, and other orientations have not been
-tried.
+Run r42's readback of the 1.4 views is not yet read, and other orientations
+have not been tried.
 
 Pins
 ----
@@ -63,8 +64,7 @@ Pins
 The signal pins lie on the outline, with 0.20 um along the edge and 0.72 um into
 the block. North and south pins are on Metal2, east and west pins on Metal3. The
 block routes signals on Metal1 to Metal5 and its grid up to TopMetal2. The spans
-below are those of the pin centres in the final DEF of run r39, which is run
-r40's as well.
+below are those of the pin centres in the final DEF of run r42.
 
 .. list-table::
    :header-rows: 1
@@ -74,31 +74,30 @@ r40's as well.
      - Layer
      - Span along the edge (um)
    * - north
-     - ``pc_*``, ``cfg_*``, ``clk_cfg``, ``rst_cfg_n`` (127 pins at 2.88 um)
+     - ``pc_*``, ``cfg_*``, ``clk_cfg``, ``rst_cfg_n`` (127 pins at 2.40 um)
      - Metal2
-     - x = 2217.12 to 2580.00
+     - x = 2217.12 to 2519.52
    * - east
      - ``chip_*`` (24 pins)
      - Metal3
-     - y = 827.40 to 992.04
+     - y = 821.52 to 987.84
    * - south
      - ``clk_core``, ``rst_core_n``, ``test_mode``, ``scan_en``, ``scan_in``,
        ``scan_out`` (40 pins)
      - Metal2
-     - x = 1303.68 to 2580.48
+     - x = 1302.24 to 2573.76
    * - west
      - ``smp_*``, ``clk_smp``, ``rst_smp_n`` (52 pins)
      - Metal3
-     - y = 303.24 to 739.20
+     - y = 268.80 to 735.00
 
 The table below gives every pin group. It is generated from the final DEF by
 ``make pin-table`` (scripts/pin_table.py), which ``make release`` runs, and is
 not edited by hand. The coordinate is x on the north and south edges and y on
 the east and west edges. The table names in its first line the run and DEF that
-it was generated from. Run r40 stopped at its failed sign-off before ``make
-pin-table``, so the table below is still that of run r38 on the 1.3 layout, and
-its positions are not those of release 1.4. The edge spans above are release
-1.4's.
+it was generated from. Run r42's pin table is not yet read, so the table below
+is still that of run r38 on the 1.3 layout, and its positions are not those of
+release 1.4. The edge spans above are release 1.4's.
 
 .. include:: integration_pins.rst
 
@@ -108,7 +107,7 @@ Power
 The block has one supply, VDD, and its ground, VSS, at 1.2 V typical. Its pins
 are on TopMetal2 only, which is the kit's top metal. Each net has 23 pin shapes:
 21 horizontal straps and the two horizontal segments of the supply ring
-(final DEF, run r39).
+(final DEF, run r42).
 
 .. list-table::
    :header-rows: 1
@@ -122,22 +121,22 @@ are on TopMetal2 only, which is the kit's top metal. Each net has 23 pin shapes:
      - 21 straps
      - 2.2
      - 81.64 + 75.6 k, k = 0 to 20 (81.64 to 1593.64)
-     - 13.74 to 2599.38
+     - 13.74 to 2591.22
    * - VSS
      - 21 straps
      - 2.2
      - 43.84 + 75.6 k, k = 0 to 20 (43.84 to 1555.84)
-     - 13.74 to 2599.38
+     - 13.74 to 2591.22
    * - VDD
      - ring, south and north
      - 5.0
-     - 16.24 and 1639.40
-     - 13.74 to 2599.38
+     - 16.24 and 1631.84
+     - 13.74 to 2591.22
    * - VSS
      - ring, south and north
      - 5.0
-     - 23.24 and 1632.40
-     - 20.74 to 2592.38
+     - 23.24 and 1624.84
+     - 20.74 to 2584.22
 
 Inside the block, TopMetal1 straps (2.2 um at 75.6 um) cross the TopMetal2
 straps and feed Metal1 rails, and Metal5 straps at 10 um carry the SRAM supplies
@@ -153,26 +152,13 @@ Static IR drop
 ~~~~~~~~~~~~~~
 
 The specification allows a static drop of 3% on each rail (section Floorplan).
-Sign-off measured the block's own drop at the typical corner on the workload
-(95.51 mW), run r40:
-
-.. list-table::
-   :header-rows: 1
-
-   * - Net
-     - Drop
-     - Share of the 3% limit
-   * - VDD
-     - 1.73 mV, 0.144%
-     - 4.8%
-   * - VSS
-     - 1.52 mV, 0.126%
-     - 4.2%
+Sign-off measures the block's own drop at the typical corner on the workload.
+Run r42's figures are not yet read.
 
 Sign-off feeds each supply net over its block pins on their highest layer, and
-the sign-off configuration names no other sources. The figures therefore assume
+the sign-off configuration names no other sources. Its figures therefore assume
 that the chip holds every TopMetal2 pin shape at the supply. A chip grid that
-feeds the straps only at their ends adds the drop along 2586 um of each strap,
+feeds the straps only at their ends adds the drop along 2577 um of each strap,
 and the drop of its own grid, to these figures. Neither has been analysed.
 
 Clocks
@@ -188,22 +174,22 @@ Clocks
      - Tree
    * - ``clk_core``
      - 6.5104 ns (153.6 MHz)
-     - south, x = 1306.56 um
+     - south, x = 1302.24 um
      - 22,817
      - placed trunk, skew schedule (specification, section Clock structure and skew schedule)
    * - ``clk_smp``
      - 16.276 ns (61.44 MHz)
-     - west, y = 572.88 um
+     - west, y = 516.60 um
      - 858
      - own tree, padded at the root
    * - ``clk_cfg``
      - 26.0417 ns (38.4 MHz)
-     - north, x = 2338.08 um
+     - north, x = 2317.92 um
      - 142
      - plain tree
 
 The port positions are those of the final DEF and the register counts those of
-the scan report, run r39. The 326 spare flip-flops are not clocked and are not
+the scan report, run r42. The 326 spare flip-flops are not clocked and are not
 counted (section Spare cells).
 
 The register port needs at least two clk_core edges in every clk_cfg period,
@@ -216,11 +202,11 @@ to 3.0 ns after it. The insertion of a register is read as sign-off reads it,
 midway between its early and late clock arrival with the 5% derates, on an
 extraction with sign-off's rules, scaled to the slow corner as sign-off scales
 it. ``make clock-report`` forms it the same way and checks both requirements.
-On the release 1.4 layout (run r39) it met all 12 of its targets, with the
-latest clk_core sink at 2.922 ns, the 105 port registers at 2.668 to 2.836 ns
-(mean 2.743 ns), 0.438 ns of unscheduled skew, and clk_smp at a mean of
-2.783 ns with 0.135 ns of skew. The figures below are sign-off's own, from its
-timing of run r39 at the slow corner (run r40 gives the same):
+On the release 1.4 layout (run r42) it met all 12 of its targets, with the
+latest clk_core sink at 2.924 ns, the 104 port registers at 2.645 to 2.827 ns
+(mean 2.723 ns), 0.496 ns of unscheduled skew, and clk_smp at a mean of
+2.676 ns with 0.154 ns of skew. The figures below are sign-off's own, from its
+timing of run r42 at the slow corner:
 
 .. list-table::
    :header-rows: 1
@@ -229,53 +215,24 @@ timing of run r39 at the slow corner (run r40 gives the same):
      - Slow corner
      - Source
    * - ``clk_core`` registers (22,817)
-     - mean 2.573 ns, 2.396 to 2.921 ns. The latest is a correlator
+     - mean 2.547 ns, 2.331 to 2.923 ns. The latest is a correlator
        accumulator behind its clock gate
-       (``u_filter_array.u_tap_corr.g_slice[5].u_slice.g_corr[8].corr_q[8]``).
-     - sign-off's timing, run r39
+       (``u_filter_array.u_tap_corr.g_slice[5].u_slice.g_corr[9].corr_i[15]``).
+     - sign-off's timing, run r42
    * - ``clk_smp`` registers (858)
-     - mean 2.783 ns, 2.749 to 2.884 ns
-     - sign-off's timing, run r39
+     - mean 2.676 ns, 2.646 to 2.801 ns
+     - sign-off's timing, run r42
    * - ``clk_cfg`` registers (142)
-     - mean 0.664 ns, 0.659 to 0.672 ns
-     - sign-off's timing, run r39
+     - mean 0.707 ns, 0.704 to 0.712 ns
+     - sign-off's timing, run r42
 
-Sign-off's clocks check kept the port registers of every clock within its
-port skew limit at every corner and in both modes (run r40). The table gives
-the largest distance of a port register's clock arrival from the mean of its
-clock in ``func``. In ``shift`` the figures are the same and the limit is
-1.2 ns for every clock.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Clock
-     - Port registers
-     - slow_1p08V_125C
-     - typ_1p20V_25C
-     - fast_1p32V_m40C
-     - Limit in func
-   * - ``clk_core``
-     - 105
-     - 0.261 ns
-     - 0.172 ns
-     - 0.121 ns
-     - 0.5 ns
-   * - ``clk_smp``
-     - 52
-     - 0.101 ns
-     - 0.074 ns
-     - 0.057 ns
-     - 0.5 ns
-   * - ``clk_cfg``
-     - 84
-     - 0.005 ns
-     - 0.004 ns
-     - 0.004 ns
-     - 0.781 ns
+Sign-off's clocks check holds the port registers of every clock within its
+port skew limit at every corner and in both modes. The limit in ``func`` is
+0.5 ns for ``clk_core`` and ``clk_smp`` and 0.781 ns for ``clk_cfg``, and in
+``shift`` it is 1.2 ns for every clock. Run r42's clocks check is not yet read.
 
 The mean arrival at all rising-edge registers of each clock, at each corner,
-from sign-off's timing in run r39, the same in run r40:
+from sign-off's timing in run r42:
 
 .. list-table::
    :header-rows: 1
@@ -285,17 +242,17 @@ from sign-off's timing in run r39, the same in run r40:
      - typ_1p20V_25C
      - fast_1p32V_m40C
    * - ``clk_core``
-     - 2.573 ns
-     - 1.640 ns
-     - 1.107 ns
+     - 2.547 ns
+     - 1.634 ns
+     - 1.112 ns
    * - ``clk_smp``
-     - 2.783 ns
-     - 1.756 ns
-     - 1.194 ns
+     - 2.676 ns
+     - 1.690 ns
+     - 1.151 ns
    * - ``clk_cfg``
-     - 0.664 ns
-     - 0.420 ns
-     - 0.280 ns
+     - 0.707 ns
+     - 0.449 ns
+     - 0.298 ns
 
 The timing models hold each clock's insertion as ``max_clock_tree_path`` and
 ``min_clock_tree_path`` arcs, and the port budgets count from the mean arrival
@@ -414,11 +371,11 @@ register and opens every clock gate. The tester drives each clock port at
 
 Every register but the spare flip-flops is on one of 18 chains, and each chain
 holds registers of one clock only, so no chain needs a lockup latch. The
-lengths are those of the scan report of run r39
+lengths are those of the scan report of run r42
 (build/pnr/reports/scan_chains.rpt), 23,817 flip-flops in all, under the
 specification's ceiling of 1,440 (section Test). The floorplan and scan check
-(``make check-floorplan``) holds them to it, and it passed on the placement of
-run r39.
+(``make check-floorplan``) holds them to it, and it passed all 25,099 of its
+checks on the placement of run r42.
 
 .. list-table::
    :header-rows: 1
@@ -446,9 +403,9 @@ run r39.
 
 In ``shift`` every port is budgeted 10 ns, input and output, against the clock
 of its chain or interface. The worst shift setup slack at sign-off is
-+25.680 ns (slow corner) and the worst hold slack +0.083 ns (fast corner), run
-r39, the same in run r40. The scan shift simulation through every chain (``make
-scan-shift``) passed on layout h of run r39.
++25.552 ns (slow corner) and the worst hold slack +0.085 ns (fast corner), run
+r42. The scan shift simulation through every chain (``make scan-shift``) on the
+release 1.4 layout is not yet read.
 
 Scan timing at the chip
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -473,22 +430,22 @@ with the functional models, the arcs are not derated, and the chip applies the
 block's shift uncertainty (1.2 ns setup, 0.05 ns hold) and the 5% derates.
 
 ``make views-check`` reads the models back against flat timing of the block
-(section Views). The 1.4 models have not been built or read back. On the 1.3
-layout (run r37) every figure of the functional models and of the typical and
-fast shift models lay within 5 ps of flat timing. At the slow corner the shift
-models put the latest arrival at eleven ``scan_out`` ports 5.1 to 7.7 ps later
-than flat timing, on the safe side (signoff/pending, views_models).
+(section Views). Run r42's readback of the 1.4 models is not yet read. On the
+1.3 layout (run r37) every figure of the functional models and of the typical
+and fast shift models lay within 5 ps of flat timing. At the slow corner the
+shift models put the latest arrival at eleven ``scan_out`` ports 5.1 to 7.7 ps
+later than flat timing, on the safe side (signoff/pending, views_models).
 
 Keep-outs
 ---------
 
 The chip routes nothing over the block. The abstract obstructs the layers from
-Metal1 to TopMetal2 over most of the outline. The 1.4 abstract has not been
-built. Release 1.3's (run r37) measured 2604.960 x 1648.080 um and had 243
+Metal1 to TopMetal2 over most of the outline. The 1.4 abstract (run r42) is not
+yet read. Release 1.3's (run r37) measured 2604.960 x 1648.080 um and had 243
 signal pins on Metal2 and Metal3 and 23 TopMetal2 shapes each for VDD and VSS.
-The final DEF of release 1.4 (run r39) has the same 243 signal pins and 23
-supply shapes a net on its outline of 2613.12 x 1655.64 um. The obstructions'
-share of the outline was not measured.
+The final DEF of release 1.4 (run r42) has the same 243 signal pins and 23
+supply shapes a net on the same outline. The obstructions' share of the outline
+was not measured.
 
 The gaps between obstructions are no routing channels and must not be used as
 such. The SRAM halos (10 um in x, 20 um in y) and the soft blockages between
@@ -507,13 +464,13 @@ misspell a port, and passes only if the readback fails and names the port.
 ``make views-check-bad-shift`` does the same on a copy without the slow shift
 model, and then on one whose slow shift model has a ``scan_in[5]`` setup 20 ps
 longer. It passes only if the first readback names the missing model and the
-second names ``scan_in[5]``. The views of release 1.4 have not been built or
-read back, because run r40's ``make release`` stops at its failed sign-off
-before ``make views``. On the 1.3 layout (run r37) the readback of the GDS,
-abstract, netlist, parasitics and constraints passed, the timing of both modes
-at three corners equalled the sign-off slack check's within 2.3 ps, and the
-models missed only as the pending list says. ``make views-check-bad`` and
-``make views-check-bad-shift`` have not run on the 1.3 views.
+second names ``scan_in[5]``. Run r42 builds the views of release 1.4 and reads
+them back after its sign-off, and neither is read yet. On the 1.3 layout (run
+r37) the readback of the GDS, abstract, netlist, parasitics and constraints
+passed, the timing of both modes at three corners equalled the sign-off slack
+check's within 2.3 ps, and the models missed only as the pending list says.
+``make views-check-bad`` and ``make views-check-bad-shift`` have not run on the
+1.3 views.
 
 .. list-table::
    :header-rows: 1
@@ -571,8 +528,8 @@ uncertainty and 5% derates. A model leaves out path exceptions with
 bounds, which lie between registers and enter no port arc. The reset ports have
 setup arcs and no hold arcs in both kinds of model.
 
-Sign-off's worst slack in ns, from run r39's slack check of layout h and the
-same in run r40, which the readback of the views must reproduce within 5 ps:
+Sign-off's worst slack in ns, from run r42's slack check, which the readback of
+the views must reproduce within 5 ps:
 
 .. list-table::
    :header-rows: 1
@@ -583,28 +540,28 @@ same in run r40, which the readback of the views must reproduce within 5 ps:
      - Hold
    * - func
      - slow_1p08V_125C
-     - +0.220
-     - +0.279
+     - +0.226
+     - +0.277
    * - func
      - typ_1p20V_25C
-     - +1.766
+     - +1.713
      - +0.156
    * - func
      - fast_1p32V_m40C
-     - +2.349
-     - +0.083
+     - +2.408
+     - +0.085
    * - shift
      - slow_1p08V_125C
-     - +25.680
-     - +0.279
+     - +25.552
+     - +0.277
    * - shift
      - typ_1p20V_25C
-     - +26.851
+     - +26.797
      - +0.156
    * - shift
      - fast_1p32V_m40C
-     - +27.517
-     - +0.083
+     - +27.502
+     - +0.085
 
 Sign-off's timing adds recovery, removal and clock-gating checks to setup and
 hold. The chip's timing of the block must enable them too.
@@ -617,7 +574,7 @@ metal layers alone. The clock tree stage places them after the tree and its
 timing repair (flow/spares.tcl) and writes the spare report,
 build/pnr/reports/spares.rpt, with the grid, the keep-outs, the cells by type
 and each group's centre and farthest cell. The figures below are those of the
-spare report of run r39.
+spare report of run r42.
 
 .. list-table::
    :header-rows: 1
@@ -656,11 +613,11 @@ spare report of run r39.
      - 17
      - 5,542 (66,839 um2)
 
-Group ``spare_C_R`` belongs to the grid point at x = 106.56 + 100 C and
-y = 127.82 + 100 R um, in block coordinates. Its cells sit at the free sites
-nearest that point, all within 101.8 um (x plus y) and in half the groups within
-24.7 um. The flip-flop needs the widest gap, so it is most often the farthest
-(in 185 of the 326 groups). Points over a macro or its halo have no group (49
+Group ``spare_C_R`` belongs to the grid point at x = 102.48 + 100 C and
+y = 124.04 + 100 R um, in block coordinates. Its cells sit at the free sites
+nearest that point, all within 148.9 um (x plus y) and in half the groups within
+29.4 um. The flip-flop needs the widest gap, so it is most often the farthest
+(in 210 of the 326 groups). Points over a macro or its halo have no group (49
 of the 375). The point of column 12 in row 7 lies in the 80 um channel through
 the weight bank spine and has a group.
 
@@ -671,19 +628,19 @@ the weight bank spine and has a group.
      - y (um)
      - Columns C with a group
    * - 0
-     - 127.82
+     - 124.04
      - 12 to 24
    * - 1 to 6
-     - 227.82 to 727.82
+     - 224.04 to 724.04
      - 0 to 24
    * - 7
-     - 827.82
+     - 824.04
      - 0 to 3, 12, 21 to 24
    * - 8 to 13
-     - 927.82 to 1427.82
+     - 924.04 to 1424.04
      - 0 to 24
    * - 14
-     - 1527.82
+     - 1524.04
      - 21 to 24
 
 Cells are named ``spare_C_R_KIND_N``, with KIND one of ``inv``, ``buf``,
@@ -694,7 +651,7 @@ with at most eight inputs a net. Outputs are open and the tie-high cell is
 free. The flip-flop is held cleared, so its output is 0 and it is never
 clocked. Every spare cell and tie net is marked dont_touch, so that timing
 repair leaves them alone, and every spare cell is fixed in place. In the final
-DEF of run r39 every one of the 5,542 spare cells is fixed, each of the 1,304
+DEF of run r42 every one of the 5,542 spare cells is fixed, each of the 1,304
 tie-low nets joins only its own group's cells, and no spare cell is on any
 other net, so all of them are free.
 
@@ -706,7 +663,7 @@ because a tie-high cell that gains its first connection counts as an added cell
 in the frozen comparison. A new flip-flop takes its clock from a leaf of the
 ungated base register tree, its reset from the ``rst_core_n`` tree and its
 scan enable from a net that already drives scan-enable pins, and is stitched
-into a chain of its clock that has room under the ceiling of 1,440. In run r39
+into a chain of its clock that has room under the ceiling of 1,440. In run r42
 every clk_core chain has room for 13 to 28 flip-flops. Only the changed nets
 are routed again, incrementally and without antenna repair or fill, so that no
 cell is added, removed, resized or moved and TopMetal1, TopMetal2 and their
@@ -720,20 +677,22 @@ layout.
 What was not checked
 --------------------
 
-- The die area goal of sign-off, which release 1.4 misses (run r40). The
-  layout has not been signed off.
-- The 1.4 views, their readback, the pin table, the skew schedule table, the
-  hold report and the layout picture, which run r40 did not reach.
-- The project's checks that ``make signoff`` runs after the command (floorplan
-  and scan, clock report, scan shift and equivalence) in run r40. Run r39 ran
-  them on the same layout.
+- Not yet read from run r42: its sign-off verdict, power, IR drop, DRC, LVS,
+  antennas and clocks check with port skew, the views, their readback and the
+  abstract's size, the pin table, the skew schedule table, the hold report and
+  the layout picture. Release 1.4 has not been signed off.
+- Not yet read from run r42: its own floorplan and scan check, clock report,
+  slack check, scan shift simulation and equivalence proof. The floorplan and
+  scan check, the clock report and the slack above were read on an identical
+  earlier build of the same layout, and the scan shift simulation and the
+  equivalence proof have not been read on the delivered layout.
 - The chip's grid against the block's TopMetal2 pins, and the drop along the
   straps when they are fed at their ends.
 - Any orientation of the block other than N, and spacing from the outline to
   the chip's own cells and wires.
-- DRC and LVS of a chip that instantiates the abstract. The block's DRC and
-  LVS are those of run r40's sign-off (both passed), which takes the SRAM
-  macros as the kit's black boxes and does not check metal density.
+- DRC and LVS of a chip that instantiates the abstract. Sign-off's DRC and LVS
+  of the block take the SRAM macros as the kit's black boxes, and its DRC does
+  not check metal density.
 - Antenna rules across the block's edge. The abstract carries antenna figures
   for every signal pin, but no chip route has been checked against them.
 - The reset ports, ``test_mode`` and ``scan_en`` in the model comparison of
