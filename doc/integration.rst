@@ -22,12 +22,12 @@ outline, and release 1.4's cells and macros fill it to 62.5% at the floorplan
 Every figure names the run that made it. Run r42, ``make release`` in a clean
 clone at commit 2813a18, synthesized the delivered RTL and laid it out from an
 empty build folder. Its final database, DEF and netlist are identical to those
-of the same layout built before it (final DEF sha256 1fe94108), and its GDS
-differs only in the date stamps. The outline, pins, supply pins, scan chains
-and spare cells below are read from run r42's final DEF and flow reports. The
-clock report, the floorplan and scan check, the slack and the clock arrivals
-were read on the earlier build of the identical layout, and are given as run
-r42's. Run r42's own reports of them are not yet read.
+of layout i of run r39 (final DEF sha256 1fe94108), and its GDS differs only in
+the date stamps. The outline, pins, supply pins, scan chains and spare cells
+below are read from run r42's final DEF and flow reports. The clock report, the
+floorplan and scan check, the slack and the clock arrivals were read on run
+r39's layout i and are given as run r42's, because the layouts are identical.
+Run r42's own reports of them are not yet read.
 
 Release 1.4 is not yet signed off. Run r42 runs the whole sign-off and then the
 project's own checks, the views and their readback, the hold report, the skew
@@ -683,9 +683,9 @@ What was not checked
   the layout picture. Release 1.4 has not been signed off.
 - Not yet read from run r42: its own floorplan and scan check, clock report,
   slack check, scan shift simulation and equivalence proof. The floorplan and
-  scan check, the clock report and the slack above were read on an identical
-  earlier build of the same layout, and the scan shift simulation and the
-  equivalence proof have not been read on the delivered layout.
+  scan check, the clock report and the slack above were read on run r39's
+  layout i, which is identical, and the scan shift simulation and the
+  equivalence proof have not been read on that layout.
 - The chip's grid against the block's TopMetal2 pins, and the drop along the
   straps when they are fed at their ends.
 - Any orientation of the block other than N, and spacing from the outline to
