@@ -426,6 +426,35 @@ record beside this file gives the paths, the diagnosis and the fix.
      - 0
      - n/a
      - r39_release_1_4_layout
+   * - release run of 1.4, clean clone of 4aad51f (layout h)
+     - whole sign-off: SIGNOFF FAIL, 29 passed; the outline goal failed
+     - +0.220 (sign-off)
+     - 0.000 (sign-off)
+     - +0.083 (sign-off)
+     - as r39 h
+     - 0
+     - 2.616
+     - r40_release_1_4_first
+   * - function checks of 1.4's bench, commit bfb524e
+     - design, bench, coverage, gatesim and mutants pass
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - r41_release_1_4_bench
+   * - release 1.4 layout in release 1.3's outline (r39 i)
+     - GDS; sign-off slack and electrical, clock report and floorplan check
+       pass
+     - +0.226 (sign-off)
+     - 0.000 (sign-off)
+     - +0.085 (sign-off)
+     - 6,352 tracks on 3,633 edges over the adjusted capacity, all with free
+       tracks
+     - 0
+     - n/a
+     - r39_release_1_4_layout
 
 runs/signoff.csv holds the main figures of run r38 (name linsang_ceq, release
 1.3, in place of release 1.0's of run r12), of run r17 (name
