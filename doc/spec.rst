@@ -1132,18 +1132,12 @@ of section Spare cells.
 Release 1.4
 -----------
 
-Release 1.4 mends the pilot code reader's arbitration for the macro. In
-release 1.3 a held code write blocked every read and every later write of a run
-was held in turn, so within one run of writes the reader took the macro only
-once, and a second retarget, or a retarget after the running reader had read,
-left the first pilot frames with the previous word's chips. A two-entry write
-queue per carrier now takes the writes that meet a read, and during a run only
-the running reader's missing current word and, with no write queued, an idle
-reader's start word take the macro. No frame starts while the started reader
-lacks the word of its next pilot chip (section Pilot code and correlators).
-Release 1.4 is a new layout, synthesized and laid out from rtl/ by the flow as
-release 1.3 was. Its floorplan gives each tile its flattened logic and doubles
-the channel through the spine (section Floorplan).
+Release 1.4 changes how the pilot code reader and the code port share each code
+macro: a two-entry write queue per carrier takes the writes that meet a read
+(section Pilot code and correlators). It is a new layout, synthesized and laid
+out from rtl/ by the flow as release 1.3 was, in release 1.3's outline, with
+each tile's flattened logic in its tile's region and a wider channel through
+the spine (section Floorplan).
 
 RTL freeze
 ----------
