@@ -1,19 +1,19 @@
 name,figure,value
 linsang_ceq,bench_chips_per_kcycle,100
 linsang_ceq,bench_weight_latency_chips,25
-linsang_ceq,cell_area_um2,2.60033e+06
+linsang_ceq,cell_area_um2,2.60252e+06
 linsang_ceq,core_area_um2,4.03962e+06
 linsang_ceq,die_area_um2,4.29318e+06
-linsang_ceq,excepted_endpoints,46648
+linsang_ceq,excepted_endpoints,46650
 linsang_ceq,exceptions,24
-linsang_ceq,hold_slack_ns,0.069545
+linsang_ceq,hold_slack_ns,0.084996
 linsang_ceq,max_delays_ns,46.5104
 linsang_ceq,period_ns,6.5104
-linsang_ceq,power_mw,97.9194
-linsang_ceq,setup_slack_ns,0.072866
-linsang_ceq,synth_cells,101634
-linsang_ceq,timed_endpoints,141880
-linsang_ceq,wire_length_um,9.66491e+06
+linsang_ceq,power_mw,92.7502
+linsang_ceq,setup_slack_ns,0.225637
+linsang_ceq,synth_cells,102366
+linsang_ceq,timed_endpoints,142212
+linsang_ceq,wire_length_um,9.19816e+06
 linsang_ceq-1_1,bench_chips_per_kcycle,100
 linsang_ceq-1_1,bench_weight_latency_chips,25
 linsang_ceq-1_1,cell_area_um2,2.59711e+06
