@@ -455,9 +455,19 @@ record beside this file gives the paths, the diagnosis and the fix.
      - 0
      - n/a
      - r39_release_1_4_layout
+   * - release run of 1.4, clean clone of 72b37b6 (layout as r39 i)
+     - whole sign-off: SIGNOFF PASS, 30 passed; own checks, views readback,
+       hold report, skew schedule, pin table and picture
+     - +0.226 (sign-off)
+     - 0.000 (sign-off)
+     - +0.085 (sign-off)
+     - as r39 i
+     - 0
+     - 2.603
+     - r42_release_1_4
 
-runs/signoff.csv holds the main figures of run r38 (name linsang_ceq, release
-1.3, in place of release 1.0's of run r12), of run r17 (name
+runs/signoff.csv holds the main figures of run r42 (name linsang_ceq, release
+1.4, in place of release 1.3's of run r38), of run r17 (name
 linsang_ceq-1_1), of run r20 (name linsang_ceq-1_2) and of run r28 (name
 linsang_ceq-1_3, the 1.2 layout with the next release's testbench), written by the sign-off command (``make signoff
 SIGNOFF_ARGS=--record``); its record check compares later runs of each
