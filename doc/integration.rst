@@ -14,34 +14,37 @@ correlators and Release 1.4). In the flow, the floorplan gives each filter
 tile's region the logic that synthesis flattened out of the tile, and the
 channel through the weight bank spine is 80 um wide. The ECO stage times the
 routed wires with sign-off's parasitic model, repairs the scan enable tree and
-gives the repair buffers after the macro outputs a stronger cell (run r39). The
-core keeps release 1.3's size, because the chip's floorplan holds the block's
+gives the repair buffers after the macro outputs a stronger cell. The core
+keeps release 1.3's size, because the chip's floorplan holds the block's
 outline, and release 1.4's cells and macros fill it to 62.5% at the floorplan
-(specification, section Floorplan).
+in run r42 (specification, section Floorplan).
 
-Every figure names the run that made it. Run r42, ``make release`` in a clean
-clone at commit 2813a18, synthesized the delivered RTL and laid it out from an
-empty build folder. Its final database, DEF and netlist are identical to those
-of layout i of run r39 (final DEF sha256 1fe94108), and its GDS differs only in
-the date stamps. The outline, pins, supply pins, scan chains and spare cells
-below are read from run r42's final DEF and flow reports. The clock report, the
-floorplan and scan check, the slack and the clock arrivals were read on run
-r39's layout i and are given as run r42's, because the layouts are identical.
-Run r42's own reports of them are not yet read.
+Release 1.4 is signed off. Run r42, ``make release`` in a clean clone at commit
+72b37b6, synthesized the RTL, laid it out from an empty build folder and ran
+the whole sign-off, which ended SIGNOFF PASS with 30 checks passed and four not
+applicable (frozen, rebuilt, levels and record). On the same layout it passed
+the project's own checks: the floorplan and scan check, the clock report, the
+scan shift simulation of all 18 chains and the equivalence proof of the routed
+netlist against the RTL. It then built the views, read them back against the
+pending list of commit 1d9c549, and wrote the hold report, the skew schedule
+table, the pin table and the layout picture. The delivered layout is the one
+whose final DEF has the SHA-256
+``1fe941084808d07656e2a59407c4695d6588ce3a2ea0ce481c5119cf950a7127``. Every
+figure names the run that made it.
 
-Release 1.4 is not yet signed off. Run r42 runs the whole sign-off and then the
-project's own checks, the views and their readback, the hold report, the skew
-schedule table, the pin table and the picture. None of these is read yet, so
-this guide gives no power, IR drop, DRC, LVS, antenna or port skew figure for
-release 1.4. An earlier release run, r40, ended SIGNOFF FAIL on a layout whose
-core was sized to 62% of release 1.4's cells, because its die of 4,326,386 um2
-was over the outline goal's 4,300,000 um2. That layout is not delivered, and
-none of its figures stands in this guide.
+Sign-off's DRC ran the kit's 862 KLayout rules on the final GDS and found 0
+violations. Its LVS compared 233,245 instances, 136,437 nets and 245 ports and
+found 0 opens and 0 shorts, and its antenna check found 0 nets that break a
+rule (run r42).
 
-Release 1.3's layout, its figures and this guide as it stood for it are kept at
-tag v1.3. Releases 1.1 and 1.2 were changes on the 1.0 layout. Their flows,
-records and figures, the metal-only change of release 1.2 among them, are kept
-at commit e35c8c3, and release 1.2 itself at tag v1.2.
+The pending list holds two items, both from run r42. The route stage's global
+route ends 6,352 tracks over the adjusted capacity on 3,633 gcell edges, but no
+edge runs out of tracks and detailed routing leaves 0 violations. The shift
+timing models at the slow corner put two scan outputs later than flat timing
+does (section Scan timing at the chip).
+
+Release 1.3's layout and this guide as it stood for it are kept at tag v1.3,
+and the flows, records and figures of releases 1.1 and 1.2 at commit e35c8c3.
 
 Outline
 -------
@@ -54,9 +57,8 @@ every side, from (30.24, 30.24) to (2574.72, 1617.84) um (floorplan log, run
 r42). The supply ring lies between 13.74 and 25.74 um from the outline. Release
 1.3 had the same outline and core.
 
-The readback of the 1.3 views (run r37) placed the block in orientation N only.
-Run r42's readback of the 1.4 views is not yet read, and other orientations
-have not been tried.
+The readback of the views (run r42) places the block in orientation N only.
+Other orientations have not been tried.
 
 Pins
 ----
@@ -95,9 +97,7 @@ The table below gives every pin group. It is generated from the final DEF by
 ``make pin-table`` (scripts/pin_table.py), which ``make release`` runs, and is
 not edited by hand. The coordinate is x on the north and south edges and y on
 the east and west edges. The table names in its first line the run and DEF that
-it was generated from. Run r42's pin table is not yet read, so the table below
-is still that of run r38 on the 1.3 layout, and its positions are not those of
-release 1.4. The edge spans above are release 1.4's.
+it was generated from, the final DEF of run r42.
 
 .. include:: integration_pins.rst
 
@@ -152,8 +152,24 @@ Static IR drop
 ~~~~~~~~~~~~~~
 
 The specification allows a static drop of 3% on each rail (section Floorplan).
-Sign-off measures the block's own drop at the typical corner on the workload.
-Run r42's figures are not yet read.
+Sign-off measured the block's own drop at the typical corner on the workload
+(92.75 mW), run r42:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Net
+     - Drop
+     - Share of the 3% limit
+   * - VDD
+     - 1.73 mV, 0.144%
+     - 4.8%
+   * - VSS
+     - 1.78 mV, 0.148%
+     - 4.9%
+
+The power comes from the workload's activity in a simulation without cell
+delays, so it leaves out glitch power.
 
 Sign-off feeds each supply net over its block pins on their highest layer, and
 the sign-off configuration names no other sources. Its figures therefore assume
@@ -202,7 +218,7 @@ to 3.0 ns after it. The insertion of a register is read as sign-off reads it,
 midway between its early and late clock arrival with the 5% derates, on an
 extraction with sign-off's rules, scaled to the slow corner as sign-off scales
 it. ``make clock-report`` forms it the same way and checks both requirements.
-On the release 1.4 layout (run r42) it met all 12 of its targets, with the
+On the release 1.4 layout (run r42) it passed all 12 requirements, with the
 latest clk_core sink at 2.924 ns, the 104 port registers at 2.645 to 2.827 ns
 (mean 2.723 ns), 0.496 ns of unscheduled skew, and clk_smp at a mean of
 2.676 ns with 0.154 ns of skew. The figures below are sign-off's own, from its
@@ -227,9 +243,41 @@ timing of run r42 at the slow corner:
      - sign-off's timing, run r42
 
 Sign-off's clocks check holds the port registers of every clock within its
-port skew limit at every corner and in both modes. The limit in ``func`` is
-0.5 ns for ``clk_core`` and ``clk_smp`` and 0.781 ns for ``clk_cfg``, and in
-``shift`` it is 1.2 ns for every clock. Run r42's clocks check is not yet read.
+port skew limit at every corner and in both modes, and it passed in run r42.
+The table gives the largest distance of a port register's clock arrival from
+the mean of its clock in ``func``. In ``shift`` the figures are the same and
+the limit is 1.2 ns for every clock.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Port registers
+     - slow_1p08V_125C
+     - typ_1p20V_25C
+     - fast_1p32V_m40C
+     - Limit in func
+   * - ``clk_core``
+     - 104
+     - 0.279 ns
+     - 0.187 ns
+     - 0.141 ns
+     - 0.5 ns
+   * - ``clk_smp``
+     - 52
+     - 0.125 ns
+     - 0.093 ns
+     - 0.073 ns
+     - 0.5 ns
+   * - ``clk_cfg``
+     - 84
+     - 0.003 ns
+     - 0.006 ns
+     - 0.006 ns
+     - 0.781 ns
+
+The same check held the slew at every register clock pin to at most 78 ps at
+the typical corner, under its limit of 150 ps (run r42).
 
 The mean arrival at all rising-edge registers of each clock, at each corner,
 from sign-off's timing in run r42:
@@ -404,8 +452,9 @@ checks on the placement of run r42.
 In ``shift`` every port is budgeted 10 ns, input and output, against the clock
 of its chain or interface. The worst shift setup slack at sign-off is
 +25.552 ns (slow corner) and the worst hold slack +0.085 ns (fast corner), run
-r42. The scan shift simulation through every chain (``make scan-shift``) on the
-release 1.4 layout is not yet read.
+r42. The scan shift simulation (``make scan-shift``) ran 1,505 shift cycles at
+40 ns through the 18 chains of the netlist written from the final DEF, and
+every chain passed (run r42).
 
 Scan timing at the chip
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -430,22 +479,20 @@ with the functional models, the arcs are not derated, and the chip applies the
 block's shift uncertainty (1.2 ns setup, 0.05 ns hold) and the 5% derates.
 
 ``make views-check`` reads the models back against flat timing of the block
-(section Views). Run r42's readback of the 1.4 models is not yet read. On the
-1.3 layout (run r37) every figure of the functional models and of the typical
-and fast shift models lay within 5 ps of flat timing. At the slow corner the
-shift models put the latest arrival at eleven ``scan_out`` ports 5.1 to 7.7 ps
-later than flat timing, on the safe side (signoff/pending, views_models).
+(section Views). In run r42 every port figure of the functional models and of
+the typical and fast shift models lay within 3 ps of flat timing. At the slow
+corner the shift models put the latest arrival at ``scan_out[13]`` and
+``scan_out[14]`` 7.3 and 8.9 ps later than flat timing, on the safe side, and
+every other figure within 4 ps (signoff/pending, views_models).
 
 Keep-outs
 ---------
 
 The chip routes nothing over the block. The abstract obstructs the layers from
-Metal1 to TopMetal2 over most of the outline. The 1.4 abstract (run r42) is not
-yet read. Release 1.3's (run r37) measured 2604.960 x 1648.080 um and had 243
-signal pins on Metal2 and Metal3 and 23 TopMetal2 shapes each for VDD and VSS.
-The final DEF of release 1.4 (run r42) has the same 243 signal pins and 23
-supply shapes a net on the same outline. The obstructions' share of the outline
-was not measured.
+Metal1 to TopMetal2 over most of the outline. The abstract read back in run r42
+measures 2604.960 x 1648.080 um and has 243 signal pins on Metal2 and Metal3,
+obstructions on every layer from Metal1 to TopMetal2 and 23 TopMetal2 shapes
+each for VDD and VSS. The obstructions' share of the outline was not measured.
 
 The gaps between obstructions are no routing channels and must not be used as
 such. The SRAM halos (10 um in x, 20 um in y) and the soft blockages between
@@ -464,13 +511,13 @@ misspell a port, and passes only if the readback fails and names the port.
 ``make views-check-bad-shift`` does the same on a copy without the slow shift
 model, and then on one whose slow shift model has a ``scan_in[5]`` setup 20 ps
 longer. It passes only if the first readback names the missing model and the
-second names ``scan_in[5]``. Run r42 builds the views of release 1.4 and reads
-them back after its sign-off, and neither is read yet. On the 1.3 layout (run
-r37) the readback of the GDS, abstract, netlist, parasitics and constraints
-passed, the timing of both modes at three corners equalled the sign-off slack
-check's within 2.3 ps, and the models missed only as the pending list says.
-``make views-check-bad`` and ``make views-check-bad-shift`` have not run on the
-1.3 views.
+second names ``scan_in[5]``. In run r42 the readback of the GDS, abstract,
+netlist, parasitics and constraints passed, the timing of both modes at three
+corners equalled the sign-off slack check's within 0.8 ps, and the models
+missed only as the pending list says. On the same views
+``make views-check-bad`` failed the readback on the misspelled port, and
+``make views-check-bad-shift`` on the missing slow shift model and on the
+longer ``scan_in[5]`` setup, as they must (run r42).
 
 .. list-table::
    :header-rows: 1
@@ -677,15 +724,6 @@ layout.
 What was not checked
 --------------------
 
-- Not yet read from run r42: its sign-off verdict, power, IR drop, DRC, LVS,
-  antennas and clocks check with port skew, the views, their readback and the
-  abstract's size, the pin table, the skew schedule table, the hold report and
-  the layout picture. Release 1.4 has not been signed off.
-- Not yet read from run r42: its own floorplan and scan check, clock report,
-  slack check, scan shift simulation and equivalence proof. The floorplan and
-  scan check, the clock report and the slack above were read on run r39's
-  layout i, which is identical, and the scan shift simulation and the
-  equivalence proof have not been read on that layout.
 - The chip's grid against the block's TopMetal2 pins, and the drop along the
   straps when they are fed at their ends.
 - Any orientation of the block other than N, and spacing from the outline to

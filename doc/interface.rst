@@ -597,7 +597,7 @@ and not by the sign-off bench runs.
 Surviving mutants
 ~~~~~~~~~~~~~~~~~
 
-The mutation check of the release 1.4 function run r41 (default draw) caught 28
+The mutation check of the release 1.4 runs r41 and r42 (default draw) caught 28
 of the 30 mutants drawn over all modules and 19 of the 20 drawn in control
 logic, and passed. Three mutants survived:
 
@@ -627,11 +627,10 @@ logic, and passed. Three mutants survived:
      - 517
      - ``recip_done`` inverted as the condition of the ``step_shift`` load
 
-In the release run r40, on the bench before the adapt90 run's carrier-1 burst
-rewrote inverted words, mutant 97 of the control draw survived too: carrier
-1's code memory is read in every cycle without a read in flight, whatever the
-reader needs, which loses queued writes in a long run of carrier-1 writes. The
-adapt90 run now catches it.
+Mutant 97 of the control draw reads carrier 1's code memory in every cycle
+without a read in flight, whatever the reader needs, and so loses queued writes
+in a long run of carrier-1 writes. The adapt90 run catches it, because its
+carrier-1 burst first writes each word inverted and then with its own contents.
 
 No module-level proof was made for these survivors in releases 1.3 and 1.4, so whether
 any of them can reach a port is not known. The module-level proofs of the
