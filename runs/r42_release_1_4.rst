@@ -77,3 +77,10 @@ CI (``.ci/run`` in a clean clone of commit bb139d7 with an empty HOME, layout
 built from an empty folder through detailed routing) passed in 1,496 s at a
 lower priority beside this run's sign-off. Commits after 72b37b6 change only
 documents, records and the pending list.
+
+The bench run pilot_lead was then played with ``make bench-taps
+TAPS_SIZES="16 20 28 32" TAPS_RUNS=pilot_lead`` at commit 1162ee5, once with
+``TAPS_RTL`` set to the RTL of tag v1.3 and once on rtl/. On the 1.3 RTL it
+failed at every size on the first ``ERROR_I`` read after the retargets (at 32
+taps 0xffffe8cc where the model gives 0xffffe4fe); on the 1.4 RTL it passed at
+every size.
