@@ -405,7 +405,8 @@ Requests that meet on one resource
        sees the written word
    * - Pilot code write against a read of a missing word
      - a running reader's missing current word wins the macro unless two
-       writes are queued, and the write is queued and made in order in a later
+       writes are queued, and an idle reader's missing start word while no
+       write is queued; the write is queued and made in order in a later
        cycle; every other read waits for a cycle with neither a port write nor
        a queued write
    * - Array weight read against an NLMS access or an indirect access
