@@ -852,7 +852,7 @@ synthesis or timing was part of it.
      - ``rst_core_n`` also clears the acknowledge synchronizer, the held
        request and the pending acknowledge, through a clk_cfg reset
        synchronizer. The read data load and the acknowledge are an edge apart.
-     - bench run reset_all (MU and REF accesses before ``rst_core_n``)
+     - bench run reset_all (MU, REF and WDATA accesses before ``rst_core_n``)
    * - F3
      - A pilot code write sampled at the last clk_core edge before
        ``rst_core_n`` fell was lost, since the reset cleared the port registers

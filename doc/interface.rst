@@ -549,12 +549,17 @@ generates with the expected chips and register reads. Its runs are listed below.
        ``SEQ_ERR``, and two ``WDATA`` reads held off by a pass and cut by
        ``rst_cfg_n``, followed by reads that must not take their acknowledge
    * - reset_all
-     - all resets together from a random start state. Also
+     - all resets together from a random start state, with a ``WDATA`` read
+       among the first accesses after it. Also
        writes and reads of ``MU`` and ``REF`` requested 0 to 12 clk_cfg
        periods before ``rst_core_n`` alone falls, 100 or 119 ns low, during
        which ``cfg_ack`` must not rise. An access not acknowledged before the
        fall must be acknowledged after the initialization and made as after
-       the reset, so a write reads back and a read returns the reset value
+       the reset, so a write reads back and a read returns the reset value.
+       The same for 24 ``WDATA`` writes and 24 reads requested 60 to 96.8 ns
+       before the fall, in steps of 1.6 ns, so that the fall also meets the
+       indirect access while it waits for its bank. Made after the reset, the
+       access is at ``WADDR`` 0, where the default weight is 0
    * - rdc-check
      - not a bench run but a structural check of the RTL (``make rdc-check``),
        because a reset that falls inside a setup window shows in no

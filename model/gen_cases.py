@@ -1826,17 +1826,56 @@ def register_port_resets(case):
                       REGISTER_RESET_CASE[2]))
 
 
+# In a core without traffic the indirect weight access waits for its bank from about 68 ns after
+# the request to about 82 ns (write) or 88 ns (read), so the falls sweep that span in quarters of a
+# clk_core period, with margin for the phase of clk_core against clk_cfg.
+WEIGHT_RESET_TRIALS = 24
+WEIGHT_RESET_FIRST_NS = 60.0
+WEIGHT_RESET_STEP_NS = 1.6
+
+
+def weight_access_resets(case):
+    # WDATA writes and reads with rst_core_n falling while the access waits for its bank. One
+    # that the block acknowledges after the fall is made after the reset, at WADDR 0, so a write
+    # reads back and a read returns the default weight 0. One acknowledged before the fall was
+    # made before it, and the bench then compares with the alternative: the default weight after a
+    # write, the value written before for a read.
+    rng = random.Random(1214)
+    for step in range(WEIGHT_RESET_TRIALS):
+        lead = round(WEIGHT_RESET_FIRST_NS + step * WEIGHT_RESET_STEP_NS, 3)
+        low = (100, 119)[step // 2 % 2]
+        value = weight_word(rng.randint(-cm.WEIGHT_MAX, cm.WEIGHT_MAX), rng.randint(-cm.WEIGHT_MAX, cm.WEIGHT_MAX))
+        for write in (True, False):
+            if write:
+                case.access_before_fall(lead, low, cm.REG_WDATA, data=value)
+                case.read(cm.REG_WDATA, alternative=0)
+            else:
+                case.write(cm.REG_WDATA, value)
+                case.drain()
+                case.access_before_fall(lead, low, cm.REG_WDATA, alternative=value)
+                case.read(cm.REG_WDATA)
+            case.drain()
+    case.about += (" Then rst_core_n alone %d times, 100 or 119 ns low, each falling %.1f to %.1f ns after the "
+                   "request of a WDATA write or read, while the access waits for its bank. An access not "
+                   "acknowledged before the fall must be acknowledged after the initialization and made at "
+                   "WADDR 0, so a write reads back and a read returns the default weight 0."
+                   % (2 * WEIGHT_RESET_TRIALS, WEIGHT_RESET_FIRST_NS,
+                      WEIGHT_RESET_FIRST_NS + (WEIGHT_RESET_TRIALS - 1) * WEIGHT_RESET_STEP_NS))
+
+
 def case_reset_all():
     rng = random.Random(1212)
     about = ("All three resets together, 100 ns low: first from whatever state the bench starts in, then three "
              "times in mid-traffic (chips 200, 180 and 120 of successive runs, after one, three and two entries "
-             "of a chip). Traffic resumes after each, with register accesses issued at once after each reset.")
+             "of a chip). Traffic resumes after each, with register accesses issued at once after each reset, a WDATA read "
+             "among those after the first.")
     case = Case("reset_all", about)
     code = random_code(rng)
     case.reset(core=True, smp=True, cfg=True)
     case.read(cm.REG_ID)
     case.read(cm.REG_CONTROL)
     case.read(cm.REG_CHIP_COUNT)
+    case.read(cm.REG_WDATA)
     case.write(cm.REG_WINDOW0 + 1, 4)
     case.write(cm.REG_CONTROL, control(out_scale=5))
     case.read(cm.REG_WINDOW0 + 1)
@@ -1853,6 +1892,7 @@ def case_reset_all():
         case.read(cm.REG_STATUS, value=0, mask=cm.STATUS_BACKLOG)
         case.read(cm.REG_WINDOW0 + 1)
     register_port_resets(case)
+    weight_access_resets(case)
     case.end()
     return case
 
