@@ -465,6 +465,16 @@ record beside this file gives the paths, the diagnosis and the fix.
      - 0
      - 2.603
      - r42_release_1_4
+   * - function checks after the core-reset trials of WDATA accesses,
+       commit 52620fe
+     - design, bench, coverage and mutants pass
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - r43_reset_weight_access
 
 runs/signoff.csv holds the main figures of run r42 (name linsang_ceq, release
 1.4, in place of release 1.3's of run r38), of run r17 (name
